@@ -1,0 +1,143 @@
+Gaibandha-CAL interface
+=======================
+
+This is what is seen at the ports and registers of ``gaibandha_cal``. The
+parameter ``NUM_CHANNELS`` (2 to 4) sets the channel count, written N
+below, and ``SCAN_CHAINS`` the number of scan chains. The data path
+behind the ports is defined in the specification.
+
+Ports
+-----
+
+=====================  =========  =====  ==========  =====================================
+Port                   Width      Dir    Clock       Function
+=====================  =========  =====  ==========  =====================================
+``core_clk``           1          in                 160 MHz core clock
+``axil_clk``           1          in                 80 MHz, core_clk divided by 2, aligned
+``core_rst_n``         1          in     async       core reset, active low
+``axil_rst_n``         1          in     async       register-interface reset, active low
+``mod_sel``            60 N       in     core_clk    element-select bits, see below
+``pn_out``             N          out    core_clk    PN test signal per channel
+``m_axis_tdata``       64         out    core_clk    two 32-bit sample words
+``m_axis_tkeep``       8          out    core_clk    ``8'h0F`` on a padded last beat
+``m_axis_tvalid``      1          out    core_clk
+``m_axis_tready``      1          in     core_clk
+``m_axis_tlast``       1          out    core_clk    last beat of a channel's chirp
+``m_axis_tdest``       2          out    core_clk    channel number
+``s_axil_awaddr``      12         in     axil_clk    byte address
+``s_axil_awvalid``     1          in     axil_clk
+``s_axil_awready``     1          out    axil_clk
+``s_axil_wdata``       32         in     axil_clk
+``s_axil_wstrb``       4          in     axil_clk
+``s_axil_wvalid``      1          in     axil_clk
+``s_axil_wready``      1          out    axil_clk
+``s_axil_bresp``       2          out    axil_clk    ``OKAY`` or ``SLVERR``
+``s_axil_bvalid``      1          out    axil_clk
+``s_axil_bready``      1          in     axil_clk
+``s_axil_araddr``      12         in     axil_clk
+``s_axil_arvalid``     1          in     axil_clk
+``s_axil_arready``     1          out    axil_clk
+``s_axil_rdata``       32         out    axil_clk
+``s_axil_rresp``       2          out    axil_clk
+``s_axil_rvalid``      1          out    axil_clk
+``s_axil_rready``      1          in     axil_clk
+``scan_en``            1          in     both        shift enable, 0 in use
+``scan_mode``          1          in     both        test mode, 0 in use
+``scan_in``            SCAN_CH.   in     both        chain inputs
+``scan_out``           SCAN_CH.   out    both        chain outputs, low until stitched
+=====================  =========  =====  ==========  =====================================
+
+Bit ``60c + 15k + e`` of ``mod_sel`` is element ``e`` of sample ``k`` of
+channel ``c``. Samples 0 and 2 belong to modulator A and samples 1 and 3 to
+modulator B, in time order. ``mod_sel`` is sampled at every ``core_clk``
+edge.
+
+Stream port
+-----------
+
+A beat carries two 32-bit words of one channel's chirp, the earlier one in
+bits 31:0. Each word is laid out as follows.
+
+=======  ========  ==================================================
+Bits     Field     Meaning
+=======  ========  ==================================================
+17:0     sample    output sample, signed, LSB ``2^-13`` of a level
+18       valid     1 for a sample, 0 in the padding of an odd chirp
+26:19    seq       chirp sequence number
+31:27    zero
+=======  ========  ==================================================
+
+A chirp leaves channel by channel, in channel order, each channel as
+``ceil(L / 2)`` beats with ``m_axis_tlast`` on the last. With an odd L the
+upper word of the last beat is all zero and ``m_axis_tkeep`` is ``8'h0F``.
+The port follows AXI4-Stream: while ``m_axis_tvalid`` is high and
+``m_axis_tready`` low, every output holds. ``m_axis_tvalid`` is low while
+the core is in reset, and a beat in flight at a core reset is lost.
+
+Register access
+---------------
+
+The AXI4-Lite slave takes one write and one read at a time, independently.
+
+Write. ``s_axil_awready`` and ``s_axil_wready`` rise together, in the cycle
+in which ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no
+write response is waiting, so address and data are always accepted at the
+same edge A. The register changes at edge A. ``s_axil_bvalid`` is high from
+edge A until ``s_axil_bready``. Bytes with ``s_axil_wstrb`` low are kept.
+A write to a read-only or unmapped address changes nothing and answers
+``SLVERR``.
+
+Read. ``s_axil_arready`` is high while no read is waiting and the domain is
+out of reset. The address is accepted at edge A, and ``s_axil_rvalid``
+rises at the next ``axil_clk`` edge with the register's value after edge A,
+holding until ``s_axil_rready``. An unmapped address answers ``SLVERR`` with
+zero data.
+
+Requests that meet:
+
+* A write and a read of one register accepted at the same edge: the read
+  returns the new value.
+* A read of an estimate while it updates: the value after edge A, whole.
+* ``chirp_length`` written during a chirp: used from the next chirp.
+* A read of a core register while only the core is in reset: ``SLVERR``,
+  zero data. Writes to the configuration are accepted as usual.
+* A write and a read of different registers: independent, in any order.
+
+Register map
+------------
+
+Addresses are byte offsets. Fields not listed read as zero and ignore
+writes. Channel c has its estimate window at ``0x400 + 0x100 c``, for c
+below N; the windows of absent channels are unmapped.
+
+=========  ================  ====  ========  ==========================================
+Offset     Name              Mode  Reset     Fields
+=========  ================  ====  ========  ==========================================
+0x000      ``ID``            RO    see text  ``0x4743_4100 + N``
+0x004      ``CONTROL``       RW    0x700     [0] ``capture``, [7:4] ``pn_enable``
+                                             per channel, [8] ``adapt_elem``,
+                                             [9] ``adapt_lms``, [10] ``adapt_comb``
+0x008      ``STEP``          RW    0x0808    [3:0] ``elem_shift``, [12:8] ``lms_shift``,
+                                   0C08      [19:16] ``offset_shift``,
+                                             [27:24] ``gain_shift``
+0x00C      ``CHIRP_LENGTH``  RW    0xFF      [7:0] L - 1
+0x010      ``STATUS``        RO    0         [0] chirp filling, [1] readout busy,
+                                             [15:8] ``seq``
+0x014      ``DROPS``         RO    0         [15:0] dropped chirps, saturating
+0x018      ``CHIRPS``        RO    0         [15:0] chirps handed to the readout,
+                                             wrapping
+0x020+4c   ``PN_SEED[c]``    RW    see text  [22:0] LFSR seed, never zero
+0x400+     ``TAP[k]``        RO    0         LMS tap k at ``+4k``, k = 0 to 15
+0x440+     ``EST_A[e]``      RO    0         element estimate, A, at ``+4e``
+0x480+     ``EST_B[e]``      RO    0         element estimate, B, at ``+4e``
+0x4C0      ``OFFSET``        RO    0         combiner offset
+0x4C4      ``GAIN``          RO    0         combiner gain
+=========  ================  ====  ========  ==========================================
+
+The estimate registers are shown for channel 0 and repeat every 0x100.
+Their 24-bit values are sign-extended to 32 bits. ``STEP`` resets to
+``0x0808_0C08``: element shift 8, LMS shift 12, offset and gain shifts 8.
+``PN_SEED[c]`` resets to ``0x40_0001 + c``. A write of zero to a seed is
+ignored, so the LFSR can never lock. ``ID``, ``STEP``, ``CONTROL``,
+``CHIRP_LENGTH`` and the seeds are in the ``axil_clk`` domain. ``STATUS``,
+the counters and the estimates are in the ``core_clk`` domain.

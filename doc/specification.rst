@@ -1,0 +1,369 @@
+Gaibandha-CAL specification
+===========================
+
+Gaibandha-CAL calibrates and decimates the four receive channels of the
+radar transceiver. Each channel is a time-interleaved pair of
+continuous-time sigma-delta modulators, A and B, at 320 MS/s each. One
+160 MHz ``core_clk`` cycle therefore carries four samples in the order A, B,
+A, B, and each sample arrives as the 15 element-select bits of its
+modulator's feedback DAC. The block removes the DAC element errors, cancels
+the leakage of an injected PN test signal, matches B to A in gain and
+offset, and decimates by 32 to one 18-bit sample every 8 cycles per
+channel. Samples are collected in a ping-pong chirp buffer and leave on a
+64-bit AXI4-Stream port. A 32-bit AXI4-Lite port on ``axil_clk`` configures
+the block and reads back every estimate.
+
+The block is one hard macro on IHP SG13G2, implemented flat as the level
+``gaibandha_cal``. This document fixes every format, rounding point and
+pipeline latency, so that the reference model in ``model/`` and the RTL
+agree bit for bit. Ports and registers are listed in the interface
+description (``doc/interface.rst``).
+
+Conventions
+-----------
+
+Every register of the ``core_clk`` domain resets to zero unless a value is
+given. Core edges are numbered from the first rising edge of ``core_clk`` at
+which the core logic is out of reset, which is edge 0 (see Resets). "R after
+edge t" is the value that register R holds between edge t and edge t+1. A
+quantity "in effect at edge t" is the value that the logic sees just before
+edge t. All arithmetic is two's complement.
+
+Three operations appear throughout:
+
+* ``rnd(v, s) = (v + 2^(s-1)) >>> s``: round half up, for ``s >= 1``.
+* ``satN(v)``: clamp ``v`` to the range of an N-bit signed number.
+* ``sgn(v)``: +1 for ``v > 0``, -1 for ``v < 0`` and 0 for ``v = 0``.
+
+Coefficients taken from a wider estimate are truncated with ``>>>``.
+Data leaving a stage is rounded half up and saturated.
+
+Units. A modulator code ``n`` (0 to 15 elements selected) is the signed
+level ``2n - 15``. Data words carry that level with a fixed number of
+fraction bits, given with each format below as "LSB".
+
+Channel data path
+-----------------
+
+Each channel is one instance of ``cal_channel``, a fixed pipeline with no
+stalls. The latencies below are exact. The table gives the register that
+holds each unit's output.
+
+=======================  ======================================  ==============
+Unit                     Output register holds                   Latency (edges)
+=======================  ======================================  ==============
+``select_capture``       codes and counts of mod_sel at edge t   t+1
+``element_correlator``   corrected samples                       +3
+``interleave_combiner``  matched samples                         +4
+``cic_decimator``        one 14-bit sample per cycle             +2
+``lms_canceller``        14-bit residual and its sign            +4
+``halfband_decimator``   3 stages, one output every 2, 4, 8      +4 each
+=======================  ======================================  ==============
+
+Select capture
+~~~~~~~~~~~~~~
+
+Bit ``60c + 15k + e`` of ``mod_sel`` is element ``e`` (0 to 14) of sample
+``k`` (0 to 3) of channel ``c``. Samples 0 and 2 come from modulator A,
+samples 1 and 3 from modulator B, in time order 0, 1, 2, 3.
+
+* Capture register ``cap`` after edge t: the 60 bits sampled at edge t.
+* Decode register after edge t+1, from ``cap`` after edge t:
+
+  - ``sel[k][e]``: the 60 bits, passed on;
+  - ``code[k] = 2 * popcount(sel[k]) - 15`` (5-bit signed);
+  - ``cnt_a[e] = sel[0][e] + sel[2][e]`` and ``cnt_b[e] = sel[1][e] +
+    sel[3][e]`` (0 to 2);
+  - ``sum_a = popcount(sel[0]) + popcount(sel[2])`` and ``sum_b`` alike
+    (0 to 30).
+
+Note that the decode register resets to zero, so ``code`` after reset is 0,
+not -15. The capture register also resets to zero, so the decode register
+after edge 0 holds ``code = -15``.
+
+Element correlator
+~~~~~~~~~~~~~~~~~~
+
+The correlator keeps one 24-bit estimate per DAC element: ``est_a[e]`` and
+``est_b[e]``, LSB ``2^-19`` of a level. Sample ``k`` is corrected by the sum
+of the estimates of the elements that it selected, using modulator A's
+estimates for k = 0, 2 and B's for k = 1, 3. With the decode register after
+edge t as input:
+
+* E1 after edge t+1: ``part[k][g] = sum over e in group g with sel[k][e]``
+  of ``est[e]``, where the groups are elements 0-4, 5-9 and 10-14 and the
+  estimates are those after edge t. ``code`` is passed on.
+* E2 after edge t+2: ``corr[k] = part[k][0] + part[k][1] + part[k][2]``.
+* E3 after edge t+3: ``x[k] = sat14(code[k] * 512 - rnd(corr[k], 10))``.
+
+The corrected sample ``x`` has 14 bits with LSB ``2^-9`` of a level.
+
+Estimate update. The centred count of element ``e`` of modulator m in one
+cycle is ``cen[e] = 15 * cnt[e] - sum`` (-30 to 30). It is centred on the
+mean count of that modulator's 15 elements, so the 15 centred counts add to
+zero and the estimates can't follow the signal, whose level moves all
+counts together. With ``s(n)`` the sign of the residual of LMS sample n
+(+1 or -1, see below), every estimate moves at edge n+6:
+
+``est[e] <- sat24(est[e] + s(n) * cen[e] * 2^(15 - elem_shift))``
+
+where ``cen`` comes from the decode register after edge n-10, and
+``elem_shift`` (0 to 15) and ``adapt_elem`` are the values in effect at
+edge n+6. No update is made while ``adapt_elem`` is 0. The decode register
+after edge n-10 holds the counts of the samples that carry the largest CIC
+weight in residual n. The loop from a count to its update is 16 edges.
+
+Interleave combiner
+~~~~~~~~~~~~~~~~~~~
+
+The combiner keeps an offset ``off`` (24-bit, LSB ``2^-19`` of a level) and
+a gain correction ``gain`` (24-bit, LSB ``2^-23``, so -1 to +1). It corrects
+B samples and passes A samples with the same delay. With E3 after edge t as
+input:
+
+* C1 after edge t+1: ``a[k] = x[k]`` for k = 0, 2; ``b[k] = x[k] - (off
+  >>> 10)`` (16-bit) for k = 1, 3; ``gq = gain >>> 8`` (16-bit), all from
+  values after edge t.
+* C2 after edge t+2: ``ph[k] = b[k] * gq[15:8]`` (signed high byte) and
+  ``pl[k] = b[k] * gq[7:0]`` (unsigned low byte); ``a``, ``b`` passed on.
+* C3 after edge t+3: ``p[k] = ph[k] * 256 + pl[k]``, which equals
+  ``b[k] * gq``.
+* C4 after edge t+4: ``y[k] = sat14(b[k] + rnd(p[k], 15))`` for k = 1, 3
+  and ``y[k] = a[k]`` for k = 0, 2.
+
+Estimation runs on the C4 outputs in windows of 256 cycles, so that
+offsets and gain errors much smaller than a code step still move the
+estimates. With ``y`` after edge t:
+
+* ``eo = (y[0] + y[2]) - (y[1] + y[3])`` and
+  ``eg = (|y[0]| + |y[2]|) - (|y[1]| + |y[3]|)``.
+* An 8-bit window counter ``win`` counts every edge from reset.
+* At edge t+1, if ``win`` after edge t is 255: when ``adapt_comb`` is 1,
+  ``off <- sat24(off - sgn(acc_o + eo) * 2^(15 - offset_shift))`` and
+  ``gain <- sat24(gain + sgn(acc_g + eg) * 2^(15 - gain_shift))``; in
+  every case ``acc_o`` and ``acc_g`` are cleared. Otherwise ``acc_o <-
+  acc_o + eo`` and ``acc_g <- acc_g + eg``.
+
+The accumulators are 26 bits wide and can't overflow. ``sgn`` of an exact
+zero leaves the estimate unchanged.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+The four C4 outputs of a cycle are the consecutive samples ``z[4t]`` to
+``z[4t+3]`` (C4 after edge t). The fourth-order CIC by 4 is computed in
+polyphase form as the 13-tap filter ``h = 1, 4, 10, 20, 31, 40, 44, 40,
+31, 20, 10, 4, 1`` (gain 256):
+
+``d(t) = sat14(rnd(sum over j = 0..12 of h[j] * z[4t + 3 - j], 8))``
+
+in the CIC register after edge t+2. Samples from before reset count as zero.
+The output keeps the 14-bit format with LSB ``2^-9``.
+
+PN generator
+~~~~~~~~~~~~
+
+Each channel has a 23-bit Fibonacci LFSR for ``x^23 + x^18 + 1``. Its
+enable ``pn_enable[c]`` and seed come from the register file. At each edge:
+
+* while the enable in effect is 0: ``lfsr <- seed``, ``pn <- 0``, ``act <-
+  0``;
+* while it is 1: ``lfsr <- {lfsr[21:0], lfsr[22] ^ lfsr[17]}``, ``pn <-
+  lfsr[22]``, ``act <- 1``.
+
+The LFSR loads the seed register directly, which can't hold zero, so the
+LFSR never locks. ``pn_out[c]`` is driven by the ``pn`` register, so it is
+low while the generator is disabled. A history shift register keeps ``pn``
+and ``act`` of the last 27 edges. We write ``P(t)`` for ``pn`` after edge t,
+taken as +1 for 1 and -1 for 0, and ``A(t)`` for ``act`` after edge t.
+
+LMS canceller
+~~~~~~~~~~~~~
+
+The canceller removes the PN leakage from ``d(n)``, the CIC register after
+edge n. It has 16 taps ``w[k]`` (24-bit, LSB ``2^-17`` of a level). Tap k
+multiplies ``P(n - 11 - k)``, because the PN bit reaches the CIC output 11
+edges after ``pn_out`` at the earliest. Sample n is "active" when ``A(n - 11
+- k)`` is 1 for all 16 taps, that is, when every PN bit in its window was
+sent while the generator was enabled.
+
+* L1 after edge n+1: ``d(n)``, the 16 PN bits ``P(n - 11 - k)`` and the
+  active flag.
+* L2 after edge n+2: four partial sums, ``ps[g] = sum over k = 4g..4g+3 of
+  P(n - 11 - k) * w[k]``, with the taps after edge n+1.
+* L3 after edge n+3: ``ysum = ps[0] + ps[1] + ps[2] + ps[3]``.
+* L4 after edge n+4: the residual ``r(n) = sat14(d(n) - rnd(ysum, 8))`` if
+  the sample is active, else ``r(n) = d(n)``; its sign ``s(n) = +1`` if
+  ``r(n) >= 0``, else -1; and the update flag ``u(n)``, which is the active
+  flag and ``adapt_lms`` in effect at edge n+4.
+* At edge n+5, if ``u(n)``: ``w[k] <- sat24(w[k] + s(n) * P(n - 11 - k) *
+  2^(23 - min(lms_shift, 23)))`` for every k, in one cycle.
+
+A sample therefore updates the taps with its own error 5 edges after it
+enters the filter at L1, counting the entry edge and the update edge (the
+bound is 7). While PN is disabled the residual is the CIC sample unchanged
+and the taps hold, so slow radar signals are not cancelled and the loop
+estimates survive a measurement without PN. When the enable changes,
+samples whose window mixes enabled and disabled bits are treated as
+inactive.
+
+The sign register is kept in four copies, each feeding four taps, plus a
+fifth that feeds the correlator. The copies are equal and must survive
+synthesis.
+
+Halfband decimators
+~~~~~~~~~~~~~~~~~~~
+
+Three identical halfband filters decimate by 2 each, with the 11 taps
+``3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3`` (gain 512), computed by shift
+and add. With ``u1[n] = r(n)`` and every sample before reset zero:
+
+* H1: ``v1[m] = sat16(rnd(sum over j of h[j] * u1[2m - j], 7))`` in the H1
+  output register after edge 2m + 8. LSB ``2^-11``.
+* H2: ``v2[m] = sat17(rnd(sum over j of h[j] * v1[2m - j], 8))`` after
+  edge 4m + 12. LSB ``2^-12``.
+* H3: ``v3[q] = sat18(rnd(sum over j of h[j] * v2[2q - j], 8))`` after edge
+  8q + 16, with a strobe that is high only after that edge. LSB ``2^-13``.
+
+``v3[q]`` is the channel's output sample q. Sample 0 is produced after edge
+16, and sample q after edge 8q + 16, exactly one every 8 cycles.
+
+Chirp buffer
+~~~~~~~~~~~~
+
+Each channel owns two 256x32 SRAMs, a ping and a pong bank. One
+controller, ``chirp_control``, is shared by all channels, so chirps start,
+swap and drop in the same cycle on every channel. It holds a state (idle or
+filling), the write address, the latched length, the fill-bank select, an
+8-bit chirp sequence number ``seq``, and the readout's busy flag as input.
+
+A stored word is ``{5'b0, seq[7:0], 1'b1, sample[17:0]}``: bits 17:0 are
+the sample, bit 18 marks a valid sample and bits 26:19 carry the chirp's
+sequence number.
+
+The controller acts at edge 8q + 17, after each strobe, with ``capture``
+and ``chirp_length`` as in effect at that edge:
+
+1. Idle, capture 1: a chirp starts. The length ``L = chirp_length + 1`` (1
+   to 256) is latched, and sample q is written at address 0 of the fill
+   bank.
+2. Filling, capture 0: the chirp is abandoned and nothing is written. It is
+   neither counted nor delivered, and ``seq`` is kept.
+3. Filling, capture 1: sample q is written at the next address.
+
+When the write of case 1 or 3 is the L-th of the chirp, the chirp is
+complete at that same edge and the controller returns to idle, so the next
+sample starts the next chirp while capture stays 1. If the readout was busy
+before that edge, the chirp is dropped on every channel: the drop counter
+counts one, and the same bank is filled again. Otherwise the fill bank
+toggles and the completed banks are handed to the readout, which becomes
+busy. In both cases ``seq`` counts one, so a gap in the sequence numbers
+shows a drop. A ``chirp_length`` written during a chirp takes effect from
+the next chirp.
+
+Stream readout
+~~~~~~~~~~~~~~
+
+``stream_readout`` serves the completed banks in channel order 0, 1, ...,
+``NUM_CHANNELS - 1``. For each channel it reads words 0 to L-1 of that
+channel's completed bank, one word per cycle, starting at the edge after
+the hand-over. Beat i of a channel carries word 2i in bits 31:0 and word
+2i+1 in bits 63:32. When L is odd, the last beat carries zero in bits
+63:32 and ``m_axis_tkeep`` is ``8'h0F``. Otherwise ``m_axis_tkeep`` is
+``8'hFF``. ``m_axis_tlast`` marks the last beat of each channel's chirp,
+and ``m_axis_tdest`` carries the channel number. A channel's chirp leaves
+as ``ceil(L / 2)`` beats.
+
+The readout is busy from the hand-over until the edge at which it issues
+its last SRAM read, and a chirp that completes at that same edge still sees
+it busy. Read data is captured by flip-flops at the SRAM outputs with no
+logic in front of them and then packed. The output stage is a registered
+skid buffer, so ``m_axis_tready`` drives only flip-flop enables. Under
+backpressure no new read is issued once the beats in flight fill the
+buffer.
+
+Throughput. With ``m_axis_tready`` high, the readout issues one read every
+cycle, so all ``NUM_CHANNELS`` banks are read in ``NUM_CHANNELS * L``
+cycles out of the 8L cycles of a chirp, and no chirp of any length is
+dropped. For L of 16 or more, no chirp is dropped while
+``m_axis_tready`` is low for at most ``(7 - NUM_CHANNELS) * L`` cycles in
+every window of 8L cycles that starts at a hand-over. The remaining L
+cycles cover the read pipeline and the skid buffer.
+
+``cycles_per_sample`` is measured in steady state with
+``m_axis_tready`` high and no drops: the core cycles between the last beats
+of chirps k and k + N of one channel, divided by N * L. It must not exceed
+8, and the design gives exactly 8.
+
+Register interface and clocks
+-----------------------------
+
+``axil_clk`` is ``core_clk`` divided by 2 in the clock generator, with
+rising edges aligned, so every ``axil_clk`` edge is also a ``core_clk``
+edge. Paths between the domains are timed by STA and carry no
+synchronizers. Every field that crosses is registered on the receiving
+side.
+
+``axil_regs`` holds the configuration in the ``axil_clk`` domain. The core
+copies each configuration field into a register at every core edge, so a
+value written at edge A (the axil edge that completes the write handshake)
+is in effect from core edge A + 2. After a core reset the copies hold zero
+at edge 0, and the written values are in effect from edge 1.
+
+Estimates, status and counters are read through a per-channel read mux in
+the ``core_clk`` domain. A read returns the register's value after the edge
+A at which its address was accepted, so a write accepted at that same edge
+is included, and a 24-bit estimate is always read from one edge, never torn
+across an update.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. ``reset_sync`` passes the pin
+through two flip-flops of the domain's clock, for assertion and release
+alike, so a domain enters and leaves reset on an edge of its own clock. In
+``scan_mode`` the pin drives the internal reset directly. A pin that rises
+before core edge k releases the core at edge k + 1, and edge k + 2 is the
+core's edge 0.
+
+Registers whose outputs the other domain samples are reset synchronously,
+through their D input, with their clock gate enabled during reset. A reset
+of one domain therefore changes such a register only on a clock edge, and
+the other domain sees the change through a timed path. All other registers
+have an asynchronous clear from the synchronized reset.
+
+============  ==============================  ==============================
+Reset         Clears                          Keeps
+============  ==============================  ==============================
+core alone    estimates, filters, LFSRs,      configuration, AXI4-Lite port
+              chirp state, counters, stream   (writes are accepted)
+              output
+axil alone    configuration (to reset         every core state; the core
+              values), AXI4-Lite handshakes,  sees reset configuration from
+              responses in flight             the second core edge on
+both          all
+============  ==============================  ==============================
+
+While the core is in reset, ``m_axis_tvalid`` is low, and a read of a core
+register completes with ``SLVERR`` and zero data. While ``axil_clk`` logic
+is in reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` are low. A reset of the axil domain
+alone clears ``capture`` and the PN enables, so the core abandons the
+chirp in progress and stops PN, exactly as after such writes.
+
+Minimum length. Both clocks must run during reset. ``core_rst_n`` must be
+low for at least 4 ``core_clk`` cycles (25 ns) and ``axil_rst_n`` for at
+least 4 ``axil_clk`` cycles (50 ns). Two cycles pass the synchronizer, one
+clears the synchronous resets, and one is margin for the pin's own timing.
+The first access after a reset is accepted at the first ``axil_clk`` edge
+at which the domain is out of reset.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbp_1``). Chains are
+stitched by location after global placement, each within one clock
+domain, with at most 1,000 flops per chain. ``scan_en`` and ``scan_mode``
+are held high in the ``shift`` mode, which runs both clocks at 40 ns. Every
+register group with an enable is clocked through ``clock_gate`` around
+``sg13g2_slgcp_1``, whose test enable is ``scan_en``.
