@@ -1,0 +1,43 @@
+# Sign-off configuration of the level gaibandha_cal
+include = "signoff/gaibandha_cal.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/gaibandha_cal/synth/gaibandha_cal.v"
+def = "build/gaibandha_cal/final/gaibandha_cal.def"
+gds = "build/gaibandha_cal/final/gaibandha_cal.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gaibandha_cal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gaibandha_cal_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Reset pins enter their domains only through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset pin passes a two-flop synchronizer of its own clock for assertion and release"
+
+# In scan_mode the synchronizers are bypassed, so the pins drive the clears directly
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "scan shift holds scan_mode high, and reset_sync passes the pin straight through for test"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[power]
+workload = "test=workload"
