@@ -10,8 +10,8 @@ module reset_sync (
     logic stage_1;
     logic stage_2;
 
-    // The pin samples through D for both edges, so the domain enters and
-    // leaves reset on its own clock.
+    // Assertion passes through the flops as well as release, so the domain
+    // enters and leaves reset on an edge of its own clock.
     always_ff @(posedge clk) begin
         stage_1 <= rst_pin_n;
         stage_2 <= stage_1;
