@@ -137,7 +137,9 @@ estimates. With ``y`` after edge t:
 
 * ``eo = (y[0] + y[2]) - (y[1] + y[3])`` and
   ``eg = (|y[0]| + |y[2]|) - (|y[1]| + |y[3]|)``.
-* An 8-bit window counter ``win`` counts every edge from reset.
+* An 8-bit window counter ``win`` counts every edge from reset, so it
+  holds ``(t + 1) mod 256`` after edge t and the estimates move at edges
+  255, 511 and so on.
 * At edge t+1, if ``win`` after edge t is 255: when ``adapt_comb`` is 1,
   ``off <- sat24(off - sgn(acc_o + eo) * 2^(15 - offset_shift))`` and
   ``gain <- sat24(gain + sgn(acc_g + eg) * 2^(15 - gain_shift))``; in
@@ -155,9 +157,11 @@ The four C4 outputs of a cycle are the consecutive samples ``z[4t]`` to
 polyphase form as the 13-tap filter ``h = 1, 4, 10, 20, 31, 40, 44, 40,
 31, 20, 10, 4, 1`` (gain 256):
 
-``d(t) = sat14(rnd(sum over j = 0..12 of h[j] * z[4t + 3 - j], 8))``
+``sat14(rnd(sum over j = 0..12 of h[j] * z[4t + 3 - j], 8))``
 
-in the CIC register after edge t+2. Samples from before reset count as zero.
+in the CIC register after edge t+2. The canceller calls the CIC register
+after edge n ``d(n)``, so this sample is ``d(t+2)``. Samples from before
+reset count as zero.
 The output keeps the 14-bit format with LSB ``2^-9``.
 
 PN generator
@@ -171,8 +175,12 @@ enable ``pn_enable[c]`` and seed come from the register file. At each edge:
 * while it is 1: ``lfsr <- {lfsr[21:0], lfsr[22] ^ lfsr[17]}``, ``pn <-
   lfsr[22]``, ``act <- 1``.
 
-The LFSR loads the seed register directly, which can't hold zero, so the
-LFSR never locks. ``pn_out[c]`` is driven by the ``pn`` register, so it is
+The LFSR loads the ``PN_SEED`` register of the ``axil_clk`` domain
+directly, with no core copy in between, so the seed in effect at edge t is
+that register's value after edge t-1. The register can't hold zero, so the
+LFSR never locks, not even at edge 0, where the enable copy is still zero
+and the LFSR loads the programmed seed. A seed written at edge A is loaded
+from edge A+1. ``pn_out[c]`` is driven by the ``pn`` register, so it is
 low while the generator is disabled. A history shift register keeps ``pn``
 and ``act`` of the last 27 edges. We write ``P(t)`` for ``pn`` after edge t,
 taken as +1 for 1 and -1 for 0, and ``A(t)`` for ``act`` after edge t.
@@ -197,7 +205,8 @@ sent while the generator was enabled.
   ``r(n) >= 0``, else -1; and the update flag ``u(n)``, which is the active
   flag and ``adapt_lms`` in effect at edge n+4.
 * At edge n+5, if ``u(n)``: ``w[k] <- sat24(w[k] + s(n) * P(n - 11 - k) *
-  2^(23 - min(lms_shift, 23)))`` for every k, in one cycle.
+  2^(23 - min(lms_shift, 23)))`` for every k, in one cycle, with
+  ``lms_shift`` in effect at edge n+5.
 
 A sample therefore updates the taps with its own error 5 edges after it
 enters the filter at L1, counting the entry edge and the update edge (the
