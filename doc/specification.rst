@@ -294,7 +294,9 @@ buffer.
 Throughput. With ``m_axis_tready`` high, the readout issues one read every
 cycle, so all ``NUM_CHANNELS`` banks are read in ``NUM_CHANNELS * L``
 cycles out of the 8L cycles of a chirp, and no chirp of any length is
-dropped. For L of 16 or more, no chirp is dropped while
+dropped while the length stays the same. After a change to a shorter
+length the first chirps can still find the readout busy with the longer
+chirp before them, and are dropped. For L of 16 or more, no chirp is dropped while
 ``m_axis_tready`` is low for at most ``(7 - NUM_CHANNELS) * L`` cycles in
 every window of 8L cycles that starts at a hand-over. The remaining L
 cycles cover the read pipeline and the skid buffer.
