@@ -5,9 +5,9 @@ BUILD ?= build/$(DESIGN)
 CHECKS_DIR := build/checks
 PYTHON_EXE ?= python3
 
-.PHONY: checks tm2_spacing xcheck
+.PHONY: checks tm2_spacing xcheck reset_crossings
 
-checks: tm2_spacing xcheck
+checks: tm2_spacing xcheck reset_crossings
 
 # TopMetal2 spacing of wide lines (TM2.bR) on the final layout
 FINAL_GDS ?= $(BUILD)/final/$(DESIGN).gds
@@ -20,3 +20,14 @@ XCHECK_NETLIST ?=
 
 xcheck:
 	XCHECK_DIR=$(CHECKS_DIR)/xcheck scripts/xcheck_reset.sh $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST))
+
+# Registers read by the other clock domain carry no asynchronous clear
+CROSSING_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+
+reset_crossings:
+	@mkdir -p $(CHECKS_DIR)
+	DESIGN=$(DESIGN) NETLIST=$(CROSSING_NETLIST) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	    SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
+	    openroad -no_splash -no_init -threads 3 -exit scripts/check_reset_crossings.tcl \
+	    > $(CHECKS_DIR)/reset_crossings.log 2>&1; \
+	    status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/reset_crossings.log; exit $$status
