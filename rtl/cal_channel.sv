@@ -131,16 +131,24 @@ module cal_channel (
 
     // Residual strobe
     // The canceller's output register holds r(0) from edge 4 on, and the
-    // first halfband counts its even samples from there.
-    logic [4:0] residual_started;
+    // first halfband counts its even samples from there. The count stops at
+    // 5 after edge 4. A shift register of ones would equal the low code bits
+    // of the decode stages, and synthesis would merge them across units.
+    logic [2:0] residual_count;
+    logic       residual_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            residual_started <= '0;
-        end else begin
-            residual_started <= {residual_started[3:0], 1'b1};
-        end
-    end
+    assign residual_valid = residual_count == 3'd5;
+
+    gated_register #(
+        .WIDTH(3)
+    ) u_residual_count (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .enable (!residual_valid),
+        .d      (residual_count + 3'd1),
+        .q      (residual_count)
+    );
 
     // Halfbands
     logic        h1_valid;
@@ -157,7 +165,7 @@ module cal_channel (
         .clk      (clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .in_valid (residual_started[4]),
+        .in_valid (residual_valid),
         .in_data  (residual),
         .out_valid(h1_valid),
         .out_data (h1_data)
@@ -227,15 +235,20 @@ module cal_channel (
     end
 
     // The register is read from the axil_clk domain, so it is cleared
-    // through D and changes only on a core edge.
+    // through D and changes only on a core edge. The sign extension is
+    // wired from its top bit.
+    logic [23:0] read_register;
+
     /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_data <= '0;
+            read_register <= '0;
         end else begin
-            read_data <= {{8{read_value[23]}}, read_value};
+            read_register <= read_value;
         end
     end
     /* verilator lint_on SYNCASYNCNET */
+
+    assign read_data = {{8{read_register[23]}}, read_register};
 
 endmodule

@@ -26,17 +26,17 @@ module cic_decimator (
     // Phase sums, weights from h = 1 4 10 20 31 40 44 40 31 20 10 4 1
     logic signed [21:0] phase0;
     logic signed [21:0] phase1;
-    logic signed [21:0] phase2;
+    logic signed [20:0] phase2;
 
     assign phase0 = 22'(z3) + 22'(z2) * 22'sd4 + 22'(z1) * 22'sd10 + 22'(z0) * 22'sd20;
     assign phase1 = 22'(z3) * 22'sd31 + 22'(z2) * 22'sd40 + 22'(z1) * 22'sd44 + 22'(z0) * 22'sd40;
-    assign phase2 = 22'(z3) * 22'sd31 + 22'(z2) * 22'sd20 + 22'(z1) * 22'sd10 + 22'(z0) * 22'sd4;
+    assign phase2 = 21'(z3) * 21'sd31 + 21'(z2) * 21'sd20 + 21'(z1) * 21'sd10 + 21'(z0) * 21'sd4;
 
     // Transposed chain and rounding
     // The gain is 256, so the rounded sum of 14-bit samples stays within
     // 14 bits and needs no clamp.
     logic signed [13:0] chain3;
-    logic signed [21:0] chain2;
+    logic signed [20:0] chain2;
     logic signed [21:0] chain1;
     logic signed [13:0] rounded;
 
@@ -48,8 +48,8 @@ module cic_decimator (
             rounded <= '0;
         end else begin
             chain3 <= z3;
-            chain2 <= phase2 + 22'(chain3);
-            chain1 <= phase1 + chain2;
+            chain2 <= phase2 + 21'(chain3);
+            chain1 <= phase1 + 22'(chain2);
             rounded <= 14'((phase0 + chain1 + 22'sd128) >>> 8);
         end
     end

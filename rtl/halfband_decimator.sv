@@ -274,15 +274,16 @@ module halfband_decimator #(
     end
 
     // Output strobe, 4 edges after an even sample
-    logic [2:0] arrival;
+    // Phase 1 comes only in the cycle after an even sample.
+    logic [1:0] arrival;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arrival <= '0;
             out_valid <= 1'b0;
         end else begin
-            arrival <= {arrival[1:0], in_valid && phase == '0};
-            out_valid <= arrival[2];
+            arrival <= {arrival[0], phase == PHASE_BITS'(1)};
+            out_valid <= arrival[1];
         end
     end
 
@@ -322,7 +323,7 @@ module halfband_decimator #(
         .clk    (clk),
         .rst_n  (rst_n),
         .scan_en(scan_en),
-        .enable (arrival[2]),
+        .enable (arrival[1]),
         .d      (out_next),
         .q      (out_data)
     );

@@ -54,15 +54,16 @@ module interleave_combiner (
     // C2 byte products
     // The high byte is taken offset by 128, so the sum at C3 also holds
     // b * 2^15 and becomes b * (1 + gain) in one product. b then needs to
-    // go no further than C1.
+    // go no further than C1. The low product keeps only its bits from 2^8
+    // up, because the bits below can't carry into the rounding at C4.
     logic [7:0]         gain_high_byte;
     logic [7:0]         gain_low_byte;
     logic signed [13:0] c2_a0;
     logic signed [13:0] c2_a2;
-    logic signed [23:0] c2_high1;
-    logic signed [23:0] c2_high3;
-    logic signed [23:0] c2_low1;
-    logic signed [23:0] c2_low3;
+    logic signed [22:0] c2_high1;
+    logic signed [22:0] c2_high3;
+    logic signed [14:0] c2_low1;
+    logic signed [14:0] c2_low3;
 
     assign gain_high_byte = {~c1_gain[15], c1_gain[14:8]};
     assign gain_low_byte = c1_gain[7:0];
@@ -78,10 +79,10 @@ module interleave_combiner (
         end else begin
             c2_a0 <= c1_a0;
             c2_a2 <= c1_a2;
-            c2_high1 <= 24'(c1_b1) * 24'(signed'({1'b0, gain_high_byte}));
-            c2_high3 <= 24'(c1_b3) * 24'(signed'({1'b0, gain_high_byte}));
-            c2_low1 <= 24'(c1_b1) * 24'(signed'({1'b0, gain_low_byte}));
-            c2_low3 <= 24'(c1_b3) * 24'(signed'({1'b0, gain_low_byte}));
+            c2_high1 <= 23'(c1_b1) * 23'(signed'({1'b0, gain_high_byte}));
+            c2_high3 <= 23'(c1_b3) * 23'(signed'({1'b0, gain_high_byte}));
+            c2_low1 <= 15'((23'(c1_b1) * 23'(signed'({1'b0, gain_low_byte}))) >>> 8);
+            c2_low3 <= 15'((23'(c1_b3) * 23'(signed'({1'b0, gain_low_byte}))) >>> 8);
         end
     end
 
@@ -102,8 +103,8 @@ module interleave_combiner (
         end else begin
             c3_a0 <= c2_a0;
             c3_a2 <= c2_a2;
-            c3_scaled1 <= 17'(((31'(c2_high1) <<< 8) + 31'(c2_low1)) >>> 14);
-            c3_scaled3 <= 17'(((31'(c2_high3) <<< 8) + 31'(c2_low3)) >>> 14);
+            c3_scaled1 <= 17'((c2_high1 + 23'(c2_low1)) >>> 6);
+            c3_scaled3 <= 17'((c2_high3 + 23'(c2_low3)) >>> 6);
         end
     end
 
@@ -139,42 +140,52 @@ module interleave_combiner (
     assign error_offset_next = 16'(c3_a0) + 16'(c3_a2) - 16'(y1_next) - 16'(y3_next);
     assign error_gain_next = 16'(magnitude(c3_a0)) + 16'(magnitude(c3_a2)) - 16'(magnitude(y1_next)) - 16'(magnitude(y3_next));
 
+    // The two errors have equal parity, because v and |v| do, and so have
+    // their window sums. The gain side keeps its upper bits and takes bit 0
+    // from the offset side.
     logic signed [15:0] error_offset;
+    logic [15:1]        error_gain_high;
     logic signed [15:0] error_gain;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             y <= '0;
             error_offset <= '0;
-            error_gain <= '0;
+            error_gain_high <= '0;
         end else begin
             y <= {y3_next, c3_a2, y1_next, c3_a0};
             error_offset <= error_offset_next;
-            error_gain <= error_gain_next;
+            error_gain_high <= 15'(error_gain_next >>> 1);
         end
     end
 
+    assign error_gain = {error_gain_high, error_offset[0]};
+
     // Window accumulators
+    // A window sums 256 errors of at most 2^15 - 2 in size, so 24 bits
+    // can't overflow.
     logic [7:0]         window;
     logic               window_end;
-    logic signed [25:0] acc_offset;
-    logic signed [25:0] acc_gain;
-    logic signed [25:0] sum_offset;
-    logic signed [25:0] sum_gain;
+    logic signed [23:0] acc_offset;
+    logic [23:1]        acc_gain_high;
+    logic signed [23:0] acc_gain;
+    logic signed [23:0] sum_offset;
+    logic signed [23:0] sum_gain;
 
     assign window_end = window == 8'd255;
-    assign sum_offset = acc_offset + 26'(error_offset);
-    assign sum_gain = acc_gain + 26'(error_gain);
+    assign acc_gain = {acc_gain_high, acc_offset[0]};
+    assign sum_offset = acc_offset + 24'(error_offset);
+    assign sum_gain = acc_gain + 24'(error_gain);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window <= '0;
             acc_offset <= '0;
-            acc_gain <= '0;
+            acc_gain_high <= '0;
         end else begin
             window <= window + 8'd1;
             acc_offset <= window_end ? '0 : sum_offset;
-            acc_gain <= window_end ? '0 : sum_gain;
+            acc_gain_high <= window_end ? '0 : 23'(sum_gain >>> 1);
         end
     end
 
