@@ -14,6 +14,12 @@ module gated_register #(
 
     localparam int GATES = (WIDTH + 7) / 8;
 
+    // The gates open during reset, so that the clear reaches every flop at a
+    // clock edge even where a simulation starts with the reset already low.
+    logic open;
+
+    assign open = enable | !rst_n;
+
     for (genvar gate = 0; gate < GATES; gate++) begin : g_byte
         localparam int LOW = 8 * gate;
         localparam int HIGH = (LOW + 8 < WIDTH) ? LOW + 7 : WIDTH - 1;
@@ -23,7 +29,7 @@ module gated_register #(
 
         clock_gate u_clock_gate (
             .clk        (clk),
-            .enable     (enable),
+            .enable     (open),
             .test_enable(scan_en),
             .gated_clk  (gated_clk)
         );

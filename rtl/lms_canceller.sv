@@ -207,8 +207,9 @@ module lms_canceller (
     // A tap may change only at the update edge of a sample that entered L1
     // active 4 edges earlier, with adapt in effect at its L4 edge, and then
     // only by one step in the direction s * P or onto a saturation value.
-    // The checks also stay off while rst_n is still unknown, in the first
-    // edges before the pin has passed the synchronizer.
+    // The checks also stay off while rst_n is still unknown, and until the
+    // reset has been seen low at an edge, so that a run from a random start
+    // state is not judged before the reset has acted.
     function automatic logic signed [24:0] signed_step(logic [4:0] shift_value, logic down);
         logic signed [24:0] magnitude;
 
@@ -216,14 +217,22 @@ module lms_canceller (
         return down ? -magnitude : magnitude;
     endfunction
 
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst_n == 1'b0) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     for (genvar k = 0; k < TAPS; k++) begin : g_tap_check
         tap_update_timing : assert property (
-            @(posedge clk) disable iff (rst_n !== 1'b1)
+            @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
             weight[k] == $past(weight[k]) || ($past(l1_active, 4) && $past(adapt, 2))
         );
 
         tap_update_size : assert property (
-            @(posedge clk) disable iff (rst_n !== 1'b1)
+            @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
             weight[k] == $past(weight[k])
             || 25'(weight[k]) - 25'($past(weight[k])) == signed_step($past(shift), $past(residual[13]) ^ ~$past(l1_pn[k], 4))
             || (weight[k] == 24'sd8388607 && !($past(residual[13]) ^ ~$past(l1_pn[k], 4)))
