@@ -97,6 +97,9 @@ def centred_counts(counts, total):
 
 # Configuration
 
+# Channel count of the block as built (the RTL's NUM_CHANNELS)
+NUM_CHANNELS = 3
+
 class Config:
     """Configuration fields as one set of registers holds them."""
 
@@ -577,7 +580,7 @@ def stream_beats(words):
 class GaibandhaCal:
     """The whole block: registers, configuration copies, channels and chirp control."""
 
-    def __init__(self, channels=4):
+    def __init__(self, channels=NUM_CHANNELS):
         self.channel_count = channels
         self.registers = AxilRegisters(channels)
         self.reset_core()
@@ -690,7 +693,7 @@ def load_case(name):
     return case
 
 
-def run(stim, events, channels=4, on_edge=None, edges=None):
+def run(stim, events, channels=NUM_CHANNELS, on_edge=None, edges=None):
     """Replay stimulus and events through the model.
 
     Returns the model, pn_out after every edge, and a list of problems with the

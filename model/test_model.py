@@ -226,10 +226,10 @@ def test_register_file_strobes_errors_and_zero_seed():
     assert registers.write(gm.ADDRESS_PN_SEED + 8, 0, 0x1)
     assert registers.read(gm.ADDRESS_PN_SEED + 8) == 0x000001
 
-    model = gm.GaibandhaCal(4)
+    model = gm.GaibandhaCal(gm.NUM_CHANNELS)
     for address in (0x01C, 0x47C, 0x4BC, 0x4C8, 0x800, 0xFFC):
         assert model.read(address) == (0, False), "read of 0x%03x answered OKAY" % address
-    assert model.read(0x4C4 + 0x300) == (0, True)
+    assert model.read(0x4C4 + 0x100 * (gm.NUM_CHANNELS - 1)) == (0, True)
 
 
 # Register model against a direct evaluation of the formulas

@@ -1,7 +1,7 @@
 // Gaibandha-CAL top level
 
 module gaibandha_cal #(
-    parameter int NUM_CHANNELS = 4,
+    parameter int NUM_CHANNELS = 3,
     parameter int SCAN_CHAINS = 16
 ) (
     input  logic                       core_clk,
