@@ -1,0 +1,95 @@
+# Floorplan stage: outline, tracks, macros, pins, scan flops and power grid
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/setup.tcl
+set stage_dir $::env(STAGE_DIR)
+
+# Synthesized area
+set cell_area 0.0
+set sram_area 0.0
+set sram_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+        incr sram_count
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Cells per unit
+# Channel indices are folded, so each unit counts over all channels.
+set units {}
+foreach inst [$block getInsts] {
+    set path [split [regsub -all {\[[0-9]+\]} [string map {\\ ""} [$inst getName]] {[*]}] .]
+    for {set depth 1} {$depth < min([llength $path], 4)} {incr depth} {
+        dict incr units [join [lrange $path 0 $depth-1] .]
+    }
+    if {[llength $path] == 1} {
+        dict incr units "(top level)"
+    }
+    dict incr units "(all)"
+}
+set unit_file [open $stage_dir/units.txt w]
+foreach unit [lsort [dict keys $units]] {
+    puts $unit_file [format "%8d  %s" [dict get $units $unit] $unit]
+}
+close $unit_file
+
+# Core outline
+# The height is rounded to whole rows and the width to whole sites, so the core comes out a
+# little over the exact figure.
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $site] ne "NULL"} {
+        set site_master [$lib findSite $site]
+    }
+}
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+set core_target [expr {($cell_area + $sram_area) / $core_utilization}]
+set core_height [expr {ceil(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+foreach layer $track_layers {
+    make_tracks $layer -x_pitch $track_pitch_x -y_pitch $track_pitch_y
+}
+set_routing_layers -signal $signal_layers
+
+set summary [open $stage_dir/floorplan.txt w]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "sram_area_um2 %.1f" $sram_area]
+puts $summary "sram_count $sram_count"
+puts $summary [format "core_um %.2f %.2f" $core_width $core_height]
+puts $summary [format "die_um %.2f %.2f" $die_width $die_height]
+puts $summary [format "core_aspect %.4f" [expr {$core_width / $core_height}]]
+puts $summary [format "utilization %.4f" [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]]
+
+# Macros, pins, scan flops and power grid
+source [file dirname [info script]]/macros.tcl
+source [file dirname [info script]]/pins.tcl
+source [file dirname [info script]]/scan.tcl
+swap_scan_flops
+source [file dirname [info script]]/pdn.tcl
+
+# Area after the scan swap
+set scan_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set scan_area [expr {$scan_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+puts $summary [format "cell_area_scan_um2 %.1f" $scan_area]
+puts $summary [format "utilization_scan %.4f" [expr {($scan_area + $sram_area) / ($core_width * $core_height)}]]
+close $summary
+
+write_db $stage_dir/$::env(DESIGN).odb
+write_def $stage_dir/$::env(DESIGN).def

@@ -1,0 +1,81 @@
+# Placement stage: channel regions, global placement, scan stitching, repair and legalization
+
+source [file dirname [info script]]/settings.tcl
+set start_db $::env(START_DB)
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+set_routing_layers -signal $signal_layers
+set stage_dir $::env(STAGE_DIR)
+set summary [open $stage_dir/place.txt w]
+
+# Channel regions
+# Each channel's cells are held in its own column below the SRAM band during global
+# placement. The regions leave a gap between columns for the shared logic, and cells of no
+# channel are kept out of them.
+set core [$block getCoreArea]
+set sram_bottom [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set members {}
+foreach inst [$block getInsts] {
+    if {[regexp $channel_pattern [string map {\\ ""} [$inst getName]] -> channel]} {
+        dict lappend members $channel $inst
+    }
+}
+set channel_count [dict size $members]
+set column_width [expr {([$core xMax] - [$core xMin]) / double($channel_count)}]
+set gap [expr {round($region_gap * $dbu / 2)}]
+dict for {channel insts} $members {
+    set left [expr {round([$core xMin] + $channel * $column_width) + ($channel > 0 ? $gap : 0)}]
+    set right [expr {round([$core xMin] + ($channel + 1) * $column_width) - ($channel < $channel_count - 1 ? $gap : 0)}]
+    set top [expr {$sram_bottom - round($sram_halo * $dbu) - $gap}]
+    set region [odb::dbRegion_create $block "channel_$channel"]
+    odb::dbBox_create $region $left [$core yMin] $right $top
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region "channel_$channel"]
+    set area 0.0
+    foreach inst $insts {
+        $group addInst $inst
+        set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+    puts $summary [format "region %d %.2f %.2f %.2f %.2f cells %d density %.3f" $channel [expr {$left / double($dbu)}] \
+        [expr {[$core yMin] / double($dbu)}] [expr {$right / double($dbu)}] [expr {$top / double($dbu)}] \
+        [llength $insts] [expr {$area / (($right - $left) * double($top - [$core yMin]))}]]
+}
+
+# Global placement
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# The regions are released once the channels have their columns. The configuration
+# registers of the core drive all four columns, and with the regions in place their buffer
+# trees could only run through the gaps between them. Legalization moves cells only
+# locally, so the channels stay in their columns.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
+# Scan chains by location
+stitch_scan_chains
+
+# Repair at the slow corner
+# scan_en is held by case analysis in functional mode, so its net is buffered on request.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+
+# Legalization
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+source [file dirname [info script]]/report.tcl
+close $summary
+
+write_db $stage_dir/$::env(DESIGN).odb
+write_def $stage_dir/$::env(DESIGN).def

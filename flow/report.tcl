@@ -1,0 +1,67 @@
+# Timing and area reports of a stage
+
+set reports $stage_dir/reports
+file mkdir $reports
+
+# Setup by clock
+# Each clock is its own path group. TNS sums the worst path of every failing endpoint.
+foreach clock {core_clk axil_clk} {
+    with_output_to_variable ends {
+        report_checks -path_delay max -path_group $clock -format end -group_path_count 1000000 -slack_max 0
+    }
+    set tns 0.0
+    set failing 0
+    foreach line [split $ends \n] {
+        if {[regexp {(-[0-9.]+) \(VIOLATED\)\s*$} $line -> slack]} {
+            set tns [expr {$tns + $slack}]
+            incr failing
+        }
+    }
+    with_output_to_variable worst {
+        report_checks -path_delay max -path_group $clock -format slack_only
+    }
+    regexp {(-?[0-9.]+)\s*$} [string trim $worst] -> wns
+    puts $summary [format "setup %s wns %.3f tns %.3f failing %d" $clock $wns $tns $failing]
+    report_checks -path_delay max -path_group $clock -group_path_count 20 -fields {fanout capacitance slew} \
+        -digits 3 > $reports/setup_$clock.txt
+}
+report_wns > $reports/wns.txt
+report_tns > $reports/tns.txt
+
+# SRAM read paths
+# From the SRAM clock through A_DOUT to the capture flops, SRAM by SRAM.
+set read_report [open $reports/sram_read.txt w]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ A_DOUT*"]
+    with_output_to_variable slack {
+        report_checks -path_delay max -through $pins -format slack_only
+    }
+    regexp {(-?[0-9.]+)\s*$} [string trim $slack] -> slack
+    puts $read_report [format "%8.3f  %s" $slack [$inst getName]]
+    puts $summary [format "sram_read %.3f %s" $slack [$inst getName]]
+}
+close $read_report
+report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -group_path_count 4 \
+    -fields {fanout capacitance slew} -digits 3 >> $reports/sram_read.txt
+
+# LMS weight update paths
+# From each copy of the error sign that feeds the taps to the tap registers.
+set lms_report [open $reports/lms_update.txt w]
+foreach copy {sign_copy_0 sign_copy_1 sign_copy_2 sign_copy_3} {
+    foreach cell [get_cells -hierarchical *.$copy*] {
+        with_output_to_variable slack {
+            report_checks -path_delay max -from $cell -format slack_only
+        }
+        regexp {(-?[0-9.]+)\s*$} [string trim $slack] -> slack
+        puts $lms_report [format "%8.3f  %s" $slack [get_full_name $cell]]
+        puts $summary [format "lms_update %.3f %s" $slack [get_full_name $cell]]
+    }
+}
+close $lms_report
+report_checks -path_delay max -from [get_cells -hierarchical *.sign_copy_*] -group_path_count 4 \
+    -fields {fanout capacitance slew} -digits 3 >> $reports/lms_update.txt
+
+# Area and placement
+report_design_area > $reports/area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
