@@ -3,6 +3,17 @@
 set reports $stage_dir/reports
 file mkdir $reports
 
+# Worst setup slack of the paths that the options select; a report without one is an error
+proc worst_setup {args} {
+    with_output_to_variable text {
+        report_checks -path_delay max -format slack_only {*}$args
+    }
+    if {![regexp {(-?[0-9]+\.[0-9]+)\s*$} [string trim $text] -> slack]} {
+        error "no setup slack for $args"
+    }
+    return $slack
+}
+
 # Setup by clock
 # Each clock is its own path group. TNS sums the worst path of every failing endpoint.
 foreach clock {core_clk axil_clk} {
@@ -17,10 +28,7 @@ foreach clock {core_clk axil_clk} {
             incr failing
         }
     }
-    with_output_to_variable worst {
-        report_checks -path_delay max -path_group $clock -format slack_only
-    }
-    regexp {(-?[0-9.]+)\s*$} [string trim $worst] -> wns
+    set wns [worst_setup -path_group $clock]
     puts $summary [format "setup %s wns %.3f tns %.3f failing %d" $clock $wns $tns $failing]
     report_checks -path_delay max -path_group $clock -group_path_count 20 -fields {fanout capacitance slew} \
         -digits 3 > $reports/setup_$clock.txt
@@ -31,15 +39,16 @@ report_tns > $reports/tns.txt
 # SRAM read paths
 # From the SRAM clock through A_DOUT to the capture flops, SRAM by SRAM.
 set read_report [open $reports/sram_read.txt w]
+set sram_paths 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
-    set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ A_DOUT*"]
-    with_output_to_variable slack {
-        report_checks -path_delay max -through $pins -format slack_only
-    }
-    regexp {(-?[0-9.]+)\s*$} [string trim $slack] -> slack
+    set slack [worst_setup -through [get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ A_DOUT*"]]
     puts $read_report [format "%8.3f  %s" $slack [$inst getName]]
     puts $summary [format "sram_read %.3f %s" $slack [$inst getName]]
+    incr sram_paths
+}
+if {!$sram_paths} {
+    error "no SRAM read path"
 }
 close $read_report
 report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -group_path_count 4 \
@@ -48,15 +57,17 @@ report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -group
 # LMS weight update paths
 # From each copy of the error sign that feeds the taps to the tap registers.
 set lms_report [open $reports/lms_update.txt w]
+set sign_copies 0
 foreach copy {sign_copy_0 sign_copy_1 sign_copy_2 sign_copy_3} {
     foreach cell [get_cells -hierarchical *.$copy*] {
-        with_output_to_variable slack {
-            report_checks -path_delay max -from $cell -format slack_only
-        }
-        regexp {(-?[0-9.]+)\s*$} [string trim $slack] -> slack
+        set slack [worst_setup -from $cell]
         puts $lms_report [format "%8.3f  %s" $slack [get_full_name $cell]]
         puts $summary [format "lms_update %.3f %s" $slack [get_full_name $cell]]
+        incr sign_copies
     }
+}
+if {$sign_copies < 4} {
+    error "$sign_copies copies of the LMS error sign"
 }
 close $lms_report
 report_checks -path_delay max -from [get_cells -hierarchical *.sign_copy_*] -group_path_count 4 \
