@@ -5,9 +5,9 @@ BUILD ?= build/$(DESIGN)
 CHECKS_DIR := build/checks
 PYTHON_EXE ?= python3
 
-.PHONY: checks tm2_spacing xcheck reset_crossings
+.PHONY: checks tm2_spacing xcheck reset_crossings clock_report
 
-checks: tm2_spacing xcheck reset_crossings
+checks: tm2_spacing xcheck reset_crossings clock_report
 
 # TopMetal2 spacing of wide lines (TM2.bR) on the final layout
 FINAL_GDS ?= $(BUILD)/final/$(DESIGN).gds
@@ -31,3 +31,22 @@ reset_crossings:
 	    openroad -no_splash -no_init -threads 3 -exit scripts/check_reset_crossings.tcl \
 	    > $(CHECKS_DIR)/reset_crossings.log 2>&1; \
 	    status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/reset_crossings.log; exit $$status
+
+# Clock tree insertion delay, skew and slew of a layout in both modes, at both corners
+CLOCK_DEF ?= $(BUILD)/final/$(DESIGN).def
+CLOCK_SPEF ?= $(BUILD)/final/$(DESIGN).spef
+SLOW_SPEF ?= $(CLOCK_SPEF)
+FAST_SPEF ?= $(CLOCK_SPEF)
+FAST_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST_LIB ?= $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+CLOCK_MODES ?= func constraints/$(DESIGN)_func.sdc shift constraints/$(DESIGN)_shift.sdc
+
+clock_report:
+	@mkdir -p $(CHECKS_DIR)
+	DESIGN=$(DESIGN) DEF=$(CLOCK_DEF) SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) MODES="$(CLOCK_MODES)" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) \
+	    SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) FAST_LIB=$(FAST_LIB) SRAM_FAST_LIB=$(SRAM_FAST_LIB) \
+	    openroad -no_splash -no_init -threads 3 -exit scripts/clock_report.tcl \
+	    > $(CHECKS_DIR)/clock_report.log 2>&1; \
+	    status=$$?; grep -v -e '^\[INFO' -e '^\[WARNING ORD-2056' -e '^  sg13g2_' -e '^  RM_' \
+	    $(CHECKS_DIR)/clock_report.log; exit $$status
