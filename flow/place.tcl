@@ -66,7 +66,7 @@ stitch_scan_chains
 # scan_en is held by case analysis in functional mode, so its net is buffered on request.
 estimate_parasitics -placement
 repair_design -case_ports
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Legalization
 detailed_placement

@@ -70,3 +70,7 @@ set channel_pattern {^g_channel\[([0-9]+)\]\.u_channel\.}
 set region_gap 20.0
 set place_density 0.72
 set place_seed 1
+
+# Repair aims past zero slack, to leave room for the skew of the clock tree and the derate
+# on its branches that two registers don't share.
+set setup_margin 0.25
