@@ -3,7 +3,7 @@ module gaibandha_cal_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int NUM_CHANNELS = 4;
+  localparam int NUM_CHANNELS = 3;
   localparam int SCAN_CHAINS = 16;
   localparam int SELECT_BITS = 60 * NUM_CHANNELS;
   localparam int NUM_CONFIG = 3 + NUM_CHANNELS;
@@ -115,6 +115,9 @@ module gaibandha_cal_tb;
   string case_name = "";
   real period_ns = 6.25;
   int ready_mode = 0;
+  int ready_window = 256;
+  int ready_stretch = 0;
+  int ready_spread = 0;
   bit drops_required = 1'b0;
   bit measure_throughput = 1'b0;
   int watchdog_edges = 0;
@@ -334,7 +337,11 @@ module gaibandha_cal_tb;
     case_edges = 0;
     while (case_edges < MAX_EDGES && stim_mem[case_edges][SELECT_BITS+3:SELECT_BITS] == 4'h0) case_edges++;
     count = 0;
-    while (count < MAX_EDGES && pn_mem[count] != 8'hFF) count++;
+    while (count < MAX_EDGES && pn_mem[count] != 8'hFF) begin
+      if (pn_mem[count] >= 8'(1 << NUM_CHANNELS))
+        fail($sformatf("%spn.hex line %0d has more than %0d channels", folder, count, NUM_CHANNELS));
+      count++;
+    end
     if (case_edges == 0 || case_edges >= MAX_EDGES)
       fail($sformatf("%sstim.hex is missing, empty or longer than %0d edges", folder, MAX_EDGES - 1));
     if (count != case_edges)
@@ -444,9 +451,9 @@ module gaibandha_cal_tb;
     int phase;
     case (ready_mode)
       1: begin
-        // 96 low cycles in every 256: one stretch of 48, then every fourth cycle
-        phase = (edge_count + 1) % 256;
-        return !(phase < 48 || (phase < 240 && phase % 4 == 3));
+        // (7 - N) * L low cycles in every 8L: half in one stretch, half on every other cycle after it
+        phase = (edge_count + 1) % ready_window;
+        return !(phase < ready_stretch || (phase < ready_stretch + 2 * ready_spread && phase % 2 == 1));
       end
       2: return !(segment_edge >= 1500 && segment_edge < 5500);
       default: return 1'b1;
@@ -1450,28 +1457,31 @@ module gaibandha_cal_tb;
       end
       "reset_min": case_name = "workload";
       "registers", "chirp_length", "saturation", "pn_toggle", "combiner", "reset_axil": ;
-      default: begin
-        fail($sformatf("unknown run +test=%s", test_name));
-        finish_run();
-      end
+      default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
     for (int i = 0; i < NUM_CONFIG; i++) begin
       shadow[i] = reset_value(i);
       shadow_before[i] = reset_value(i);
       shadow_edge[i] = 0;
     end
-    load_case(case_name);
+    if (error_count == 0) load_case(case_name);
     watchdog_edges = 3 * case_edges + 30000;
-    if (error_count > 0) finish_run();
-
-    @(negedge core_clk);
-    prologue();
-    case (test_name)
-      "registers": run_registers();
-      "reset_core": run_reset_core();
-      "reset_min": run_reset_min();
-      default: run_standard();
-    endcase
+    if (ready_mode == 1) begin
+      ready_window = 8 * chirp_length[0];
+      ready_stretch = (7 - NUM_CHANNELS) * chirp_length[0] / 2;
+      ready_spread = (7 - NUM_CHANNELS) * chirp_length[0] - ready_stretch;
+      $display("m_axis_tready low for %0d of every %0d cycles", ready_stretch + ready_spread, ready_window);
+    end
+    if (error_count == 0) begin
+      @(negedge core_clk);
+      prologue();
+      case (test_name)
+        "registers": run_registers();
+        "reset_core": run_reset_core();
+        "reset_min": run_reset_min();
+        default: run_standard();
+      endcase
+    end
     finish_run();
   end
 
