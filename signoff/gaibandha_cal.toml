@@ -16,6 +16,38 @@ sdc = ["constraints/gaibandha_cal_func.sdc"]
 name = "shift"
 sdc = ["constraints/gaibandha_cal_shift.sdc"]
 
+# Scan ports, which the specification budgets only through the shift period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Functional ports keep their functional budgets in shift mode
+[[timing.port]]
+name = ["mod_sel*", "pn_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
