@@ -5,18 +5,36 @@ source [file dirname [info script]]/setup.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # Synthesized area
+# Cells count at their Liberty area, and every flop already at the area of the scan flop
+# that replaces it after the floorplan, so the outline is fixed by the netlist.
+proc liberty_area {name} {
+    return [get_property [lindex [get_lib_cells */$name] 0] area]
+}
+set scan_flop_area [liberty_area $scan_flop]
 set cell_area 0.0
+set swapped_area 0.0
 set sram_area 0.0
 set sram_count 0
+set flop_count 0
+set master_area {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set name [$master getName]
+    if {![dict exists $master_area $name]} {
+        dict set master_area $name [liberty_area $name]
+    }
+    set area [dict get $master_area $name]
     if {[$master isBlock]} {
         set sram_area [expr {$sram_area + $area}]
         incr sram_count
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+        continue
     }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL" && [$master findMTerm SCD] eq "NULL"} {
+        set area $scan_flop_area
+        incr flop_count
+    }
+    set swapped_area [expr {$swapped_area + $area}]
 }
 
 # Cells per unit
@@ -48,7 +66,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set core_target [expr {($cell_area + $sram_area) / $core_utilization}]
+set core_target [expr {($swapped_area + $sram_area) / $core_utilization}]
 set core_height [expr {ceil(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -65,12 +83,14 @@ set_routing_layers -signal $signal_layers
 
 set summary [open $stage_dir/floorplan.txt w]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "cell_area_swapped_um2 %.1f" $swapped_area]
+puts $summary "flops_to_swap $flop_count"
 puts $summary [format "sram_area_um2 %.1f" $sram_area]
 puts $summary "sram_count $sram_count"
 puts $summary [format "core_um %.2f %.2f" $core_width $core_height]
 puts $summary [format "die_um %.2f %.2f" $die_width $die_height]
 puts $summary [format "core_aspect %.4f" [expr {$core_width / $core_height}]]
-puts $summary [format "utilization %.4f" [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]]
+puts $summary [format "utilization %.4f" [expr {($swapped_area + $sram_area) / ($core_width * $core_height)}]]
 
 # Macros, pins, scan flops and power grid
 source [file dirname [info script]]/macros.tcl

@@ -46,6 +46,59 @@ dict for {channel insts} $members {
         [llength $insts] [expr {$area / (($right - $left) * double($top - [$core yMin]))}]]
 }
 
+# Read capture flops
+# The flop that takes each A_DOUT bit stands at its pin, in the first two rows clear of the
+# halo, odd bits one row further out. Its D net is held as it is, so that no repair puts a
+# buffer or inverter in front of it.
+proc row_at {x y} {
+    global block
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+            return $row
+        }
+    }
+    error "no row at $x $y"
+}
+
+set row_site [[lindex [$block getRows] 0] getSite]
+set row_pitch [$row_site getHeight]
+set site_pitch [$row_site getWidth]
+set halo_pin_side [expr {round($sram_halo_pin_side * $dbu)}]
+set captures {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    set pins_up [expr {[$inst getOrient] eq "MX"}]
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^A_DOUT\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+        set net [$iterm getNet]
+        set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+            error "A_DOUT\[$bit\] of [$inst getName] does not feed exactly one flop"
+        }
+        set flop [[lindex $loads 0] getInst]
+        $net setDoNotTouch 1
+
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set width [[$flop getMaster] getWidth]
+        set x [expr {[$core xMin] + round(($pin_x - $width / 2.0 - [$core xMin]) / $site_pitch) * $site_pitch}]
+        set offset [expr {$bit % 2}]
+        if {$pins_up} {
+            set first [expr {[$core yMin] + int(ceil(double([$box yMax] + $halo_pin_side - [$core yMin]) / $row_pitch)) * $row_pitch}]
+            set y [expr {$first + $offset * $row_pitch}]
+        } else {
+            set last [expr {[$core yMin] + int(floor(double([$box yMin] - $halo_pin_side - [$core yMin]) / $row_pitch)) * $row_pitch}]
+            set y [expr {$last - (1 + $offset) * $row_pitch}]
+        }
+        $flop setOrient [[row_at $x $y] getOrient]
+        $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
+        lappend captures $flop
+    }
+}
+puts $summary "capture_flops [llength $captures]"
+
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
@@ -57,6 +110,9 @@ foreach group [$block getGroups] {
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
+}
+foreach flop $captures {
+    $flop setPlacementStatus PLACED
 }
 
 # Scan chains by location

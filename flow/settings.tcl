@@ -13,8 +13,8 @@ set rc_script $platform_dir/setRC.tcl
 set site CoreSite
 
 # Floorplan
-# The core holds the synthesized cells and the SRAMs at 63 %, as a rectangle 1.25 times as
-# wide as it is high. The die leaves a margin for the pins of whole sites and rows.
+# The core holds the synthesized cells, each flop already counted as the scan flop that
+# replaces it, and the SRAMs at 63 %, as a rectangle 1.25 times as wide as it is high. The die leaves a margin for the pins of whole sites and rows.
 set core_utilization 0.63
 set core_aspect 1.25
 set core_margin_x 10.08

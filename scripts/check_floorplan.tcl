@@ -68,19 +68,31 @@ if {![near [um [expr {$core_left - [$die xMin]}]] $core_margin_x 0.01] || ![near
 }
 
 # Utilization at the floorplan
-# The synthesized netlist gives the cells before scan and repair.
+# The synthesized netlist gives the cells before scan and repair. Each of its flops counts
+# at the area of the scan flop that replaces it, since the outline is derived for the
+# design as it is placed.
 set masters {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
         dict set masters [$master getName] [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL" && [$master findMTerm SCD] eq "NULL"} {
+            dict set plain_flops [$master getName] 1
+        }
     }
 }
+set scan_flop_area [dict get $masters $scan_flop]
 set netlist [open $::env(NETLIST)]
 set synthesized_area 0.0
 set synthesized_cells 0
+set synthesized_flops 0
 while {[gets $netlist line] >= 0} {
     if {[regexp {^\s*([A-Za-z]\w*)\s+\\?\S+\s*\($} $line -> cell] && [dict exists $masters $cell]} {
-        set synthesized_area [expr {$synthesized_area + [dict get $masters $cell]}]
+        if {[dict exists $plain_flops $cell]} {
+            set synthesized_area [expr {$synthesized_area + $scan_flop_area}]
+            incr synthesized_flops
+        } else {
+            set synthesized_area [expr {$synthesized_area + [dict get $masters $cell]}]
+        }
         incr synthesized_cells
     }
 }
@@ -88,9 +100,13 @@ close $netlist
 if {!$synthesized_cells} {
     fail "the netlist holds no cell of the kit"
 }
+if {!$synthesized_flops} {
+    fail "the netlist holds no flop to swap for a scan flop"
+}
 set utilization [expr {$synthesized_area / ($core_width * $core_height)}]
 if {[near $utilization $core_utilization 0.01]} {
-    pass [format "utilization at the floorplan %.3f (%d cells and SRAMs)" $utilization $synthesized_cells]
+    pass [format "utilization at the floorplan %.3f (%d cells and SRAMs, %d flops at scan flop area)" \
+        $utilization $synthesized_cells $synthesized_flops]
 } else {
     fail [format "utilization at the floorplan %.3f, not %.2f" $utilization $core_utilization]
 }
@@ -173,6 +189,49 @@ if {[llength [lsort -unique $lower_y]] != 1 || [llength [lsort -unique $upper_y]
     } else {
         pass [format "SRAMs in two rows, pins facing a channel of %.1f um" $channel_height]
     }
+}
+
+# Read capture flops
+# Every A_DOUT bit goes straight to the D pin of one flop, which stands within a few rows of
+# the pin.
+set capture_reach [expr {round(25.0 * $dbu)}]
+set far_captures 0
+set captures 0
+foreach entry $sram_boxes {
+    set inst [lindex $entry 0]
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        set load [lindex $loads 0]
+        if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D" || [[[$load getInst] getMaster] findMTerm CLK] eq "NULL"} {
+            incr far_captures
+            if {$far_captures <= 5} {
+                fail "[[$iterm getMTerm] getName] of [$inst getName] does not go straight to one flop"
+            }
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lassign [$load getAvgXY] found flop_x flop_y
+        if {abs($pin_x - $flop_x) + abs($pin_y - $flop_y) > $capture_reach} {
+            incr far_captures
+            if {$far_captures <= 5} {
+                fail "capture flop [[$load getInst] getName] stands [format %.1f [um [expr {abs($pin_x - $flop_x) + abs($pin_y - $flop_y)}]]] um from its pin"
+            }
+        }
+        incr captures
+    }
+}
+if {$far_captures} {
+    fail "$far_captures read data bits are not captured at their pins"
+} elseif {$captures} {
+    pass "$captures read capture flops at their A_DOUT pins"
+} else {
+    fail "no read capture flops"
 }
 
 # Keep-outs
