@@ -118,6 +118,8 @@ module gaibandha_cal_tb;
   int ready_window = 256;
   int ready_stretch = 0;
   int ready_spread = 0;
+  int ready_step = 3;
+  int ready_start = 0;
   bit drops_required = 1'b0;
   bit measure_throughput = 1'b0;
   int watchdog_edges = 0;
@@ -194,6 +196,7 @@ module gaibandha_cal_tb;
   // tallies
   int error_count = 0;
   int beat_count = 0;
+  int stall_count = 0;
   int write_count = 0;
   int read_count = 0;
   int aborted_count = 0;
@@ -451,9 +454,12 @@ module gaibandha_cal_tb;
     int phase;
     case (ready_mode)
       1: begin
-        // (7 - N) * L low cycles in every 8L: half in one stretch, half on every other cycle after it
-        phase = (edge_count + 1) % ready_window;
-        return !(phase < ready_stretch || (phase < ready_stretch + 2 * ready_spread && phase % 2 == 1));
+        // (7 - N) * L low cycles in every 8L from the edge after each hand-over: half in one stretch right
+        // away, half on every third cycle after it, out of step with the two cycles of a beat
+        phase = ((segment_edge - ready_start) % ready_window + ready_window) % ready_window;
+        if (phase < ready_stretch) return 1'b0;
+        phase = phase - ready_stretch;
+        return !(phase < ready_step * ready_spread && phase % ready_step == ready_step - 1);
       end
       2: return !(segment_edge >= 1500 && segment_edge < 5500);
       default: return 1'b1;
@@ -657,6 +663,7 @@ module gaibandha_cal_tb;
     if (core_running() && m_axis_tvalid === 1'b1 && next_ready)
       take_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tdest, edge_count + 1);
     stalled = core_running() && m_axis_tvalid === 1'b1 && !next_ready;
+    if (stalled) stall_count++;
     held_data = m_axis_tdata;
     held_keep = m_axis_tkeep;
     held_last = m_axis_tlast;
@@ -1098,9 +1105,9 @@ module gaibandha_cal_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    $display("SUMMARY run %s: %0d edges, %0d beats, %0d sample words, %0d chirps, %0d pn_out checks, %0d writes, %0d reads, %0d cut off by reset, %0d failures",
-             test_name, edge_count, beat_count, sample_words, chirps_delivered, pn_checked, write_count, read_count,
-             aborted_count, error_count);
+    $display("SUMMARY run %s: %0d edges, %0d beats, %0d stalled beat cycles, %0d sample words, %0d chirps, %0d pn_out checks, %0d writes, %0d reads, %0d cut off by reset, %0d failures",
+             test_name, edge_count, beat_count, stall_count, sample_words, chirps_delivered, pn_checked, write_count,
+             read_count, aborted_count, error_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1470,6 +1477,8 @@ module gaibandha_cal_tb;
       ready_window = 8 * chirp_length[0];
       ready_stretch = (7 - NUM_CHANNELS) * chirp_length[0] / 2;
       ready_spread = (7 - NUM_CHANNELS) * chirp_length[0] - ready_stretch;
+      if (ready_stretch + ready_step * ready_spread > ready_window) ready_step = 2;
+      ready_start = chirp_done[0] + 1;
       $display("m_axis_tready low for %0d of every %0d cycles", ready_stretch + ready_spread, ready_window);
     end
     if (error_count == 0) begin
