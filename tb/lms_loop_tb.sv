@@ -141,7 +141,7 @@ module lms_loop_tb;
       $display("sample %0d entered L1 at edge %0d, its update was at edge %0d", marker_sample[m],
                marker_sample[m] + 1, marker_update[m]);
     end
-    $display("FIGURE lms_loop_latency %0d", latency);
+    if (markers_seen == MARKERS) $display("FIGURE lms_loop_latency %0d", latency);
     if (latency > max_latency)
       fail($sformatf("loop latency %0d edges is over the bound of %0d", latency, max_latency));
     $display("SUMMARY run lms_loop: %0d tap updates, %0d failures", updates, error_count);
