@@ -145,7 +145,7 @@ module gaibandha_cal_tb;
   logic [31:0] event_data [MAX_EVENTS];
   int first_event_edge = 0;
 
-  // clocks, edge count and the reset synchronizers as the specification describes them
+  // clocks, edge count and an image of the two reset synchronizers
   int edge_count = 0;
   logic [1:0] core_sync = 2'b00;
   logic [1:0] axil_sync = 2'b00;
@@ -161,6 +161,7 @@ module gaibandha_cal_tb;
   int pn_model_until = FAR;
   int pn_zero_from = FAR;
   bit expect_quiet = 1'b0;
+  bit scan_reset_active = 1'b0;
   int replay_threads = 0;
 
   // configuration as written, with the value before the last change for reads that meet a write
@@ -623,7 +624,7 @@ module gaibandha_cal_tb;
       fail($sformatf("unknown value on scan_out after reset: %b", scan_out));
     end
 
-    if (axil_in_reset() &&
+    if (axil_in_reset() && !scan_reset_active &&
         (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
          s_axil_rvalid !== 1'b0))
       fail($sformatf("AXI4-Lite handshake high while the axil_clk logic is in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
@@ -633,7 +634,7 @@ module gaibandha_cal_tb;
       if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high while the core is in reset");
       if (pn_out !== '0) fail($sformatf("pn_out is %b while the core is in reset", pn_out));
       reset_stream();
-    end else if (core_running()) begin
+    end else if (core_running() && !scan_reset_active) begin
       if (expect_quiet) begin
         if (pn_out !== '0) fail($sformatf("pn_out is %b with PN disabled by the reset configuration", pn_out));
       end else if (segment_live) begin
@@ -660,9 +661,9 @@ module gaibandha_cal_tb;
     next_ready = ready_for(t + 1);
     m_axis_tready = next_ready;
 
-    if (core_running() && m_axis_tvalid === 1'b1 && next_ready)
+    if (core_running() && !scan_reset_active && m_axis_tvalid === 1'b1 && next_ready)
       take_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tdest, edge_count + 1);
-    stalled = core_running() && m_axis_tvalid === 1'b1 && !next_ready;
+    stalled = core_running() && !scan_reset_active && m_axis_tvalid === 1'b1 && !next_ready;
     if (stalled) stall_count++;
     held_data = m_axis_tdata;
     held_keep = m_axis_tkeep;
@@ -1288,19 +1289,18 @@ module gaibandha_cal_tb;
     if ((edge_count & 1) != (parity == 0 ? 1 : 0)) wait_until(edge_count + 1);
     pin_edge = edge_count;
     target = even_at_or_after(pin_edge) + 2;
-    $display("core reset pin falls after edge %0d (absolute %0d), %s an axil_clk edge", pin_edge - base_edge,
-             pin_edge, parity == 0 ? "just before" : "one core cycle before");
+    if (parity == 0)
+      $display("core reset pin falls after edge %0d (absolute %0d), in the core cycle before an axil_clk edge",
+               pin_edge - base_edge, pin_edge);
+    else
+      $display("core reset pin falls after edge %0d (absolute %0d), in the core cycle after an axil_clk edge",
+               pin_edge - base_edge, pin_edge);
     core_rst_n = 1'b0;
     segment_live = 1'b0;
     hold_until = pin_edge + 24;
-    fork
-      begin
-        // a configuration write in flight as the core enters reset
-        axil_write(ADDR_LENGTH, shadow[2], 4'hF, target - 2, target, OKAY, 0, 1'b0, "write as the core resets",
-                   done);
-        if (!done) fail("configuration write as the core resets did not complete");
-      end
-    join
+    // a configuration write in flight as the core enters reset
+    axil_write(ADDR_LENGTH, shadow[2], 4'hF, target - 2, target, OKAY, 0, 1'b0, "write as the core resets", done);
+    if (!done) fail("configuration write as the core resets did not complete");
     wait_until(pin_edge + 2);
     read_now(ADDR_STATUS, 32'h0, SLVERR, "STATUS while the core is in reset");
     read_now(ADDR_WINDOW + 12'h100, 32'h0, SLVERR, "channel 1 TAP[0] while the core is in reset");
@@ -1424,6 +1424,40 @@ module gaibandha_cal_tb;
     end
   endtask
 
+  // In scan_mode the pins drive the internal resets directly, so both domains clear with no clock edge and
+  // leave reset as soon as the pins rise. The image of the synchronizers doesn't follow that, so the port
+  // monitor leaves these cycles to this task.
+  task automatic scan_mode_reset();
+    int deadline;
+    deadline = edge_count + 600;
+    while ((pn_out === '0 || m_axis_tvalid !== 1'b1) && edge_count < deadline) wait_until(edge_count + 1);
+    if (pn_out === '0 || m_axis_tvalid !== 1'b1) fail("no traffic for the scan_mode reset");
+    scan_reset_active = 1'b1;
+    segment_live = 1'b0;
+    scan_mode = 1'b1;
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    #(period_ns / 8.0);
+    if (pn_out !== '0 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("core_rst_n in scan_mode left pn_out %b and m_axis_tvalid %b until a clock edge", pn_out,
+                     m_axis_tvalid));
+    if (s_axil_arready !== 1'b0)
+      fail($sformatf("axil_rst_n in scan_mode left s_axil_arready %b until a clock edge", s_axil_arready));
+    shadow_reset(edge_count);
+    wait_until(edge_count + 8);
+    core_rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    expect_quiet = 1'b1;
+    #(period_ns / 8.0);
+    if (s_axil_arready !== 1'b1) fail("axil_clk domain still in reset after axil_rst_n rose in scan_mode");
+    wait_until(edge_count + 6);
+    scan_mode = 1'b0;
+    wait_until(edge_count + 6);
+    scan_reset_active = 1'b0;
+    read_now(ADDR_CONTROL, CONTROL_RESET, OKAY, "CONTROL after the scan_mode reset");
+    resync_core("configuration after the scan_mode reset");
+  endtask
+
   task automatic run_reset_min();
     int read_edge;
     int horizon;
@@ -1436,6 +1470,7 @@ module gaibandha_cal_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset < 6; offset++)
         reset_episode(kind, offset, read_edge);
+    scan_mode_reset();
     wait_until(base_edge + ((horizon < 1400) ? horizon : 1400) - 1);
     drain_and_count();
   endtask
