@@ -93,7 +93,7 @@ def case_workload(name="workload", seed=100, frequency=2.5e6, edges=6152, text=N
 def case_backpressure():
     case = case_workload("backpressure", 200, 1.8e6, 6152,
                          "Settings of the workload run with other stimulus. The testbench holds m_axis_tready low "
-                         "for 96 of every 256 cycles, and no chirp may be dropped.")
+                         "for (7 - NUM_CHANNELS) * L cycles of every 8 L, the specification's limit, and no chirp may be dropped.")
     return case
 
 
@@ -122,8 +122,8 @@ def case_chirp_length():
         "text": (
             "L = 5 from the start, so the last beat of each channel is padded (tkeep 0x0F). CHIRP_LENGTH is "
             "written to 0 at edge 830 in the middle of a chirp, which finishes at L = 5, and L = 1 follows. "
-            "The first two chirps of L = 1 complete while the readout is still busy with the last L = 5 chirp "
-            "and are dropped. CHIRP_LENGTH is written to 255 at edge 1606, and two chirps of L = 256 follow."),
+            "The first chirp of L = 1 completes while the readout is still busy with the last L = 5 chirp "
+            "and is dropped. CHIRP_LENGTH is written to 255 at edge 1606, and two chirps of L = 256 follow."),
     }
 
 
