@@ -378,3 +378,85 @@ domain, with at most 1,000 flops per chain. ``scan_en`` and ``scan_mode``
 are held high in the ``shift`` mode, which runs both clocks at 40 ns. Every
 register group with an enable is clocked through ``clock_gate`` around
 ``sg13g2_slgcp_1``, whose test enable is ``scan_en``.
+
+Size and channel count
+----------------------
+
+The channel count is the parameter ``NUM_CHANNELS``, planned at 4 and set
+by the first synthesis to the count nearest 105,000 cells. That synthesis
+(slow corner, 6.25 ns) gave about 36,400 cells a channel, 18,500 of them in
+the element correlator, whose 60 masked 24-bit sums and 30 update adders
+are twice the plan's estimate:
+
+=====================  ==========  =============================
+Unit                   Cells       Note
+=====================  ==========  =============================
+element_correlator     18,545      per channel
+lms_canceller          6,934       per channel
+interleave_combiner    4,280       per channel
+cic_decimator          1,447       per channel
+halfband_decimator     3,474       three stages, per channel
+select_capture         525         per channel
+pn_generator           137         per channel
+chirp_buffer           282         per channel, plus two SRAMs
+stream_readout         1,007       shared
+axil_regs              817         shared
+chirp_control          305         shared
+=====================  ==========  =============================
+
+Four channels came to 148,700 cells and three to 113,300, so
+``NUM_CHANNELS`` is 3, with six SRAMs. The planned size is corrected to
+113,000 cells. The function is complete at that count, and nothing was
+added to reach a size.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist. Its cell area is
+1,648,180 um2, or 1,923,430 um2 once every flop is counted at the area of
+the scan flop that replaces it. With the six SRAMs (296,930 um2) at 63 %
+utilization and 1.25:1, the core is 2102.9 um by 1682.1 um (3.54 mm2), and
+the die is 2123.0 um by 1704.8 um.
+
+The die is split into three columns of about 700 um, one per channel, with
+channel 0 on the left. Data flows upward. The capture registers sit at the
+bottom edge under their own 60 pins, then the correlator, combiner and CIC,
+then the LMS cluster and the halfbands. The top band holds two rows of three
+SRAMs (416.6 um by 118.8 um each): the upper row in R0 with its pins facing
+down and the lower row in MX with its pins facing up, with a 70 um channel
+between them for the read capture flops, the bank logic and
+``stream_readout``. Each channel's ping SRAM is in the lower row and its
+pong SRAM in the upper row, within its own column. The SRAMs block Metal1
+to Metal4, so the gaps between them carry the vertical routes.
+
+Pins: both clocks sit at the bottom-left corner, and the first 150 um of
+the bottom edge carries no select pins, so the clock trunk leaves the
+corner freely. Each channel's 60 ``mod_sel`` bits and its ``pn_out`` are
+on the bottom edge under its column. The stream port is on the top edge
+above the middle gap. AXI4-Lite, resets and scan are on the left edge.
+Signals route on Metal1 to Metal5. Power uses Metal5 over the SRAMs and
+TopMetal1 and TopMetal2 straps no wider than 4.5 um, so the wide-line
+spacing rule of TopMetal2 can't bind.
+
+Clock tree
+----------
+
+Both clock pins are at the bottom-left corner, so the farthest sinks (the
+chirp buffers at the top right) are about 3.8 mm away in Manhattan
+distance. The insertion limit of 2.7 ns holds with 5 % OCV, so the nominal
+budget is 2.57 ns. The plan is a trunk of ``sg13g2_buf_16`` stages to the
+die centre, an H-tree to taps placed from the map of sinks, and leaves of
+fanout 8 at most, because the Liberty's fanout limit binds clock nets too.
+The top legs run through the gaps between the SRAMs. Every SRAM gets its
+own small subtree, with ``A_CLK`` about 0.2 ns ahead of its capture flops,
+since the SRAM read leaves about 0.29 ns of the cycle for wire and skew.
+``axil_clk`` gets its own tree, built to the insertion delay of
+``core_clk``. The clock report of the flow gives the measured figures.
+
+Power
+-----
+
+Power and IR drop are judged at the slow corner (1.08 V, 125 C), so the
+drop limit of 3 % is 32 mV per rail. About 14,000 flops at 160 MHz put the
+estimate near 110 mW at three channels, about 100 mA, which allows about
+0.3 ohm from the TopMetal2 pins to a cell.
