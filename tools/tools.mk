@@ -25,3 +25,27 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha256
 	    $(LAYPNR) -log $(BUILD)/place/place.log flow/place.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/place/place.log; exit 1; }
 	test -s $@
+
+# Clock trees and repair behind them
+$(CTS_DB): $(BUILD)/cts/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(BUILD)/cts START_DB=$(PLACE_DB) \
+	    $(LAYPNR) -log $(BUILD)/cts/cts.log flow/cts.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
+	test -s $@
+
+# Global and detailed routing
+$(ROUTE_DB): $(BUILD)/route/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(BUILD)/route START_DB=$(CTS_DB) \
+	    $(LAYPNR) -log $(BUILD)/route/route.log flow/route.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/route/route.log; exit 1; }
+	test -s $@
+
+# Final database, DEF and netlist of the routed design
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(FINAL_DIR) START_DB=$(ROUTE_DB) \
+	    $(LAYPNR) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
+	test -s $@
