@@ -15,11 +15,15 @@ export SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM).lef
 export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIB) $(SRAM_SLOW_LIB)
+export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_FAST_LIB := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+FAST_KIT_FILES := $(FAST_LIB) $(SRAM_FAST_LIB)
 
 # Design
 export RTL_FILES := $(sort $(wildcard rtl/*.sv))
 export RTL_PARAMETERS :=
 export FUNC_SDC := constraints/$(DESIGN)_func.sdc
+export SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Stage results
@@ -27,19 +31,24 @@ export SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE_DB := $(BUILD)/place/$(DESIGN).odb
-PICTURE := $(BUILD)/place/$(DESIGN).png
+CTS_DB := $(BUILD)/cts/$(DESIGN).odb
+ROUTE_DB := $(BUILD)/route/$(DESIGN).odb
+export FINAL_DIR := $(BUILD)/final
+FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+PICTURE := doc/layout.png
 
-.PHONY: synth floorplan place picture check_floorplan cts route finish model bench FORCE
+.PHONY: synth floorplan place cts route finish gds picture check_floorplan model bench FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_DB) $(FINAL_GDS)
+gds: $(FINAL_GDS)
 picture: $(PICTURE)
-
-cts route finish:
-	@echo "make $@: not yet"
-	@exit 1
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp is
@@ -61,12 +70,42 @@ $(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/place.tcl \
 	    flow/report.tcl $(KIT_FILES))
 
-include tools/tools.mk
+$(BUILD)/cts/inputs.sha256: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl \
+	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
-# Layout picture
-$(PICTURE): $(PLACE_DB) flow/picture.tcl
-	DEF=$(BUILD)/place/$(DESIGN).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+$(BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/route.tcl \
+	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/finish.tcl \
+	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
+
+include tools/tools.mk
+include scripts/checks.mk
+
+# GDS of the routed design
+# KLayout takes the DEF's wiring with absolute LEF paths, so that no via is lost, and the
+# cells' own layouts from the kit.
+export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
+export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+PYTHON_EXE ?= python3
+
+$(FINAL_GDS): $(FINAL_DB) flow/merge_gds.py
+	rm -f $@
+	$(PYTHON_EXE) flow/merge_gds.py $(FINAL_DIR)/$(DESIGN).def $@ > $(FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	tail -1 $(FINAL_DIR)/gds.log
+
+# Layout picture of the routed design
+# ImageMagick cuts the colours to 16, which keeps the file to some tens of kilobytes.
+$(PICTURE): $(FINAL_DB) flow/picture.tcl
+	DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=$(FINAL_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	convert $(FINAL_DIR)/layout.png -colors 16 $@
 
 # Floorplan and scan targets of the placed design
 check_floorplan: $(PLACE_DB)

@@ -7,9 +7,15 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(DEF)
 
-# Cells and SRAMs, with the TopMetal1 power straps and no other layer
-save_image -width 1600 \
+# Cells, SRAMs and the clock wiring on Metal4 and Metal5, where the trunk and the H-tree run.
+# Fill and the other nets are left out.
+save_image -width 800 \
     -display_option {Layers/* false} \
-    -display_option {Layers/TopMetal1 true} \
+    -display_option {Layers/Metal4 true} \
+    -display_option {Layers/Metal5 true} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option [list "Instances/Physical/Fill cell" false] \
     -display_option {Misc/Instances/Names false} \
     $::env(PICTURE)

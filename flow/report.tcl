@@ -3,10 +3,13 @@
 set reports $stage_dir/reports
 file mkdir $reports
 
-# Worst setup slack of the paths that the options select; a report without one is an error
+# Worst setup slack of the paths that the options select; a report without one is an error.
+# Behind the clock tree these are the paths of the functional mode at the slow corner.
+set functional [expr {[info exists timing_modes] ? {-scenes func_slow} : {}}]
 proc worst_setup {args} {
+    global functional
     with_output_to_variable text {
-        report_checks -path_delay max -format slack_only {*}$args
+        report_checks -path_delay max -format slack_only {*}$functional {*}$args
     }
     if {![regexp {(-?[0-9]+\.[0-9]+)\s*$} [string trim $text] -> slack]} {
         error "no setup slack for $args"
@@ -18,7 +21,8 @@ proc worst_setup {args} {
 # Each clock is its own path group. TNS sums the worst path of every failing endpoint.
 foreach clock {core_clk axil_clk} {
     with_output_to_variable ends {
-        report_checks -path_delay max -path_group $clock -format end -group_path_count 1000000 -slack_max 0
+        report_checks -path_delay max -path_group $clock -format end -group_path_count 1000000 -slack_max 0 \
+            {*}$functional
     }
     set tns 0.0
     set failing 0
@@ -31,10 +35,56 @@ foreach clock {core_clk axil_clk} {
     set wns [worst_setup -path_group $clock]
     puts $summary [format "setup %s wns %.3f tns %.3f failing %d" $clock $wns $tns $failing]
     report_checks -path_delay max -path_group $clock -group_path_count 20 -fields {fanout capacitance slew} \
-        -digits 3 > $reports/setup_$clock.txt
+        -digits 3 {*}$functional > $reports/setup_$clock.txt
 }
 report_wns > $reports/wns.txt
 report_tns > $reports/tns.txt
+
+# Setup and hold by scene
+# From the clock tree on, both modes are timed at both corners. A scene without a slack is an
+# error.
+proc scene_slacks {delay scene} {
+    with_output_to_variable text {
+        report_checks -path_delay $delay -scenes $scene -format slack_only
+    }
+    set worst ""
+    foreach line [split $text \n] {
+        if {[regexp {^\S+\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
+            set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        }
+    }
+    if {$worst eq ""} {
+        error "no $delay slack in scene $scene"
+    }
+    with_output_to_variable ends {
+        report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1000000 -slack_max 0
+    }
+    set tns 0.0
+    set failing 0
+    foreach line [split $ends \n] {
+        if {[regexp {(-[0-9.]+) \(VIOLATED\)\s*$} $line -> slack]} {
+            set tns [expr {$tns + $slack}]
+            incr failing
+        }
+    }
+    return [list $worst $tns $failing]
+}
+
+if {[info exists timing_modes]} {
+    foreach {mode sdc} $timing_modes {
+        foreach corner {slow fast} {
+            set scene ${mode}_$corner
+            foreach {check delay} {setup max hold min} {
+                lassign [scene_slacks $delay $scene] wns tns failing
+                puts $summary [format "%s %s wns %.3f tns %.3f failing %d" $check $scene $wns $tns $failing]
+            }
+            report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {fanout capacitance slew} \
+                -digits 3 > $reports/hold_$scene.txt
+        }
+    }
+    report_clock_skew > $reports/clock_skew.txt
+    report_clock_latency > $reports/clock_latency.txt
+}
 
 # SRAM read paths
 # From the SRAM clock through A_DOUT to the capture flops, SRAM by SRAM.
@@ -52,7 +102,7 @@ if {!$sram_paths} {
 }
 close $read_report
 report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -group_path_count 4 \
-    -fields {fanout capacitance slew} -digits 3 >> $reports/sram_read.txt
+    -fields {fanout capacitance slew} -digits 3 {*}$functional >> $reports/sram_read.txt
 
 # LMS weight update paths
 # From each copy of the error sign that feeds the taps to the tap registers.
@@ -71,7 +121,7 @@ if {$sign_copies < 4} {
 }
 close $lms_report
 report_checks -path_delay max -from [get_cells -hierarchical *.sign_copy_*] -group_path_count 4 \
-    -fields {fanout capacitance slew} -digits 3 >> $reports/lms_update.txt
+    -fields {fanout capacitance slew} -digits 3 {*}$functional >> $reports/lms_update.txt
 
 # Area and placement
 report_design_area > $reports/area.txt

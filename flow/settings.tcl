@@ -9,8 +9,20 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $sram_dir/lef/$sram_master.lef
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set layer_map $platform_dir/sg13g2.map
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set sram_gds $sram_dir/gds/$sram_master.gds
 set site CoreSite
+
+# Cells that no layout step may add
+# The latch and its kin serve no function here, antenna diodes and fill cells have their own
+# steps, and decap cells break the Metal1 spacing rule M1.b.
+set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_antennanp
+    sg13g2_fill_* sg13g2_decap_*}
 
 # Floorplan
 # The core holds the synthesized cells, each flop already counted as the scan flop that
@@ -74,3 +86,53 @@ set place_seed 1
 # Repair aims past zero slack, to leave room for the skew of the clock tree and the derate
 # on its branches that two registers don't share.
 set setup_margin 0.25
+
+# Clock tree
+# core_clk runs from the corner to the die centre over a trunk of strong buffers about 640 um
+# apart, then over four levels of an H-tree to 16 taps, each at the centre of the sinks that it
+# serves. The trunk and the H-tree route on Metal4 and Metal5 at double width and spacing. The
+# tree builder groups at most 8 sinks under a leaf buffer below the taps, because the
+# library's fanout limit of 8 holds on clock nets too.
+set trunk_buffer sg13g2_buf_16
+set trunk_stage_length 640.0
+set trunk_port_offset 6.0
+set branch_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_8
+set h_tree_levels 4
+set trunk_layers Metal4-Metal5
+set trunk_rule_layers Metal4:Metal5
+set clock_leaf_fanout 8
+set clock_max_skew 0.3
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Each SRAM has a root buffer in the bank channel, one buffer for A_CLK beside the pin, and
+# leaf buffers of 8 capture flops. The capture leaves are then delayed until A_CLK leads them
+# by about 0.2 ns, which the read path needs and the hold of the SRAM inputs welcomes.
+set sram_root_buffer sg13g2_buf_8
+set sram_macro_buffer sg13g2_buf_4
+set sram_leaf_buffer sg13g2_buf_4
+set sram_root_offset 24.0
+set sram_pin_offset 14.0
+set sram_clock_lead 0.2
+set sram_lead_tolerance 0.05
+set sram_delay_buffer sg13g2_buf_2
+
+# The leaves below the taps come out at different depths, so a tap that is earlier than the
+# latest by a step or more gets a buffer in front of it, round by round.
+set balance_rounds 6
+set tap_balance_step 0.06
+set tap_delay_buffer sg13g2_buf_4
+
+# Repair behind the tree
+# Hold is repaired at the fast and the slow corner alike, with a margin for the SRAM inputs,
+# whose hold time is long.
+set cts_setup_margin 0.1
+set hold_margin 0.1
+
+# Routing
+# Global routing keeps 30 % of each layer's tracks in hand for the detailed router, and more
+# on Metal1, where the cell pins sit.
+set layer_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,7 +1,16 @@
 # Libraries, layout views, netlist or database, and constraints
+#
+# Stages up to placement time the functional mode at the slow corner. From the clock tree on,
+# a stage sets timing_modes first and gets both modes at the slow and the fast corner.
 
-foreach lib $slow_libs {
-    read_liberty $lib
+if {[info exists timing_modes]} {
+    foreach lib [concat $slow_libs $fast_libs] {
+        read_liberty $lib
+    }
+} else {
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
 }
 
 if {[info exists start_db]} {
@@ -14,8 +23,19 @@ if {[info exists start_db]} {
     link_design $::env(DESIGN)
 }
 
-read_sdc $::env(FUNC_SDC)
+if {[info exists timing_modes]} {
+    foreach {mode sdc} $timing_modes {
+        read_sdc -mode $mode $sdc
+    }
+    foreach {mode sdc} $timing_modes {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    }
+} else {
+    read_sdc $::env(FUNC_SDC)
+}
 source $rc_script
+set_dont_use $layout_dont_use
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,0 +1,66 @@
+# Clock tree stage: clock trees, constraints behind them, repair at both corners
+
+source [file dirname [info script]]/settings.tcl
+set start_db $::env(START_DB)
+set timing_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+source [file dirname [info script]]/setup.tcl
+set_routing_layers -signal $signal_layers
+set stage_dir $::env(STAGE_DIR)
+set summary [open $stage_dir/cts.txt w]
+
+# Trunk, H-tree and SRAM subtrees of core_clk
+source [file dirname [info script]]/clock_tree.tcl
+detailed_placement
+foreach inst $clock_tree_cells {
+    $inst setPlacementStatus FIRM
+}
+
+# Trunk wiring
+create_ndr -name clock_trunk -width [list $trunk_rule_layers *2] -spacing [list $trunk_rule_layers *2]
+foreach inst $clock_tree_cells {
+    if {[string match sram_clock_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {[lsearch -exact $tap_nets $net] >= 0} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+}
+assign_ndr -ndr clock_trunk -net [$root_net getName]
+set_net_routing -layers $trunk_layers [get_nets [$root_net getName]]
+
+# Leaves below the taps, and the tree of axil_clk
+estimate_parasitics -placement
+set leaf_nets [lmap net $tap_nets {$net getName}]
+lappend leaf_nets [[[$block findBTerm axil_clk] getNet] getName]
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew \
+    -buf_list $clock_buffers -apply_ndr none
+
+# Constraints behind the tree
+# Port delays now count from the mean arrival at the registers, so the SDC is read again.
+set ::clock_tree_built 1
+foreach {mode sdc} $timing_modes {
+    read_sdc -mode $mode $sdc
+}
+estimate_parasitics -placement
+
+# Balance of taps, SRAM clocks and axil_clk
+source [file dirname [info script]]/clock_balance.tcl
+detailed_placement
+foreach {mode sdc} $timing_modes {
+    read_sdc -mode $mode $sdc
+}
+estimate_parasitics -placement
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+source [file dirname [info script]]/report.tcl
+close $summary
+
+write_db $stage_dir/$::env(DESIGN).odb
+write_def $stage_dir/$::env(DESIGN).def
