@@ -4,9 +4,13 @@ GATESYN := gatesyn
 LAYPNR := laypnr -threads $(THREADS) -no_splash -no_init -exit
 
 # Synthesis
+# The script's synthesize is wrapped to also write the stages, which guide the equivalence
+# check and leave the netlist as it is.
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
-	rm -f $@
-	$(GATESYN) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	rm -rf $@ $(SYNTH_DIR)/stages
+	$(GATESYN) -e 'rename synthesize synthesize_once' \
+	    'proc synthesize {args} {synthesize_once -stages $$::env(SYNTH_DIR)/stages {*}$$args}' \
+	    'source tools/synth.tcl' > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	grep -E '^(Warning|Note: \[FLOW-04)' $(BUILD)/synth/synth.log || true
 	test -s $@
 
