@@ -46,10 +46,34 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	    || { tail -20 $(BUILD)/route/route.log; exit 1; }
 	test -s $@
 
+# ECO on the routed database
+$(ECO_DB): $(BUILD)/eco/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(BUILD)/eco START_DB=$(ROUTE_DB) \
+	    $(LAYPNR) -log $(BUILD)/eco/eco.log flow/eco.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	test -s $@
+
 # Final database, DEF and netlist of the routed design
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	rm -f $@
-	STAGE_DIR=$(FINAL_DIR) START_DB=$(ROUTE_DB) \
+	STAGE_DIR=$(FINAL_DIR) START_DB=$(ECO_DB) \
 	    $(LAYPNR) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
 	test -s $@
+
+# Liberty models, one session a corner, and the LEF abstract with the slow one
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) flow/views.tcl
+	rm -f $@
+	VIEW_CORNER=$* START_DB=$(FINAL_DB) \
+	    $(LAYPNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	test -s $@
+
+# Checks of the routed design for continuous integration
+.PHONY: ci_check
+ci_check:
+	@mkdir -p $(BUILD)/ci
+	STAGE_DIR=$(BUILD)/ci START_DB=$(ROUTE_DB) \
+	    $(LAYPNR) -log $(BUILD)/ci/ci_check.log flow/ci_check.tcl > /dev/null 2>&1; \
+	    status=$$?; grep -E '^(FAIL|pending|note|setup|hold|ci_check|Error)' $(BUILD)/ci/ci_check.log; exit $$status
