@@ -33,12 +33,16 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE_DB := $(BUILD)/place/$(DESIGN).odb
 CTS_DB := $(BUILD)/cts/$(DESIGN).odb
 ROUTE_DB := $(BUILD)/route/$(DESIGN).odb
+ECO_DB := $(BUILD)/eco/$(DESIGN).odb
 export FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+export VIEWS_DIR := $(BUILD)/views
+export MODEL_SDC := $(VIEWS_DIR)/model.sdc
 PICTURE := doc/layout.png
 
-.PHONY: synth floorplan place cts route finish gds picture check_floorplan model bench FORCE
+.PHONY: synth floorplan place cts route eco finish gds views picture check_floorplan ci_flow signoff model \
+    bench FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -46,6 +50,7 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 finish: $(FINAL_DB) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 picture: $(PICTURE)
@@ -78,8 +83,12 @@ $(BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
 	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/route.tcl \
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/finish.tcl \
+$(BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/eco.tcl \
+	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/finish.tcl \
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
 include tools/tools.mk
@@ -98,6 +107,59 @@ $(FINAL_GDS): $(FINAL_DB) flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(FINAL_DIR)/$(DESIGN).def $@ > $(FINAL_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	tail -1 $(FINAL_DIR)/gds.log
+
+# Hand-off views
+# The kit's extraction rules are nominal only, so the SPEF of each corner scales their
+# capacitance by 1.12 (slow, max RC) or 0.88 (fast, min RC).
+# Each Liberty model is written in a session of its own, from the functional constraints
+# without set_driving_cell.
+SLOW_RC_FACTOR := 1.12
+FAST_RC_FACTOR := 0.88
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
+    _func.sdc _shift.sdc)
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DB)
+	@mkdir -p $(@D)
+	ln -f $(FINAL_DIR)/$(DESIGN).v $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(MODEL_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN)_slow.spef: $(FINAL_DB) flow/corner_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/corner_spef.py $(FINAL_DIR)/$(DESIGN).spef $@ $(SLOW_RC_FACTOR)
+
+$(VIEWS_DIR)/$(DESIGN)_fast.spef: $(FINAL_DB) flow/corner_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/corner_spef.py $(FINAL_DIR)/$(DESIGN).spef $@ $(FAST_RC_FACTOR)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_slow.lib
+
+# Flow for continuous integration
+# The full-size flow through detailed routing, then the checks of the routed design against
+# the faults that signoff/pending lists.
+export PENDING := signoff/pending
+ci_flow: $(ROUTE_DB) flow/ci_check.tcl
+	$(MAKE) ci_check
+
+# Sign-off from a clean build
+# Every stage is built again, the ECO included, before the whole sign-off run and the
+# project's own checks. Both are run, and the target fails if either fails.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) finish views
+	signoff run signoff/$(DESIGN).toml -j $(THREADS); status=$$?; \
+	    $(MAKE) checks || status=1; exit $$status
 
 # Layout picture of the routed design
 # ImageMagick cuts the colours to 16, which keeps the file to some tens of kilobytes.

@@ -118,6 +118,10 @@ foreach flop $captures {
 # Scan chains by location
 stitch_scan_chains
 
+# Port buffers
+# Every port meets a buffer of its own, and no logic, at the die edge.
+buffer_ports
+
 # Repair at the slow corner
 # scan_en is held by case analysis in functional mode, so its net is buffered on request.
 estimate_parasitics -placement

@@ -136,3 +136,9 @@ set layer_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# The routed design is repaired to small margins only, because each round reroutes the
+# nets that it touches.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
