@@ -1,0 +1,46 @@
+# Scan shift and LMS loop checks, included by the Makefile beside tools/eqcheck.mk
+
+DESIGN ?= gaibandha_cal
+BUILD ?= build/$(DESIGN)
+VERIF_DIR ?= build/verif
+
+.PHONY: scan_shift lms_loop lms_loop_bad
+
+# Scan shift
+# The netlist is that of the finished layout, or of the stage that LAST_STAGE names. The
+# chains are stitched at placement, so their lengths come from that stage's summary.
+LAST_STAGE ?= final
+SCAN_NETLIST ?= $(if $(filter final,$(LAST_STAGE)),$(BUILD)/final/$(DESIGN).v,$(VERIF_DIR)/$(LAST_STAGE)/$(DESIGN).v)
+SCAN_SUMMARY ?= $(BUILD)/place/place.txt
+
+scan_shift: $(SCAN_NETLIST)
+	SCAN_DIR=$(VERIF_DIR)/scan scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_SUMMARY)
+
+# LMS loop bench on the RTL
+# lms_loop_bad asks for a bound below the loop's own latency and passes only when the bench
+# runs to its end and fails on that bound.
+LMS_LOOP_DIR := $(VERIF_DIR)/lms_loop
+LMS_LOOP_FILES := tb/lms_loop_tb.sv rtl/lms_canceller.sv rtl/gated_register.sv rtl/clock_gate.sv \
+    tests/xcheck/sg13g2_slgcp_1.v
+
+$(LMS_LOOP_DIR)/Vlms_loop_tb: $(LMS_LOOP_FILES)
+	rm -rf $(LMS_LOOP_DIR)
+	mkdir -p $(LMS_LOOP_DIR)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-ZERODLY --top-module lms_loop_tb \
+	    -Mdir $(LMS_LOOP_DIR)/obj $(LMS_LOOP_FILES) > $(LMS_LOOP_DIR)/build.log 2>&1 \
+	    || { tail -20 $(LMS_LOOP_DIR)/build.log; exit 1; }
+	cp $(LMS_LOOP_DIR)/obj/Vlms_loop_tb $@
+
+lms_loop: $(LMS_LOOP_DIR)/Vlms_loop_tb
+	$< +max_latency=7 > $(LMS_LOOP_DIR)/lms_loop.log 2>&1 || { cat $(LMS_LOOP_DIR)/lms_loop.log; exit 1; }
+	@grep -E '^(ERROR|FIGURE|SUMMARY|BENCH)' $(LMS_LOOP_DIR)/lms_loop.log
+	@grep -q -x 'BENCH PASS' $(LMS_LOOP_DIR)/lms_loop.log
+
+lms_loop_bad: $(LMS_LOOP_DIR)/Vlms_loop_tb
+	$< +max_latency=4 > $(LMS_LOOP_DIR)/lms_loop_bad.log 2>&1 || true
+	@grep -E '^(ERROR|FIGURE|SUMMARY|BENCH)' $(LMS_LOOP_DIR)/lms_loop_bad.log
+	@grep -q -x 'BENCH FAIL' $(LMS_LOOP_DIR)/lms_loop_bad.log \
+	    && grep -q '^SUMMARY run lms_loop' $(LMS_LOOP_DIR)/lms_loop_bad.log \
+	    && grep -q 'is over the bound of 4$$' $(LMS_LOOP_DIR)/lms_loop_bad.log \
+	    || { echo "lms_loop_bad: the bench did not fail on the latency bound of 4"; exit 1; }
+	@echo "PASS: the bench fails when the latency bound is 4"
