@@ -92,6 +92,10 @@ $(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
 include tools/tools.mk
+
+# The clock report reads the corner SPEFs of the views
+SLOW_SPEF := $(VIEWS_DIR)/$(DESIGN)_slow.spef
+FAST_SPEF := $(VIEWS_DIR)/$(DESIGN)_fast.spef
 include scripts/checks.mk
 
 # GDS of the routed design

@@ -27,19 +27,23 @@ foreach inst $clock_tree_cells {
 assign_ndr -ndr clock_trunk -net [$root_net getName]
 set_net_routing -layers $trunk_layers [get_nets [$root_net getName]]
 
-# Leaves below the taps, behind the clock gates, and the tree of axil_clk
+# Leaves behind the clock gates, then below the taps, and the tree of axil_clk
 # A clock gate is too weak to give its eight flops the sharp edge that a clock pin needs, so
-# every gated net gets a leaf of its own too.
+# every gated net gets a leaf of its own. These leaves are built first, so that the trees
+# below the taps see the delay behind each gate and balance it.
 estimate_parasitics -placement
-set leaf_nets [lmap net $tap_nets {$net getName}]
-lappend leaf_nets [[[$block findBTerm axil_clk] getNet] getName]
+set gated_nets {}
 foreach inst [$block getInsts] {
     set gated [$inst findITerm GCLK]
     if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-        lappend leaf_nets [[$gated getNet] getName]
+        lappend gated_nets [[$gated getNet] getName]
     }
 }
-puts $summary "clock_gates [expr {[llength $leaf_nets] - [llength $tap_nets] - 1}]"
+puts $summary "clock_gates [llength $gated_nets]"
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_leaf_fanout -buf_list $clock_buffers \
+    -apply_ndr none
+set leaf_nets [lmap net $tap_nets {$net getName}]
+lappend leaf_nets [[[$block findBTerm axil_clk] getNet] getName]
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew \
     -buf_list $clock_buffers -apply_ndr none
 

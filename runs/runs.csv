@@ -4,3 +4,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 02_designed_clock_tree (tool's tree),route,0.030,0.000,0.010,3,0,
 02_designed_clock_tree (designed),route,0.120,0.000,0.020,3,0,
 02_designed_clock_tree (designed),finish,0.170,0.000,-0.030,,0,
+03_port_buffers_gate_leaves (first pass),finish,0.170,0.000,-0.030,3,0,
+03_port_buffers_gate_leaves (gate leaves first),finish,0.040,0.000,0.070,3,0,
