@@ -200,12 +200,15 @@ if {$unrouted > 10} {
     fault routing opens "$unrouted nets are not routed"
 }
 set reports $::env(STAGE_DIR)
+file delete -force $reports/ci_drc.rpt
 detailed_route -check_only -output_drc $reports/ci_drc.rpt
 # Each marker is a 'violation type' line and a box 'on Layer'. A marker whose layer can't be
 # read still counts.
 set file [open $reports/ci_drc.rpt]
+set markers [read $file]
+close $file
 set type ""
-foreach line [split [read $file] \n] {
+foreach line [split $markers \n] {
     if {[regexp {^violation type: (.*)$} $line -> next]} {
         if {$type ne ""} {
             fault routing rules/[string map {" " _} $type]/unknown "router DRC marker"
@@ -221,7 +224,6 @@ foreach line [split [read $file] \n] {
 if {$type ne ""} {
     fault routing rules/[string map {" " _} $type]/unknown "router DRC marker"
 }
-close $file
 
 # Slack at both corners of both modes, as extracted
 extract_parasitics -ext_model_file $rcx_rules -for_timing

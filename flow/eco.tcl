@@ -40,6 +40,7 @@ detailed_route -output_drc $reports/drc.rpt -verbose 1
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 set summary [open $stage_dir/eco.txt w]
 source [file dirname [info script]]/report.tcl
+file delete -force $reports/drc_check.rpt
 detailed_route -check_only -output_drc $reports/drc_check.rpt
 set violations 0
 set report [open $reports/drc_check.rpt]

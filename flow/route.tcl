@@ -18,6 +18,10 @@ foreach {mode sdc} $timing_modes {
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The global router writes its congestion report only where it finds congestion, so an old
+# one goes first and a missing one means no overflow. The detailed router always writes its
+# report, so a missing one is an error.
+file delete -force $reports/congestion.rpt $reports/drc.rpt $reports/drc_check.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 source [file dirname [info script]]/report.tcl
@@ -26,6 +30,9 @@ source [file dirname [info script]]/report.tcl
 # A pattern with a group adds up its numbers, one without counts the lines that match.
 proc report_count {file pattern} {
     set count 0
+    if {![file exists $file]} {
+        return 0
+    }
     set report [open $file]
     foreach line [split [read $report] \n] {
         set found [regexp -inline $pattern $line]
@@ -42,6 +49,11 @@ set overflow [report_count $reports/congestion.rpt {congestion:([0-9]+)}]
 puts $summary "overflow $overflow"
 flush $summary
 
+# Detailed routing starts only from a global route without overflow.
+if {$overflow} {
+    error "global route leaves an overflow of $overflow tracks"
+}
+
 # Antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement -verbose
@@ -54,6 +66,9 @@ global_connect
 # Detailed route
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 detailed_route -check_only -output_drc $reports/drc_check.rpt
+if {![file exists $reports/drc_check.rpt]} {
+    error "the router wrote no report of its violations"
+}
 puts $summary "drc_violations [report_count $reports/drc_check.rpt {^violation type}]"
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts $summary "antenna_violations $antennas"

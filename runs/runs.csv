@@ -2,7 +2,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 01_outline_after_scan (before),place,0.140,0.000,,,,
 01_outline_after_scan (after),place,0.280,0.000,,,,
 02_designed_clock_tree (tool's tree),route,0.030,0.000,0.010,3,0,
-02_designed_clock_tree (designed),route,0.120,0.000,0.020,3,0,
+02_designed_clock_tree (designed),route,0.120,0.000,0.020,unknown (stale report),0,
 02_designed_clock_tree (designed),finish,0.170,0.000,-0.030,,0,
-03_port_buffers_gate_leaves (first pass),finish,0.170,0.000,-0.030,3,0,
-03_port_buffers_gate_leaves (gate leaves first),finish,0.040,0.000,0.070,3,0,
+03_port_buffers_gate_leaves (first pass),finish,0.170,0.000,-0.030,unknown (stale report),0,
+03_port_buffers_gate_leaves (gate leaves first),finish,0.040,0.000,0.070,unknown (stale report),0,
+04_signoff_timing_layout,finish,0.040,0.000,0.070,0,0,2080100
