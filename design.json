@@ -66,7 +66,8 @@
       "+test=combiner",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=reset_min +verilator+rand+reset+2"
+      "+test=reset_min +verilator+rand+reset+2",
+      "+test=select_patterns"
     ]
   },
   "spec": "doc/specification.rst",

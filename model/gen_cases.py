@@ -8,6 +8,7 @@ files through the model alone to check them.
 
 import multiprocessing
 import os
+import random
 import sys
 import time
 
@@ -23,6 +24,12 @@ EVENT_SPACING = 8
 
 CONTROL_RUN = 0x7F1
 CONTROL_NO_PN = 0x701
+CONTROL_WINDOWS = 0x401
+CONTROL_LIMITS = 0x101
+STEP_WINDOWS = 0x07060C08
+
+ESTIMATE_HIGH = (1 << 23) - 1
+ESTIMATE_LOW = -(1 << 23)
 
 
 def window(channel, offset):
@@ -245,8 +252,102 @@ def case_reset_axil():
     }
 
 
+def case_select_patterns():
+    """Combiner windows with exact sums, then fixed selects that drive element estimates to their limits."""
+    schedule = Schedule()
+    schedule.setup(31, step=STEP_WINDOWS, control=CONTROL_WINDOWS)
+    rng = [random.Random(1000 + channel) for channel in range(CHANNELS)]
+    stimulus = []
+    expected = {}
+
+    def subset(channel, count):
+        return sum(1 << e for e in rng[channel].sample(range(gm.ELEMENTS), count))
+
+    # With the element estimates at zero a sample is its code times 512, and B passes the combiner unchanged
+    # while the gain is below 768. At 768 the rounding at C4 moves a B sample of code 11 by +1 and one of
+    # code -11 by -1, and leaves codes -9 to 9 alone. A and B select equal counts with codes -9 to 9, except
+    # in one cycle of a window: "raise" gives errors (0, 2048), "plus" (-1, -1) and "minus" (+1, -1) at a
+    # gain of 768. An offset of 512 shifts no sample.
+    plan = [
+        (None, 0, 0),
+        ("raise", 0, 256),
+        ("raise", 0, 512),
+        ("raise", 0, 768),
+        ("plus", 512, 512),
+        ("raise", 512, 768),
+        ("minus", 0, 512),
+    ]
+    special = {"raise": (9, 8, 6, 7), "plus": (13, 13), "minus": (2, 2)}
+    for index, (kind, offset_after, gain_after) in enumerate(plan):
+        first_edge = gm.COMBINER_WINDOW * index
+        for edge in range(first_edge, first_edge + gm.COMBINER_WINDOW):
+            cycle = []
+            for channel in range(CHANNELS):
+                counts = [rng[channel].randint(3, 12), 0, rng[channel].randint(3, 12), 0]
+                counts[1], counts[3] = counts[0], counts[2]
+                if kind and edge == first_edge + gm.COMBINER_WINDOW // 2:
+                    counts[:len(special[kind])] = special[kind]
+                cycle.append(tuple(subset(channel, count) for count in counts))
+            stimulus.append(cycle)
+        edge = first_edge + gm.COMBINER_WINDOW + 8
+        for address, value in ((gm.WINDOW_OFFSET, offset_after), (gm.WINDOW_GAIN, gain_after)):
+            for channel in range(CHANNELS):
+                expected[(edge, window(channel, address))] = value
+                edge = schedule.read(edge, window(channel, address))
+
+    # Element shift 0, element estimates adapting, the combiner held
+    edge = schedule.write(len(stimulus) + 56, gm.ADDRESS_STEP, STEP_WINDOWS & ~0xF)
+    schedule.write(edge, gm.ADDRESS_CONTROL, CONTROL_LIMITS)
+
+    def hold(modulator, element, length, reads):
+        # The modulator selects one element in both of its samples and the other modulator selects none,
+        # so the residual stays negative: the selected estimate falls to the lower limit and the others
+        # rise to the upper one.
+        start = len(stimulus)
+        single = 1 << element
+        pattern = (single, 0, single, 0) if modulator == 0 else (0, single, 0, single)
+        stimulus.extend([[pattern] * CHANNELS for _ in range(length)])
+        base = gm.WINDOW_EST_A if modulator == 0 else gm.WINDOW_EST_B
+        edge = start + length - 8 * CHANNELS * len(reads) - 8
+        for read_element in reads:
+            limit = ESTIMATE_LOW if read_element == element else ESTIMATE_HIGH
+            for channel in range(CHANNELS):
+                address = window(channel, base + 4 * read_element)
+                expected[(edge, address)] = limit
+                edge = schedule.read(edge, address)
+
+    for modulator in (0, 1):
+        hold(modulator, 0, 720, range(gm.ELEMENTS))
+        hold(modulator, gm.ELEMENTS - 1, 360, (0, gm.ELEMENTS - 1))
+        for element in range(1, gm.ELEMENTS - 1):
+            hold(modulator, element, 80, (element,))
+
+    # Nothing selected at the end, until no chirp of L = 32 completes in the last N L edges. The first
+    # completes at edge 265 and the others every 256 edges.
+    idle = [(0, 0, 0, 0)] * CHANNELS
+    stimulus.extend([idle] * 64)
+    while (len(stimulus) - 266) % 256 <= CHANNELS * 32:
+        stimulus.append(idle)
+    return {
+        "name": "select_patterns", "edges": len(stimulus), "events": schedule.events, "seed": 1000,
+        "stimulus": stimulus, "expected": expected,
+        "text": (
+            "Select patterns written directly, with PN off. For the first seven combiner windows the element "
+            "estimates are held at zero and A and B select the same number of elements, except in one cycle of "
+            "some windows, so the window sums are exactly known. The first window sums to zero. Three windows "
+            "raise the gain to 768 with an offset sum of zero. Then one window sums to -1 in both errors and one "
+            "to +1 in the offset and -1 in the gain, so the estimates step on a sum of one LSB. OFFSET and GAIN "
+            "are read after every window. Then the element shift is 0, the combiner is held, and one modulator "
+            "at a time selects a single element in both of its samples while the other selects none. The "
+            "residual stays negative, so the selected estimate falls to the lower limit and the other 14 rise "
+            "to the upper limit. Element 0 and element 14 are held long enough for every estimate to reach the "
+            "upper limit, and each other element is held until it reaches the lower limit, for A and then "
+            "for B. Each estimate is read at its limit on every channel."),
+    }
+
+
 CASES = [case_workload, case_backpressure, case_long_backpressure, case_chirp_length, case_registers,
-         case_saturation, case_pn_toggle, case_combiner, case_reset_axil]
+         case_saturation, case_pn_toggle, case_combiner, case_reset_axil, case_select_patterns]
 
 
 # Simulation
@@ -276,7 +377,7 @@ def check_spacing(events):
 def simulate(case):
     """Run modulators and model together, and fill in the expected read data."""
     model = gm.GaibandhaCal(CHANNELS)
-    sources = modulators(case)
+    sources = [] if "stimulus" in case else modulators(case)
     events = sorted(case["events"], key=lambda event: event["edge"])
     check_spacing(events)
     position = 0
@@ -288,7 +389,10 @@ def simulate(case):
     stim = []
     pn_out = []
     for edge in range(case["edges"]):
-        masks = [source.select(edge, history) for source, history in zip(sources, pn_history)]
+        if sources:
+            masks = [source.select(edge, history) for source, history in zip(sources, pn_history)]
+        else:
+            masks = case["stimulus"][edge]
         word = mod_sel_word(masks)
         stim.append(word)
         pn = model.step(word)
@@ -350,7 +454,10 @@ def summary_lines(case, model, sources, events):
         lines.append("Dropped with m_axis_tready high: sequence numbers %s." % ", ".join(str(seq) for seq in dropped))
     lines.append("")
 
-    lines.append("Modulators (levels of full scale 15, mismatch as relative element error):")
+    if sources:
+        lines.append("Modulators (levels of full scale 15, mismatch as relative element error):")
+    else:
+        lines.append("Select patterns are written by the generator, with no modulator.")
     for channel, source in enumerate(sources):
         lines.append("  channel %d: sine %.2f at %.2f MHz, noise %.3f, PN gain %.2f delay %d, B gain %+.3f offset %+.2f, "
                      "element error rms A %.4f B %.4f" % (
@@ -390,6 +497,13 @@ def generate(make_case, root):
     write_hex(os.path.join(folder, "events.hex"), [gm.encode_event(event) for event in events], 80)
     with open(os.path.join(folder, "info.txt"), "w") as handle:
         handle.write("\n".join(summary_lines(case, model, sources, events)) + "\n")
+
+    # Reads that the case expects at a given value, such as an estimate at its limit
+    for event in events:
+        want = case.get("expected", {}).get((event["edge"], event["addr"]))
+        if want is not None:
+            assert gm.to_signed(event["data"], 32) == want, "%s: read of 0x%03x at edge %d gives %d, the case needs %d" % (
+                case["name"], event["addr"], event["edge"], gm.to_signed(event["data"], 32), want)
 
     # Every listed chirp can be read out before the run ends
     for entry in model.chirp.log:

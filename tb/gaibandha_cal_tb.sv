@@ -1194,6 +1194,8 @@ module gaibandha_cal_tb;
     read_now(ADDR_SEED + 12'(4 * NUM_CHANNELS), 32'h0, SLVERR, "unmapped read");
     read_now(12'h200, 32'h0, SLVERR, "unmapped read");
     read_now(ADDR_WINDOW + 12'(12'h100 * NUM_CHANNELS), 32'h0, SLVERR, "unmapped read of an absent channel");
+    read_now(ADDR_WINDOW + 12'h07C, 32'h0, SLVERR, "unmapped read past EST_A[14]");
+    read_now(ADDR_WINDOW + 12'(12'h100 * (NUM_CHANNELS - 1)) + 12'h0BC, 32'h0, SLVERR, "unmapped read past EST_B[14]");
     read_now(12'hFFC, 32'h0, SLVERR, "unmapped read");
 
     // writes with the core back in reset
@@ -1498,7 +1500,7 @@ module gaibandha_cal_tb;
         ready_mode = 1;
       end
       "reset_min": case_name = "workload";
-      "registers", "chirp_length", "saturation", "pn_toggle", "combiner", "reset_axil": ;
+      "registers", "chirp_length", "saturation", "pn_toggle", "combiner", "reset_axil", "select_patterns": ;
       default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
     for (int i = 0; i < NUM_CONFIG; i++) begin
