@@ -35,11 +35,14 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all
 
 # Design
+# Bits of unpacked arrays are named by their place in the whole array (m[271], not
+# m[3][7]), as the sign-off check's own reading of the RTL names them, so that every
+# register of the netlist finds its partner there.
 set parameters {}
 foreach parameter $::env(RTL_PARAMETERS) {
     lappend parameters -parameter $parameter
 }
-read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
+read_rtl -arrays registers -top $top {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(FUNC_SDC)
 
 synthesize
