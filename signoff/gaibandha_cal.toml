@@ -48,6 +48,18 @@ modes = ["shift"]
 input_ns = [0.0, 5.6]
 output_ns = [0.0, 5.6]
 
+# Outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep[0]", "m_axis_tkeep[1]", "m_axis_tkeep[2]", "m_axis_tkeep[3]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the lower word of a beat is always a sample, and the slave answers only OKAY (00) or SLVERR (10)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[23]",
+    "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-addressed, and no register has a field in data bits 23 or 28 to 31"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
