@@ -3,10 +3,14 @@ include = "signoff/gaibandha_cal.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder of the layout that is judged (make's BUILD)
+[vars]
+build = "build/gaibandha_cal"
+
 [files]
-synth = "build/gaibandha_cal/synth/gaibandha_cal.v"
-def = "build/gaibandha_cal/final/gaibandha_cal.def"
-gds = "build/gaibandha_cal/final/gaibandha_cal.gds"
+synth = "$build/synth/gaibandha_cal.v"
+def = "$build/final/gaibandha_cal.def"
+gds = "$build/final/gaibandha_cal.gds"
 
 [[mode]]
 name = "func"
