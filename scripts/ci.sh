@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Landing checks: bench and mutants, the flow at full size, equivalence, early sign-off, floorplan rules
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+run_step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    echo "CI: $name"
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "CI: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "CI: $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+        tail -25 "$log_dir/$name.log"
+    fi
+}
+
+# Reference model
+run_step model /usr/bin/python3 model/test_model.py
+
+# Bench and mutants on the RTL
+run_step bench signoff run signoff/gaibandha_cal.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+
+# Own unit bench of the LMS loop latency, and its bad input
+run_step lms_loop make -f Makefile -f tools/eqcheck.mk -f scripts/verif.mk lms_loop
+run_step lms_loop_bad make -f Makefile -f tools/eqcheck.mk -f scripts/verif.mk lms_loop_bad
+
+# Flow at full size, then the checks on what it built
+run_step flow make ci_flow
+run_step floorplan_rules make check_floorplan
+run_step early signoff run signoff/gaibandha_cal.toml -j 8 --early build/gaibandha_cal/place/gaibandha_cal.def --out build/signoff/ci_early
+run_step equivalence make -f Makefile -f tools/eqcheck.mk -f scripts/verif.mk eqcheck_final LAST_STAGE=route
+run_step scan_shift make -f Makefile -f tools/eqcheck.mk -f scripts/verif.mk scan_shift LAST_STAGE=route
+
+echo "CI: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
