@@ -97,6 +97,8 @@ include tools/tools.mk
 SLOW_SPEF := $(VIEWS_DIR)/$(DESIGN)_slow.spef
 FAST_SPEF := $(VIEWS_DIR)/$(DESIGN)_fast.spef
 include scripts/checks.mk
+include tools/eqcheck.mk
+include scripts/verif.mk
 
 # GDS of the routed design
 # KLayout takes the DEF's wiring with absolute LEF paths, so that no via is lost, and the
@@ -163,7 +165,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS); status=$$?; \
-	    $(MAKE) checks || status=1; exit $$status
+	    $(MAKE) checks eqcheck_final scan_shift lms_loop lms_loop_bad || status=1; exit $$status
 
 # Layout picture of the routed design
 # ImageMagick cuts the colours to 16, which keeps the file to some tens of kilobytes.

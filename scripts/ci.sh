@@ -32,15 +32,15 @@ run_step model /usr/bin/python3 model/test_model.py
 run_step bench signoff run signoff/gaibandha_cal.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 # Own unit bench of the LMS loop latency, and its bad input
-run_step lms_loop make -f Makefile -f tools/eqcheck.mk -f scripts/verif.mk lms_loop
-run_step lms_loop_bad make -f Makefile -f tools/eqcheck.mk -f scripts/verif.mk lms_loop_bad
+run_step lms_loop make lms_loop
+run_step lms_loop_bad make lms_loop_bad
 
 # Flow at full size, then the checks on what it built
 run_step flow make ci_flow
 run_step floorplan_rules make check_floorplan
 run_step early signoff run signoff/gaibandha_cal.toml -j 8 --early build/gaibandha_cal/place/gaibandha_cal.def --out build/signoff/ci_early
-run_step equivalence make -f Makefile -f tools/eqcheck.mk -f scripts/verif.mk eqcheck_final LAST_STAGE=route
-run_step scan_shift make -f Makefile -f tools/eqcheck.mk -f scripts/verif.mk scan_shift LAST_STAGE=route
+run_step equivalence make eqcheck_final LAST_STAGE=route
+run_step scan_shift make scan_shift LAST_STAGE=route
 
 echo "CI: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
