@@ -33,11 +33,11 @@ $(VERIF_DIR)/%/$(DESIGN).v: $(BUILD)/%/$(DESIGN).odb
 	test -s $@
 
 # Reference
-$(EQCHECK_DIR)/reference/reference.v: $(RTL_FILES) $(EQCHECK_LIBS)
+$(EQCHECK_DIR)/reference/reference.v: $(RTL_FILES) $(EQCHECK_LIBS) tools/eqcheck.mk
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix -G ,$(RTL_PARAMETERS)) \
-	    --remove-port scan_out --findings $(@D)/findings.txt -o $@.new $(RTL_FILES) > $(@D)/reference.log 2>&1 \
+	    --names flat --remove-port scan_out --findings $(@D)/findings.txt -o $@.new $(RTL_FILES) > $(@D)/reference.log 2>&1 \
 	    || { cat $(@D)/reference.log; exit 1; }
 	@grep -v -E '^(wire|memory|module|file|box) ' $(@D)/findings.txt || true
 	mv $@.new.boxes $@.boxes
