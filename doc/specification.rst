@@ -458,5 +458,9 @@ Power
 
 Power and IR drop are judged at the slow corner (1.08 V, 125 C), so the
 drop limit of 3 % is 32 mV per rail. About 14,000 flops at 160 MHz put the
-estimate near 110 mW at three channels, about 100 mA, which allows about
-0.3 ohm from the TopMetal2 pins to a cell.
+first estimate near 110 mW at three channels. The sign-off command measured
+about 200 mW on the workload run, most of it in the flops and the clock
+tree, so about 185 mA, which allows about 0.17 ohm from the TopMetal2 pins
+to a cell. The macro is fed from above on its TopMetal2 straps, and its own
+drop adds to that of the chip's grid, so the block keeps well inside the
+limit and leaves the rest to the chip level.
