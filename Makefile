@@ -165,7 +165,8 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS); status=$$?; \
-	    $(MAKE) checks eqcheck_final scan_shift lms_loop lms_loop_bad || status=1; exit $$status
+	    $(MAKE) checks eqcheck_final scan_shift lms_loop lms_loop_bad || status=1; \
+	    $(MAKE) xcheck XCHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; exit $$status
 
 # Layout picture of the routed design
 # ImageMagick cuts the colours to 16, which keeps the file to some tens of kilobytes.

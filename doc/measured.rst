@@ -51,10 +51,8 @@ clock-gate pins. Each SRAM's ``A_CLK`` arrives at 2.13 to 2.27 ns at the
 slow corner, and its 32 read capture flops take ``A_DOUT`` directly, with
 no cell in front of them.
 
-The sign-off command's own figure ``clock_skew_ns`` is larger (0.69 ns in
-run ``lead_full1`` of an earlier layout), because it counts the spread of
-every register's arrival in all modes and corners together. Its clocks
-check, which bounds the registers at ports, passed. The SDC sets no
-clock-path transition limit, so the report reads no clock slews. The
-sign-off command found the clock-pin slew at the typical corner within its
-150 ps bar (96 ps in run ``lead_full1``).
+The sign-off run ``lead_full2`` of the same layout gives 2.26 ns for the
+mean register arrival of ``core_clk`` at the slow corner (``clock_latency_ns``),
+0.31 ns for ``clock_skew_ns`` and 99 ps of clock-pin slew at the typical
+corner, against its bar of 150 ps. The SDC sets no clock-path transition
+limit, so the project's report reads no clock slews.

@@ -183,10 +183,12 @@ module xcheck_tb;
             if ($isunknown(m_axis_tlast)) report("core", core_edges, "m_axis_tlast", $sformatf("%b", m_axis_tlast));
             if ($isunknown(m_axis_tkeep)) report("core", core_edges, "m_axis_tkeep", $sformatf("%b", m_axis_tkeep));
             if ($isunknown(m_axis_tdest)) report("core", core_edges, "m_axis_tdest", $sformatf("%b", m_axis_tdest));
-            if ($isunknown(scan_out)) report("core", core_edges, "scan_out", $sformatf("%b", scan_out));
         end
     end
 
+    // scan_out is left out. In a netlist it carries the last flop of each
+    // chain, which holds data (read data of an SRAM, say) and may be unknown
+    // in functional mode; the scan shift simulation checks it in shift.
     always @(posedge axil_clk) begin
         if (axil_rst_n === 1'b1) begin
             axil_edges++;
@@ -199,7 +201,6 @@ module xcheck_tb;
                 report("axil", axil_edges, "s_axil_bresp", $sformatf("%b", s_axil_bresp));
             if (s_axil_rvalid === 1'b1 && $isunknown(s_axil_rresp))
                 report("axil", axil_edges, "s_axil_rresp", $sformatf("%b", s_axil_rresp));
-            if ($isunknown(scan_out)) report("axil", axil_edges, "scan_out", $sformatf("%b", scan_out));
         end
     end
 
