@@ -18,7 +18,7 @@ EQCHECK_STAGES ?= $(dir $(EQCHECK_SYNTH_NETLIST))stages
 LAST_STAGE ?= final
 LAST_NETLIST ?= $(if $(filter final,$(LAST_STAGE)),$(BUILD)/final/$(DESIGN).v,$(VERIF_DIR)/$(LAST_STAGE)/$(DESIGN).v)
 
-.PHONY: eqcheck_synth eqcheck_final
+.PHONY: equivalence_synth equivalence_final
 
 # Netlists of the layout, also for the scan shift simulation
 $(BUILD)/final/$(DESIGN).v: $(FINAL_DB)
@@ -33,7 +33,7 @@ $(VERIF_DIR)/%/$(DESIGN).v: $(BUILD)/%/$(DESIGN).odb
 	test -s $@
 
 # Reference
-$(EQCHECK_DIR)/reference/reference.v: $(RTL_FILES) $(EQCHECK_LIBS) tools/eqcheck.mk
+$(EQCHECK_DIR)/reference/reference.v: $(RTL_FILES) $(EQCHECK_LIBS) tools/equivalence.mk
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix -G ,$(RTL_PARAMETERS)) \
@@ -71,7 +71,7 @@ define run_eqcheck
 	    echo "PASS: $(3)"
 endef
 
-eqcheck_synth: $(EQCHECK_DIR)/reference/reference.v $(EQCHECK_SYNTH_NETLIST)
+equivalence_synth: $(EQCHECK_DIR)/reference/reference.v $(EQCHECK_SYNTH_NETLIST)
 	@for lib in $(EQCHECK_LIBS); do test -f $$lib || { echo "eqcheck: missing $$lib"; exit 1; }; done
 	@test -f $(EQCHECK_STAGES)/hints.lec \
 	    || { echo "eqcheck: no stages in $(EQCHECK_STAGES), synthesize again"; exit 1; }
@@ -85,7 +85,7 @@ eqcheck_synth: $(EQCHECK_DIR)/reference/reference.v $(EQCHECK_SYNTH_NETLIST)
 # The last netlist is proved against the synthesized one, register by register, and that one
 # against the RTL above. A direct job from the RTL took 23 minutes on the placed netlist, where
 # these two take under a minute.
-eqcheck_final: eqcheck_synth $(LAST_NETLIST)
+equivalence_final: equivalence_synth $(LAST_NETLIST)
 	rm -rf $(EQCHECK_DIR)/final
 	mkdir -p $(EQCHECK_DIR)/final/in
 	cp $(EQCHECK_DIR)/synth/in/$(DESIGN).v $(EQCHECK_DIR)/final/in/synthesized.v
