@@ -97,7 +97,7 @@ include tools/tools.mk
 SLOW_SPEF := $(VIEWS_DIR)/$(DESIGN)_slow.spef
 FAST_SPEF := $(VIEWS_DIR)/$(DESIGN)_fast.spef
 include scripts/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include scripts/verif.mk
 
 # GDS of the routed design
@@ -165,7 +165,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS); status=$$?; \
-	    $(MAKE) checks eqcheck_final scan_shift lms_loop lms_loop_bad || status=1; \
+	    $(MAKE) checks equivalence_final scan_shift lms_loop lms_loop_bad || status=1; \
 	    $(MAKE) xcheck XCHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; exit $$status
 
 # Layout picture of the routed design

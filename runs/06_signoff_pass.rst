@@ -43,4 +43,4 @@ Verdict                   FAIL         PASS
 
 The rtl check took 21 minutes instead of 71. Its 1,228 points in the CIC
 sums rest on random cycles, as the check allows, and the equivalence proof
-of the project (``make eqcheck_final``) covers them by proof.
+of the project (``make equivalence_final``) covers them by proof.

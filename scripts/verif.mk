@@ -1,4 +1,4 @@
-# Scan shift and LMS loop checks, included by the Makefile beside tools/eqcheck.mk
+# Scan shift and LMS loop checks, included by the Makefile
 
 DESIGN ?= gaibandha_cal
 BUILD ?= build/$(DESIGN)

@@ -63,7 +63,7 @@ fi
 
 # Simulation
 status=0
-timeout 1200 make --no-print-directory -f tools/poppy_xcheck.mk xcheck_sim \
+timeout 1200 make --no-print-directory -f tools/xcheck_sim.mk xcheck_sim \
     XCHECK_DIR="$work" XCHECK_SEED="$seed" || status=$?
 [ -f "$work/sim.log" ] || fail "the simulation wrote no log"
 

@@ -42,7 +42,7 @@ from there to the commit of this README.
 | Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, 0 DRC, LVS clean | sign-off |
 | Coverage, mutants | 90 %, 26/30 and 14/20 | 100 % lines and branches, 28/30 and 20/20 | sign-off |
 | Scan | full scan, chains of at most 1,000 | 16 chains, 13,802 flops, all shift | `make scan_shift` |
-| Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | `make eqcheck_final` |
+| Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | `make equivalence_final` |
 
 ## What is closed and what is open
 
@@ -93,7 +93,7 @@ netlist and the scan shift simulation. It takes about 15 minutes.
 | `make views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, fast), SDC per mode |
 | `make signoff` | rebuilds every stage from a clean build, runs the sign-off command and the project's own checks |
 | `make checks` | TopMetal2 spacing, four-state reset simulation, reset crossings, clock report |
-| `make eqcheck_final scan_shift lms_loop` | equivalence, scan shift through every chain, LMS loop latency |
+| `make equivalence_final scan_shift lms_loop` | equivalence, scan shift through every chain, LMS loop latency |
 
 ## Layout of the repository
 
