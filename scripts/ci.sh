@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: bench and mutants, the flow at full size, equivalence, early sign-off, floorplan rules
+# Landing checks: bench and mutants, four-state bench, the flow at full size, equivalence, early sign-off, floorplan rules
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,6 +30,9 @@ run_step model /usr/bin/python3 model/test_model.py
 
 # Bench and mutants on the RTL
 run_step bench signoff run signoff/gaibandha_cal.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+
+# Every bench run in the four-state simulator, and reset_min from random starts
+run_step bench_four_state make bench_four_state
 
 # Own unit bench of the LMS loop latency, and its bad input
 run_step lms_loop make lms_loop

@@ -1,10 +1,10 @@
-# Scan shift and LMS loop checks, included by the Makefile
+# Scan shift, LMS loop and four-state bench checks, included by the Makefile
 
 DESIGN ?= gaibandha_cal
 BUILD ?= build/$(DESIGN)
 VERIF_DIR ?= build/verif
 
-.PHONY: scan_shift lms_loop lms_loop_bad
+.PHONY: scan_shift lms_loop lms_loop_bad bench_four_state
 
 # Scan shift
 # The netlist is that of the finished layout, or of the stage that LAST_STAGE names. The
@@ -44,3 +44,11 @@ lms_loop_bad: $(LMS_LOOP_DIR)/Vlms_loop_tb
 	    && grep -q 'is over the bound of 4$$' $(LMS_LOOP_DIR)/lms_loop_bad.log \
 	    || { echo "lms_loop_bad: the bench did not fail on the latency bound of 4"; exit 1; }
 	@echo "PASS: the bench fails when the latency bound is 4"
+
+# Bench in the four-state simulator
+# Every run of the bench from unknown values, then reset_min from BENCH_SEEDS random
+# two-state starts of the design.
+BENCH_SEEDS ?= 16
+
+bench_four_state:
+	BENCH_DIR=$(VERIF_DIR)/bench BENCH_SEEDS=$(BENCH_SEEDS) scripts/bench_four_state.sh

@@ -70,7 +70,10 @@ module gaibandha_cal_tb;
   wire s_axil_rvalid;
   logic s_axil_rready = 1'b1;
   logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
+  // High until the prologue, so that the pins hold both internal resets low from time zero. From a random start
+  // the core synchronizer could otherwise be low before the first edge and release the reset at it. The LMS tap
+  // checks arm at that edge and would judge it, with tap values that no reset has cleared and no earlier sample.
+  logic scan_mode = 1'b1;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   wire [SCAN_CHAINS-1:0] scan_out;
 
@@ -1121,10 +1124,12 @@ module gaibandha_cal_tb;
     logic [1:0] resp;
     bit done;
 
-    // Both pins are low from time zero. A pulse of one cycle of each pin's own clock then makes each
-    // synchronizer output fall once more: from a random two-state start it may have been low all along, and
-    // the asynchronous clears act only on its falling edge.
+    // Both pins are low from time zero. Once four core edges have filled both synchronizers with the low pin,
+    // scan_mode falls, and a pulse of one cycle of each pin's own clock then makes each synchronizer output fall
+    // once more: from a random two-state start it may have been low all along, and the asynchronous clears act
+    // only on its falling edge.
     wait_until(4);
+    scan_mode = 1'b0;
     core_rst_n = 1'b1;
     wait_until(5);
     core_rst_n = 1'b0;
