@@ -141,3 +141,51 @@ Their 24-bit values are sign-extended to 32 bits. ``STEP`` resets to
 ignored, so the LFSR can never lock. ``ID``, ``STEP``, ``CONTROL``,
 ``CHIRP_LENGTH`` and the seeds are in the ``axil_clk`` domain. ``STATUS``,
 the counters and the estimates are in the ``core_clk`` domain.
+
+Resets
+------
+
+Both reset pins are asynchronous. Each passes two flip-flops of its own
+domain's clock, so a domain enters reset at the second edge of its clock
+that samples the pin low and leaves it at the second edge that samples it
+high. A ``core_rst_n`` that falls in the core cycle before edge k puts the
+core in reset at edge k + 1. What each reset clears, and the minimum
+lengths, are given in the specification, section Resets.
+
+A read of a core register (``STATUS``, ``DROPS``, ``CHIRPS`` or an
+estimate) with address edge A is decided by the core at edge A + 1:
+
+* If the core enters reset at edge A or earlier and leaves it at edge A or
+  later, the read answers ``SLVERR`` with zero data.
+* Otherwise it returns the value after edge A with ``OKAY``. This holds
+  even when the core enters reset at edge A + 1, before the response rises
+  at A + 2.
+
+The ``axil_clk`` domain clears ``s_axil_rvalid`` and ``s_axil_bvalid`` as it
+enters reset. A request whose response has not been taken by that edge is
+lost, also one whose response would rise at that very edge, and the master
+must issue it again after the reset. In that last case ``s_axil_rvalid`` or
+``s_axil_bvalid`` can pulse briefly after the edge, until the clear reaches
+its flip-flop, so a master must sample them at ``axil_clk`` edges only.
+
+As an example, take a ``CHIRPS`` read whose ``s_axil_arvalid`` rises after
+edge A - 2, and a reset of the minimum length whose pins fall in the core
+cycle after edge A - 2 + n. The core then enters reset at edge A + n and
+leaves it at A + n + 4, and the ``axil_clk`` domain enters reset at edge
+A + 2 for n = 0 and 1 and at A + 4 for n = 2 and 3.
+
+==========  ================================  ================================
+n           Core alone                        ``axil_clk`` alone, or both
+==========  ================================  ================================
+-5          0 with ``OKAY`` (the count
+            restarted at the reset)
+-4 to -1    0 with ``SLVERR``
+0           0 with ``SLVERR``                 no response
+1           the count after A with ``OKAY``   no response
+2 to 5      the count after A with ``OKAY``   the count after A with ``OKAY``
+==========  ================================  ================================
+
+The rows with n below 0 apply to a core reset alone. The pins are
+asynchronous, so a pin that changes within the setup and hold window of an
+edge can be taken at that edge or the next, and the answer is then that of
+n or of n + 1.

@@ -1330,13 +1330,18 @@ module gaibandha_cal_tb;
     drain_and_count();
   endtask
 
-  // minimum-length resets in each core cycle of a CHIRPS read: kind 0 core alone, 1 axil alone, 2 both
+  // A minimum-length reset whose pin falls in core cycle offset of a CHIRPS read. Cycle 0 follows edge A - 2, with
+  // A the read's address edge. kind 0 resets the core alone, 1 the axil_clk domain alone, 2 both.
   task automatic reset_episode(input int kind, input int offset, input int read_edge);
     int read_abs;
     int pin_edge;
     int axil_first;
     int reset_edge;
     int first_out;
+    int first_target;
+    int core_enter;
+    int core_leave;
+    int axil_enter;
     int want;
     int status;
     int status_first;
@@ -1345,7 +1350,8 @@ module gaibandha_cal_tb;
     logic [31:0] data_first;
     logic [1:0] resp_first;
     bit done;
-    bit strict;
+    bit refused;
+    bit cut_off;
     string label;
 
     case (kind)
@@ -1355,11 +1361,22 @@ module gaibandha_cal_tb;
     endcase
     label = $sformatf("%s reset in cycle %0d of a CHIRPS read", label, offset);
     read_abs = even_at_or_after(base_edge + read_edge);
-    want = completions_until(read_abs - base_edge);
     pin_edge = read_abs - 2 + offset;
     axil_first = even_at_or_after(pin_edge + 1);
     reset_edge = axil_first + 4;
     first_out = axil_first + 12;
+
+    // Expected answer
+    // Each domain enters reset at the second edge of its clock that samples the pin low and leaves at the second
+    // that samples it high. A core read answers SLVERR when the core enters at or before A and leaves at or after
+    // A, and the axil_clk reset takes the response away when it enters at or before the response edge A + 2.
+    core_enter = pin_edge + 2;
+    core_leave = pin_edge + 6;
+    axil_enter = axil_first + 2;
+    refused = (kind != 1) && core_enter <= read_abs && core_leave >= read_abs;
+    cut_off = (kind != 0) && axil_enter <= read_abs + 2;
+    if (kind != 1 && core_leave < read_abs) want = completions_until(read_abs - (pin_edge + 7));
+    else want = completions_until(read_abs - base_edge);
 
     fork
       axil_read(ADDR_CHIRPS, read_abs - 2, read_abs, 0, 1'b0, label, status, data, resp);
@@ -1391,25 +1408,31 @@ module gaibandha_cal_tb;
     join
 
     // the read that the reset met
-    strict = (kind == 1) || (offset >= 3);
     if (status == 2) begin
       fail($sformatf("%s: the read failed", label));
+    end else if (cut_off) begin
+      if (status != 1)
+        fail($sformatf("%s: answered 0x%08h %s, expected the axil_clk reset to cut the read off", label, data,
+                       resp_name(resp)));
     end else if (status == 1) begin
-      if (kind == 0) fail($sformatf("%s: the read was cut off although the axil_clk side was not reset", label));
-    end else if (strict) begin
-      if (data !== 32'(want) || resp !== OKAY)
-        fail($sformatf("%s: returned 0x%08h %s, expected 0x%08h OKAY", label, data, resp_name(resp), want));
-    end else if (!((resp === OKAY && (data === 32'(want) || data === 32'h0)) || (resp === SLVERR && data === 32'h0))) begin
-      fail($sformatf("%s: returned 0x%08h %s, expected 0x%08h OKAY, or the reset value with OKAY or SLVERR", label,
-                     data, resp_name(resp), want));
+      fail($sformatf("%s: the read was cut off, expected an answer at edge A + 2", label));
+    end else if (refused) begin
+      if (data !== 32'h0 || resp !== SLVERR)
+        fail($sformatf("%s: returned 0x%08h %s, expected 0x00000000 SLVERR", label, data, resp_name(resp)));
+    end else if (data !== 32'(want) || resp !== OKAY) begin
+      fail($sformatf("%s: returned 0x%08h %s, expected 0x%08h OKAY", label, data, resp_name(resp), want));
     end
 
     if (status == 0) $display("%s: answered 0x%08h %s, CHIRPS was %0d", label, data, resp_name(resp), want);
     else $display("%s: the read was cut off by the reset", label);
 
     // first access after the reset
+    // A core reset that ends during the episode's own read leaves edge 0 taken, so the first read after it moves
+    // to the next free axil_clk edge.
     if (kind == 0) begin
-      check_read(ADDR_CHIRPS, even_at_or_after(pin_edge + 7), 32'h0, OKAY, {label, ", first read after"});
+      first_target = even_at_or_after(pin_edge + 7);
+      if (first_target < edge_count + 2) first_target = even_at_or_after(edge_count) + 2;
+      check_read(ADDR_CHIRPS, first_target, 32'h0, OKAY, {label, ", first read after"});
     end else begin
       fork
         begin
@@ -1475,7 +1498,7 @@ module gaibandha_cal_tb;
     if (read_edge + 40 > horizon) fail("the case changes its configuration before the first chirp completes");
     start_case_segment(first_event_edge, -1);
     for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset < 6; offset++)
+      for (int offset = (kind == 0) ? -5 : 0; offset < 6; offset++)
         reset_episode(kind, offset, read_edge);
     scan_mode_reset();
     wait_until(base_edge + ((horizon < 1400) ? horizon : 1400) - 1);
