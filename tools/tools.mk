@@ -70,6 +70,79 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) flow/vi
 	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	test -s $@
 
+# SDC of each mode with every figure resolved, from the parasitics of both corners
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN)_slow.spef \
+    $(VIEWS_DIR)/$(DESIGN)_fast.spef flow/view_sdc.tcl
+	rm -f $@
+	MODE_SDC=$< VIEW_SDC=$@ START_DB=$(FINAL_DB) \
+	    $(LAYPNR) -log $(VIEWS_DIR)/sdc_$*.log flow/view_sdc.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	test -s $@
+
+# Checks of the hand-off views
+# Each check is two sessions, where the second compares with the table of the first and
+# leaves its exit status in code: 1 for a disagreement, anything else for a check that could
+# not run. Arguments: script, stem of the tables and logs, environment, first and second side.
+define view_sessions
+{ $(3) SIDE=$(4) TABLE=$(2)_$(4).txt $(LAYPNR) -log $(2)_$(4).log $(1) > /dev/null 2>&1 \
+    && $(3) SIDE=$(5) TABLE=$(2)_$(5).txt REFERENCE=$(2)_$(4).txt $(LAYPNR) -log $(2)_$(5).log $(1) \
+    > /dev/null 2>&1; }; code=$$?; \
+    grep -h -s -E '^(FAIL|check_|liberty|view_sdc|Error)' $(2)_$(4).log $(2)_$(5).log
+endef
+SDC_CHECK_ENV = DESIGN=$(DESIGN) TOLERANCE=$(SDC_TOLERANCE)
+LIBERTY_CHECK_ENV = DESIGN=$(DESIGN) PORT_SLEW=$(PORT_SLEW) PORT_LOAD=$(PORT_LOAD) TOLERANCE=$(LIBERTY_TOLERANCE)
+
+.PHONY: check_view_sdc check_view_sdc_bad check_liberty check_liberty_bad
+
+check_view_sdc:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; for mode in func shift; do \
+	    $(call view_sessions,scripts/check_view_sdc.tcl,$(VIEW_CHECK_DIR)/sdc_$${mode},$(SDC_CHECK_ENV) \
+	        VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode MODE_SDC=constraints/$(DESIGN)_$$mode.sdc,original,view); \
+	    [ $$code -eq 0 ] || status=1; \
+	done; exit $$status
+
+# The functional view without the case analysis of scan_en, and the functional constraints
+# themselves, which source a helper, must both fail.
+check_view_sdc_bad:
+	@bad=$(VIEW_CHECK_DIR)/bad_sdc; rm -rf $$bad; mkdir -p $$bad/dropped $$bad/copied; \
+	for folder in dropped copied; do for file in .v _slow.spef _fast.spef; do \
+	    ln -s $(abspath $(VIEWS_DIR))/$(DESIGN)$$file $$bad/$$folder/; done; done
+	$(PYTHON_EXE) scripts/make_bad_views.py sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc \
+	    $(VIEW_CHECK_DIR)/bad_sdc/dropped/$(DESIGN)_func.sdc --line 'set_case_analysis 0 [get_ports {scan_en}]'
+	cp $(FUNC_SDC) $(VIEW_CHECK_DIR)/bad_sdc/copied/$(DESIGN)_func.sdc
+	@bad=$(VIEW_CHECK_DIR)/bad_sdc; \
+	$(call view_sessions,scripts/check_view_sdc.tcl,$$bad/dropped/sdc_func,$(SDC_CHECK_ENV) \
+	    VIEWS_DIR=$$bad/dropped MODE=func MODE_SDC=$(FUNC_SDC),original,view); \
+	[ $$code -eq 1 ] && grep -q '^FAIL func constraints read from the view differ' $$bad/dropped/sdc_func_view.log \
+	    || { echo "check_view_sdc_bad: the check did not fail on a view without the case analysis of scan_en"; exit 1; }; \
+	$(call view_sessions,scripts/check_view_sdc.tcl,$$bad/copied/sdc_func,$(SDC_CHECK_ENV) \
+	    VIEWS_DIR=$$bad/copied MODE=func MODE_SDC=$(FUNC_SDC),original,view); \
+	[ $$code -eq 1 ] && grep -q '^FAIL func view runs source' $$bad/copied/sdc_func_view.log \
+	    || { echo "check_view_sdc_bad: the check did not fail on a view that sources a helper"; exit 1; }
+	@echo "PASS: the SDC check fails on a view without a case analysis and on one that sources a helper"
+
+check_liberty:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; for corner in slow fast; do \
+	    $(call view_sessions,scripts/check_liberty.tcl,$(VIEW_CHECK_DIR)/liberty_$${corner},$(LIBERTY_CHECK_ENV) \
+	        VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner,flat,model); \
+	    [ $$code -eq 0 ] || status=1; \
+	done; exit $$status
+
+# The slow model with the setup arc of mod_sel[0] 50 ps late must fail.
+check_liberty_bad:
+	@bad=$(VIEW_CHECK_DIR)/bad_liberty; rm -rf $$bad; mkdir -p $$bad; \
+	for file in .v .lef _slow.spef; do ln -s $(abspath $(VIEWS_DIR))/$(DESIGN)$$file $$bad/; done
+	$(PYTHON_EXE) scripts/make_bad_views.py liberty $(VIEWS_DIR)/$(DESIGN)_slow.lib \
+	    $(VIEW_CHECK_DIR)/bad_liberty/$(DESIGN)_slow.lib --pin 'mod_sel[0]' --timing-type setup_rising --shift 0.05
+	@bad=$(VIEW_CHECK_DIR)/bad_liberty; \
+	$(call view_sessions,scripts/check_liberty.tcl,$$bad/liberty_slow,$(LIBERTY_CHECK_ENV) \
+	    VIEWS_DIR=$$bad CORNER=slow,flat,model); \
+	[ $$code -eq 1 ] && grep -q '^FAIL slow mod_sel\[0\] core_clk setup: ' $$bad/liberty_slow_model.log \
+	    || { echo "check_liberty_bad: the check did not fail on the setup arc of mod_sel[0] shifted by 50 ps"; exit 1; }
+	@echo "PASS: the Liberty check fails on the setup arc of mod_sel[0] shifted by 50 ps"
+
 # Checks of the routed design for continuous integration
 .PHONY: ci_check
 ci_check:
