@@ -118,7 +118,8 @@ $(FINAL_GDS): $(FINAL_DB) flow/merge_gds.py
 # The kit's extraction rules are nominal only, so the SPEF of each corner scales their
 # capacitance by 1.12 (slow, max RC) or 0.88 (fast, min RC).
 # Each Liberty model is written in a session of its own, from the functional constraints
-# without set_driving_cell.
+# without set_driving_cell. The SDC of each mode is the mode's own, read on the routed design
+# with both corners loaded and written out with every figure resolved.
 SLOW_RC_FACTOR := 1.12
 FAST_RC_FACTOR := 0.88
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
@@ -133,10 +134,6 @@ $(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DB)
 	@mkdir -p $(@D)
 	ln -f $(FINAL_DIR)/$(DESIGN).v $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(MODEL_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
@@ -150,6 +147,14 @@ $(VIEWS_DIR)/$(DESIGN)_fast.spef: $(FINAL_DB) flow/corner_spef.py
 	$(PYTHON_EXE) flow/corner_spef.py $(FINAL_DIR)/$(DESIGN).spef $@ $(FAST_RC_FACTOR)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_slow.lib
+
+# Checks of the views
+# Port conditions and tolerances of the checks, as the integration notes state them
+VIEW_CHECK_DIR := $(BUILD)/view_checks
+PORT_SLEW := 0.1
+PORT_LOAD := 0.020
+LIBERTY_TOLERANCE := 0.010
+SDC_TOLERANCE := 0.001
 
 # Flow for continuous integration
 # The full-size flow through detailed routing, then the checks of the routed design against

@@ -50,3 +50,24 @@ clock_report:
 	    > $(CHECKS_DIR)/clock_report.log 2>&1; \
 	    status=$$?; grep -v -e '^\[INFO' -e '^\[WARNING ORD-2056' -e '^  sg13g2_' -e '^  RM_' \
 	    $(CHECKS_DIR)/clock_report.log; exit $$status
+
+# Pin sides and layers of the LEF view
+.PHONY: check_lef_pins check_lef_pins_bad check_views check_views_bad
+
+check_lef_pins:
+	$(PYTHON_EXE) scripts/check_lef_pins.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v
+
+# A LEF with pn_out[0] moved from the bottom edge to the left edge must fail.
+check_lef_pins_bad:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(PYTHON_EXE) scripts/make_bad_views.py lef $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_CHECK_DIR)/bad_pins.lef --pin 'pn_out[0]'
+	$(PYTHON_EXE) scripts/check_lef_pins.py $(VIEW_CHECK_DIR)/bad_pins.lef $(VIEWS_DIR)/$(DESIGN).v \
+	    > $(VIEW_CHECK_DIR)/bad_pins.log; code=$$?; cat $(VIEW_CHECK_DIR)/bad_pins.log; \
+	    [ $$code -eq 1 ] && grep -q '^FAIL pn_out\[0\] lies on left edge, the floorplan puts it on the bottom edge' \
+	    $(VIEW_CHECK_DIR)/bad_pins.log \
+	    || { echo "check_lef_pins_bad: the check did not fail on pn_out[0] moved to the left edge"; exit 1; }
+	@echo "PASS: the pin check fails on pn_out[0] moved to the left edge"
+
+# Checks of the hand-off views, and their runs on faulty copies
+check_views: check_view_sdc check_liberty check_lef_pins
+check_views_bad: check_view_sdc_bad check_liberty_bad check_lef_pins_bad

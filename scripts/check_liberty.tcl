@@ -1,0 +1,241 @@
+# Liberty view of one corner against flat timing of the netlist and SPEF views
+#
+# Run once with SIDE=flat, which writes the port figures of the routed design to TABLE, then
+# with SIDE=model and REFERENCE set to that table, which times the Liberty cell in a wrapper
+# under the same constraints and compares. Exit 1 is a disagreement, exit 2 a check that could
+# not run.
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/settings.tcl
+
+proc stop {text} {
+    puts "check_liberty: $text"
+    exit 2
+}
+proc need {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        stop "$name is not set"
+    }
+    return $::env($name)
+}
+proc readable {file} {
+    if {![file readable $file]} {
+        stop "cannot read $file"
+    }
+    return $file
+}
+
+set design [need DESIGN]
+set corner [need CORNER]
+set side [need SIDE]
+set views [need VIEWS_DIR]
+set table [need TABLE]
+set input_slew [need PORT_SLEW]
+set output_load [need PORT_LOAD]
+if {$corner ni {slow fast}} {
+    stop "CORNER must be slow or fast, not $corner"
+}
+set netlist [readable $views/$design.v]
+
+# Port declarations of the netlist view
+# The wrapper of the model side repeats them, so both sides time the same ports.
+set ports {}
+set declarations {}
+set file [open $netlist]
+set in_module 0
+while {[gets $file line] >= 0} {
+    if {!$in_module} {
+        set in_module [regexp "^module $design\\M" $line]
+        continue
+    }
+    if {[regexp {^\s*(input|output)\s+(\[(\d+):(\d+)\]\s*)?(\w+)\s*;\s*$} $line -> direction range high low name]} {
+        lappend declarations [string trim $line]
+        if {$range eq ""} {
+            dict set ports $name $direction
+        } else {
+            for {set bit [expr {min($low, $high)}]} {$bit <= max($low, $high)} {incr bit} {
+                dict set ports "$name\[$bit\]" $direction
+            }
+        }
+    } elseif {[regexp {^\s*(wire|inout)\M} $line] || [regexp {^\s*\w+\s+\S+\s*\(} $line]} {
+        break
+    }
+}
+close $file
+if {![dict size $ports]} {
+    stop "no port declarations of $design in $netlist"
+}
+
+# Design
+read_lef [readable $tech_lef]
+if {$side eq "flat"} {
+    read_lef [readable $cell_lef]
+    read_lef [readable $sram_lef]
+    foreach lib [set ${corner}_libs] {
+        read_liberty [readable $lib]
+    }
+    read_verilog $netlist
+    link_design $design
+    read_spef [readable $views/${design}_$corner.spef]
+} elseif {$side eq "model"} {
+    set reference [readable [need REFERENCE]]
+    set tolerance [need TOLERANCE]
+    read_lef [readable $views/$design.lef]
+    read_liberty [readable $views/${design}_$corner.lib]
+    set wrapper [file rootname $table]_wrapper.v
+    set names [lsort -unique [lmap declaration $declarations { regsub {.*\s(\w+);$} $declaration {\1} }]]
+    set file [open $wrapper w]
+    puts $file "module liberty_check ([join $names {, }]);"
+    foreach declaration $declarations {
+        puts $file "    $declaration"
+    }
+    puts $file "    $design u_macro ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+    puts $file "endmodule"
+    close $file
+    read_verilog $wrapper
+    link_design liberty_check
+} else {
+    stop "SIDE must be flat or model, not $side"
+}
+
+# Conditions of the comparison
+# Both clocks get one period and edge, so every port path is timed over exactly one period
+# whatever clock captures it. The functional mode's case analysis and derates hold on both
+# sides, and so does its false hold path from the reset pins, which the model leaves out.
+set period 20.0
+create_clock -name core_clk -period $period [get_ports core_clk]
+create_clock -name axil_clk -period $period [get_ports axil_clk]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_input_transition $input_slew [all_inputs]
+set_load $output_load [all_outputs]
+set_input_delay 0.0 -clock core_clk [all_inputs -no_clocks]
+set_output_delay 0.0 -clock core_clk [all_outputs]
+set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}]
+
+# Port figures
+# Inputs give setup and hold times against each capturing clock, outputs the longest and
+# shortest clock to output delay of each launching clock.
+proc slack {args} {
+    set ends [find_timing_paths {*}$args]
+    if {![llength $ends]} {
+        return ""
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+
+set figures {}
+dict for {name direction} $ports {
+    if {$name in {core_clk axil_clk}} continue
+    set port [get_ports $name]
+    if {![llength $port]} {
+        stop "the $side design has no port $name"
+    }
+    foreach clock {core_clk axil_clk} {
+        if {$direction eq "input"} {
+            set setup [slack -from $port -to [get_clocks $clock] -path_delay max]
+            set hold [slack -from $port -to [get_clocks $clock] -path_delay min]
+            if {$setup ne ""} {
+                dict set figures "$name $clock setup" [expr {$period - $setup}]
+            }
+            if {$hold ne ""} {
+                dict set figures "$name $clock hold" [expr {-$hold}]
+            }
+        } else {
+            set late [slack -from [get_clocks $clock] -to $port -path_delay max]
+            set early [slack -from [get_clocks $clock] -to $port -path_delay min]
+            if {$late ne ""} {
+                dict set figures "$name $clock output_max" [expr {$period - $late}]
+            }
+            if {$early ne ""} {
+                dict set figures "$name $clock output_min" $early
+            }
+        }
+    }
+}
+if {![dict size $figures]} {
+    stop "no port of the $side design has a timed path"
+}
+
+set file [open $table w]
+dict for {key value} $figures {
+    puts $file [format "%s %.4f" $key $value]
+}
+close $file
+puts "check_liberty: $corner $side, [dict size $figures] port figures in $table"
+if {$side eq "flat"} {
+    exit 0
+}
+
+# Comparison with the flat figures
+proc interface {port} {
+    foreach prefix {mod_sel pn_out m_axis_ s_axil_ scan_} {
+        if {[string match $prefix* $port]} {
+            return [string trimright $prefix _]
+        }
+    }
+    if {$port in {core_rst_n axil_rst_n}} {
+        return reset
+    }
+    return other
+}
+
+set flat {}
+set file [open $reference]
+set number 0
+while {[gets $file line] >= 0} {
+    incr number
+    if {![regexp {^(\S+) (core_clk|axil_clk) (setup|hold|output_max|output_min) (-?[0-9]+\.[0-9]+)$} $line \
+            -> port clock check value]} {
+        stop "$reference line $number is not a port figure: $line"
+    }
+    dict set flat "$port $clock $check" $value
+}
+close $file
+if {![dict size $flat]} {
+    stop "$reference holds no port figure"
+}
+
+set failures 0
+set worst {}
+foreach key [lsort -unique [concat [dict keys $flat] [dict keys $figures]]] {
+    lassign $key port clock check
+    set group [interface $port]
+    if {![dict exists $figures $key]} {
+        puts "FAIL $corner $key: the Liberty model has no such arc, flat timing gives [dict get $flat $key]"
+        incr failures
+        continue
+    }
+    if {![dict exists $flat $key]} {
+        puts "FAIL $corner $key: flat timing has no such path, the Liberty model gives [dict get $figures $key]"
+        incr failures
+        continue
+    }
+    set difference [expr {[dict get $figures $key] - [dict get $flat $key]}]
+    if {![dict exists $worst $group] || abs($difference) > abs([lindex [dict get $worst $group] 0])} {
+        dict set worst $group [list $difference $key]
+    }
+    if {abs($difference) > $tolerance} {
+        puts [format "FAIL %s %s: Liberty %.4f, flat %.4f, difference %+.4f ns over %.4f" $corner $key \
+            [dict get $figures $key] [dict get $flat $key] $difference $tolerance]
+        incr failures
+    }
+}
+
+foreach group {mod_sel pn_out m_axis s_axil scan reset} {
+    if {![dict exists $worst $group]} {
+        puts "FAIL $corner: no figure of the $group ports was compared"
+        incr failures
+        continue
+    }
+    lassign [dict get $worst $group] difference key
+    puts [format "liberty %s %-7s worst difference %+.4f ns (%s)" $corner $group $difference $key]
+}
+puts [format "liberty %s: %d figures compared, tolerance %.4f ns, %d failures" $corner \
+    [dict size $flat] $tolerance $failures]
+exit [expr {$failures ? 1 : 0}]
