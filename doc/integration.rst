@@ -134,13 +134,12 @@ check passes in both modes with no difference, and the pin check passes.
 These 13 bits (``s_axil_wdata`` 0 to 2, 4 to 10 and 16 to 18) are the only
 inputs whose pin drives a long wire to its first buffer, with 0.17 to
 0.23 pF on the pin in the slow model, where every other input has 0.024 pF
-or less. On
-``s_axil_wdata[0]`` the wire runs 1.24 mm to a buffer 705 um in from the
-left edge. Their worst setup paths end at the enables of clock gates in the
-register block, but the clock gates play no part in the error. We stepped
-the input transition through the model's index values in flat timing of the
-netlist and SPEF views of the same build, under the check's conditions, and
-compared each figure with the model's tables. At a zero input transition
+or less. On ``s_axil_wdata[0]`` the wire runs 1.24 mm to a buffer 705 um in
+from the left edge. Their worst setup paths end at the enables of clock
+gates in the register block, but the clock gates play no part in the error.
+We stepped the input transition through the model's index values in flat
+timing of the netlist and SPEF views of the same build, under the check's
+conditions, and compared each figure with the model's tables. At a zero input transition
 the setup tables of the 13 bits match flat timing within 0.2 ps at both
 corners, capture clock, clock reconvergence credit (0 ps on these paths)
 and the clock gate's setup arc included. On ``s_axil_wdata[0]`` at the
