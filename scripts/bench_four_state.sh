@@ -3,7 +3,7 @@
 set -euo pipefail
 
 work=${BENCH_DIR:-build/verif/bench}
-seeds=${BENCH_SEEDS:-8}
+seeds=${BENCH_SEEDS:-16}
 design=("$@")
 
 fail() {
