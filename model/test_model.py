@@ -429,6 +429,21 @@ def test_register_model_matches_formulas():
     assert any(formulas["offset"][edge] for edge in range(edges)) and any(any(t) for t in formulas["taps"].values())
 
 
+# LMS target of the calibration studies
+
+def test_leakage_taps_match_hand_sums():
+    from study_common import leakage_taps
+    taps = leakage_taps(pn_gain=0.15, pn_filter=(0.6, 0.3, 0.1))
+    # Tap 0 sees only the first edge of the lag-0 weight, smoothed by 1/2, 3/4, 7/8 and 15/16 under CIC taps 20, 10, 4, 1
+    tap0 = 0.15 * 0.6 * (0.5 * 20 + 0.75 * 10 + 0.875 * 4 + 0.9375 * 1) / 256 * (1 << 17)
+    assert abs(taps[0] - tap0) < 1e-6, "tap 0 is %.3f, by hand %.3f" % (taps[0], tap0)
+    # The chain has unit gain at DC, so the taps add up to the leakage gain
+    assert abs(sum(taps) - 0.15 * (1 << 17)) < 1e-6
+    # Past the filter's last lag only the smoother's tail is left, which falls by 1/2 per sample
+    for k in range(5, 12):
+        assert abs(taps[k + 1] * 16 - taps[k]) < 1e-6 * taps[k], "tap %d is not 1/16 of tap %d" % (k + 1, k)
+
+
 # The committed case files agree with the model
 
 def test_case_files_replay():
