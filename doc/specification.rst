@@ -237,6 +237,186 @@ and add. With ``u1[n] = r(n)`` and every sample before reset zero:
 ``v3[q]`` is the channel's output sample q. Sample 0 is produced after edge
 16, and sample q after edge 8q + 16, exactly one every 8 cycles.
 
+Calibration
+~~~~~~~~~~~
+
+Software calibrates a channel by running its loops one after another, each
+under the condition that its estimator needs, and then clears the adapt
+bits so that the estimates hold. PN stays on afterwards, so the held taps
+go on cancelling the leakage. The steps below are not the reset values of
+``STEP`` and must be written before an adapt bit is set.
+
+==========  ==============================  =====================  ========
+Loop        Condition                       Step                   Cycles
+==========  ==============================  =====================  ========
+LMS taps    ``adapt_lms``, PN on, input     ``lms_shift`` 22       100,000
+            quiet (at most 0.3 level)
+Combiner    ``adapt_comb``, PN off, tone    ``offset_shift`` 7,    400,000
+            of amplitude 9 levels           ``gain_shift`` 7
+==========  ==============================  =====================  ========
+
+A loop is accepted when the rms error of its estimates, against the values
+that cancel the source's errors exactly, stays at or below a quarter of the
+rms of those values from the stated cycle on, for source seeds 1, 2 and 3.
+The figures below come from the reference model driven by the behavioural
+modulator source with its defaults (PN leakage gain 0.15 through the cycle
+filter 0.6, 0.3, 0.1, element errors of 0.003 rms and input noise of 0.01
+level rms). Each study has a short form (``--short``) that checks the
+acceptance in about a minute and fails when the update sign is flipped
+(``--bad-sign``).
+
+Element estimates
+^^^^^^^^^^^^^^^^^
+
+To be written with the element correlator's update.
+
+LMS taps
+^^^^^^^^
+
+The taps converge to the response of ``d(n)`` to ``P(n - 11 - k)``. We
+compute it by passing one PN bit through the source's own leakage filter and
+smoother and then through the CIC, taking the modulator at unit gain, which
+it has apart from its quantization error. The source's defaults give the
+taps 1011, 6464, 7405, 3656, 1010, 108 and 7, and less than 1 beyond (tap
+units), with an rms of 2646 over the 16 taps. They add up to 0.15 of a
+level, the leakage gain, because the chain has unit gain at DC. As a check
+by hand, tap 0 sees only the first cycle of the 0.6 weight. The smoother
+passes 1/2, 3/4, 7/8 and 15/16 of it to the four samples of that cycle,
+which meet the CIC taps 20, 10, 4 and 1, so tap 0 is 0.15 x 0.6 x 21.94 /
+256 x 2^17 = 1011.
+
+The sign-error update moves every tap by one step in every cycle, so the
+tap noise that is left grows with the square root of the step, and the time
+to converge falls with it. With the input quiet, the run
+``python3 model/study_lms.py`` (400,000 cycles) gave:
+
+=============  ====  ===============================  ==================
+``lms_shift``  Step  Cycles to a quarter              Error left
+=============  ====  ===============================  ==================
+18             32    never, never, never              0.43, 0.41, 0.41
+19             16    never, never, never              0.31, 0.30, 0.30
+20             8     384,500, never, never            0.22, 0.21, 0.21
+21             4     26,000, 30,500, 28,000           0.15, 0.14, 0.14
+22             2     56,500, 54,000, 56,500           0.11, 0.10, 0.09
+23             1     100,000, 101,000, 112,000        0.08, 0.08, 0.06
+=============  ====  ===============================  ==================
+
+The figures are for seeds 1, 2 and 3. The step is in tap units per cycle,
+and the error left is the rms tap error over the last quarter of the run as
+a fraction of the rms of the true taps. We use ``lms_shift`` 22, which leaves about a tenth and converges in under
+60,000 cycles, so the stated 100,000 cycles keep a margin.
+
+A large input stops the canceller from learning. With a tone of amplitude 9
+the sign of the residual follows the tone nearly all the time and says
+little about the leakage, so no ``lms_shift`` from 21 to 23 brought the taps
+within a quarter in 1,000,000 cycles, and the error left was 0.28 to 0.65 of
+the rms of the true taps. With a tone of 0.3 at ``lms_shift`` 22 every seed
+was within a quarter after 72,000 cycles, but with a tone of 1 only two seeds
+were, after about 360,000 cycles. This is why ``adapt_lms`` is set only
+while the input is quiet, which here means a tone of at most 0.3 level.
+
+Combiner offset and gain
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+B is corrected as ``(x - off) * (1 + gain)``, so a B gain error g and a B
+offset o are matched by ``off = o * 2^19`` and ``gain = (1 / (1 + g) - 1) *
+2^23``. The mean of a modulator's element errors scales its output like a
+gain error, so the study makes the element errors of each modulator
+zero-mean and leaves the combiner only the injected B errors. Each seed
+draws o between 0.05 and 0.2 of a level and g between 0.5 % and 2 %, each
+with a random sign. The gain estimate compares mean magnitudes and needs a
+signal well above the quantization noise, so the combiner runs on a tone of
+amplitude 9 levels at 2.5 MHz with PN off. With the input quiet the offset
+still converged, but the gain was within a quarter for only one seed in
+1,000,000 cycles, and with a tone of 3 one seed never got there and the
+others took up to 976,000 cycles.
+
+The run ``python3 model/study_combiner.py`` (1,000,000 cycles, both shifts
+equal) gave:
+
+=====  ====  ===============================  ==================
+Shift  Step  Offset, cycles to a quarter      Offset error left
+=====  ====  ===============================  ==================
+5      1024  26,624, 22,784, 20,480           0.06, 0.04, 0.05
+6      512   44,800, 49,152, 35,584           0.04, 0.03, 0.03
+7      256   79,104, 90,624, 73,472           0.03, 0.02, 0.02
+8      128   179,456, 171,520, 156,672        0.02, 0.02, 0.01
+9      64    335,616, 351,232, 294,656        0.03, 0.02, 0.01
+=====  ====  ===============================  ==================
+
+=====  ====  ===============================  ==================
+Shift  Step  Gain, cycles to a quarter        Gain error left
+=====  ====  ===============================  ==================
+5      1024  52,480, 967,424, 52,480          0.08, 0.12, 0.07
+6      512   104,192, 158,976, 121,344        0.06, 0.07, 0.04
+7      256   239,872, 264,960, 187,904        0.06, 0.05, 0.03
+8      128   432,640, 374,528, 374,016        0.09, 0.02, 0.03
+9      64    912,896, 733,440, 756,224        0.26, 0.21, 0.20
+=====  ====  ===============================  ==================
+
+The step is the change of an estimate per 256-cycle window, and the figures
+are for seeds 1, 2 and 3. The error left is the rms error over the last
+quarter of the run as a fraction of the injected value. We use shift 7 for
+both, which converges within 265,000 cycles and leaves at most 6 %.
+
+Null test
+^^^^^^^^^
+
+With a perfect DAC, no PN leakage and no B error the estimates must stay
+near zero while every loop adapts. The run ``python3 model/study_null.py``
+applies a tone of amplitude 9 for 600,000 cycles with PN on, all three adapt
+bits set and the steps above (``elem_shift`` 11), and compares the output
+with the same run without adaptation. The bounds are round figures above
+the largest values of this run, by 1.5 times for the gain and by more for
+the rest:
+
+===================  ==========  =========================
+Quantity             Bound       Largest, seeds 1, 2, 3
+===================  ==========  =========================
+LMS tap              8,192       1,728, 3,272, 2,404
+Combiner offset      16,384      5,376, 7,168, 6,144
+Combiner gain        16,384      7,936, 8,704, 11,008
+Element estimate     32,768      4,250, 3,644, 5,192
+Output gain change   0.1 dB      0.0007, 0.0008, 0.0019 dB
+===================  ==========  =========================
+
+The estimates are in their own units, and the output gain is the fitted
+amplitude of the last 4,096 output samples against the run without
+adaptation.
+
+Output spectrum
+^^^^^^^^^^^^^^^
+
+The figure shows the spectrum of the 18-bit output of one channel (H3, 20
+MS/s, 4,096 samples, Hann window) for a tone of amplitude 9 at 2.5 MHz,
+with the source's defaults, a B offset of 0.1 level and a B gain error of
+1 %. The red trace has every estimate at its reset value. The blue trace
+follows the calibration above, 100,000 cycles with ``adapt_lms`` and
+``adapt_elem`` on a quiet input with PN on and then 400,000 cycles with
+``adapt_comb`` and ``adapt_elem`` on the tone with PN off, and is taken with
+the estimates held and PN on. The in-band error is the power of everything
+but the tone's seven bins from 0 to 10 MHz, DC included:
+
+==============  ==============
+Run             In-band error
+==============  ==============
+Adaptation off  -34.4 dBFS
+Calibrated      -35.0 dBFS
+==============  ==============
+
+Note that the behavioural source adds its quantization error without noise
+shaping, about 1.4 levels rms and flat up to 320 MHz. That error sets the
+floor of both traces, so calibration gains only 0.6 dB in this run, and the
+element loop runs here for 500,000 cycles at ``elem_shift`` 11, not to its
+own acceptance.
+
+.. figure:: spectrum_calibration.png
+
+   Output spectrum of one channel with adaptation off and after
+   calibration. Made by ``python3 model/plot_spectrum.py`` (seed 1) at
+   commit e4f6688, with the element correlator's update then being changed
+   in the working tree.
+
 Chirp buffer
 ~~~~~~~~~~~~
 
