@@ -98,20 +98,78 @@ edge t as input:
 
 The corrected sample ``x`` has 14 bits with LSB ``2^-9`` of a level.
 
-Estimate update. The centred count of element ``e`` of modulator m in one
-cycle is ``cen[e] = 15 * cnt[e] - sum`` (-30 to 30). It is centred on the
-mean count of that modulator's 15 elements, so the 15 centred counts add to
-zero and the estimates can't follow the signal, whose level moves all
-counts together. With ``s(n)`` the sign of the residual of LMS sample n
-(+1 or -1, see below), every estimate moves at edge n+6:
+Estimate update. A DAC element error enters each modulator's loop like
+the input, so the loop answers it in the codes that follow. The modulators
+have the noise transfer ``(1 - z^-1)^2``, so the error ``m`` of a sample
+appears in the codes of the next two samples of that modulator with the
+weights -2 and +1. The update removes that answer to the corrections
+already applied, which leaves a loop error ``err``, and correlates
+``err`` with the centred selects of the modulator's previous sample. Once
+the estimates equal the element errors (see Calibration), ``err`` holds
+only the input and the shaped quantization noise, and neither correlates
+with the selects, so the estimates settle there. A loop with another noise
+transfer needs other weights.
 
-``est[e] <- sat24(est[e] + s(n) * cen[e] * 2^(15 - elem_shift))``
+Within one modulator, the sample before sample k is sample k + 2 of the
+cycle before for k = 0, 1, and sample k - 2 of the same cycle for k = 2,
+3. With the decode register after edge t as input:
 
-where ``cen`` comes from the decode register after edge n-10, and
-``elem_shift`` (0 to 15) and ``adapt_elem`` are the values in effect at
-edge n+6. No update is made while ``adapt_elem`` is 0. The decode register
-after edge n-10 holds the counts of the samples that carry the largest CIC
-weight in residual n. The loop from a count to its update is 16 edges.
+* Instrument line. A register ``held`` takes ``sel[2]`` and ``sel[3]`` of
+  the decode register at every edge. I1 after edge t+1 holds ``ins[k]``,
+  the selects of the sample before sample k (``held`` after edge t-1 for
+  k = 0, 1 and ``sel[k-2]`` for k = 2, 3), and their counts ``pop[k] =
+  popcount(ins[k])``. I2 to I5 after edges t+2 to t+5 pass them on.
+* U1 after edge t+3: ``code[k]`` and the applied correction ``app[k] =
+  rnd(corr[k], 10)``, both from E2 after edge t+2, and ``old[k]``, the
+  ``app[k]`` of U1 after edge t+2.
+* U2 after edge t+4: ``e[k] = (sat16(err[k]) + dth[k]) >>> elem_shift``
+  with
+
+  - ``err[0] = 512 * code[0] - 2 * old[2] + old[0]``,
+  - ``err[1] = 512 * code[1] - 2 * old[3] + old[1]``,
+  - ``err[2] = 512 * code[2] - 2 * app[0] + old[2]``,
+  - ``err[3] = 512 * code[3] - 2 * app[1] + old[3]``,
+
+  and ``dth[k]`` the ``elem_shift`` low bits of ``lfsr >> 2k``, taken from
+  the dither register after edge t+3, with ``elem_shift`` in effect at
+  edge t+4.
+* U3 after edge t+5: four step values per modulator, for b = 0 to 3 with
+  ``b0 = b mod 2`` and ``b1 = b div 2``, from U2 after edge t+4 and the
+  counts of I4 after edge t+4:
+  ``va[b] = e[0] * (15 * b0 - pop[0]) + e[2] * (15 * b1 - pop[2])`` and
+  ``vb[b] = e[1] * (15 * b0 - pop[1]) + e[3] * (15 * b1 - pop[3])``.
+* At edge t+6, if ``adapt_elem`` in effect at that edge is 1, every
+  estimate moves by the value that its own selects pick:
+  ``est_a[e] <- sat24(est_a[e] + va[ins[0][e] + 2 * ins[2][e]])`` and
+  ``est_b[e] <- sat24(est_b[e] + vb[ins[1][e] + 2 * ins[3][e]])``, with
+  ``ins`` from I5 after edge t+5.
+
+The dither register is a 23-bit LFSR for ``x^23 + x^18 + 1`` that steps
+as the PN generator's does at every edge, never loads, and resets to
+``0x2AAAAB``. We truncate ``err`` against a dither rather than rounding it
+because the part of ``err`` that the estimates themselves produce is a
+tenth of a level or less, far below the truncation step of
+``2^elem_shift`` LSB (4 levels at ``elem_shift`` 11). Over a uniform dither the mean of ``e`` is exactly ``err /
+2^elem_shift``, so that part still pulls the estimates back, where a fixed
+rounding would drop it.
+
+For each modulator the factors ``15 * b - pop`` of its 15 elements add to
+zero, so the 15 steps of one update add to zero. The estimates keep a zero
+sum while none saturates, and can't follow the signal or a gain, which
+move every element alike. An update is 6 edges after its decode register,
+and the estimates it changes are used by E1 from the next edge on. The
+update reads neither the LMS residual nor ``cnt`` and ``sum`` of the
+decode register.
+
+Widths: ``app`` and ``old`` are 18 bits, ``e`` at most 16 bits,
+and ``va``, ``vb`` at most 21 bits. The RTL keeps about 800 flip-flops for
+``held``, I1 to I5, U1 to U3 and the dither, forms ``err`` with three-input
+adders and a right shifter per sample, the step values with two small
+products by ``pop`` and four adders per modulator, and per element only a
+4:1 multiplexer of 21 bits in front of the existing saturating adder. We
+estimate about 4,000 cells added against the 15-cycle history of centred
+counts (2,700 flip-flops) and the per-element shifters that go, so the
+correlator should shrink. Synthesis gives the real figure.
 
 Interleave combiner
 ~~~~~~~~~~~~~~~~~~~

@@ -23,6 +23,9 @@ LFSR_MASK = (1 << LFSR_BITS) - 1
 CIC_TAPS = (1, 4, 10, 20, 31, 40, 44, 40, 31, 20, 10, 4, 1)
 HALFBAND_TAPS = (3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3)
 COMBINER_WINDOW = 256
+INSTRUMENT_STAGES = 5
+ERROR_BITS = 16
+DITHER_RESET = 0x2AAAAB
 
 # Register map
 ADDRESS_ID = 0x000
@@ -89,10 +92,6 @@ def hex_field(value, bits):
 
 def popcount(value):
     return bin(value).count("1")
-
-
-def centred_counts(counts, total):
-    return tuple(ELEMENTS * count - total for count in counts)
 
 
 # Configuration
@@ -212,7 +211,15 @@ class SelectCapture:
 
 
 class ElementCorrelator:
-    """Element estimates, the three correction stages E1 to E3 and the update."""
+    """Element estimates, the correction stages E1 to E3 and the update stages U1 to U3.
+
+    Each sample is corrected by the sum of the estimates of the elements it
+    selected. The update correlates the loop error of each sample with the
+    centred selects of the modulator's sample before it. The loop error is the
+    code less the response of the modulator loop to the corrections of the two
+    samples before (2 z^-1 - z^-2), so it is free of the element errors once
+    the estimates are right.
+    """
 
     def __init__(self):
         self.est_a = [0] * ELEMENTS
@@ -222,11 +229,20 @@ class ElementCorrelator:
         self.corr = (0, 0, 0, 0)
         self.corr_code = (0, 0, 0, 0)
         self.x = (0, 0, 0, 0)
-        # Centred counts of the decode register after the last 15 edges
-        self.centred = (((0,) * ELEMENTS, (0,) * ELEMENTS),) * 15
-        self.sign_negative = 0
 
-    def step(self, decode, residual_negative, config):
+        # Samples 2 and 3 of the decode register after the previous edge
+        self.held = (0, 0)
+        # Instrument selects and their counts, I1 to I5, newest first
+        self.instrument = (((0, 0, 0, 0), (0, 0, 0, 0)),) * INSTRUMENT_STAGES
+        self.u1_code = (0, 0, 0, 0)
+        self.u1_applied = (0, 0, 0, 0)
+        self.u1_previous = (0, 0, 0, 0)
+        self.u2 = (0, 0, 0, 0)
+        self.u3_a = (0, 0, 0, 0)
+        self.u3_b = (0, 0, 0, 0)
+        self.dither = DITHER_RESET
+
+    def step(self, decode, config):
         tables = (self.est_a, self.est_b)
 
         # E1
@@ -247,18 +263,58 @@ class ElementCorrelator:
         corr = tuple(sum(groups) for groups in self.part)
         x = tuple(sat(code * 512 - rnd(value, 10), 14) for code, value in zip(self.corr_code, self.corr))
 
-        # Estimate update
-        if config.adapt_elem:
-            centred_a, centred_b = self.centred[-1]
-            step = 1 << (15 - config.elem_shift)
-            if self.sign_negative:
-                step = -step
-            self.est_a = [sat(value + step * count, 24) for value, count in zip(self.est_a, centred_a)]
-            self.est_b = [sat(value + step * count, 24) for value, count in zip(self.est_b, centred_b)]
+        # U1
+        applied = tuple(rnd(value, 10) for value in self.corr)
 
-        newest = (centred_counts(decode.count_a, decode.sum_a), centred_counts(decode.count_b, decode.sum_b))
-        self.centred = (newest,) + self.centred[:-1]
-        self.sign_negative = residual_negative
+        # U2
+        code = self.u1_code
+        now = self.u1_applied
+        before = self.u1_previous
+        error = (
+            512 * code[0] - 2 * before[2] + before[0],
+            512 * code[1] - 2 * before[3] + before[1],
+            512 * code[2] - 2 * now[0] + before[2],
+            512 * code[3] - 2 * now[1] + before[3],
+        )
+        shift = config.elem_shift
+        mask = (1 << shift) - 1
+        u2 = tuple((sat(value, ERROR_BITS) + ((self.dither >> (2 * k)) & mask)) >> shift
+                   for k, value in enumerate(error))
+
+        # U3
+        counts = self.instrument[INSTRUMENT_STAGES - 2][1]
+        u3 = []
+        for first, second in ((0, 2), (1, 3)):
+            values = []
+            for pattern in range(4):
+                bit_first = pattern & 1
+                bit_second = pattern >> 1
+                values.append(self.u2[first] * (ELEMENTS * bit_first - counts[first]) +
+                              self.u2[second] * (ELEMENTS * bit_second - counts[second]))
+            u3.append(tuple(values))
+
+        # Estimate update
+        selects = self.instrument[INSTRUMENT_STAGES - 1][0]
+        if config.adapt_elem:
+            def updated(table, first, second, values):
+                patterns = (((selects[first] >> e) & 1) | (((selects[second] >> e) & 1) << 1) for e in range(ELEMENTS))
+                return [sat(value + values[pattern], 24) for value, pattern in zip(table, patterns)]
+            self.est_a = updated(self.est_a, 0, 2, self.u3_a)
+            self.est_b = updated(self.est_b, 1, 3, self.u3_b)
+
+        # Instrument line: the sample before each of samples 0 to 3 of one modulator
+        newest = (self.held[0], self.held[1], decode.select[0], decode.select[1])
+        self.instrument = ((newest, tuple(popcount(word) for word in newest)),) + self.instrument[:-1]
+        self.held = (decode.select[2], decode.select[3])
+
+        feedback = ((self.dither >> 22) ^ (self.dither >> 17)) & 1
+        self.dither = ((self.dither << 1) & LFSR_MASK) | feedback
+
+        self.u3_a, self.u3_b = u3
+        self.u2 = u2
+        self.u1_previous = self.u1_applied
+        self.u1_applied = applied
+        self.u1_code = self.corr_code
         self.x = x
         self.corr = corr
         self.corr_code = self.part_code
@@ -472,11 +528,10 @@ class CalChannel:
         self.h3.step(edge)
         self.h2.step(edge)
         self.h1.step(edge)
-        residual_negative = self.lms.negative
         self.lms.step(self.cic.d, self.pn.pn_history, self.pn.active_history, config)
         self.cic.step(self.combiner.y)
         self.combiner.step(self.correlator.x, config)
-        self.correlator.step(self.capture, residual_negative, config)
+        self.correlator.step(self.capture, config)
         self.pn.step(enable, seed)
         self.capture.step(select)
 

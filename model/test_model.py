@@ -262,10 +262,7 @@ def formula_values(stim, writes, edges):
             return None
         if edge not in decode:
             select = capture(edge - 1)
-            counts = [[((select[k] >> e) & 1) + ((select[k + 2] >> e) & 1) for e in range(15)] for k in (0, 1)]
-            sums = [gm.popcount(select[k]) + gm.popcount(select[k + 2]) for k in (0, 1)]
-            decode[edge] = {"select": select, "code": [2 * gm.popcount(word) - 15 for word in select],
-                            "centred": [[15 * count - sums[m] for count in counts[m]] for m in (0, 1)]}
+            decode[edge] = {"select": select, "code": [2 * gm.popcount(word) - 15 for word in select]}
         return decode[edge]
 
     zero4 = (0, 0, 0, 0)
@@ -285,6 +282,24 @@ def formula_values(stim, writes, edges):
 
     def get(table, edge, default):
         return table[edge] if edge >= 0 else default
+
+    lfsr_dither = {-1: gm.DITHER_RESET}
+
+    def dither(edge):
+        if edge not in lfsr_dither:
+            register = dither(edge - 1)
+            lfsr_dither[edge] = ((register << 1) & gm.LFSR_MASK) | (((register >> 22) ^ (register >> 17)) & 1)
+        return lfsr_dither[edge]
+
+    def cycle_terms(cycle):
+        """Selects, codes and applied corrections of the decode register after edge `cycle`."""
+        source = decoded(cycle)
+        if source is None:
+            return {"select": (0, 0, 0, 0), "code": (0, 0, 0, 0), "applied": (0, 0, 0, 0)}
+        tables = est[cycle]
+        applied = tuple(gm.rnd(sum(tables[k & 1][e] for e in range(15) if (source["select"][k] >> e) & 1), 10)
+                        for k in range(4))
+        return {"select": source["select"], "code": source["code"], "applied": applied}
 
     for t in range(edges):
         config = effect(t)
@@ -364,14 +379,30 @@ def formula_values(stim, writes, edges):
             sign = -1 if residual[t - 5] < 0 else 1
             taps[t] = [gm.sat(w + sign * (1 if bit else -1) * step, 24) for w, bit in zip(taps[t - 1], bits)]
 
-        # Element estimates after edge t from sample t - 6 and the decode register after t - 16
+        # Element estimates after edge t from the cycle whose decode register is after edge t - 6
         est[t] = (list(est[t - 1][0]), list(est[t - 1][1]))
-        counts = decoded(t - 16)
-        if config.adapt_elem and counts is not None:
-            sign = -1 if residual.get(t - 6, 0) < 0 else 1
-            step = sign << (15 - config.elem_shift)
-            est[t] = tuple([gm.sat(value + step * count, 24) for value, count in zip(est[t - 1][m], counts["centred"][m])]
-                           for m in (0, 1))
+        cycle = t - 6
+        if config.adapt_elem and cycle >= 0:
+            shift = effect(cycle + 4).elem_shift
+            noise = dither(cycle + 3)
+            this = cycle_terms(cycle)
+            last = cycle_terms(cycle - 1)
+            applied = this["applied"]
+            before = last["applied"]
+            errors = (512 * this["code"][0] - 2 * before[2] + before[0],
+                      512 * this["code"][1] - 2 * before[3] + before[1],
+                      512 * this["code"][2] - 2 * applied[0] + before[2],
+                      512 * this["code"][3] - 2 * applied[1] + before[3])
+            scaled = [(gm.sat(error, 16) + ((noise >> (2 * k)) & ((1 << shift) - 1))) >> shift
+                      for k, error in enumerate(errors)]
+            # The sample before sample 0 of a modulator is sample 2 of the cycle before
+            prior = (last["select"][2], last["select"][3], this["select"][0], this["select"][1])
+            for m in (0, 1):
+                for e in range(15):
+                    step = 0
+                    for k in (m, m + 2):
+                        step += scaled[k] * (15 * ((prior[k] >> e) & 1) - gm.popcount(prior[k]))
+                    est[t][m][e] = gm.sat(est[t][m][e] + step, 24)
 
     # Halfbands
     def halfband(inputs, count, shift, bits):
