@@ -24,9 +24,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-# Shift holds scan_en and scan_mode high. Every flop then loads its scan input, every clock
-# gate is open, and the reset pins drive the domain resets directly.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan_mode high, so the reset pins drive the domain resets directly. scan_en is
+# left free and timed below, because the tester drops it for the capture cycle and raises it
+# again for the next shift, both at 25 MHz.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
@@ -51,6 +51,19 @@ set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 set_output_delay {*}$axil_edge -max $scan_budget -add_delay [get_ports scan_out*]
 set_output_delay {*}$axil_edge -min 0.0 -add_delay [get_ports scan_out*]
+
+# Scan enable
+# The tester moves scan_en after a shift or capture edge with the same 10 ns as the scan
+# inputs, and it must reach every SCE pin of the flops and clock gates before the next edge.
+# Of the 40 ns cycle that leaves about 28.5 ns for the buffer tree, after 0.375 ns of
+# uncertainty, up to 0.8 ns of SCE setup at the slow corner and 0.3 ns of clock skew about the
+# mean arrival. With a minimum of 0 the tree must also be slower than the latest clock pin
+# is behind the mean arrival, plus the SCE hold time of up to 0.18 ns.
+set scan_enable_budget 10.0
+set_input_delay {*}$core_edge -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+set_input_delay {*}$axil_edge -max $scan_enable_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$axil_edge -min 0.0 -add_delay [get_ports scan_en]
 
 # Functional ports
 # Their budgets are kept as in functional mode so that every port stays constrained.

@@ -119,11 +119,13 @@ foreach flop $captures {
 stitch_scan_chains
 
 # Port buffers
-# Every port meets a buffer of its own, and no logic, at the die edge.
+# Every port meets a buffer of its own, and no logic, at the die edge. buffer_ports leaves out
+# scan_en, which the functional mode holds low, so its tree brings its own.
 buffer_ports
+build_scan_enable_tree
 
 # Repair at the slow corner
-# scan_en is held by case analysis in functional mode, so its net is buffered on request.
+# scan_mode is held by case analysis in both modes, so its net is buffered on request.
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin

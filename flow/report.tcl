@@ -123,6 +123,81 @@ close $lms_report
 report_checks -path_delay max -from [get_cells -hierarchical *.sign_copy_*] -group_path_count 4 \
     -fields {fanout capacitance slew} -digits 3 {*}$functional >> $reports/lms_update.txt
 
+# scan_en tree
+# Buffers and inverters from the port to the SCE pins, its depth in cells, and behind the clock
+# tree its insertion from the port to the SCE pins with the worst slack there in shift mode.
+set scan_enable_cells 0
+set scan_enable_levels 0
+set scan_enable_sinks {}
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+                incr scan_enable_cells
+                lappend next [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            } else {
+                lappend scan_enable_sinks [[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $next]} {
+        incr scan_enable_levels
+    }
+    set frontier $next
+}
+set sce_pins [get_pins -hierarchical */SCE]
+if {[lsort -unique $scan_enable_sinks] ne "SCE" || [llength $scan_enable_sinks] != [llength $sce_pins]} {
+    error "scan_en reaches [llength $scan_enable_sinks] pins ([lsort -unique $scan_enable_sinks]), and the design has [llength $sce_pins] SCE pins"
+}
+puts $summary "scan_enable cells $scan_enable_cells levels $scan_enable_levels sinks [llength $sce_pins]"
+
+proc core_arrival {scene pin} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 4 $pin
+    }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text -> rise_min rise_max fall_min fall_max]} {
+        error "no core_clk arrival at [get_full_name $pin] in $scene"
+    }
+    return [list [expr {min($rise_min, $fall_min)}] [expr {max($rise_max, $fall_max)}]]
+}
+
+proc scan_enable_slack {scene delay} {
+    with_output_to_variable text {
+        report_checks -path_delay $delay -from [get_ports scan_en] -scenes $scene -format end -group_path_count 1
+    }
+    set worst ""
+    foreach line [split $text \n] {
+        if {[regexp {/SCE .*\s(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        }
+    }
+    if {$worst eq ""} {
+        error "no $delay path from scan_en to an SCE pin in $scene"
+    }
+    return $worst
+}
+
+if {[info exists timing_modes]} {
+    foreach corner {slow fast} {
+        set scene shift_$corner
+        lassign [core_arrival $scene [get_ports scan_en]] port_min port_max
+        set earliest Inf
+        set latest -Inf
+        foreach pin $sce_pins {
+            lassign [core_arrival $scene $pin] early late
+            set earliest [expr {min($earliest, $early)}]
+            set latest [expr {max($latest, $late)}]
+        }
+        puts $summary [format "scan_enable %s insertion min %.3f max %.3f setup %.3f hold %.3f" $scene \
+            [expr {$earliest - $port_min}] [expr {$latest - $port_max}] [scan_enable_slack $scene max] \
+            [scan_enable_slack $scene min]]
+    }
+}
+
 # Area and placement
 report_design_area > $reports/area.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt

@@ -208,3 +208,166 @@ proc connect_chain {index chain} {
     }
     $scan_out connect $net
 }
+
+# Scan enable tree
+# scan_en reaches every SCE pin of the flops and clock gates, about 14,500 in all, over a tree
+# that we build from the placed sinks up. Each level cuts its sinks into groups of at most
+# scan_enable_fanout by recursive halving across the longer side of their box, and drives each
+# group from one buffer at its centre. A level has no more groups than the fanout needs, so
+# the tree has the fewest levels that the fanout limit allows.
+proc split_into_groups {items size} {
+    set count [llength $items]
+    set groups [expr {($count + $size - 1) / $size}]
+    if {$groups <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set lower_groups [expr {$groups / 2}]
+    set lower_count [expr {int(round(double($count) * $lower_groups / $groups))}]
+    return [concat [split_into_groups [lrange $sorted 0 [expr {$lower_count - 1}]] $size] \
+        [split_into_groups [lrange $sorted $lower_count end] $size]]
+}
+
+# A buffer stands at the centre of its group, or at the member nearest the centre where that
+# falls on an SRAM or its halo, which the legalizer would have to leave by a long way.
+proc group_centre {group keepouts} {
+    set count [llength $group]
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double($count))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double($count))}]
+    foreach box $keepouts {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            set nearest [lindex $group 0]
+            set distance Inf
+            foreach item $group {
+                set d [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+                if {$d < $distance} {
+                    set distance $d
+                    set nearest $item
+                }
+            }
+            return [lrange $nearest 0 1]
+        }
+    }
+    return [list $x $y]
+}
+
+proc build_scan_enable_tree {} {
+    global block summary scan_enable_fanout scan_enable_port_buffer scan_enable_buffers
+    set db [ord::get_db]
+    set port [$block findBTerm scan_en]
+    set port_net [$port getNet]
+
+    # Sinks behind the buffers and inverters that synthesis and placement left on scan_en
+    set old_cells {}
+    set old_nets {}
+    set sinks {}
+    set frontier [list $port_net 0]
+    while {[llength $frontier]} {
+        set next {}
+        foreach {net inverted} $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+                    set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+                    lappend old_cells $inst
+                    if {$output ne "NULL"} {
+                        lappend old_nets $output
+                        lappend next $output [expr {$inverted ^ ($kind eq "inv")}]
+                    }
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] ne "SCE" || $inverted} {
+                    error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName][expr {$inverted ? " inverted" : ""}]"
+                }
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    error "scan enable pin of [$inst getName] is not placed"
+                }
+                lappend sinks [list $x $y $iterm]
+            }
+        }
+        set frontier $next
+    }
+
+    # Port buffer at the pin, which takes over every sink, and the old cells go
+    set root_net [odb::dbNet_create $block scan_enable_root]
+    foreach item $sinks {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    foreach inst $old_cells {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $old_nets {
+        odb::dbNet_destroy $net
+    }
+    set port_buffer [odb::dbInst_create $block [$db findMaster $scan_enable_port_buffer] scan_enable_port]
+    [$port_buffer findITerm A] connect $port_net
+    [$port_buffer findITerm X] connect $root_net
+    set pin_box [$port getBBox]
+    $port_buffer setLocation [[$block getCoreArea] xMin] [$pin_box yMin]
+    $port_buffer setPlacementStatus PLACED
+    set replaced [llength $old_cells]
+    set sink_count [llength $sinks]
+
+    # Levels from the sinks up, to a single root buffer that the port buffer drives
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set tree_cells [list $port_buffer]
+    set tree_nets [list $port_net $root_net]
+    # A buffer's name differs from its net's, because a SPEF reader takes a node of the net
+    # (NAME:12) for a pin of an instance that has the same name.
+    set level 1
+    while {[llength $sinks] > 1} {
+        set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers]) - 1}]]]
+        set drivers {}
+        set index 0
+        foreach group [split_into_groups $sinks $scan_enable_fanout] {
+            set net [odb::dbNet_create $block scan_enable_${level}_$index]
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
+            [$buffer findITerm X] connect $net
+            [$buffer findITerm A] connect $root_net
+            lassign [group_centre $group $keepouts] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend drivers [list $x $y [$buffer findITerm A]]
+            lappend tree_cells $buffer
+            lappend tree_nets $net
+            incr index
+        }
+        puts $summary "scan_enable_level $level [$master getName] $index"
+        set sinks $drivers
+        incr level
+    }
+    puts $summary "scan_enable_tree sinks $sink_count levels [expr {$level - 1}] buffers [llength $tree_cells] replaced $replaced"
+
+    # The repairs would size these buffers down for the slack that scan_en has to spare, and
+    # buffer the nets again behind them, so the tree is kept as built.
+    foreach inst $tree_cells {
+        $inst setDoNotTouch 1
+    }
+    foreach net $tree_nets {
+        $net setDoNotTouch 1
+    }
+}

@@ -75,6 +75,13 @@ set scan_flop sg13g2_sdfrbp_1
 set scan_chain_limit 1000
 set synchronizer_first_stage {*_reset.stage_1$*}
 
+# The scan_en tree keeps to the library's fanout limit of 8. Its leaves drive SCE pins nearby,
+# and each level above spans about three times the distance of the one below, so the buffers
+# grow with the level.
+set scan_enable_fanout 8
+set scan_enable_port_buffer sg13g2_buf_16
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Placement
 # Each channel's logic is held in its own column by a region, with room between the regions
 # for the repair buffers and the shared logic.

@@ -33,6 +33,13 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# scan_en is held low in functional mode, and in shift mode the tester moves it with the scan
+# inputs for each capture cycle
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 # Functional ports keep their functional budgets in shift mode
 [[timing.port]]
 name = ["mod_sel*", "pn_out*"]
