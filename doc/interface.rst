@@ -47,6 +47,10 @@ Port                   Width      Dir    Clock       Function
 ``scan_out``           SCAN_CH.   out    both        chain outputs, low until stitched
 =====================  =========  =====  ==========  =====================================
 
+``scan_en`` is held low in functional use. In scan shift it is timed as an
+input with a budget of 10 ns (maximum) and 0 ns (minimum) against both
+``core_clk`` and ``axil_clk``.
+
 Bit ``60c + 15k + e`` of ``mod_sel`` is element ``e`` of sample ``k`` of
 channel ``c``. Samples 0 and 2 belong to modulator A and samples 1 and 3 to
 modulator B, in time order. ``mod_sel`` is sampled at every ``core_clk``

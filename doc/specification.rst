@@ -612,8 +612,14 @@ Test
 
 Every flip-flop is a scan flip-flop (``sg13g2_sdfrbp_1``). Chains are
 stitched by location after global placement, each within one clock
-domain, with at most 1,000 flops per chain. ``scan_en`` and ``scan_mode``
-are held high in the ``shift`` mode, which runs both clocks at 40 ns. Every
+domain, with at most 1,000 flops per chain. In the ``shift`` mode, which
+runs both clocks at 40 ns, ``scan_mode`` is held high and ``scan_en`` is
+timed as an input with 10 ns against both clocks, so the tester must change
+it within 10 ns of a clock edge, and the step into and out of each capture
+cycle is checked at every scan-enable pin. ``scan_en`` reaches the 14,496
+scan-enable pins of the flops and clock gates over a tree built after
+global placement: a buffer at the port, one root buffer and four levels
+below it, with at most 8 loads for each buffer. Every
 register group with an enable is clocked through ``clock_gate`` around
 ``sg13g2_slgcp_1``, whose test enable is ``scan_en``.
 
@@ -682,14 +688,44 @@ Clock tree
 Both clock pins are at the bottom-left corner, so the farthest sinks (the
 chirp buffers at the top right) are about 3.8 mm away in Manhattan
 distance. The insertion limit of 2.7 ns holds with 5 % OCV, so the nominal
-budget is 2.57 ns. The plan is a trunk of ``sg13g2_buf_16`` stages to the
-die centre, an H-tree to taps placed from the map of sinks, and leaves of
-fanout 8 at most, because the Liberty's fanout limit binds clock nets too.
-The top legs run through the gaps between the SRAMs. Every SRAM gets its
-own small subtree, with ``A_CLK`` about 0.2 ns ahead of its capture flops,
-since the SRAM read leaves about 0.29 ns of the cycle for wire and skew.
-``axil_clk`` gets its own tree, built to the insertion delay of
-``core_clk``. The clock report of the flow gives the measured figures.
+budget is 2.57 ns. The Liberty's fanout limit of 8 binds clock nets too.
+
+``core_clk`` is built by ``flow/clock_tree.tcl`` before the tree builder
+runs:
+
+* a trunk of three ``sg13g2_buf_16`` stages, about 556 um apart, runs from
+  the port to the root of the H-tree near the middle of the logic;
+* four H-tree levels split the sinks at their median, across x and y in
+  turn, so each of the 16 taps serves about 557 sinks and stands at their
+  centre. The taps and branch points lie in the logic below the SRAM band,
+  and no leg of the tree runs through the gaps between the SRAMs;
+* every SRAM has its own subtree. A root buffer in the bank channel drives
+  one buffer for ``A_CLK`` and four leaf buffers of eight read capture
+  flops each. The SRAM roots are sinks of the nearest taps;
+* the tree builder makes the leaves below the taps, and
+  ``flow/clock_balance.tcl`` then puts ``sg13g2_buf_4`` stages in front of
+  the early taps until they meet the latest one, and ``sg13g2_buf_2``
+  stages in front of each SRAM's capture leaves until ``A_CLK`` leads
+  them by about 0.2 ns, because the SRAM read leaves about 0.29 ns of the
+  cycle for wire and skew.
+
+Trunk and H-tree nets route on Metal4 and Metal5 at double width and
+spacing. ``axil_clk`` gets its own tree from the tree builder, with buffers
+at its root until its mean arrival meets that of ``core_clk``.
+
+The measured report of the loop latency and clock trees gives the figures
+of the signed-off layout. For the layout built from commit f2a4b26 they
+were, at the slow corner with 5 % derates:
+
+==========================  ============  =======
+Figure                      Measured      Limit
+==========================  ============  =======
+core_clk insertion          2.48 ns       2.7 ns
+core_clk skew               0.51 ns       0.6 ns
+axil_clk insertion          2.28 ns
+axil_clk skew               0.28 ns
+SRAM A_CLK arrival          2.13-2.27 ns
+==========================  ============  =======
 
 Power
 -----
