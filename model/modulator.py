@@ -48,7 +48,7 @@ class SecondOrderModulator:
         self.error2 = 0.0
 
     def sample(self, value):
-        target = value + 2.0 * self.error1 - self.error2
+        target = value - 2.0 * self.error1 + self.error2
         count = min(max(int(math.floor((target + 16.0) / 2.0)), 0), ELEMENTS)
         select, level = self.dac.convert(count)
         error = min(max(level - target, -ERROR_LIMIT), ERROR_LIMIT)
