@@ -99,6 +99,7 @@ FAST_SPEF := $(VIEWS_DIR)/$(DESIGN)_fast.spef
 include scripts/checks.mk
 include tools/equivalence.mk
 include scripts/verif.mk
+include scripts/study.mk
 
 # GDS of the routed design
 # KLayout takes the DEF's wiring with absolute LEF paths, so that no via is lost, and the

@@ -178,3 +178,84 @@ Second review
      - Errors are summed over 256-cycle windows, and each estimate steps by
        the sign of the sum.
      - Run ``combiner``; model self-test with an offset of 0.2 of a level.
+
+Review of the first full pass
+-----------------------------
+
+The layout that first passed sign-off (run ``lead_full2``) was reviewed
+against the requirements and the specification. These rows are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-20
+     - moderate
+     - ``scan_en`` was held by case analysis in both modes, so its tree of
+       2,595 cells in 29 levels and the step from shift to capture at
+       25 MHz were never timed. Timed with shift constraints, that layout
+       missed hold at one scan-enable pin by 0.04 ns at the fast corner,
+       and its farthest pin was 9.6 ns behind the port at the slow corner.
+     - ``scan_en`` is free in the shift mode with 10 ns against both
+       clocks (minimum 0). Placement builds a tree of fanout 8 from the
+       scan-enable pins up (2,074 cells, 6 levels), kept as built.
+     - Run record 07 (``scanen_timing``): sign-off timing in shift mode
+       with all 14,496 scan-enable pins as endpoints. The stage reports
+       give the tree's insertion and slack at both corners.
+   * - DR-21
+     - moderate
+     - The hand-off SDC was a copy of the constraint files, which read a
+       helper of the sign-off command for the port latencies, so a chip
+       integrator could not read them alone.
+     - Each mode's view SDC is written back out from the routed database
+       and the mode's constraints, with every figure resolved and nothing
+       sourced.
+     - ``make check_view_sdc``: the view reads back the same constraints
+       and gives the same slacks; ``make check_view_sdc_bad`` shows it
+       failing on a view without a case analysis and on the original file.
+   * - DR-22
+     - minor
+     - The CI install check, the make target of the final equivalence
+       proof, and the four-state check script named the project's tools
+       outside ``tools/``.
+     - Targets and files got neutral names (``equivalence_synth``,
+       ``equivalence_final``). CI reads the tool list from
+       ``tools/commands.txt``.
+     - A search of the repository finds no tool name outside ``tools/``;
+       the install check fails on five bad lists.
+   * - DR-23
+     - moderate
+     - A four-state run of ``reset_min`` from a random start printed
+       ``BENCH PASS`` while the simulator exited with 1 after 96 failed
+       assertions. The random start left the core reset synchronizer at
+       1 then 0, so the LMS tap checks armed and judged at the first edge
+       against uncleared taps.
+     - The bench holds ``scan_mode`` high for the first four core edges,
+       so both internal resets are low from time zero. A run passes only
+       with exit 0, no failed assertion, no simulator error and
+       ``BENCH PASS`` as its last line.
+     - ``make bench_four_state`` (12 runs and ``reset_min`` from 16
+       random starts). On the old bench it reports 2 of 20 failing.
+   * - DR-24
+     - moderate
+     - ``reset_min`` accepted three outcomes when a core reset met a
+       ``CHIRPS`` read in its first three cycles, and the interface
+       description stated none.
+     - The interface description gives the answer of a read for each
+       cycle of the reset against the read, and the bench checks exactly
+       that, at offsets -5 to 5.
+     - Run ``reset_min``. A copy of the RTL with the core ready flag
+       taken one cycle early fails it at offset 0.
+   * - DR-25
+     - minor
+     - The specification's clock tree section still said that the top legs
+       run through the gaps between the SRAMs, which the built tree does
+       not do.
+     - The section describes the tree as built, with its measured figures.
+     - ``make clock_report`` on each layout; the measured report.

@@ -25,8 +25,9 @@ run_step() {
     fi
 }
 
-# Reference model
+# Reference model, and the short convergence studies with their flipped-sign runs
 run_step model /usr/bin/python3 model/test_model.py
+run_step study_short make -j 4 study_short
 
 # Bench and mutants on the RTL
 run_step bench signoff run signoff/gaibandha_cal.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
