@@ -52,7 +52,7 @@ holds each unit's output.
 =======================  ======================================  ==============
 Unit                     Output register holds                   Latency (edges)
 =======================  ======================================  ==============
-``select_capture``       codes and counts of mod_sel at edge t   t+1
+``select_capture``       selects and codes of mod_sel at edge t  t+1
 ``element_correlator``   corrected samples                       +3
 ``interleave_combiner``  matched samples                         +4
 ``cic_decimator``        one 14-bit sample per cycle             +2
@@ -71,11 +71,7 @@ samples 1 and 3 from modulator B, in time order 0, 1, 2, 3.
 * Decode register after edge t+1, from ``cap`` after edge t:
 
   - ``sel[k][e]``: the 60 bits, passed on;
-  - ``code[k] = 2 * popcount(sel[k]) - 15`` (5-bit signed);
-  - ``cnt_a[e] = sel[0][e] + sel[2][e]`` and ``cnt_b[e] = sel[1][e] +
-    sel[3][e]`` (0 to 2);
-  - ``sum_a = popcount(sel[0]) + popcount(sel[2])`` and ``sum_b`` alike
-    (0 to 30).
+  - ``code[k] = 2 * popcount(sel[k]) - 15`` (5-bit signed).
 
 Note that the decode register resets to zero, so ``code`` after reset is 0,
 not -15. The capture register also resets to zero, so the decode register
@@ -85,8 +81,9 @@ Element correlator
 ~~~~~~~~~~~~~~~~~~
 
 The correlator keeps one 24-bit estimate per DAC element: ``est_a[e]`` and
-``est_b[e]``, LSB ``2^-19`` of a level. Sample ``k`` is corrected by the sum
-of the estimates of the elements that it selected, using modulator A's
+``est_b[e]``, LSB ``2^-25`` of a level, so an estimate spans -0.25 to
++0.25 level and saturates there. Sample ``k`` is corrected by the sum of
+the estimates of the elements that it selected, using modulator A's
 estimates for k = 0, 2 and B's for k = 1, 3. With the decode register after
 edge t as input:
 
@@ -94,7 +91,7 @@ edge t as input:
   of ``est[e]``, where the groups are elements 0-4, 5-9 and 10-14 and the
   estimates are those after edge t. ``code`` is passed on.
 * E2 after edge t+2: ``corr[k] = part[k][0] + part[k][1] + part[k][2]``.
-* E3 after edge t+3: ``x[k] = sat14(code[k] * 512 - rnd(corr[k], 10))``.
+* E3 after edge t+3: ``x[k] = sat14(code[k] * 512 - rnd(corr[k], 16))``.
 
 The corrected sample ``x`` has 14 bits with LSB ``2^-9`` of a level.
 
@@ -105,34 +102,43 @@ appears in the codes of the next two samples of that modulator with the
 weights -2 and +1. The update removes that answer to the corrections
 already applied, which leaves a loop error ``err``, and correlates
 ``err`` with the centred selects of the modulator's previous sample. Once
-the estimates equal the element errors (see Calibration), ``err`` holds
-only the input and the shaped quantization noise, and neither correlates
-with the selects, so the estimates settle there. A loop with another noise
-transfer needs other weights.
+the estimates cancel the element errors, ``err`` holds only the input and
+the shaped quantization noise, and neither correlates with the selects
+under the operating condition of Calibration, so the estimates settle
+there. A loop with another noise transfer needs other weights.
+
+We take the DAC level of a selected element as ``1 + d[e]`` and that of
+an unselected one as ``-(1 + d[e])``, where ``d[e]`` is the element error.
+The estimates then settle at ``est[e] = -2 * (d[e] - mean(d)) * 2^25``,
+with the mean over the 15 elements of that modulator. An element 0.5 %
+above the mean of its modulator settles at -335,544, for example. The
+mean acts as a gain (``code * mean(d)``), which the estimates can't follow
+because their sum stays zero.
 
 Within one modulator, the sample before sample k is sample k + 2 of the
 cycle before for k = 0, 1, and sample k - 2 of the same cycle for k = 2,
 3. With the decode register after edge t as input:
 
-* Instrument line. A register ``held`` takes ``sel[2]`` and ``sel[3]`` of
-  the decode register at every edge. I1 after edge t+1 holds ``ins[k]``,
-  the selects of the sample before sample k (``held`` after edge t-1 for
-  k = 0, 1 and ``sel[k-2]`` for k = 2, 3), and their counts ``pop[k] =
-  popcount(ins[k])``. I2 to I5 after edges t+2 to t+5 pass them on.
+* Instrument line. A register ``held`` is loaded at every edge from
+  ``sel[2]`` and ``sel[3]`` of the decode register, so ``held`` after edge
+  t holds those of the decode register after edge t-1. I1 after edge t+1
+  holds ``ins[k]``, the selects of the sample before sample k, and their
+  counts ``pop[k] = popcount(ins[k])``. It takes ``ins[0]`` and ``ins[1]``
+  from ``held`` after edge t, and ``ins[2]`` and ``ins[3]`` from ``sel[0]``
+  and ``sel[1]`` of the decode register after edge t. I2 to I5 after edges
+  t+2 to t+5 pass them on.
 * U1 after edge t+3: ``code[k]`` and the applied correction ``app[k] =
-  rnd(corr[k], 10)``, both from E2 after edge t+2, and ``old[k]``, the
+  rnd(corr[k], 16)``, both from E2 after edge t+2, and ``old[k]``, the
   ``app[k]`` of U1 after edge t+2.
-* U2 after edge t+4: ``e[k] = (sat16(err[k]) + dth[k]) >>> elem_shift``
-  with
+* U2 after edge t+4: ``e[k] = rnd(sat16(err[k]), elem_shift)`` with
 
   - ``err[0] = 512 * code[0] - 2 * old[2] + old[0]``,
   - ``err[1] = 512 * code[1] - 2 * old[3] + old[1]``,
   - ``err[2] = 512 * code[2] - 2 * app[0] + old[2]``,
   - ``err[3] = 512 * code[3] - 2 * app[1] + old[3]``,
 
-  and ``dth[k]`` the ``elem_shift`` low bits of ``lfsr >> 2k``, taken from
-  the dither register after edge t+3, with ``elem_shift`` in effect at
-  edge t+4.
+  all from U1 after edge t+3, with ``elem_shift`` in effect at edge t+4
+  and ``rnd(v, 0) = v``.
 * U3 after edge t+5: four step values per modulator, for b = 0 to 3 with
   ``b0 = b mod 2`` and ``b1 = b div 2``, from U2 after edge t+4 and the
   counts of I4 after edge t+4:
@@ -144,32 +150,37 @@ cycle before for k = 0, 1, and sample k - 2 of the same cycle for k = 2,
   ``est_b[e] <- sat24(est_b[e] + vb[ins[1][e] + 2 * ins[3][e]])``, with
   ``ins`` from I5 after edge t+5.
 
-The dither register is a 23-bit LFSR for ``x^23 + x^18 + 1`` that steps
-as the PN generator's does at every edge, never loads, and resets to
-``0x2AAAAB``. We truncate ``err`` against a dither rather than rounding it
-because the part of ``err`` that the estimates themselves produce is a
-tenth of a level or less, far below the truncation step of
-``2^elem_shift`` LSB (4 levels at ``elem_shift`` 11). Over a uniform dither the mean of ``e`` is exactly ``err /
-2^elem_shift``, so that part still pulls the estimates back, where a fixed
-rounding would drop it.
+``err`` is rounded half up, as every other stage rounds. The part of
+``err`` that the element errors leave is a few hundredths of a level,
+often below the rounding step of ``2^elem_shift`` LSB (1/16 level at
+``elem_shift`` 5). Under the operating condition, though, ``err`` also
+carries the input and the shaped quantization noise, several levels rms,
+and that noise spreads each sample over many rounding steps, so the mean
+of ``e`` follows ``err / 2^elem_shift`` closely.
 
 For each modulator the factors ``15 * b - pop`` of its 15 elements add to
 zero, so the 15 steps of one update add to zero. The estimates keep a zero
 sum while none saturates, and can't follow the signal or a gain, which
 move every element alike. An update is 6 edges after its decode register,
 and the estimates it changes are used by E1 from the next edge on. The
-update reads neither the LMS residual nor ``cnt`` and ``sum`` of the
-decode register.
+update doesn't read the LMS residual.
 
-Widths: ``app`` and ``old`` are 18 bits, ``e`` at most 16 bits,
-and ``va``, ``vb`` at most 21 bits. The RTL keeps about 800 flip-flops for
-``held``, I1 to I5, U1 to U3 and the dither, forms ``err`` with three-input
-adders and a right shifter per sample, the step values with two small
-products by ``pop`` and four adders per modulator, and per element only a
-4:1 multiplexer of 21 bits in front of the existing saturating adder. We
-estimate about 4,000 cells added against the 15-cycle history of centred
-counts (2,700 flip-flops) and the per-element shifters that go, so the
-correlator should shrink. Synthesis gives the real figure.
+=================  ======================================  ==============
+Value              Range                                   Signed width
+=================  ======================================  ==============
+``app``, ``old``   -1,920 to 1,920                         12 bits
+``err``            -13,440 to 13,440 (``sat16`` never      15 bits
+                   clips)
+``e``              -13,440 to 13,440 at ``elem_shift`` 0   15 bits
+``va``, ``vb``     -403,200 to 403,200                     20 bits
+=================  ======================================  ==============
+
+The bounds follow from 15 estimates of at most ``2^23`` in magnitude and
+codes of at most 15. The RTL keeps about 750 flip-flops for ``held``, I1
+to I5 and U1 to U3, forms ``err`` with three-input adders and a rounding
+shifter per sample, the step values with two small products by ``pop``
+and four adders per modulator, and per element only a 4:1 multiplexer of
+20 bits in front of the saturating adder.
 
 Interleave combiner
 ~~~~~~~~~~~~~~~~~~~
@@ -274,9 +285,8 @@ estimates survive a measurement without PN. When the enable changes,
 samples whose window mixes enabled and disabled bits are treated as
 inactive.
 
-The sign register is kept in four copies, each feeding four taps, plus a
-fifth that feeds the correlator. The copies are equal and must survive
-synthesis.
+The sign register is kept in four copies, each feeding four taps. The
+copies are equal and must survive synthesis.
 
 Halfband decimators
 ~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ HALFBAND_TAPS = (3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3)
 COMBINER_WINDOW = 256
 INSTRUMENT_STAGES = 5
 ERROR_BITS = 16
-DITHER_RESET = 0x2AAAAB
+ESTIMATE_SHIFT = 16
 
 # Register map
 ADDRESS_ID = 0x000
@@ -62,6 +62,8 @@ CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "t
 # Arithmetic
 
 def rnd(value, shift):
+    if shift == 0:
+        return value
     return (value + (1 << (shift - 1))) >> shift
 
 
@@ -193,20 +195,10 @@ class SelectCapture:
         self.capture = (0, 0, 0, 0)
         self.select = (0, 0, 0, 0)
         self.code = (0, 0, 0, 0)
-        self.count_a = (0,) * ELEMENTS
-        self.count_b = (0,) * ELEMENTS
-        self.sum_a = 0
-        self.sum_b = 0
 
     def step(self, sampled):
-        select = self.capture
-        ones = [popcount(word) for word in select]
-        self.select = select
-        self.code = tuple(2 * count - ELEMENTS for count in ones)
-        self.count_a = tuple(((select[0] >> e) & 1) + ((select[2] >> e) & 1) for e in range(ELEMENTS))
-        self.count_b = tuple(((select[1] >> e) & 1) + ((select[3] >> e) & 1) for e in range(ELEMENTS))
-        self.sum_a = ones[0] + ones[2]
-        self.sum_b = ones[1] + ones[3]
+        self.select = self.capture
+        self.code = tuple(2 * popcount(word) - ELEMENTS for word in self.capture)
         self.capture = tuple(sampled)
 
 
@@ -240,7 +232,6 @@ class ElementCorrelator:
         self.u2 = (0, 0, 0, 0)
         self.u3_a = (0, 0, 0, 0)
         self.u3_b = (0, 0, 0, 0)
-        self.dither = DITHER_RESET
 
     def step(self, decode, config):
         tables = (self.est_a, self.est_b)
@@ -261,10 +252,10 @@ class ElementCorrelator:
 
         # E2 and E3
         corr = tuple(sum(groups) for groups in self.part)
-        x = tuple(sat(code * 512 - rnd(value, 10), 14) for code, value in zip(self.corr_code, self.corr))
+        x = tuple(sat(code * 512 - rnd(value, ESTIMATE_SHIFT), 14) for code, value in zip(self.corr_code, self.corr))
 
         # U1
-        applied = tuple(rnd(value, 10) for value in self.corr)
+        applied = tuple(rnd(value, ESTIMATE_SHIFT) for value in self.corr)
 
         # U2
         code = self.u1_code
@@ -276,10 +267,7 @@ class ElementCorrelator:
             512 * code[2] - 2 * now[0] + before[2],
             512 * code[3] - 2 * now[1] + before[3],
         )
-        shift = config.elem_shift
-        mask = (1 << shift) - 1
-        u2 = tuple((sat(value, ERROR_BITS) + ((self.dither >> (2 * k)) & mask)) >> shift
-                   for k, value in enumerate(error))
+        u2 = tuple(rnd(sat(value, ERROR_BITS), config.elem_shift) for value in error)
 
         # U3
         counts = self.instrument[INSTRUMENT_STAGES - 2][1]
@@ -306,9 +294,6 @@ class ElementCorrelator:
         newest = (self.held[0], self.held[1], decode.select[0], decode.select[1])
         self.instrument = ((newest, tuple(popcount(word) for word in newest)),) + self.instrument[:-1]
         self.held = (decode.select[2], decode.select[3])
-
-        feedback = ((self.dither >> 22) ^ (self.dither >> 17)) & 1
-        self.dither = ((self.dither << 1) & LFSR_MASK) | feedback
 
         self.u3_a, self.u3_b = u3
         self.u2 = u2

@@ -187,8 +187,10 @@ def case_saturation():
         "modulator": {"frequency": 1.2e6, "amplitude": 22.0},
         "text": (
             "Every step shift is 0 and the modulator input is driven beyond full scale, so the quantizers clip. "
-            "Taps, element estimates and the output samples reach their limits. The combiner estimates step "
-            "by 2^15 once per 256 edges, so they can't reach their limits within the run."),
+            "Taps and output samples reach their limits. The element estimates stay below 0.03 of a level, "
+            "because a clipped sample selects all elements or none and its centred selects are zero. The "
+            "select_patterns case drives them to their limits. The combiner estimates step by 2^15 once per "
+            "256 edges, so they can't reach their limits within the run."),
     }
 
 
@@ -300,9 +302,10 @@ def case_select_patterns():
     schedule.write(edge, gm.ADDRESS_CONTROL, CONTROL_LIMITS)
 
     def hold(modulator, element, length, reads):
-        # The modulator selects one element in both of its samples and the other modulator selects none,
-        # so the residual stays negative: the selected estimate falls to the lower limit and the others
-        # rise to the upper one.
+        # The modulator selects one element in both of its samples and the other modulator selects none.
+        # The loop error of its samples stays near 512 times the code -13 whatever the estimates hold,
+        # because one selected estimate corrects by at most 128, so the selected estimate falls to the
+        # lower limit and the others rise to the upper one.
         start = len(stimulus)
         single = 1 << element
         pattern = (single, 0, single, 0) if modulator == 0 else (0, single, 0, single)
@@ -317,10 +320,10 @@ def case_select_patterns():
                 edge = schedule.read(edge, address)
 
     for modulator in (0, 1):
-        hold(modulator, 0, 720, range(gm.ELEMENTS))
-        hold(modulator, gm.ELEMENTS - 1, 360, (0, gm.ELEMENTS - 1))
+        hold(modulator, 0, 1100, range(gm.ELEMENTS))
+        hold(modulator, gm.ELEMENTS - 1, 1400, (0, gm.ELEMENTS - 1))
         for element in range(1, gm.ELEMENTS - 1):
-            hold(modulator, element, 80, (element,))
+            hold(modulator, element, 140, (element,))
 
     # Nothing selected at the end, until no chirp of L = 32 completes in the last N L edges. The first
     # completes at edge 265 and the others every 256 edges.
@@ -339,7 +342,7 @@ def case_select_patterns():
             "to +1 in the offset and -1 in the gain, so the estimates step on a sum of one LSB. OFFSET and GAIN "
             "are read after every window. Then the element shift is 0, the combiner is held, and one modulator "
             "at a time selects a single element in both of its samples while the other selects none. The "
-            "residual stays negative, so the selected estimate falls to the lower limit and the other 14 rise "
+            "loop error of those samples stays negative, so the selected estimate falls to the lower limit and the other 14 rise "
             "to the upper limit. Element 0 and element 14 are held long enough for every estimate to reach the "
             "upper limit, and each other element is held until it reaches the lower limit, for A and then "
             "for B. Each estimate is read at its limit on every channel."),

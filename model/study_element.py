@@ -2,7 +2,6 @@
 """Convergence of the element estimates on one channel of the reference model."""
 
 import argparse
-import math
 import multiprocessing
 import os
 import subprocess
@@ -17,47 +16,25 @@ import gaibandha_model as gm  # noqa: E402
 import modulator  # noqa: E402
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-ESTIMATE_UNIT = 1 << 19
+ESTIMATE_UNIT = 1 << 25
 QUARTER = 0.25
 
 # Operating condition
 TONE = 9.0
+FREQUENCY = 2.5e6
 NOISE = 1.0
 
 LONG = {"seeds": (1, 2, 3), "null_seeds": (4,), "mismatch": 0.01, "cycles": 6_000_000, "points": 60,
-        "shifts": (10, 11, 12, 13), "shift": 11, "accept": 5_000_000}
-# The short form runs at three times the element error, which settles about nine times faster at a
-# step nine times larger (three shifts fewer) with the same error ratio
+        "shifts": (4, 5, 6, 7), "shift": 5, "accept": 5_000_000}
+# Three times the element error settles about nine times faster at a step eight times larger (three
+# shifts fewer), with nearly the same error ratio
 SHORT = {"seeds": (1, 2, 3), "null_seeds": (4,), "mismatch": 0.03, "cycles": 270_000, "points": 27,
-         "shifts": (8,), "shift": 8, "accept": 180_000}
+         "shifts": (2,), "shift": 2, "accept": 180_000}
 NULL_BOUND = 0.25
 
 
-class ShapedLoop(modulator.SecondOrderModulator):
-    """The source's loop with its error fed back as (1 - z^-1)^2.
-
-    modulator.py adds 2 e[n-1] - e[n-2] to the input, which leaves the
-    quantization noise unshaped. The study needs a loop whose response to an
-    element error is the one the correlator assumes, so it subtracts that term.
-    """
-
-    def sample(self, value):
-        target = value - 2.0 * self.error1 + self.error2
-        count = min(max(int(math.floor((target + 16.0) / 2.0)), 0), modulator.ELEMENTS)
-        select, level = self.dac.convert(count)
-        error = min(max(level - target, -modulator.ERROR_LIMIT), modulator.ERROR_LIMIT)
-        self.error2 = self.error1
-        self.error1 = error
-        return select
-
-
-def shaped_source(seed, mismatch):
-    source = modulator.ChannelModulator(seed, amplitude=TONE, noise=NOISE, mismatch=mismatch)
-    for name in ("modulator_a", "modulator_b"):
-        loop = ShapedLoop.__new__(ShapedLoop)
-        loop.__dict__.update(getattr(source, name).__dict__)
-        setattr(source, name, loop)
-    return source
+def source_of(seed, mismatch, tone, noise):
+    return modulator.ChannelModulator(seed, amplitude=tone, frequency=FREQUENCY, noise=noise, mismatch=mismatch)
 
 
 def targets(source):
@@ -69,10 +46,9 @@ def targets(source):
     return result
 
 
-def stimulus(arguments):
+def stimulus(seed, mismatch, cycles, tone=TONE, noise=NOISE):
     """Select masks of samples 0 to 3 at every edge, with PN off."""
-    seed, mismatch, cycles = arguments
-    source = shaped_source(seed, mismatch)
+    source = source_of(seed, mismatch, tone, noise)
     masks = np.zeros((cycles, 4), dtype=np.int64)
     history = []
     for edge in range(cycles):
@@ -94,7 +70,7 @@ class FastCorrelator:
     def __init__(self, shifts, sign=1):
         runs = len(shifts)
         self.shift = np.array(shifts, dtype=np.int64)[:, None]
-        self.mask = (1 << self.shift) - 1
+        self.half = (1 << self.shift) >> 1
         self.sign = sign
         self.est = np.zeros((runs, 2, gm.ELEMENTS), dtype=np.int64)
         self.e1 = np.zeros((runs, 4), dtype=np.int64)
@@ -109,10 +85,9 @@ class FastCorrelator:
         self.held = np.zeros((runs, 2), dtype=np.int64)
         zero = np.zeros((runs, 4), dtype=np.int64)
         self.instrument = [(zero, zero)] * gm.INSTRUMENT_STAGES
-        self.dither = gm.DITHER_RESET
         self.elements = np.arange(gm.ELEMENTS, dtype=np.int64)
         self.table_of_sample = np.array([0, 1, 0, 1])
-        self.dither_offsets = 2 * np.arange(4, dtype=np.int64)
+        self.rounding = 1 << (gm.ESTIMATE_SHIFT - 1)
 
     def bits(self, masks):
         return (masks[..., None] >> self.elements) & 1
@@ -120,7 +95,7 @@ class FastCorrelator:
     def step(self, select, code, adapt):
         # E1 and E2, as whole sums
         e1 = (self.bits(select) * self.est[:, self.table_of_sample, :]).sum(axis=-1)
-        applied = (self.e2 + 512) >> 10
+        applied = (self.e2 + self.rounding) >> gm.ESTIMATE_SHIFT
 
         # U2
         now = self.u1_applied
@@ -128,8 +103,7 @@ class FastCorrelator:
         two_back = np.stack((before[:, 2], before[:, 3], now[:, 0], now[:, 1]), axis=1)
         error = 512 * self.u1_code - 2 * two_back + before
         error = np.clip(error, -(1 << (gm.ERROR_BITS - 1)), (1 << (gm.ERROR_BITS - 1)) - 1)
-        dither = (self.dither >> self.dither_offsets) & self.mask
-        u2 = (error + dither) >> self.shift
+        u2 = (error + self.half) >> self.shift
 
         # U3
         counts = self.instrument[gm.INSTRUMENT_STAGES - 2][1]
@@ -152,8 +126,6 @@ class FastCorrelator:
         counts_newest = self.bits(newest).sum(axis=-1)
         self.instrument = [(newest, counts_newest)] + self.instrument[:-1]
         self.held = select[:, 2:4].copy()
-        feedback = ((self.dither >> 22) ^ (self.dither >> 17)) & 1
-        self.dither = ((self.dither << 1) & gm.LFSR_MASK) | feedback
 
         self.u3 = u3
         self.u2 = u2
@@ -185,24 +157,25 @@ def run_fast(masks, shifts, edges, checkpoints, sign=1, adapt=True, every_edge=F
     return seen
 
 
-def check_fast_path(edges=3000, shift=5):
+def check_fast_path(edges=3000, shifts=(0, 3)):
     """Hold the fast path to CalChannel, estimate by estimate, after every edge."""
-    masks, _ = stimulus((7, 0.03, edges))
-    config = gm.Config(gm.CONTROL_RESET, (gm.STEP_RESET & ~0xF) | shift)
-    channel = gm.CalChannel()
-    model = []
-    for edge in range(edges):
-        channel.step(edge, tuple(int(value) for value in masks[edge]), config, 0, gm.SEED_RESET)
-        model.append((list(channel.correlator.est_a), list(channel.correlator.est_b)))
-    fast = run_fast(masks[None], [shift], edges, (), every_edge=True)
-    moved = 0
-    for edge in range(edges):
-        ours = fast[edge + 1][0]
-        if [list(ours[0]), list(ours[1])] != [model[edge][0], model[edge][1]]:
-            return "the fast path differs from the model after edge %d" % edge
-        moved += any(model[edge][0]) or any(model[edge][1])
-    if moved < edges // 2:
-        return "the estimates of the check run hardly moved (%d of %d edges)" % (moved, edges)
+    masks, _ = stimulus(7, 0.03, edges)
+    for shift in shifts:
+        config = gm.Config(gm.CONTROL_RESET, (gm.STEP_RESET & ~0xF) | shift)
+        channel = gm.CalChannel()
+        model = []
+        for edge in range(edges):
+            channel.step(edge, tuple(int(value) for value in masks[edge]), config, 0, gm.SEED_RESET)
+            model.append((list(channel.correlator.est_a), list(channel.correlator.est_b)))
+        fast = run_fast(masks[None], [shift], edges, (), every_edge=True)
+        moved = 0
+        for edge in range(edges):
+            ours = fast[edge + 1][0]
+            if [list(ours[0]), list(ours[1])] != [model[edge][0], model[edge][1]]:
+                return "the fast path differs from the model after edge %d at elem_shift %d" % (edge, shift)
+            moved += any(model[edge][0]) or any(model[edge][1])
+        if moved < edges // 2:
+            return "the estimates of the check run hardly moved (%d of %d edges)" % (moved, edges)
     return None
 
 
@@ -227,7 +200,7 @@ def settle_point(points, ratios):
 
 def commit():
     try:
-        head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=ROOT, capture_output=True, text=True,
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True,
                               check=True).stdout.strip()
         changed = subprocess.run(["git", "status", "--porcelain", "--", "model"], cwd=ROOT, capture_output=True,
                                  text=True, check=True).stdout.split("\n")
@@ -241,8 +214,8 @@ def commit():
 
 def study_seed(arguments):
     """Source and fast runs of one seed. Returns the error ratios (or rms estimates) at the checkpoints."""
-    seed, mismatch, cycles, shifts, points, sign = arguments
-    masks, target = stimulus((seed, mismatch, cycles))
+    seed, mismatch, cycles, shifts, points, sign, tone, noise = arguments
+    masks, target = stimulus(seed, mismatch, cycles, tone, noise)
     seen = run_fast(np.repeat(masks[None], len(shifts), axis=0), shifts, cycles, points, sign)
     if mismatch:
         return [[[error_ratio(seen[point][index, m], target[m]) for point in points] for m in (0, 1)]
@@ -258,8 +231,24 @@ def main(argv=None):
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "study", "element"),
                         help="folder of the report of the long form")
     parser.add_argument("--processes", type=int, default=4, help="processes at most (4 or fewer)")
+    explore = parser.add_argument_group("exploratory runs", "figures only, with no acceptance verdict")
+    explore.add_argument("--explore", action="store_true", help="use the settings below")
+    explore.add_argument("--tone", type=float, default=TONE, help="tone amplitude in levels")
+    explore.add_argument("--noise", type=float, default=NOISE, help="input noise in levels rms")
+    explore.add_argument("--shifts", type=int, nargs="+", help="elem_shift values")
+    explore.add_argument("--cycles", type=int, help="cycles per run")
+    explore.add_argument("--seeds", type=int, nargs="+", help="source seeds")
     args = parser.parse_args(argv)
-    form = SHORT if args.short else LONG
+    form = dict(SHORT if args.short else LONG)
+    if args.explore:
+        form["shifts"] = tuple(args.shifts or form["shifts"])
+        form["shift"] = form["shifts"][0]
+        form["cycles"] = args.cycles or form["cycles"]
+        form["seeds"] = tuple(args.seeds or form["seeds"])
+        form["null_seeds"] = ()
+        form["points"] = max(1, form["cycles"] // 100_000)
+    elif (args.tone, args.noise) != (TONE, NOISE) or args.shifts or args.cycles or args.seeds:
+        parser.error("condition, shifts, cycles and seeds can be changed only with --explore")
     sign = -1 if args.bad_sign else 1
     started = time.time()
     lines = []
@@ -272,7 +261,7 @@ def main(argv=None):
     if problem:
         say("FAIL fast path: " + problem)
         return 1
-    say("fast path equals CalChannel after each of 3000 edges")
+    say("fast path equals CalChannel after each of 3000 edges at elem_shift 0 and 3")
 
     cycles = form["cycles"]
     mismatch = form["mismatch"]
@@ -280,17 +269,19 @@ def main(argv=None):
     chosen = form["shift"]
     step = cycles // form["points"]
     points = [step * index for index in range(1, form["points"] + 1)]
-    jobs = [(seed, mismatch, cycles, shifts, points, sign) for seed in form["seeds"]]
-    jobs += [(seed, 0.0, cycles, (chosen,), points, sign) for seed in form["null_seeds"]]
+    jobs = [(seed, mismatch, cycles, shifts, points, sign, args.tone, args.noise) for seed in form["seeds"]]
+    jobs += [(seed, 0.0, cycles, (chosen,), points, sign, args.tone, args.noise) for seed in form["null_seeds"]]
     with multiprocessing.Pool(max(1, min(args.processes, 4, len(jobs)))) as pool:
-        results = pool.map(study_seed, jobs)
+        results = pool.map(study_seed, jobs, chunksize=1)
 
-    say("operating condition: tone %.1f levels at %.1f MHz, noise %.1f level rms, element error sigma %.1f %%, "
-        "PN off, %d cycles" % (TONE, 2.5, NOISE, 100 * mismatch, cycles))
-    say("acceptance at elem_shift %d: error at most a quarter from cycle %d on, perfect DAC rms estimate "
-        "at most %.0f LSB" % (chosen, form["accept"], NULL_BOUND * 2.0 * ESTIMATE_UNIT * mismatch))
+    say("operating condition: tone %.1f levels at %.1f MHz, noise %.2f level rms, element error sigma %.1f %%, "
+        "PN off, %d cycles" % (args.tone, FREQUENCY / 1e6, args.noise, 100 * mismatch, cycles))
+    bound = NULL_BOUND * 2.0 * ESTIMATE_UNIT * mismatch
+    if not args.explore:
+        say("acceptance at elem_shift %d: error at most a quarter from cycle %d on, perfect DAC rms estimate "
+            "at most %.0f LSB" % (chosen, form["accept"], bound))
     say()
-    say("%-5s %-6s %-4s %-20s %s" % ("seed", "shift", "set", "cycles to a quarter", "error left (last quarter of the run)"))
+    say("%-5s %-6s %-4s %-20s %-12s %s" % ("seed", "shift", "set", "cycles to a quarter", "error left", "error at end"))
     failed = []
     summary = {}
     for seed, ratios_by_shift in zip(form["seeds"], results):
@@ -299,8 +290,9 @@ def main(argv=None):
                 settled = settle_point(points, ratios)
                 left = float(np.mean(ratios[3 * len(ratios) // 4:]))
                 summary.setdefault(shift, []).append((settled, left))
-                say("%-5d %-6d %-4s %-20s %.3f" % (seed, shift, name, settled if settled else "not reached", left))
-                if shift == chosen and (settled is None or settled > form["accept"]):
+                say("%-5d %-6d %-4s %-20s %-12.3f %.3f" % (seed, shift, name, settled if settled else "not reached",
+                                                           left, ratios[-1]))
+                if not args.explore and shift == chosen and (settled is None or settled > form["accept"]):
                     failed.append("seed %d, set %s: %s" % (
                         seed, name, "never stays at a quarter" if settled is None else
                         "at a quarter only from cycle %d" % settled))
@@ -312,27 +304,32 @@ def main(argv=None):
         worst = None if any(settled is None for settled, _ in entries) else max(settled for settled, _ in entries)
         say("%-6d %-28s %.3f" % (shift, worst if worst else "not reached", max(left for _, left in entries)))
 
-    say()
-    bound = NULL_BOUND * 2.0 * ESTIMATE_UNIT * mismatch
     for seed, rms_by_shift in zip(form["null_seeds"], results[len(form["seeds"]):]):
         worst = max(max(values) for values in rms_by_shift[0])
-        say("perfect DAC, seed %d, shift %d: largest rms estimate %.0f LSB, bound %.0f LSB" % (seed, chosen, worst, bound))
+        say()
+        say("perfect DAC, seed %d, shift %d: largest rms estimate %.0f LSB (%.3f of the bound), bound %.0f LSB" % (
+            seed, chosen, worst, worst / bound, bound))
         if worst > bound:
             failed.append("perfect DAC, seed %d: rms estimate %.0f LSB over %.0f" % (seed, worst, bound))
 
     say()
     for text in failed:
         say("FAIL " + text)
-    say("%s in %.0f s" % ("FAIL" if failed else "PASS", time.time() - started))
+    if args.explore:
+        say("exploratory run, no verdict, %.0f s" % (time.time() - started))
+    else:
+        say("%s in %.0f s" % ("FAIL" if failed else "PASS", time.time() - started))
 
     if not args.short:
         os.makedirs(args.out, exist_ok=True)
-        path = os.path.join(args.out, "report.txt")
+        path = os.path.join(args.out, "explore.txt" if args.explore else "report.txt")
         with open(path, "w") as handle:
-            handle.write("command: %s\n" % " ".join(["model/study_element.py"] + list(argv if argv is not None else sys.argv[1:])))
+            handle.write("command: python3 %s\n" % " ".join(
+                ["model/study_element.py"] + list(argv if argv is not None else sys.argv[1:])))
             handle.write("commit: %s\n" % commit())
             handle.write("seeds: %s, perfect DAC seeds: %s\n" % (
-                ", ".join(str(seed) for seed in form["seeds"]), ", ".join(str(seed) for seed in form["null_seeds"])))
+                ", ".join(str(seed) for seed in form["seeds"]),
+                ", ".join(str(seed) for seed in form["null_seeds"]) or "none"))
             handle.write("\n".join(lines) + "\n")
         print("report written to " + path)
     return 1 if failed else 0

@@ -12,6 +12,7 @@ import gaibandha_model as gm  # noqa: E402
 from modulator import ChannelModulator, mod_sel_word  # noqa: E402
 
 LEVEL_EST = 1 << 19
+LEVEL_ELEMENT = 1 << 25
 CONTROL_CAPTURE = 0x001
 CONTROL_PN = 0x010
 CONTROL_ELEM = 0x100
@@ -76,7 +77,7 @@ def test_perfect_dac_estimates_stay_near_zero():
         worst[0] = max(worst[0], max(abs(value) for value in correlator.est_a + correlator.est_b))
 
     model = run_channel(3000, source, [(-8, gm.ADDRESS_CONTROL, CONTROL_ELEM)], watch)
-    assert worst[0] < LEVEL_EST // 10, "an element estimate reached %.3f of a level" % (worst[0] / LEVEL_EST)
+    assert worst[0] < LEVEL_ELEMENT // 10, "an element estimate reached %.3f of a level" % (worst[0] / LEVEL_ELEMENT)
 
     # The output keeps the input's amplitude
     outputs = model.channels[0].h3.outputs[100:]
@@ -166,6 +167,7 @@ def test_rounding_and_saturation_edges():
     assert gm.rnd(-128, 8) == 0
     assert gm.rnd(-129, 8) == -1
     assert gm.rnd(-(1 << 40), 15) == -(1 << 25)
+    assert gm.rnd(-5, 0) == -5 and gm.rnd(7, 0) == 7
     assert gm.sat(8191, 14) == 8191
     assert gm.sat(8192, 14) == 8191
     assert gm.sat(-8192, 14) == -8192
@@ -283,21 +285,13 @@ def formula_values(stim, writes, edges):
     def get(table, edge, default):
         return table[edge] if edge >= 0 else default
 
-    lfsr_dither = {-1: gm.DITHER_RESET}
-
-    def dither(edge):
-        if edge not in lfsr_dither:
-            register = dither(edge - 1)
-            lfsr_dither[edge] = ((register << 1) & gm.LFSR_MASK) | (((register >> 22) ^ (register >> 17)) & 1)
-        return lfsr_dither[edge]
-
     def cycle_terms(cycle):
         """Selects, codes and applied corrections of the decode register after edge `cycle`."""
         source = decoded(cycle)
         if source is None:
             return {"select": (0, 0, 0, 0), "code": (0, 0, 0, 0), "applied": (0, 0, 0, 0)}
         tables = est[cycle]
-        applied = tuple(gm.rnd(sum(tables[k & 1][e] for e in range(15) if (source["select"][k] >> e) & 1), 10)
+        applied = tuple(gm.rnd(sum(tables[k & 1][e] for e in range(15) if (source["select"][k] >> e) & 1), 16)
                         for k in range(4))
         return {"select": source["select"], "code": source["code"], "applied": applied}
 
@@ -325,7 +319,7 @@ def formula_values(stim, writes, edges):
             for k in range(4):
                 table = est[t - 3][k & 1] if t - 3 >= -1 else [0] * 15
                 corr = sum(table[e] for e in range(15) if (source["select"][k] >> e) & 1)
-                values.append(gm.sat(source["code"][k] * 512 - gm.rnd(corr, 10), 14))
+                values.append(gm.sat(source["code"][k] * 512 - gm.rnd(corr, 16), 14))
             x[t] = tuple(values)
 
         # Matched samples after edge t from x after t - 4
@@ -384,7 +378,6 @@ def formula_values(stim, writes, edges):
         cycle = t - 6
         if config.adapt_elem and cycle >= 0:
             shift = effect(cycle + 4).elem_shift
-            noise = dither(cycle + 3)
             this = cycle_terms(cycle)
             last = cycle_terms(cycle - 1)
             applied = this["applied"]
@@ -393,8 +386,8 @@ def formula_values(stim, writes, edges):
                       512 * this["code"][1] - 2 * before[3] + before[1],
                       512 * this["code"][2] - 2 * applied[0] + before[2],
                       512 * this["code"][3] - 2 * applied[1] + before[3])
-            scaled = [(gm.sat(error, 16) + ((noise >> (2 * k)) & ((1 << shift) - 1))) >> shift
-                      for k, error in enumerate(errors)]
+            scaled = [gm.sat(error, 16) if shift == 0 else (gm.sat(error, 16) + (1 << (shift - 1))) >> shift
+                      for error in errors]
             # The sample before sample 0 of a modulator is sample 2 of the cycle before
             prior = (last["select"][2], last["select"][3], this["select"][0], this["select"][1])
             for m in (0, 1):
@@ -427,6 +420,7 @@ def test_register_model_matches_formulas():
     writes = [(-16, gm.ADDRESS_STEP, 0x02020604), (-8, gm.ADDRESS_CONTROL, 0x7F1),
               (300, gm.ADDRESS_STEP, 0x01010905), (700, gm.ADDRESS_CONTROL, 0x701),
               (800, gm.ADDRESS_PN_SEED, 0x155AA5), (900, gm.ADDRESS_CONTROL, 0x7F1),
+              (1000, gm.ADDRESS_STEP, 0x01010900),
               (1100, gm.ADDRESS_CONTROL, 0x0F1), (1202, gm.ADDRESS_CONTROL, 0x7F1)]
     stim = []
     seen = {}
@@ -458,6 +452,8 @@ def test_register_model_matches_formulas():
         assert offset == formulas["offset"][edge] and gain == formulas["gain"][edge], "combiner after edge %d" % edge
     assert model.channels[0].h3.outputs == formulas["v3"]
     assert any(formulas["offset"][edge] for edge in range(edges)) and any(any(t) for t in formulas["taps"].values())
+    # The element corrections must reach x, or the rounding of U1 and E3 goes unchecked
+    assert any(value % 512 for edge in range(edges) for value in formulas["x"][edge]), "no element correction reached x"
 
 
 # LMS target of the calibration studies
