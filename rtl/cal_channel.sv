@@ -30,43 +30,29 @@ module cal_channel (
     // Capture and decode
     logic [59:0] sel;
     logic [19:0] code;
-    logic [29:0] cnt_a;
-    logic [29:0] cnt_b;
-    logic [4:0]  sum_a;
-    logic [4:0]  sum_b;
 
     select_capture u_select_capture (
         .clk    (clk),
         .rst_n  (rst_n),
         .mod_sel(mod_sel),
         .sel    (sel),
-        .code   (code),
-        .cnt_a  (cnt_a),
-        .cnt_b  (cnt_b),
-        .sum_a  (sum_a),
-        .sum_b  (sum_b)
+        .code   (code)
     );
 
     // Element correction
-    logic         sign_negative;
     logic [55:0]  corrected;
     logic [719:0] estimates;
 
     element_correlator u_element_correlator (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .adapt        (adapt_elem),
-        .shift        (elem_shift),
-        .sel          (sel),
-        .code         (code),
-        .cnt_a        (cnt_a),
-        .cnt_b        (cnt_b),
-        .sum_a        (sum_a),
-        .sum_b        (sum_b),
-        .sign_negative(sign_negative),
-        .x            (corrected),
-        .estimates    (estimates)
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .adapt    (adapt_elem),
+        .shift    (elem_shift),
+        .sel      (sel),
+        .code     (code),
+        .x        (corrected),
+        .estimates(estimates)
     );
 
     // Offset and gain match
@@ -125,7 +111,6 @@ module cal_channel (
         .pn_window       (pn_window),
         .pn_window_active(pn_window_active),
         .residual        (residual),
-        .sign_negative   (sign_negative),
         .taps            (taps)
     );
 

@@ -1,11 +1,12 @@
-// DAC element error correction with sign-LMS element estimates
+// DAC element error correction with loop-error element estimates
 //
-// Each sample is corrected by the sum of the 24-bit estimates of the
-// elements it selected, formed over three stages (group sums, total, then
-// round and subtract from the ideal level). Every estimate moves by its
-// centred count times the residual sign of the LMS sample whose CIC output
-// gave that count the largest weight. The counts are therefore held for 16
-// edges, until that sign comes back from the canceller.
+// Each sample is corrected by the sum of the 24-bit estimates of the elements
+// it selected, formed over three stages (group sums, total, then round and
+// subtract from the ideal level). The update takes each sample's loop error,
+// its code less the loop's answer to the corrections of the two samples
+// before it in the same modulator, rounds it by the step shift and correlates
+// it with the centred selects of that modulator's previous sample. Every
+// estimate moves 6 edges after its decode register.
 
 module element_correlator (
     input  logic         clk,
@@ -15,11 +16,6 @@ module element_correlator (
     input  logic [3:0]   shift,
     input  logic [59:0]  sel,
     input  logic [19:0]  code,
-    input  logic [29:0]  cnt_a,
-    input  logic [29:0]  cnt_b,
-    input  logic [4:0]   sum_a,
-    input  logic [4:0]   sum_b,
-    input  logic         sign_negative,
     output logic [55:0]  x,
     output logic [719:0] estimates
 );
@@ -29,6 +25,7 @@ module element_correlator (
     localparam int GROUPS = 3;
     localparam int GROUP_SIZE = 5;
     localparam int ESTIMATES = 2 * ELEMENTS;
+    localparam int STAGES = 5;
 
     // Index m < 15 is element m of modulator A, m >= 15 element m - 15 of B
     logic signed [23:0] estimate [ESTIMATES];
@@ -91,19 +88,30 @@ module element_correlator (
         end
     end
 
+    // Applied corrections
+    // A correction is at most 15 full-scale estimates, so its rounded value
+    // stays within 1,920 and fits 12 bits.
+    logic signed [11:0] applied_next [SAMPLES];
+    logic signed [15:0] level [SAMPLES];
+
+    always_comb begin
+        for (int k = 0; k < SAMPLES; k++) begin
+            applied_next[k] = 12'((e2_correction[k] + 28'sd32768) >>> 16);
+            level[k] = 16'(signed'(e2_code[5 * k +: 5])) * 16'sd512;
+        end
+    end
+
     // E3 corrected samples
     logic [55:0] x_next;
 
     always_comb begin
         for (int k = 0; k < SAMPLES; k++) begin
-            logic signed [17:0] rounded;
-            logic signed [19:0] corrected;
+            logic signed [15:0] corrected;
 
-            rounded = 18'((e2_correction[k] + 28'sd512) >>> 10);
-            corrected = 20'(signed'(e2_code[5 * k +: 5])) * 20'sd512 - 20'(rounded);
-            if (corrected > 20'sd8191) begin
+            corrected = level[k] - 16'(applied_next[k]);
+            if (corrected > 16'sd8191) begin
                 x_next[14 * k +: 14] = 14'sd8191;
-            end else if (corrected < -20'sd8192) begin
+            end else if (corrected < -16'sd8192) begin
                 x_next[14 * k +: 14] = -14'sd8192;
             end else begin
                 x_next[14 * k +: 14] = corrected[13:0];
@@ -119,91 +127,142 @@ module element_correlator (
         end
     end
 
-    // Count delay
-    // Stage j holds the decode register of j edges before. Counts decoded
-    // after edge n - 10 reach stage 14 after edge n + 4, together with the
-    // canceller's sign of sample n.
-    localparam int DELAY = 14;
+    // U1 loop error
+    // We form the loop error a stage early, from the corrections applied at
+    // this edge and the one before, so that its three-input adder stays apart
+    // from the rounding shifter. It stays within 7,680 + 2 * 1,920 + 1,920 =
+    // 13,440, so its 16-bit saturation never acts and is left out.
+    logic signed [11:0] applied [SAMPLES];
+    logic signed [14:0] error_next [SAMPLES];
 
-    logic [29:0] delayed_cnt_a [1:DELAY];
-    logic [29:0] delayed_cnt_b [1:DELAY];
-    logic [4:0]  delayed_sum_a [1:DELAY];
-    logic [4:0]  delayed_sum_b [1:DELAY];
+    always_comb begin
+        for (int k = 0; k < 2; k++) begin
+            error_next[k] = 15'(level[k]) - 15'(applied[k + 2]) * 15'sd2 + 15'(applied[k]);
+            error_next[k + 2] = 15'(level[k + 2]) - 15'(applied_next[k]) * 15'sd2 + 15'(applied[k + 2]);
+        end
+    end
+
+    logic signed [14:0] u1_error [SAMPLES];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int j = 1; j <= DELAY; j++) begin
-                delayed_cnt_a[j] <= '0;
-                delayed_cnt_b[j] <= '0;
-                delayed_sum_a[j] <= '0;
-                delayed_sum_b[j] <= '0;
+            for (int k = 0; k < SAMPLES; k++) begin
+                applied[k] <= '0;
+                u1_error[k] <= '0;
             end
         end else begin
-            delayed_cnt_a[1] <= cnt_a;
-            delayed_cnt_b[1] <= cnt_b;
-            delayed_sum_a[1] <= sum_a;
-            delayed_sum_b[1] <= sum_b;
-            for (int j = 2; j <= DELAY; j++) begin
-                delayed_cnt_a[j] <= delayed_cnt_a[j - 1];
-                delayed_cnt_b[j] <= delayed_cnt_b[j - 1];
-                delayed_sum_a[j] <= delayed_sum_a[j - 1];
-                delayed_sum_b[j] <= delayed_sum_b[j - 1];
+            for (int k = 0; k < SAMPLES; k++) begin
+                applied[k] <= applied_next[k];
+                u1_error[k] <= error_next[k];
             end
         end
     end
 
-    // Signed centred counts
-    // A modulator's centred count takes only three values, one for each count
-    // of 0, 1 or 2, so we form s(n) * (15 * count - sum) for each and let the
-    // element's own count pick one at the update.
-    logic signed [5:0] centred_next [2][3];
+    // U2 rounded error
+    logic [15:0]        half;
+    logic signed [14:0] rounded_next [SAMPLES];
+
+    assign half = (16'd1 << shift) >> 1;
+
+    always_comb begin
+        for (int k = 0; k < SAMPLES; k++) begin
+            rounded_next[k] = 15'((16'(u1_error[k]) + signed'(half)) >>> shift);
+        end
+    end
+
+    logic signed [14:0] u2_error [SAMPLES];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < SAMPLES; k++) begin
+                u2_error[k] <= '0;
+            end
+        end else begin
+            for (int k = 0; k < SAMPLES; k++) begin
+                u2_error[k] <= rounded_next[k];
+            end
+        end
+    end
+
+    // Instrument line
+    // Stage j holds the selects of the sample before each of samples 0 to 3,
+    // for the decode register of j edges before. Samples 0 and 1 follow
+    // samples 2 and 3 of the previous cycle, which held keeps for one edge.
+    // Only the counts of I4 are read, so we count I3's selects into one
+    // register rather than carry counts down the line.
+    logic [29:0] held;
+    logic [59:0] instrument [1:STAGES];
+    logic [3:0]  count_next [SAMPLES];
+    logic [3:0]  count [SAMPLES];
+
+    always_comb begin
+        for (int k = 0; k < SAMPLES; k++) begin
+            count_next[k] = '0;
+            for (int e = 0; e < ELEMENTS; e++) begin
+                count_next[k] = count_next[k] + 4'(instrument[3][ELEMENTS * k + e]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held <= '0;
+            for (int j = 1; j <= STAGES; j++) begin
+                instrument[j] <= '0;
+            end
+            for (int k = 0; k < SAMPLES; k++) begin
+                count[k] <= '0;
+            end
+        end else begin
+            held <= sel[59:30];
+            instrument[1] <= {sel[29:0], held};
+            for (int j = 2; j <= STAGES; j++) begin
+                instrument[j] <= instrument[j - 1];
+            end
+            for (int k = 0; k < SAMPLES; k++) begin
+                count[k] <= count_next[k];
+            end
+        end
+    end
+
+    // U3 step values
+    // Per modulator, pattern b picks e[0] * (15 * b0 - pop[0]) + e[2] *
+    // (15 * b1 - pop[2]), with b0 and b1 the element's selects in its two
+    // earlier samples. We share the pop products over the four patterns and
+    // add 15 * e where a bit is set.
+    logic signed [19:0] step_next [2][4];
 
     always_comb begin
         for (int modulator = 0; modulator < 2; modulator++) begin
-            logic [4:0] total;
+            logic signed [19:0] common;
+            logic signed [19:0] first;
+            logic signed [19:0] second;
 
-            total = (modulator == 0) ? delayed_sum_a[DELAY] : delayed_sum_b[DELAY];
-            for (int count = 0; count < 3; count++) begin
-                if (sign_negative) begin
-                    centred_next[modulator][count] = 6'(total) - 6'(15 * count);
-                end else begin
-                    centred_next[modulator][count] = 6'(15 * count) - 6'(total);
-                end
-            end
+            common = -(20'(u2_error[modulator]) * 20'(signed'({1'b0, count[modulator]}))
+                       + 20'(u2_error[modulator + 2]) * 20'(signed'({1'b0, count[modulator + 2]})));
+            first = 20'(u2_error[modulator]) * 20'sd15;
+            second = 20'(u2_error[modulator + 2]) * 20'sd15;
+            step_next[modulator][0] = common;
+            step_next[modulator][1] = common + first;
+            step_next[modulator][2] = common + second;
+            step_next[modulator][3] = common + first + second;
         end
     end
 
-    logic signed [5:0] signed_centred [2][3];
-    logic [29:0]       update_cnt_a;
-    logic [29:0]       update_cnt_b;
+    logic signed [19:0] step [2][4];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int modulator = 0; modulator < 2; modulator++) begin
-                for (int count = 0; count < 3; count++) begin
-                    signed_centred[modulator][count] <= '0;
+                for (int b = 0; b < 4; b++) begin
+                    step[modulator][b] <= '0;
                 end
             end
-            update_cnt_a <= '0;
-            update_cnt_b <= '0;
         end else begin
             for (int modulator = 0; modulator < 2; modulator++) begin
-                for (int count = 0; count < 3; count++) begin
-                    signed_centred[modulator][count] <= centred_next[modulator][count];
+                for (int b = 0; b < 4; b++) begin
+                    step[modulator][b] <= step_next[modulator][b];
                 end
-            end
-            update_cnt_a <= delayed_cnt_a[DELAY];
-            update_cnt_b <= delayed_cnt_b[DELAY];
-        end
-    end
-
-    // Steps, s(n) * (15 * count - sum) * 2^(15 - shift)
-    logic signed [20:0] step [2][3];
-
-    always_comb begin
-        for (int modulator = 0; modulator < 2; modulator++) begin
-            for (int count = 0; count < 3; count++) begin
-                step[modulator][count] = 21'(signed_centred[modulator][count]) <<< (4'd15 - shift);
             end
         end
     end
@@ -213,21 +272,13 @@ module element_correlator (
         localparam int MODULATOR = m / ELEMENTS;
         localparam int ELEMENT = m % ELEMENTS;
 
-        logic [1:0]         count;
-        logic signed [20:0] delta;
+        logic [1:0]         pattern;
+        logic signed [19:0] delta;
         logic signed [24:0] moved;
         logic signed [23:0] estimate_next;
 
-        assign count = (MODULATOR == 0) ? update_cnt_a[2 * ELEMENT +: 2] : update_cnt_b[2 * ELEMENT +: 2];
-
-        always_comb begin
-            case (count)
-                2'd0: delta = step[MODULATOR][0];
-                2'd1: delta = step[MODULATOR][1];
-                default: delta = step[MODULATOR][2];
-            endcase
-        end
-
+        assign pattern = {instrument[STAGES][ELEMENTS * (MODULATOR + 2) + ELEMENT], instrument[STAGES][ELEMENTS * MODULATOR + ELEMENT]};
+        assign delta = step[MODULATOR][pattern];
         assign moved = 25'(estimate[m]) + 25'(delta);
 
         always_comb begin

@@ -5,8 +5,7 @@
 // Every tap then moves by one power-of-two step in the direction of the
 // residual sign times its PN bit, at the edge after L4, so a sample updates
 // the taps with its own error 5 edges after it enters L1. The sign register
-// is kept in four copies for the taps, each placed with its four taps, and a
-// fifth that goes to the element correlator.
+// is kept in four copies, each placed with its four taps.
 
 module lms_canceller (
     input  logic         clk,
@@ -18,7 +17,6 @@ module lms_canceller (
     input  logic [15:0]  pn_window,
     input  logic         pn_window_active,
     output logic [13:0]  residual,
-    output logic         sign_negative,
     output logic [383:0] taps
 );
 
@@ -134,7 +132,6 @@ module lms_canceller (
     (* keep *) logic sign_copy_1;
     (* keep *) logic sign_copy_2;
     (* keep *) logic sign_copy_3;
-    (* keep *) logic sign_copy_4;
     logic [15:0] l4_pn;
     logic        l4_update;
 
@@ -145,7 +142,6 @@ module lms_canceller (
             sign_copy_1 <= 1'b0;
             sign_copy_2 <= 1'b0;
             sign_copy_3 <= 1'b0;
-            sign_copy_4 <= 1'b0;
             l4_pn <= '0;
             l4_update <= 1'b0;
         end else begin
@@ -154,13 +150,10 @@ module lms_canceller (
             sign_copy_1 <= residual_next[13];
             sign_copy_2 <= residual_next[13];
             sign_copy_3 <= residual_next[13];
-            sign_copy_4 <= residual_next[13];
             l4_pn <= l3_pn;
             l4_update <= l3_active & adapt;
         end
     end
-
-    assign sign_negative = sign_copy_4;
 
     // Step, 2^(23 - min(shift, 23)), shared by all taps
     logic [24:0] step;
@@ -207,9 +200,9 @@ module lms_canceller (
     // A tap may change only at the update edge of a sample that entered L1
     // active 4 edges earlier, with adapt in effect at its L4 edge, and then
     // only by one step in the direction s * P or onto a saturation value.
-    // The checks also stay off while rst_n is still unknown, and until the
-    // reset has been seen low at an edge, so that a run from a random start
-    // state is not judged before the reset has acted.
+    // The checks stay off while rst_n is unknown, and arm one edge after a
+    // reset is first seen low, so that their first $past values already hold
+    // the cleared taps even where only one edge sees that reset.
     function automatic logic signed [24:0] signed_step(logic [4:0] shift_value, logic down);
         logic signed [24:0] magnitude;
 
@@ -217,12 +210,14 @@ module lms_canceller (
         return down ? -magnitude : magnitude;
     endfunction
 
+    logic reset_seen = 1'b0;
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
         if (rst_n == 1'b0) begin
-            checks_armed <= 1'b1;
+            reset_seen <= 1'b1;
         end
+        checks_armed <= reset_seen;
     end
 
     for (genvar k = 0; k < TAPS; k++) begin : g_tap_check

@@ -5,11 +5,7 @@ module select_capture (
     input  logic        rst_n,
     input  logic [59:0] mod_sel,
     output logic [59:0] sel,
-    output logic [19:0] code,
-    output logic [29:0] cnt_a,
-    output logic [29:0] cnt_b,
-    output logic [4:0]  sum_a,
-    output logic [4:0]  sum_b
+    output logic [19:0] code
 );
 
     localparam int SAMPLES = 4;
@@ -40,17 +36,10 @@ module select_capture (
 
     // Decode
     logic [19:0] code_next;
-    logic [29:0] cnt_a_next;
-    logic [29:0] cnt_b_next;
 
     always_comb begin
         for (int k = 0; k < SAMPLES; k++) begin
             code_next[5 * k +: 5] = {popcount[k], 1'b1} - 5'd16;
-        end
-
-        for (int e = 0; e < ELEMENTS; e++) begin
-            cnt_a_next[2 * e +: 2] = 2'(captured[e]) + 2'(captured[2 * ELEMENTS + e]);
-            cnt_b_next[2 * e +: 2] = 2'(captured[ELEMENTS + e]) + 2'(captured[3 * ELEMENTS + e]);
         end
     end
 
@@ -58,17 +47,9 @@ module select_capture (
         if (!rst_n) begin
             sel <= '0;
             code <= '0;
-            cnt_a <= '0;
-            cnt_b <= '0;
-            sum_a <= '0;
-            sum_b <= '0;
         end else begin
             sel <= captured;
             code <= code_next;
-            cnt_a <= cnt_a_next;
-            cnt_b <= cnt_b_next;
-            sum_a <= 5'(popcount[0]) + 5'(popcount[2]);
-            sum_b <= 5'(popcount[1]) + 5'(popcount[3]);
         end
     end
 
