@@ -120,9 +120,48 @@ stitch_scan_chains
 
 # Port buffers
 # Every port meets a buffer of its own, and no logic, at the die edge. buffer_ports leaves out
-# scan_en, which the functional mode holds low, so its tree brings its own.
+# scan_en, which the functional mode holds low, so its tree brings its own. It also leaves out
+# constant ports. scan_mode gets its buffer here, and the tied outputs keep the buffers of
+# synthesis.
 buffer_ports
 build_scan_enable_tree
+set scan_mode_pin [[$block findBTerm scan_mode] getBBox]
+insert_buffer -net scan_mode -buffer_cell sg13g2_buf_1 -buffer_name scan_mode_port -net_name scan_mode_buffered \
+    -location [list [expr {[$core xMin] / double($dbu)}] [expr {[$scan_mode_pin yMin] / double($dbu)}]]
+
+# Each port buffer is put at its pin, and its port net is kept as it is. Setup repair would
+# otherwise take out some port buffers and buffer the pin again deep in the core, and a timing
+# model of the macro keeps the step delay of such a wire at every input transition, so it
+# disagrees with flat timing. The buffer itself may still be sized.
+proc port_buffers {} {
+    global block
+    set buffers {}
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in {core_clk axil_clk}} continue
+        set cells [$net getITerms]
+        if {![llength $cells]} continue
+        set buffer [[lindex $cells 0] getInst]
+        if {[llength $cells] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            error "port [$port getName] meets [llength $cells] cells, not a buffer of its own"
+        }
+        lappend buffers $port $buffer
+    }
+    return $buffers
+}
+
+set port_count 0
+foreach {port buffer} [port_buffers] {
+    set pin [$port getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax] - $width) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax] - $height) / 2))}]
+    $buffer setLocation $x $y
+    [$port getNet] setDoNotTouch 1
+    incr port_count
+}
+puts $summary "port_buffers $port_count"
 
 # Repair at the slow corner
 # scan_mode is held by case analysis in both modes, so its net is buffered on request.
@@ -133,6 +172,12 @@ repair_timing -setup -setup_margin $setup_margin
 # Legalization
 detailed_placement
 check_placement -verbose
+
+# The port buffers stay where they now stand. The repairs behind the clock tree move cells
+# along late paths and off sagging rails, and took some of them up to 76 um from their pins.
+foreach {port buffer} [port_buffers] {
+    $buffer setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 
 # Reports

@@ -198,6 +198,40 @@ if {[info exists timing_modes]} {
     }
 }
 
+# Port wires
+# The longest wire from a port to a cell on its net, as routed where the net has wires and
+# otherwise from the pin to the cell's pin. The clock ports start their trees and are left
+# out, as are the inputs that drive nothing.
+set port_wire 0.0
+set port_wire_name ""
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in {core_clk axil_clk}} continue
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+        error "port [$port getName] has no pin"
+    }
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on port [$port getName] is not placed"
+        }
+        if {[$net getWire] ne "NULL"} {
+            set length [expr {[[$net getWire] getLength] / double($dbu)}]
+        } else {
+            set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        }
+        if {$length > $port_wire} {
+            set port_wire $length
+            set port_wire_name "[$port getName] [[$iterm getInst] getName]"
+        }
+    }
+}
+if {$port_wire_name eq ""} {
+    error "no port drives or is driven by a cell"
+}
+puts $summary [format "port_wire %.1f %s" $port_wire $port_wire_name]
+
 # Area and placement
 report_design_area > $reports/area.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
