@@ -107,78 +107,39 @@ transition at every input, the clocks included, 20 fF on every output, and
 both clocks at one period. The functional mode's case analysis, its 5 %
 derates and its false hold path from the reset pins hold on both sides.
 Each corner gives 776 figures. The worst differences (Liberty less flat)
-of the run of ``make check_views`` on the views of the signed-off build
-(the layout of the run record "Sign-off after the register names were
-fixed") are:
+of ``make check_views`` on the views of the build of the run record "Port
+buffers kept at their pins" are:
 
 ==================  ===========  ===========
 Ports               Slow         Fast
 ==================  ===========  ===========
 ``mod_sel``         -0.1 ps      -0.1 ps
-``pn_out``          +0.2 ps      +0.3 ps
+``pn_out``          +0.2 ps      +0.4 ps
 ``m_axis_*``        -2.5 ps      +0.4 ps
-``s_axil_*``        -13.2 ps     -12.8 ps
-scan                -2.5 ps      +0.4 ps
-resets              -0.3 ps      -0.2 ps
+``s_axil_*``        +4.2 ps      +2.1 ps
+scan                -2.4 ps      +0.4 ps
+resets              0.0 ps       -0.1 ps
 ==================  ===========  ===========
 
-The Liberty check fails at both corners, on 13 figures at the slow corner
-and 11 at the fast one, and is a listed miss. Every one is the setup time
-of an ``s_axil_wdata`` bit, and the model gives it 11 to 13 ps shorter
-than flat timing, so it is optimistic there. Two more bits of the same kind
-come to -9.7 and -9.9 ps at the fast corner, just inside the tolerance.
-Apart from these setup times, every figure is within 3.8 ps (the outputs
-``s_axil_awready`` and ``s_axil_rdata[3]`` at the slow corner). The SDC
-check passes in both modes with no difference, and the pin check passes.
+The Liberty check passes at both corners. The largest difference is the
+longest clock-to-output delay of ``s_axil_awready`` at the slow corner,
+where the model is 4.2 ps pessimistic. The SDC check passes in both modes
+with no difference, and the pin check passes.
 
-These 13 bits (``s_axil_wdata`` 0 to 2, 4 to 10 and 16 to 18) are the only
-inputs whose pin drives a long wire to its first buffer, with 0.17 to
-0.23 pF on the pin in the slow model, where every other input has 0.024 pF
-or less. On ``s_axil_wdata[0]`` the wire runs 1.24 mm to a buffer 705 um in
-from the left edge. Their worst setup paths end at the enables of clock
-gates in the register block, but the clock gates play no part in the error.
-We stepped the input transition through the model's index values in flat
-timing of the netlist and SPEF views of the same build, under the check's
-conditions, and compared each figure with the model's tables. At a zero input transition
-the setup tables of the 13 bits match flat timing within 0.2 ps at both
-corners, capture clock, clock reconvergence credit (0 ps on these paths)
-and the clock gate's setup arc included. On ``s_axil_wdata[0]`` at the
-slow corner they also match it within 0.01 ps over six clock transitions
-up to 0.3294 ns. The hold tables follow flat timing as well (within 0.3 ps
-in the check, and exactly on ``s_axil_wdata[0]`` at transitions of 0,
-0.0966 and 0.174 ns).
-
-What the model misses is the growth of the pin's wire delay with the
-input transition. On ``s_axil_wdata[0]`` at the slow corner that wire takes
-53.9 ps for a step, 66.6 ps at a 0.0966 ns transition and 73.5 ps at
-0.174 ns, and flat timing counts the increase. The setup tables fall short
-by exactly that increase (12.7 and 19.6 ps), so the writer evidently keeps
-the wire delay of a step at every transition index, on the setup side only.
-The shortfall grows with the transition until the wire delay levels off.
-The worst shortfall over the 13 bits (clock transition zero) is:
-
-====================  ===========  ===========
-Input transition      Slow         Fast
-====================  ===========  ===========
-0.0186 ns             -1.0 ps      -1.2 ps
-0.0376 ns             -3.6 ps      -4.4 ps
-0.0966 ns             -12.7 ps     -12.4 ps
-0.174 ns              -19.6 ps     -16.9 ps
-0.3294 ns             -23.2 ps     -18.6 ps
-0.6408 to 1.263 ns    -23.9 ps     -18.9 ps
-====================  ===========  ===========
-
-The last index (about 2.4 ns) was not compared. The tables do not change
-with what the writing session is given. Written under the check's own
-conditions in place of the model constraints, or with a 0.174 ns
-transition set on every input, the slow model had the same setup and hold
-tables for these bits to the last digit, so the views flow has nothing to
-correct. The chip level must add 24 ps at the slow corner and 19 ps at the
-fast corner to the setup time that the model gives for these 13 pins, for
-example by taking that much off its own budget to them, or time them with
-the netlist and SPEF views. A placement that keeps their first buffers
-beside the pins, as on every other input, should remove the error. It has
-not been tried.
+The models agree with flat timing only because every pin sees a short wire
+to its first cell. The model writer keeps the delay of that wire for a step
+at every input transition, while flat timing lets it grow with the
+transition. On the views of the earlier signed-off build (the layout of
+the run record "Sign-off after the register names were fixed"), setup
+repair had taken out the port buffers of 13 ``s_axil_wdata`` bits, and
+their pins drove about 0.2 pF of wire to buffers deep in the core (1.24 mm
+on ``s_axil_wdata[0]``). The check failed there on the setup times of
+those bits, 13 at the slow corner and 11 at the fast one, with the model up
+to 13.2 ps optimistic at the check's 0.1 ns transition and up to 23.9 ps
+(slow) and 18.9 ps (fast) at the longest transitions compared. Placement
+now keeps every port buffer at its pin through all later stages, and each
+stage report gives the longest wire from a port to its first cell
+(``port_wire``). On the build above that is 29.6 um after routing.
 
 The faulty copies are these, and each check failed on its own with the
 expected message:
