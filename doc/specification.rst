@@ -336,7 +336,65 @@ acceptance in about a minute and fails when the update sign is flipped
 Element estimates
 ^^^^^^^^^^^^^^^^^
 
-To be written with the element correlator's update.
+A selected element adds ``1 + d`` to the DAC level and an unselected one
+subtracts it, so an element error ``d`` moves the level by ``2 d`` between
+the element's two states. The correction subtracts the sum of the selected
+estimates at LSB ``2^-19``, so the estimates that make a corrected sample
+equal the DAC level are ``est[e] = -2^20 * (d[e] - mean(d))``, with the
+mean taken over the 15 elements of that modulator. The mean itself acts as
+a gain (``code * mean(d)``), which the estimates don't follow because
+their sum stays zero. For example, an element 0.5 % above the mean of its
+modulator has the target -5,243.
+
+The update can tell single elements apart only while the modulator input
+is busy. With a quiet input each loop settles into short select patterns
+in which DWA switches the same groups of elements together, and the update
+sees the sums of those groups but not their members. Software therefore
+sets ``adapt_elem`` while each modulator input carries at least 1 level rms
+of broadband noise, with or without tones, and uses ``elem_shift`` 11.
+
+The study runs one ``cal_channel`` of the reference model on the
+behavioural modulator source with a tone of 9 levels at 2.5 MHz, 1 level
+rms of white noise, PN off and element errors drawn with a sigma of 1 %.
+The source's loop in ``model/modulator.py`` adds its error feedback with
+the wrong sign, which leaves its quantization noise unshaped, so the study
+runs that loop with the feedback subtracted, as a noise transfer of
+``(1 - z^-1)^2`` needs. The study's own fast path is held to the model
+classes, estimate by estimate, over the first 3,000 edges before it is
+used. The run ``python3 model/study_element.py`` (6,000,000 cycles, commit
+67d88d2) gave:
+
+==============  ===================================  ==================
+``elem_shift``  Cycles to a quarter                  Error left
+==============  ===================================  ==================
+10              never, 5,400,000, never              0.24, 0.22, 0.25
+11              4,700,000, 1,400,000, 5,900,000      0.19, 0.19, 0.22
+12              4,100,000, 2,000,000, 5,900,000      0.19, 0.19, 0.27
+13              never, never, never                  0.28, 0.23, 0.39
+==============  ===================================  ==================
+
+The figures are for seeds 1, 2 and 3, each the worse of A and B. A run
+reaches a quarter at the first checkpoint (every 100,000 cycles) from which
+both sets stay at or below a quarter to the end, and the error left is the
+mean rms error over the last quarter of the run as a fraction of the rms of
+the targets. With a perfect DAC (seed 4, ``elem_shift`` 11) the rms of an
+estimate set reached 2,753 LSB.
+
+The acceptance for the element estimates is a quarter from cycle 5,000,000
+on for seeds 1, 2 and 3, and an rms of at most 2,621 LSB (a quarter of the
+1 % target) with a perfect DAC. It is not met. Seed 3 holds a quarter only
+from cycle 5,900,000, and the perfect-DAC spread is 5 % over its bound. The
+loop is short of information rather than of time. From ``elem_shift`` 11 to
+12 the error left hardly falls while the loop slows, because DWA keeps each
+element's select pattern nearly independent of the code and the element
+errors move the codes by a small fraction of the loop's own noise.
+
+The short form (``--short``, about a minute) checks the same loop at 3 %
+element error with ``elem_shift`` 8, which settles about nine times faster
+at the same error ratio: a quarter from cycle 180,000 on within 270,000
+cycles, and at most 7,864 LSB with a perfect DAC. It gave a quarter from
+90,000 to 140,000 cycles, an error left of 0.12 to 0.20 and 4,604 LSB, and
+with ``--bad-sign`` the estimates run to their limits and it fails.
 
 LMS taps
 ^^^^^^^^
@@ -638,39 +696,62 @@ Size and channel count
 
 The channel count is the parameter ``NUM_CHANNELS``, planned at 4 and set
 by the first synthesis to the count nearest 105,000 cells. That synthesis
-(slow corner, 6.25 ns) gave about 36,400 cells a channel, 18,500 of them in
-the element correlator, whose 60 masked 24-bit sums and 30 update adders
-are twice the plan's estimate:
+(slow corner, 6.25 ns) gave about 36,400 cells a channel, so four channels
+came to 148,700 cells and three to 113,300, and ``NUM_CHANNELS`` is 3, with
+six SRAMs. The function is complete at that count, and nothing was added
+to reach a size.
 
-=====================  ==========  =============================
-Unit                   Cells       Note
-=====================  ==========  =============================
-element_correlator     18,545      per channel
-lms_canceller          6,934       per channel
-interleave_combiner    4,280       per channel
-cic_decimator          1,447       per channel
-halfband_decimator     3,474       three stages, per channel
-select_capture         525         per channel
-pn_generator           137         per channel
-chirp_buffer           282         per channel, plus two SRAMs
-stream_readout         1,007       shared
-axil_regs              817         shared
-chirp_control          305         shared
-=====================  ==========  =============================
+The element correlator's new update (see Element correlator) adds the
+instrument line, the loop error and the step values, and drops the history
+of centred counts. Synthesis of the frozen RTL with the same settings
+gives:
 
-Four channels came to 148,700 cells and three to 113,300, so
-``NUM_CHANNELS`` is 3, with six SRAMs. The planned size is corrected to
-113,000 cells. The function is complete at that count, and nothing was
-added to reach a size.
+=====================  ==========  ==========  =========================
+Unit                   First       Frozen      Note
+=====================  ==========  ==========  =========================
+element_correlator     18,545      22,007      per channel
+lms_canceller          6,934       6,911       per channel
+interleave_combiner    4,280       4,316       per channel
+cic_decimator          1,447       1,478       per channel
+halfband_decimator     3,474       3,387       three stages, per channel
+select_capture         525         353         per channel
+pn_generator           137         137         per channel
+chirp_buffer           282         281         per channel, plus two SRAMs
+stream_readout         1,007       1,014       shared
+axil_regs              817         824         shared
+chirp_control          305         305         shared
+all                    113,300     122,977     three channels
+=====================  ==========  ==========  =========================
+
+At about 39,900 cells a channel, two channels would give 83,000 cells and
+four 161,000, so three channels stay nearest 105,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 66c947e, whose synthesis gives 122,977 cells
+and 12,311 flops. The outline below was derived once from that netlist and
+is fixed from then on: the floorplan takes these dimensions instead of
+deriving them from each netlist, and it stops if a later netlist would
+fill more than 66 % of the core. A change of the RTL after the freeze
+needs a reason from a report, a review or a failing test, named in its
+commit.
+
+==========  =====================  ==========
+Outline     Width x height (um)    Area
+==========  =====================  ==========
+Die         2118.24 x 1701.00      3.603 mm2
+Core        2098.08 x 1678.32      3.521 mm2
+==========  =====================  ==========
 
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist. Its cell area is
-1,648,180 um2, or 1,923,430 um2 once every flop is counted at the area of
-the scan flop that replaces it. With the six SRAMs (296,930 um2) at 63 %
-utilization and 1.25:1, the core is 2102.9 um by 1682.1 um (3.54 mm2), and
-the die is 2123.0 um by 1704.8 um.
+The frozen netlist's cell area is 1,671,746 um2, or 1,916,937 um2 once
+every flop is counted at the area of the scan flop that replaces it. With
+the six SRAMs (296,931 um2) at 63 % utilization and 1.25:1, that gives the
+core above (62.9 % at the freeze), with a margin of 10.08 um at the sides
+and 11.34 um at the top and bottom for the pins.
 
 The die is split into three columns of about 700 um, one per channel, with
 channel 0 on the left. Data flows upward. The capture registers sit at the

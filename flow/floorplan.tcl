@@ -67,8 +67,23 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set core_target [expr {($swapped_area + $sram_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+set derived_height [expr {ceil(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
+set derived_width [expr {ceil($derived_height * $core_aspect / $site_width) * $site_width}]
+
+# Since the RTL freeze the outline is fixed, and the derived figures are only reported. A
+# netlist that would not fit at the frozen outline stops the flow here.
+if {[info exists frozen_core_width]} {
+    set core_width $frozen_core_width
+    set core_height $frozen_core_height
+    set frozen_utilization [expr {($swapped_area + $sram_area) / ($core_width * $core_height)}]
+    if {$frozen_utilization > $frozen_utilization_limit} {
+        error [format "netlist needs %.1f %% of the frozen core, over the %.0f %% limit" \
+            [expr {100 * $frozen_utilization}] [expr {100 * $frozen_utilization_limit}]]
+    }
+} else {
+    set core_width $derived_width
+    set core_height $derived_height
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
@@ -87,6 +102,7 @@ puts $summary [format "cell_area_swapped_um2 %.1f" $swapped_area]
 puts $summary "flops_to_swap $flop_count"
 puts $summary [format "sram_area_um2 %.1f" $sram_area]
 puts $summary "sram_count $sram_count"
+puts $summary [format "core_derived_um %.2f %.2f" $derived_width $derived_height]
 puts $summary [format "core_um %.2f %.2f" $core_width $core_height]
 puts $summary [format "die_um %.2f %.2f" $die_width $die_height]
 puts $summary [format "core_aspect %.4f" [expr {$core_width / $core_height}]]

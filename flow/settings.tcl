@@ -29,6 +29,13 @@ set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg1
 # replaces it, and the SRAMs at 63 %, as a rectangle 1.25 times as wide as it is high. The die leaves a margin for the pins of whole sites and rows.
 set core_utilization 0.63
 set core_aspect 1.25
+
+# Frozen outline
+# Derived once from the netlist of the RTL freeze (62.9 % at 1.25:1). Later netlists are placed
+# in it and may fill up to 66 % of it.
+set frozen_core_width 2098.08
+set frozen_core_height 1678.32
+set frozen_utilization_limit 0.66
 set core_margin_x 10.08
 set core_margin_y 11.34
 set track_pitch_x 0.48
