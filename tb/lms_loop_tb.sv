@@ -19,7 +19,6 @@ module lms_loop_tb;
   logic [15:0] pn_window = WINDOW;
   logic pn_window_active = 1'b0;
   wire [13:0] residual;
-  wire sign_negative;
   wire [383:0] taps;
 
   lms_canceller dut (
@@ -32,7 +31,6 @@ module lms_loop_tb;
     .pn_window        (pn_window),
     .pn_window_active (pn_window_active),
     .residual         (residual),
-    .sign_negative    (sign_negative),
     .taps             (taps)
   );
 
