@@ -18,7 +18,7 @@ import study_combiner
 import study_lms
 from study_combiner import GAIN_SHIFT, OFFSET_SHIFT
 from study_lms import LMS_SHIFT
-from study_null import ELEM_SHIFT
+from study_null import ELEM_CYCLES, ELEM_NOISE, ELEM_SHIFT, ELEM_TONE
 
 POINTS = 4096
 TONE_BIN = 512
@@ -27,44 +27,54 @@ TONE_AMPLITUDE = 9.0
 FULL_SCALE = 15.0
 B_OFFSET = 0.1
 B_GAIN = 0.01
+SOURCE_NOISE = ChannelModulator(0).noise
 
-# Calibration sequence of the adapted run, in cycles
-LMS_CYCLES = study_lms.ACCEPT_CYCLES
-COMBINER_CYCLES = study_combiner.ACCEPT_CYCLES
 SETTLE_CYCLES = 2048
 MEASURE_CYCLES = 8 * POINTS + SETTLE_CYCLES
 
 TONE_GUARD = 3
 
 
-class Phased:
-    """The source with its tone switched on and off at given edges."""
+def calibration_steps():
+    """Steps of the calibrated run: control word, tone amplitude, input noise and cycles of each."""
+    return [
+        (common.CONTROL_ELEM, ELEM_TONE, ELEM_NOISE, ELEM_CYCLES),
+        (common.CONTROL_PN | common.CONTROL_LMS, study_lms.QUIET_AMPLITUDE, SOURCE_NOISE, study_lms.ACCEPT_CYCLES),
+        (common.CONTROL_COMB, study_combiner.TONE_AMPLITUDE, SOURCE_NOISE, study_combiner.ACCEPT_CYCLES),
+    ]
 
-    def __init__(self, source, quiet_until):
+
+class Stepped:
+    """The source with its tone amplitude and input noise changed at given edges."""
+
+    def __init__(self, source, changes):
         self.source = source
-        self.quiet_until = quiet_until
+        self.changes = changes
 
     def select(self, edge, history):
-        self.source.amplitude = 0.0 if edge < self.quiet_until else TONE_AMPLITUDE
+        if edge in self.changes:
+            self.source.amplitude, self.source.noise = self.changes[edge]
         return self.source.select(edge, history)
 
 
 def run(seed, calibrate):
-    """Output samples of the measurement with estimates at reset or after the calibration sequence."""
+    """Output samples of the measurement with estimates at reset or after the calibration steps."""
     source = ChannelModulator(seed, amplitude=TONE_AMPLITUDE, frequency=TONE_FREQUENCY, b_offset=B_OFFSET,
                               b_gain=B_GAIN)
     step = common.step_word(ELEM_SHIFT, LMS_SHIFT, OFFSET_SHIFT, GAIN_SHIFT)
     writes = [(-24, gm.ADDRESS_PN_SEED, common.pn_seed(seed)), (-16, gm.ADDRESS_STEP, step)]
+    measure_start = 0
+    changes = {}
     if calibrate:
-        # LMS with the input quiet and PN on, then the combiner on the tone with PN off
-        combiner_start = LMS_CYCLES
-        measure_start = LMS_CYCLES + COMBINER_CYCLES
-        writes += [(-8, gm.ADDRESS_CONTROL, common.CONTROL_PN | common.CONTROL_ELEM | common.CONTROL_LMS),
-                   (combiner_start, gm.ADDRESS_CONTROL, common.CONTROL_ELEM | common.CONTROL_COMB),
-                   (measure_start, gm.ADDRESS_CONTROL, common.CONTROL_PN)]
-        source = Phased(source, combiner_start)
+        # One loop at a time, each under its own condition, then the measurement with every estimate held
+        for control, amplitude, noise, cycles in calibration_steps():
+            writes.append((measure_start if measure_start else -8, gm.ADDRESS_CONTROL, control))
+            changes[measure_start] = (amplitude, noise)
+            measure_start += cycles
+        changes[measure_start] = (TONE_AMPLITUDE, SOURCE_NOISE)
+        writes.append((measure_start, gm.ADDRESS_CONTROL, common.CONTROL_PN))
+        source = Stepped(source, changes)
     else:
-        measure_start = 0
         writes.append((-8, gm.ADDRESS_CONTROL, common.CONTROL_PN))
     channel = common.run_channel(source, measure_start + MEASURE_CYCLES, writes)
     return np.array(channel.h3.outputs[-POINTS:], dtype=float) / (1 << 13)
@@ -103,6 +113,14 @@ GLYPHS = {
     "q": "00000 00000 01101 10011 01111 00001 00001", "r": "00000 00000 10110 11001 10000 10000 10000",
     "t": "01000 01000 11100 01000 01000 01001 00110", "u": "00000 00000 10001 10001 10001 10011 01101",
     "y": "00000 00000 10001 10001 01111 00001 01110", "z": "00000 00000 11111 00010 00100 01000 11111",
+    "g": "00000 01111 10001 10001 01111 00001 01110", "h": "10000 10000 10110 11001 10001 10001 10001",
+    "j": "00010 00000 00110 00010 00010 10010 01100", "k": "10000 10000 10010 10100 11000 10100 10010",
+    "m": "00000 00000 11010 10101 10101 10001 10001", "v": "00000 00000 10001 10001 10001 01010 00100",
+    "w": "00000 00000 10001 10001 10101 10101 01010", "x": "00000 00000 10001 01010 00100 01010 10001",
+    "/": "00001 00010 00010 00100 01000 01000 10000", "_": "00000 00000 00000 00000 00000 00000 11111",
+    ":": "00000 01100 01100 00000 01100 01100 00000", ",": "00000 00000 00000 00000 01100 00100 01000",
+    "=": "00000 00000 11111 00000 11111 00000 00000", "I": "01110 00100 00100 00100 00100 00100 01110",
+    "+": "00000 00100 00100 11111 00100 00100 00000",
 }
 
 
@@ -147,9 +165,9 @@ class Canvas:
             handle.write(chunk(b"IEND", b""))
 
 
-def draw(path, traces, note):
+def draw(path, traces, footer, note):
     """traces: (label, colour, power per bin). Frequency 0 to 10 MHz, 0 to -160 dB."""
-    canvas = Canvas(900, 520)
+    canvas = Canvas(900, 620)
     left, top, right, bottom = 90, 30, 870, 450
     low, high = -160.0, 0.0
 
@@ -186,9 +204,14 @@ def draw(path, traces, note):
 
     y = top + 12
     for label, colour, _ in traces:
-        canvas.line(right - 250, y + 7, right - 215, y + 7, colour, 3)
-        canvas.text(right - 205, y, label, colour)
+        canvas.line(right - 450, y + 7, right - 415, y + 7, colour, 3)
+        canvas.text(right - 405, y, label, colour)
         y += 26
+
+    y = bottom + 72
+    for line in footer:
+        canvas.text(left - 80, y, line)
+        y += 22
     canvas.save(path, note)
 
 
@@ -199,18 +222,23 @@ def main(argv=None):
     parser.add_argument("--jobs", type=int, default=2, help="processes at a time (the two runs go side by side)")
     arguments = parser.parse_args(argv)
     started = time.time()
+    common.commit_name()
 
     off, on = common.run_jobs(_run, [(arguments.seed, False), (arguments.seed, True)], arguments.jobs)
     power_off, error_off = spectrum(off)
     power_on, error_on = spectrum(on)
     run = common.run_lines(argparse.Namespace(seeds=[arguments.seed]), started)
-    draw(arguments.out, [("adaptation off", (200, 40, 40), power_off), ("calibrated", (30, 70, 200), power_on)],
-         "Generated by model/plot_spectrum.py. " + "; ".join(run[:3]))
+    traces = [("adaptation off, error %.1f dBFS" % error_off, (200, 40, 40), power_off),
+              ("calibrated, error %.1f dBFS" % error_on, (30, 70, 200), power_on)]
+    footer = ["In-band error: 0 to 10 MHz without the %d bins of the tone." % (2 * TONE_GUARD + 1)] + run[:3]
+    draw(arguments.out, traces, footer, "Generated by model/plot_spectrum.py. " + "; ".join(run[:3]))
 
     amplitude_off, _ = common.fit_sine(off, TONE_FREQUENCY)
     amplitude_on, _ = common.fit_sine(on, TONE_FREQUENCY)
-    for line in common.run_lines(argparse.Namespace(seeds=[arguments.seed]), started):
+    for line in run:
         print(line)
+    print("calibration steps (control, tone, noise, cycles): " + "; ".join(
+        "0x%03x, %.1f, %.2f, %d" % step for step in calibration_steps()))
     print("tone %.4f MHz, amplitude %.1f levels in, fitted %.4f off and %.4f calibrated" % (
         TONE_FREQUENCY / 1e6, TONE_AMPLITUDE, amplitude_off, amplitude_on))
     print("in-band error power, 0 to 10 MHz without the tone: %.1f dBFS off, %.1f dBFS calibrated" % (error_off, error_on))

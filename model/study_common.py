@@ -203,6 +203,7 @@ def parser(description, name):
     result.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3], help="source seeds")
     result.add_argument("--jobs", type=int, default=4, help="processes at a time")
     result.add_argument("--out", default=os.path.join(ROOT, "build", "study", name), help="report folder")
+    commit_name()
     return result
 
 
@@ -214,7 +215,18 @@ def run_jobs(function, jobs, processes):
         return pool.map(function, jobs, chunksize=1)
 
 
+_commit = None
+
+
 def commit_name():
+    """Commit of the checkout, taken at the first call so that a long run names the code it started on."""
+    global _commit
+    if _commit is None:
+        _commit = _read_commit()
+    return _commit
+
+
+def _read_commit():
     try:
         head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
                               text=True, check=True).stdout.strip()
