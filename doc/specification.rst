@@ -309,10 +309,12 @@ Calibration
 ~~~~~~~~~~~
 
 Software calibrates a channel by running its loops one after another, each
-under the condition that its estimator needs, and then clears the adapt
-bits so that the estimates hold. PN stays on afterwards, so the held taps
-go on cancelling the leakage. The steps below are not the reset values of
-``STEP`` and must be written before an adapt bit is set.
+alone and under the condition that its estimator needs, and then clears the
+adapt bits so that the estimates hold. The element loop goes first, because
+its corrections change the samples that the other two loops see. PN stays
+on afterwards, so the held taps go on cancelling the leakage. The steps
+below are not the reset values of ``STEP`` and must be written before an
+adapt bit is set.
 
 ==========  ==============================  =====================  ========
 Loop        Condition                       Step                   Cycles
@@ -327,7 +329,8 @@ A loop is accepted when the rms error of its estimates, against the values
 that cancel the source's errors exactly, stays at or below a quarter of the
 rms of those values from the stated cycle on, for source seeds 1, 2 and 3.
 The figures below come from the reference model driven by the behavioural
-modulator source with its defaults (PN leakage gain 0.15 through the cycle
+modulator source, whose two modulators shape their quantization noise by
+``(1 - z^-1)^2``, with its defaults (PN leakage gain 0.15 through the cycle
 filter 0.6, 0.3, 0.1, element errors of 0.003 rms and input noise of 0.01
 level rms). Each study has a short form (``--short``) that checks the
 acceptance in about a minute and fails when the update sign is flipped
@@ -413,33 +416,43 @@ which meet the CIC taps 20, 10, 4 and 1, so tap 0 is 0.15 x 0.6 x 21.94 /
 
 The sign-error update moves every tap by one step in every cycle, so the
 tap noise that is left grows with the square root of the step, and the time
-to converge falls with it. With the input quiet, the run
-``python3 model/study_lms.py`` (400,000 cycles) gave:
+to converge falls with it. With the input quiet, the run ``python3
+model/study_lms.py --jobs 2`` (400,000 cycles, commit 1ef3778) gave:
 
-=============  ====  ===============================  ==================
+=============  ====  ===============================  ===================
 ``lms_shift``  Step  Cycles to a quarter              Error left
-=============  ====  ===============================  ==================
-18             32    never, never, never              0.43, 0.41, 0.41
-19             16    never, never, never              0.31, 0.30, 0.30
-20             8     384,500, never, never            0.22, 0.21, 0.21
-21             4     26,000, 30,500, 28,000           0.15, 0.14, 0.14
-22             2     56,500, 54,000, 56,500           0.11, 0.10, 0.09
-23             1     100,000, 101,000, 112,000        0.08, 0.08, 0.06
-=============  ====  ===============================  ==================
+=============  ====  ===============================  ===================
+18             32    397,500, 395,000, 394,500        0.21, 0.21, 0.21
+19             16    31,000, 357,000, 2,000           0.14, 0.15, 0.15
+20             8     3,500, 4,000, 3,500              0.10, 0.11, 0.11
+21             4     7,500, 7,500, 8,000              0.08, 0.08, 0.08
+22             2     14,500, 14,500, 15,000           0.06, 0.06, 0.06
+23             1     29,000, 28,500, 28,500           0.05, 0.05, 0.05
+=============  ====  ===============================  ===================
 
 The figures are for seeds 1, 2 and 3. The step is in tap units per cycle,
 and the error left is the rms tap error over the last quarter of the run as
-a fraction of the rms of the true taps. We use ``lms_shift`` 22, which leaves about a tenth and converges in under
-60,000 cycles, so the stated 100,000 cycles keep a margin.
+a fraction of the rms of the true taps. A run is within a quarter from the
+first of its checkpoints (every 500 cycles) after which it never exceeds a
+quarter again. At shifts 18 and 19 the tap noise alone still crosses a
+quarter now and then, so their cycle figures mark the last such crossing
+rather than the convergence. From shift 20 on the time to a quarter doubles
+with every shift, and the error left falls by 1.2 to 1.3 times, a little
+less than the square root of 2 that the rule gives.
+
+We keep ``lms_shift`` 22. It leaves 6 % and is within a quarter after
+15,000 cycles, so the stated 100,000 cycles keep a margin of more than six,
+and the acceptance is met for all three seeds.
 
 A large input stops the canceller from learning. With a tone of amplitude 9
 the sign of the residual follows the tone nearly all the time and says
 little about the leakage, so no ``lms_shift`` from 21 to 23 brought the taps
-within a quarter in 1,000,000 cycles, and the error left was 0.28 to 0.65 of
-the rms of the true taps. With a tone of 0.3 at ``lms_shift`` 22 every seed
-was within a quarter after 72,000 cycles, but with a tone of 1 only two seeds
-were, after about 360,000 cycles. This is why ``adapt_lms`` is set only
-while the input is quiet, which here means a tone of at most 0.3 level.
+within a quarter in 1,000,000 cycles, and the error left was 0.44 to 0.74
+of the rms of the true taps. With a tone of 0.3 at ``lms_shift`` 22 every
+seed was within a quarter after 44,000 cycles. With a tone of 1, seed 2 was
+not within a quarter in 400,000 cycles and the others took 354,000 and
+380,000 cycles. This is why ``adapt_lms`` is set only while the input is
+quiet, which here means a tone of at most 0.3 level.
 
 Combiner offset and gain
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -453,62 +466,93 @@ draws o between 0.05 and 0.2 of a level and g between 0.5 % and 2 %, each
 with a random sign. The gain estimate compares mean magnitudes and needs a
 signal well above the quantization noise, so the combiner runs on a tone of
 amplitude 9 levels at 2.5 MHz with PN off. With the input quiet the offset
-still converged, but the gain was within a quarter for only one seed in
+still converged, but the gain was not within a quarter for any seed in
 1,000,000 cycles, and with a tone of 3 one seed never got there and the
-others took up to 976,000 cycles.
+others took 253,000 and 684,000 cycles.
 
-The run ``python3 model/study_combiner.py`` (1,000,000 cycles, both shifts
-equal) gave:
+The run ``python3 model/study_combiner.py --jobs 2`` (1,000,000 cycles, both
+shifts equal, commit 1ef3778) gave:
 
-=====  ====  ===============================  ==================
+=====  ====  ===============================  ===================
 Shift  Step  Offset, cycles to a quarter      Offset error left
-=====  ====  ===============================  ==================
-5      1024  26,624, 22,784, 20,480           0.06, 0.04, 0.05
-6      512   44,800, 49,152, 35,584           0.04, 0.03, 0.03
-7      256   79,104, 90,624, 73,472           0.03, 0.02, 0.02
-8      128   179,456, 171,520, 156,672        0.02, 0.02, 0.01
-9      64    335,616, 351,232, 294,656        0.03, 0.02, 0.01
-=====  ====  ===============================  ==================
+=====  ====  ===============================  ===================
+5      1024  16,384, 18,176, 13,312           0.011, 0.010, 0.013
+6      512   32,512, 36,352, 26,368           0.008, 0.008, 0.006
+7      256   64,768, 72,704, 52,736           0.009, 0.009, 0.005
+8      128   129,280, 145,408, 105,472        0.010, 0.011, 0.006
+9      64    258,304, 290,816, 210,688        0.011, 0.012, 0.006
+=====  ====  ===============================  ===================
 
-=====  ====  ===============================  ==================
+=====  ====  ===============================  ===================
 Shift  Step  Gain, cycles to a quarter        Gain error left
-=====  ====  ===============================  ==================
-5      1024  52,480, 967,424, 52,480          0.08, 0.12, 0.07
-6      512   104,192, 158,976, 121,344        0.06, 0.07, 0.04
-7      256   239,872, 264,960, 187,904        0.06, 0.05, 0.03
-8      128   432,640, 374,528, 374,016        0.09, 0.02, 0.03
-9      64    912,896, 733,440, 756,224        0.26, 0.21, 0.20
-=====  ====  ===============================  ==================
+=====  ====  ===============================  ===================
+5      1024  30,464, 17,408, 27,904           0.038, 0.069, 0.030
+6      512   58,112, 26,368, 55,296           0.031, 0.040, 0.025
+7      256   118,528, 51,456, 109,568          0.029, 0.027, 0.016
+8      128   235,520, 119,552, 211,712         0.030, 0.018, 0.016
+9      64    476,672, 226,048, 429,568         0.048, 0.012, 0.036
+=====  ====  ===============================  ===================
 
 The step is the change of an estimate per 256-cycle window, and the figures
 are for seeds 1, 2 and 3. The error left is the rms error over the last
-quarter of the run as a fraction of the injected value. We use shift 7 for
-both, which converges within 265,000 cycles and leaves at most 6 %.
+quarter of the run as a fraction of the injected value. Both estimates move
+by one step in nearly every window until they arrive, so the time to a
+quarter is set by the slew. Seed 1, for example, has the offset target
+-86,034, and at a step of 256 three quarters of it take 253 windows of 256
+cycles, or 64,768 cycles, which is the run's figure. We use shift 7 for
+both. It is within a quarter after at most 118,528 cycles and leaves at
+most 3 %, so the stated 400,000 cycles keep a margin of more than three,
+and the acceptance is met for all three seeds.
 
 Null test
 ^^^^^^^^^
 
 With a perfect DAC, no PN leakage and no B error the estimates must stay
-near zero while every loop adapts. The run ``python3 model/study_null.py``
-applies a tone of amplitude 9 for 600,000 cycles with PN on, all three adapt
-bits set and the steps above (``elem_shift`` 11), and compares the output
-with the same run without adaptation. The bounds are round figures above
-the largest values of this run, by 1.5 times for the gain and by more for
-the rest:
+near zero while every loop adapts. The run ``python3 model/study_null.py
+--jobs 3`` (commit a945b9b) drives the source under the element loop's
+condition, a tone of amplitude 9 at 2.5 MHz with 1 level rms of noise, for
+4,000,000 cycles, the element loop's calibration time. PN is
+on, all three adapt bits are set and the steps are those of the table. The
+output is compared with the same run without adaptation.
 
-===================  ==========  =========================
-Quantity             Bound       Largest, seeds 1, 2, 3
-===================  ==========  =========================
-LMS tap              8,192       1,728, 3,272, 2,404
-Combiner offset      16,384      5,376, 7,168, 6,144
-Combiner gain        16,384      7,936, 8,704, 11,008
-Element estimate     32,768      4,250, 3,644, 5,192
-Output gain change   0.1 dB      0.0007, 0.0008, 0.0019 dB
-===================  ==========  =========================
+The LMS and combiner bounds are round figures that were set above the
+largest values of an earlier run of this test (a tone alone for 600,000
+cycles, on the source before its noise shaping was corrected), by 1.49
+times for the gain and by more for the rest. They are kept as they were.
+The element bound is the perfect-DAC bound of the element study, a quarter
+of the rms that element errors of 1 % give (0.25 x 2 x 0.01 x 2^25 =
+167,772 LSB), and applies to the rms of each estimate set. The output gain
+must not change by more than 0.1 dB.
 
-The estimates are in their own units, and the output gain is the fitted
-amplitude of the last 4,096 output samples against the run without
-adaptation.
+==================  ==========  ===============================
+Quantity            Bound       Largest, seeds 1, 2, 3
+==================  ==========  ===============================
+LMS tap             8,192       4,004, 4,512, 3,700
+Combiner offset     16,384      8,192, 8,448, 7,168
+Combiner gain       16,384      12,544, 13,056, 11,776
+Element set rms     167,772     214,711, 178,733, 209,478
+Output gain change  0.1 dB      +0.0019, -0.0022, +0.0025 dB
+==================  ==========  ===============================
+
+The estimates are in their own units, sampled every 256 cycles, and the
+output gain is the fitted amplitude of the last 4,096 output samples
+against the run without adaptation.
+
+The test is not met. The element sets spread to 1.07 to 1.28 times their
+bound, while the other loops stay within theirs. The cause is the rounding
+of the loop error. ``err`` carries the code in multiples of 512 LSB, which
+a rounding by ``2^elem_shift`` (64 at ``elem_shift`` 6) never splits, so
+the part that the estimates' own corrections add (``-2 app + old``) is
+rounded on its own and drops out while it stays under 32 LSB, 1/16 of a
+level. While the estimates are small the loop gets no feedback from them,
+and with a perfect DAC they walk freely. The short form shows it directly.
+Its element figures with every update sign flipped (``--bad-sign``) were
+exactly those of the normal run (59,138, 84,690 and 67,934 LSB).
+
+The short form (``--short``, 150,000 cycles) passes. With ``--bad-sign`` it
+fails on the combiner offset and gain only, because the flipped taps stay
+within their bound over so short a run and the element figures don't
+change, as above.
 
 Output spectrum
 ^^^^^^^^^^^^^^^
@@ -517,31 +561,33 @@ The figure shows the spectrum of the 18-bit output of one channel (H3, 20
 MS/s, 4,096 samples, Hann window) for a tone of amplitude 9 at 2.5 MHz,
 with the source's defaults, a B offset of 0.1 level and a B gain error of
 1 %. The red trace has every estimate at its reset value. The blue trace
-follows the calibration above, 100,000 cycles with ``adapt_lms`` and
-``adapt_elem`` on a quiet input with PN on and then 400,000 cycles with
-``adapt_comb`` and ``adapt_elem`` on the tone with PN off, and is taken with
-the estimates held and PN on. The in-band error is the power of everything
-but the tone's seven bins from 0 to 10 MHz, DC included:
+follows the calibration above, one loop at a time:
+
+1. ``adapt_elem`` for 4,000,000 cycles on the tone with 1 level rms of
+   noise added and PN off,
+2. ``adapt_lms`` for 100,000 cycles on a quiet input with PN on,
+3. ``adapt_comb`` for 400,000 cycles on the tone with PN off.
+
+It is then taken with every adapt bit clear and PN on. The in-band error
+is the power of everything but the tone's seven bins from 0 to 10 MHz, DC
+included:
 
 ==============  ==============
 Run             In-band error
 ==============  ==============
-Adaptation off  -34.4 dBFS
-Calibrated      -35.0 dBFS
+Adaptation off  -42.3 dBFS
+Calibrated      -71.6 dBFS
 ==============  ==============
 
-Note that the behavioural source adds its quantization error without noise
-shaping, about 1.4 levels rms and flat up to 320 MHz. That error sets the
-floor of both traces, so calibration gains only 0.6 dB in this run, and the
-element loop runs here for 500,000 cycles at ``elem_shift`` 11, not to its
-own acceptance.
+Before calibration the PN leakage lifts the floor across the band to
+about -80 dB per bin, and the B offset shows at DC. After calibration the
+floor lies near -110 dB per bin.
 
 .. figure:: spectrum_calibration.png
 
    Output spectrum of one channel with adaptation off and after
-   calibration. Made by ``python3 model/plot_spectrum.py`` (seed 1) at
-   commit e4f6688, with the element correlator's update then being changed
-   in the working tree.
+   calibration. Made by ``python3 model/plot_spectrum.py --jobs 1`` (seed
+   1) at commit a945b9b.
 
 Chirp buffer
 ~~~~~~~~~~~~
