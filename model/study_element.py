@@ -69,10 +69,12 @@ class FastCorrelator:
 
     def __init__(self, shifts, sign=1):
         runs = len(shifts)
-        self.shift = np.array(shifts, dtype=np.int64)[:, None]
-        self.half = (1 << self.shift) >> 1
+        self.place = gm.FRACTION_BITS - np.minimum(np.array(shifts, dtype=np.int64), gm.FRACTION_BITS)[:, None]
         self.sign = sign
+        self.acc = np.zeros((runs, 2, gm.ELEMENTS), dtype=np.int64)
         self.est = np.zeros((runs, 2, gm.ELEMENTS), dtype=np.int64)
+        self.acc_low = -(1 << (gm.ACCUMULATOR_BITS - 1))
+        self.acc_high = (1 << (gm.ACCUMULATOR_BITS - 1)) - 1
         self.e1 = np.zeros((runs, 4), dtype=np.int64)
         self.e1_code = np.zeros((runs, 4), dtype=np.int64)
         self.e2 = np.zeros((runs, 4), dtype=np.int64)
@@ -102,8 +104,7 @@ class FastCorrelator:
         before = self.u1_previous
         two_back = np.stack((before[:, 2], before[:, 3], now[:, 0], now[:, 1]), axis=1)
         error = 512 * self.u1_code - 2 * two_back + before
-        error = np.clip(error, -(1 << (gm.ERROR_BITS - 1)), (1 << (gm.ERROR_BITS - 1)) - 1)
-        u2 = (error + self.half) >> self.shift
+        u2 = np.clip(error, -(1 << (gm.ERROR_BITS - 1)), (1 << (gm.ERROR_BITS - 1)) - 1)
 
         # U3
         counts = self.instrument[gm.INSTRUMENT_STAGES - 2][1]
@@ -113,14 +114,15 @@ class FastCorrelator:
                 u3[:, m, pattern] = (self.u2[:, m] * (gm.ELEMENTS * (pattern & 1) - counts[:, m]) +
                                      self.u2[:, m + 2] * (gm.ELEMENTS * (pattern >> 1) - counts[:, m + 2]))
 
-        # Estimate update
+        # Accumulator update
         if adapt:
             selects = self.instrument[gm.INSTRUMENT_STAGES - 1][0]
             bits = self.bits(selects)
             for m in (0, 1):
                 pattern = bits[:, m, :] | (bits[:, m + 2, :] << 1)
-                step = np.take_along_axis(self.u3[:, m, :], pattern, axis=1)
-                self.est[:, m, :] = np.clip(self.est[:, m, :] + self.sign * step, -(1 << 23), (1 << 23) - 1)
+                step = np.take_along_axis(self.u3[:, m, :], pattern, axis=1) << self.place
+                self.acc[:, m, :] = np.clip(self.acc[:, m, :] + self.sign * step, self.acc_low, self.acc_high)
+            self.est = self.acc >> gm.FRACTION_BITS
 
         newest = np.column_stack((self.held, select[:, 0], select[:, 1]))
         counts_newest = self.bits(newest).sum(axis=-1)
@@ -157,7 +159,7 @@ def run_fast(masks, shifts, edges, checkpoints, sign=1, adapt=True, every_edge=F
     return seen
 
 
-def check_fast_path(edges=3000, shifts=(0, 3)):
+def check_fast_path(edges=3000, shifts=(0, 3, 11)):
     """Hold the fast path to CalChannel, estimate by estimate, after every edge."""
     masks, _ = stimulus(7, 0.03, edges)
     for shift in shifts:
@@ -261,7 +263,7 @@ def main(argv=None):
     if problem:
         say("FAIL fast path: " + problem)
         return 1
-    say("fast path equals CalChannel after each of 3000 edges at elem_shift 0 and 3")
+    say("fast path equals CalChannel after each of 3000 edges at elem_shift 0, 3 and 11")
 
     cycles = form["cycles"]
     mismatch = form["mismatch"]
