@@ -57,7 +57,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
       "+test=long_backpressure",
       "+test=chirp_length",
       "+test=registers",
@@ -67,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_axil",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=select_patterns"
+      "+test=select_patterns",
+      "+test=convergence"
     ]
   },
   "spec": "doc/specification.rst",

@@ -97,13 +97,6 @@ def case_workload(name="workload", seed=100, frequency=2.5e6, edges=6152, text=N
     }
 
 
-def case_backpressure():
-    case = case_workload("backpressure", 200, 1.8e6, 6152,
-                         "Settings of the workload run with other stimulus. The testbench holds m_axis_tready low "
-                         "for (7 - NUM_CHANNELS) * L cycles of every 8 L, the specification's limit, and no chirp may be dropped.")
-    return case
-
-
 def case_long_backpressure():
     case = case_workload("long_backpressure", 300, 3.1e6, 7936,
                          "Settings of the workload run. The testbench holds m_axis_tready low for about 4,000 cycles, "
@@ -349,8 +342,101 @@ def case_select_patterns():
     }
 
 
-CASES = [case_workload, case_backpressure, case_long_backpressure, case_chirp_length, case_registers,
-         case_saturation, case_pn_toggle, case_combiner, case_reset_axil, case_select_patterns]
+# Convergence of the element estimates
+ESTIMATE_UNIT = 1 << 25
+CONVERGENCE_EDGES = 32000
+CHECKPOINT_SPACING = 4000
+LMS_SHIFT_START = CONVERGENCE_EDGES - 3200
+ELEMENT_ERROR = 0.03
+CONTROL_LMS_SHIFT = 0x271
+FALL_REQUIRED = 2.0
+FALL_MARGIN = 0.8
+FALL_UNIT = 1 << 16
+
+
+def convergence_files(sources, events):
+    """Targets of the element estimates and the least fall of their distance, from the model's reads."""
+    targets = []
+    for source in sources:
+        for errors in (source.mismatch_a, source.mismatch_b):
+            mean = sum(errors) / len(errors)
+            targets.append([round(-2.0 * ESTIMATE_UNIT * (error - mean)) for error in errors])
+    assert all(abs(value) < ESTIMATE_HIGH for row in targets for value in row), "a target beyond the estimate range"
+
+    # Checkpoints: one complete set of the 30 estimates of a channel
+    checkpoints = [[] for _ in range(CHANNELS)]
+    pending = [{} for _ in range(CHANNELS)]
+    for event in events:
+        offset = event["addr"] - gm.ADDRESS_WINDOW
+        if event["op"] != gm.OP_READ or offset < 0:
+            continue
+        channel, place = divmod(offset, gm.WINDOW_SPAN)
+        for modulator, base in enumerate((gm.WINDOW_EST_A, gm.WINDOW_EST_B)):
+            if base <= place < base + 4 * gm.ELEMENTS:
+                key = (modulator, (place - base) // 4)
+                pending[channel][key] = (event["edge"], gm.to_signed(event["data"], 32))
+        if len(pending[channel]) == 2 * gm.ELEMENTS:
+            checkpoints[channel].append(pending[channel])
+            pending[channel] = {}
+
+    def distance(reads, row, modulator):
+        values = [reads[(modulator, e)][1] for e in range(gm.ELEMENTS)]
+        return rms([value - target for value, target in zip(values, row)])
+
+    least = []
+    lines = ["Element estimates against their targets (rms distance in estimate LSB, 2^-25 of a level):"]
+    for channel in range(CHANNELS):
+        assert len(checkpoints[channel]) >= 2 and not pending[channel], "channel %d lacks checkpoints" % channel
+        for modulator, name in enumerate("AB"):
+            row = targets[2 * channel + modulator]
+            distances = [distance(reads, row, modulator) for reads in checkpoints[channel]]
+            fall = distances[0] / distances[-1]
+            assert fall >= FALL_REQUIRED, "channel %d, %s: the model's distance falls only by %.2f" % (
+                channel, name, fall)
+            least.append(FALL_MARGIN * fall)
+            lines.append("  channel %d, %s: %s, fall %.2f, least fall checked %.2f" % (
+                channel, name, ", ".join("%.0f" % value for value in distances), fall, FALL_MARGIN * fall))
+    edges = [min(edge for edge, _ in reads.values()) for reads in checkpoints[0]]
+    lines.append("Checkpoints start at edges %s." % ", ".join(str(edge) for edge in edges))
+    files = {
+        "targets.hex": [value for row in targets for value in row],
+        "fall.hex": [round(value * FALL_UNIT) for value in least],
+    }
+    return files, lines
+
+
+def case_convergence():
+    schedule = Schedule()
+    schedule.setup(31, control=CONTROL_LIMITS, step=gm.STEP_RESET & ~0xF)
+    estimates = [window(channel, base + 4 * e) for channel in range(CHANNELS)
+                 for base in (gm.WINDOW_EST_A, gm.WINDOW_EST_B) for e in range(gm.ELEMENTS)]
+    taps = [window(channel, gm.WINDOW_TAP + 4 * k) for channel in range(CHANNELS) for k in range(gm.LMS_TAPS)]
+    for start in range(0, LMS_SHIFT_START, CHECKPOINT_SPACING):
+        schedule.reads(start, estimates)
+
+    # LMS steps of 1 from shifts above 23, with PN on and the element estimates held
+    edge = schedule.write(LMS_SHIFT_START, gm.ADDRESS_STEP, (gm.STEP_RESET & ~0x1F0F) | (24 << 8))
+    schedule.write(edge, gm.ADDRESS_CONTROL, CONTROL_LMS_SHIFT)
+    schedule.reads(LMS_SHIFT_START + 800, taps)
+    schedule.write(LMS_SHIFT_START + 1400, gm.ADDRESS_STEP, (gm.STEP_RESET & ~0x1F0F) | (31 << 8))
+    schedule.reads(LMS_SHIFT_START + 2200, taps)
+    return {
+        "name": "convergence", "edges": CONVERGENCE_EDGES, "events": schedule.events, "seed": 1100,
+        "modulator": {"frequency": 2.5e6, "amplitude": 9.0, "noise": 1.0, "mismatch": ELEMENT_ERROR},
+        "finish": convergence_files,
+        "text": (
+            "The operating condition of the element estimates, a tone of 9 levels with 1 level rms of noise and "
+            "PN off, with element errors of %.0f %% sigma and elem_shift 0, so the estimates cover much of the way "
+            "to their targets within the run. Every element estimate of every channel is read every %d edges "
+            "from edge 0, and targets.hex holds the values that cancel the element errors. From edge %d the "
+            "element estimates hold, PN is on and the taps adapt with lms_shift 24, and from edge %d with "
+            "lms_shift 31, both steps of 1. Every tap is read after each." % (
+                100 * ELEMENT_ERROR, CHECKPOINT_SPACING, LMS_SHIFT_START, LMS_SHIFT_START + 1400)),
+    }
+
+
+CASES = [case_workload, case_long_backpressure, case_chirp_length, case_registers,
+         case_saturation, case_pn_toggle, case_combiner, case_reset_axil, case_select_patterns, case_convergence]
 
 
 # Simulation
@@ -498,8 +584,14 @@ def generate(make_case, root):
         write_hex(os.path.join(folder, "out_c%d.hex" % channel), unit.h3.outputs, 18)
     write_hex(os.path.join(folder, "chirps.hex"), [gm.encode_chirp(entry) for entry in model.chirp.log], 40)
     write_hex(os.path.join(folder, "events.hex"), [gm.encode_event(event) for event in events], 80)
+    lines = summary_lines(case, model, sources, events)
+    if "finish" in case:
+        files, more = case["finish"](sources, events)
+        for file_name, values in files.items():
+            write_hex(os.path.join(folder, file_name), values, 32)
+        lines += [""] + more
     with open(os.path.join(folder, "info.txt"), "w") as handle:
-        handle.write("\n".join(summary_lines(case, model, sources, events)) + "\n")
+        handle.write("\n".join(lines) + "\n")
 
     # Reads that the case expects at a given value, such as an estimate at its limit
     for event in events:

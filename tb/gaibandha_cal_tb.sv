@@ -8,12 +8,14 @@ module gaibandha_cal_tb;
   localparam int SELECT_BITS = 60 * NUM_CHANNELS;
   localparam int NUM_CONFIG = 3 + NUM_CHANNELS;
 
-  localparam int MAX_EDGES = 16384;
-  localparam int MAX_SAMPLES = 2304;
+  localparam int MAX_EDGES = 32768;
+  localparam int MAX_SAMPLES = 4608;
   localparam int MAX_CHIRPS = 4096;
   localparam int MAX_EVENTS = 4096;
   localparam int MAX_SHOWN = 40;
   localparam int FAR = 1 << 30;
+  localparam int ELEMENTS = 15;
+  localparam int MAX_CHECKPOINTS = 64;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -147,6 +149,13 @@ module gaibandha_cal_tb;
   logic [11:0] event_addr [MAX_EVENTS];
   logic [31:0] event_data [MAX_EVENTS];
   int first_event_edge = 0;
+
+  // convergence of the element estimates: targets and least fall of each modulator, and what every read returned
+  bit check_convergence = 1'b0;
+  logic [35:0] target_mem [NUM_CHANNELS * 2 * ELEMENTS];
+  logic [35:0] fall_mem [NUM_CHANNELS * 2];
+  logic [31:0] read_value [MAX_EVENTS];
+  bit read_answered [MAX_EVENTS];
 
   // clocks, edge count and an image of the two reset synchronizers
   int edge_count = 0;
@@ -321,6 +330,23 @@ module gaibandha_cal_tb;
     return 1'b0;
   endfunction
 
+  task automatic load_convergence(input string folder);
+    for (int i = 0; i < NUM_CHANNELS * 2 * ELEMENTS; i++) target_mem[i] = {4'hF, 32'h0};
+    for (int i = 0; i < NUM_CHANNELS * 2; i++) fall_mem[i] = {4'hF, 32'h0};
+    $readmemh({folder, "targets.hex"}, target_mem);
+    $readmemh({folder, "fall.hex"}, fall_mem);
+    for (int i = 0; i < NUM_CHANNELS * 2 * ELEMENTS; i++)
+      if (target_mem[i][35:32] != 4'h0) begin
+        fail($sformatf("%stargets.hex is missing or has fewer than %0d lines", folder, NUM_CHANNELS * 2 * ELEMENTS));
+        break;
+      end
+    for (int i = 0; i < NUM_CHANNELS * 2; i++)
+      if (fall_mem[i][35:32] != 4'h0 || fall_mem[i][31:0] == 32'h0) begin
+        fail($sformatf("%sfall.hex is missing, short or holds a zero", folder));
+        break;
+      end
+  endtask
+
   task automatic load_case(input string name);
     string folder;
     int count;
@@ -406,6 +432,8 @@ module gaibandha_cal_tb;
     if (event_count >= MAX_EVENTS) fail($sformatf("%sevents.hex is too long", folder));
 
     for (int i = 0; i < NUM_CONFIG; i++) initial_config[i] = reset_value(i);
+    if (check_convergence) load_convergence(folder);
+
     for (int i = 0; i < event_count; i++)
       if (event_op[i] == 1 && event_edge[i] < 0 && config_index(event_addr[i]) >= 0)
         initial_config[config_index(event_addr[i])] =
@@ -977,6 +1005,8 @@ module gaibandha_cal_tb;
         2: begin
           axil_read(event_addr[i], segment_base + event_edge[i] - 2, segment_base + event_edge[i], 0, 1'b0, label,
                     status, data, resp);
+          read_value[i] = data;
+          read_answered[i] = (status == 0 && resp === OKAY);
           if (status != 0) fail($sformatf("%s: read of 0x%03h got no response", label, event_addr[i]));
           else if (data !== event_data[i] || resp !== OKAY)
             fail($sformatf("%s: read of 0x%03h at edge %0d returned 0x%08h %s, the model gives 0x%08h OKAY", label,
@@ -1106,6 +1136,91 @@ module gaibandha_cal_tb;
     if (figure > 8.0) fail($sformatf("cycles_per_sample is %0.4f, above the specification's 8", figure));
   endtask
 
+  // Each complete set of the 30 element estimates of a channel, in the order of the case's reads, is one
+  // checkpoint. The values are those that the design returned, not the case's.
+  function automatic real distance(input int channel, input int modulator, input logic [31:0] values [2 * ELEMENTS]);
+    real sum;
+    real difference;
+    sum = 0.0;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      difference = real'($signed(values[ELEMENTS * modulator + e])) -
+                   real'($signed(target_mem[(2 * channel + modulator) * ELEMENTS + e][31:0]));
+      sum += difference * difference;
+    end
+    return $sqrt(sum / ELEMENTS);
+  endfunction
+
+  task automatic check_element_convergence();
+    logic [31:0] values [2 * ELEMENTS];
+    bit seen [2 * ELEMENTS];
+    real distances [NUM_CHANNELS][2][MAX_CHECKPOINTS];
+    int start_edge [NUM_CHANNELS][MAX_CHECKPOINTS];
+    int count;
+    int first;
+    int offset;
+    int slot;
+    int points;
+    real fall;
+    real least;
+    string line;
+
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      for (int j = 0; j < 2 * ELEMENTS; j++) seen[j] = 1'b0;
+      count = 0;
+      first = 0;
+      points = 0;
+      for (int i = 0; i < event_count; i++) begin
+        if (event_op[i] != 2) continue;
+        offset = int'(event_addr[i]) - int'(ADDR_WINDOW) - 256 * c;
+        if (offset >= 12'h040 && offset < 12'h040 + 4 * ELEMENTS) slot = (offset - 12'h040) / 4;
+        else if (offset >= 12'h080 && offset < 12'h080 + 4 * ELEMENTS) slot = ELEMENTS + (offset - 12'h080) / 4;
+        else continue;
+        if (!read_answered[i]) begin
+          fail($sformatf("convergence: estimate read of event %0d has no answer", i));
+          return;
+        end
+        if (count == 0) first = event_edge[i];
+        if (!seen[slot]) count++;
+        seen[slot] = 1'b1;
+        values[slot] = read_value[i];
+        if (count == 2 * ELEMENTS) begin
+          if (points == MAX_CHECKPOINTS) begin
+            fail("convergence: more checkpoints than the bench keeps");
+            return;
+          end
+          for (int m = 0; m < 2; m++) distances[c][m][points] = distance(c, m, values);
+          start_edge[c][points] = first;
+          points++;
+          count = 0;
+          for (int j = 0; j < 2 * ELEMENTS; j++) seen[j] = 1'b0;
+        end
+      end
+      if (count != 0) fail($sformatf("convergence: channel %0d, an incomplete set of estimates at the end", c));
+      if (points < 2) begin
+        fail($sformatf("convergence: channel %0d has %0d checkpoints, at least 2 are needed", c, points));
+        continue;
+      end
+
+      line = $sformatf("%0d", start_edge[c][0]);
+      for (int p = 1; p < points; p++) line = {line, $sformatf(", %0d", start_edge[c][p])};
+      $display("convergence channel %0d: checkpoints from edges %s", c, line);
+      for (int m = 0; m < 2; m++) begin
+        line = $sformatf("%0.0f", distances[c][m][0]);
+        for (int p = 1; p < points; p++) line = {line, $sformatf(", %0.0f", distances[c][m][p])};
+        fall = distances[c][m][0] / distances[c][m][points - 1];
+        least = real'(fall_mem[2 * c + m][31:0]) / 65536.0;
+        $display("convergence channel %0d %s: rms distance to the targets %s, fall %0.3f, least %0.3f", c,
+                 (m == 0) ? "A" : "B", line, fall, least);
+        if (!(distances[c][m][points - 1] < distances[c][m][0]))
+          fail($sformatf("convergence: channel %0d %s is no closer to its targets at the last checkpoint (%0.0f) than at the first (%0.0f)",
+                         c, (m == 0) ? "A" : "B", distances[c][m][points - 1], distances[c][m][0]));
+        if (!(fall >= least))
+          fail($sformatf("convergence: channel %0d %s distance falls by %0.3f, less than %0.3f", c,
+                         (m == 0) ? "A" : "B", fall, least));
+      end
+    end
+  endtask
+
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
@@ -1161,6 +1276,7 @@ module gaibandha_cal_tb;
     wait_until(base_edge + case_edges - 1);
     drain_and_count();
     if (measure_throughput) report_throughput();
+    if (check_convergence) check_element_convergence();
   endtask
 
   task automatic run_registers();
@@ -1518,7 +1634,10 @@ module gaibandha_cal_tb;
     case_name = test_name;
     case (test_name)
       "workload": measure_throughput = 1'b1;
-      "backpressure": ready_mode = 1;
+      "convergence": begin
+        ready_mode = 1;
+        check_convergence = 1'b1;
+      end
       "long_backpressure": begin
         ready_mode = 2;
         drops_required = 1'b1;
