@@ -37,8 +37,9 @@ First review
        at L = 256 on every chirp.
      - One read per cycle, with no bubble between channels. The fallback,
        if needed, alternates between two channels' banks.
-     - Testbench run ``backpressure`` at the specified ``m_axis_tready``
-       tolerance, expecting zero drops.
+     - Testbench run ``convergence``, which holds ``m_axis_tready`` at the
+       specified tolerance for 32,000 edges, expecting zero drops (the
+       first pass had a run ``backpressure`` of its own).
    * - DR-3
      - serious
      - Clock insertion: the plan's 2.5 ns becomes 2.625 ns with the 5 %
