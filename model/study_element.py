@@ -239,17 +239,18 @@ def main(argv=None):
     explore.add_argument("--noise", type=float, default=NOISE, help="input noise in levels rms")
     explore.add_argument("--shifts", type=int, nargs="+", help="elem_shift values")
     explore.add_argument("--cycles", type=int, help="cycles per run")
-    explore.add_argument("--seeds", type=int, nargs="+", help="source seeds")
+    explore.add_argument("--seeds", type=int, nargs="*", help="source seeds")
+    explore.add_argument("--null-seeds", type=int, nargs="*", default=[], help="perfect-DAC seeds")
     args = parser.parse_args(argv)
     form = dict(SHORT if args.short else LONG)
     if args.explore:
         form["shifts"] = tuple(args.shifts or form["shifts"])
         form["shift"] = form["shifts"][0]
         form["cycles"] = args.cycles or form["cycles"]
-        form["seeds"] = tuple(args.seeds or form["seeds"])
-        form["null_seeds"] = ()
+        form["seeds"] = form["seeds"] if args.seeds is None else tuple(args.seeds)
+        form["null_seeds"] = tuple(args.null_seeds)
         form["points"] = max(1, form["cycles"] // 100_000)
-    elif (args.tone, args.noise) != (TONE, NOISE) or args.shifts or args.cycles or args.seeds:
+    elif (args.tone, args.noise) != (TONE, NOISE) or args.shifts or args.cycles or args.seeds is not None or args.null_seeds:
         parser.error("condition, shifts, cycles and seeds can be changed only with --explore")
     sign = -1 if args.bad_sign else 1
     started = time.time()
@@ -302,7 +303,9 @@ def main(argv=None):
     say()
     say("%-6s %-28s %s" % ("shift", "cycles to a quarter, worst", "error left, worst"))
     for shift in shifts:
-        entries = summary[shift]
+        entries = summary.get(shift)
+        if not entries:
+            continue
         worst = None if any(settled is None for settled, _ in entries) else max(settled for settled, _ in entries)
         say("%-6d %-28s %.3f" % (shift, worst if worst else "not reached", max(left for _, left in entries)))
 
