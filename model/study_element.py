@@ -25,11 +25,11 @@ FREQUENCY = 2.5e6
 NOISE = 1.0
 
 LONG = {"seeds": (1, 2, 3), "null_seeds": (4,), "mismatch": 0.01, "cycles": 6_000_000, "points": 60,
-        "shifts": (4, 5, 6, 7), "shift": 6, "accept": 4_000_000}
+        "shifts": (4, 5, 6, 7), "shift": 5, "accept": 4_000_000}
 # Three times the element error settles about eight times faster at a step eight times larger (three
 # shifts fewer), with nearly the same error ratio
 SHORT = {"seeds": (1, 2, 3), "null_seeds": (4,), "mismatch": 0.03, "cycles": 750_000, "points": 30,
-         "shifts": (3,), "shift": 3, "accept": 500_000}
+         "shifts": (2,), "shift": 2, "accept": 500_000}
 NULL_BOUND = 0.25
 
 
