@@ -26,8 +26,6 @@ COMBINER_WINDOW = 256
 INSTRUMENT_STAGES = 5
 ERROR_BITS = 16
 ESTIMATE_SHIFT = 16
-ACCUMULATOR_BITS = 32
-FRACTION_BITS = 8
 
 # Register map
 ADDRESS_ID = 0x000
@@ -213,15 +211,9 @@ class ElementCorrelator:
     code less the response of the modulator loop to the corrections of the two
     samples before (2 z^-1 - z^-2), so it is free of the element errors once
     the estimates are right.
-
-    Each estimate is the top 24 bits of a 32-bit accumulator. The step enters
-    the accumulator elem_shift places lower than the estimate's LSB, up to 8,
-    so nothing in the update rounds.
     """
 
     def __init__(self):
-        self.acc_a = [0] * ELEMENTS
-        self.acc_b = [0] * ELEMENTS
         self.est_a = [0] * ELEMENTS
         self.est_b = [0] * ELEMENTS
         self.part = ((0, 0, 0),) * 4
@@ -275,7 +267,7 @@ class ElementCorrelator:
             512 * code[2] - 2 * now[0] + before[2],
             512 * code[3] - 2 * now[1] + before[3],
         )
-        u2 = tuple(sat(value, ERROR_BITS) for value in error)
+        u2 = tuple(rnd(sat(value, ERROR_BITS), config.elem_shift) for value in error)
 
         # U3
         counts = self.instrument[INSTRUMENT_STAGES - 2][1]
@@ -289,17 +281,14 @@ class ElementCorrelator:
                               self.u2[second] * (ELEMENTS * bit_second - counts[second]))
             u3.append(tuple(values))
 
-        # Accumulator update
+        # Estimate update
         selects = self.instrument[INSTRUMENT_STAGES - 1][0]
         if config.adapt_elem:
-            place = FRACTION_BITS - min(config.elem_shift, FRACTION_BITS)
-
             def updated(table, first, second, values):
                 patterns = (((selects[first] >> e) & 1) | (((selects[second] >> e) & 1) << 1) for e in range(ELEMENTS))
-                return [sat(value + (values[pattern] << place), ACCUMULATOR_BITS) for value, pattern in zip(table, patterns)]
-            self.acc_a = updated(self.acc_a, 0, 2, self.u3_a)
-            self.acc_b = updated(self.acc_b, 1, 3, self.u3_b)
-            self.take_estimates()
+                return [sat(value + values[pattern], 24) for value, pattern in zip(table, patterns)]
+            self.est_a = updated(self.est_a, 0, 2, self.u3_a)
+            self.est_b = updated(self.est_b, 1, 3, self.u3_b)
 
         # Instrument line: the sample before each of samples 0 to 3 of one modulator
         newest = (self.held[0], self.held[1], decode.select[0], decode.select[1])
@@ -316,10 +305,6 @@ class ElementCorrelator:
         self.corr_code = self.part_code
         self.part = tuple(part)
         self.part_code = decode.code
-
-    def take_estimates(self):
-        self.est_a = [value >> FRACTION_BITS for value in self.acc_a]
-        self.est_b = [value >> FRACTION_BITS for value in self.acc_b]
 
 
 class InterleaveCombiner:
@@ -829,8 +814,8 @@ def trace_line(model, edge, index):
         "sign=%d" % lms.negative,
         "u=%d" % lms.update,
         "taps=" + vector(lms.taps, 24),
-        "acc_a=" + vector(correlator.acc_a, ACCUMULATOR_BITS),
-        "acc_b=" + vector(correlator.acc_b, ACCUMULATOR_BITS),
+        "est_a=" + vector(correlator.est_a, 24),
+        "est_b=" + vector(correlator.est_b, 24),
         "off=" + hex_field(combiner.offset, 24),
         "gain=" + hex_field(combiner.gain, 24),
         "v1=" + hex_field(channel.h1.output, 16),

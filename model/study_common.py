@@ -174,16 +174,12 @@ def flip_elements(channel):
     correlator = channel.correlator
     original = correlator.step
 
-    def flipped(old, new):
-        return [gm.sat(2 * before - after, gm.ACCUMULATOR_BITS) for before, after in zip(old, new)]
-
     def step(*arguments):
-        before_a = list(correlator.acc_a)
-        before_b = list(correlator.acc_b)
+        before_a = list(correlator.est_a)
+        before_b = list(correlator.est_b)
         original(*arguments)
-        correlator.acc_a = flipped(before_a, correlator.acc_a)
-        correlator.acc_b = flipped(before_b, correlator.acc_b)
-        correlator.take_estimates()
+        correlator.est_a = mirror(before_a, correlator.est_a)
+        correlator.est_b = mirror(before_b, correlator.est_b)
     correlator.step = step
 
 

@@ -25,11 +25,11 @@ FREQUENCY = 2.5e6
 NOISE = 1.0
 
 LONG = {"seeds": (1, 2, 3), "null_seeds": (4,), "mismatch": 0.01, "cycles": 6_000_000, "points": 60,
-        "shifts": (4, 5, 6, 7), "shift": 5, "accept": 4_000_000}
+        "shifts": (4, 5, 6, 7), "shift": 6, "accept": 4_000_000}
 # Three times the element error settles about eight times faster at a step eight times larger (three
 # shifts fewer), with nearly the same error ratio
 SHORT = {"seeds": (1, 2, 3), "null_seeds": (4,), "mismatch": 0.03, "cycles": 750_000, "points": 30,
-         "shifts": (2,), "shift": 2, "accept": 500_000}
+         "shifts": (3,), "shift": 3, "accept": 500_000}
 NULL_BOUND = 0.25
 
 
@@ -69,12 +69,10 @@ class FastCorrelator:
 
     def __init__(self, shifts, sign=1):
         runs = len(shifts)
-        self.place = gm.FRACTION_BITS - np.minimum(np.array(shifts, dtype=np.int64), gm.FRACTION_BITS)[:, None]
+        self.shift = np.array(shifts, dtype=np.int64)[:, None]
+        self.half = (1 << self.shift) >> 1
         self.sign = sign
-        self.acc = np.zeros((runs, 2, gm.ELEMENTS), dtype=np.int64)
         self.est = np.zeros((runs, 2, gm.ELEMENTS), dtype=np.int64)
-        self.acc_low = -(1 << (gm.ACCUMULATOR_BITS - 1))
-        self.acc_high = (1 << (gm.ACCUMULATOR_BITS - 1)) - 1
         self.e1 = np.zeros((runs, 4), dtype=np.int64)
         self.e1_code = np.zeros((runs, 4), dtype=np.int64)
         self.e2 = np.zeros((runs, 4), dtype=np.int64)
@@ -104,7 +102,8 @@ class FastCorrelator:
         before = self.u1_previous
         two_back = np.stack((before[:, 2], before[:, 3], now[:, 0], now[:, 1]), axis=1)
         error = 512 * self.u1_code - 2 * two_back + before
-        u2 = np.clip(error, -(1 << (gm.ERROR_BITS - 1)), (1 << (gm.ERROR_BITS - 1)) - 1)
+        error = np.clip(error, -(1 << (gm.ERROR_BITS - 1)), (1 << (gm.ERROR_BITS - 1)) - 1)
+        u2 = (error + self.half) >> self.shift
 
         # U3
         counts = self.instrument[gm.INSTRUMENT_STAGES - 2][1]
@@ -114,15 +113,14 @@ class FastCorrelator:
                 u3[:, m, pattern] = (self.u2[:, m] * (gm.ELEMENTS * (pattern & 1) - counts[:, m]) +
                                      self.u2[:, m + 2] * (gm.ELEMENTS * (pattern >> 1) - counts[:, m + 2]))
 
-        # Accumulator update
+        # Estimate update
         if adapt:
             selects = self.instrument[gm.INSTRUMENT_STAGES - 1][0]
             bits = self.bits(selects)
             for m in (0, 1):
                 pattern = bits[:, m, :] | (bits[:, m + 2, :] << 1)
-                step = np.take_along_axis(self.u3[:, m, :], pattern, axis=1) << self.place
-                self.acc[:, m, :] = np.clip(self.acc[:, m, :] + self.sign * step, self.acc_low, self.acc_high)
-            self.est = self.acc >> gm.FRACTION_BITS
+                step = np.take_along_axis(self.u3[:, m, :], pattern, axis=1)
+                self.est[:, m, :] = np.clip(self.est[:, m, :] + self.sign * step, -(1 << 23), (1 << 23) - 1)
 
         newest = np.column_stack((self.held, select[:, 0], select[:, 1]))
         counts_newest = self.bits(newest).sum(axis=-1)
@@ -159,7 +157,7 @@ def run_fast(masks, shifts, edges, checkpoints, sign=1, adapt=True, every_edge=F
     return seen
 
 
-def check_fast_path(edges=3000, shifts=(0, 3, 11)):
+def check_fast_path(edges=3000, shifts=(0, 3)):
     """Hold the fast path to CalChannel, estimate by estimate, after every edge."""
     masks, _ = stimulus(7, 0.03, edges)
     for shift in shifts:
@@ -239,18 +237,17 @@ def main(argv=None):
     explore.add_argument("--noise", type=float, default=NOISE, help="input noise in levels rms")
     explore.add_argument("--shifts", type=int, nargs="+", help="elem_shift values")
     explore.add_argument("--cycles", type=int, help="cycles per run")
-    explore.add_argument("--seeds", type=int, nargs="*", help="source seeds")
-    explore.add_argument("--null-seeds", type=int, nargs="*", default=[], help="perfect-DAC seeds")
+    explore.add_argument("--seeds", type=int, nargs="+", help="source seeds")
     args = parser.parse_args(argv)
     form = dict(SHORT if args.short else LONG)
     if args.explore:
         form["shifts"] = tuple(args.shifts or form["shifts"])
         form["shift"] = form["shifts"][0]
         form["cycles"] = args.cycles or form["cycles"]
-        form["seeds"] = form["seeds"] if args.seeds is None else tuple(args.seeds)
-        form["null_seeds"] = tuple(args.null_seeds)
+        form["seeds"] = tuple(args.seeds or form["seeds"])
+        form["null_seeds"] = ()
         form["points"] = max(1, form["cycles"] // 100_000)
-    elif (args.tone, args.noise) != (TONE, NOISE) or args.shifts or args.cycles or args.seeds is not None or args.null_seeds:
+    elif (args.tone, args.noise) != (TONE, NOISE) or args.shifts or args.cycles or args.seeds:
         parser.error("condition, shifts, cycles and seeds can be changed only with --explore")
     sign = -1 if args.bad_sign else 1
     started = time.time()
@@ -264,7 +261,7 @@ def main(argv=None):
     if problem:
         say("FAIL fast path: " + problem)
         return 1
-    say("fast path equals CalChannel after each of 3000 edges at elem_shift 0, 3 and 11")
+    say("fast path equals CalChannel after each of 3000 edges at elem_shift 0 and 3")
 
     cycles = form["cycles"]
     mismatch = form["mismatch"]
@@ -303,9 +300,7 @@ def main(argv=None):
     say()
     say("%-6s %-28s %s" % ("shift", "cycles to a quarter, worst", "error left, worst"))
     for shift in shifts:
-        entries = summary.get(shift)
-        if not entries:
-            continue
+        entries = summary[shift]
         worst = None if any(settled is None for settled, _ in entries) else max(settled for settled, _ in entries)
         say("%-6d %-28s %.3f" % (shift, worst if worst else "not reached", max(left for _, left in entries)))
 

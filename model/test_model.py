@@ -73,7 +73,7 @@ def test_perfect_dac_estimates_stay_near_zero():
 
     def watch(model, edge):
         correlator = model.channels[0].correlator
-        assert sum(correlator.acc_a) == 0 and sum(correlator.acc_b) == 0, "accumulators no longer add to zero at edge %d" % edge
+        assert sum(correlator.est_a) == 0 and sum(correlator.est_b) == 0, "estimates no longer add to zero at edge %d" % edge
         worst[0] = max(worst[0], max(abs(value) for value in correlator.est_a + correlator.est_b))
 
     model = run_channel(3000, source, [(-8, gm.ADDRESS_CONTROL, CONTROL_ELEM)], watch)
@@ -269,7 +269,6 @@ def formula_values(stim, writes, edges):
 
     zero4 = (0, 0, 0, 0)
     est = {-1: ([0] * 15, [0] * 15)}
-    accumulators = {-1: ([0] * 15, [0] * 15)}
     x = {}
     y = {}
     offset = {-1: 0}
@@ -374,11 +373,11 @@ def formula_values(stim, writes, edges):
             sign = -1 if residual[t - 5] < 0 else 1
             taps[t] = [gm.sat(w + sign * (1 if bit else -1) * step, 24) for w, bit in zip(taps[t - 1], bits)]
 
-        # Element accumulators after edge t from the cycle whose decode register is after edge t - 6
-        accumulators[t] = (list(accumulators[t - 1][0]), list(accumulators[t - 1][1]))
+        # Element estimates after edge t from the cycle whose decode register is after edge t - 6
+        est[t] = (list(est[t - 1][0]), list(est[t - 1][1]))
         cycle = t - 6
         if config.adapt_elem and cycle >= 0:
-            weight = 2 ** (8 - min(config.elem_shift, 8))
+            shift = effect(cycle + 4).elem_shift
             this = cycle_terms(cycle)
             last = cycle_terms(cycle - 1)
             applied = this["applied"]
@@ -387,7 +386,8 @@ def formula_values(stim, writes, edges):
                       512 * this["code"][1] - 2 * before[3] + before[1],
                       512 * this["code"][2] - 2 * applied[0] + before[2],
                       512 * this["code"][3] - 2 * applied[1] + before[3])
-            scaled = [gm.sat(error, 16) for error in errors]
+            scaled = [gm.sat(error, 16) if shift == 0 else (gm.sat(error, 16) + (1 << (shift - 1))) >> shift
+                      for error in errors]
             # The sample before sample 0 of a modulator is sample 2 of the cycle before
             prior = (last["select"][2], last["select"][3], this["select"][0], this["select"][1])
             for m in (0, 1):
@@ -395,8 +395,7 @@ def formula_values(stim, writes, edges):
                     step = 0
                     for k in (m, m + 2):
                         step += scaled[k] * (15 * ((prior[k] >> e) & 1) - gm.popcount(prior[k]))
-                    accumulators[t][m][e] = gm.sat(accumulators[t][m][e] + step * weight, 32)
-        est[t] = tuple([value // 256 for value in table] for table in accumulators[t])
+                    est[t][m][e] = gm.sat(est[t][m][e] + step, 24)
 
     # Halfbands
     def halfband(inputs, count, shift, bits):
@@ -411,7 +410,7 @@ def formula_values(stim, writes, edges):
     v1 = halfband(r_list, 4 * v3_count, 7, 16)
     v2 = halfband(v1, 2 * v3_count, 8, 17)
     v3 = halfband(v2, v3_count, 8, 18)
-    return {"x": x, "y": y, "d": d, "pn": pn, "residual": residual, "taps": taps, "est": est, "acc": accumulators,
+    return {"x": x, "y": y, "d": d, "pn": pn, "residual": residual, "taps": taps, "est": est,
             "offset": offset, "gain": gain, "v3": v3}
 
 
@@ -422,8 +421,7 @@ def test_register_model_matches_formulas():
               (300, gm.ADDRESS_STEP, 0x01010905), (700, gm.ADDRESS_CONTROL, 0x701),
               (800, gm.ADDRESS_PN_SEED, 0x155AA5), (900, gm.ADDRESS_CONTROL, 0x7F1),
               (1000, gm.ADDRESS_STEP, 0x01010900),
-              (1100, gm.ADDRESS_CONTROL, 0x0F1), (1202, gm.ADDRESS_CONTROL, 0x7F1),
-              (1300, gm.ADDRESS_STEP, 0x0101090C)]
+              (1100, gm.ADDRESS_CONTROL, 0x0F1), (1202, gm.ADDRESS_CONTROL, 0x7F1)]
     stim = []
     seen = {}
 
@@ -454,9 +452,6 @@ def test_register_model_matches_formulas():
         assert offset == formulas["offset"][edge] and gain == formulas["gain"][edge], "combiner after edge %d" % edge
     assert model.channels[0].h3.outputs == formulas["v3"]
     assert any(formulas["offset"][edge] for edge in range(edges)) and any(any(t) for t in formulas["taps"].values())
-    # The fraction bits must fill, or the truncation of the estimates goes unchecked
-    assert any(value % 256 for edge in range(edges) for table in formulas["acc"][edge] for value in table), \
-        "no accumulator left its fraction bits at zero"
     # The element corrections must reach x, or the rounding of U1 and E3 goes unchecked
     assert any(value % 512 for edge in range(edges) for value in formulas["x"][edge]), "no element correction reached x"
 

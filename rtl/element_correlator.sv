@@ -1,13 +1,12 @@
-// DAC element error correction with loop-error element accumulators
+// DAC element error correction with loop-error element estimates
 //
 // Each sample is corrected by the sum of the 24-bit estimates of the elements
 // it selected, formed over three stages (group sums, total, then round and
 // subtract from the ideal level). The update takes each sample's loop error,
 // its code less the loop's answer to the corrections of the two samples
-// before it in the same modulator, and correlates it with the centred selects
-// of that modulator's previous sample. Every element keeps a 32-bit
-// accumulator whose top 24 bits are its estimate, and it moves 6 edges after
-// its decode register by a step value scaled up by the step shift.
+// before it in the same modulator, rounds it by the step shift and correlates
+// it with the centred selects of that modulator's previous sample. Every
+// estimate moves 6 edges after its decode register.
 
 module element_correlator (
     input  logic         clk,
@@ -130,9 +129,9 @@ module element_correlator (
 
     // U1 loop error
     // We form the loop error a stage early, from the corrections applied at
-    // this edge and the one before, so that the products by pop get a stage
-    // of their own. It stays within 7,680 + 2 * 1,920 + 1,920 = 13,440, so
-    // its 16-bit saturation never acts and is left out.
+    // this edge and the one before, so that its three-input adder stays apart
+    // from the rounding shifter. It stays within 7,680 + 2 * 1,920 + 1,920 =
+    // 13,440, so its 16-bit saturation never acts and is left out.
     logic signed [11:0] applied [SAMPLES];
     logic signed [14:0] error_next [SAMPLES];
 
@@ -159,12 +158,38 @@ module element_correlator (
         end
     end
 
+    // U2 rounded error
+    logic [15:0]        half;
+    logic signed [14:0] rounded_next [SAMPLES];
+
+    assign half = (16'd1 << shift) >> 1;
+
+    always_comb begin
+        for (int k = 0; k < SAMPLES; k++) begin
+            rounded_next[k] = 15'((16'(u1_error[k]) + signed'(half)) >>> shift);
+        end
+    end
+
+    logic signed [14:0] u2_error [SAMPLES];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < SAMPLES; k++) begin
+                u2_error[k] <= '0;
+            end
+        end else begin
+            for (int k = 0; k < SAMPLES; k++) begin
+                u2_error[k] <= rounded_next[k];
+            end
+        end
+    end
+
     // Instrument line
     // Stage j holds the selects of the sample before each of samples 0 to 3,
     // for the decode register of j edges before. Samples 0 and 1 follow
     // samples 2 and 3 of the previous cycle, which held keeps for one edge.
-    // The products of U2 read the counts of I3, so we count I2's selects into
-    // one register rather than carry counts down the line.
+    // Only the counts of I4 are read, so we count I3's selects into one
+    // register rather than carry counts down the line.
     logic [29:0] held;
     logic [59:0] instrument [1:STAGES];
     logic [3:0]  count_next [SAMPLES];
@@ -174,7 +199,7 @@ module element_correlator (
         for (int k = 0; k < SAMPLES; k++) begin
             count_next[k] = '0;
             for (int e = 0; e < ELEMENTS; e++) begin
-                count_next[k] = count_next[k] + 4'(instrument[2][ELEMENTS * k + e]);
+                count_next[k] = count_next[k] + 4'(instrument[3][ELEMENTS * k + e]);
             end
         end
     end
@@ -200,53 +225,27 @@ module element_correlator (
         end
     end
 
-    // U2 pop products
+    // U3 step values
     // Per modulator, pattern b picks e[0] * (15 * b0 - pop[0]) + e[2] *
     // (15 * b1 - pop[2]), with b0 and b1 the element's selects in its two
-    // earlier samples. We form the shared pop products and the two 15 * e
-    // terms here, so that U3 only adds them for each pattern.
-    logic signed [19:0] common_next [2];
-    logic signed [18:0] first_next [2];
-    logic signed [18:0] second_next [2];
-
-    always_comb begin
-        for (int modulator = 0; modulator < 2; modulator++) begin
-            common_next[modulator] = -(20'(u1_error[modulator]) * 20'(signed'({1'b0, count[modulator]}))
-                                       + 20'(u1_error[modulator + 2]) * 20'(signed'({1'b0, count[modulator + 2]})));
-            first_next[modulator] = 19'(u1_error[modulator]) * 19'sd15;
-            second_next[modulator] = 19'(u1_error[modulator + 2]) * 19'sd15;
-        end
-    end
-
-    logic signed [19:0] common [2];
-    logic signed [18:0] first [2];
-    logic signed [18:0] second [2];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int modulator = 0; modulator < 2; modulator++) begin
-                common[modulator] <= '0;
-                first[modulator] <= '0;
-                second[modulator] <= '0;
-            end
-        end else begin
-            for (int modulator = 0; modulator < 2; modulator++) begin
-                common[modulator] <= common_next[modulator];
-                first[modulator] <= first_next[modulator];
-                second[modulator] <= second_next[modulator];
-            end
-        end
-    end
-
-    // U3 step values
+    // earlier samples. We share the pop products over the four patterns and
+    // add 15 * e where a bit is set.
     logic signed [19:0] step_next [2][4];
 
     always_comb begin
         for (int modulator = 0; modulator < 2; modulator++) begin
-            step_next[modulator][0] = common[modulator];
-            step_next[modulator][1] = common[modulator] + 20'(first[modulator]);
-            step_next[modulator][2] = common[modulator] + 20'(second[modulator]);
-            step_next[modulator][3] = common[modulator] + 20'(first[modulator]) + 20'(second[modulator]);
+            logic signed [19:0] common;
+            logic signed [19:0] first;
+            logic signed [19:0] second;
+
+            common = -(20'(u2_error[modulator]) * 20'(signed'({1'b0, count[modulator]}))
+                       + 20'(u2_error[modulator + 2]) * 20'(signed'({1'b0, count[modulator + 2]})));
+            first = 20'(u2_error[modulator]) * 20'sd15;
+            second = 20'(u2_error[modulator + 2]) * 20'sd15;
+            step_next[modulator][0] = common;
+            step_next[modulator][1] = common + first;
+            step_next[modulator][2] = common + second;
+            step_next[modulator][3] = common + first + second;
         end
     end
 
@@ -268,61 +267,40 @@ module element_correlator (
         end
     end
 
-    // Step scaling
-    // The step shift scales each step value up by 8 - shift rather than
-    // rounding the loop error down, so that an accumulator still takes the
-    // steps that are smaller than one estimate LSB. Shifts of 9 to 15 act as
-    // 8. We scale once per step value, ahead of the per-element multiplexers.
-    logic [3:0]         left_shift;
-    logic signed [27:0] scaled [2][4];
-
-    assign left_shift = shift[3] ? 4'd0 : 4'd8 - shift;
-
-    always_comb begin
-        for (int modulator = 0; modulator < 2; modulator++) begin
-            for (int b = 0; b < 4; b++) begin
-                scaled[modulator][b] = 28'(step[modulator][b]) <<< left_shift;
-            end
-        end
-    end
-
-    // Accumulator update
+    // Estimate update
     for (genvar m = 0; m < ESTIMATES; m++) begin : g_update
         localparam int MODULATOR = m / ELEMENTS;
         localparam int ELEMENT = m % ELEMENTS;
 
         logic [1:0]         pattern;
-        logic signed [27:0] delta;
-        logic signed [31:0] total;
-        logic signed [32:0] moved;
-        logic signed [31:0] total_next;
+        logic signed [19:0] delta;
+        logic signed [24:0] moved;
+        logic signed [23:0] estimate_next;
 
         assign pattern = {instrument[STAGES][ELEMENTS * (MODULATOR + 2) + ELEMENT], instrument[STAGES][ELEMENTS * MODULATOR + ELEMENT]};
-        assign delta = scaled[MODULATOR][pattern];
-        assign moved = 33'(total) + 33'(delta);
+        assign delta = step[MODULATOR][pattern];
+        assign moved = 25'(estimate[m]) + 25'(delta);
 
         always_comb begin
-            if (moved[32] == moved[31]) begin
-                total_next = moved[31:0];
-            end else if (moved[32]) begin
-                total_next = 32'sh8000_0000;
+            if (moved[24] == moved[23]) begin
+                estimate_next = moved[23:0];
+            end else if (moved[24]) begin
+                estimate_next = -24'sd8388608;
             end else begin
-                total_next = 32'sh7fff_ffff;
+                estimate_next = 24'sd8388607;
             end
         end
 
         gated_register #(
-            .WIDTH(32)
-        ) u_accumulator (
+            .WIDTH(24)
+        ) u_estimate (
             .clk    (clk),
             .rst_n  (rst_n),
             .scan_en(scan_en),
             .enable (adapt),
-            .d      (total_next),
-            .q      (total)
+            .d      (estimate_next),
+            .q      (estimates[24 * m +: 24])
         );
-
-        assign estimates[24 * m +: 24] = total[31:8];
     end
 
 endmodule
