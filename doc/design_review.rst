@@ -260,3 +260,116 @@ findings.
        not do.
      - The section describes the tree as built, with its measured figures.
      - ``make clock_report`` on each layout; the measured report.
+
+Review of the element correlator's update
+-----------------------------------------
+
+The update that learns the element errors from the loop error was
+reviewed before its RTL by a reviewer who had only the requirements and
+the changed sections of the specification, working cases by hand and with
+a small model of one modulator. Later runs of the project's own studies
+added DR-37.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-26
+     - serious
+     - With a quiet input, DWA repeats its pointer every second sample
+       while the code alternates between 7 and 8 elements, so the shaped
+       quantization noise correlates with the previous sample's selects.
+       At ``elem_shift`` 11 (LSB ``2^-19``) the estimate error grew to 24
+       to 32 times the element errors in 300,000 cycles.
+     - The operating condition of ``adapt_elem`` is a busy input: at least
+       1 level rms of broadband noise, here with a tone of 9 levels. The
+       specification and the integration notes say that a quiet input must
+       not be used.
+     - Element study, long and short forms, under that condition. No
+       on-chip dither exists, so the condition rests on the system.
+   * - DR-27
+     - serious
+     - The loop error was truncated by ``elem_shift`` before the product,
+       which set an error floor of 0.55 to 0.78 of the element errors for
+       any shift.
+     - The estimate LSB became ``2^-25`` (24 bits, range 0.25 level), which
+       moves the rounding six bits further down.
+     - Element study; formula test of the model.
+   * - DR-28
+     - serious
+     - Adapting the elements on a large tone alone, as the first spectrum
+       run did, left 1.5 to 5.7 times the element error it removed.
+     - Each loop is calibrated alone under its own condition, the element
+       loop first. The spectrum run follows that order.
+     - Calibration section; spectrum run of ``model/plot_spectrum.py``.
+   * - DR-29
+     - serious
+     - The Calibration section gave no condition, step or cycle count for
+       the element loop.
+     - The element row and the element subsection were added.
+     - Calibration section.
+   * - DR-30
+     - moderate
+     - The text had ``held`` one edge late, which pairs samples 0 and 1
+       with the selects three samples back and halves the loop gain.
+     - The text gives the register as the model has it: ``held`` after
+       edge t holds samples 2 and 3 of the decode register after edge t-1.
+     - Formula test (fails on a one-stage shift of the instrument line);
+       every bench run compares the RTL with the model.
+   * - DR-31
+     - moderate
+     - At LSB ``2^-19``, ``elem_shift`` 0 was unstable and saturation broke
+       the zero sum of the estimates.
+     - The finer LSB moves every legal shift into the stable range.
+     - Run ``convergence`` at ``elem_shift`` 0; run ``select_patterns``
+       drives every estimate to both limits.
+   * - DR-32
+     - minor
+     - The widths of the loop error and the sum before the shift were not
+       given; a 16-bit sum wraps at ``elem_shift`` 1.
+     - The specification gives the widths of ``app``, ``err``, ``e`` and
+       the step values (12, 15, 15 and 20 bits).
+     - Formula test; bench.
+   * - DR-33
+     - minor
+     - ``code`` and ``rnd`` were used in the section without definition.
+     - Both are defined in the Conventions and Select capture sections,
+       which the update now cites.
+     - None needed beyond the bench.
+   * - DR-34
+     - minor
+     - The text said the estimates settle at the element errors, but they
+       settle at their negative.
+     - The specification gives the target ``-2^26 (d - mean(d))``.
+     - Run ``convergence``, which checks the read estimates against those
+       targets.
+   * - DR-35
+     - minor
+     - A dithered truncation departs from round half up after each stage.
+     - The dither went; the update rounds half up.
+     - Formula test.
+   * - DR-36
+     - minor
+     - The null-test bounds were loose (the element bound was 21 times the
+       element errors) and one was misquoted.
+     - The element bound is a quarter of the 1 % element errors' rms; the
+       wording was corrected.
+     - Null study.
+   * - DR-37
+     - serious
+     - Found by the null study after DR-35: the code part of the loop error
+       is a multiple of 512, so rounding by ``elem_shift`` acts only on the
+       part that the estimates' own corrections add, and drops it while it
+       is under ``2^(elem_shift-1)`` LSB. With a perfect DAC the estimates
+       then drift with no restoring force (1.07 to 1.28 times the bound).
+     - Open. A 32-bit accumulator per element with an exact update meets
+       the acceptance in the model, but its RTL synthesized to 135,691
+       cells (12,700 more) and needs 67.9 % of the frozen core against the
+       floorplan's 66 % limit, so the frozen design keeps the rounding
+       update.
+     - Null study, listed as a miss in the specification and the README.
