@@ -316,14 +316,17 @@ on afterwards, so the held taps go on cancelling the leakage. The steps
 below are not the reset values of ``STEP`` and must be written before an
 adapt bit is set.
 
-==========  ==============================  =====================  ========
+==========  ==============================  =====================  =========
 Loop        Condition                       Step                   Cycles
-==========  ==============================  =====================  ========
+==========  ==============================  =====================  =========
+Elements    ``adapt_elem``, PN off, tone    ``elem_shift`` 6       4,000,000
+            of amplitude 9 levels at 2.5
+            MHz with 1 level rms of noise
 LMS taps    ``adapt_lms``, PN on, input     ``lms_shift`` 22       100,000
             quiet (at most 0.3 level)
 Combiner    ``adapt_comb``, PN off, tone    ``offset_shift`` 7,    400,000
             of amplitude 9 levels           ``gain_shift`` 7
-==========  ==============================  =====================  ========
+==========  ==============================  =====================  =========
 
 A loop is accepted when the rms error of its estimates, against the values
 that cancel the source's errors exactly, stays at or below a quarter of the
@@ -339,65 +342,74 @@ acceptance in about a minute and fails when the update sign is flipped
 Element estimates
 ^^^^^^^^^^^^^^^^^
 
-A selected element adds ``1 + d`` to the DAC level and an unselected one
-subtracts it, so an element error ``d`` moves the level by ``2 d`` between
-the element's two states. The correction subtracts the sum of the selected
-estimates at LSB ``2^-19``, so the estimates that make a corrected sample
-equal the DAC level are ``est[e] = -2^20 * (d[e] - mean(d))``, with the
-mean taken over the 15 elements of that modulator. The mean itself acts as
-a gain (``code * mean(d)``), which the estimates don't follow because
-their sum stays zero. For example, an element 0.5 % above the mean of its
-modulator has the target -5,243.
+The estimates settle at ``-2 * (d[e] - mean(d)) * 2^25`` (see Element
+correlator). For an element-error sigma of 1 % the rms of these targets is
+about ``2^26 * 0.01``, or 671,089 LSB, and the draws of seeds 1 to 3 give
+509,509 to 734,825 LSB.
 
-The update can tell single elements apart only while the modulator input
-is busy. With a quiet input each loop settles into short select patterns
-in which DWA switches the same groups of elements together, and the update
-sees the sums of those groups but not their members. Software therefore
-sets ``adapt_elem`` while each modulator input carries at least 1 level rms
-of broadband noise, with or without tones, and uses ``elem_shift`` 11.
+The update needs a busy input. With a quiet input DWA repeats short select
+patterns, the quantization noise then correlates with the selects of the
+previous sample, and the estimates can run away. Software therefore sets
+``adapt_elem`` only under the condition of the table (a tone of 9 levels
+at 2.5 MHz with 1 level rms of noise, PN off), in a step of its own, and
+never on a quiet input. In our quiet runs (no tone, 0.01 level rms of
+noise, ``elem_shift`` 5, seeds 1 and 4) the estimates did not run away
+within 3,000,000 cycles, but with 1 % element errors they were still 0.26
+and 0.31 of their targets after 1,000,000 cycles, so a quiet input has no
+acceptance. Without the tone, or with 2 level rms of noise, the error left
+after 1,500,000 cycles was no lower than with the condition above.
 
-The study runs one ``cal_channel`` of the reference model on the
-behavioural modulator source with a tone of 9 levels at 2.5 MHz, 1 level
-rms of white noise, PN off and element errors drawn with a sigma of 1 %.
-The source's loop in ``model/modulator.py`` adds its error feedback with
-the wrong sign, which leaves its quantization noise unshaped, so the study
-runs that loop with the feedback subtracted, as a noise transfer of
-``(1 - z^-1)^2`` needs. The study's own fast path is held to the model
-classes, estimate by estimate, over the first 3,000 edges before it is
-used. The run ``python3 model/study_element.py`` (6,000,000 cycles, commit
-67d88d2) gave:
+The step sets both the speed of the loop and the noise that it leaves, and
+a wrong step can leave more error than it removes. On seed 1 after 500,000
+cycles, ``elem_shift`` 0 left 0.95 and 1.18 of the targets, no better than
+the estimates at reset, and 1 and 2 left 0.35 to 0.86. No step from 0 to 8
+made the estimates run away, because the loop gain per cycle is small
+against the 6-edge delay of the update. Steps of 7 and above are too slow
+for the stated cycles.
+
+The run ``python3 model/study_element.py --processes 4`` (6,000,000 cycles,
+model and study of commit 4c9e6cc) gave:
 
 ==============  ===================================  ==================
 ``elem_shift``  Cycles to a quarter                  Error left
 ==============  ===================================  ==================
-10              never, 5,400,000, never              0.24, 0.22, 0.25
-11              4,700,000, 1,400,000, 5,900,000      0.19, 0.19, 0.22
-12              4,100,000, 2,000,000, 5,900,000      0.19, 0.19, 0.27
-13              never, never, never                  0.28, 0.23, 0.39
+4               never, 4,000,000, never              0.21, 0.18, 0.24
+5               1,500,000, 1,200,000, 1,000,000      0.14, 0.13, 0.18
+6               1,700,000, 2,800,000, 2,600,000      0.20, 0.16, 0.23
+7               never, never, never                  0.45, 0.40, 0.49
 ==============  ===================================  ==================
 
 The figures are for seeds 1, 2 and 3, each the worse of A and B. A run
 reaches a quarter at the first checkpoint (every 100,000 cycles) from which
 both sets stay at or below a quarter to the end, and the error left is the
 mean rms error over the last quarter of the run as a fraction of the rms of
-the targets. With a perfect DAC (seed 4, ``elem_shift`` 11) the rms of an
-estimate set reached 2,753 LSB.
+the targets.
 
-The acceptance for the element estimates is a quarter from cycle 5,000,000
-on for seeds 1, 2 and 3, and an rms of at most 2,621 LSB (a quarter of the
-1 % target) with a perfect DAC. It is not met. Seed 3 holds a quarter only
-from cycle 5,900,000, and the perfect-DAC spread is 5 % over its bound. The
-loop is short of information rather than of time. From ``elem_shift`` 11 to
-12 the error left hardly falls while the loop slows, because DWA keeps each
-element's select pattern nearly independent of the code and the element
-errors move the codes by a small fraction of the loop's own noise.
+The acceptance, fixed before this run, is a quarter from cycle 4,000,000
+on at ``elem_shift`` 6 for seeds 1, 2 and 3, and an rms of each estimate
+set of at most 167,772 LSB with a perfect DAC (seed 4) at every
+checkpoint. That bound is a quarter of the target rms for a 1 % sigma,
+which is an element error of 0.25 %. The first part is met. The second is
+not: with a perfect DAC the rms reached 222,312 LSB, 1.33 times the bound.
+What limits it is the rounding of ``err`` by ``elem_shift``. The part of
+``err`` that the estimates themselves produce is a few LSB while they are
+small, and the rounding drops it, so a wandering estimate isn't pulled
+back. The loop error's own noise only partly fills that dead zone. In
+diagnostic runs of 3,000,000 cycles the perfect-DAC spread was about the
+same at ``elem_shift`` 5 and 6 and for a tone at 2.3 MHz (100,000 to
+200,000 LSB), so neither the step nor the tone moves it. The same study on
+an update that accumulates the step values without rounding (commit
+82c0b2b) met both parts, with a quarter by cycle 2,000,000, at most 0.14
+left and a perfect-DAC rms of 99,179 LSB.
 
-The short form (``--short``, about a minute) checks the same loop at 3 %
-element error with ``elem_shift`` 8, which settles about nine times faster
-at the same error ratio: a quarter from cycle 180,000 on within 270,000
-cycles, and at most 7,864 LSB with a perfect DAC. It gave a quarter from
-90,000 to 140,000 cycles, an error left of 0.12 to 0.20 and 4,604 LSB, and
-with ``--bad-sign`` the estimates run to their limits and it fails.
+The short form (``--short``) checks the same loop at 3 % element error
+with ``elem_shift`` 3, a quarter from cycle 500,000 on within 750,000
+cycles and at most 503,316 LSB with a perfect DAC. It
+took 127 s on four processes and gave a quarter from 175,000 to 250,000
+cycles, at most 0.12 left and 218,592 LSB with a perfect DAC. With
+``--bad-sign`` the estimates run to their limits and it fails. Because its
+perfect-DAC bound grows with the element error while the spread of the
+dead zone does not, the short form can't show the miss of the long form.
 
 LMS taps
 ^^^^^^^^
