@@ -150,13 +150,19 @@ cycle before for k = 0, 1, and sample k - 2 of the same cycle for k = 2,
   ``est_b[e] <- sat24(est_b[e] + vb[ins[1][e] + 2 * ins[3][e]])``, with
   ``ins`` from I5 after edge t+5.
 
-``err`` is rounded half up, as every other stage rounds. The part of
-``err`` that the element errors leave is a few hundredths of a level,
-often below the rounding step of ``2^elem_shift`` LSB (1/16 level at
-``elem_shift`` 5). Under the operating condition, though, ``err`` also
-carries the input and the shaped quantization noise, several levels rms,
-and that noise spreads each sample over many rounding steps, so the mean
-of ``e`` follows ``err / 2^elem_shift`` closely.
+``err`` is rounded half up, as every other stage rounds. Note that this
+leaves the update a dead zone. The code part of ``err`` is a multiple of
+512 LSB, which the rounding never splits for ``elem_shift`` up to 9, so
+only the part that the estimates' own corrections add (``-2 app + old``)
+is rounded, and it drops out while it is under ``2^(elem_shift - 1)`` LSB
+(1/32 level at ``elem_shift`` 5). Small estimates therefore get no pull
+back toward their targets, and with a perfect DAC they wander (see
+Calibration). A 32-bit accumulator per element, whose top 24 bits are the
+estimate and into which the step value is placed by ``elem_shift`` without
+rounding, removes the dead zone and met the acceptance in the model, but
+its RTL came to 135,691 cells and 67.9 % of the frozen core, over the
+floorplan's 66 % limit, so the frozen design keeps the rounding. This is an
+open item.
 
 For each modulator the factors ``15 * b - pop`` of its 15 elements add to
 zero, so the 15 steps of one update add to zero. The estimates keep a zero
