@@ -26,12 +26,14 @@ foreach inst [$block getInsts] {
     }
 }
 set channel_count [dict size $members]
-set column_width [expr {([$core xMax] - [$core xMin]) / double($channel_count)}]
-set gap [expr {round($region_gap * $dbu / 2)}]
+# Every region gets the same width, so the middle one, with gaps on both sides, is not the
+# densest.
+set gap [expr {round($region_gap * $dbu)}]
+set region_width [expr {([$core xMax] - [$core xMin] - ($channel_count - 1) * $gap) / double($channel_count)}]
 dict for {channel insts} $members {
-    set left [expr {round([$core xMin] + $channel * $column_width) + ($channel > 0 ? $gap : 0)}]
-    set right [expr {round([$core xMin] + ($channel + 1) * $column_width) - ($channel < $channel_count - 1 ? $gap : 0)}]
-    set top [expr {$sram_bottom - round($sram_halo * $dbu) - $gap}]
+    set left [expr {round([$core xMin] + $channel * ($region_width + $gap))}]
+    set right [expr {round($left + $region_width)}]
+    set top [expr {$sram_bottom - round($sram_halo * $dbu) - $gap / 2}]
     set region [odb::dbRegion_create $block "channel_$channel"]
     odb::dbBox_create $region $left [$core yMin] $right $top
     $region setRegionType INCLUSIVE
@@ -44,6 +46,13 @@ dict for {channel insts} $members {
     puts $summary [format "region %d %.2f %.2f %.2f %.2f cells %d density %.3f" $channel [expr {$left / double($dbu)}] \
         [expr {[$core yMin] / double($dbu)}] [expr {$right / double($dbu)}] [expr {$top / double($dbu)}] \
         [llength $insts] [expr {$area / (($right - $left) * double($top - [$core yMin]))}]]
+
+    # Strip under the SRAM band
+    # The routes from the column up to the bank channel cross the top of the region, so its
+    # cells are kept thinner there.
+    set strip_bottom [expr {$top - round($band_strip_height * $dbu)}]
+    create_blockage -region [list [expr {$left / double($dbu)}] [expr {$strip_bottom / double($dbu)}] \
+        [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]] -max_density $band_strip_density
 }
 
 # Read capture flops

@@ -22,7 +22,9 @@ foreach {layer adjustment} $layer_adjustments {
 # one goes first and a missing one means no overflow. The detailed router always writes its
 # report, so a missing one is an error.
 file delete -force $reports/congestion.rpt $reports/drc.rpt $reports/drc_check.rpt
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# A round count of its own keeps the router from ending its rounds early while a track or two
+# of overflow is left.
+global_route -congestion_iterations $route_congestion_rounds -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 source [file dirname [info script]]/report.tcl
 

@@ -94,7 +94,9 @@ set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # for the repair buffers and the shared logic.
 set channel_pattern {^g_channel\[([0-9]+)\]\.u_channel\.}
 set region_gap 20.0
-set place_density 0.72
+set band_strip_height 48.0
+set band_strip_density 55
+set place_density 0.70
 set place_seed 1
 
 # Repair aims past zero slack, to leave room for the skew of the clock tree and the derate
@@ -144,9 +146,11 @@ set cts_setup_margin 0.1
 set hold_margin 0.1
 
 # Routing
-# Global routing keeps 30 % of each layer's tracks in hand for the detailed router, and more
-# on Metal1, where the cell pins sit.
-set layer_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+# Global routing keeps 20 % of each layer's tracks in hand for the detailed router, and more
+# on Metal1, where the cell pins sit. With 30 % the frozen netlist left one or two gcell edges
+# of the middle column over capacity, each with free tracks.
+set layer_adjustments {Metal1 0.5 Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
+set route_congestion_rounds 100
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
