@@ -406,7 +406,13 @@ same at ``elem_shift`` 5 and 6 and for a tone at 2.3 MHz (100,000 to
 200,000 LSB), so neither the step nor the tone moves it. The same study on
 an update that accumulates the step values without rounding (commit
 82c0b2b) met both parts, with a quarter by cycle 2,000,000, at most 0.14
-left and a perfect-DAC rms of 99,179 LSB.
+left and a perfect-DAC rms of 99,179 LSB. The same form's long run at
+``elem_shift`` 5 (commit a413897, 6,000,000 cycles) held a quarter from
+cycle 600,000 to 1,500,000 on, with 0.12 to 0.18 left and a perfect-DAC
+rms of 138,935 LSB, and its null run (4,000,000 cycles) kept every element
+set within 121,787 to 137,675 LSB of the 167,772 bound. Its RTL does not
+fit the frozen outline (see Element correlator), so these figures describe
+the open fix, not the built design.
 
 The short form (``--short``) checks the same loop at 3 % element error
 with ``elem_shift`` 3, a quarter from cycle 500,000 on within 750,000
