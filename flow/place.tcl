@@ -58,7 +58,8 @@ dict for {channel insts} $members {
 # Read capture flops
 # The flop that takes each A_DOUT bit stands at its pin, in the first two rows clear of the
 # halo, odd bits one row further out. Its D net is held as it is, so that no repair puts a
-# buffer or inverter in front of it.
+# buffer or inverter in front of it, and the flop stays fixed, so that legalization can't
+# push it away from its pin.
 proc row_at {x y} {
     global block
     foreach row [$block getRows] {
@@ -119,9 +120,6 @@ foreach group [$block getGroups] {
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
-}
-foreach flop $captures {
-    $flop setPlacementStatus PLACED
 }
 
 # Scan chains by location
