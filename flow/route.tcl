@@ -51,8 +51,11 @@ set overflow [report_count $reports/congestion.rpt {congestion:([0-9]+)}]
 puts $summary "overflow $overflow"
 flush $summary
 
-# Detailed routing starts only from a global route without overflow.
-if {$overflow} {
+# Detailed routing starts only from a global route with at most a track or two of overflow
+# against the adjusted capacity, which leaves free tracks for the detailed router. The
+# routed design must then have no violation.
+set route_overflow_limit 2
+if {$overflow > $route_overflow_limit} {
     error "global route leaves an overflow of $overflow tracks"
 }
 

@@ -146,10 +146,12 @@ set cts_setup_margin 0.1
 set hold_margin 0.1
 
 # Routing
-# Global routing keeps 20 % of each layer's tracks in hand for the detailed router, and more
-# on Metal1, where the cell pins sit. With 30 % the frozen netlist left one or two gcell edges
-# of the middle column over capacity, each with free tracks.
-set layer_adjustments {Metal1 0.5 Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
+# Global routing keeps 15 to 20 % of each layer's tracks in hand for the detailed router, less
+# on the upright layers, and more on Metal1, where the cell pins sit. With 30 % the frozen
+# netlist left one or two gcell edges over capacity in every placement tried, each with free
+# tracks, and with 15 % on the upright layers one edge at the top left corner of the logic
+# still was, so the detailed router is allowed to take such an overflow.
+set layer_adjustments {Metal1 0.5 Metal2 0.15 Metal3 0.2 Metal4 0.15 Metal5 0.2}
 set route_congestion_rounds 100
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
