@@ -167,8 +167,14 @@ be ``core_clk`` divided by 2 in the clock generator, with rising edges
 aligned, because the paths between the two domains are timed as
 synchronous and carry no synchronizers. Both clock pins are at the
 bottom-left corner of the macro, where the clock generator is expected. In
-scan shift both clocks run at 25 MHz. The macro's clock insertion delay is
-given by the clock report of the flow and is part of the Liberty views.
+scan shift both clocks run at 25 MHz (40 ns), again with aligned rising
+edges.
+
+The macro's own clock trees are balanced so that the mean register
+arrival of ``axil_clk`` meets that of ``core_clk``. The chip level must
+deliver both clocks to the pins with the same alignment. The insertion
+delays of the signed-off layout are given in the measured report and are
+part of the Liberty views.
 
 Resets
 ------
@@ -180,40 +186,118 @@ run while a reset is low. The minimum lengths are 4 ``core_clk`` cycles
 (25 ns) for ``core_rst_n`` and 4 ``axil_clk`` cycles (50 ns) for
 ``axil_rst_n``. Either reset may be used alone: the configuration survives
 a core reset, and the core keeps running through a reset of the register
-interface.
+interface. The interface description gives the answer of a register read
+that meets a reset.
 
 Port timing
 -----------
 
 The budgets below are taken by the macro from the mean clock arrival at its
-registers, so the chip level has the rest of the cycle.
+registers, so the chip level has the rest of the cycle. The self-contained
+SDC of each mode gives them as delays against a register clock pin, with
+every figure resolved.
 
-==================  ==========  ====================================
+==================  ==========  ==========================================
 Interface           Budget      Clock
-==================  ==========  ====================================
+==================  ==========  ==========================================
 ``mod_sel``         2.5 ns      ``core_clk``, input
 ``pn_out``          2.5 ns      ``core_clk``, output
 ``m_axis_*``        2.2 ns      ``core_clk``
 ``s_axil_*``        5.6 ns      ``axil_clk``
-==================  ==========  ====================================
+``scan_in``,        10 ns       both clocks, shift mode only (1 ns in the
+``scan_out``                    functional mode, where they carry no data)
+``scan_en``         10 ns       both clocks, shift mode only (held low in
+                                the functional mode)
+==================  ==========  ==========================================
+
+Every input and output meets a buffer of its own within 30 um of its pin,
+so the views' port figures do not depend on the chip level's input
+transition beyond what the Liberty tables give.
 
 Note that ``s_axil_awready`` and ``s_axil_wready`` follow
 ``s_axil_awvalid`` and ``s_axil_wvalid`` in the same cycle, so the
 register master must not wait for ready before raising valid, as AXI4-Lite
 requires anyway.
 
+Exceptions of the constraints
+-----------------------------
+
+==========================================  ======  ==========================================
+Exception                                   Mode    Reason
+==========================================  ======  ==========================================
+``set_case_analysis 0`` on ``scan_en``      func    scan is off in use, so every flop and
+and ``scan_mode``                                   clock gate takes its functional input and
+                                                    the resets pass the synchronizers
+``set_case_analysis 1`` on ``scan_mode``    shift   the tester holds test mode during a shift,
+                                                    so the reset pins drive the resets directly
+``set_max_delay 6.25`` from the reset pins  func    the pins are asynchronous and enter only
+                                                    through ``reset_sync``, so they get a bound
+                                                    of one ``core_clk`` period on wire and
+                                                    buffers in place of a clocked budget
+``set_false_path -hold`` from the reset     func    the synchronizer settles a change that
+pins                                                lands next to a clock edge
+``set_max_delay 20.0`` from the reset pins  shift   through the bypass the pins reach every
+                                                    clear, so the bound covers the whole reset
+                                                    tree and is half the shift period
+``set_false_path -hold`` from the reset     shift   the pins do not move during a shift
+pins
+==========================================  ======  ==========================================
+
+There is no multicycle path and no false path between registers.
+
 Test
 ----
 
-``scan_mode`` and ``scan_en`` must be held low in use. In test, ``scan_mode``
-high bypasses the reset synchronizers, and ``scan_en`` high shifts the
-chains from ``scan_in`` to ``scan_out``. Each chain lies within one clock
+``scan_mode`` and ``scan_en`` must be held low in use. In test,
+``scan_mode`` high bypasses the reset synchronizers, and ``scan_en`` high
+shifts the 16 chains from ``scan_in`` to ``scan_out`` (15 chains of
+``core_clk`` flops and one of ``axil_clk`` flops, at most 1,000 flops each).
+The tester must change ``scan_en`` within 10 ns of a clock edge, which the
+shift mode times at every scan-enable pin. Each chain lies within one clock
 domain. The SRAMs' built-in self-test port is tied off.
+
+Calibration procedure
+---------------------
+
+The estimates reset to zero and adapt only while their adapt bit in
+``CONTROL`` is set. Software calibrates each channel by running the loops
+one after another, each alone and under its own condition, and then clears
+the adapt bits so that the estimates hold. The steps are written to
+``STEP`` before an adapt bit is set, because its reset value is not the
+calibration setting.
+
+======  ==============  =============================================  ==================  ============
+Order   Adapt bit       Condition at the modulator inputs              Step                Cycles
+======  ==============  =============================================  ==================  ============
+1       ``adapt_elem``  a tone of about 9 levels with at least 1       ``elem_shift`` 6    4,000,000
+                        level rms of broadband noise, PN off
+2       ``adapt_lms``   input quiet (at most 0.3 level), PN on         ``lms_shift`` 22    100,000
+3       ``adapt_comb``  a tone of about 9 levels, PN off               ``offset_shift`` 7, 400,000
+                                                                       ``gain_shift`` 7
+======  ==============  =============================================  ==================  ============
+
+The element loop goes first, because its corrections change the samples
+that the other two loops see. It must never run on a quiet input, where
+the data-weighted averaging of the modulators repeats short select
+patterns and the estimates wander. PN stays on after calibration, so the
+held taps go on cancelling the leakage. The cycle counts are those of the
+specification's Calibration section, where each loop's convergence figures
+are given. Note that the element loop has a known dead zone that leaves
+its estimates wandering when the element errors are very small (see the
+specification, Element correlator).
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are straps on TopMetal2, and the chip
-level connects to them from above. Signals use Metal1 to Metal5 only, so
-the chip level may route over the macro on TopMetal1 and TopMetal2 only
-where the macro's own straps leave room.
+The supply pins ``VDD`` and ``VSS`` are TopMetal2 straps, 4.0 um wide at a
+pitch of 50.4 um, over TopMetal1 straps of 3.2 um and Metal1 rails under
+every row. The SRAMs' own supply pins are joined by Metal5 straps. The chip
+level connects to the TopMetal2 straps from above. Signals use Metal1 to
+Metal5 only. The LEF obstructs TopMetal2 over the whole core and TopMetal1
+at each of its straps, so a chip-level router does not cross the macro on
+TopMetal2 and may cross it on TopMetal1 only between the straps.
+
+Power and static IR drop are judged at the slow corner by the sign-off
+command, with the block fed on its own TopMetal2 pins, so the drop it
+reports is the block's own share, to which the chip's grid adds its own.
+The measured report gives the figures of the signed-off layout.
