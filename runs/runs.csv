@@ -11,3 +11,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 06_signoff_pass,finish,0.122,0.000,0.074,0,0,2082724
 07_scan_enable_timed,finish,0.212,0.000,0.090,0,0,2112878
 08_port_buffers,finish,0.184,0.000,0.077,0,0,2107593
+09_frozen_layout,finish,-0.140,-1.213,0.063,1,0,2127607

@@ -9,66 +9,90 @@ element errors, cancels the leakage of an injected PN test signal with a
 decimates by 32 to 18-bit samples at 20 MS/s. A ping-pong chirp buffer of
 two 256x32 SRAMs per channel feeds a 64-bit AXI4-Stream port, and a 32-bit
 AXI4-Lite port configures the block and reads back every estimate. The
-first synthesis set the channel count to three (113,600 cells, six SRAMs).
+first synthesis set the channel count to three; the frozen RTL synthesizes
+to 122,977 cells with six SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The routed macro: 2123 x 1705 um, SRAMs in two rows at the top, channels
-0 to 2 in columns from the left, clocks entering at the bottom-left corner.
+The routed macro: 2118 x 1701 um (frozen outline), SRAMs in two rows at
+the top, channels 0 to 2 in columns from the left, clocks entering at the
+bottom-left corner.
 
 ## Targets and results
 
-**Signed off.** The whole sign-off run `lead_full2` ends in `SIGNOFF PASS
-gaibandha_cal: 29 passed`, and the project's own checks pass on the same
-layout. No row stands in `signoff/pending`.
+**Not signed off.** The whole sign-off run `lead_full4` ends in `SIGNOFF
+FAIL gaibandha_cal: 28 passed; failed: slack`. Setup misses by 0.14 ns at
+the slow corner on 25 of 25,512 endpoints (worst in the second halfband of
+channel 2), and that miss now stands as the one row of `signoff/pending`.
+Every other check of the run and every own check of the project passes on
+the same layout. The first full pass (run `lead_full2`, before the RTL
+changes of this round) was signed off.
 
-Figures from the sign-off run `lead_full2` (`signoff run
-signoff/gaibandha_cal.toml`) and the project's own checks, on the layout
-built from commit f2a4b26. RTL, constraints and flow scripts are unchanged
-from there to the commit of this README.
+Figures from the sign-off run `lead_full4` (`signoff run
+signoff/gaibandha_cal.toml -D build=build/captest/gaibandha_cal --record`)
+and the project's own checks, on the layout built from commit 8406933 (RTL
+frozen at 66c947e). RTL, constraints and flow scripts are unchanged from
+there to the commit of this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack +0.122 ns, hold +0.074 ns (fast) | sign-off, both modes, three corners |
+| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack **-0.140 ns** (25 endpoints, listed as pending), hold +0.063 ns | sign-off, both modes, three corners |
 | AXI4-Lite clock | 80 MHz, divided, aligned | timed with core_clk, slack included above | sign-off |
-| Throughput | 1 sample / 8 cycles / channel | 8.0 cycles per sample | bench run `workload` |
+| Throughput | 1 sample / 8 cycles / channel | 8.0 cycles per sample | bench, sign-off |
 | LMS loop latency | at most 7 cycles, 1-cycle update | 5 cycles, 1-cycle update | `make lms_loop` |
-| Clock insertion, slow | at most 2.7 ns | 2.48 ns (core_clk), 2.28 ns (axil_clk) | `make clock_report` |
-| Clock skew, slow, with OCV | at most 0.6 ns | 0.51 ns (core_clk), 0.28 ns (axil_clk) | `make clock_report` |
-| Static IR drop per rail | at most 3 % | 0.15 % (1.6 mV) of the block, fed on its TopMetal2 pins | sign-off |
-| Power, slow corner, workload | (estimate) | 205 mW | sign-off |
-| Size | about 105,000 cells, 8 SRAMs | 113,600 cells at 3 channels, 6 SRAMs | synthesis |
-| Outline | 1.25:1, 63 % starting utilization | core 2102.9 x 1682.1 um, 62.8 % with scan flops | floorplan |
-| Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, 0 DRC, LVS clean | sign-off |
-| Coverage, mutants | 90 %, 26/30 and 14/20 | 100 % lines and branches, 28/30 and 20/20 | sign-off |
-| Scan | full scan, chains of at most 1,000 | 16 chains, 13,802 flops, all shift | `make scan_shift` |
+| Clock insertion, slow | at most 2.7 ns | 2.694 ns (core_clk), 2.495 ns (axil_clk) | `make clock_report` |
+| Clock skew, slow, with OCV | at most 0.6 ns | 0.489 ns (core_clk), 0.332 ns (axil_clk) | `make clock_report` |
+| Static IR drop per rail | at most 3 % | 0.10 % (1.13 mV) of the block, fed on its TopMetal2 pins | sign-off |
+| Power, slow corner, workload | (estimate) | 182 mW | sign-off |
+| Size | about 105,000 cells, 8 SRAMs | 122,977 cells at 3 channels, 6 SRAMs | synthesis |
+| Outline | 1.25:1, 63 % starting utilization | core 2098.08 x 1678.32 um, 62.9 % at the freeze | floorplan |
+| Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, DRC and LVS clean | sign-off |
+| Coverage, mutants | 90 %, 26/30 and 14/20 | 99.7 % lines, 99.5 % branches, 28/30 and 20/20 | sign-off |
+| Scan | full scan, chains of at most 1,000 | 16 chains, 12,311 flops, all shift; scan_en timed | `make scan_shift`, sign-off |
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | `make equivalence_final` |
+| Calibration | each loop converges | LMS and combiner met; elements met on seeds 1 to 3, missed with a perfect DAC | studies, specification |
+| Hand-off views | Liberty agrees with flat timing | 776 figures a corner within 10 ps (worst 4.3 ps) | `make check_views` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and cases,
-the full RTL at three channels, the testbench (12 runs), constraints of both
-modes, synthesis, floorplan, designed clock trees, routing, ECO stage,
-hand-off views, CI, and the whole sign-off.
+Closed: the specification and interface, the reference model with its
+convergence studies, the frozen RTL at three channels with its testbench
+(12 runs, the element estimates read back in run `convergence`),
+constraints of both modes with `scan_en` timed in the shift mode, the
+frozen outline, the designed clock trees, routing with 0 violations, DRC
+and LVS, the self-contained hand-off views with their own checks, and CI.
 
 Open or not checked, listed plainly:
 
+- Setup at the slow corner misses by 0.14 ns on 25 endpoints of the frozen
+  layout (sign-off run `lead_full4`; -0.05 ns at the routing stage of the
+  flow). No ECO round with the sign-off parasitics has been run, so the
+  layout is not signed off and `make signoff` from a fresh clone has not
+  been run on it.
+
 - The channel count is 3, not the planned 4: four channels synthesized to
-  148,700 cells, so three came nearest 105,000 cells (six SRAMs, not eight).
-- A probe of the reference model showed that the element correlator, as
-  specified, does not learn DAC element errors under data-weighted
-  averaging, and that the LMS taps wander with a large input signal. The RTL
-  matches the model bit for bit; the algorithm itself needs rework.
-- The plan's H-tree legs through the SRAM gaps were not built: all 16 taps
-  lie below the SRAM band, and leaves reach the bank channel.
-- `scan_en` has a deep buffer tree (2,534 buffers) that is not timed, since
-  both modes hold it by case analysis.
-- Mutants 10 and 13 survive; no legal input at the ports can show them
-  (see `tb/README.rst`).
+  148,700 cells, so three came nearest 105,000 cells (six SRAMs, not
+  eight).
+- The element correlator's update rounds its loop error, which leaves a
+  dead zone for the estimates' own feedback. With a perfect DAC the
+  estimates wander to 1.33 times the bound that the specification states.
+  A 32-bit accumulator form meets the bound in the model but synthesized to
+  135,691 cells, 67.9 % of the frozen core, so it is not built.
+- The element loop needs a busy input (a tone with at least 1 level rms of
+  noise); the block has no dither of its own.
+- The insertion delay of `core_clk` meets its 2.7 ns limit by 6 ps only.
+- Global routing of the frozen netlist leaves one track of overflow against
+  the adjusted capacity at one gcell edge, which the flow allows; the
+  detailed router ends with no violation.
+- Mutants 10 and 13 survive; no legal input at the ports can show them, and
+  the upper clip of the corrected sample is not covered (see
+  `tb/README.rst`).
+- The release run (`--release`) is not made, because the locked limits do
+  not yet hold the die area of the frozen outline as a goal.
 - Metal density was not checked by the DRC run, and the IR drop is the
   block's own share with ideal feeds on its TopMetal2 pins.
 - The kit's extraction rules are nominal only, so the corner SPEFs scale
-  capacitance by 1.12 and 0.88.
+  capacitance by 1.12 and 0.88, and the Liberty views rest on them.
 
 ## Building and testing
 
@@ -81,10 +105,11 @@ listed in [tools/README.rst](tools/README.rst).
 The test command is `bash .ci/run`. It checks the installs and runs
 `scripts/ci.sh`: the reference model's self-checks, the bench with
 coverage and mutants (`signoff run ... --only lock,design,bench,coverage,mutants`),
-the LMS loop bench, the flow at full size through detailed routing with
-its checks against `signoff/pending`, the floorplan and scan rules, the
-early sign-off on the placed design, the equivalence proof of the routed
-netlist and the scan shift simulation. It takes about 15 minutes.
+the short convergence studies and their flipped-sign runs, every bench run
+in the four-state simulator, the LMS loop bench, the flow at full size
+through detailed routing with its checks against `signoff/pending`, the
+floorplan and scan rules, the early sign-off on the placed design, the
+equivalence proof of the routed netlist and the scan shift simulation.
 
 | Target | Work |
 |---|---|
@@ -94,6 +119,8 @@ netlist and the scan shift simulation. It takes about 15 minutes.
 | `make signoff` | rebuilds every stage from a clean build, runs the sign-off command and the project's own checks |
 | `make checks` | TopMetal2 spacing, four-state reset simulation, reset crossings, clock report |
 | `make equivalence_final scan_shift lms_loop` | equivalence, scan shift through every chain, LMS loop latency |
+| `make check_views` | view SDC against the constraints, Liberty against flat timing, LEF pins against the floorplan |
+| `make study_short`, `make study` | short and long convergence studies of the calibration loops |
 
 ## Layout of the repository
 
