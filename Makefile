@@ -34,6 +34,11 @@ PLACE_DB := $(BUILD)/place/$(DESIGN).odb
 CTS_DB := $(BUILD)/cts/$(DESIGN).odb
 ROUTE_DB := $(BUILD)/route/$(DESIGN).odb
 ECO_DB := $(BUILD)/eco/$(DESIGN).odb
+CLOSURE_DIR := $(BUILD)/closure
+CLOSURE_DB := $(CLOSURE_DIR)/$(DESIGN).odb
+CLOSURE_SIGNOFF := $(CLOSURE_DIR)/signoff
+CLOSURE_SPEFS := $(CLOSURE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+    $(CLOSURE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 export FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
@@ -41,7 +46,7 @@ export VIEWS_DIR := $(BUILD)/views
 export MODEL_SDC := $(VIEWS_DIR)/model.sdc
 PICTURE := doc/layout.png
 
-.PHONY: synth floorplan place cts route eco finish gds views picture check_floorplan ci_flow signoff model \
+.PHONY: synth floorplan place cts route eco closure finish gds views picture check_floorplan ci_flow signoff model \
     bench FORCE
 .DELETE_ON_ERROR:
 
@@ -51,6 +56,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+closure: $(CLOSURE_DB)
 finish: $(FINAL_DB) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 picture: $(PICTURE)
@@ -80,16 +86,33 @@ $(BUILD)/cts/inputs.sha256: $(PLACE_DB) FORCE
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
 $(BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/route.tcl \
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/route.tcl flow/routing.tcl \
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
 $(BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/eco.tcl \
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
-$(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/finish.tcl \
+$(CLOSURE_DIR)/inputs.sha256: $(ECO_DB) $(CLOSURE_SPEFS) FORCE
+	$(call stamp,$(ECO_DB) $(CLOSURE_SPEFS) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/closure.tcl flow/routing.tcl \
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
+
+$(FINAL_DIR)/inputs.sha256: $(CLOSURE_DB) FORCE
+	$(call stamp,$(CLOSURE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/finish.tcl \
+	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
+
+# Sign-off parasitics of the ECO layout
+# Sign-off reads the layout from the final folder of its build folder, so a folder of links
+# presents the ECO stage's DEF and the synthesized netlist there.
+$(CLOSURE_SPEFS) &: $(ECO_DB)
+	rm -rf $(CLOSURE_DIR)/judged $(CLOSURE_SIGNOFF)
+	mkdir -p $(CLOSURE_DIR)/judged/final
+	ln -s $(abspath $(BUILD)/eco/$(DESIGN).def) $(CLOSURE_DIR)/judged/final/$(DESIGN).def
+	ln -s $(abspath $(SYNTH_DIR)) $(CLOSURE_DIR)/judged/synth
+	signoff run signoff/$(DESIGN).toml --only parasitics -D build=$(CLOSURE_DIR)/judged \
+	    --out $(CLOSURE_SIGNOFF) -j $(THREADS) > $(CLOSURE_DIR)/signoff.log 2>&1 \
+	    || { tail -20 $(CLOSURE_DIR)/signoff.log; exit 1; }
+	test -s $(word 1,$(CLOSURE_SPEFS)) && test -s $(word 2,$(CLOSURE_SPEFS))
 
 include tools/tools.mk
 
@@ -158,10 +181,10 @@ LIBERTY_TOLERANCE := 0.010
 SDC_TOLERANCE := 0.001
 
 # Flow for continuous integration
-# The full-size flow through detailed routing, then the checks of the routed design against
+# The full-size flow through the closure stage, then the checks of the routed design against
 # the faults that signoff/pending lists.
 export PENDING := signoff/pending
-ci_flow: $(ROUTE_DB) flow/ci_check.tcl
+ci_flow: $(CLOSURE_DB) flow/ci_check.tcl
 	$(MAKE) ci_check
 
 # Sign-off from a clean build

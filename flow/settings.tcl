@@ -162,3 +162,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # nets that it touches.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+
+# Closure
+# Against the sign-off parasitics, setup keeps 0.3 ns in hand, since routing the design again
+# moved the slack of single paths in the halfband filters by up to 0.2 ns.
+set closure_setup_margin 0.3
+set closure_hold_margin 0.02
+set closure_sizing_rounds 4

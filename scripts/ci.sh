@@ -43,8 +43,8 @@ run_step lms_loop_bad make lms_loop_bad
 run_step flow make ci_flow
 run_step floorplan_rules make check_floorplan
 run_step early signoff run signoff/gaibandha_cal.toml -j 8 --early build/gaibandha_cal/place/gaibandha_cal.def --out build/signoff/ci_early
-run_step equivalence make equivalence_final LAST_STAGE=route
-run_step scan_shift make scan_shift LAST_STAGE=route
+run_step equivalence make equivalence_final LAST_STAGE=closure
+run_step scan_shift make scan_shift LAST_STAGE=closure
 
 echo "CI: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

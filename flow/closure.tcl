@@ -1,0 +1,175 @@
+# Closure stage: the routed design repaired against the sign-off parasitics of both corners
+#
+# Our own extraction reads about 7 % less wire capacitance than the one that sign-off runs, so
+# the ECO stage can meet timing on paths that sign-off still sees missing. This stage times
+# the design with the sign-off SPEF of each corner, sizes up cells on the paths that miss,
+# and routes the design again.
+
+source [file dirname [info script]]/settings.tcl
+set stage_dir $::env(STAGE_DIR)
+set reports $stage_dir/reports
+file mkdir $reports
+set timing_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+
+# Libraries, database and constraints
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+read_db $::env(START_DB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::clock_tree_built 1
+foreach {mode sdc} $timing_modes {
+    read_sdc -mode $mode $sdc
+}
+
+# Sign-off parasitics, one file a corner
+read_spef -name slow $::env(SLOW_SIGNOFF_SPEF)
+read_spef -name fast $::env(FAST_SIGNOFF_SPEF)
+foreach {mode sdc} $timing_modes {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs -spef slow
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs -spef fast
+}
+source $rc_script
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers
+
+set summary [open $stage_dir/closure_before.txt w]
+source [file dirname [info script]]/report.tcl
+close $summary
+
+# Sizing along the late paths
+# The repair commands take back each change here, since they time a resized cell's nets on
+# estimated wires. We size up the cells of each late path one at a time and keep a change
+# where the sign-off parasitics show that path gaining, and the changes of a path only if the
+# worst slack is no worse.
+proc stronger {master} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
+        return ""
+    }
+    foreach size {2 4 8 16} {
+        if {$size > $drive && [llength [get_lib_cells -quiet */${base}_$size]]} {
+            return ${base}_$size
+        }
+    }
+    return ""
+}
+proc late_paths {margin} {
+    find_timing_paths -path_delay max -scenes {func_slow shift_slow} -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $margin
+}
+proc worst_late {} {
+    set worst Inf
+    foreach path [find_timing_paths -path_delay max -scenes {func_slow shift_slow} -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+proc end_slack {pin} {
+    get_property [lindex [find_timing_paths -path_delay max -scenes {func_slow shift_slow} -to $pin] 0] slack
+}
+
+# Places of the cells on clock nets
+# The flops keep their sizes, and the clock nets keep their wires where no cell on them moves.
+set clock_cells [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        dict set clock_cells [$inst getName] [$inst getLocation]
+    }
+}
+
+remove_fillers
+set resized 0
+for {set round 1} {$round <= $closure_sizing_rounds} {incr round} {
+    set ends [lmap path [late_paths $closure_setup_margin] {get_property $path endpoint}]
+    if {![llength $ends]} break
+    set kept 0
+    foreach end $ends {
+        set path [lindex [find_timing_paths -path_delay max -scenes {func_slow shift_slow} -to $end] 0]
+        if {[get_property $path slack] >= $closure_setup_margin} continue
+        set cells {}
+        foreach point [lrange [get_property $path points] 1 end-1] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
+            set cell [get_property $pin instance]
+            if {[string match sg13g2_*df* [get_property [get_property $cell liberty_cell] name]]} continue
+            lappend cells $cell
+        }
+        set worst [worst_late]
+        set slack [get_property $path slack]
+        set sized {}
+        foreach cell $cells {
+            set master [get_property [get_property $cell liberty_cell] name]
+            set bigger [stronger $master]
+            if {$bigger eq ""} continue
+            replace_cell $cell $bigger
+            set gained [end_slack $end]
+            if {$gained > $slack + 0.005} {
+                set slack $gained
+                lappend sized $cell $master
+            } else {
+                replace_cell $cell $master
+            }
+        }
+        if {[worst_late] < $worst} {
+            foreach {cell master} $sized {
+                replace_cell $cell $master
+            }
+        } else {
+            incr kept [expr {[llength $sized] / 2}]
+        }
+    }
+    incr resized $kept
+    puts "closure: round $round, [llength $ends] late paths, $kept cells sized up"
+    if {!$kept} break
+}
+puts "closure: $resized cells sized up, worst late slack [worst_late]"
+
+# Legalization and hold, which the stronger cells may have cut
+# Larger cells that overlap their neighbours go to the legalizer first. Left to the hold
+# repair, they were placed anew, up to 80 um away in the crowded halfband filters, which cost
+# their paths 0.2 ns in longer wires.
+detailed_placement
+repair_timing -hold -hold_margin $closure_hold_margin -skip_placing_again -skip_cell_moves
+detailed_placement
+check_placement -verbose
+
+# Routing
+# Wires that the placement no longer fits would leave the incremental routers to detour
+# round the crowded halfband filters: in a trial that way, the worst path lost 0.2 to
+# 0.4 ns to longer wires. So every signal net is routed again from its pins, and each clock
+# net too if one of its cells moved.
+proc clock_net_kept {net} {
+    global clock_cells
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $clock_cells [$inst getName]] || [dict get $clock_cells [$inst getName]] ne [$inst getLocation]} {
+            return 0
+        }
+    }
+    return 1
+}
+set clock_nets_kept 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK" && [clock_net_kept $net]} {
+        incr clock_nets_kept
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+source [file dirname [info script]]/routing.tcl
+set summary [open $stage_dir/closure.txt w]
+puts $summary "sized_up $resized"
+puts $summary "clock_nets_kept $clock_nets_kept"
+route_globally $reports $summary
+route_in_detail $reports $summary
+close $summary
+
+write_db $stage_dir/$::env(DESIGN).odb
+write_def $stage_dir/$::env(DESIGN).def
