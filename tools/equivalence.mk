@@ -12,7 +12,7 @@ EQCHECK_LIBS ?= $(SLOW_LIB) $(SRAM_SLOW_LIB)
 
 # Netlists
 # The synthesized netlist is proved with the stages of its own run. The last netlist is that
-# of the finished layout, or of the stage that LAST_STAGE names (place, cts, route or eco).
+# of the finished layout, or of the stage that LAST_STAGE names (place, cts, route, eco or closure).
 EQCHECK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_STAGES ?= $(dir $(EQCHECK_SYNTH_NETLIST))stages
 LAST_STAGE ?= final

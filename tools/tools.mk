@@ -54,10 +54,19 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	    || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	test -s $@
 
+# Closure against the sign-off parasitics
+$(CLOSURE_DB): $(CLOSURE_DIR)/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(CLOSURE_DIR) START_DB=$(ECO_DB) SLOW_SIGNOFF_SPEF=$(word 1,$(CLOSURE_SPEFS)) \
+	    FAST_SIGNOFF_SPEF=$(word 2,$(CLOSURE_SPEFS)) \
+	    $(LAYPNR) -log $(CLOSURE_DIR)/closure.log flow/closure.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CLOSURE_DIR)/closure.log; exit 1; }
+	test -s $@
+
 # Final database, DEF and netlist of the routed design
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	rm -f $@
-	STAGE_DIR=$(FINAL_DIR) START_DB=$(ECO_DB) \
+	STAGE_DIR=$(FINAL_DIR) START_DB=$(CLOSURE_DB) \
 	    $(LAYPNR) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
 	test -s $@
@@ -147,6 +156,6 @@ check_liberty_bad:
 .PHONY: ci_check
 ci_check:
 	@mkdir -p $(BUILD)/ci
-	STAGE_DIR=$(BUILD)/ci START_DB=$(ROUTE_DB) \
+	STAGE_DIR=$(BUILD)/ci START_DB=$(CLOSURE_DB) \
 	    $(LAYPNR) -log $(BUILD)/ci/ci_check.log flow/ci_check.tcl > /dev/null 2>&1; \
 	    status=$$?; grep -E '^(FAIL|pending|note|setup|hold|ci_check|Error)' $(BUILD)/ci/ci_check.log; exit $$status
