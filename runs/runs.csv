@@ -12,3 +12,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 07_scan_enable_timed,finish,0.212,0.000,0.090,0,0,2112878
 08_port_buffers,finish,0.184,0.000,0.077,0,0,2107593
 09_frozen_layout,finish,-0.140,-1.213,0.063,1,0,2127607
+10_closure_stage (trial: repair_timing on sign-off SPEF),closure,-0.114,,,,,
+10_closure_stage (trial: own sizing with incremental routing),closure,-0.215,,,11 to 13,,
+10_closure_stage (trial: same with layer adjustments),closure,-0.128,,,,,
+10_closure_stage (trial: second round),closure,-0.432,,,,,
+10_closure_stage (trial: every signal net routed again),closure,-0.191,,,,,
+10_closure_stage (trial: margin 0.3 ns and clock nets kept),closure,-0.176,,,,,
+10_closure_stage (lead_full5),finish,0.104,0.000,0.083,2,0,2132040
