@@ -173,8 +173,16 @@ edges.
 The macro's own clock trees are balanced so that the mean register
 arrival of ``axil_clk`` meets that of ``core_clk``. The chip level must
 deliver both clocks to the pins with the same alignment. The insertion
-delays of the signed-off layout are given in the measured report and are
-part of the Liberty views.
+delays are part of the Liberty views. On the signed-off layout (commit
+a039a27, sign-off run ``lead_full5``) the clock report of the measured
+report gives, with 5 % derates:
+
+========  ==========  ==========  ==========
+Clock     Slow        Fast        Skew, slow
+========  ==========  ==========  ==========
+core_clk  2.691 ns    1.108 ns    0.480 ns
+axil_clk  2.496 ns    1.044 ns    0.329 ns
+========  ==========  ==========  ==========
 
 Resets
 ------
@@ -300,4 +308,6 @@ TopMetal2 and may cross it on TopMetal1 only between the straps.
 Power and static IR drop are judged at the slow corner by the sign-off
 command, with the block fed on its own TopMetal2 pins, so the drop it
 reports is the block's own share, to which the chip's grid adds its own.
-The measured report gives the figures of the signed-off layout.
+On the signed-off layout (sign-off run ``lead_full5``) that share is
+0.10 % (1.12 mV) on ``VDD`` and 0.09 % (0.97 mV) on ``VSS`` at 182 mW,
+against the limit of 3 % for the whole path from the chip's supply.

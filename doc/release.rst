@@ -1,27 +1,27 @@
 Release 1.0
 ===========
 
-Release 1.0 of Gaibandha-CAL is meant to be the frozen RTL (commit 66c947e)
-laid out at the frozen outline (die 2118.24 um by 1701.00 um) and signed
-off by a whole sign-off run. The hand-off views are built by ``make views``
-from that layout. The layout built from commit 8406933 is not signed off
-yet: its whole sign-off run ``lead_full4`` passed 28 checks and failed
-``slack``, with setup 0.14 ns short at the slow corner on 25 endpoints.
+Release 1.0 of Gaibandha-CAL is the frozen RTL (commit 66c947e) laid out
+at the frozen outline (die 2118.24 um by 1701.00 um) and signed off. The
+layout rests on commit a039a27: ``make signoff`` in a fresh clone of that
+commit, with an empty build folder, rebuilt every stage and ran the whole
+sign-off run ``lead_full5``, which ended ``SIGNOFF PASS gaibandha_cal: 29
+passed``, and every own check of the project passed on the same build. The
+hand-off views are built by ``make views`` from that layout, and ``make
+check_views check_views_bad`` passed on them.
 
 The release run itself (``signoff run signoff/gaibandha_cal.toml
 --release`` on a build from a fresh clone) has not been made. It is cut
 only once the locked limits hold the die area of the frozen outline as a
-goal, and they don't yet. Until then this release is not cut.
+goal, and they don't yet. Until then this release is not cut, and the
+figures above are those of the sign-off run without ``--release``.
 
 Open items
 ----------
 
 The README lists every open item with its reason. In short:
 
-* Setup at the slow corner misses by 0.14 ns on 25 endpoints of the
-  frozen layout, which ``signoff/pending`` lists. An ECO round with the
-  sign-off parasitics has not been run, nor ``make signoff`` from a fresh
-  clone.
+* The release run waits for the die area goal in the locked limits.
 * The channel count is 3, not 4, with six SRAMs, not eight, by the
   specification's size rule.
 * The element correlator's update rounds the loop error by ``elem_shift``,
@@ -32,8 +32,12 @@ The README lists every open item with its reason. In short:
 * The element loop needs a busy input (a tone with at least 1 level rms of
   noise), because a quiet input makes the data-weighted averaging repeat
   its select patterns.
-* Global routing of the frozen netlist leaves one track of overflow against
-  the adjusted capacity at one gcell edge. The detailed router ends with no
-  violation.
+* The flow's own extraction reads about 7 % less wire capacitance than the
+  sign-off command's; the closure stage times against the sign-off
+  parasitics to close that gap, whose cause was not found.
+* ``core_clk`` insertion meets its 2.7 ns limit by 9 ps only.
+* Global routing leaves 2 tracks of overflow against the adjusted capacity
+  at the closure stage, the most the flow allows. The detailed router ends
+  with no violation.
 * The kit's extraction rules are nominal only, so the corner SPEFs and the
   Liberty models rest on capacitance scaled by 1.12 and 0.88.

@@ -875,17 +875,17 @@ spacing. ``axil_clk`` gets its own tree from the tree builder, with buffers
 at its root until its mean arrival meets that of ``core_clk``.
 
 The measured report of the loop latency and clock trees gives the figures
-of each layout. For the frozen layout (built from commit 8406933) they
-are, at the slow corner with 5 % derates:
+of each layout. For the signed-off layout (built from commit a039a27,
+sign-off run ``lead_full5``) they are, at the slow corner with 5 % derates:
 
 ==========================  ============  =======
 Figure                      Measured      Limit
 ==========================  ============  =======
-core_clk insertion          2.694 ns      2.7 ns
-core_clk skew               0.489 ns      0.6 ns
-axil_clk insertion          2.495 ns
-axil_clk skew               0.332 ns
-SRAM A_CLK arrival          2.35-2.45 ns
+core_clk insertion          2.691 ns      2.7 ns
+core_clk skew               0.480 ns      0.6 ns
+axil_clk insertion          2.496 ns
+axil_clk skew               0.329 ns
+SRAM A_CLK arrival          2.35-2.46 ns
 ==========================  ============  =======
 
 Power
@@ -894,9 +894,9 @@ Power
 Power and IR drop are judged at the slow corner (1.08 V, 125 C), so the
 drop limit of 3 % is 32 mV per rail. About 14,000 flops at 160 MHz put the
 first estimate near 110 mW at three channels. The sign-off command measured
-about 182 mW on the workload run (run ``lead_full4``), most of it in the
+about 182 mW on the workload run (runs ``lead_full4`` and ``lead_full5``), most of it in the
 flops and the clock tree, so about 170 mA, which allows about 0.19 ohm from
-the TopMetal2 pins to a cell. The same run measured a drop of 0.10 % of the
+the TopMetal2 pins to a cell. Both runs measured a drop of 0.10 % of the
 block's own. The macro is fed from above on its TopMetal2 straps, and its own
 drop adds to that of the chip's grid, so the block keeps well inside the
 limit and leaves the rest to the chip level.

@@ -20,29 +20,27 @@ bottom-left corner.
 
 ## Targets and results
 
-**Not signed off.** The whole sign-off run `lead_full4` ends in `SIGNOFF
-FAIL gaibandha_cal: 28 passed; failed: slack`. Setup misses by 0.14 ns at
-the slow corner on 25 of 25,512 endpoints (worst in the second halfband of
-channel 2), and that miss now stands as the one row of `signoff/pending`.
-Every other check of the run and every own check of the project passes on
-the same layout. The first full pass (run `lead_full2`, before the RTL
-changes of this round) was signed off.
+**Signed off.** `make signoff` in a fresh clone of commit a039a27, with an
+empty build folder, rebuilt every stage and ran the whole sign-off run
+`lead_full5`, which ended `SIGNOFF PASS gaibandha_cal: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults`. Every own check that
+`make signoff` runs after it passed, and so did `make check_views
+check_views_bad` on the same build (run record "Closure stage, and the whole sign-off from a fresh clone").
 
-Figures from the sign-off run `lead_full4` (`signoff run
-signoff/gaibandha_cal.toml -D build=build/captest/gaibandha_cal --record`)
-and the project's own checks, on the layout built from commit 8406933 (RTL
-frozen at 66c947e). RTL, constraints and flow scripts are unchanged from
-there to the commit of this README.
+The figures below come from that run and build, on the layout built from
+commit a039a27 (RTL frozen at 66c947e; the closure stage of commit
+00fa0b0 is the last change to the flow). RTL, constraints and flow scripts
+are unchanged from a039a27 to the commit of this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack **-0.140 ns** (25 endpoints, listed as pending), hold +0.063 ns | sign-off, both modes, three corners |
+| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack +0.104 ns, hold +0.083 ns | sign-off, both modes, three corners |
 | AXI4-Lite clock | 80 MHz, divided, aligned | timed with core_clk, slack included above | sign-off |
 | Throughput | 1 sample / 8 cycles / channel | 8.0 cycles per sample | bench, sign-off |
 | LMS loop latency | at most 7 cycles, 1-cycle update | 5 cycles, 1-cycle update | `make lms_loop` |
-| Clock insertion, slow | at most 2.7 ns | 2.694 ns (core_clk), 2.495 ns (axil_clk) | `make clock_report` |
-| Clock skew, slow, with OCV | at most 0.6 ns | 0.489 ns (core_clk), 0.332 ns (axil_clk) | `make clock_report` |
-| Static IR drop per rail | at most 3 % | 0.10 % (1.13 mV) of the block, fed on its TopMetal2 pins | sign-off |
+| Clock insertion, slow | at most 2.7 ns | 2.691 ns (core_clk), 2.496 ns (axil_clk) | `make clock_report` |
+| Clock skew, slow, with OCV | at most 0.6 ns | 0.480 ns (core_clk), 0.329 ns (axil_clk) | `make clock_report` |
+| Static IR drop per rail | at most 3 % | 0.10 % (1.12 mV) of the block, fed on its TopMetal2 pins | sign-off |
 | Power, slow corner, workload | (estimate) | 182 mW | sign-off |
 | Size | about 105,000 cells, 8 SRAMs | 122,977 cells at 3 channels, 6 SRAMs | synthesis |
 | Outline | 1.25:1, 63 % starting utilization | core 2098.08 x 1678.32 um, 62.9 % at the freeze | floorplan |
@@ -51,7 +49,7 @@ there to the commit of this README.
 | Scan | full scan, chains of at most 1,000 | 16 chains, 12,311 flops, all shift; scan_en timed | `make scan_shift`, sign-off |
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | `make equivalence_final` |
 | Calibration | each loop converges | LMS and combiner met; elements met on seeds 1 to 3, missed with a perfect DAC | studies, specification |
-| Hand-off views | Liberty agrees with flat timing | 776 figures a corner within 10 ps (worst 4.3 ps) | `make check_views` |
+| Hand-off views | Liberty agrees with flat timing | 776 figures a corner within 10 ps (worst 4.4 ps) | `make check_views` |
 
 ## What is closed and what is open
 
@@ -59,17 +57,15 @@ Closed: the specification and interface, the reference model with its
 convergence studies, the frozen RTL at three channels with its testbench
 (12 runs, the element estimates read back in run `convergence`),
 constraints of both modes with `scan_en` timed in the shift mode, the
-frozen outline, the designed clock trees, routing with 0 violations, DRC
-and LVS, the self-contained hand-off views with their own checks, and CI.
+frozen outline, the designed clock trees, routing with 0 violations, the
+closure stage against the sign-off parasitics, DRC and LVS, the whole
+sign-off from a fresh clone, the self-contained hand-off views with their
+own checks, and CI.
 
 Open or not checked, listed plainly:
 
-- Setup at the slow corner misses by 0.14 ns on 25 endpoints of the frozen
-  layout (sign-off run `lead_full4`; -0.05 ns at the routing stage of the
-  flow). No ECO round with the sign-off parasitics has been run, so the
-  layout is not signed off and `make signoff` from a fresh clone has not
-  been run on it.
-
+- The release run (`--release`) is not made, because the locked limits do
+  not yet hold the die area of the frozen outline as a goal.
 - The channel count is 3, not the planned 4: four channels synthesized to
   148,700 cells, so three came nearest 105,000 cells (six SRAMs, not
   eight).
@@ -80,15 +76,21 @@ Open or not checked, listed plainly:
   135,691 cells, 67.9 % of the frozen core, so it is not built.
 - The element loop needs a busy input (a tone with at least 1 level rms of
   noise); the block has no dither of its own.
-- The insertion delay of `core_clk` meets its 2.7 ns limit by 6 ps only.
-- Global routing of the frozen netlist leaves one track of overflow against
-  the adjusted capacity at one gcell edge, which the flow allows; the
-  detailed router ends with no violation.
+- The flow's own extraction reads about 7 % less wire capacitance than the
+  sign-off command's, so the closure stage times against the sign-off
+  parasitics of the ECO stage's layout. The cause of the gap was not
+  found.
+- The insertion delay of `core_clk` meets its 2.7 ns limit by 9 ps only.
+- Global routing leaves 2 tracks of overflow against the adjusted
+  capacity after the closure stage, which is the most the flow allows;
+  the detailed router ends with no violation.
 - Mutants 10 and 13 survive; no legal input at the ports can show them, and
   the upper clip of the corrected sample is not covered (see
-  `tb/README.rst`).
-- The release run (`--release`) is not made, because the locked limits do
-  not yet hold the die area of the frozen outline as a goal.
+  the testbench notes, Known weaknesses).
+- The sign-off command's `rtl` check compared 1,610 of its 37,977 points
+  (registers of the CIC integrators) by 20,000 random cycles, not by proof;
+  the project's own equivalence check proves the synthesized and the final
+  netlist equal to the RTL with the scan inputs held at 0.
 - Metal density was not checked by the DRC run, and the IR drop is the
   block's own share with ideal feeds on its TopMetal2 pins.
 - The kit's extraction rules are nominal only, so the corner SPEFs scale
@@ -107,14 +109,14 @@ The test command is `bash .ci/run`. It checks the installs and runs
 coverage and mutants (`signoff run ... --only lock,design,bench,coverage,mutants`),
 the short convergence studies and their flipped-sign runs, every bench run
 in the four-state simulator, the LMS loop bench, the flow at full size
-through detailed routing with its checks against `signoff/pending`, the
+through the closure stage with its checks against `signoff/pending`, the
 floorplan and scan rules, the early sign-off on the placed design, the
 equivalence proof of the routed netlist and the scan shift simulation.
 
 | Target | Work |
 |---|---|
 | `make model` | regenerates the test cases from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow by stage, each from the database of the one before |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `closure`, `finish` | the flow by stage, each from the database of the one before |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, fast), SDC per mode |
 | `make signoff` | rebuilds every stage from a clean build, runs the sign-off command and the project's own checks |
 | `make checks` | TopMetal2 spacing, four-state reset simulation, reset crossings, clock report |
@@ -131,7 +133,7 @@ equivalence proof of the routed netlist and the scan shift simulation.
 | `model/` | bit-exact reference model, modulator source and case generator |
 | `tb/`, `tests/` | top-level bench, LMS loop bench, generated cases, own check harnesses |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and views scripts |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, closure and views scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | own checks and the CI script |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
