@@ -139,13 +139,17 @@ $(FINAL_GDS): $(FINAL_DB) flow/merge_gds.py
 	tail -1 $(FINAL_DIR)/gds.log
 
 # Hand-off views
-# The kit's extraction rules are nominal only, so the SPEF of each corner scales their
-# capacitance by 1.12 (slow, max RC) or 0.88 (fast, min RC).
-# Each Liberty model is written in a session of its own, from the functional constraints
-# without set_driving_cell. The SDC of each mode is the mode's own, read on the routed design
-# with both corners loaded and written out with every figure resolved.
-SLOW_RC_FACTOR := 1.12
-FAST_RC_FACTOR := 0.88
+# The SPEF of each corner is the sign-off command's extraction of the final DEF, which its
+# parasitics check writes: the kit's extraction rules are nominal only, so that check scales
+# their capacitance by 1.12 (slow, max RC) or 0.88 (fast, min RC). Handing over the same
+# parasitics that the layout was signed off with keeps the Liberty models and the SDC figures
+# to sign-off's timing. Each Liberty model is written in a session of its own, from the
+# functional constraints without set_driving_cell. The SDC of each mode is the mode's own,
+# read on the routed design with both corners loaded and written out with every figure
+# resolved.
+VIEW_SIGNOFF := $(VIEWS_DIR)/signoff
+VIEW_SIGNOFF_SPEFS := $(VIEW_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+    $(VIEW_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
     _func.sdc _shift.sdc)
 views: $(VIEW_FILES)
@@ -162,13 +166,19 @@ $(MODEL_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN)_slow.spef: $(FINAL_DB) flow/corner_spef.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/corner_spef.py $(FINAL_DIR)/$(DESIGN).spef $@ $(SLOW_RC_FACTOR)
+$(VIEW_SIGNOFF_SPEFS) &: $(FINAL_DB)
+	rm -rf $(VIEW_SIGNOFF)
+	@mkdir -p $(VIEWS_DIR)
+	signoff run signoff/$(DESIGN).toml --only parasitics -D build=$(BUILD) \
+	    --out $(VIEW_SIGNOFF) -j $(THREADS) > $(VIEWS_DIR)/signoff.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/signoff.log; exit 1; }
+	test -s $(word 1,$(VIEW_SIGNOFF_SPEFS)) && test -s $(word 2,$(VIEW_SIGNOFF_SPEFS))
 
-$(VIEWS_DIR)/$(DESIGN)_fast.spef: $(FINAL_DB) flow/corner_spef.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/corner_spef.py $(FINAL_DIR)/$(DESIGN).spef $@ $(FAST_RC_FACTOR)
+$(VIEWS_DIR)/$(DESIGN)_slow.spef: $(word 1,$(VIEW_SIGNOFF_SPEFS))
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_fast.spef: $(word 2,$(VIEW_SIGNOFF_SPEFS))
+	cp $< $@
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_slow.lib
 
