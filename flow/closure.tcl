@@ -81,6 +81,113 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+
+# Taps of the designed tree on the routed design
+# The clock-tree stage balances the taps' mean arrival on estimated wires, before routing. With
+# the sign-off parasitics, which count 20 ohm for each via cut where the estimates count 2,
+# the taps that took the most balancing buffers come out latest and set the insertion delay.
+# A tap whose latest sink is later than the aim loses the balancing buffer in front of its
+# driver, if the skew from the earliest flop to the latest sink of the tree then stays within
+# its own aim, or does not grow.
+proc clock_arrivals {pin} {
+    with_output_to_variable text {
+        report_arrival -scene func_slow -digits 4 $pin
+    }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "closure: no core_clk arrival at [get_full_name $pin]"
+    }
+    return [list $early $late]
+}
+proc tap_sinks {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master findMTerm D] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK")} {
+                lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            } elseif {[$master findMTerm GCLK] ne "NULL"} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[$master findMTerm X] ne "NULL"} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+# Earliest arrival at a flop and latest at any sink of a tap, as the skew and the insertion
+# delay take them
+proc tap_spread {pins} {
+    set early Inf
+    set late -Inf
+    foreach pin $pins {
+        lassign [clock_arrivals $pin] e l
+        if {[get_property $pin lib_pin_name] ne "A_CLK"} {
+            set early [expr {min($early, $e)}]
+        }
+        set late [expr {max($late, $l)}]
+    }
+    return [list $early $late]
+}
+set taps {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_h(_[01])+$} [$inst getName]] || [$inst findITerm X] eq "NULL"} continue
+    set out [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {[llength [lsearch -all -inline -regexp $loads {^clock_(h|balance)_}]]} continue
+    dict set taps [$inst getName] [tap_sinks $out]
+}
+set spread {}
+dict for {tap pins} $taps {
+    dict set spread $tap [tap_spread $pins]
+}
+set tree_early [tcl::mathfunc::min {*}[lmap value [dict values $spread] {lindex $value 0}]]
+set tree_late [tcl::mathfunc::max {*}[lmap value [dict values $spread] {lindex $value 1}]]
+puts "closure: [dict size $taps] taps, sinks from $tree_early to $tree_late ns"
+set clock_nets_touched {}
+set rebalanced 0
+foreach tap [lsort -command {apply {{a b} {
+        expr {[lindex [dict get $::spread $b] 1] > [lindex [dict get $::spread $a] 1] ? 1 : -1}}}} [dict keys $taps]] {
+    lassign [dict get $spread $tap] early late
+    if {$late <= $closure_insertion_aim} break
+    set tap_inst [$block findInst $tap]
+    set input [[$tap_inst findITerm A] getNet]
+    set buffer ""
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_balance_* [[$iterm getInst] getName]]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq ""} continue
+    lassign [clock_arrivals [get_pins [$buffer getName]/A]] before_early before_late
+    lassign [clock_arrivals [get_pins $tap/A]] after_early after_late
+    # The skew with the tap earlier by the buffer's delay
+    set others [dict remove $spread $tap]
+    set new_early [expr {min($tree_early, $early - ($after_early - $before_early))}]
+    set new_late [expr {max($late - ($after_late - $before_late),
+        [tcl::mathfunc::max {*}[lmap value [dict values $others] {lindex $value 1}]])}]
+    if {$new_late - $new_early > max($closure_skew_aim, $tree_late - $tree_early)} continue
+    set upstream [[$buffer findITerm A] getNet]
+    [$tap_inst findITerm A] disconnect
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm X] disconnect
+    [$tap_inst findITerm A] connect $upstream
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $input
+    lappend clock_nets_touched [$upstream getName]
+    incr rebalanced
+    set after [tap_spread [dict get $taps $tap]]
+    dict set spread $tap $after
+    set tree_early [tcl::mathfunc::min {*}[lmap value [dict values $spread] {lindex $value 0}]]
+    set tree_late [tcl::mathfunc::max {*}[lmap value [dict values $spread] {lindex $value 1}]]
+    puts [format "closure: tap %s from %.3f-%.3f to %.3f-%.3f ns" $tap $early $late {*}$after]
+}
+set tree_late [tcl::mathfunc::max {*}[lmap pins [dict values $taps] {lindex [tap_spread $pins] 1}]]
+puts "closure: $rebalanced balancing buffers removed, latest sink at $tree_late ns"
+
 set resized 0
 for {set round 1} {$round <= $closure_sizing_rounds} {incr round} {
     set ends [lmap path [late_paths $closure_setup_margin] {get_property $path endpoint}]
@@ -142,7 +249,10 @@ check_placement -verbose
 # 0.4 ns to longer wires. So every signal net is routed again from its pins, and each clock
 # net too if one of its cells moved.
 proc clock_net_kept {net} {
-    global clock_cells
+    global clock_cells clock_nets_touched
+    if {[$net getName] in $clock_nets_touched} {
+        return 0
+    }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![dict exists $clock_cells [$inst getName]] || [dict get $clock_cells [$inst getName]] ne [$inst getLocation]} {
@@ -167,6 +277,8 @@ source [file dirname [info script]]/routing.tcl
 set summary [open $stage_dir/closure.txt w]
 puts $summary "sized_up $resized"
 puts $summary "clock_nets_kept $clock_nets_kept"
+puts $summary "balancing_buffers_removed $rebalanced"
+puts $summary [format "latest_sink_before_routing %.3f" $tree_late]
 route_globally $reports $summary
 route_in_detail $reports $summary
 close $summary

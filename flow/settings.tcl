@@ -169,3 +169,9 @@ set eco_hold_margin 0.05
 set closure_setup_margin 0.3
 set closure_hold_margin 0.02
 set closure_sizing_rounds 4
+# Latest clock arrival at the slow corner with its 5 % derate, in ns, that the closure stage
+# aims at: 40 ps inside the specification's insertion limit of 2.7 ns.
+set closure_insertion_aim 2.66
+# Skew from the earliest flop to the latest sink, with derates, that rebalancing may reach:
+# 50 ps inside the specification's limit of 0.6 ns.
+set closure_skew_aim 0.55
