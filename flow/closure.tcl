@@ -1,9 +1,12 @@
 # Closure stage: the routed design repaired against the sign-off parasitics of both corners
 #
-# Our own extraction reads about 7 % less wire capacitance than the one that sign-off runs, so
-# the ECO stage can meet timing on paths that sign-off still sees missing. This stage times
-# the design with the sign-off SPEF of each corner, sizes up cells on the paths that miss,
-# and routes the design again.
+# The flow extracts once at nominal and times every corner on that, with 2 ohm for each via
+# cut as the kit's RC settings give. Sign-off scales capacitance by 1.12 at the slow corner and
+# 0.88 at the fast one, and counts the 20 ohm of each cut that the technology LEF gives, so
+# the ECO stage can meet timing on paths that sign-off still sees missing, and the clock tree
+# comes out later. This stage times the design with the sign-off SPEF of each corner,
+# rebalances the taps of the clock tree, sizes up cells on the paths that miss, and routes
+# the design again.
 
 source [file dirname [info script]]/settings.tcl
 set stage_dir $::env(STAGE_DIR)
