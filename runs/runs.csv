@@ -19,3 +19,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 10_closure_stage (trial: every signal net routed again),closure,-0.191,,,,,
 10_closure_stage (trial: margin 0.3 ns and clock nets kept),closure,-0.176,,,,,
 10_closure_stage (lead_full5),finish,0.104,0.000,0.083,2,0,2132040
+10_closure_stage (trial1: clock balance step 0.11 ns),finish,0.226,,0.079,1,,
+10_closure_stage (lead_full6, taps rebalanced),finish,0.021,0.000,0.074,1,0,2131960
