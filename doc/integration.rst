@@ -26,11 +26,14 @@ SDC               one self-contained file per mode, ``func`` and
                   ``shift``
 ================  ======================================================
 
-The kit's extraction rules are nominal only. We extract the routed design
-once with them and scale every capacitance of that SPEF by 1.12 for the
-slow corner (max RC) and by 0.88 for the fast corner (min RC). Resistance
-is left at nominal. The Liberty models are timed on these two SPEFs, so
-they rest on the same scaling.
+The kit's extraction rules are nominal only. The SPEF of each corner is
+the sign-off command's own extraction of the final layout, made by its
+parasitics check: the nominal rules, with the technology LEF's 20 ohm for
+each via cut, and every capacitance scaled by 1.12 for the slow corner (max
+RC) and by 0.88 for the fast corner (min RC), which the files carry as
+their capacitance unit. Resistance is left at nominal. The Liberty models
+and the resolved SDC figures are timed on these two SPEFs, so they rest on
+the same parasitics as the sign-off of the layout.
 
 Each Liberty model is written in a session of its own, so no other
 corner's delays reach it, from the functional constraints without the
@@ -174,14 +177,14 @@ The macro's own clock trees are balanced so that the mean register
 arrival of ``axil_clk`` meets that of ``core_clk``. The chip level must
 deliver both clocks to the pins with the same alignment. The insertion
 delays are part of the Liberty views. On the signed-off layout (commit
-a039a27, sign-off run ``lead_full5``) the clock report of the measured
+6d931c5, sign-off run ``lead_full6``) the clock report of the measured
 report gives, with 5 % derates:
 
 ========  ==========  ==========  ==========
 Clock     Slow        Fast        Skew, slow
 ========  ==========  ==========  ==========
-core_clk  2.691 ns    1.108 ns    0.480 ns
-axil_clk  2.496 ns    1.044 ns    0.329 ns
+core_clk  2.679 ns    1.166 ns    0.503 ns
+axil_clk  2.567 ns    1.119 ns    0.345 ns
 ========  ==========  ==========  ==========
 
 Resets
@@ -308,6 +311,6 @@ TopMetal2 and may cross it on TopMetal1 only between the straps.
 Power and static IR drop are judged at the slow corner by the sign-off
 command, with the block fed on its own TopMetal2 pins, so the drop it
 reports is the block's own share, to which the chip's grid adds its own.
-On the signed-off layout (sign-off run ``lead_full5``) that share is
-0.10 % (1.12 mV) on ``VDD`` and 0.09 % (0.97 mV) on ``VSS`` at 182 mW,
+On the signed-off layout (sign-off run ``lead_full6``) that share is
+0.10 % (1.13 mV) on ``VDD`` and 0.09 % (0.97 mV) on ``VSS`` at 182 mW,
 against the limit of 3 % for the whole path from the chip's supply.

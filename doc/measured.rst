@@ -1,10 +1,10 @@
 Measured loop latency, clock trees and calibration
 ==================================================
 
-These figures come from the layout built from commit a039a27 by ``make
+These figures come from the layout built from commit 6d931c5 by ``make
 signoff`` in a fresh clone with an empty build folder, whose RTL is the
 frozen RTL of commit 66c947e, and from the whole sign-off run
-``lead_full5`` of that layout, which ended in SIGNOFF PASS. They are the
+``lead_full6`` of that layout, which ended in SIGNOFF PASS. They are the
 project's own measurements of the targets that the sign-off command does
 not judge directly, and the sign-off command's figures of power and drop.
 
@@ -31,7 +31,7 @@ Clock trees
 -----------
 
 ``make clock_report`` reads the final DEF with the corner SPEFs of the
-views and the constraints of each mode, with 5 % early and late derates.
+views, which are the sign-off command's extraction of that DEF, and the constraints of each mode, with 5 % early and late derates.
 Insertion is the latest arrival at any sink, and skew the latest late
 arrival less the earliest early arrival over the registers, so it includes
 the derate on the branches that two registers don't share. Both modes give
@@ -40,28 +40,31 @@ the same figures.
 ========  ======  ========  =============  =========
 Clock     Corner  Sinks     Insertion      Skew
 ========  ======  ========  =============  =========
-core_clk  slow    12,841    2.691 ns       0.480 ns
-core_clk  fast    12,841    1.108 ns       0.203 ns
-axil_clk  slow    170       2.496 ns       0.329 ns
-axil_clk  fast    170       1.044 ns       0.133 ns
+core_clk  slow    12,841    2.679 ns       0.503 ns
+core_clk  fast    12,841    1.166 ns       0.212 ns
+axil_clk  slow    170       2.567 ns       0.345 ns
+axil_clk  fast    170       1.119 ns       0.145 ns
 ========  ======  ========  =============  =========
 
 The targets are 2.7 ns of insertion and 0.6 ns of skew at the slow corner.
-The insertion of ``core_clk`` meets its target by 9 ps only, against 0.22
-ns on the first signed-off layout (2.48 ns). The sinks include the SRAM
-clock pins and the clock-gate pins. Each SRAM's ``A_CLK`` arrives at 2.35
-to 2.46 ns at the slow corner (0.98 to 1.01 ns at the fast one). Between
-each ``A_CLK`` and its 32 read capture flops, which take ``A_DOUT``
-directly with no cell in front of them, the skew with derates is 0.41 to
-0.44 ns at the slow corner. The flow's final report
+The insertion of ``core_clk`` meets its target by 21 ps. On the layout
+before the closure stage rebalanced the taps (run ``lead_full5``) the same
+report on the sign-off command's parasitics read 2.731 ns; the views then
+carried the flow's own extraction, on which it read 2.691 ns (see the run
+record "Closure stage, and the whole sign-off from a fresh clone"). The
+sinks include the SRAM clock pins and the clock-gate pins. Each SRAM's
+``A_CLK`` arrives at 2.38 to 2.46 ns at the slow corner (1.05 to 1.08 ns at
+the fast one). Between each ``A_CLK`` and its 32 read capture flops, which
+take ``A_DOUT`` directly with no cell in front of them, the skew with
+derates is 0.42 to 0.43 ns at the slow corner. The flow's final report
 gives the SRAM read paths 0.47 to 0.48 ns of setup slack on its own
 extraction.
 
 The tree of ``scan_en`` in the shift mode, from the flow's final report:
 1,862 buffers in 6 levels to 13,005 scan-enable pins, with an insertion of
-1.26 to 1.87 ns at the slow corner (0.58 to 0.84 ns at the fast one) and
-a setup slack of 26.98 ns and a hold slack of 1.05 ns there (28.46 ns and
-0.48 ns at the fast corner).
+1.28 to 1.85 ns at the slow corner (0.60 to 0.84 ns at the fast one) and
+a setup slack of 27.05 ns and a hold slack of 1.14 ns there (28.44 ns and
+0.50 ns at the fast corner).
 
 Calibration
 -----------
@@ -90,16 +93,16 @@ seed 1).
 Power and IR drop
 -----------------
 
-The sign-off run ``lead_full5`` measured 182.0 mW at the slow corner on the
-workload run (46.1 mW of it in the clock tree, 91.6 mW in the sequential
+The sign-off run ``lead_full6`` measured 182.4 mW at the slow corner on the
+workload run (46.3 mW of it in the clock tree, 91.7 mW in the sequential
 cells, 44.0 mW in combinational cells, 0.4 mW in the SRAMs and 0.13 mW of
-leakage), and a static IR drop of 0.10 % (1.12 mV) on ``VDD`` and 0.09 %
+leakage), and a static IR drop of 0.10 % (1.13 mV) on ``VDD`` and 0.09 %
 (0.97 mV) on ``VSS`` of the block itself, fed on its own TopMetal2 pins,
 against the limit of 3 %.
 
 Timing
 ------
 
-The same run read a setup slack of +0.104 ns at the slow corner (first
-halfband filter of channel 0) and a hold slack of +0.083 ns, over both
+The same run read a setup slack of +0.021 ns at the slow corner (second
+halfband filter of channel 1) and a hold slack of +0.074 ns, over both
 modes and three corners, on 88,467 timed endpoints.

@@ -3,9 +3,9 @@ Release 1.0
 
 Release 1.0 of Gaibandha-CAL is the frozen RTL (commit 66c947e) laid out
 at the frozen outline (die 2118.24 um by 1701.00 um) and signed off. The
-layout rests on commit a039a27: ``make signoff`` in a fresh clone of that
+layout rests on commit 6d931c5: ``make signoff`` in a fresh clone of that
 commit, with an empty build folder, rebuilt every stage and ran the whole
-sign-off run ``lead_full5``, which ended ``SIGNOFF PASS gaibandha_cal: 29
+sign-off run ``lead_full6``, which ended ``SIGNOFF PASS gaibandha_cal: 29
 passed``, and every own check of the project passed on the same build. The
 hand-off views are built by ``make views`` from that layout, and ``make
 check_views check_views_bad`` passed on them.
@@ -32,12 +32,15 @@ The README lists every open item with its reason. In short:
 * The element loop needs a busy input (a tone with at least 1 level rms of
   noise), because a quiet input makes the data-weighted averaging repeat
   its select patterns.
-* The flow's own extraction reads about 7 % less wire capacitance than the
-  sign-off command's; the closure stage times against the sign-off
-  parasitics to close that gap, whose cause was not found.
-* ``core_clk`` insertion meets its 2.7 ns limit by 9 ps only.
-* Global routing leaves 2 tracks of overflow against the adjusted capacity
-  at the closure stage, the most the flow allows. The detailed router ends
-  with no violation.
-* The kit's extraction rules are nominal only, so the corner SPEFs and the
-  Liberty models rest on capacitance scaled by 1.12 and 0.88.
+* The flow's own timing is nominal at every corner and counts 2 ohm a via
+  cut, where sign-off scales capacitance by 1.12 at the slow corner and
+  counts 20 ohm a cut; the closure stage times against the sign-off
+  parasitics to close that gap.
+* Setup at the slow corner passes by 21 ps, and ``core_clk`` insertion
+  meets its 2.7 ns limit by 21 ps.
+* Global routing leaves 1 track of overflow against the adjusted capacity
+  at the closure stage (the flow allows 2). The detailed router ends with
+  no violation.
+* The kit's extraction rules are nominal only, so the corner SPEFs (the
+  sign-off command's) and the Liberty models rest on capacitance scaled by
+  1.12 and 0.88.

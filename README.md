@@ -20,27 +20,30 @@ bottom-left corner.
 
 ## Targets and results
 
-**Signed off.** `make signoff` in a fresh clone of commit a039a27, with an
+**Signed off.** `make signoff` in a fresh clone of commit 6d931c5, with an
 empty build folder, rebuilt every stage and ran the whole sign-off run
-`lead_full5`, which ended `SIGNOFF PASS gaibandha_cal: 29 passed; not
+`lead_full6`, which ended `SIGNOFF PASS gaibandha_cal: 29 passed; not
 applicable: lock, frozen, rebuilt, levels, faults`. Every own check that
 `make signoff` runs after it passed, and so did `make check_views
-check_views_bad` on the same build (run record "Closure stage, and the whole sign-off from a fresh clone").
+check_views_bad` on the same build (run record "Closure stage, and the
+whole sign-off from a fresh clone").
 
 The figures below come from that run and build, on the layout built from
-commit a039a27 (RTL frozen at 66c947e; the closure stage of commit
-00fa0b0 is the last change to the flow). RTL, constraints and flow scripts
-are unchanged from a039a27 to the commit of this README.
+commit 6d931c5 (RTL frozen at 66c947e; the closure stage with the
+rebalanced clock taps of commit 25b0ec5 is the last change to the flow).
+RTL, constraints and flow scripts are unchanged from 6d931c5 to the commit
+of this README. The clock figures are read on the sign-off command's own
+parasitics, which the hand-off SPEFs now carry.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack +0.104 ns, hold +0.083 ns | sign-off, both modes, three corners |
+| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack +0.021 ns, hold +0.074 ns | sign-off, both modes, three corners |
 | AXI4-Lite clock | 80 MHz, divided, aligned | timed with core_clk, slack included above | sign-off |
 | Throughput | 1 sample / 8 cycles / channel | 8.0 cycles per sample | bench, sign-off |
 | LMS loop latency | at most 7 cycles, 1-cycle update | 5 cycles, 1-cycle update | `make lms_loop` |
-| Clock insertion, slow | at most 2.7 ns | 2.691 ns (core_clk), 2.496 ns (axil_clk) | `make clock_report` |
-| Clock skew, slow, with OCV | at most 0.6 ns | 0.480 ns (core_clk), 0.329 ns (axil_clk) | `make clock_report` |
-| Static IR drop per rail | at most 3 % | 0.10 % (1.12 mV) of the block, fed on its TopMetal2 pins | sign-off |
+| Clock insertion, slow | at most 2.7 ns | 2.679 ns (core_clk), 2.567 ns (axil_clk) | `make clock_report` |
+| Clock skew, slow, with OCV | at most 0.6 ns | 0.503 ns (core_clk), 0.345 ns (axil_clk) | `make clock_report` |
+| Static IR drop per rail | at most 3 % | 0.10 % (1.13 mV) of the block, fed on its TopMetal2 pins | sign-off |
 | Power, slow corner, workload | (estimate) | 182 mW | sign-off |
 | Size | about 105,000 cells, 8 SRAMs | 122,977 cells at 3 channels, 6 SRAMs | synthesis |
 | Outline | 1.25:1, 63 % starting utilization | core 2098.08 x 1678.32 um, 62.9 % at the freeze | floorplan |
@@ -49,7 +52,7 @@ are unchanged from a039a27 to the commit of this README.
 | Scan | full scan, chains of at most 1,000 | 16 chains, 12,311 flops, all shift; scan_en timed | `make scan_shift`, sign-off |
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | `make equivalence_final` |
 | Calibration | each loop converges | LMS and combiner met; elements met on seeds 1 to 3, missed with a perfect DAC | studies, specification |
-| Hand-off views | Liberty agrees with flat timing | 776 figures a corner within 10 ps (worst 4.4 ps) | `make check_views` |
+| Hand-off views | Liberty agrees with flat timing | 776 figures a corner within 10 ps (worst 4.0 ps) | `make check_views` |
 
 ## What is closed and what is open
 
@@ -76,14 +79,20 @@ Open or not checked, listed plainly:
   135,691 cells, 67.9 % of the frozen core, so it is not built.
 - The element loop needs a busy input (a tone with at least 1 level rms of
   noise); the block has no dither of its own.
-- The flow's own extraction reads about 7 % less wire capacitance than the
-  sign-off command's, so the closure stage times against the sign-off
-  parasitics of the ECO stage's layout. The cause of the gap was not
-  found.
-- The insertion delay of `core_clk` meets its 2.7 ns limit by 9 ps only.
-- Global routing leaves 2 tracks of overflow against the adjusted
-  capacity after the closure stage, which is the most the flow allows;
-  the detailed router ends with no violation.
+- The flow's own timing is nominal at every corner and counts 2 ohm for
+  each via cut, as the kit's RC settings give, while the sign-off command
+  scales capacitance by 1.12 at the slow corner and counts the technology
+  LEF's 20 ohm a cut. The closure stage therefore times against the
+  sign-off parasitics, and the flow's own reports read optimistic; the
+  flow's extraction has not been aligned with sign-off's.
+- Setup at the slow corner passes by 21 ps only, and the insertion delay
+  of `core_clk` meets its 2.7 ns limit by 21 ps, after the closure stage
+  took four balancing buffers off the taps that came out latest on the
+  routed tree. A clock-tree balance step of 0.11 ns gave +0.23 ns of setup
+  but 2.720 ns of insertion; the two together were not tried.
+- Global routing leaves 1 track of overflow against the adjusted capacity
+  after the closure stage (the flow allows 2); the detailed router ends
+  with no violation.
 - Mutants 10 and 13 survive; no legal input at the ports can show them, and
   the upper clip of the corrected sample is not covered (see
   the testbench notes, Known weaknesses).
@@ -93,8 +102,9 @@ Open or not checked, listed plainly:
   netlist equal to the RTL with the scan inputs held at 0.
 - Metal density was not checked by the DRC run, and the IR drop is the
   block's own share with ideal feeds on its TopMetal2 pins.
-- The kit's extraction rules are nominal only, so the corner SPEFs scale
-  capacitance by 1.12 and 0.88, and the Liberty views rest on them.
+- The kit's extraction rules are nominal only, so the corner SPEFs (the
+  sign-off command's) scale capacitance by 1.12 and 0.88, and the Liberty
+  views rest on them.
 
 ## Building and testing
 
