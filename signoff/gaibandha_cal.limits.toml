@@ -72,6 +72,12 @@ load_ff = 20.0
 figure = "bench_cycles_per_sample"
 max = 8.0
 
+# Outline fixed at RTL freeze: die 2118.24 x 1701.00 um, 1.25:1, 63 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3600000
+max = 3606000
+
 # Power and IR drop are judged at the slow corner, where the targets stand
 [power]
 corner = "slow_1p08V_125C"
