@@ -200,10 +200,12 @@ ci_flow: $(CLOSURE_DB) flow/ci_check.tcl
 # Sign-off from a clean build
 # Every stage is built again, the ECO included, before the whole sign-off run and the
 # project's own checks. Both are run, and the target fails if either fails.
+# SIGNOFF_FLAGS=--release makes the whole run the release run, with the release bars.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish views
-	signoff run signoff/$(DESIGN).toml -j $(THREADS); status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) checks equivalence_final scan_shift lms_loop lms_loop_bad || status=1; \
 	    $(MAKE) xcheck XCHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; exit $$status
 
