@@ -134,9 +134,11 @@ set sram_lead_tolerance 0.05
 set sram_delay_buffer sg13g2_buf_2
 
 # The leaves below the taps come out at different depths, so a tap that is earlier than the
-# latest by a step or more gets a buffer in front of it, round by round.
+# latest by a step or more gets a buffer in front of it, round by round. With a step of 0.06 ns
+# taps passed the latest by up to 0.07 ns once a buffer was added, and the routed tree left
+# setup at the slow corner 21 ps in hand; with 0.11 ns it left 0.18 ns (runs trial1, trial4).
 set balance_rounds 6
-set tap_balance_step 0.06
+set tap_balance_step 0.11
 set tap_delay_buffer sg13g2_buf_4
 
 # Repair behind the tree
@@ -170,8 +172,9 @@ set closure_setup_margin 0.3
 set closure_hold_margin 0.02
 set closure_sizing_rounds 4
 # Latest clock arrival at the slow corner with its 5 % derate, in ns, that the closure stage
-# aims at: 40 ps inside the specification's insertion limit of 2.7 ns.
-set closure_insertion_aim 2.66
+# aims at before routing: 80 ps inside the specification's insertion limit of 2.7 ns, since
+# routing the touched clock nets again added 0.02 to 0.03 ns (runs lead_full6, trial3).
+set closure_insertion_aim 2.62
 # Skew from the earliest flop to the latest sink, with derates, that rebalancing may reach:
 # 50 ps inside the specification's limit of 0.6 ns.
 set closure_skew_aim 0.55
