@@ -21,3 +21,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 10_closure_stage (lead_full5),finish,0.104,0.000,0.083,2,0,2132040
 10_closure_stage (trial1: clock balance step 0.11 ns),finish,0.226,,0.079,1,,
 10_closure_stage (lead_full6, taps rebalanced),finish,0.021,0.000,0.074,1,0,2131960
+11_release (lead_full7, limits with the die area goal),finish,0.021,0.000,0.074,1,0,2131960
+11_release (trial3: balance step 0.11 ns with rebalancing),finish,0.230,,0.079,0,,
+11_release (trial4: and closure insertion aim 2.62 ns),finish,0.184,,0.077,0,,2125030
+11_release (release1, release run),finish,0.184,0.000,0.077,0,0,2125030
+11_release (release1_drc: DRC without --release),finish,,,,,0,
