@@ -176,15 +176,15 @@ edges.
 The macro's own clock trees are balanced so that the mean register
 arrival of ``axil_clk`` meets that of ``core_clk``. The chip level must
 deliver both clocks to the pins with the same alignment. The insertion
-delays are part of the Liberty views. On the signed-off layout (commit
-6d931c5, sign-off run ``lead_full6``) the clock report of the measured
+delays are part of the Liberty views. On the released layout (commit
+135e233, release run ``release1``) the clock report of the measured
 report gives, with 5 % derates:
 
 ========  ==========  ==========  ==========
 Clock     Slow        Fast        Skew, slow
 ========  ==========  ==========  ==========
-core_clk  2.679 ns    1.166 ns    0.503 ns
-axil_clk  2.567 ns    1.119 ns    0.345 ns
+core_clk  2.675 ns    1.169 ns    0.544 ns
+axil_clk  2.430 ns    1.062 ns    0.335 ns
 ========  ==========  ==========  ==========
 
 Resets
@@ -311,6 +311,6 @@ TopMetal2 and may cross it on TopMetal1 only between the straps.
 Power and static IR drop are judged at the slow corner by the sign-off
 command, with the block fed on its own TopMetal2 pins, so the drop it
 reports is the block's own share, to which the chip's grid adds its own.
-On the signed-off layout (sign-off run ``lead_full6``) that share is
-0.10 % (1.13 mV) on ``VDD`` and 0.09 % (0.97 mV) on ``VSS`` at 182 mW,
+On the released layout (release run ``release1``) that share is
+0.11 % (1.15 mV) on ``VDD`` and 0.10 % (1.04 mV) on ``VSS`` at 180 mW,
 against the limit of 3 % for the whole path from the chip's supply.

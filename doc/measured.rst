@@ -1,10 +1,10 @@
 Measured loop latency, clock trees and calibration
 ==================================================
 
-These figures come from the layout built from commit 6d931c5 by ``make
-signoff`` in a fresh clone with an empty build folder, whose RTL is the
-frozen RTL of commit 66c947e, and from the whole sign-off run
-``lead_full6`` of that layout, which ended in SIGNOFF PASS. They are the
+These figures come from the layout built from commit 135e233 by ``make
+signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build
+folder, whose RTL is the frozen RTL of commit 66c947e, and from the
+release run ``release1`` of that layout, which ended in SIGNOFF PASS. They are the
 project's own measurements of the targets that the sign-off command does
 not judge directly, and the sign-off command's figures of power and drop.
 
@@ -40,31 +40,33 @@ the same figures.
 ========  ======  ========  =============  =========
 Clock     Corner  Sinks     Insertion      Skew
 ========  ======  ========  =============  =========
-core_clk  slow    12,841    2.679 ns       0.503 ns
-core_clk  fast    12,841    1.166 ns       0.212 ns
-axil_clk  slow    170       2.567 ns       0.345 ns
-axil_clk  fast    170       1.119 ns       0.145 ns
+core_clk  slow    12,841    2.675 ns       0.544 ns
+core_clk  fast    12,841    1.169 ns       0.242 ns
+axil_clk  slow    170       2.430 ns       0.335 ns
+axil_clk  fast    170       1.062 ns       0.142 ns
 ========  ======  ========  =============  =========
 
 The targets are 2.7 ns of insertion and 0.6 ns of skew at the slow corner.
-The insertion of ``core_clk`` meets its target by 21 ps. On the layout
-before the closure stage rebalanced the taps (run ``lead_full5``) the same
-report on the sign-off command's parasitics read 2.731 ns; the views then
-carried the flow's own extraction, on which it read 2.691 ns (see the run
-record "Closure stage, and the whole sign-off from a fresh clone"). The
-sinks include the SRAM clock pins and the clock-gate pins. Each SRAM's
-``A_CLK`` arrives at 2.38 to 2.46 ns at the slow corner (1.05 to 1.08 ns at
-the fast one). Between each ``A_CLK`` and its 32 read capture flops, which
-take ``A_DOUT`` directly with no cell in front of them, the skew with
-derates is 0.42 to 0.43 ns at the slow corner. The flow's final report
+The insertion of ``core_clk`` meets its target by 25 ps and its skew by
+56 ps. On the layout of the earlier settings (balance step 0.06 ns,
+closure aim 2.66 ns; runs ``lead_full6`` and ``lead_full7``) the same
+report read 2.679 ns and 0.503 ns, with setup at +0.021 ns (see the run
+record "Release 1.0: the outline in the limits, a wider setup margin, and
+the release run"). With only one corner loaded in a session, the report
+gave the same figures at each corner (checked on the build of
+``lead_full7``). The sinks include the SRAM clock pins and the clock-gate
+pins. Each SRAM's ``A_CLK`` arrives at 2.29 to 2.46 ns at the slow corner
+(1.03 to 1.08 ns at the fast one). Between each ``A_CLK`` and its 32 read
+capture flops, which take ``A_DOUT`` directly with no cell in front of
+them, the skew with derates is 0.41 to 0.43 ns at the slow corner. The flow's final report
 gives the SRAM read paths 0.47 to 0.48 ns of setup slack on its own
 extraction.
 
 The tree of ``scan_en`` in the shift mode, from the flow's final report:
 1,862 buffers in 6 levels to 13,005 scan-enable pins, with an insertion of
-1.28 to 1.85 ns at the slow corner (0.60 to 0.84 ns at the fast one) and
-a setup slack of 27.05 ns and a hold slack of 1.14 ns there (28.44 ns and
-0.50 ns at the fast corner).
+1.24 to 1.83 ns at the slow corner (0.58 to 0.83 ns at the fast one) and
+a setup slack of 26.97 ns and a hold slack of 0.98 ns there (28.48 ns and
+0.45 ns at the fast corner).
 
 Calibration
 -----------
@@ -93,16 +95,17 @@ seed 1).
 Power and IR drop
 -----------------
 
-The sign-off run ``lead_full6`` measured 182.4 mW at the slow corner on the
-workload run (46.3 mW of it in the clock tree, 91.7 mW in the sequential
-cells, 44.0 mW in combinational cells, 0.4 mW in the SRAMs and 0.13 mW of
-leakage), and a static IR drop of 0.10 % (1.13 mV) on ``VDD`` and 0.09 %
-(0.97 mV) on ``VSS`` of the block itself, fed on its own TopMetal2 pins,
+The release run ``release1`` measured 180.1 mW at the slow corner on the
+workload run (45.9 mW of it in the clock tree, 91.2 mW in the sequential
+cells, 42.5 mW in combinational cells, 0.4 mW in the SRAMs and 0.13 mW of
+leakage), and a static IR drop of 0.11 % (1.15 mV) on ``VDD`` and 0.10 %
+(1.04 mV) on ``VSS`` of the block itself, fed on its own TopMetal2 pins,
 against the limit of 3 %.
 
 Timing
 ------
 
-The same run read a setup slack of +0.021 ns at the slow corner (second
-halfband filter of channel 1) and a hold slack of +0.074 ns, over both
-modes and three corners, on 88,467 timed endpoints.
+The same run read a setup slack of +0.184 ns at the slow corner (element
+correlator of channel 0, ``u2_error[1]`` to ``step[19]``) and a hold slack
+of +0.077 ns, over both modes and three corners, on 88,467 timed
+endpoints.

@@ -872,26 +872,28 @@ runs:
 * the balance works on estimated wires before routing. The closure stage
   times the routed tree on the sign-off parasitics and takes the balancing
   buffer in front of the driver off each tap whose latest sink is later
-  than 2.66 ns, while the skew stays within 0.55 ns. On the frozen layout
-  that took four buffers, one from each of the four latest taps.
+  than 2.62 ns, while the skew stays within 0.55 ns. The balance step is
+  0.11 ns. On the frozen layout that took six buffers, one from each of
+  six late taps. A tap with no balancing buffer in front of it (one of
+  the 16) keeps its arrival.
 
 Trunk and H-tree nets route on Metal4 and Metal5 at double width and
 spacing. ``axil_clk`` gets its own tree from the tree builder, with buffers
 at its root until its mean arrival meets that of ``core_clk``.
 
 The measured report of the loop latency and clock trees gives the figures
-of each layout. For the signed-off layout (built from commit 6d931c5,
-sign-off run ``lead_full6``, on the sign-off command's parasitics) they
+of each layout. For the released layout (built from commit 135e233,
+release run ``release1``, on the sign-off command's parasitics) they
 are, at the slow corner with 5 % derates:
 
 ==========================  ============  =======
 Figure                      Measured      Limit
 ==========================  ============  =======
-core_clk insertion          2.679 ns      2.7 ns
-core_clk skew               0.503 ns      0.6 ns
-axil_clk insertion          2.567 ns
-axil_clk skew               0.345 ns
-SRAM A_CLK arrival          2.38-2.46 ns
+core_clk insertion          2.675 ns      2.7 ns
+core_clk skew               0.544 ns      0.6 ns
+axil_clk insertion          2.430 ns
+axil_clk skew               0.335 ns
+SRAM A_CLK arrival          2.29-2.46 ns
 ==========================  ============  =======
 
 Power
@@ -900,9 +902,9 @@ Power
 Power and IR drop are judged at the slow corner (1.08 V, 125 C), so the
 drop limit of 3 % is 32 mV per rail. About 14,000 flops at 160 MHz put the
 first estimate near 110 mW at three channels. The sign-off command measured
-about 182 mW on the workload run (runs ``lead_full4`` to ``lead_full6``), most of it in the
+180 to 182 mW on the workload run (runs ``lead_full4`` to ``release1``), most of it in the
 flops and the clock tree, so about 170 mA, which allows about 0.19 ohm from
-the TopMetal2 pins to a cell. Both runs measured a drop of 0.10 % of the
-block's own. The macro is fed from above on its TopMetal2 straps, and its own
+the TopMetal2 pins to a cell. These runs measured a drop of 0.10 to 0.11 %
+of the block's own. The macro is fed from above on its TopMetal2 straps, and its own
 drop adds to that of the chip's grid, so the block keeps well inside the
 limit and leaves the rest to the chip level.

@@ -20,39 +20,43 @@ bottom-left corner.
 
 ## Targets and results
 
-**Signed off.** `make signoff` in a fresh clone of commit 6d931c5, with an
-empty build folder, rebuilt every stage and ran the whole sign-off run
-`lead_full6`, which ended `SIGNOFF PASS gaibandha_cal: 29 passed; not
-applicable: lock, frozen, rebuilt, levels, faults`. Every own check that
-`make signoff` runs after it passed, and so did `make check_views
-check_views_bad` on the same build (run record "Closure stage, and the
-whole sign-off from a fresh clone").
+**Released (release 1.0).** `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of commit 135e233, with an empty build folder, rebuilt every
+stage and made the whole sign-off run with the release bars, run
+`release1`, which ended `SIGNOFF PASS gaibandha_cal: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`, with the locked limits'
+goal on the die area judged and `signoff/pending` empty. Every own check
+that `make signoff` runs after it passed, and so did `make check_views
+check_views_bad` on the same build. The release run leaves the kit's extra
+DRC rules out at this size, so the sign-off command's DRC was run once more
+without `--release` on that build (see the run record "Release 1.0: the
+outline in the limits, a wider setup margin, and the release run").
 
 The figures below come from that run and build, on the layout built from
-commit 6d931c5 (RTL frozen at 66c947e; the closure stage with the
-rebalanced clock taps of commit 25b0ec5 is the last change to the flow).
-RTL, constraints and flow scripts are unchanged from 6d931c5 to the commit
+commit 135e233 (RTL frozen at 66c947e; a clock-tree balance step of 0.11 ns
+and a closure insertion aim of 2.62 ns are the last change to the flow).
+RTL, constraints and flow scripts are unchanged from 135e233 to the commit
 of this README. The clock figures are read on the sign-off command's own
-parasitics, which the hand-off SPEFs now carry.
+parasitics, which the hand-off SPEFs carry.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack +0.021 ns, hold +0.074 ns | sign-off, both modes, three corners |
+| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack +0.184 ns, hold +0.077 ns | sign-off, both modes, three corners |
 | AXI4-Lite clock | 80 MHz, divided, aligned | timed with core_clk, slack included above | sign-off |
 | Throughput | 1 sample / 8 cycles / channel | 8.0 cycles per sample | bench, sign-off |
 | LMS loop latency | at most 7 cycles, 1-cycle update | 5 cycles, 1-cycle update | `make lms_loop` |
-| Clock insertion, slow | at most 2.7 ns | 2.679 ns (core_clk), 2.567 ns (axil_clk) | `make clock_report` |
-| Clock skew, slow, with OCV | at most 0.6 ns | 0.503 ns (core_clk), 0.345 ns (axil_clk) | `make clock_report` |
-| Static IR drop per rail | at most 3 % | 0.10 % (1.13 mV) of the block, fed on its TopMetal2 pins | sign-off |
-| Power, slow corner, workload | (estimate) | 182 mW | sign-off |
+| Clock insertion, slow | at most 2.7 ns | 2.675 ns (core_clk), 2.430 ns (axil_clk) | `make clock_report` |
+| Clock skew, slow, with OCV | at most 0.6 ns | 0.544 ns (core_clk), 0.335 ns (axil_clk) | `make clock_report` |
+| Static IR drop per rail | at most 3 % | 0.11 % (1.15 mV) of the block, fed on its TopMetal2 pins | sign-off |
+| Power, slow corner, workload | (estimate) | 180 mW | sign-off |
 | Size | about 105,000 cells, 8 SRAMs | 122,977 cells at 3 channels, 6 SRAMs | synthesis |
-| Outline | 1.25:1, 63 % starting utilization | core 2098.08 x 1678.32 um, 62.9 % at the freeze | floorplan |
+| Outline | 1.25:1, 63 % starting utilization | die 2118.24 x 1701.00 um (goal of the limits met), core 2098.08 x 1678.32 um, 62.9 % at the freeze | floorplan, sign-off |
 | Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, DRC and LVS clean | sign-off |
 | Coverage, mutants | 90 %, 26/30 and 14/20 | 99.7 % lines, 99.5 % branches, 28/30 and 20/20 | sign-off |
 | Scan | full scan, chains of at most 1,000 | 16 chains, 12,311 flops, all shift; scan_en timed | `make scan_shift`, sign-off |
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | `make equivalence_final` |
 | Calibration | each loop converges | LMS and combiner met; elements met on seeds 1 to 3, missed with a perfect DAC | studies, specification |
-| Hand-off views | Liberty agrees with flat timing | 776 figures a corner within 10 ps (worst 4.0 ps) | `make check_views` |
+| Hand-off views | Liberty agrees with flat timing | 776 figures a corner within 10 ps (worst 3.7 ps) | `make check_views` |
 
 ## What is closed and what is open
 
@@ -60,15 +64,13 @@ Closed: the specification and interface, the reference model with its
 convergence studies, the frozen RTL at three channels with its testbench
 (12 runs, the element estimates read back in run `convergence`),
 constraints of both modes with `scan_en` timed in the shift mode, the
-frozen outline, the designed clock trees, routing with 0 violations, the
-closure stage against the sign-off parasitics, DRC and LVS, the whole
-sign-off from a fresh clone, the self-contained hand-off views with their
-own checks, and CI.
+frozen outline as a goal of the locked limits, the designed clock trees,
+routing with 0 violations, the closure stage against the sign-off
+parasitics, DRC and LVS, the release run from a fresh clone, the
+self-contained hand-off views with their own checks, and CI.
 
 Open or not checked, listed plainly:
 
-- The release run (`--release`) is not made, because the locked limits do
-  not yet hold the die area of the frozen outline as a goal.
 - The channel count is 3, not the planned 4: four channels synthesized to
   148,700 cells, so three came nearest 105,000 cells (six SRAMs, not
   eight).
@@ -85,18 +87,17 @@ Open or not checked, listed plainly:
   LEF's 20 ohm a cut. The closure stage therefore times against the
   sign-off parasitics, and the flow's own reports read optimistic; the
   flow's extraction has not been aligned with sign-off's.
-- Setup at the slow corner passes by 21 ps only, and the insertion delay
-  of `core_clk` meets its 2.7 ns limit by 21 ps, after the closure stage
-  took four balancing buffers off the taps that came out latest on the
-  routed tree. A clock-tree balance step of 0.11 ns gave +0.23 ns of setup
-  but 2.720 ns of insertion; the two together were not tried.
-- Global routing leaves 1 track of overflow against the adjusted capacity
-  after the closure stage (the flow allows 2); the detailed router ends
-  with no violation.
+- The insertion delay of `core_clk` meets its 2.7 ns limit by 25 ps and
+  its skew the 0.6 ns limit by 56 ps. The closure stage left the latest
+  tap of the H-tree as it was (it has no balancing buffer in front of it,
+  or taking that off would pass the skew aim; the stage does not say
+  which), and a faster path to it in the H-tree itself was not tried. Setup at the slow corner
+  passes by 0.184 ns (it passed by 21 ps before the balance step was
+  widened).
 - Mutants 10 and 13 survive; no legal input at the ports can show them, and
   the upper clip of the corrected sample is not covered (see
   the testbench notes, Known weaknesses).
-- The sign-off command's `rtl` check compared 1,610 of its 37,977 points
+- The sign-off command's `rtl` check compared 1,622 of its 37,977 points
   (registers of the CIC integrators) by 20,000 random cycles, not by proof;
   the project's own equivalence check proves the synthesized and the final
   netlist equal to the RTL with the scan inputs held at 0.
@@ -128,7 +129,7 @@ equivalence proof of the routed netlist and the scan shift simulation.
 | `make model` | regenerates the test cases from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `closure`, `finish` | the flow by stage, each from the database of the one before |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, fast), SDC per mode |
-| `make signoff` | rebuilds every stage from a clean build, runs the sign-off command and the project's own checks |
+| `make signoff` | rebuilds every stage from a clean build, runs the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make checks` | TopMetal2 spacing, four-state reset simulation, reset crossings, clock report |
 | `make equivalence_final scan_shift lms_loop` | equivalence, scan shift through every chain, LMS loop latency |
 | `make check_views` | view SDC against the constraints, Liberty against flat timing, LEF pins against the floorplan |
