@@ -183,7 +183,7 @@ Second review
 Review of the first full pass
 -----------------------------
 
-The layout that first passed sign-off (run ``lead_full2``) was reviewed
+The layout that first passed sign-off (run ``full2``) was reviewed
 against the requirements and the specification. These rows are its
 findings.
 

@@ -49,12 +49,12 @@ axil_clk  fast    170       1.062 ns       0.142 ns
 The targets are 2.7 ns of insertion and 0.6 ns of skew at the slow corner.
 The insertion of ``core_clk`` meets its target by 25 ps and its skew by
 56 ps. On the layout of the earlier settings (balance step 0.06 ns,
-closure aim 2.66 ns; runs ``lead_full6`` and ``lead_full7``) the same
+closure aim 2.66 ns; runs ``full6`` and ``full7``) the same
 report read 2.679 ns and 0.503 ns, with setup at +0.021 ns (see the run
 record "Release 1.0: the outline in the limits, a wider setup margin, and
 the release run"). With only one corner loaded in a session, the report
 gave the same figures at each corner (checked on the build of
-``lead_full7``). The sinks include the SRAM clock pins and the clock-gate
+``full7``). The sinks include the SRAM clock pins and the clock-gate
 pins. Each SRAM's ``A_CLK`` arrives at 2.29 to 2.46 ns at the slow corner
 (1.03 to 1.08 ns at the fast one). Between each ``A_CLK`` and its 32 read
 capture flops, which take ``A_DOUT`` directly with no cell in front of

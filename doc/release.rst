@@ -55,7 +55,7 @@ The ``lock`` check compares the project's limits with the locked copy kept
 beside the checkout; elsewhere it does not apply. The flow runs on 8 threads
 (fixed in the Makefile) and repeats exactly: the release build's final DEF
 equals byte for byte that of the trial build of the same settings
-(``trial4``), and the fresh clones of ``lead_full6`` and ``lead_full7``
+(``trial4``), and the fresh clones of ``full6`` and ``full7``
 gave the same final DEF as well. The views (GDS, LEF, Liberty
 at the slow and fast corners, netlist, SPEF at both corners, SDC of each
 mode) are then in ``build/gaibandha_cal/views``.

@@ -902,7 +902,7 @@ Power
 Power and IR drop are judged at the slow corner (1.08 V, 125 C), so the
 drop limit of 3 % is 32 mV per rail. About 14,000 flops at 160 MHz put the
 first estimate near 110 mW at three channels. The sign-off command measured
-180 to 182 mW on the workload run (runs ``lead_full4`` to ``release1``), most of it in the
+180 to 182 mW on the workload run (runs ``full4`` to ``release1``), most of it in the
 flops and the clock tree, so about 170 mA, which allows about 0.19 ohm from
 the TopMetal2 pins to a cell. These runs measured a drop of 0.10 to 0.11 %
 of the block's own. The macro is fed from above on its TopMetal2 straps, and its own

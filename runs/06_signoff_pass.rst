@@ -20,8 +20,8 @@ inputs (address bits 1:0, data bits 23 and 28 to 31) are fixed by the
 interface and are now listed with their reasons.
 
 The layout was built again from f2a4b26 into a build folder of its own
-(``make BUILD=build/lead/gaibandha_cal finish views``, 6 min 24 s) and signed
-off as run ``lead_full2`` with ``--record``::
+(``make BUILD=build/full/gaibandha_cal finish views``, 6 min 24 s) and signed
+off as run ``full2`` with ``--record``::
 
     PASS  rtl          7 of 7 items passed, 1229 s
             note: not a full proof: 1228 of 42450 compare points rest on 20000 random cycles
@@ -32,7 +32,7 @@ off as run ``lead_full2`` with ``--record``::
     SIGNOFF PASS gaibandha_cal: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 ========================  ===========  ===========
-Figure                    Run 05       lead_full2
+Figure                    Run 05       full2
 ========================  ===========  ===========
 rtl registers unmatched   4786         0
 Setup slack (ns)          0.101        0.122

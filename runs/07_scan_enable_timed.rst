@@ -9,7 +9,7 @@ of them ``sg13g2_buf_1`` and ``sg13g2_inv_1``, 29 cells deep from the port to
 the deepest SCE pin.
 
 With ``scan_en`` free in the shift constraints, a timing session of our own
-read the committed layout of run ``lead_full2`` with that run's own sign-off
+read the committed layout of run ``full2`` with that run's own sign-off
 parasitics. The scan enable missed hold at the fast corner on a flop only two
 cells behind the port, and took 9.6 ns to reach the farthest SCE pin at the
 slow corner::
@@ -63,7 +63,7 @@ Results
 -------
 
 The build ``make finish BUILD=build/scanen/gaibandha_cal``, started from the
-synthesized netlist of ``lead_full2``, was judged by
+synthesized netlist of ``full2``, was judged by
 ``signoff run ... --only timing,placement,routing,antenna`` as run
 ``scanen_timing``::
 
@@ -77,12 +77,12 @@ synthesized netlist of ``lead_full2``, was judged by
     SIGNOFF PARTIAL gaibandha_cal (not signed off): 11 passed; not run: ...
 
 The figures of the tree below come from our own timing session on each
-layout with the parasitics that sign-off extracted for it (``lead_full2`` and
+layout with the parasitics that sign-off extracted for it (``full2`` and
 ``scanen_timing``), in the shift mode with the new constraints. Insertion runs
 from the port to the SCE pins.
 
 =====================================  ===============  ===============
-Figure                                 lead_full2       scanen_timing
+Figure                                 full2            scanen_timing
 =====================================  ===============  ===============
 Cells, port to SCE                     2,595            2,074
 Levels (cells on the deepest path)     29               6
@@ -103,7 +103,7 @@ The flow's own reports of the final stage (nominal extraction) agree::
 For the whole design, sign-off gave:
 
 =====================================  ===============  ===============
-Figure                                 lead_full2       scanen_timing
+Figure                                 full2            scanen_timing
 =====================================  ===============  ===============
 Timed endpoints                        84,408           98,904
 Exceptions                             8                7
@@ -116,7 +116,7 @@ Wire length (um)                       5,795,016        5,322,934
 The 14,496 new endpoints are the SCE pins, and the exception that went is the
 case analysis on ``scan_en``. The tree itself added 2,711 um2 of the 30,154
 um2 of cell area. The rest came from the setup repair behind the clock tree,
-which this run kept and which ``lead_full2`` had taken back, since the repair
+which this run kept and which ``full2`` had taken back, since the repair
 ended worse there than it began.
 
 Not checked
@@ -126,10 +126,10 @@ Not checked
   were run on this build. DRC, LVS, the grid, power, drop and every logic and
   function check were not, and neither were the project's equivalence proof
   and scan shift simulation of the final netlist. The netlist differs from
-  ``lead_full2`` in the buffers of ``scan_en`` and in what the repairs chose.
+  ``full2`` in the buffers of ``scan_en`` and in what the repairs chose.
 - The figures of the tree at the sign-off corners come from our own session,
   because sign-off reports only the worst paths, and none of these is on
-  ``scan_en``. The ``lead_full2`` column was never run through sign-off with
+  ``scan_en``. The ``full2`` column was never run through sign-off with
   the new constraints.
 - ``runs/signoff.csv`` was not recorded again. The exceptions, the timed
   endpoints and the wire length now differ by more than 2 %, so the check

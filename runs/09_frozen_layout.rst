@@ -36,10 +36,10 @@ its netlist of 135,691 cells needs 67.9 % of the frozen core, which the
 floorplan refuses above 66 %.
 
 The layout was built into ``build/captest/gaibandha_cal`` and signed off
-as run ``lead_full4`` with ``--record``.
+as run ``full4`` with ``--record``.
 
 =========================  ============  ============  ============
-Figure                     lead_full2    First build   lead_full4
+Figure                     full2         First build   full4
 =========================  ============  ============  ============
 Synthesized cells          113,626       122,977       122,977
 Core (um)                  2102.9 x      2098.08 x     2098.08 x

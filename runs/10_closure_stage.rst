@@ -1,7 +1,7 @@
 Closure stage, and the whole sign-off from a fresh clone
 ========================================================
 
-Run ``lead_full4`` (run record "Layout of the frozen RTL at the frozen outline") failed setup at the slow corner by 0.140 ns
+Run ``full4`` (run record "Layout of the frozen RTL at the frozen outline") failed setup at the slow corner by 0.140 ns
 on 25 endpoints in the second halfband filter of channel 2, while the
 flow's own final report read +0.01 ns on the same layout.
 
@@ -19,7 +19,7 @@ size in the library.
 When the closure stage was built, the gap was put down to the flow's
 extraction reading about 7 % less wire capacitance. A later comparison of
 the SPEF files on the layout of commit a039a27 (after the run
-``lead_full5`` below) found two other causes, both in how the two
+``full5`` below) found two other causes, both in how the two
 extractions are set up, with the same rules file:
 
 * the flow extracts once at nominal and times the slow and the fast
@@ -95,7 +95,7 @@ a setup slack of +0.14 ns on ``core_clk``. Sign-off checks of that layout
 --record``, run ``rec_closure``) read setup +0.104 ns and hold +0.083 ns
 (``runs/signoff.csv``), and the pending row of setup was removed.
 
-Whole sign-off from a fresh clone (run ``lead_full5``)
+Whole sign-off from a fresh clone (run ``full5``)
 -----------------------------------------------------
 
 ``make signoff`` ran in a fresh clone of commit a039a27 (whose RTL,
@@ -140,13 +140,13 @@ of the sign-off command's hour, side by side with the other checks.
 Clock insertion on the sign-off parasitics
 ------------------------------------------
 
-The clock report of ``lead_full5`` read the views' SPEFs, which were then
+The clock report of ``full5`` read the views' SPEFs, which were then
 the flow's nominal extraction scaled by 1.12 and 0.88. With the SPEFs of
 the sign-off command's parasitics check of the same final DEF (2 ohm
 against 20 ohm a via cut, as above), the same report read a ``core_clk``
 insertion of 2.731 ns at the slow corner with derates, over the limit of
 2.7 ns, with a skew of 0.481 ns (``make clock_report`` with the views of
-commit 9c0ce4a, on the build of ``lead_full5``). Since the sign-off
+commit 9c0ce4a, on the build of ``full5``). Since the sign-off
 command's parasitics are the project's reference, the views now carry
 them (commit 9c0ce4a), and the own check reads them.
 
@@ -171,7 +171,7 @@ within 0.55 ns. On the frozen layout four buffers went (taps
 ``clock_h_1_0_0_1``, ``clock_h_1_1_0_0``, ``clock_h_0_1_1_1`` and
 ``clock_h_1_0_0_0``, each about 0.13 ns earlier), and before routing the
 latest sink came to 2.660 ns. After the stage, in the build folder of
-``lead_full5`` (run ``trial2``), ``signoff run --only
+``full5`` (run ``trial2``), ``signoff run --only
 parasitics,slack,electrical,routing,clocks`` passed with setup +0.021 ns
 and hold +0.074 ns. The worst setup path is now in the second halfband
 filter of channel 1 (``phase[0]`` to ``acc[21]``); whether its capture flop
@@ -180,7 +180,7 @@ of that trial read the views of the earlier layout, because the views were
 not rebuilt, so its figures are not given; those of the whole run below
 replace them.
 
-Whole sign-off from a fresh clone (run ``lead_full6``)
+Whole sign-off from a fresh clone (run ``full6``)
 -----------------------------------------------------
 
 ``make signoff`` ran in a fresh clone of commit 6d931c5 (the closure stage
@@ -208,7 +208,7 @@ below). ``runs/signoff.csv`` was recorded again from this build with
 --record`` (run ``rec6``).
 
 =========================  ============  ============
-Figure                     lead_full5    lead_full6
+Figure                     full5         full6
 =========================  ============  ============
 Setup, slow (ns)           +0.104        +0.021
 Hold (ns)                  +0.083        +0.074
@@ -219,5 +219,5 @@ Wire (m)                   6.248         6.229
 Global route overflow      2             1
 =========================  ============  ============
 
-The ``lead_full5`` clock figures are those read with the sign-off
+The ``full5`` clock figures are those read with the sign-off
 command's SPEFs, as above. The setup margin is thin: 21 ps.

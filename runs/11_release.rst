@@ -6,14 +6,14 @@ at RTL freeze as a goal on ``die_area_um2`` (3,600,000 to 3,606,000 um2;
 die 2118.24 x 1701.00 um = 3,603,126 um2). The project's copy was made equal
 to the locked one in commit 2ed3222, and ``signoff lock`` passed.
 
-Whole run on the earlier settings (run ``lead_full7``)
+Whole run on the earlier settings (run ``full7``)
 ------------------------------------------------------
 
 ``make signoff`` ran in a fresh clone of commit 2ed3222 with an empty build
 folder, from 04:33 to 05:53 UTC on 2026-12-25. The clone stood beside the
-lock folder, so the ``lock`` check ran and passed; in ``lead_full6`` it had
+lock folder, so the ``lock`` check ran and passed; in ``full6`` it had
 been not applicable. The final DEF and every figure equalled those of
-``lead_full6``, and the die area goal was judged::
+``full6``, and the die area goal was judged::
 
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
@@ -28,7 +28,7 @@ Clock report with one corner a session
 
 The clock report loads both corners into one session. A divided clock such
 as ``axil_clk`` can then get the slow corner's latency up to its divider at
-the fast corner as well. On the build of ``lead_full7`` the report was run
+the fast corner as well. On the build of ``full7`` the report was run
 once more with only the fast corner loaded and once with only the slow one
 (a copy of ``scripts/clock_report.tcl`` with the corner list taken from the
 environment; the copy is not committed). Its 16 figure lines at each corner
@@ -40,7 +40,7 @@ report was left as it is.
 Trials: balance step together with the rebalancing
 ---------------------------------------------------
 
-``lead_full6`` left setup at the slow corner 21 ps in hand. The run record
+``full6`` left setup at the slow corner 21 ps in hand. The run record
 "Closure stage, and the whole sign-off from a fresh clone" had found that a
 balance step of 0.11 ns in the clock-tree stage gave +0.226 ns of setup but
 2.720 ns of ``core_clk`` insertion (``trial1``), before the closure stage
@@ -74,7 +74,7 @@ recorded again from this build with ``--only
 bench,size,placement,routing,slack,power,exceptions,constrained --record``
 (run ``rec7``; 180.1 mW).
 
-``trial4`` is better than ``lead_full6`` on setup (+0.184 against +0.021
+``trial4`` is better than ``full6`` on setup (+0.184 against +0.021
 ns) and on insertion (2.675 against 2.679 ns), and worse on skew (0.544
 against 0.503 ns, against a limit of 0.6 ns). Its settings were committed
 (135e233: ``tap_balance_step`` 0.11, ``closure_insertion_aim`` 2.62). To
@@ -113,13 +113,13 @@ within 10 ps (worst 3.7 ps, ``s_axil_wready`` at the slow corner), the LEF
 pins, and each check failing on its bad input. ``runs/release1_signoff.txt``
 holds the run's check lines.
 
-What differed from ``lead_full6``:
+What differed from ``full6``:
 
 * the ``lock`` check ran and passed, and ``goals`` judged the die area;
 * with ``--release`` the DRC check left the kit's extra rules out ("the
   kit's extra rules were not run: this is a release of over 10,000
   cells") and ended 22 minutes into the run, against 62 in
-  ``lead_full7``. They were run on the same build without ``--release``
+  ``full7``. They were run on the same build without ``--release``
   (``signoff run signoff/gaibandha_cal.toml --only drc``, run
   ``release1_drc``, 06:43 to 07:31 UTC on 4 threads): ``PASS drc 3 of 3
   items passed, 2927 s``, with no note of rules left out (notes: the SRAMs
@@ -130,7 +130,7 @@ What differed from ``lead_full6``:
   (``u2_error[1]`` to ``step[19]``), +0.184 ns.
 
 =========================  ============  ============
-Figure                     lead_full6    release1
+Figure                     full6         release1
 =========================  ============  ============
 Setup, slow (ns)           +0.021        +0.184
 Hold (ns)                  +0.074        +0.077
@@ -146,5 +146,5 @@ Balancing buffers          55 / 51       51 / 45
 =========================  ============  ============
 
 Balancing buffers are counted in the DEF of the clock-tree stage and in the
-final DEF (``lead_full7``'s build stands for ``lead_full6``, whose final DEF
+final DEF (``full7``'s build stands for ``full6``, whose final DEF
 it equals).

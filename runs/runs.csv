@@ -18,10 +18,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 10_closure_stage (trial: second round),closure,-0.432,,,,,
 10_closure_stage (trial: every signal net routed again),closure,-0.191,,,,,
 10_closure_stage (trial: margin 0.3 ns and clock nets kept),closure,-0.176,,,,,
-10_closure_stage (lead_full5),finish,0.104,0.000,0.083,2,0,2132040
+10_closure_stage (full5),finish,0.104,0.000,0.083,2,0,2132040
 10_closure_stage (trial1: clock balance step 0.11 ns),finish,0.226,,0.079,1,,
-10_closure_stage (lead_full6, taps rebalanced),finish,0.021,0.000,0.074,1,0,2131960
-11_release (lead_full7, limits with the die area goal),finish,0.021,0.000,0.074,1,0,2131960
+10_closure_stage (full6, taps rebalanced),finish,0.021,0.000,0.074,1,0,2131960
+11_release (full7, limits with the die area goal),finish,0.021,0.000,0.074,1,0,2131960
 11_release (trial3: balance step 0.11 ns with rebalancing),finish,0.230,,0.079,0,,
 11_release (trial4: and closure insertion aim 2.62 ns),finish,0.184,,0.077,0,,2125030
 11_release (release1, release run),finish,0.184,0.000,0.077,0,0,2125030
