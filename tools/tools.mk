@@ -57,8 +57,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 # Closure against the sign-off parasitics
 $(CLOSURE_DB): $(CLOSURE_DIR)/inputs.sha256
 	rm -f $@
-	STAGE_DIR=$(CLOSURE_DIR) START_DB=$(ECO_DB) SLOW_SIGNOFF_SPEF=$(word 1,$(CLOSURE_SPEFS)) \
-	    FAST_SIGNOFF_SPEF=$(word 2,$(CLOSURE_SPEFS)) \
+	STAGE_DIR=$(CLOSURE_DIR) START_DB=$(ECO_DB) \
 	    $(LAYPNR) -log $(CLOSURE_DIR)/closure.log flow/closure.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(CLOSURE_DIR)/closure.log; exit 1; }
 	test -s $@
