@@ -36,9 +36,6 @@ ROUTE_DB := $(BUILD)/route/$(DESIGN).odb
 ECO_DB := $(BUILD)/eco/$(DESIGN).odb
 CLOSURE_DIR := $(BUILD)/closure
 CLOSURE_DB := $(CLOSURE_DIR)/$(DESIGN).odb
-CLOSURE_SIGNOFF := $(CLOSURE_DIR)/signoff
-CLOSURE_SPEFS := $(CLOSURE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-    $(CLOSURE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 export FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
@@ -74,45 +71,32 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_FILES),$(RTL_PARAMETERS))
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
+	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl \
 	    flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl $(KIT_FILES))
 
 $(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/place.tcl \
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/scan.tcl flow/place.tcl \
 	    flow/report.tcl $(KIT_FILES))
 
 $(BUILD)/cts/inputs.sha256: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl \
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl \
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
 $(BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/route.tcl flow/routing.tcl \
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/route.tcl flow/routing.tcl \
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
 $(BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/eco.tcl \
+	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl \
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
-$(CLOSURE_DIR)/inputs.sha256: $(ECO_DB) $(CLOSURE_SPEFS) FORCE
-	$(call stamp,$(ECO_DB) $(CLOSURE_SPEFS) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/closure.tcl flow/routing.tcl \
+$(CLOSURE_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/parasitics.tcl flow/extract.tcl flow/closure.tcl flow/routing.tcl \
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
 
 $(FINAL_DIR)/inputs.sha256: $(CLOSURE_DB) FORCE
-	$(call stamp,$(CLOSURE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/finish.tcl \
+	$(call stamp,$(CLOSURE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/finish.tcl \
 	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
-
-# Sign-off parasitics of the ECO layout
-# Sign-off reads the layout from the final folder of its build folder, so a folder of links
-# presents the ECO stage's DEF and the synthesized netlist there.
-$(CLOSURE_SPEFS) &: $(ECO_DB)
-	rm -rf $(CLOSURE_DIR)/judged $(CLOSURE_SIGNOFF)
-	mkdir -p $(CLOSURE_DIR)/judged/final
-	ln -s $(abspath $(BUILD)/eco/$(DESIGN).def) $(CLOSURE_DIR)/judged/final/$(DESIGN).def
-	ln -s $(abspath $(SYNTH_DIR)) $(CLOSURE_DIR)/judged/synth
-	signoff run signoff/$(DESIGN).toml --only parasitics -D build=$(CLOSURE_DIR)/judged \
-	    --out $(CLOSURE_SIGNOFF) -j $(THREADS) > $(CLOSURE_DIR)/signoff.log 2>&1 \
-	    || { tail -20 $(CLOSURE_DIR)/signoff.log; exit 1; }
-	test -s $(word 1,$(CLOSURE_SPEFS)) && test -s $(word 2,$(CLOSURE_SPEFS))
 
 include tools/tools.mk
 

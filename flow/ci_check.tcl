@@ -226,7 +226,7 @@ if {$type ne ""} {
 }
 
 # Slack at both corners of both modes, as extracted
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_corners $::env(STAGE_DIR)/parasitics
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 foreach {mode sdc} $timing_modes {
     foreach {corner corner_name} $corner_names {
@@ -236,7 +236,7 @@ foreach {mode sdc} $timing_modes {
             }
             set worst ""
             foreach line [split $text \n] {
-                if {[regexp {^\S+\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
+                if {[regexp {^\S.*?\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
                     set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
                 }
             }

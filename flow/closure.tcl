@@ -1,14 +1,12 @@
-# Closure stage: the routed design repaired against the sign-off parasitics of both corners
+# Closure stage: the routed design repaired on its extracted parasitics of both corners
 #
-# The flow extracts once at nominal and times every corner on that, with 2 ohm for each via
-# cut as the kit's RC settings give. Sign-off scales capacitance by 1.12 at the slow corner and
-# 0.88 at the fast one, and counts the 20 ohm of each cut that the technology LEF gives, so
-# the ECO stage can meet timing on paths that sign-off still sees missing, and the clock tree
-# comes out later. This stage times the design with the sign-off SPEF of each corner,
-# rebalances the taps of the clock tree, sizes up cells on the paths that miss, and routes
-# the design again.
+# The clock-tree stage balances the taps and the ECO stage repairs on estimates and on an
+# extraction that routing the design again moves by some tens of picoseconds. This stage
+# rebalances the taps of the routed tree, sizes up cells on the paths that miss by a wide
+# margin, and routes the design again.
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/parasitics.tcl
 set stage_dir $::env(STAGE_DIR)
 set reports $stage_dir/reports
 file mkdir $reports
@@ -26,14 +24,9 @@ foreach {mode sdc} $timing_modes {
     read_sdc -mode $mode $sdc
 }
 
-# Sign-off parasitics, one file a corner
-read_spef -name slow $::env(SLOW_SIGNOFF_SPEF)
-read_spef -name fast $::env(FAST_SIGNOFF_SPEF)
-foreach {mode sdc} $timing_modes {
-    define_scene ${mode}_slow -mode $mode -liberty $slow_libs -spef slow
-    define_scene ${mode}_fast -mode $mode -liberty $fast_libs -spef fast
-}
-source $rc_script
+# Parasitics as extracted, one file a corner, and estimates for the nets that change
+extract_corners $stage_dir/parasitics
+set_parasitics
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
 
@@ -86,12 +79,12 @@ foreach net [$block getNets] {
 remove_fillers
 
 # Taps of the designed tree on the routed design
-# The clock-tree stage balances the taps' mean arrival on estimated wires, before routing. With
-# the sign-off parasitics, which count 20 ohm for each via cut where the estimates count 2,
-# the taps that took the most balancing buffers come out latest and set the insertion delay.
-# A tap whose latest sink is later than the aim loses the balancing buffer in front of its
-# driver, if the skew from the earliest flop to the latest sink of the tree then stays within
-# its own aim, or does not grow.
+# The clock-tree stage balances the taps' mean arrival on estimated wires, before routing, and
+# on the routed wires the taps that took the most balancing buffers can come out latest and
+# set the insertion delay. A tap whose latest sink is later than the aim loses the balancing
+# buffer in front of its driver, if the skew from the earliest flop to the latest sink of the
+# tree then stays within its own aim, or does not grow. Every tap left as it is gets a line
+# with the reason.
 proc clock_arrivals {pin} {
     with_output_to_variable text {
         report_arrival -scene func_slow -digits 4 $pin
@@ -152,10 +145,14 @@ set tree_late [tcl::mathfunc::max {*}[lmap value [dict values $spread] {lindex $
 puts "closure: [dict size $taps] taps, sinks from $tree_early to $tree_late ns"
 set clock_nets_touched {}
 set rebalanced 0
+set tap_lines {}
 foreach tap [lsort -command {apply {{a b} {
         expr {[lindex [dict get $::spread $b] 1] > [lindex [dict get $::spread $a] 1] ? 1 : -1}}}} [dict keys $taps]] {
     lassign [dict get $spread $tap] early late
-    if {$late <= $closure_insertion_aim} break
+    if {$late <= $closure_insertion_aim} {
+        lappend tap_lines [format "closure_tap %s latest %.3f kept: within the aim" $tap $late]
+        continue
+    }
     set tap_inst [$block findInst $tap]
     set input [[$tap_inst findITerm A] getNet]
     set buffer ""
@@ -164,7 +161,10 @@ foreach tap [lsort -command {apply {{a b} {
             set buffer [$iterm getInst]
         }
     }
-    if {$buffer eq ""} continue
+    if {$buffer eq ""} {
+        lappend tap_lines [format "closure_tap %s latest %.3f kept: no balancing buffer in front" $tap $late]
+        continue
+    }
     lassign [clock_arrivals [get_pins [$buffer getName]/A]] before_early before_late
     lassign [clock_arrivals [get_pins $tap/A]] after_early after_late
     # The skew with the tap earlier by the buffer's delay
@@ -172,7 +172,11 @@ foreach tap [lsort -command {apply {{a b} {
     set new_early [expr {min($tree_early, $early - ($after_early - $before_early))}]
     set new_late [expr {max($late - ($after_late - $before_late),
         [tcl::mathfunc::max {*}[lmap value [dict values $others] {lindex $value 1}]])}]
-    if {$new_late - $new_early > max($closure_skew_aim, $tree_late - $tree_early)} continue
+    if {$new_late - $new_early > max($closure_skew_aim, $tree_late - $tree_early)} {
+        lappend tap_lines [format "closure_tap %s latest %.3f kept: skew %.3f without its buffer" $tap $late \
+            [expr {$new_late - $new_early}]]
+        continue
+    }
     set upstream [[$buffer findITerm A] getNet]
     [$tap_inst findITerm A] disconnect
     [$buffer findITerm A] disconnect
@@ -186,7 +190,8 @@ foreach tap [lsort -command {apply {{a b} {
     dict set spread $tap $after
     set tree_early [tcl::mathfunc::min {*}[lmap value [dict values $spread] {lindex $value 0}]]
     set tree_late [tcl::mathfunc::max {*}[lmap value [dict values $spread] {lindex $value 1}]]
-    puts [format "closure: tap %s from %.3f-%.3f to %.3f-%.3f ns" $tap $early $late {*}$after]
+    lappend tap_lines [format "closure_tap %s latest %.3f rebalanced: sinks from %.3f-%.3f to %.3f-%.3f ns" $tap $late \
+        $early $late {*}$after]
 }
 set tree_late [tcl::mathfunc::max {*}[lmap pins [dict values $taps] {lindex [tap_spread $pins] 1}]]
 puts "closure: $rebalanced balancing buffers removed, latest sink at $tree_late ns"
@@ -281,6 +286,9 @@ set summary [open $stage_dir/closure.txt w]
 puts $summary "sized_up $resized"
 puts $summary "clock_nets_kept $clock_nets_kept"
 puts $summary "balancing_buffers_removed $rebalanced"
+foreach line $tap_lines {
+    puts $summary $line
+}
 puts $summary [format "latest_sink_before_routing %.3f" $tree_late]
 route_globally $reports $summary
 route_in_detail $reports $summary

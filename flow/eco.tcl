@@ -15,7 +15,7 @@ foreach {mode sdc} $timing_modes {
 }
 
 # Timing as routed
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_corners $stage_dir/parasitics_before
 set summary [open $stage_dir/eco_before.txt w]
 source [file dirname [info script]]/report.tcl
 close $summary
@@ -37,7 +37,7 @@ global_connect
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 
 # Timing after the repair
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_corners $stage_dir/parasitics
 set summary [open $stage_dir/eco.txt w]
 source [file dirname [info script]]/report.tcl
 file delete -force $reports/drc_check.rpt

@@ -19,7 +19,7 @@ foreach net {VDD VSS} {
 }
 
 # Parasitics of the routed wires
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_corners $stage_dir/parasitics
 source [file dirname [info script]]/report.tcl
 close $summary
 
@@ -29,4 +29,6 @@ file mkdir $final
 write_db $final/$::env(DESIGN).odb
 write_def $final/$::env(DESIGN).def
 write_verilog -remove_cells $fill_cells $final/$::env(DESIGN).v
-write_spef $final/$::env(DESIGN).spef
+foreach corner {slow fast} {
+    file copy -force $stage_dir/parasitics/$corner.spef $final/$::env(DESIGN)_$corner.spef
+}

@@ -9,7 +9,7 @@ set functional [expr {[info exists timing_modes] ? {-scenes func_slow} : {}}]
 proc worst_setup {args} {
     global functional
     with_output_to_variable text {
-        report_checks -path_delay max -format slack_only {*}$functional {*}$args
+        report_checks -path_delay max -format slack_only -digits 4 {*}$functional {*}$args
     }
     if {![regexp {(-?[0-9]+\.[0-9]+)\s*$} [string trim $text] -> slack]} {
         error "no setup slack for $args"
@@ -45,11 +45,11 @@ report_tns > $reports/tns.txt
 # error.
 proc scene_slacks {delay scene} {
     with_output_to_variable text {
-        report_checks -path_delay $delay -scenes $scene -format slack_only
+        report_checks -path_delay $delay -scenes $scene -format slack_only -digits 4
     }
     set worst ""
     foreach line [split $text \n] {
-        if {[regexp {^\S+\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
+        if {[regexp {^\S.*?\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
             set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
         }
     }

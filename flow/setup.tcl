@@ -34,7 +34,8 @@ if {[info exists timing_modes]} {
 } else {
     read_sdc $::env(FUNC_SDC)
 }
-source $rc_script
+source [file dirname [info script]]/parasitics.tcl
+set_parasitics
 set_dont_use $layout_dont_use
 
 set block [ord::get_db_block]

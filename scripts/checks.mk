@@ -34,9 +34,8 @@ reset_crossings:
 
 # Clock tree insertion delay, skew and slew of a layout in both modes, at both corners
 CLOCK_DEF ?= $(BUILD)/final/$(DESIGN).def
-CLOCK_SPEF ?= $(BUILD)/final/$(DESIGN).spef
-SLOW_SPEF ?= $(CLOCK_SPEF)
-FAST_SPEF ?= $(CLOCK_SPEF)
+SLOW_SPEF ?= $(BUILD)/final/$(DESIGN)_slow.spef
+FAST_SPEF ?= $(BUILD)/final/$(DESIGN)_fast.spef
 FAST_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_FAST_LIB ?= $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 CLOCK_MODES ?= func constraints/$(DESIGN)_func.sdc shift constraints/$(DESIGN)_shift.sdc
@@ -71,3 +70,4 @@ check_lef_pins_bad:
 # Checks of the hand-off views, and their runs on faulty copies
 check_views: check_view_sdc check_liberty check_lef_pins
 check_views_bad: check_view_sdc_bad check_liberty_bad check_lef_pins_bad
+
