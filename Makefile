@@ -201,6 +201,19 @@ $(PICTURE): $(FINAL_DB) flow/picture.tcl
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	convert $(FINAL_DIR)/layout.png -colors 16 $@
 
+# Picture of the core_clk clock tree over the floorplan
+# KLayout's Python draws the trunk, the H-tree levels, the taps and balance buffers, the SRAM
+# subtrees and the leaf buffers from the final DEF, with the routed wire segments of their nets;
+# cell sizes and the SRAM's A_CLK pin come from the LEF files. ImageMagick keeps 16 colours.
+CLOCK_PICTURE := doc/clock_tree.png
+.PHONY: clock_picture
+clock_picture: $(CLOCK_PICTURE)
+$(CLOCK_PICTURE): $(FINAL_DB) flow/clock_picture.py
+	$(PYTHON_EXE) flow/clock_picture.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/clock_tree.png \
+	    > $(FINAL_DIR)/clock_picture.log 2>&1 || { tail -20 $(FINAL_DIR)/clock_picture.log; exit 1; }
+	head -1 $(FINAL_DIR)/clock_picture.log
+	convert $(FINAL_DIR)/clock_tree.png -colors 16 $@
+
 # Floorplan and scan targets of the placed design
 check_floorplan: $(PLACE_DB)
 	DEF=$(BUILD)/place/$(DESIGN).def NETLIST=$(SYNTH_NETLIST) \

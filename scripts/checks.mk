@@ -5,7 +5,7 @@ BUILD ?= build/$(DESIGN)
 CHECKS_DIR := build/checks
 PYTHON_EXE ?= python3
 
-.PHONY: checks tm2_spacing xcheck reset_crossings clock_report
+.PHONY: checks tm2_spacing xcheck reset_crossings clock_report clock_path
 
 checks: tm2_spacing xcheck reset_crossings clock_report
 
@@ -71,3 +71,15 @@ check_lef_pins_bad:
 check_views: check_view_sdc check_liberty check_lef_pins
 check_views_bad: check_view_sdc_bad check_liberty_bad check_lef_pins_bad
 
+# The core_clk tree stage by stage, func mode at the slow corner: the path to the latest sink,
+# the taps, trunk and branches, the SRAM subtrees and axil_clk. With SLOW_SPEF empty the
+# parasitics are estimated from the placement, for the clock tree stage's DEF.
+clock_path:
+	@mkdir -p $(CHECKS_DIR)
+	DESIGN=$(DESIGN) DEF=$(CLOCK_DEF) SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) MODES="$(CLOCK_MODES)" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) \
+	    SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) OUTPUT=$(CHECKS_DIR)/clock_path.txt \
+	    openroad -no_splash -no_init -threads 3 -exit scripts/clock_path.tcl \
+	    > $(CHECKS_DIR)/clock_path.log 2>&1; \
+	    status=$$?; grep -v -e '^\[INFO' -e '^\[WARNING ORD-2056' -e '^  sg13g2_' -e '^  RM_' \
+	    $(CHECKS_DIR)/clock_path.log; exit $$status
