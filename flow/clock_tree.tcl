@@ -62,8 +62,11 @@ set capture_clock_pins {}
 
 # SRAM subtrees
 # One buffer feeds the SRAM's A_CLK alone and leaf buffers of up to 8 read capture flops each,
-# both from a root buffer of the SRAM in the bank channel. The capture leaves get later
-# delay after the tree is built.
+# both from a root buffer of the SRAM in the bank channel. Each capture leaf has a delay buffer
+# in front of it from the start, so that the tree builder sees the capture flops' lead behind
+# the root and hangs the root higher in its tap's tree. Added only after the tree was built,
+# that delay made a capture flop the latest sink of core_clk and widened the skew by about
+# 0.1 ns (runs p2 and p4).
 set sram_subtrees {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -101,15 +104,19 @@ foreach inst [$block getInsts] {
             set x [expr {$x + $px / double($dbu)}]
             set y [expr {$y + $py / double($dbu)}]
         }
-        set leaf [clock_buffer sram_clock_${index}_leaf_[llength $leaves] $sram_leaf_buffer \
-            [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-        drive $root [$leaf findITerm A]
+        set name sram_clock_${index}_leaf_[llength $leaves]
+        set x [expr {$x / [llength $pins]}]
+        set y [expr {$y / [llength $pins]}]
+        set lead [clock_buffer ${name}_lead $sram_delay_buffer $x $y]
+        set leaf [clock_buffer $name $sram_leaf_buffer $x $y]
+        drive $root [$lead findITerm A]
+        drive $lead [$leaf findITerm A]
         foreach pin $pins {
             drive $leaf $pin
             lappend capture_clock_pins $pin
         }
         lappend leaves $leaf
-        lappend clock_tree_cells $leaf
+        lappend clock_tree_cells $lead $leaf
     }
     lappend sram_subtrees [list $inst $root $macro $leaves]
 }

@@ -104,13 +104,15 @@ set place_seed 1
 set setup_margin 0.25
 
 # Clock tree
-# core_clk runs from the corner to the die centre over a trunk of strong buffers about 640 um
+# core_clk runs from the corner to the die centre over a trunk of strong buffers about 900 um
 # apart, then over four levels of an H-tree to 16 taps, each at the centre of the sinks that it
 # serves. The trunk and the H-tree route on Metal4 and Metal5 at double width and spacing. The
 # tree builder groups at most 8 sinks under a leaf buffer below the taps, because the
 # library's fanout limit of 8 holds on clock nets too.
+# On that wire a trunk stage of 590 um took 0.13 ns in its buffer and 0.02 ns in its wire, so
+# two stages in place of three took 0.1 ns off every sink (runs p3 and p6).
 set trunk_buffer sg13g2_buf_16
-set trunk_stage_length 640.0
+set trunk_stage_length 900.0
 set trunk_port_offset 6.0
 set branch_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_8
@@ -173,7 +175,7 @@ set closure_hold_margin 0.02
 set closure_sizing_rounds 4
 # Latest clock arrival at the slow corner with its 5 % derate, in ns, that the closure stage
 # aims at before routing: 80 ps inside the specification's insertion limit of 2.7 ns, since
-# routing the touched clock nets again added 0.02 to 0.03 ns (runs lead_full6, trial3).
+# routing the touched clock nets again added 0.02 to 0.03 ns (runs full6, trial3).
 set closure_insertion_aim 2.62
 # Skew from the earliest flop to the latest sink, with derates, that rebalancing may reach:
 # 50 ps inside the specification's limit of 0.6 ns.
