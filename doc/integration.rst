@@ -177,14 +177,14 @@ The macro's own clock trees are balanced so that the mean register
 arrival of ``axil_clk`` meets that of ``core_clk``. The chip level must
 deliver both clocks to the pins with the same alignment. The insertion
 delays are part of the Liberty views. On the released layout (commit
-135e233, release run ``release1``) the clock report of the measured
+82043d3, release run ``release1_1``) the clock report of the measured
 report gives, with 5 % derates:
 
 ========  ==========  ==========  ==========
 Clock     Slow        Fast        Skew, slow
 ========  ==========  ==========  ==========
-core_clk  2.675 ns    1.169 ns    0.544 ns
-axil_clk  2.430 ns    1.062 ns    0.335 ns
+core_clk  2.297 ns    1.010 ns    0.416 ns
+axil_clk  2.211 ns    0.949 ns    0.293 ns
 ========  ==========  ==========  ==========
 
 Resets
@@ -311,6 +311,6 @@ TopMetal2 and may cross it on TopMetal1 only between the straps.
 Power and static IR drop are judged at the slow corner by the sign-off
 command, with the block fed on its own TopMetal2 pins, so the drop it
 reports is the block's own share, to which the chip's grid adds its own.
-On the released layout (release run ``release1``) that share is
-0.11 % (1.15 mV) on ``VDD`` and 0.10 % (1.04 mV) on ``VSS`` at 180 mW,
+On the released layout (release run ``release1_1``) that share is
+0.10 % (1.10 mV) on ``VDD`` and 0.09 % (0.99 mV) on ``VSS`` at 183 mW,
 against the limit of 3 % for the whole path from the chip's supply.

@@ -1,10 +1,10 @@
 Measured loop latency, clock trees and calibration
 ==================================================
 
-These figures come from the layout built from commit 135e233 by ``make
+These figures come from the layout built from commit 82043d3 by ``make
 signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build
 folder, whose RTL is the frozen RTL of commit 66c947e, and from the
-release run ``release1`` of that layout, which ended in SIGNOFF PASS. They are the
+release run ``release1_1`` of that layout, which ended in SIGNOFF PASS. They are the
 project's own measurements of the targets that the sign-off command does
 not judge directly, and the sign-off command's figures of power and drop.
 
@@ -40,33 +40,41 @@ the same figures.
 ========  ======  ========  =============  =========
 Clock     Corner  Sinks     Insertion      Skew
 ========  ======  ========  =============  =========
-core_clk  slow    12,841    2.675 ns       0.544 ns
-core_clk  fast    12,841    1.169 ns       0.242 ns
-axil_clk  slow    170       2.430 ns       0.335 ns
-axil_clk  fast    170       1.062 ns       0.142 ns
+core_clk  slow    12,841    2.297 ns       0.416 ns
+core_clk  fast    12,841    1.010 ns       0.190 ns
+axil_clk  slow    170       2.211 ns       0.293 ns
+axil_clk  fast    170       0.949 ns       0.140 ns
 ========  ======  ========  =============  =========
 
-The targets are 2.7 ns of insertion and 0.6 ns of skew at the slow corner.
-The insertion of ``core_clk`` meets its target by 25 ps and its skew by
-56 ps. On the layout of the earlier settings (balance step 0.06 ns,
-closure aim 2.66 ns; runs ``full6`` and ``full7``) the same
-report read 2.679 ns and 0.503 ns, with setup at +0.021 ns (see the run
-record "Release 1.0: the outline in the limits, a wider setup margin, and
-the release run"). With only one corner loaded in a session, the report
-gave the same figures at each corner (checked on the build of
-``full7``). The sinks include the SRAM clock pins and the clock-gate
-pins. Each SRAM's ``A_CLK`` arrives at 2.29 to 2.46 ns at the slow corner
-(1.03 to 1.08 ns at the fast one). Between each ``A_CLK`` and its 32 read
-capture flops, which take ``A_DOUT`` directly with no cell in front of
-them, the skew with derates is 0.41 to 0.43 ns at the slow corner. The flow's final report
-gives the SRAM read paths 0.47 to 0.48 ns of setup slack on its own
-extraction.
+The targets are 2.7 ns of insertion and 0.6 ns of skew at the slow corner,
+and release 1.1 aimed at 2.55 ns and 0.45 ns. The insertion of
+``core_clk`` meets its target by 0.403 ns and its skew by 0.184 ns. On
+release 1.0 (commit 135e233, run ``release1``) the same report read
+2.675 ns and 0.544 ns. The gain came from timing every stage on the
+parasitics that sign-off extracts, from giving the SRAM capture leaves
+their delay before the tree builder runs, and from a trunk of two stages
+in place of three (see the run record "Release 1.1: the flow's parasitics
+equal to sign-off's, and a core clock tree with margin"). The sinks
+include the SRAM clock pins and the clock-gate pins. Each SRAM's ``A_CLK``
+arrives at 1.95 to 2.00 ns at the slow corner (0.87 to 0.88 ns at the fast
+one). Between each ``A_CLK`` and its 32 read capture flops, which take
+``A_DOUT`` directly with no cell in front of them, the skew with derates is
+0.34 to 0.35 ns at the slow corner. The flow's final report, whose
+extraction equals sign-off's, gives the SRAM read paths 0.43 to 0.44 ns of
+setup slack.
+
+``make clock_path`` lists the path to the latest sink stage by stage and
+the 16 taps with the arrivals of their sinks. The latest sink (2.297 ns) is
+a flop of the element correlator of channel 2 behind a clock gate, below
+the tap ``clock_h_1_0_1_0``, which has three balancing buffers in front of
+it. The port reaches the taps in 1.05 to 1.59 ns, and the taps' sinks
+arrive in 2.08 to 2.30 ns.
 
 The tree of ``scan_en`` in the shift mode, from the flow's final report:
 1,862 buffers in 6 levels to 13,005 scan-enable pins, with an insertion of
-1.24 to 1.83 ns at the slow corner (0.58 to 0.83 ns at the fast one) and
-a setup slack of 26.97 ns and a hold slack of 0.98 ns there (28.48 ns and
-0.45 ns at the fast corner).
+1.34 to 2.06 ns at the slow corner (0.59 to 0.88 ns at the fast one) and
+a setup slack of 26.86 ns and a hold slack of 1.27 ns there (28.44 ns and
+0.49 ns at the fast corner).
 
 Calibration
 -----------
@@ -95,17 +103,21 @@ seed 1).
 Power and IR drop
 -----------------
 
-The release run ``release1`` measured 180.1 mW at the slow corner on the
-workload run (45.9 mW of it in the clock tree, 91.2 mW in the sequential
-cells, 42.5 mW in combinational cells, 0.4 mW in the SRAMs and 0.13 mW of
-leakage), and a static IR drop of 0.11 % (1.15 mV) on ``VDD`` and 0.10 %
-(1.04 mV) on ``VSS`` of the block itself, fed on its own TopMetal2 pins,
-against the limit of 3 %.
+The release run ``release1_1`` measured 183.3 mW at the slow corner on the
+workload run (47.1 mW of it in the clock tree, 91.7 mW in the sequential
+cells, 44.0 mW in combinational cells, 0.4 mW in the SRAMs and 0.13 mW of
+leakage), and a static IR drop of 0.10 % (1.10 mV) on ``VDD`` and 0.09 %
+(0.99 mV) on ``VSS`` of the block itself, fed on its own TopMetal2 pins,
+against the limit of 3 %. Release 1.0 measured 180.1 mW; the 3.2 mW more
+are 1.2 mW in the clock tree, 1.5 mW in combinational cells and 0.5 mW in
+the flops, with 1.3 % more cell area and 1.7 % more wire (6.07 m). Which
+cells took the clock tree's share was not broken down.
 
 Timing
 ------
 
-The same run read a setup slack of +0.184 ns at the slow corner (element
-correlator of channel 0, ``u2_error[1]`` to ``step[19]``) and a hold slack
-of +0.077 ns, over both modes and three corners, on 88,467 timed
-endpoints.
+The same run read a setup slack of +0.229 ns at the slow corner (the
+combinational path from ``s_axil_wvalid`` to ``s_axil_wready``; the worst
+``core_clk`` path, in the halfband filter of channel 1, has +0.287 ns) and
+a hold slack of +0.095 ns at the fast corner (halfband filter of channel
+0), over both modes and three corners, on 88,467 timed endpoints.

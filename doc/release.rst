@@ -1,12 +1,84 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of Gaibandha-CAL is the frozen RTL (commit 66c947e) laid out
-at the frozen outline (die 2118.24 um by 1701.00 um) and signed off with
-the release bars. It is commit 135e233.
+Gaibandha-CAL is released as the frozen RTL (commit 66c947e) laid out at
+the frozen outline (die 2118.24 um by 1701.00 um) and signed off with the
+release bars. Release 1.1 is commit 82043d3 and replaces release 1.0
+(commit 135e233). The RTL, the constraints and the locked limits are the
+same in both; release 1.1 changed the layout only.
+
+Release 1.1
+-----------
+
+Release 1.1 gives the clock trees margin. The flow now estimates and
+extracts every corner as the sign-off command does (capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one, the technology LEF's
+20 ohm a via cut), the SRAM capture leaves have their delay before the tree
+builder runs, and the trunk of ``core_clk`` has two stages in place of
+three. ``core_clk`` insertion went from 2.675 ns to 2.297 ns and its skew
+from 0.544 ns to 0.416 ns at the slow corner with OCV.
 
 The release run
----------------
+~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit
+82043d3 beside the lock folder, with an empty build folder, on 2026-12-25
+from 10:43 to 11:32 UTC. It rebuilt every stage to the GDS and the hand-off
+views, made the whole sign-off run with the release bars, run
+``release1_1``, and then every own check of the project. The run ended::
+
+    SIGNOFF PASS gaibandha_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with ``signoff/pending`` empty, the ``lock`` check passing and the ``goals``
+check passing with the die area judged (3,603,126 um2). Every own check
+passed: clock insertion 2.297 ns and skew 0.416 ns of ``core_clk`` at the
+slow corner with 5 % derates on the sign-off parasitics, the LMS loop of 5
+cycles and its bad bound, TopMetal2 spacing, the four-state reset on the
+RTL and the final netlist, the reset crossings, the scan shift through 16
+chains of 12,311 flops, and the equivalence of the RTL, the synthesized and
+the final netlist. ``make check_views check_views_bad`` then passed on the
+same build (Liberty within 4.8 ps of flat timing at both corners). The
+kit's extra DRC rules, which the release run leaves out at this size, were
+run on the same build without ``--release`` (run ``release1_1_drc``):
+it passed, 3 of 3 items in 3,305 s, with no rule left out but density. ``runs/signoff.csv`` was recorded again from this build. The
+run record "Release 1.1: the flow's parasitics equal to sign-off's, and a
+core clock tree with margin" has the details, and
+``runs/release1_1_signoff.txt`` the run's check lines.
+
+Main figures of the release run: setup +0.229 ns and hold +0.095 ns over
+both modes and three corners; power 183.3 mW at the slow corner on the
+workload; static IR drop 0.10 % of the block's own; wire 6.07 m with no
+router violation and no global route overflow; DRC and LVS clean; coverage
+99.7 % of lines and 99.5 % of branches; mutants 28 of 30 and 20 of 20.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    git clone <repository> gaibandha_cal && cd gaibandha_cal
+    git checkout 82043d3
+    make signoff SIGNOFF_FLAGS=--release
+    make check_views check_views_bad
+
+The ``lock`` check compares the project's limits with the locked copy kept
+beside the checkout; elsewhere it does not apply. The flow runs on 8
+threads (fixed in the Makefile) and repeats exactly: the release build's
+final DEF equals that of the trial build ``p6`` of the same settings. The
+views are then in ``build/gaibandha_cal/views``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 135e233. Its clock trees met the insertion limit of
+2.7 ns by 25 ps and the skew limit of 0.6 ns by 56 ps. It still builds
+from that commit as below: ``make finish`` in a fresh clone of 135e233 on
+2026-12-25, 11:55 to 12:05 UTC, gave a final DEF equal to that of
+``release1`` (``cmp``, dates aside).
+
+
+The release run of 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit
 135e233 with an empty build folder, on 2026-12-25 from 05:52 to 06:37 UTC.
@@ -41,8 +113,8 @@ workload; static IR drop 0.11 % of the block's own; wire 5.97 m with no
 router violation; DRC and LVS clean; coverage 99.7 % of lines and 99.5 %
 of branches; mutants 28 of 30 and 20 of 20.
 
-Rebuilding the release
-----------------------
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -60,8 +132,8 @@ gave the same final DEF as well. The views (GDS, LEF, Liberty
 at the slow and fast corners, netlist, SPEF at both corners, SDC of each
 mode) are then in ``build/gaibandha_cal/views``.
 
-Open items
-----------
+Open items of release 1.1
+-------------------------
 
 The README lists every open item with its reason. In short:
 
@@ -75,15 +147,11 @@ The README lists every open item with its reason. In short:
 * The element loop needs a busy input (a tone with at least 1 level rms of
   noise), because a quiet input makes the data-weighted averaging repeat
   its select patterns.
-* Thin clock margins: ``core_clk`` insertion meets its 2.7 ns limit by
-  25 ps and its skew the 0.6 ns limit by 56 ps. Setup at the slow corner
-  passes by 0.184 ns.
-* The flow's own timing is nominal at every corner and counts 2 ohm a via
-  cut, where sign-off scales capacitance by 1.12 at the slow corner and
-  counts 20 ohm a cut; the closure stage times against the sign-off
-  parasitics to close that gap, and the flow's extraction is not aligned
-  with sign-off's.
-* The sign-off command's ``rtl`` check rests 1,622 of its 37,977 compare
+* The flow's timer reads the paths between the AXI4-Lite ports 0.10 to
+  0.23 ns below the sign-off command's on identical parasitics, because it
+  takes the early arrival of the port budgets' reference pin on the capture
+  side. It errs on the safe side.
+* The sign-off command's ``rtl`` check rests 2,482 of its 37,977 compare
   points (registers of the CIC integrators) on 20,000 random cycles; the
   project's own equivalence check proves them.
 * Metal density is not checked by the DRC run, and the IR drop is the

@@ -854,46 +854,54 @@ budget is 2.57 ns. The Liberty's fanout limit of 8 binds clock nets too.
 ``core_clk`` is built by ``flow/clock_tree.tcl`` before the tree builder
 runs:
 
-* a trunk of three ``sg13g2_buf_16`` stages, about 556 um apart, runs from
-  the port to the root of the H-tree near the middle of the logic;
+* a trunk of two ``sg13g2_buf_16`` stages, about 880 um apart, runs from
+  the port to the root of the H-tree near the middle of the logic. A
+  buffer costs about 0.15 ns there and 880 um of the trunk's wire about
+  0.03 ns, so the trunk is kept to few, long stages;
 * four H-tree levels split the sinks at their median, across x and y in
-  turn, so each of the 16 taps serves about 557 sinks and stands at their
-  centre. The taps and branch points lie in the logic below the SRAM band,
-  and no leg of the tree runs through the gaps between the SRAMs;
+  turn, so each of the 16 taps serves about 463 sinks of the root net and
+  stands at their centre. The taps and branch points lie in the logic
+  below the SRAM band, and no leg of the tree runs through the gaps between
+  the SRAMs;
 * every SRAM has its own subtree. A root buffer in the bank channel drives
   one buffer for ``A_CLK`` and four leaf buffers of eight read capture
-  flops each. The SRAM roots are sinks of the nearest taps;
+  flops each, and each capture leaf has an ``sg13g2_buf_2`` in front of it
+  from the start, so that ``A_CLK`` leads the capture flops, because the
+  SRAM read leaves about 0.29 ns of the cycle for wire and skew. The SRAM
+  roots are sinks of the nearest taps, and the tree builder sees the lead
+  behind them;
 * the tree builder makes the leaves below the taps, and
   ``flow/clock_balance.tcl`` then puts ``sg13g2_buf_4`` stages in front of
-  the early taps until they meet the latest one, and ``sg13g2_buf_2``
-  stages in front of each SRAM's capture leaves until ``A_CLK`` leads
-  them by about 0.2 ns, because the SRAM read leaves about 0.29 ns of the
-  cycle for wire and skew;
-* the balance works on estimated wires before routing. The closure stage
-  times the routed tree on the sign-off parasitics and takes the balancing
-  buffer in front of the driver off each tap whose latest sink is later
-  than 2.62 ns, while the skew stays within 0.55 ns. The balance step is
-  0.11 ns. On the frozen layout that took six buffers, one from each of
-  six late taps. A tap with no balancing buffer in front of it (one of
-  the 16) keeps its arrival.
+  the early taps until they are within 0.11 ns of the latest one (13 of the
+  16 taps take one to four), and more ``sg13g2_buf_2`` stages in front of a
+  capture leaf if ``A_CLK`` leads it by less than 0.15 ns;
+* the balance works on estimated wires before routing, with the
+  capacitance and cut resistance that sign-off extracts. The closure stage
+  times the routed tree on the extraction and takes the balancing buffer in
+  front of a tap off if its latest sink is later than 2.62 ns, while the
+  skew stays within 0.55 ns; it lists every tap with its reason.
 
 Trunk and H-tree nets route on Metal4 and Metal5 at double width and
 spacing. ``axil_clk`` gets its own tree from the tree builder, with buffers
-at its root until its mean arrival meets that of ``core_clk``.
+at its root until its mean arrival meets that of ``core_clk``. The picture
+of the tree as built (``make clock_picture``) is in ``doc/clock_tree.png``.
 
-The measured report of the loop latency and clock trees gives the figures
-of each layout. For the released layout (built from commit 135e233,
-release run ``release1``, on the sign-off command's parasitics) they
-are, at the slow corner with 5 % derates:
+On the released layout the port reaches the taps in 1.05 to 1.59 ns at the
+slow corner with OCV, of which 0.13 to 0.54 ns are balancing buffers, and
+the taps' sinks in 2.08 to 2.30 ns. The measured report of the loop latency
+and clock trees gives the figures of each layout. For the released layout
+(built from commit 82043d3, release run ``release1_1``, on the
+sign-off command's parasitics) they are, at the slow corner with 5 %
+derates:
 
 ==========================  ============  =======
 Figure                      Measured      Limit
 ==========================  ============  =======
-core_clk insertion          2.675 ns      2.7 ns
-core_clk skew               0.544 ns      0.6 ns
-axil_clk insertion          2.430 ns
-axil_clk skew               0.335 ns
-SRAM A_CLK arrival          2.29-2.46 ns
+core_clk insertion          2.297 ns      2.7 ns
+core_clk skew               0.416 ns      0.6 ns
+axil_clk insertion          2.211 ns
+axil_clk skew               0.293 ns
+SRAM A_CLK arrival          1.95-2.00 ns
 ==========================  ============  =======
 
 Power
@@ -902,7 +910,7 @@ Power
 Power and IR drop are judged at the slow corner (1.08 V, 125 C), so the
 drop limit of 3 % is 32 mV per rail. About 14,000 flops at 160 MHz put the
 first estimate near 110 mW at three channels. The sign-off command measured
-180 to 182 mW on the workload run (runs ``full4`` to ``release1``), most of it in the
+180 to 183 mW on the workload run (runs ``full4`` to ``release1_1``), most of it in the
 flops and the clock tree, so about 170 mA, which allows about 0.19 ohm from
 the TopMetal2 pins to a cell. These runs measured a drop of 0.10 to 0.11 %
 of the block's own. The macro is fed from above on its TopMetal2 straps, and its own

@@ -26,3 +26,12 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 11_release (trial4: and closure insertion aim 2.62 ns),finish,0.184,,0.077,0,,2125030
 11_release (release1, release run),finish,0.184,0.000,0.077,0,0,2125030
 11_release (release1_drc: DRC without --release),finish,,,,,0,
+12_release_1_1 (p1: parasitics as sign-off's),finish,0.460,,,0,0,
+12_release_1_1 (p2: tree builder skew bound 0.1 ns),finish,0.197,,,0,0,
+12_release_1_1 (p3: SRAM capture delay before the tree),finish,0.182,,0.090,1,0,
+12_release_1_1 (p4: p2 and p3),finish,0.255,,,0,0,
+12_release_1_1 (p5: tap sizes and ECO margin 0.2 ns),finish,0.255,,,0,0,
+12_release_1_1 (p6: trunk of two stages),finish,0.287,,0.095,0,0,
+12_release_1_1 (p7: no branch buffer above the taps),finish,0.201,,,2,0,
+12_release_1_1 (release1_1, release run),finish,0.229,0.000,0.095,0,0,2152274
+12_release_1_1 (release1_1_drc: DRC without --release),finish,,,,,0,

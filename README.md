@@ -18,37 +18,48 @@ The routed macro: 2118 x 1701 um (frozen outline), SRAMs in two rows at
 the top, channels 0 to 2 in columns from the left, clocks entering at the
 bottom-left corner.
 
+![core_clk tree](doc/clock_tree.png)
+
+The core_clk tree as built: a trunk of two stages from the corner, four
+H-tree levels to 16 taps, the balancing buffers in front of the taps and
+the SRAM subtrees (`make clock_picture`). Both pictures are of the release
+1.1 build (run `release1_1`).
+
 ## Targets and results
 
-**Released (release 1.0).** `make signoff SIGNOFF_FLAGS=--release` in a
-fresh clone of commit 135e233, with an empty build folder, rebuilt every
+**Released (release 1.1).** `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of commit 82043d3, with an empty build folder, rebuilt every
 stage and made the whole sign-off run with the release bars, run
-`release1`, which ended `SIGNOFF PASS gaibandha_cal: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`, with the locked limits'
+`release1_1`, which ended `SIGNOFF PASS gaibandha_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the locked limits'
 goal on the die area judged and `signoff/pending` empty. Every own check
 that `make signoff` runs after it passed, and so did `make check_views
 check_views_bad` on the same build. The release run leaves the kit's extra
 DRC rules out at this size, so the sign-off command's DRC was run once more
-without `--release` on that build (see the run record "Release 1.0: the
-outline in the limits, a wider setup margin, and the release run").
+without `--release` on that build (run `release1_1_drc`, passed with no rule left out but density). See the
+run record "Release 1.1: the flow's parasitics equal to sign-off's, and a
+core clock tree with margin". Release 1.0 (commit 135e233, run
+`release1`) stays listed in [doc/release.rst](doc/release.rst) with how to
+rebuild it.
 
 The figures below come from that run and build, on the layout built from
-commit 135e233 (RTL frozen at 66c947e; a clock-tree balance step of 0.11 ns
-and a closure insertion aim of 2.62 ns are the last change to the flow).
-RTL, constraints and flow scripts are unchanged from 135e233 to the commit
-of this README. The clock figures are read on the sign-off command's own
-parasitics, which the hand-off SPEFs carry.
+commit 82043d3 (RTL frozen at 66c947e). Release 1.1 changed the layout
+only: the flow now estimates and extracts as sign-off does, and the
+core_clk tree gives the SRAM capture leaves their delay before the tree
+builder runs and has a trunk of two stages. RTL, constraints and flow
+scripts are unchanged from 82043d3 to the commit of this README. The clock
+figures are read on the sign-off command's own parasitics, which the
+hand-off SPEFs carry.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack +0.184 ns, hold +0.077 ns | sign-off, both modes, three corners |
+| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack +0.229 ns, hold +0.095 ns | sign-off, both modes, three corners |
 | AXI4-Lite clock | 80 MHz, divided, aligned | timed with core_clk, slack included above | sign-off |
 | Throughput | 1 sample / 8 cycles / channel | 8.0 cycles per sample | bench, sign-off |
 | LMS loop latency | at most 7 cycles, 1-cycle update | 5 cycles, 1-cycle update | `make lms_loop` |
-| Clock insertion, slow | at most 2.7 ns | 2.675 ns (core_clk), 2.430 ns (axil_clk) | `make clock_report` |
-| Clock skew, slow, with OCV | at most 0.6 ns | 0.544 ns (core_clk), 0.335 ns (axil_clk) | `make clock_report` |
-| Static IR drop per rail | at most 3 % | 0.11 % (1.15 mV) of the block, fed on its TopMetal2 pins | sign-off |
-| Power, slow corner, workload | (estimate) | 180 mW | sign-off |
+| Clock insertion, slow | at most 2.7 ns (release aim 2.55 ns) | 2.297 ns (core_clk), 2.211 ns (axil_clk) | `make clock_report` |
+| Clock skew, slow, with OCV | at most 0.6 ns (release aim 0.45 ns) | 0.416 ns (core_clk), 0.293 ns (axil_clk) | `make clock_report` |
+| Static IR drop per rail | at most 3 % | 0.10 % (1.10 mV) of the block, fed on its TopMetal2 pins | sign-off |
+| Power, slow corner, workload | (estimate; release aim at most 184 mW) | 183.3 mW | sign-off |
 | Size | about 105,000 cells, 8 SRAMs | 122,977 cells at 3 channels, 6 SRAMs | synthesis |
 | Outline | 1.25:1, 63 % starting utilization | die 2118.24 x 1701.00 um (goal of the limits met), core 2098.08 x 1678.32 um, 62.9 % at the freeze | floorplan, sign-off |
 | Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, DRC and LVS clean | sign-off |
@@ -64,9 +75,10 @@ Closed: the specification and interface, the reference model with its
 convergence studies, the frozen RTL at three channels with its testbench
 (12 runs, the element estimates read back in run `convergence`),
 constraints of both modes with `scan_en` timed in the shift mode, the
-frozen outline as a goal of the locked limits, the designed clock trees,
-routing with 0 violations, the closure stage against the sign-off
-parasitics, DRC and LVS, the release run from a fresh clone, the
+frozen outline as a goal of the locked limits, the designed clock trees
+with margin (core_clk insertion 2.297 ns, skew 0.416 ns), the flow's
+parasitics equal to sign-off's, routing with 0 violations, the closure
+stage, DRC and LVS, the release run from a fresh clone, the
 self-contained hand-off views with their own checks, and CI.
 
 Open or not checked, listed plainly:
@@ -81,23 +93,17 @@ Open or not checked, listed plainly:
   135,691 cells, 67.9 % of the frozen core, so it is not built.
 - The element loop needs a busy input (a tone with at least 1 level rms of
   noise); the block has no dither of its own.
-- The flow's own timing is nominal at every corner and counts 2 ohm for
-  each via cut, as the kit's RC settings give, while the sign-off command
-  scales capacitance by 1.12 at the slow corner and counts the technology
-  LEF's 20 ohm a cut. The closure stage therefore times against the
-  sign-off parasitics, and the flow's own reports read optimistic; the
-  flow's extraction has not been aligned with sign-off's.
-- The insertion delay of `core_clk` meets its 2.7 ns limit by 25 ps and
-  its skew the 0.6 ns limit by 56 ps. The closure stage left the latest
-  tap of the H-tree as it was (it has no balancing buffer in front of it,
-  or taking that off would pass the skew aim; the stage does not say
-  which), and a faster path to it in the H-tree itself was not tried. Setup at the slow corner
-  passes by 0.184 ns (it passed by 21 ps before the balance step was
-  widened).
+- The flow's timer reads the paths between the AXI4-Lite ports, whose
+  budgets count from a reference register's clock pin, 0.10 to 0.23 ns
+  below the sign-off command's on identical parasitics: it takes the
+  reference pin's early, derated arrival on the capture side. It errs on
+  the safe side and was left; every other path group agrees within 1.2 ps.
+- Power on the workload is 183.3 mW, 0.7 mW under the release aim of
+  184 mW and 3.2 mW over release 1.0; it is the release's thinnest margin.
 - Mutants 10 and 13 survive; no legal input at the ports can show them, and
   the upper clip of the corrected sample is not covered (see
   the testbench notes, Known weaknesses).
-- The sign-off command's `rtl` check compared 1,622 of its 37,977 points
+- The sign-off command's `rtl` check compared 2,482 of its 37,977 points
   (registers of the CIC integrators) by 20,000 random cycles, not by proof;
   the project's own equivalence check proves the synthesized and the final
   netlist equal to the RTL with the scan inputs held at 0.
