@@ -42,7 +42,14 @@ set parameters {}
 foreach parameter $::env(RTL_PARAMETERS) {
     lappend parameters -parameter $parameter
 }
-read_rtl -arrays registers -top $top {*}$parameters {*}$::env(RTL_FILES)
+# A hardened partition stays an instance of its own, which the level above takes as a macro.
+set blackboxes {}
+if {[info exists ::env(BLACKBOXES)]} {
+    foreach module $::env(BLACKBOXES) {
+        lappend blackboxes -blackbox $module
+    }
+}
+read_rtl -arrays registers -top $top {*}$parameters {*}$blackboxes {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(FUNC_SDC)
 
 synthesize
