@@ -10,6 +10,10 @@ module cal_channel (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [3:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [3:0]  scan_out,
     input  logic [59:0] mod_sel,
     input  logic        adapt_elem,
     input  logic        adapt_lms,
@@ -235,5 +239,8 @@ module cal_channel (
     /* verilator lint_on SYNCASYNCNET */
 
     assign read_data = {{8{read_register[23]}}, read_register};
+
+    // Scan chains of the hardened channel are stitched in its layout
+    assign scan_out = '0;
 
 endmodule

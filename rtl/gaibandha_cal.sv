@@ -100,6 +100,11 @@ module gaibandha_cal #(
     logic [7:0]                 read_address;
     logic [32*NUM_CHANNELS-1:0] buffer_data;
 
+    // Scan chains through the channels
+    // A hardened channel brings chains of its own, which take the first scan ports.
+    localparam int CHANNEL_CHAINS = 4;
+    logic [CHANNEL_CHAINS*NUM_CHANNELS-1:0] channel_scan_out;
+
     // Resets
     reset_sync u_core_reset (
         .clk      (core_clk),
@@ -186,6 +191,8 @@ module gaibandha_cal #(
             .clk         (core_clk),
             .rst_n       (core_reset_n),
             .scan_en     (scan_en),
+            .scan_in     (scan_in[CHANNEL_CHAINS*channel +: CHANNEL_CHAINS]),
+            .scan_out    (channel_scan_out[CHANNEL_CHAINS*channel +: CHANNEL_CHAINS]),
             .mod_sel     (mod_sel[60*channel +: 60]),
             .adapt_elem  (adapt_elem),
             .adapt_lms   (adapt_lms),
@@ -259,7 +266,7 @@ module gaibandha_cal #(
         .m_axis_tdest    (m_axis_tdest)
     );
 
-    // Scan chains are stitched in the layout
-    assign scan_out = '0;
+    // The remaining chains are stitched in the layout
+    assign scan_out = SCAN_CHAINS'(channel_scan_out);
 
 endmodule

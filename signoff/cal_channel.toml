@@ -1,0 +1,100 @@
+# Sign-off configuration of the level cal_channel, the hardened receive channel of gaibandha_cal_x4
+include = "signoff/cal_channel.limits.toml"
+design = "designs/cal_channel.json"
+patience = 2
+
+# The build folder of the layout that is judged (make's BUILD)
+[vars]
+build = "build/cal_channel"
+
+[files]
+synth = "$build/synth/cal_channel.v"
+def = "$build/final/cal_channel.def"
+gds = "$build/final/cal_channel.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cal_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cal_channel_shift.sdc"]
+
+# Port budgets
+# Each budget is the part of a path that lies outside the partition, counted from the mean
+# core_clk arrival at the registers as at the top level. The partition's clock tree is built to
+# the same insertion delay as the top level's own registers, so that mean is common to both.
+#
+# mod_sel and pn_out: the specification's 2.5 ns at the die pin, and up to 0.25 ns of the top
+# level's port buffer and the wire of about 30 um between the die edge and the partition.
+# Configuration, rst_n: a register of the top level launches them, with up to 0.5 ns of
+# clock-to-output, and buffers carry them along the channel above the partitions for up to
+# 2.4 mm.
+# sample, sample_valid: a chirp buffer register of the same column takes them after at most
+# 250 um of wire and its 0.35 ns of setup time.
+# read_data: axil_regs takes it at the left edge, up to 2.4 mm away.
+[[timing.port]]
+name = ["mod_sel*", "pn_out"]
+modes = ["func", "shift"]
+input_ns = [0.0, 2.75]
+output_ns = [0.0, 2.75]
+
+[[timing.port]]
+name = ["adapt_*", "elem_shift*", "lms_shift*", "offset_shift*", "gain_shift*", "pn_enable", "pn_seed*", "read_index*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["sample*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["read_data*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 2.5]
+
+# Scan ports: in functional mode a small budget keeps them constrained. In shift mode the
+# tester's 10 ns of the top level and about 1 ns of its wire to the partition's pins, and
+# 2 ns of the top level's scan_en tree. The reset pin does not move while the tester shifts.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the partition's scan chains are stitched by location after global placement"
+
+[power]
+workload = "test=workload"
