@@ -18,7 +18,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(BUILD)/floorplan NETLIST=$(SYNTH_NETLIST) \
-	    $(LAYPNR) -log $(BUILD)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(BUILD)/floorplan/floorplan.log $(FLOW_DIR)/floorplan.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/floorplan/floorplan.log; exit 1; }
 	test -s $@
 
@@ -26,7 +26,7 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
 $(PLACE_DB): $(BUILD)/place/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(BUILD)/place START_DB=$(FLOORPLAN_DB) \
-	    $(LAYPNR) -log $(BUILD)/place/place.log flow/place.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(BUILD)/place/place.log $(FLOW_DIR)/place.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/place/place.log; exit 1; }
 	test -s $@
 
@@ -34,7 +34,7 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha256
 $(CTS_DB): $(BUILD)/cts/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(BUILD)/cts START_DB=$(PLACE_DB) \
-	    $(LAYPNR) -log $(BUILD)/cts/cts.log flow/cts.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(BUILD)/cts/cts.log $(FLOW_DIR)/cts.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
 	test -s $@
 
@@ -42,7 +42,7 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha256
 $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(BUILD)/route START_DB=$(CTS_DB) \
-	    $(LAYPNR) -log $(BUILD)/route/route.log flow/route.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(BUILD)/route/route.log $(FLOW_DIR)/route.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/route/route.log; exit 1; }
 	test -s $@
 
@@ -50,7 +50,7 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(BUILD)/eco START_DB=$(ROUTE_DB) \
-	    $(LAYPNR) -log $(BUILD)/eco/eco.log flow/eco.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(BUILD)/eco/eco.log $(FLOW_DIR)/eco.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	test -s $@
 
@@ -58,7 +58,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 $(CLOSURE_DB): $(CLOSURE_DIR)/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(CLOSURE_DIR) START_DB=$(ECO_DB) \
-	    $(LAYPNR) -log $(CLOSURE_DIR)/closure.log flow/closure.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(CLOSURE_DIR)/closure.log $(FLOW_DIR)/closure.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(CLOSURE_DIR)/closure.log; exit 1; }
 	test -s $@
 
@@ -66,24 +66,24 @@ $(CLOSURE_DB): $(CLOSURE_DIR)/inputs.sha256
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(FINAL_DIR) START_DB=$(CLOSURE_DB) \
-	    $(LAYPNR) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(FINAL_DIR)/finish.log $(FLOW_DIR)/finish.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
 	test -s $@
 
 # Liberty models, one session a corner, and the LEF abstract with the slow one
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) $(FLOW_DIR)/views.tcl
 	rm -f $@
 	VIEW_CORNER=$* START_DB=$(FINAL_DB) \
-	    $(LAYPNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(VIEWS_DIR)/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	test -s $@
 
 # SDC of each mode with every figure resolved, from the parasitics of both corners
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN)_slow.spef \
-    $(VIEWS_DIR)/$(DESIGN)_fast.spef flow/view_sdc.tcl
+    $(VIEWS_DIR)/$(DESIGN)_fast.spef $(FLOW_DIR)/view_sdc.tcl
 	rm -f $@
 	MODE_SDC=$< VIEW_SDC=$@ START_DB=$(FINAL_DB) \
-	    $(LAYPNR) -log $(VIEWS_DIR)/sdc_$*.log flow/view_sdc.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(VIEWS_DIR)/sdc_$*.log $(FLOW_DIR)/view_sdc.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 	test -s $@
 
@@ -156,5 +156,5 @@ check_liberty_bad:
 ci_check:
 	@mkdir -p $(BUILD)/ci
 	STAGE_DIR=$(BUILD)/ci START_DB=$(CLOSURE_DB) \
-	    $(LAYPNR) -log $(BUILD)/ci/ci_check.log flow/ci_check.tcl > /dev/null 2>&1; \
+	    $(LAYPNR) -log $(BUILD)/ci/ci_check.log $(FLOW_DIR)/ci_check.tcl > /dev/null 2>&1; \
 	    status=$$?; grep -E '^(FAIL|pending|note|setup|hold|ci_check|Error)' $(BUILD)/ci/ci_check.log; exit $$status
