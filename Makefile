@@ -1,4 +1,5 @@
-# gaibandha_cal, from RTL through placement
+# Gaibandha-CAL, from RTL to the hand-off views of one level
+# DESIGN names the level: gaibandha_cal (released), cal_channel or gaibandha_cal_x4.
 
 DESIGN := gaibandha_cal
 BUILD := build/$(DESIGN)
@@ -22,6 +23,7 @@ FAST_KIT_FILES := $(FAST_LIB) $(SRAM_FAST_LIB)
 # Design
 export RTL_FILES := $(sort $(wildcard rtl/*.sv))
 export RTL_PARAMETERS :=
+export BLACKBOXES :=
 export FUNC_SDC := constraints/$(DESIGN)_func.sdc
 export SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
@@ -68,37 +70,53 @@ define stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_FILES),$(RTL_PARAMETERS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_FILES),$(strip $(RTL_PARAMETERS) $(BLACKBOXES)))
+
+# Flow scripts of the level
+# The released level keeps its scripts in flow/ itself. Each level of the derivative has a folder
+# of its own, whose make include names the inputs of each stage and adds its own rules.
+ifeq ($(DESIGN),gaibandha_cal)
+FLOW_DIR := flow
+FLOORPLAN_INPUTS := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/macros.tcl \
+    flow/pins.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/scan.tcl flow/place.tcl flow/report.tcl
+CTS_INPUTS := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_tree.tcl \
+    flow/clock_balance.tcl flow/report.tcl
+ROUTE_INPUTS := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/route.tcl flow/routing.tcl flow/report.tcl
+ECO_INPUTS := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/report.tcl
+CLOSURE_INPUTS := flow/settings.tcl flow/parasitics.tcl flow/extract.tcl flow/closure.tcl flow/routing.tcl \
+    flow/report.tcl
+FINISH_INPUTS := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/finish.tcl flow/report.tcl
+else
+FLOW_DIR := flow/$(DESIGN)
+include $(FLOW_DIR)/level.mk
+endif
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl \
-	    flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl $(KIT_FILES))
+	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_INPUTS) $(KIT_FILES))
 
 $(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/scan.tcl flow/place.tcl \
-	    flow/report.tcl $(KIT_FILES))
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) $(PLACE_INPUTS) $(KIT_FILES))
 
 $(BUILD)/cts/inputs.sha256: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl \
-	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CTS_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
 
 $(BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/route.tcl flow/routing.tcl \
-	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
 
 $(BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl \
-	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
+	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
 
 $(CLOSURE_DIR)/inputs.sha256: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/parasitics.tcl flow/extract.tcl flow/closure.tcl flow/routing.tcl \
-	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
+	$(call stamp,$(ECO_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CLOSURE_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
 
 $(FINAL_DIR)/inputs.sha256: $(CLOSURE_DB) FORCE
-	$(call stamp,$(CLOSURE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/finish.tcl \
-	    flow/report.tcl $(KIT_FILES) $(FAST_KIT_FILES))
+	$(call stamp,$(CLOSURE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINISH_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
 
 include tools/tools.mk
+ifneq ($(DESIGN),gaibandha_cal)
+include tools/$(DESIGN).mk
+endif
 
 # The clock report reads the corner SPEFs of the views
 SLOW_SPEF := $(VIEWS_DIR)/$(DESIGN)_slow.spef
