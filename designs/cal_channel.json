@@ -28,6 +28,8 @@
   "bench": {
     "top": "gaibandha_cal_tb",
     "files": [
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
       "rtl/reset_sync.sv",
       "rtl/sram_256x32.sv",
       "rtl/core_config.sv",

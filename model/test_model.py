@@ -473,13 +473,28 @@ def test_leakage_taps_match_hand_sums():
 
 # The committed case files agree with the model
 
+def case_folders(folder):
+    """Folders holding a stim.hex, the case sets of other channel counts (x4) included."""
+    found = []
+    for name in sorted(os.listdir(folder)):
+        path = os.path.join(folder, name)
+        if not os.path.isdir(path):
+            continue
+        if os.path.exists(os.path.join(path, "stim.hex")):
+            found.append(path)
+        else:
+            found += case_folders(path)
+    return found
+
+
 def test_case_files_replay():
-    folder = os.path.normpath(gm.CASES_FOLDER)
-    names = sorted(name for name in os.listdir(folder) if os.path.isdir(os.path.join(folder, name)))
-    assert names, "no case folders"
-    for name in names:
-        problems = gm.check_case(os.path.join(folder, name))
-        assert not problems, "%s: %s" % (name, "; ".join(problems))
+    root = os.path.normpath(gm.CASES_FOLDER)
+    folders = case_folders(root)
+    assert folders, "no case folders"
+    assert os.path.join(root, "x4", "workload") in folders, "no four-channel case set"
+    for folder in folders:
+        problems = gm.check_case(folder)
+        assert not problems, "%s: %s" % (os.path.relpath(folder, root), "; ".join(problems))
 
 
 def main():

@@ -4,6 +4,7 @@ set -euo pipefail
 
 work=${BENCH_DIR:-build/verif/bench}
 seeds=${BENCH_SEEDS:-16}
+design_json=${BENCH_DESIGN:-design.json}
 design=("$@")
 
 fail() {
@@ -18,29 +19,42 @@ models=(tests/xcheck/sg13g2_slgcp_1.v
     "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
     "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
-# Sources, runs and clock period from design.json
+# Sources, defines, runs and clock period from the design JSON (BENCH_DESIGN, design.json by default)
 # Files given on the command line replace the design's and the bench's own, in that order.
-settings=$(python3 - <<'EOF'
+# Kit paths are expanded, and a model that the list above already has is not read twice.
+[ -f "$design_json" ] || fail "missing $design_json"
+settings=$(DESIGN_JSON="$design_json" python3 - <<'EOF'
 import json
-design = json.load(open("design.json"))
+import os
+design = json.load(open(os.environ["DESIGN_JSON"]))
 bench = design["bench"]
 print("top", bench["top"])
 print("dut", design["top"])
 print("period", design["clocks"][0]["period_ns"])
 for name in design["files"] + bench["files"]:
-    print("file", name)
+    print("file", os.path.expandvars(name))
+for name, value in bench.get("defines", {}).items():
+    print("define %s=%s" % (name, value))
 for args in bench["plusargs"]:
     print("run", args)
 EOF
-) || fail "design.json could not be read"
+) || fail "$design_json could not be read"
 
 top=$(awk '$1 == "top" { print $2 }' <<< "$settings")
 dut=$(awk '$1 == "dut" { print $2 }' <<< "$settings")
 period=$(awk '$1 == "period" { print $2 }' <<< "$settings")
 mapfile -t runs < <(sed -n 's/^run //p' <<< "$settings")
-[ ${#design[@]} -gt 0 ] || mapfile -t design < <(sed -n 's/^file //p' <<< "$settings")
-[ -n "$top" ] && [ -n "$dut" ] && [ -n "$period" ] || fail "design.json gives no bench top, design top or clock period"
-[ ${#runs[@]} -gt 0 ] || fail "design.json lists no bench runs"
+mapfile -t defines < <(sed -n 's/^define //p' <<< "$settings")
+if [ ${#design[@]} -eq 0 ]; then
+    while read -r file; do
+        case " ${models[*]} " in
+            *" $file "*) ;;
+            *) design+=("$file") ;;
+        esac
+    done < <(sed -n 's/^file //p' <<< "$settings")
+fi
+[ -n "$top" ] && [ -n "$dut" ] && [ -n "$period" ] || fail "$design_json gives no bench top, design top or clock period"
+[ ${#runs[@]} -gt 0 ] || fail "$design_json lists no bench runs"
 for file in "${models[@]}" "${design[@]}"; do
     [ -s "$file" ] || fail "missing $file"
 done
@@ -51,12 +65,15 @@ for args in "${runs[@]}"; do
         *" +test=reset_min "*) reset_args=$args ;;
     esac
 done
-[ -n "$reset_args" ] || fail "design.json has no +test=reset_min run"
+[ -n "$reset_args" ] || fail "$design_json has no +test=reset_min run"
 
 rm -rf "$work"
 mkdir -p "$work"
 {
     echo "+define+FUNCTIONAL"
+    for define in "${defines[@]}"; do
+        echo "+define+$define"
+    done
     printf '%s\n' "${models[@]}" "${design[@]}"
 } > "$work/files.f"
 

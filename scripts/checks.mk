@@ -83,3 +83,10 @@ clock_path:
 	    > $(CHECKS_DIR)/clock_path.log 2>&1; \
 	    status=$$?; grep -v -e '^\[INFO' -e '^\[WARNING ORD-2056' -e '^  sg13g2_' -e '^  RM_' \
 	    $(CHECKS_DIR)/clock_path.log; exit $$status
+
+# Reset from an unknown state on the RTL of the four-channel top
+.PHONY: xcheck_x4
+CHECKS_X4_DIR ?= build/checks_x4
+
+xcheck_x4:
+	XCHECK_DIR=$(CHECKS_X4_DIR)/xcheck scripts/xcheck_reset.sh --top gaibandha_cal_x4

@@ -52,3 +52,11 @@ BENCH_SEEDS ?= 16
 
 bench_four_state:
 	BENCH_DIR=$(VERIF_DIR)/bench BENCH_SEEDS=$(BENCH_SEEDS) scripts/bench_four_state.sh
+
+# The same on the four-channel top, with the bench defines and runs of its design JSON
+.PHONY: bench_four_state_x4
+VERIF_X4_DIR ?= build/verif_x4
+
+bench_four_state_x4:
+	BENCH_DIR=$(VERIF_X4_DIR)/bench BENCH_SEEDS=$(BENCH_SEEDS) BENCH_DESIGN=designs/gaibandha_cal_x4.json \
+	    scripts/bench_four_state.sh

@@ -1,12 +1,18 @@
 #!/usr/bin/env bash
-# Reset of gaibandha_cal from an unknown state, on the RTL or on a netlist
+# Reset of gaibandha_cal or gaibandha_cal_x4 from an unknown state, on the RTL or on a netlist
 set -euo pipefail
 
+# --top gaibandha_cal_x4 selects the four-channel top and its 18 scan chains
 netlist=0
-if [ "${1:-}" = "--netlist" ]; then
-    netlist=1
+top=gaibandha_cal
+while [ $# -gt 0 ]; do
+    case $1 in
+        --netlist) netlist=1 ;;
+        --top) top=${2:-}; shift ;;
+        *) break ;;
+    esac
     shift
-fi
+done
 design=("$@")
 work=${XCHECK_DIR:-build/checks/xcheck}
 seed=${XCHECK_SEED:-1}
@@ -17,6 +23,11 @@ fail() {
 }
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+case $top in
+    gaibandha_cal) defines=() ;;
+    gaibandha_cal_x4) defines=(TOP=gaibandha_cal_x4 SCAN_CHAINS=18) ;;
+    *) fail "unknown top '$top'" ;;
+esac
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 slow_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 models=(tests/xcheck/sg13g2_slgcp_1.v
@@ -36,6 +47,7 @@ for file in "${design[@]}"; do
 done
 label=${design[*]}
 [ "$netlist" -eq 1 ] || [ ${#design[@]} -eq 1 ] || label="$(dirname "${design[0]}")"
+[ "$top" = gaibandha_cal ] || label="$top, $label"
 
 mkdir -p "$work"
 rm -f "$work/files.f" "$work/sim.log" "$work/cells.v"
@@ -57,6 +69,9 @@ fi
 
 {
     echo "+define+FUNCTIONAL"
+    for define in "${defines[@]}"; do
+        echo "+define+$define"
+    done
     printf '%s\n' "${design[@]}" "${models[@]}"
     echo tests/xcheck/xcheck_tb.sv
 } > "$work/files.f"

@@ -1,10 +1,20 @@
-// Top-level testbench of gaibandha_cal, checked against the case files in tests/cases
+// Top-level testbench of gaibandha_cal and gaibandha_cal_x4, checked against the case files in tests/cases
+
+// Top and channel count, set by the bench's defines
+`ifndef NUM_CHANNELS
+`define NUM_CHANNELS 3
+`endif
+`ifndef TOP
+`define TOP gaibandha_cal
+`endif
+
 module gaibandha_cal_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int NUM_CHANNELS = 3;
-  localparam int SCAN_CHAINS = 16;
+  localparam int NUM_CHANNELS = `NUM_CHANNELS;
+  // gaibandha_cal_x4 fixes 18 chains
+  localparam int SCAN_CHAINS = (NUM_CHANNELS == 4) ? 18 : 16;
   localparam int SELECT_BITS = 60 * NUM_CHANNELS;
   localparam int NUM_CONFIG = 3 + NUM_CHANNELS;
 
@@ -79,7 +89,7 @@ module gaibandha_cal_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   wire [SCAN_CHAINS-1:0] scan_out;
 
-  gaibandha_cal dut (
+  `TOP dut (
     .core_clk       (core_clk),
     .axil_clk       (axil_clk),
     .core_rst_n     (core_rst_n),
@@ -351,7 +361,8 @@ module gaibandha_cal_tb;
     string folder;
     int count;
     int busy_until;
-    folder = {"tests/cases/", name, "/"};
+    if (NUM_CHANNELS == 3) folder = {"tests/cases/", name, "/"};
+    else folder = $sformatf("tests/cases/x%0d/%s/", NUM_CHANNELS, name);
     for (int i = 0; i < MAX_EDGES; i++) begin
       stim_mem[i] = {4'hF, {SELECT_BITS{1'b0}}};
       pn_mem[i] = 8'hFF;
@@ -844,6 +855,8 @@ module gaibandha_cal_tb;
                      accepted - base_edge, target - base_edge));
     if (s_axil_rvalid === 1'b1 && !axil_in_reset())
       fail($sformatf("%s: rvalid high at the edge that accepted the address", label));
+    if (s_axil_arready === 1'b1 && !axil_in_reset())
+      fail($sformatf("%s: arready high while the read waits for its response", label));
 
     wait_until(accepted + 2);
     deadline = edge_count + 400;

@@ -1,10 +1,21 @@
 // Reset from an unknown state, then no unknown control output
+
+// Top and scan chain count, gaibandha_cal unless defined
+`ifndef TOP
+`define TOP gaibandha_cal
+`endif
+`ifndef SCAN_CHAINS
+`define SCAN_CHAINS 16
+`endif
+
 module xcheck_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
+    // Stimulus is sized for four channels at either top. gaibandha_cal takes the lower 180 select
+    // bits and drives pn_out[2:0].
     localparam int NUM_CHANNELS = 4;
-    localparam int SCAN_CHAINS = 16;
+    localparam int SCAN_CHAINS = `SCAN_CHAINS;
     localparam realtime CORE_PERIOD = 6.25ns;
     localparam realtime AXIL_PERIOD = 12.5ns;
     localparam int RESET_CYCLES = 4;
@@ -49,7 +60,7 @@ module xcheck_tb;
     wire s_axil_rvalid;
     wire [SCAN_CHAINS-1:0] scan_out;
 
-    gaibandha_cal dut (
+    `TOP dut (
         .core_clk      (core_clk),
         .axil_clk      (axil_clk),
         .core_rst_n    (core_rst_n),
