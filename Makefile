@@ -125,6 +125,7 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include scripts/verif.mk
 include scripts/study.mk
+include scripts/flat.mk
 
 # GDS of the routed design
 # KLayout takes the DEF's wiring with absolute LEF paths, so that no via is lost, and the

@@ -10,6 +10,11 @@ netlist=$1
 summary=$2
 work=${SCAN_DIR:-build/verif/scan}
 
+# A hardened partition's netlist, if the top instantiates one, and further sources such as a
+# shell around another top
+partition_netlist=${SCAN_PARTITION_NETLIST:-}
+read -r -a extra_sources <<< "${SCAN_EXTRA_SOURCES:-}"
+
 fail() {
     echo "scan_shift: $*" >&2
     exit 2
@@ -21,10 +26,11 @@ slow_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p
 models=(tests/xcheck/sg13g2_slgcp_1.v
     "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
     "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for file in tests/scan/scan_shift_tb.sv "${models[@]}" "$slow_lib"; do
+for file in tests/scan/scan_shift_tb.sv "${models[@]}" "$slow_lib" "${extra_sources[@]}"; do
     [ -f "$file" ] || fail "missing $file"
 done
 [ -s "$netlist" ] || fail "missing netlist $netlist"
+[ -z "$partition_netlist" ] || [ -s "$partition_netlist" ] || fail "missing partition netlist $partition_netlist"
 [ -s "$summary" ] || fail "missing scan summary $summary"
 
 # Chains of the summary
@@ -59,6 +65,16 @@ ports_out=$(grep -E -m1 '^\s*output\s+\[[0-9]+:0\]\s+scan_out\s*;' "$netlist" | 
 [ $((ports_in + 1)) -eq "$chains" ] && [ $((ports_out + 1)) -eq "$chains" ] \
     || fail "$netlist has $((ports_in + 1)) scan inputs and $((ports_out + 1)) scan outputs for $chains chains"
 scan_flops=$(grep -c -E '^\s*sg13g2_sdf[a-z0-9_]*\s' "$netlist" || true)
+if [ -n "$partition_netlist" ]; then
+    # The partition's flops count once for each of its instances in the top's netlist
+    module=$(sed -n -E 's/^\s*module\s+([A-Za-z_][A-Za-z0-9_]*).*/\1/p' "$partition_netlist" | head -1)
+    [ -n "$module" ] || fail "no module in $partition_netlist"
+    copies=$(grep -c -E "^\s*$module\s" "$netlist" || true)
+    [ "$copies" -gt 0 ] || fail "$netlist has no instance of $module"
+    partition_flops=$(grep -c -E '^\s*sg13g2_sdf[a-z0-9_]*\s' "$partition_netlist" || true)
+    echo "scan_shift: $copies instances of $module with $partition_flops scan flops each"
+    scan_flops=$((scan_flops + copies * partition_flops))
+fi
 [ "$scan_flops" -eq "$flops" ] || fail "$netlist has $scan_flops scan flops, and the chains hold $flops"
 
 mkdir -p "$work"
@@ -81,7 +97,8 @@ fi
     for ((chain = 0; chain < chains; chain++)); do
         echo "+chain$chain=${length[$chain]}"
     done
-    printf '%s\n' "$work/cells.v" "$netlist" "${models[@]}" tests/scan/scan_shift_tb.sv
+    printf '%s\n' "$work/cells.v" "$netlist" ${partition_netlist:+"$partition_netlist"} "${models[@]}" \
+        "${extra_sources[@]}" tests/scan/scan_shift_tb.sv
 } > "$work/files.f"
 
 # Simulation
