@@ -10,6 +10,11 @@ EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET_S ?= 900
 EQCHECK_LIBS ?= $(SLOW_LIB) $(SRAM_SLOW_LIB)
 
+# Clocks and the test inputs held in functional mode; the partition has one clock, clk, and no
+# scan_mode.
+EQCHECK_CLOCKS ?= core_clk, axil_clk
+EQCHECK_CONSTANTS ?= scan_en: 0, scan_mode: 0
+
 # Netlists
 # The synthesized netlist is proved with the stages of its own run. The last netlist is that
 # of the finished layout, or of the stage that LAST_STAGE names (place, cts, route, eco or closure).
@@ -37,6 +42,7 @@ $(EQCHECK_DIR)/reference/reference.v: $(RTL_FILES) $(EQCHECK_LIBS) tools/equival
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix -G ,$(RTL_PARAMETERS)) \
+	    $(addprefix --blackbox ,$(BLACKBOXES)) \
 	    --names flat --remove-port scan_out --findings $(@D)/findings.txt -o $@.new $(RTL_FILES) > $(@D)/reference.log 2>&1 \
 	    || { cat $(@D)/reference.log; exit 1; }
 	@grep -v -E '^(wire|memory|module|file|box) ' $(@D)/findings.txt || true
@@ -62,6 +68,7 @@ EQCHECK_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQCHECK_LIBS
 
 define run_eqcheck
 	sed -e 's|@DESIGN@|$(DESIGN)|g' -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" \
+	    -e 's|@CLOCKS@|$(EQCHECK_CLOCKS)|' -e 's|@CONSTANTS@|$(EQCHECK_CONSTANTS)|' \
 	    -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|' $(2) > $(1)/job.yaml
 	@work=$$(realpath $(1)) || exit 1; status=0; \
 	    (cd $$work && timeout $$(($(EQCHECK_BUDGET_S) + 600)) $(EQCHECK) --config job.yaml > run.log 2>&1) \

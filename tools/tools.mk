@@ -155,6 +155,6 @@ check_liberty_bad:
 .PHONY: ci_check
 ci_check:
 	@mkdir -p $(BUILD)/ci
-	STAGE_DIR=$(BUILD)/ci START_DB=$(CLOSURE_DB) \
-	    $(LAYPNR) -log $(BUILD)/ci/ci_check.log $(FLOW_DIR)/ci_check.tcl > /dev/null 2>&1; \
+	STAGE_DIR=$(BUILD)/ci START_DB=$(CLOSURE_DB) LEVEL_FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYPNR) -log $(BUILD)/ci/ci_check.log flow/ci_check.tcl > /dev/null 2>&1; \
 	    status=$$?; grep -E '^(FAIL|pending|note|setup|hold|ci_check|Error)' $(BUILD)/ci/ci_check.log; exit $$status
