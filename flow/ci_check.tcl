@@ -1,7 +1,12 @@
 # Checks of the routed design for continuous integration. A fault that signoff/pending lists,
 # as a row 'gaibandha_cal:CHECK:ITEM reason', is printed and let pass; any other fails.
 
-source [file dirname [info script]]/settings.tcl
+# The level's own settings and set-up, from its flow folder
+set level_dir [file dirname [info script]]
+if {[info exists ::env(LEVEL_FLOW_DIR)]} {
+    set level_dir $::env(LEVEL_FLOW_DIR)
+}
+source $level_dir/settings.tcl
 set start_db $::env(START_DB)
 set design $::env(DESIGN)
 
@@ -62,7 +67,7 @@ foreach query $queries {
         return $found
     }]
 }
-source [file dirname [info script]]/setup.tcl
+source $level_dir/setup.tcl
 set ::clock_tree_built 1
 foreach {mode sdc} $timing_modes {
     read_sdc -mode $mode $sdc
@@ -157,7 +162,13 @@ foreach inst [$block getInsts] {
     }
     lappend macros $inst
 }
-if {![llength $macros]} {
+# A level of the derivative names its macro count in its settings: none in the partition,
+# twelve at the top.
+if {[info exists level_macro_count]} {
+    if {[llength $macros] != $level_macro_count} {
+        fault macros count "the design holds [llength $macros] macros, the plan $level_macro_count"
+    }
+} elseif {![llength $macros]} {
     fault macros none "the design holds no macro"
 }
 if {[catch {check_placement -verbose} message]} {
