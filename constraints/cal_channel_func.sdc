@@ -13,6 +13,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
+# Scan is off in functional mode. Held low, scan_en gives every flop and clock gate its
+# functional input.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
