@@ -126,6 +126,7 @@ include tools/equivalence.mk
 include scripts/verif.mk
 include scripts/study.mk
 include scripts/flat.mk
+include scripts/floorplan_x4.mk
 
 # GDS of the routed design
 # KLayout takes the DEF's wiring with absolute LEF paths, so that no via is lost, and the
