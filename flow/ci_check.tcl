@@ -162,11 +162,12 @@ foreach inst [$block getInsts] {
     }
     lappend macros $inst
 }
-# A level of the derivative names its macro count in its settings: none in the partition,
-# twelve at the top.
-if {[info exists level_macro_count]} {
-    if {[llength $macros] != $level_macro_count} {
-        fault macros count "the design holds [llength $macros] macros, the plan $level_macro_count"
+# A level of the derivative names its macro count in its make include: none in the
+# partition, twelve at the top.
+if {[info exists ::env(LEVEL_MACRO_COUNT)]} {
+    set macro_count $::env(LEVEL_MACRO_COUNT)
+    if {[llength $macros] != $macro_count} {
+        fault macros count "the design holds [llength $macros] macros, the plan $macro_count"
     }
 } elseif {![llength $macros]} {
     fault macros none "the design holds no macro"

@@ -1,0 +1,24 @@
+# Inputs of each stage of cal_channel, included by the Makefile
+
+LEVEL_FLOW := flow/cal_channel
+LEVEL_COMMON := $(LEVEL_FLOW)/settings.tcl $(LEVEL_FLOW)/setup.tcl $(LEVEL_FLOW)/queries.tcl flow/parasitics.tcl
+LEVEL_REPORT := $(LEVEL_FLOW)/report.tcl $(LEVEL_FLOW)/scan_trace.tcl
+LEVEL_EXTRACT := flow/extract.tcl flow/settings.tcl
+
+FLOORPLAN_INPUTS := $(LEVEL_COMMON) $(LEVEL_FLOW)/floorplan.tcl $(LEVEL_FLOW)/pins.tcl flow/scan.tcl \
+    $(LEVEL_FLOW)/pdn.tcl
+PLACE_INPUTS := $(LEVEL_COMMON) flow/scan.tcl $(LEVEL_FLOW)/scan.tcl $(LEVEL_FLOW)/place.tcl $(LEVEL_REPORT)
+CTS_INPUTS := $(LEVEL_COMMON) $(LEVEL_FLOW)/cts.tcl $(LEVEL_FLOW)/clock_tree.tcl $(LEVEL_FLOW)/clock_balance.tcl \
+    $(LEVEL_FLOW)/clock_leaves.tcl $(LEVEL_REPORT)
+ROUTE_INPUTS := $(LEVEL_COMMON) $(LEVEL_FLOW)/route.tcl flow/routing.tcl $(LEVEL_REPORT)
+ECO_INPUTS := $(LEVEL_COMMON) $(LEVEL_EXTRACT) $(LEVEL_FLOW)/eco.tcl $(LEVEL_REPORT)
+CLOSURE_INPUTS := $(LEVEL_COMMON) $(LEVEL_EXTRACT) $(LEVEL_FLOW)/closure.tcl $(LEVEL_FLOW)/clock_leaves.tcl \
+    flow/routing.tcl $(LEVEL_REPORT)
+FINISH_INPUTS := $(LEVEL_COMMON) $(LEVEL_EXTRACT) $(LEVEL_FLOW)/finish.tcl $(LEVEL_REPORT)
+
+# Equivalence: one clock, clk, and no scan_mode port
+EQCHECK_CLOCKS := clk
+EQCHECK_CONSTANTS := scan_en: 0
+
+# The CI check of the routed partition finds no macro in it
+export LEVEL_MACRO_COUNT := 0
