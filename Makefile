@@ -206,12 +206,29 @@ ci_flow: $(CLOSURE_DB) flow/ci_check.tcl
 # project's own checks. Both are run, and the target fails if either fails.
 # SIGNOFF_FLAGS=--release makes the whole run the release run, with the release bars.
 SIGNOFF_FLAGS ?=
+ifeq ($(DESIGN),gaibandha_cal)
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) checks equivalence_final scan_shift lms_loop lms_loop_bad || status=1; \
 	    $(MAKE) xcheck XCHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; exit $$status
+else
+# The derivative: the partition first, since the top's levels check reads its whole run, then
+# the top level on the partition's views, then the checks across both levels. With
+# DESIGN=cal_channel it ends after the partition.
+signoff:
+	rm -rf build/cal_channel $(if $(filter gaibandha_cal_x4,$(DESIGN)),build/gaibandha_cal_x4)
+	$(MAKE) finish views DESIGN=cal_channel
+	signoff run signoff/cal_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	    $(MAKE) equivalence_final DESIGN=cal_channel VERIF_DIR=build/verif_cal_channel || status=1; \
+	    [ "$(DESIGN)" = cal_channel ] && exit $$status; \
+	    $(MAKE) finish views DESIGN=gaibandha_cal_x4 || exit 1; \
+	    signoff run signoff/gaibandha_cal_x4.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) equivalence_final DESIGN=gaibandha_cal_x4 VERIF_DIR=build/verif_gaibandha_cal_x4 || status=1; \
+	    $(MAKE) flat_timing scan_shift_x4 tm2_spacing_x4 reset_crossings_x4 lms_loop lms_loop_bad || status=1; \
+	    $(MAKE) xcheck_x4 || status=1; exit $$status
+endif
 
 # Layout picture of the routed design
 # ImageMagick cuts the colours to 16, which keeps the file to some tens of kilobytes.
