@@ -1,4 +1,17 @@
 name,figure,value
+cal_channel,bench_cycles_per_sample,8
+cal_channel,cell_area_um2,685705
+cal_channel,core_area_um2,891342
+cal_channel,die_area_um2,910538
+cal_channel,excepted_endpoints,0
+cal_channel,exceptions,1
+cal_channel,hold_slack_ns,0.087991
+cal_channel,period_ns,6.25
+cal_channel,power_mw,59.504
+cal_channel,setup_slack_ns,0.13358
+cal_channel,synth_cells,40084
+cal_channel,timed_endpoints,27143
+cal_channel,wire_length_um,1.5515e+06
 gaibandha_cal,bench_cycles_per_sample,8
 gaibandha_cal,cell_area_um2,2.15227e+06
 gaibandha_cal,core_area_um2,3.52125e+06
