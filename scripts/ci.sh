@@ -1,51 +1,117 @@
 #!/usr/bin/env bash
-# Landing checks: bench and mutants, four-state bench, the flow at full size, equivalence, early sign-off, floorplan rules
+# Landing checks of the released level and of both levels of the four-channel derivative
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
 
+# One step of a group: its output goes to its own log, and the group's results to the
+# group's file, which the summary reads at the end.
 run_step() {
-    local name="$1"
-    shift
+    local group="$1"
+    local name="$2"
+    shift 2
     local start=$SECONDS
-    echo "CI: $name"
     if "$@" >"$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "pass $name $((SECONDS - start))" >>"$log_dir/$group.results"
         echo "CI: $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "CI: $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
-        tail -25 "$log_dir/$name.log"
+        echo "FAIL $name $((SECONDS - start))" >>"$log_dir/$group.results"
+        {
+            echo "CI: $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+            tail -25 "$log_dir/$name.log"
+        } >>"$log_dir/$group.failures"
+        echo "CI: $name FAILED in $((SECONDS - start)) s"
     fi
 }
 
-# Reference model, and the short convergence studies with their flipped-sign runs
-run_step model /usr/bin/python3 model/test_model.py
-run_step study_short make -j 4 study_short
+# Released level
+# Reference model, the short convergence studies with their flipped-sign runs, the bench with
+# coverage and mutants, the four-state bench, the LMS loop bench, then the flow at full size
+# and the checks on what it built.
+released() {
+    run_step released model /usr/bin/python3 model/test_model.py
+    run_step released study_short make -j 4 study_short
+    run_step released bench signoff run signoff/gaibandha_cal.toml -j 4 \
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+    run_step released bench_four_state make bench_four_state
+    run_step released lms_loop make lms_loop
+    run_step released lms_loop_bad make lms_loop_bad
+    run_step released flow make ci_flow
+    run_step released floorplan_rules make check_floorplan
+    run_step released early signoff run signoff/gaibandha_cal.toml -j 4 \
+        --early build/gaibandha_cal/place/gaibandha_cal.def --out build/signoff/ci_early
+    run_step released equivalence make equivalence_final LAST_STAGE=closure
+    run_step released scan_shift make scan_shift LAST_STAGE=closure
+}
 
-# Bench and mutants on the RTL
-run_step bench signoff run signoff/gaibandha_cal.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+# Benches of the derivative
+# The same bench at the four-channel top, and at the partition where it stands in that top.
+derivative_benches() {
+    run_step benches bench_x4 signoff run signoff/gaibandha_cal_x4.toml -j 4 \
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_x4
+    run_step benches bench_cal_channel signoff run signoff/cal_channel.toml -j 4 \
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_cal_channel
+    run_step benches bench_four_state_x4 make bench_four_state_x4
+}
 
-# Every bench run in the four-state simulator, and reset_min from random starts
-run_step bench_four_state make bench_four_state
+# Layouts of the derivative
+# The partition through the closure stage with its checks, then its views, which the top's
+# flow places; the top through the closure stage with its checks. Each level's query check
+# is seen to fail on a netlist whose names don't match.
+derivative_layouts() {
+    local partition=(DESIGN=cal_channel VERIF_DIR=build/verif_cal_channel)
+    local top=(DESIGN=gaibandha_cal_x4 VERIF_DIR=build/verif_gaibandha_cal_x4)
+    run_step layouts flow_cal_channel make ci_flow "${partition[@]}"
+    run_step layouts floorplan_rules_cal_channel make check_floorplan_level "${partition[@]}"
+    run_step layouts floorplan_rules_bad_cal_channel make check_floorplan_level_bad "${partition[@]}"
+    run_step layouts queries_bad_cal_channel make check_queries_bad "${partition[@]}"
+    run_step layouts early_cal_channel signoff run signoff/cal_channel.toml -j 4 \
+        --early build/cal_channel/place/cal_channel.def --out build/signoff/ci_early_cal_channel
+    run_step layouts equivalence_cal_channel make equivalence_final LAST_STAGE=closure "${partition[@]}"
+    run_step layouts views_cal_channel make views "${partition[@]}"
+    run_step layouts flow_x4 make ci_flow "${top[@]}"
+    run_step layouts floorplan_rules_x4 make check_floorplan_level "${top[@]}"
+    run_step layouts floorplan_rules_bad_x4 make check_floorplan_level_bad "${top[@]}"
+    run_step layouts queries_bad_x4 make check_queries_bad "${top[@]}"
+    run_step layouts early_x4 signoff run signoff/gaibandha_cal_x4.toml -j 4 \
+        --early build/gaibandha_cal_x4/place/gaibandha_cal_x4.def --out build/signoff/ci_early_x4
+    run_step layouts equivalence_x4 make equivalence_final LAST_STAGE=closure "${top[@]}"
+    run_step layouts scan_shift_x4 make scan_shift_x4 "${top[@]}" \
+        X4_SCAN_TOP_NETLIST=build/verif_gaibandha_cal_x4/closure/gaibandha_cal_x4.v
+}
 
-# Own unit bench of the LMS loop latency, and its bad input
-run_step lms_loop make lms_loop
-run_step lms_loop_bad make lms_loop_bad
+start=$SECONDS
+released &
+derivative_benches &
+derivative_layouts &
+wait
 
-# Flow at full size, then the checks on what it built
-run_step flow make ci_flow
-run_step floorplan_rules make check_floorplan
-run_step early signoff run signoff/gaibandha_cal.toml -j 8 --early build/gaibandha_cal/place/gaibandha_cal.def --out build/signoff/ci_early
-run_step equivalence make equivalence_final LAST_STAGE=closure
-run_step scan_shift make scan_shift LAST_STAGE=closure
-
+# Summary
+passed=0
+failed=0
+failures=()
+for group in released benches layouts; do
+    results=$log_dir/$group.results
+    if [ ! -s "$results" ]; then
+        echo "CI: the $group group recorded no step"
+        failed=$((failed + 1))
+        failures+=("$group")
+        continue
+    fi
+    while read -r verdict name seconds; do
+        if [ "$verdict" = pass ]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
+    done <"$results"
+    [ ! -s "$log_dir/$group.failures" ] || cat "$log_dir/$group.failures"
+done
+echo "CI: all steps took $((SECONDS - start)) s"
 echo "CI: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
