@@ -203,8 +203,8 @@ only 0.02 ns was wire. Two stages of about 880 um (p6) took 0.107 ns off
 every sink, and with it 17 ps of the derate in the skew. p6 is the
 release's tree: insertion 2.297 ns, skew 0.416 ns, ``axil_clk`` 2.211 ns.
 
-The aim in the H-tree was met without the non-default wires of the issue's
-list being changed: the trunk and H-tree already route on Metal4 and Metal5
+The aim in the H-tree was met without changing the non-default rules of its
+wires, which were one of the candidate fixes: the trunk and H-tree already route on Metal4 and Metal5
 at double width and spacing, and their wires take 0.16 ns of the 1.1 ns
 from the port to the taps. The tap ``clock_h_0_1_0_1`` that had no
 balancing buffer is no longer the latest (in p6 every tap but three has
