@@ -15,9 +15,12 @@ def main():
     def_file, gds_file = sys.argv[1:3]
     design = os.environ["DESIGN"]
 
-    # Cell layouts
+    # Cell layouts, and those of hardened blocks where a level names them in MERGE_MACRO_GDS
+    # with their LEF views in MERGE_MACRO_LEF (both lists separated by spaces)
+    macro_gds = os.environ.get("MERGE_MACRO_GDS", "").split()
+    macro_lef = os.environ.get("MERGE_MACRO_LEF", "").split()
     libraries = []
-    for path in (os.environ["CELL_GDS"], os.environ["SRAM_GDS"]):
+    for path in (os.environ["CELL_GDS"], os.environ["SRAM_GDS"], *macro_gds):
         library = db.Layout()
         library.read(path)
         libraries.append(library)
@@ -26,7 +29,8 @@ def main():
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
     lefdef.map_file = os.environ["LAYER_MAP"]
-    lefdef.lef_files = [os.path.abspath(os.environ[name]) for name in ("TECH_LEF", "CELL_LEF", "SRAM_LEF")]
+    lefdef.lef_files = [os.path.abspath(os.environ[name]) for name in ("TECH_LEF", "CELL_LEF", "SRAM_LEF")] + [
+        os.path.abspath(path) for path in macro_lef]
     lefdef.read_lef_with_def = False
     lefdef.macro_layouts = libraries
     lefdef.macro_resolution_mode = 2
