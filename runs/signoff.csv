@@ -26,3 +26,17 @@ gaibandha_cal,setup_slack_ns,0.22926
 gaibandha_cal,synth_cells,122971
 gaibandha_cal,timed_endpoints,88467
 gaibandha_cal,wire_length_um,6.07207e+06
+gaibandha_cal_x4,bench_cycles_per_sample,8
+gaibandha_cal_x4,cell_area_um2,135833
+gaibandha_cal_x4,core_area_um2,4.66453e+06
+gaibandha_cal_x4,die_area_um2,4.7587e+06
+gaibandha_cal_x4,excepted_endpoints,2400
+gaibandha_cal_x4,exceptions,7
+gaibandha_cal_x4,hold_slack_ns,0.094578
+gaibandha_cal_x4,max_delays_ns,26.25
+gaibandha_cal_x4,period_ns,6.25
+gaibandha_cal_x4,power_mw,244.545
+gaibandha_cal_x4,setup_slack_ns,0.249259
+gaibandha_cal_x4,synth_cells,3617
+gaibandha_cal_x4,timed_endpoints,9412
+gaibandha_cal_x4,wire_length_um,768301
