@@ -10,6 +10,9 @@ EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET_S ?= 900
 EQCHECK_LIBS ?= $(SLOW_LIB) $(SRAM_SLOW_LIB)
 
+# A level with hardened partitions gives their ports to both netlists of the netlist job.
+EQCHECK_NETLIST_JOB := $(if $(BLACKBOXES),tools/eqcheck_netlist_boxes.yaml,tools/eqcheck_netlist.yaml)
+
 # Clocks and the test inputs held in functional mode; the partition has one clock, clk, and no
 # scan_mode.
 EQCHECK_CLOCKS ?= core_clk, axil_clk
@@ -96,5 +99,6 @@ equivalence_final: equivalence_synth $(LAST_NETLIST)
 	rm -rf $(EQCHECK_DIR)/final
 	mkdir -p $(EQCHECK_DIR)/final/in
 	cp $(EQCHECK_DIR)/synth/in/$(DESIGN).v $(EQCHECK_DIR)/final/in/synthesized.v
+	$(if $(BLACKBOXES),cp $(EQCHECK_DIR)/reference/reference.v.boxes $(EQCHECK_DIR)/final/in/boxes.v)
 	$(call strip_scan_out,$(LAST_NETLIST),$(EQCHECK_DIR)/final/in/$(DESIGN).v)
-	$(call run_eqcheck,$(EQCHECK_DIR)/final,tools/eqcheck_netlist.yaml,$(LAST_NETLIST) equals the synthesized netlist)
+	$(call run_eqcheck,$(EQCHECK_DIR)/final,$(EQCHECK_NETLIST_JOB),$(LAST_NETLIST) equals the synthesized netlist)
