@@ -214,14 +214,18 @@ signoff:
 	    $(MAKE) checks equivalence_final scan_shift lms_loop lms_loop_bad || status=1; \
 	    $(MAKE) xcheck XCHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; exit $$status
 else
+# The partition is made by a make of its own, which must not inherit the top level's exports
+# (the partition's own GDS among the layouts to merge).
+PARTITION_MAKE := DESIGN=cal_channel MERGE_MACRO_GDS= MERGE_MACRO_LEF=
+
 # The derivative: the partition first, since the top's levels check reads its whole run, then
 # the top level on the partition's views, then the checks across both levels. With
 # DESIGN=cal_channel it ends after the partition.
 signoff:
 	rm -rf build/cal_channel $(if $(filter gaibandha_cal_x4,$(DESIGN)),build/gaibandha_cal_x4)
-	$(MAKE) finish views DESIGN=cal_channel
+	$(MAKE) finish views $(PARTITION_MAKE)
 	signoff run signoff/cal_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	    $(MAKE) equivalence_final DESIGN=cal_channel VERIF_DIR=build/verif_cal_channel || status=1; \
+	    $(MAKE) equivalence_final $(PARTITION_MAKE) VERIF_DIR=build/verif_cal_channel || status=1; \
 	    [ "$(DESIGN)" = cal_channel ] && exit $$status; \
 	    $(MAKE) finish views DESIGN=gaibandha_cal_x4 || exit 1; \
 	    signoff run signoff/gaibandha_cal_x4.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
