@@ -35,3 +35,46 @@ check_queries_bad: $(SYNTH_NETLIST)
 	        $(QUERY_CHECK_DIR)/floorplan.log; then \
 	        echo "PASS: the floorplan stops when no SRAM matches the plan's names"; \
 	    else echo "check_queries_bad: the floorplan did not stop at the SRAM query (exit $$code)"; exit 1; fi
+
+# Pictures of the derivative for the documents
+# Drawn from the final DEFs alone, so that no stage is redone for them. ImageMagick keeps 16
+# colours and leaves out the date chunks, so that the same DEF gives the same file.
+PICTURE_DIR := build/pictures_x4
+CHANNEL_DEF := build/cal_channel/final/cal_channel.def
+PICTURE_NOTE = -define png:exclude-chunks=date,time -set comment "Drawn by $(1) (make $(2) DESIGN=$(DESIGN))"
+.PHONY: picture_x4 clock_picture_x4
+picture_x4: doc/layout_x4.png doc/layout_cal_channel.png
+clock_picture_x4: doc/clock_tree_x4.png
+
+doc/layout_x4.png: $(FINAL_DIR)/$(DESIGN).def $(CHANNEL_LEF) $(FLOW_DIR)/layout_picture.tcl $(FLOW_DIR)/settings.tcl
+	@mkdir -p $(PICTURE_DIR)
+	DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=$(PICTURE_DIR)/layout_x4.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -exit $(FLOW_DIR)/layout_picture.tcl > $(PICTURE_DIR)/layout_x4.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/layout_x4.log; exit 1; }
+	convert $(PICTURE_DIR)/layout_x4.png -colors 16 \
+	    $(call PICTURE_NOTE,$(FLOW_DIR)/layout_picture.tcl,picture_x4) $@
+
+doc/layout_cal_channel.png: $(CHANNEL_DEF) flow/cal_channel/layout_picture.tcl flow/cal_channel/settings.tcl
+	@mkdir -p $(PICTURE_DIR)
+	DEF=$(CHANNEL_DEF) PICTURE=$(PICTURE_DIR)/layout_cal_channel.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -exit flow/cal_channel/layout_picture.tcl \
+	    > $(PICTURE_DIR)/layout_cal_channel.log 2>&1 || { tail -20 $(PICTURE_DIR)/layout_cal_channel.log; exit 1; }
+	convert $(PICTURE_DIR)/layout_cal_channel.png -colors 16 \
+	    $(call PICTURE_NOTE,flow/cal_channel/layout_picture.tcl,picture_x4) $@
+
+# KLayout's Python draws the top's core_clk tree from the top's final DEF, with each
+# partition's own tree from the partition's final DEF, cell sizes and pins from the LEF files.
+doc/clock_tree_x4.png: $(FINAL_DIR)/$(DESIGN).def $(CHANNEL_DEF) $(CHANNEL_LEF) $(FLOW_DIR)/clock_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON_EXE) $(FLOW_DIR)/clock_picture.py $(FINAL_DIR)/$(DESIGN).def $(CHANNEL_DEF) \
+	    $(PICTURE_DIR)/clock_tree_x4.png > $(PICTURE_DIR)/clock_picture.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/clock_picture.log; exit 1; }
+	head -1 $(PICTURE_DIR)/clock_picture.log
+	convert $(PICTURE_DIR)/clock_tree_x4.png -colors 16 \
+	    $(call PICTURE_NOTE,$(FLOW_DIR)/clock_picture.py,clock_picture_x4) $@
+
+# The released level's picture rules would draw this level's DEF into the released level's
+# pictures, so they are refused with this level.
+ifneq ($(filter picture clock_picture $(PICTURE) doc/clock_tree.png,$(MAKECMDGOALS)),)
+$(error picture and clock_picture draw the released level; this level's pictures are picture_x4 and clock_picture_x4)
+endif
