@@ -30,6 +30,3 @@ FINISH_INPUTS := $(COMMON) $(LEVEL)/extract.tcl $(LEVEL)/finish.tcl $(CHANNEL_TI
 
 # The CI check of the routed top finds the four partitions and eight SRAMs
 export LEVEL_MACRO_COUNT := 12
-
-# The CI check of the routed top level finds the four partitions and the eight SRAMs
-export LEVEL_MACRO_COUNT := 12
