@@ -373,3 +373,66 @@ added DR-37.
        floorplan's 66 % limit, so the frozen design keeps the rounding
        update.
      - Null study, listed as a miss in the specification and the README.
+
+Review of the four-channel derivative
+-------------------------------------
+
+The plan of the derivative (specification, Four-channel derivative) was
+reviewed once by reading, against the requirements and the released
+three-channel design, before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DX-1
+     - serious
+     - About 16,400 flops at four channels need 17 ``core_clk`` chains and
+       one ``axil_clk`` chain at 1,000 flops a chain, 18 in all. The released
+       top has 16 scan ports, so stitching stops with an error and nothing
+       past placement builds.
+     - The wrapper sets 18 chains from the first synthesis (16,234 flops):
+       four in each partition behind its own scan ports, one for the top
+       level's 928 ``core_clk`` flops and one for its 174 ``axil_clk``
+       flops. The interface lists the chain count of each level.
+     - Scan shift through every chain of the top level's final netlist with
+       the partitions' netlists (``make scan_shift_x4``).
+   * - DX-2
+     - serious
+     - About 161,000 synthesized cells flat, more once laid out, is past
+       the size that sign-off handles on this machine (about 150,000 cells
+       at 130 nm). A flat plan finds this only after its floorplan, clock
+       tree and CI are built.
+     - Two levels from the start: ``cal_channel`` hardened once and placed
+       four times, the top level with the SRAMs, readout, registers and the
+       clock trees. IR split 1.5 % and 1.5 %. Flat timing, insertion and
+       skew by the project's own script.
+     - Whole sign-off runs of ``cal_channel`` and then
+       ``gaibandha_cal_x4``, each with its time and peak memory recorded,
+       and ``make flat_timing`` in both modes at both corners.
+   * - DX-3
+     - moderate
+     - The flow finds channel cells by a name pattern anchored at
+       ``g_channel[``. Under the wrapper every name gains the prefix
+       ``u_core.``, no cell matches, no placement region is made, and no
+       step says so.
+     - Patterns accept the wrapper's prefix, and every stage that finds
+       objects by query stops when a query that must match finds nothing or
+       a count differs from the plan's.
+     - A run of such a stage of each level on a netlist whose names don't
+       match, seen to fail (``make check_queries_bad`` at each level).
+   * - DX-4
+     - moderate
+     - CI of the released level took 27 minutes against its 30-minute aim.
+       Adding a flat derivative with its bench, coverage, mutants, flow and
+       proofs would take about 62 minutes (an estimate).
+     - The partition is laid out once, so CI builds about 40,000 cells and
+       a small top level for the derivative beside the released level, with
+       the levels' steps side by side on the cores.
+     - The CI time of each submission, recorded in the run record.
+

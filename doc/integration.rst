@@ -2,8 +2,9 @@ Integration notes
 =================
 
 Gaibandha-CAL is delivered as the hard macro ``gaibandha_cal`` with three
-receive channels (``NUM_CHANNELS = 3``). These notes cover what the chip
-level has to provide around it. Ports and registers are described in the
+receive channels (``NUM_CHANNELS = 3``), and as the four-channel derivative
+``gaibandha_cal_x4`` (see Four-channel derivative at the end). These notes
+cover what the chip level has to provide around them. Ports and registers are described in the
 interface description, and the data path in the specification.
 
 Views
@@ -314,3 +315,53 @@ reports is the block's own share, to which the chip's grid adds its own.
 On the released layout (release run ``release1_1``) that share is
 0.10 % (1.10 mV) on ``VDD`` and 0.09 % (0.99 mV) on ``VSS`` at 183 mW,
 against the limit of 3 % for the whole path from the chip's supply.
+
+Four-channel derivative
+-----------------------
+
+``gaibandha_cal_x4`` is placed like ``gaibandha_cal``: the same pins on the
+same sides, both clocks at the bottom-left corner, the supply on TopMetal2
+straps and signals on Metal1 to Metal5 only. Its die is 2435.04 x
+1954.26 um. The 240 select pins and 4 PN pins lie on the bottom edge, each
+under the partition that it feeds, the stream port on the top edge above
+the middle of the die, and AXI4-Lite, resets and scan on the left edge
+beside the SRAM band. Its ports and the register window of channel 3 are
+given in the interface description.
+
+``make views DESIGN=cal_channel`` and then ``make views
+DESIGN=gaibandha_cal_x4`` build the views of both levels into
+``build/cal_channel/views/`` and ``build/gaibandha_cal_x4/views/``:
+
+=================  ===================================================
+View               Content
+=================  ===================================================
+GDS                ``gaibandha_cal_x4.gds``, the merged layout, with the
+                   four partitions' layout, the SRAMs and the cells
+LEF, Liberty,      the top level's abstract and timing models at the
+SDC                slow and fast corners, and its SDC per mode, made as
+                   for ``gaibandha_cal``
+Netlist            ``gaibandha_cal_x4.v``, which instantiates
+                   ``cal_channel`` four times, and ``cal_channel.v``,
+                   the partition's own netlist; a gate-level simulation
+                   needs both
+SPEF               the top level's parasitics per corner, and the
+                   partition's (``cal_channel_slow.spef`` and
+                   ``_fast.spef``), which apply to each of its four
+                   copies
+=================  ===================================================
+
+The top level's Liberty models carry the partitions' timing through the
+partition's own models, so a path inside a partition that does not reach a
+port is not in them. ``make flat_timing`` times both levels flat with their
+netlists and SPEFs, and is what the derivative's clock figures below come
+from.
+
+The scan chains are 18, at most 1,000 flops each: chain 4c + j runs
+through chain j of partition c, chain 16 holds the top level's ``core_clk``
+flops and chain 17 its ``axil_clk`` flops. The shift mode's budgets and
+the scan enable timing are those of ``gaibandha_cal``.
+
+The IR drop limit of 3 % is shared between the levels: the partition's own
+drop from its TopMetal1 pins and the top level's from its TopMetal2 pins
+add up, and the chip's grid adds its own on top.
+

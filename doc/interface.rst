@@ -1,9 +1,11 @@
 Gaibandha-CAL interface
 =======================
 
-This is what is seen at the ports and registers of ``gaibandha_cal``. The
-parameter ``NUM_CHANNELS`` (2 to 4) sets the channel count, written N
-below, and ``SCAN_CHAINS`` the number of scan chains. The data path
+This is what is seen at the ports and registers of ``gaibandha_cal``, the
+released three-channel macro, and of its four-channel derivative
+``gaibandha_cal_x4``. The parameter ``NUM_CHANNELS`` (2 to 4) sets the
+channel count, written N below, and ``SCAN_CHAINS`` the number of scan
+chains. The data path
 behind the ports is defined in the specification.
 
 Ports
@@ -55,6 +57,61 @@ Bit ``60c + 15k + e`` of ``mod_sel`` is element ``e`` of sample ``k`` of
 channel ``c``. Samples 0 and 2 belong to modulator A and samples 1 and 3 to
 modulator B, in time order. ``mod_sel`` is sampled at every ``core_clk``
 edge.
+
+Four-channel derivative
+-----------------------
+
+The derivative's top level ``gaibandha_cal_x4`` has exactly these ports
+with N = 4 and ``SCAN_CHAINS`` = 18, and no parameter of its own:
+
+==========================  ==========================================
+Item                        Four-channel derivative
+==========================  ==========================================
+``mod_sel``                 240 bits, channel c at bits 60c to 60c + 59
+``pn_out``                  4 bits
+``m_axis_tdest``            channels 0 to 3
+``ID``                      ``0x4743_4104``
+Estimate window             channel 3 at 0x700 to 0x7C4, as channel 0's
+                            plus 0x300
+``CONTROL`` ``pn_enable``   bits [7:4], one per channel
+``PN_SEED[c]``              0x020 to 0x02C, reset ``0x40_0001 + c``
+Backpressure tolerance      ``m_axis_tready`` low for at most
+                            (7 - 4) x L = 3L cycles in every window of 8L
+                            cycles that starts at a hand-over
+Scan chains                 18: chain 4c + j runs through chain j of
+                            channel c, chain 16 holds the top level's
+                            ``core_clk`` flops and chain 17 its ``axil_clk``
+                            flops
+==========================  ==========================================
+
+Inside it, each channel is the hardened partition ``cal_channel``, whose
+ports are those of the RTL module. It is placed four times by the top
+level, and only the integration of the derivative's own macro sees them.
+
+=================  =====  ===  ==================================================
+Port               Width  Dir  Function
+=================  =====  ===  ==================================================
+``clk``            1      in   ``core_clk``
+``rst_n``          1      in   core reset from the top level's synchronizer
+``scan_en``        1      in   shift enable
+``scan_in``        4      in   inputs of the partition's four chains
+``scan_out``       4      out  outputs of the partition's four chains
+``mod_sel``        60     in   the channel's element-select bits
+``adapt_elem``,    1      in   adaptation enables from ``CONTROL``
+``adapt_lms``,
+``adapt_comb``
+``elem_shift``     4      in   from ``STEP``
+``lms_shift``      5      in   from ``STEP``
+``offset_shift``,  4      in   from ``STEP``
+``gain_shift``
+``pn_enable``      1      in   the channel's bit of ``CONTROL``
+``pn_seed``        23     in   the channel's ``PN_SEED``
+``read_index``     6      in   word of the estimate window being read
+``pn_out``         1      out  PN test signal
+``sample``         18     out  output sample, with ``sample_valid``
+``sample_valid``   1      out  one core cycle in every 8
+``read_data``      32     out  the registered estimate word
+=================  =====  ===  ==================================================
 
 Stream port
 -----------

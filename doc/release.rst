@@ -7,6 +7,13 @@ release bars. Release 1.1 is commit 82043d3 and replaces release 1.0
 (commit 135e233). The RTL, the constraints and the locked limits are the
 same in both; release 1.1 changed the layout only.
 
+The four-channel derivative ``gaibandha_cal_x4`` is not released. Its
+outline is fixed in the specification, and its release run follows once
+that outline joins the locked limits as a goal on the die area. The scan
+ports that the derivative added to ``cal_channel`` leave the three-channel
+netlist byte-equal, and ``make finish`` at commit 4978951 rebuilt the final
+DEF of release 1.1 byte for byte (run ``keep3``).
+
 Release 1.1
 -----------
 

@@ -13,8 +13,10 @@ channel. Samples are collected in a ping-pong chirp buffer and leave on a
 64-bit AXI4-Stream port. A 32-bit AXI4-Lite port on ``axil_clk`` configures
 the block and reads back every estimate.
 
-The block is one hard macro on IHP SG13G2, implemented flat as the level
-``gaibandha_cal``. This document fixes every format, rounding point and
+The released block is one hard macro on IHP SG13G2 with three channels,
+implemented flat as the level ``gaibandha_cal``. Its four-channel
+derivative ``gaibandha_cal_x4`` serves all four receivers and is built in
+two levels, described at the end (see Four-channel derivative). This document fixes every format, rounding point and
 pipeline latency, so that the reference model in ``model/`` and the RTL
 agree bit for bit. Ports and registers are listed in the interface
 description (``doc/interface.rst``).
@@ -916,3 +918,196 @@ the TopMetal2 pins to a cell. These runs measured a drop of 0.10 to 0.11 %
 of the block's own. The macro is fed from above on its TopMetal2 straps, and its own
 drop adds to that of the chip's grid, so the block keeps well inside the
 limit and leaves the rest to the chip level.
+
+Four-channel derivative
+-----------------------
+
+The derivative ``gaibandha_cal_x4`` is the same design at four channels,
+with eight SRAMs. The unit RTL, the constraints of both modes and the
+flow's methods are those of ``gaibandha_cal``, and the three-channel level
+stays as released. At about 162,000 synthesized cells the derivative is
+past the size that one flat level signs off on this machine, so it is built
+in two levels:
+
+* ``cal_channel`` is the hardened partition. It is the existing module,
+  one receive channel from the select bits to the 18-bit samples and the
+  estimate read mux, with no SRAM and no parameter. It is laid out once and
+  placed four times. Its clock port ``clk`` carries ``core_clk``.
+* ``gaibandha_cal_x4`` is the top level, macro and top module. It is a
+  wrapper with no logic that sets ``NUM_CHANNELS = 4`` and 18 scan chains
+  on ``gaibandha_cal``, so its GDS cell, LEF macro and Liberty cell can't be
+  mistaken for the three-channel macro. It holds the four partitions, the
+  eight SRAMs with the chirp buffers and their read capture,
+  ``chirp_control``, ``stream_readout``, ``axil_regs``, ``core_config``,
+  the reset synchronizers and the clock trees.
+
+The partition needs scan ports of its own, so ``cal_channel`` has
+``scan_in[3:0]`` and ``scan_out[3:0]``, and ``gaibandha_cal`` wires them to
+its first scan ports. The RTL ties ``scan_out`` low, and the layout stitches
+the chains. At three channels these ports are unread and constant, and the
+synthesized netlist of ``gaibandha_cal`` is byte-equal to the frozen one.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of each level (slow corner, 6.25 ns, the partition with
+its own port budgets and the top with ``cal_channel`` as a black box) gives:
+
+=====================  ==========  ========  ==============================
+Unit                   Cells       Flops     Note
+=====================  ==========  ========  ==============================
+element_correlator     22,082                per channel
+lms_canceller          7,195                 per channel
+interleave_combiner    4,214                 per channel
+halfband_decimator     3,351                 three stages, per channel
+cic_decimator          1,483                 per channel
+select_capture         297                   per channel
+pn_generator           138                   per channel
+read mux, port buffers 1,324                 per channel
+cal_channel            40,084      3,783     partition
+chirp_buffer           1,152                 four, plus eight SRAMs
+stream_readout         1,007
+axil_regs              1,045
+chirp_control          304
+other                  109                   configuration, resets
+gaibandha_cal_x4       3,617       1,102     top level's own cells
+all                    163,953     16,234    four partitions and the top
+=====================  ==========  ========  ==============================
+
+The top level's own cells are fewer than the 6,000 that the plan gave it,
+because its port buffers and clock trees are added in the layout.
+
+The outline follows from that synthesis by the rule of the released level:
+the cell area of both levels with every flop counted at the area of
+``sg13g2_sdfrbp_1`` (68.95 um2), plus the eight SRAMs, over 0.63, at
+1.25:1. The partition's 534,618 um2 become 609,928 um2 with its 3,783 scan
+flops, and the top's 77,990 um2 become 99,971 um2 with its 1,102. So the
+core needs (4 x 609,928 + 99,971 + 8 x 49,489) / 0.63 = 4,659,669 um2,
+which at 1.25:1 and rounded up to whole rows and sites gives the outline
+below. It is fixed from now on, since the RTL is frozen.
+
+==========  =====================  ==========
+Outline     Width x height (um)    Area
+==========  =====================  ==========
+Die         2435.04 x 1954.26      4.759 mm2
+Core        2414.88 x 1931.58      4.665 mm2
+Partition   590.40 x 1542.24       0.911 mm2
+==========  =====================  ==========
+
+The partition's outline follows from its column. Four columns of 600 um
+leave a strip of 24 um at the left edge for the clock trunks and gaps of
+9.6 um between the partitions. The partition's height is what remains
+under the SRAM band, with a strip of six rows at the bottom for the port
+buffers and the partitions' clock branch, and a channel of about 45 um
+above the partitions. The partition's core, 4.8 um inside its sides and one
+row inside its top and bottom, starts at 68.4 % utilization.
+
+Floorplan
+~~~~~~~~~
+
+Data flows upward in four columns, channel 0 on the left. Each column holds
+one ``cal_channel`` macro from the bottom strip up to the channel under the
+SRAM band, with its 60 select pins and its PN pin on its bottom edge,
+straight above the die's own pins, and its clock pin in the middle of that
+edge. The top band holds two rows of four SRAMs, centred over their
+partitions, with the read capture flops, the bank logic and
+``stream_readout`` in the 70 um channel between the rows. The stream pins
+sit on the top edge above the gap between channels 1 and 2, and AXI4-Lite,
+resets and scan on the left edge beside the band, with the clocks at the
+bottom-left corner.
+
+Every other pin of the partition is on its top edge: the configuration
+inputs, ``rst_n``, ``scan_en`` and the scan ports on its left part, because
+they come from the left, then ``read_data``, then ``sample`` and
+``sample_valid`` under the chirp buffer. So the partition's nets leave it
+upward, and the top level's own routes run in the channel above the
+partitions, in the bank channel and on Metal5 over the SRAMs.
+
+The floorplan stage counts the top level's nets whose pins lie in more than
+one column, with the column boundaries in the middle of the gaps between
+the partitions. At the floorplan, where only ports, partition pins and SRAM
+pins are placed, 88 nets cross (73, 69 and 63 across the three
+boundaries). Once the band logic is placed, 778 nets cross (365, 373 and
+163), 195 of them on partition pins: the configuration and reset fan out
+from the left to every partition, the estimate read data return to
+``axil_regs``, and ``stream_readout`` reads all eight SRAMs. Those are far
+more than the 45 um channel could carry on its own, but the channel, the
+70 um bank channel and Metal5 over the SRAMs together offer about 1,000
+horizontal tracks, and the global route of the top level ends with no
+overflow. So the top level routes in channels around the partitions, and
+the partitions keep Metal1 to Metal5 for themselves: at 68 % starting
+utilization, 77 % once routed, the partition needs Metal5 of its own, and
+no net of the top level crosses a partition.
+
+Scan
+~~~~
+
+Each partition has four chains of about 946 flops, stitched by location
+inside it. The top level has 18 chains, at most 1,000 flops each and each
+in one clock domain (design-review finding DX-1):
+
+==========  ============================================  ========
+Chains      Path                                          Flops
+==========  ============================================  ========
+0 to 15     ``scan_in[4c + j]`` through chain j of        about 946
+            partition c to ``scan_out[4c + j]``
+16          the top level's ``core_clk`` flops            928
+17          the top level's ``axil_clk`` flops            174
+==========  ============================================  ========
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The 3 % drop limit is shared out between the levels: 1.5 % (16.2 mV at
+the slow corner) from the die's TopMetal2 pins to the partitions' pins and
+the top level's cells, and 1.5 % inside the partition, from its own
+TopMetal1 pins. The partition has Metal1 rails and TopMetal1 straps, which
+are its supply pins. The top level crosses the whole die with TopMetal2
+straps no wider than 4.5 um, which join the partitions' TopMetal1 straps,
+and has its own rails and TopMetal1 straps outside the partitions and
+Metal5 straps over the SRAMs.
+
+Clock trees
+~~~~~~~~~~~
+
+The partition's tree runs from ``clk`` in the middle of its bottom edge to
+its 3,783 flops, with a fixed insertion delay that its timing views carry.
+The top level's ``core_clk`` tree has two branches from the corner pin: one
+along the bottom strip, balanced to the four partition clock pins, and a
+trunk up the left strip to an H-tree in the band for the top level's own
+registers and the SRAM subtrees, built as at the released level. The
+band's registers are balanced to arrive when the partitions' registers do.
+``axil_clk`` has its own tree up the left strip to ``axil_regs``. The
+farthest sinks are about 4.35 mm in Manhattan distance from the clock
+corner. The aims are those of the released level, at most 2.55 ns
+insertion and 0.45 ns skew at the slow corner with OCV, against the limits
+of 2.7 ns and 0.6 ns, counted over every register of both levels and every
+SRAM clock pin by the project's own flat timing.
+
+Timing across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command times the top level with the partition's Liberty
+views and the partition alone. Flat timing (``make flat_timing``) reads the
+final netlist and parasitics of both levels, with the partition's
+parasitics once for each of the four instances, in both modes at the slow
+and fast corners with 5 % OCV, and reports setup, hold, insertion and skew.
+
+The partition's port budgets are the top level's share of each path,
+counted from the mean ``core_clk`` arrival at the registers. They are
+derived in ``signoff/cal_channel.toml``:
+
+===========================  ========  ===========================================
+Ports                        Budget    Top level's share
+===========================  ========  ===========================================
+``mod_sel``, ``pn_out``      2.75 ns   the specification's 2.5 ns at the die pin,
+                                       the port buffer and 30 um of wire
+configuration, ``rst_n``     2.5 ns    a top register's clock-to-output and up to
+                                       2.4 mm of buffered wire
+``sample``                   1.5 ns    250 um to a chirp buffer register and its
+                                       setup time
+``read_data``                2.5 ns    up to 2.4 mm to ``axil_regs``
+``scan_in``, ``scan_out``    2.0 ns    functional mode; 11 ns in shift mode
+``scan_en``                            12 ns in shift mode, the tester's 10 ns and
+                                       the top level's tree
+===========================  ========  ===========================================
