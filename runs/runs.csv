@@ -35,3 +35,22 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 12_release_1_1 (p7: no branch buffer above the taps),finish,0.201,,,2,0,
 12_release_1_1 (release1_1, release run),finish,0.229,0.000,0.095,0,0,2152274
 12_release_1_1 (release1_1_drc: DRC without --release),finish,,,,,0,
+13_four_channel_derivative (keep3: three-channel rebuild at 4978951),finish,0.229,0.000,0.095,0,0,2152274
+13_four_channel_derivative (cc1: cal_channel first flow),finish,0.166,,0.108,1,0,
+13_four_channel_derivative (cc2: routability-driven placement),finish,0.135,,0.108,0,0,
+13_four_channel_derivative (cc3: leaf balancing in the tree stage),route,,,,1,,
+13_four_channel_derivative (cc4: via stacks of two cut columns),finish,0.104,,0.094,0,0,
+13_four_channel_derivative (cc5: leaf balancing in closure),finish,0.104,,0.088,0,0,
+13_four_channel_derivative (cc6: 8 taps),finish,0.120,,0.088,0,0,
+13_four_channel_derivative (cc7: H-tree root at the pin),finish,0.141,,0.088,0,0,
+13_four_channel_derivative (cc8: root at the pin and 8 taps),finish,0.190,,0.087,0,0,
+13_four_channel_derivative (cc9: leaf buffers of three sizes),finish,0.129,,0.082,0,0,
+13_four_channel_derivative (cc11: delay in front of small clock gates),finish,0.134,0.000,0.088,0,0,685705
+13_four_channel_derivative (cc_rec: whole sign-off of cal_channel),finish,0.134,0.000,0.088,0,0,685705
+13_four_channel_derivative (x4 on a stand-in LEF),route,,,,0,0,
+13_four_channel_derivative (x4 on early partition views),finish,0.047,,0.013,0,0,
+13_four_channel_derivative (x4 on the first final views),finish,0.068,,0.017,0,0,
+13_four_channel_derivative (x4 on partition views of 14:55),finish,0.065,,0.016,0,0,
+13_four_channel_derivative (x4 final, flow figures),finish,0.054,,0.056,0,0,
+13_four_channel_derivative (x4_whole2: whole sign-off of gaibandha_cal_x4),finish,0.249,0.000,0.095,0,0,135833
+13_four_channel_derivative (flat: both levels, make flat_timing),finish,0.249,0.000,0.088,,,
