@@ -192,3 +192,32 @@ about 0.29 ns of the cycle for wire and skew) and are the earliest sinks.
 Over the flops alone the skew is 0.411 ns. This was not attempted again.
 Before the last partition and top layouts the same script read 2.352 ns
 and 0.535 ns.
+
+The run from a fresh clone
+--------------------------
+
+``make signoff DESIGN=gaibandha_cal_x4`` ran in a fresh clone of commit
+5198773 beside the lock folder, with an empty build folder, from 17:07 to
+17:36 UTC (run ``x4_signoff``, 28 min 56 s, 3.9 GB the largest process).
+A first attempt on commit 84414ad stopped at the partition's GDS: the
+partition's make had inherited the top level's list of layouts to merge,
+which named the partition's own views GDS before it existed, and commit
+5198773 gives the partition a make of its own. The run rebuilt both
+levels from the RTL, and the final DEFs of both levels equal those of the
+runs above byte for byte. Its verdicts::
+
+    SIGNOFF PASS cal_channel: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS gaibandha_cal_x4: 31 passed; not applicable: frozen, rebuilt, faults
+
+and every own check after them passed: equivalence of both levels (the
+top level's with the partitions compared at their pins), flat timing in
+both modes at both corners, scan shift through the 18 chains of 16,234
+flops, TopMetal2 spacing of both GDS files, reset crossings over both
+synthesized netlists (260 registers), the LMS loop bench and its bad bound,
+and the four-state reset check of the four-channel RTL. The check lines
+are in ``runs/x4_signoff_signoff.txt``.
+
+Not run on the final layout: a DRC of the merged top level with the
+partition's content and the kit's extra rules. It passed on views of an
+earlier partition layout (59 minutes, 28.1 GiB); the whole runs check the
+partition on its own and the top level with the partition as a black box.

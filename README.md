@@ -8,60 +8,61 @@ element errors, cancels the leakage of an injected PN test signal with a
 16-tap sign-error LMS filter, matches the pair in gain and offset and
 decimates by 32 to 18-bit samples at 20 MS/s. A ping-pong chirp buffer of
 two 256x32 SRAMs per channel feeds a 64-bit AXI4-Stream port, and a 32-bit
-AXI4-Lite port configures the block and reads back every estimate. The
-first synthesis set the channel count to three; the frozen RTL synthesizes
-to 122,977 cells with six SRAMs.
+AXI4-Lite port configures the block and reads back every estimate.
 
-![Routed layout](doc/layout.png)
+There are two macros:
 
-The routed macro: 2118 x 1701 um (frozen outline), SRAMs in two rows at
-the top, channels 0 to 2 in columns from the left, clocks entering at the
-bottom-left corner.
+- `gaibandha_cal`, released (release 1.1): three channels and six SRAMs,
+  one flat level of 122,977 synthesized cells, since the first synthesis
+  set the channel count to the one nearest 105,000 cells.
+- `gaibandha_cal_x4`, the four-channel derivative that serves all four
+  receivers with eight SRAMs. It is built in two levels: the partition
+  `cal_channel` (one channel, 40,084 cells) is laid out once and placed
+  four times under a top level of 3,617 cells that holds the SRAMs, the
+  readout, the registers and the clock trees.
 
-![core_clk tree](doc/clock_tree.png)
+| `gaibandha_cal` | `gaibandha_cal_x4` |
+|---|---|
+| ![Released layout](doc/layout.png) | ![Derivative layout](doc/layout_x4.png) |
+| 2118 x 1701 um, channels 0 to 2 in columns, SRAMs in two rows at the top (release run `release1_1`) | 2435 x 1954 um, the four `cal_channel` macros in columns, eight SRAMs in the band above them (run `x4_signoff`) |
 
-The core_clk tree as built: a trunk of two stages from the corner, four
-H-tree levels to 16 taps, the balancing buffers in front of the taps and
-the SRAM subtrees (`make clock_picture`). Both pictures are of the release
-1.1 build (run `release1_1`).
+The clock trees as built are drawn in [doc/clock_tree.png](doc/clock_tree.png)
+and [doc/clock_tree_x4.png](doc/clock_tree_x4.png) (`make clock_picture`).
 
 ## Targets and results
 
-**Released (release 1.1).** `make signoff SIGNOFF_FLAGS=--release` in a
-fresh clone of commit 82043d3, with an empty build folder, rebuilt every
-stage and made the whole sign-off run with the release bars, run
-`release1_1`, which ended `SIGNOFF PASS gaibandha_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the locked limits'
-goal on the die area judged and `signoff/pending` empty. Every own check
-that `make signoff` runs after it passed, and so did `make check_views
-check_views_bad` on the same build. The release run leaves the kit's extra
-DRC rules out at this size, so the sign-off command's DRC was run once more
-without `--release` on that build (run `release1_1_drc`, passed with no rule left out but density). See the
-run record "Release 1.1: the flow's parasitics equal to sign-off's, and a
-core clock tree with margin". Release 1.0 (commit 135e233, run
-`release1`) stays listed in [doc/release.rst](doc/release.rst) with how to
-rebuild it.
+### Released macro gaibandha_cal
 
-The figures below come from that run and build, on the layout built from
-commit 82043d3 (RTL frozen at 66c947e). Release 1.1 changed the layout
-only: the flow now estimates and extracts as sign-off does, and the
-core_clk tree gives the SRAM capture leaves their delay before the tree
-builder runs and has a trunk of two stages. RTL, constraints and flow
-scripts are unchanged from 82043d3 to the commit of this README. The clock
-figures are read on the sign-off command's own parasitics, which the
-hand-off SPEFs carry.
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 82043d3,
+with an empty build folder, rebuilt every stage and made the release run
+`release1_1`, which ended `SIGNOFF PASS gaibandha_cal: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`, with the locked die area goal
+judged and `signoff/pending` empty, and every own check passed. The
+release run leaves the kit's extra DRC rules out at this size, so the DRC
+was run once more without `--release` (run `release1_1_drc`, passed). See
+the run record "Release 1.1: the flow's parasitics equal to sign-off's, and
+a core clock tree with margin"; release 1.0 stays listed in
+[doc/release.rst](doc/release.rst).
 
-| Target | Specification | Measured | Source |
+The derivative added scan ports to `cal_channel`. At three channels they
+are unread, synthesis gives a netlist byte-equal to the frozen one, and the
+flow rebuilt the final DEF of `release1_1` byte for byte. The whole
+sign-off of that build in a clean clone of commit 4978951 (run `keep3`)
+ended `SIGNOFF PASS gaibandha_cal: 30 passed` again, with every own check
+passing (run record "Four-channel derivative").
+
+| Target | Specification | Measured (release1_1) | Source |
 |---|---|---|---|
 | Core clock, slow corner with 5 % OCV | 160 MHz | setup slack +0.229 ns, hold +0.095 ns | sign-off, both modes, three corners |
 | AXI4-Lite clock | 80 MHz, divided, aligned | timed with core_clk, slack included above | sign-off |
 | Throughput | 1 sample / 8 cycles / channel | 8.0 cycles per sample | bench, sign-off |
 | LMS loop latency | at most 7 cycles, 1-cycle update | 5 cycles, 1-cycle update | `make lms_loop` |
-| Clock insertion, slow | at most 2.7 ns (release aim 2.55 ns) | 2.297 ns (core_clk), 2.211 ns (axil_clk) | `make clock_report` |
-| Clock skew, slow, with OCV | at most 0.6 ns (release aim 0.45 ns) | 0.416 ns (core_clk), 0.293 ns (axil_clk) | `make clock_report` |
+| Clock insertion, slow | at most 2.7 ns (aim 2.55 ns) | 2.297 ns (core_clk), 2.211 ns (axil_clk) | `make clock_report` |
+| Clock skew, slow, with OCV | at most 0.6 ns (aim 0.45 ns) | 0.416 ns (core_clk), 0.293 ns (axil_clk) | `make clock_report` |
 | Static IR drop per rail | at most 3 % | 0.10 % (1.10 mV) of the block, fed on its TopMetal2 pins | sign-off |
-| Power, slow corner, workload | (estimate; release aim at most 184 mW) | 183.3 mW | sign-off |
+| Power, slow corner, workload | (estimate; aim at most 184 mW) | 183.3 mW | sign-off |
 | Size | about 105,000 cells, 8 SRAMs | 122,977 cells at 3 channels, 6 SRAMs | synthesis |
-| Outline | 1.25:1, 63 % starting utilization | die 2118.24 x 1701.00 um (goal of the limits met), core 2098.08 x 1678.32 um, 62.9 % at the freeze | floorplan, sign-off |
+| Outline | 1.25:1, 63 % starting utilization | die 2118.24 x 1701.00 um (goal of the limits met), 62.9 % at the freeze | floorplan, sign-off |
 | Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, DRC and LVS clean | sign-off |
 | Coverage, mutants | 90 %, 26/30 and 14/20 | 99.7 % lines, 99.5 % branches, 28/30 and 20/20 | sign-off |
 | Scan | full scan, chains of at most 1,000 | 16 chains, 12,311 flops, all shift; scan_en timed | `make scan_shift`, sign-off |
@@ -69,49 +70,96 @@ hand-off SPEFs carry.
 | Calibration | each loop converges | LMS and combiner met; elements met on seeds 1 to 3, missed with a perfect DAC | studies, specification |
 | Hand-off views | Liberty agrees with flat timing | 776 figures a corner within 10 ps (worst 3.7 ps) | `make check_views` |
 
+### Four-channel derivative gaibandha_cal_x4
+
+`make signoff DESIGN=gaibandha_cal_x4` in a fresh clone of commit 5198773,
+with an empty build folder, rebuilt both levels from the RTL (run
+`x4_signoff`, 29 minutes in all). The partition's whole sign-off ended
+`SIGNOFF PASS cal_channel: 28 passed`, and the top level's, on the
+partition's views and with the levels check reading the partition's run,
+`SIGNOFF PASS gaibandha_cal_x4: 31 passed; not applicable: frozen, rebuilt,
+faults`. Every own check that the target runs then passed: equivalence of
+both levels, flat timing in both modes at both corners, scan shift through
+all 18 chains, TopMetal2 spacing, reset crossings, the LMS loop bench and
+the four-state reset check. The final DEFs equal those of the runs
+`cc11` and of the top level's last layout, from which the figures and
+pictures below come (run record "Four-channel derivative: the partition
+cal_channel and the top level gaibandha_cal_x4", excerpt in
+`runs/x4_signoff_signoff.txt`). Run alone on this machine, the whole
+sign-off took 11 minutes and 3.9 GB for the partition (run `cc_rec`) and
+7.5 minutes and 6.3 GiB for the top level (run `x4_whole2`), whose DRC
+takes the signed-off partition as a black box. The figures below are of
+that layout, built from the flows of commit 5198773.
+
+| Target | Specification | `cal_channel` | `gaibandha_cal_x4` | Both levels flat | Source |
+|---|---|---|---|---|---|
+| Core clock, slow corner with 5 % OCV | 160 MHz, setup aim +0.10 ns | setup +0.134 ns, hold +0.088 ns | setup +0.249 ns, hold +0.095 ns | setup +0.249 ns, hold +0.088 ns | sign-off of each level, both modes, three corners; `make flat_timing` |
+| AXI4-Lite clock | 80 MHz, divided, aligned | | timed with core_clk | timed with core_clk | sign-off, flat timing |
+| Throughput | 1 sample / 8 cycles / channel | 8.0 (bench at the x4 top) | 8.0 cycles per sample | | bench, sign-off |
+| LMS loop latency | at most 7 cycles, 1-cycle update | | | 5 cycles (unit bench); tap update +0.997 ns setup in each partition | `make lms_loop`, flat timing |
+| Clock insertion, slow with OCV | at most 2.7 ns (aim 2.55 ns) | 1.602 ns latest flop from `clk` | | 2.231 ns core_clk, 2.077 ns axil_clk | flat timing over every register of both levels and every SRAM clock pin |
+| Clock skew, slow with OCV | at most 0.6 ns (aim 0.45 ns) | 0.265 ns | | 0.492 ns core_clk (0.411 ns over the flops alone), 0.271 ns axil_clk | flat timing |
+| Static IR drop per rail | 1.5 % a level | 0.227 % from its TopMetal1 pins | 0.145 % from its TopMetal2 pins | | sign-off |
+| Power, slow corner, workload | (estimate about 245 mW) | 59.5 mW | 244.5 mW with the four partitions | | sign-off |
+| Size | about 39,000 a channel, about 6,000 at the top | 40,084 cells (limit 80,000) | 3,617 cells (limit 12,000), 7,536 placed | 163,953 synthesized | synthesis |
+| Outline | 1.25:1, 63 % starting utilization, fixed | 590.40 x 1542.24 um, 68.4 % at the floorplan | die 2435.04 x 1954.26 um, 62.95 % | | floorplan, `make check_floorplan_level` |
+| Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, DRC and LVS clean | Metal1-Metal5 in channels around the partitions, 0 router violations, DRC and LVS clean | | sign-off |
+| Coverage, mutants | 90 %, 26/30 and 14/20 | 99.2 % lines, 98.4 % branches, 29/30 and 20/20 | 99.4 % lines, 99.0 % branches, 29/30 and 20/20 | | sign-off |
+| Scan | chains of at most 1,000 | 4 chains of 945 to 946 | 18 chains, 16,234 flops, all shift | | `make scan_shift_x4` |
+| Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | proved, with the partitions as boxes | | `make equivalence_final` at each level |
+
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model with its
-convergence studies, the frozen RTL at three channels with its testbench
-(12 runs, the element estimates read back in run `convergence`),
-constraints of both modes with `scan_en` timed in the shift mode, the
-frozen outline as a goal of the locked limits, the designed clock trees
-with margin (core_clk insertion 2.297 ns, skew 0.416 ns), the flow's
-parasitics equal to sign-off's, routing with 0 violations, the closure
-stage, DRC and LVS, the release run from a fresh clone, the
-self-contained hand-off views with their own checks, and CI.
+convergence studies, the frozen RTL with its testbench (12 runs, serving
+both tops), constraints of both modes at each level, the released macro
+with its release run, the designed clock trees, the closure stage, DRC and
+LVS, the self-contained hand-off views with their own checks, the
+four-channel derivative in two levels with its own checks (flat timing,
+scan shift through all 18 chains, floorplan and scan rules at each level),
+and CI of all three levels.
 
 Open or not checked, listed plainly:
 
-- The channel count is 3, not the planned 4: four channels synthesized to
-  148,700 cells, so three came nearest 105,000 cells (six SRAMs, not
-  eight).
-- The element correlator's update rounds its loop error, which leaves a
-  dead zone for the estimates' own feedback. With a perfect DAC the
-  estimates wander to 1.33 times the bound that the specification states.
-  A 32-bit accumulator form meets the bound in the model but synthesized to
-  135,691 cells, 67.9 % of the frozen core, so it is not built.
-- The element loop needs a busy input (a tone with at least 1 level rms of
-  noise); the block has no dither of its own.
-- The flow's timer reads the paths between the AXI4-Lite ports, whose
-  budgets count from a reference register's clock pin, 0.10 to 0.23 ns
-  below the sign-off command's on identical parasitics: it takes the
-  reference pin's early, derated arrival on the capture side. It errs on
-  the safe side and was left; every other path group agrees within 1.2 ps.
-- Power on the workload is 183.3 mW, 0.7 mW under the release aim of
-  184 mW and 3.2 mW over release 1.0; it is the release's thinnest margin.
-- Mutants 10 and 13 survive; no legal input at the ports can show them, and
-  the upper clip of the corrected sample is not covered (see
-  the testbench notes, Known weaknesses).
-- The sign-off command's `rtl` check compared 2,482 of its 37,977 points
-  (registers of the CIC integrators) by 20,000 random cycles, not by proof;
-  the project's own equivalence check proves the synthesized and the final
-  netlist equal to the RTL with the scan inputs held at 0.
-- Metal density was not checked by the DRC run, and the IR drop is the
-  block's own share with ideal feeds on its TopMetal2 pins.
-- The kit's extraction rules are nominal only, so the corner SPEFs (the
-  sign-off command's) scale capacitance by 1.12 and 0.88, and the Liberty
-  views rest on them.
+- The derivative is not released. Its outline is fixed in the
+  specification, and its release run follows once that outline joins the
+  locked limits as a goal on the die area.
+- The derivative misses the skew aim of 0.45 ns: flat timing reads 0.492 ns
+  over every register of both levels and the eight SRAM clock pins, since
+  the SRAM clock pins lead their capture flops by design; over the flops
+  alone it is 0.411 ns. The limit of 0.6 ns is met. No further attempt was
+  made.
+- The top level's whole sign-off checks DRC with the partition as a black
+  box, since the partition is signed off on its own. A DRC of the merged
+  layout with the partition's content and the kit's extra rules passed on
+  an earlier partition layout, not on the final one.
+- The partition's port budgets are derived from estimates of the top
+  level's paths; flat timing leaves +0.486 ns on the paths into the
+  partitions and +1.317 ns on those out of them. The partition's Liberty
+  views are not compared with its flat timing (`make check_views` serves the
+  released level only), and the top level's views were not checked either.
+- The top level's global route reaches no overflow only without timing
+  priority (four placements of four); a single Metal1 track above the
+  partitions' top pins overflowed in earlier layouts.
+- At four channels, `long_backpressure` keeps its stretch of 4,000 cycles
+  with `m_axis_tready` low, so that chirps drop; the tolerance of 3L is run
+  by `convergence` and `reset_core`. The four-channel cases of `combiner`
+  and `pn_toggle` were changed to catch mutants, and the three-channel
+  cases were not.
+- Mutant 22 survives at both four-channel levels (a lost reset of a
+  register that reloads from reset registers at every edge); it is
+  reasoned from the RTL, not proved.
+- The levels' ECO, closure, finishing and report scripts are copies of the
+  released level's with additions, because the released scripts are kept
+  byte-equal so that its layout rebuilds the same.
+- Standing from release 1.1: the element correlator's dead zone (with a
+  perfect DAC the element estimates wander to 1.33 times their bound), the
+  element loop's need for a busy input, mutants 10 and 13 of the released
+  level and the uncovered upper clip, the sign-off `rtl` check's random
+  cycles on the CIC integrators (the project's equivalence proves them),
+  metal density not checked, IR drop with ideal feeds, corner SPEFs scaled
+  from nominal rules, the flow's pessimism on the AXI4-Lite port paths, and
+  the released macro's power of 183.3 mW against its aim of 184 mW.
 
 ## Building and testing
 
@@ -122,23 +170,33 @@ and equivalence tools, their versions and the steps each one runs are
 listed in [tools/README.rst](tools/README.rst).
 
 The test command is `bash .ci/run`. It checks the installs and runs
-`scripts/ci.sh`: the reference model's self-checks, the bench with
-coverage and mutants (`signoff run ... --only lock,design,bench,coverage,mutants`),
-the short convergence studies and their flipped-sign runs, every bench run
-in the four-state simulator, the LMS loop bench, the flow at full size
-through the closure stage with its checks against `signoff/pending`, the
-floorplan and scan rules, the early sign-off on the placed design, the
-equivalence proof of the routed netlist and the scan shift simulation.
+`scripts/ci.sh`, whose three groups run side by side. The released level:
+the reference model's self-checks, the short convergence studies and their
+flipped-sign runs, the bench with coverage and mutants (`signoff run ...
+--only lock,design,bench,coverage,mutants`), every bench run in the
+four-state simulator, the LMS loop bench, the flow at full size through the
+closure stage with its checks against `signoff/pending`, the floorplan and
+scan rules, the early sign-off on the placed design, the equivalence proof
+of the routed netlist and the scan shift simulation. The derivative's
+benches: the same bench at the four-channel top and at the partition, with
+coverage and mutants, and in the four-state simulator. The derivative's
+layouts: the partition through the closure stage with its floorplan rules,
+query check, early sign-off and equivalence, then its views, then the top
+level through the closure stage with the same checks and the scan shift
+through all 18 chains.
 
 | Target | Work |
 |---|---|
-| `make model` | regenerates the test cases from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `closure`, `finish` | the flow by stage, each from the database of the one before |
-| `make views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, fast), SDC per mode |
-| `make signoff` | rebuilds every stage from a clean build, runs the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make model` | regenerates the test cases of both channel counts from the reference model |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `closure`, `finish` | the flow by stage, each from the database of the one before; `DESIGN=cal_channel` or `DESIGN=gaibandha_cal_x4` selects a level of the derivative |
+| `make views` | GDS, LEF, Liberty (slow, fast; the partition also typical), netlist, SPEF, SDC per mode |
+| `make signoff` | rebuilds every stage from a clean build, runs the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--release` makes it the release run; `DESIGN=gaibandha_cal_x4` rebuilds and signs off the partition, then the top level, then runs the checks across both levels |
 | `make checks` | TopMetal2 spacing, four-state reset simulation, reset crossings, clock report |
 | `make equivalence_final scan_shift lms_loop` | equivalence, scan shift through every chain, LMS loop latency |
-| `make check_views` | view SDC against the constraints, Liberty against flat timing, LEF pins against the floorplan |
+| `make check_views` | view SDC against the constraints, Liberty against flat timing, LEF pins against the floorplan (released level) |
+| `make flat_timing`, `scan_shift_x4`, `tm2_spacing_x4`, `reset_crossings_x4` | the derivative across both levels: flat timing with insertion and skew, scan shift through all 18 chains, TopMetal2 spacing, reset crossings; each has a `_bad` run where it must fail |
+| `make check_floorplan_level DESIGN=...` | floorplan and scan rules of a level of the derivative |
+| `make picture_x4 clock_picture_x4 DESIGN=gaibandha_cal_x4` | the derivative's pictures in `doc/` |
 | `make study_short`, `make study` | short and long convergence studies of the calibration loops |
 
 ## Layout of the repository
@@ -149,9 +207,9 @@ equivalence proof of the routed netlist and the scan shift simulation.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, modulator source and case generator |
 | `tb/`, `tests/` | top-level bench, LMS loop bench, generated cases, own check harnesses |
-| `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, closure and views scripts |
+| `constraints/` | SDC of the modes `func` and `shift` of each level |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, closure and views scripts of the released level; `flow/cal_channel/` and `flow/gaibandha_cal_x4/` those of the derivative's levels |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | own checks and the CI script |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/`, `designs/` | sign-off configuration and locked limits of each level, the pending list, and the design descriptions of the derivative's levels |
 | `runs/` | the table of runs and a record of each run that decided something |
