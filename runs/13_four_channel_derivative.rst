@@ -189,9 +189,14 @@ The ``core_clk`` figures count every flop of both levels and the eight
 SRAM clock pins. The skew aim of 0.45 ns is missed by 42 ps, because the
 SRAM clock pins lead their capture flops by design (the SRAM read leaves
 about 0.29 ns of the cycle for wire and skew) and are the earliest sinks.
-Over the flops alone the skew is 0.411 ns. This was not attempted again.
-Before the last partition and top layouts the same script read 2.352 ns
-and 0.535 ns.
+Over the flops alone the skew is 0.411 ns. The top level's tree was
+changed in each of the top level runs above (the leaf buffers under the
+partition clock pins taken out, the band's registers balanced on the
+partitions' view latency, the rebalancing at closure), which took its own
+measure over the top level's registers and the partition pins from 0.50 to
+0.411 ns, but no attempt moved the SRAM clock pins, whose lead is what the
+flat figure over every sink still carries. Before the last partition and
+top layouts the same script read 2.352 ns and 0.535 ns.
 
 The run from a fresh clone
 --------------------------
