@@ -226,3 +226,15 @@ Not run on the final layout: a DRC of the merged top level with the
 partition's content and the kit's extra rules. It passed on views of an
 earlier partition layout (59 minutes, 28.1 GiB); the whole runs check the
 partition on its own and the top level with the partition as a black box.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit 6519a50 with an empty build
+folder and an empty ``HOME`` ran its three groups side by side and ended
+``28 passed, 0 failed`` after 1,276 s (21 minutes), while the fresh-clone
+sign-off of the derivative shared the machine. The longest group was the
+released level's (its flow at full size), and the derivative's layouts
+(partition through closure 329 s, its views 130 s, top level through
+closure 61 s, with their checks) finished before it. The released level
+alone had taken 1,027 s for the last release.
