@@ -67,3 +67,7 @@ check_scan_trace_bad: $(PLACE_DB)
 	if [ $$status -ne 0 ] && grep -q '$(SCAN_TRACE_BAD_MESSAGE)' $(SCAN_TRACE_BAD_DIR)/trace.log; then \
 	    echo "PASS: the scan chain trace stops on a cut chain"; \
 	else echo "check_scan_trace_bad: the trace did not stop with its message (exit $$status)"; exit 1; fi
+
+# Equivalence: the partition has one clock, clk, and no scan_mode port
+EQCHECK_CLOCKS := clk
+EQCHECK_CONSTANTS := scan_en: 0
