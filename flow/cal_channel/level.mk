@@ -16,9 +16,5 @@ CLOSURE_INPUTS := $(LEVEL_COMMON) $(LEVEL_EXTRACT) $(LEVEL_FLOW)/closure.tcl $(L
     flow/routing.tcl $(LEVEL_REPORT)
 FINISH_INPUTS := $(LEVEL_COMMON) $(LEVEL_EXTRACT) $(LEVEL_FLOW)/finish.tcl $(LEVEL_REPORT)
 
-# Equivalence: one clock, clk, and no scan_mode port
-EQCHECK_CLOCKS := clk
-EQCHECK_CONSTANTS := scan_en: 0
-
 # The CI check of the routed partition finds no macro in it
 export LEVEL_MACRO_COUNT := 0
