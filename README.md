@@ -24,10 +24,12 @@ There are two macros:
 | `gaibandha_cal` | `gaibandha_cal_x4` |
 |---|---|
 | ![Released layout](doc/layout.png) | ![Derivative layout](doc/layout_x4.png) |
-| 2118 x 1701 um, channels 0 to 2 in columns, SRAMs in two rows at the top (release run `release1_1`) | 2435 x 1954 um, the four `cal_channel` macros in columns, eight SRAMs in the band above them (run `x4_signoff`) |
+| 2118 x 1701 um, channels 0 to 2 in columns, SRAMs in two rows at the top (release run `release1_1`) | 2435 x 1954 um, the four `cal_channel` macros in columns, eight SRAMs in the band above them (the layout of run `x4_signoff`) |
 
 The clock trees as built are drawn in [doc/clock_tree.png](doc/clock_tree.png)
-and [doc/clock_tree_x4.png](doc/clock_tree_x4.png) (`make clock_picture`).
+(`make clock_picture`) and [doc/clock_tree_x4.png](doc/clock_tree_x4.png)
+(`make clock_picture_x4 DESIGN=gaibandha_cal_x4`), the partition alone in
+[doc/layout_cal_channel.png](doc/layout_cal_channel.png).
 
 ## Targets and results
 
