@@ -237,4 +237,6 @@ sign-off of the derivative shared the machine. The longest group was the
 released level's (its flow at full size), and the derivative's layouts
 (partition through closure 329 s, its views 130 s, top level through
 closure 61 s, with their checks) finished before it. The released level
-alone had taken 1,027 s for the last release.
+alone had taken 1,027 s for the last release. On a clean clone of commit
+7404bd6, with the machine to itself, the same command ended ``28 passed,
+0 failed`` after 1,169 s (19.5 minutes).
