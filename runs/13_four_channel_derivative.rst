@@ -27,6 +27,9 @@ of that build in a clean clone of 4978951 ended as before::
 and every own check of ``make signoff`` passed on it (TopMetal2 spacing,
 four-state reset on the RTL and the final netlist, reset crossings, clock
 report, equivalence, scan shift of 16 chains, LMS loop and its bad bound).
+The whole sign-off of the same build in a clean clone of commit a03c8aa,
+with the bench's new check and every later change of the project (run
+``final3``), ended the same way in 49 min 41 s with 11.3 GB.
 
 First synthesis and outline
 ---------------------------

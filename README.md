@@ -51,7 +51,9 @@ are unread, synthesis gives a netlist byte-equal to the frozen one, and the
 flow rebuilt the final DEF of `release1_1` byte for byte. The whole
 sign-off of that build in a clean clone of commit 4978951 (run `keep3`)
 ended `SIGNOFF PASS gaibandha_cal: 30 passed` again, with every own check
-passing (run record "Four-channel derivative").
+passing (run record "Four-channel derivative"), and so did the whole
+sign-off of the same layout in a clean clone of commit a03c8aa (run
+`final3`, 50 minutes, 11.3 GB).
 
 | Target | Specification | Measured (release1_1) | Source |
 |---|---|---|---|
