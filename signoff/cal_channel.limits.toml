@@ -29,6 +29,12 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.19]
 
+# Outline fixed by its column in the derivative's floorplan: 590.40 x 1542.24 um
+[[goal]]
+figure = "die_area_um2"
+min = 909000
+max = 912000
+
 # Power and IR drop are judged at the slow corner, where the targets stand
 [power]
 corner = "slow_1p08V_125C"

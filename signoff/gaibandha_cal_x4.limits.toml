@@ -74,6 +74,13 @@ load_ff = 20.0
 figure = "bench_cycles_per_sample"
 max = 8.0
 
+# Outline fixed from the first synthesis of the derivative: die 2435.04 x 1954.26 um,
+# 1.25:1, 63 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4755000
+max = 4762000
+
 # Power and IR drop are judged at the slow corner, where the targets stand
 [power]
 corner = "slow_1p08V_125C"
