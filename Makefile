@@ -127,6 +127,7 @@ include scripts/verif.mk
 include scripts/study.mk
 include scripts/flat.mk
 include scripts/floorplan_x4.mk
+include scripts/merged.mk
 
 # GDS of the routed design
 # KLayout takes the DEF's wiring with absolute LEF paths, so that no via is lost, and the
