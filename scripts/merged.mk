@@ -36,22 +36,33 @@ partition_gds_bad:
 # The kit's DRC decks, main and extra rules, on the merged layout with the partition's content.
 # The whole sign-off run of the top level checks the partition as a black box against its LEF,
 # so this run of its own covers the shapes on both sides of the partition edge. Density is left
-# out, since the layout has no metal fill.
+# out, since the layout has no metal fill. The kit's SRAM layout has Metal1 pin shapes off the
+# 5 nm grid (128 in each copy), and sign-off takes the SRAM as a black box, so the grid table
+# runs apart, on a copy with the SRAM cell emptied. Every other table reads the SRAMs whole.
+SRAM_CELL := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+define kit_drc
+cd $(1) && $(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(2)) --topcell=$(3) --run_dir=$(abspath $(1))/run \
+    --mp=$(4) $(5) > drc.log 2>&1; code=$$?; cd $(CURDIR) && $(PYTHON_EXE) scripts/drc_summary.py $(1)/run $$code
+endef
+
 merged_drc:
-	rm -rf $(MERGED_DIR)/drc
-	@mkdir -p $(MERGED_DIR)/drc
-	cd $(MERGED_DIR)/drc && $(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(MERGED_GDS)) --topcell=gaibandha_cal_x4 \
-	    --run_dir=$(abspath $(MERGED_DIR))/drc/run --mp=$(MERGED_DRC_PARTS) --no_density > drc.log 2>&1; \
-	    code=$$?; cd $(CURDIR) && $(PYTHON_EXE) scripts/drc_summary.py $(MERGED_DIR)/drc/run $$code
+	rm -rf $(MERGED_DIR)/drc $(MERGED_DIR)/grid
+	@mkdir -p $(MERGED_DIR)/drc $(MERGED_DIR)/grid
+	$(PYTHON_EXE) scripts/empty_kit_macro.py $(MERGED_GDS) $(MERGED_DIR)/grid/without_sram.gds $(SRAM_CELL)
+	@status=0; \
+	$(call kit_drc,$(MERGED_DIR)/grid,$(MERGED_DIR)/grid/without_sram.gds,gaibandha_cal_x4,$(MERGED_DRC_PARTS),--table=offgrid) \
+	    || status=1; \
+	$(call kit_drc,$(MERGED_DIR)/drc,$(MERGED_GDS),gaibandha_cal_x4,$(MERGED_DRC_PARTS),--no_density --no_offgrid) \
+	    || status=1; \
+	exit $$status
 
 # Two Metal1 lines 0.10 um apart must fail on M1.b.
 merged_drc_bad:
 	rm -rf $(MERGED_DIR)/bad_drc
 	@mkdir -p $(MERGED_DIR)/bad_drc
 	$(PYTHON_EXE) scripts/make_bad_drc_gds.py $(MERGED_DIR)/bad_drc/bad.gds bad_drc
-	@cd $(MERGED_DIR)/bad_drc && $(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(MERGED_DIR))/bad_drc/bad.gds \
-	    --topcell=bad_drc --run_dir=$(abspath $(MERGED_DIR))/bad_drc/run --mp=2 --no_density > drc.log 2>&1; \
-	    code=$$?; cd $(CURDIR) && $(PYTHON_EXE) scripts/drc_summary.py $(MERGED_DIR)/bad_drc/run $$code \
+	@$(call kit_drc,$(MERGED_DIR)/bad_drc,$(MERGED_DIR)/bad_drc/bad.gds,bad_drc,2,--no_density --no_offgrid) \
 	    > $(MERGED_DIR)/bad_drc/summary.log; status=$$?; cat $(MERGED_DIR)/bad_drc/summary.log; \
 	    [ $$status -eq 1 ] && grep -q '^  M1.b: 1$$' $(MERGED_DIR)/bad_drc/summary.log \
 	    || { echo "merged_drc_bad: the check did not fail on M1.b"; exit 1; }
