@@ -10,9 +10,9 @@ $(FINAL_GDS): $(CHANNEL_GDS) $(CHANNEL_LEF)
 LAYOUT_PICTURE := $(FINAL_DIR)/layout.png
 .PHONY: layout_picture
 layout_picture: $(LAYOUT_PICTURE)
-$(LAYOUT_PICTURE): $(FINAL_DB) $(FLOW_DIR)/picture.tcl
+$(LAYOUT_PICTURE): $(FINAL_DB) $(call stage_script,picture)
 	DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=$(FINAL_DIR)/layout_drawn.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -no_init -exit $(FLOW_DIR)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    openroad -no_splash -no_init -exit $(call stage_script,picture) > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	convert $(FINAL_DIR)/layout_drawn.png -colors 16 $@
 

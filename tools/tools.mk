@@ -3,6 +3,9 @@
 GATESYN := gatesyn
 LAYPNR := laypnr -threads $(THREADS) -no_splash -no_init -exit
 
+# Script of a stage or view: the level's own where it has one, else the shared one
+stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1).tcl) flow/$(1).tcl)
+
 # Synthesis
 # The script's synthesize is wrapped to also write the stages, which guide the equivalence
 # check and leave the netlist as it is.
@@ -18,7 +21,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(BUILD)/floorplan NETLIST=$(SYNTH_NETLIST) \
-	    $(LAYPNR) -log $(BUILD)/floorplan/floorplan.log $(FLOW_DIR)/floorplan.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(BUILD)/floorplan/floorplan.log $(call stage_script,floorplan) > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/floorplan/floorplan.log; exit 1; }
 	test -s $@
 
@@ -26,7 +29,7 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
 $(PLACE_DB): $(BUILD)/place/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(BUILD)/place START_DB=$(FLOORPLAN_DB) \
-	    $(LAYPNR) -log $(BUILD)/place/place.log $(FLOW_DIR)/place.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(BUILD)/place/place.log $(call stage_script,place) > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/place/place.log; exit 1; }
 	test -s $@
 
@@ -34,7 +37,7 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha256
 $(CTS_DB): $(BUILD)/cts/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(BUILD)/cts START_DB=$(PLACE_DB) \
-	    $(LAYPNR) -log $(BUILD)/cts/cts.log $(FLOW_DIR)/cts.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(BUILD)/cts/cts.log $(call stage_script,cts) > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
 	test -s $@
 
@@ -42,7 +45,7 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha256
 $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(BUILD)/route START_DB=$(CTS_DB) \
-	    $(LAYPNR) -log $(BUILD)/route/route.log $(FLOW_DIR)/route.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(BUILD)/route/route.log $(call stage_script,route) > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/route/route.log; exit 1; }
 	test -s $@
 
@@ -50,7 +53,7 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(BUILD)/eco START_DB=$(ROUTE_DB) \
-	    $(LAYPNR) -log $(BUILD)/eco/eco.log $(FLOW_DIR)/eco.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(BUILD)/eco/eco.log $(call stage_script,eco) > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	test -s $@
 
@@ -58,7 +61,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 $(CLOSURE_DB): $(CLOSURE_DIR)/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(CLOSURE_DIR) START_DB=$(ECO_DB) \
-	    $(LAYPNR) -log $(CLOSURE_DIR)/closure.log $(FLOW_DIR)/closure.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(CLOSURE_DIR)/closure.log $(call stage_script,closure) > /dev/null 2>&1 \
 	    || { tail -20 $(CLOSURE_DIR)/closure.log; exit 1; }
 	test -s $@
 
@@ -66,24 +69,24 @@ $(CLOSURE_DB): $(CLOSURE_DIR)/inputs.sha256
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(FINAL_DIR) START_DB=$(CLOSURE_DB) \
-	    $(LAYPNR) -log $(FINAL_DIR)/finish.log $(FLOW_DIR)/finish.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(FINAL_DIR)/finish.log $(call stage_script,finish) > /dev/null 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
 	test -s $@
 
 # Liberty models, one session a corner, and the LEF abstract with the slow one
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) $(FLOW_DIR)/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) $(call stage_script,views)
 	rm -f $@
 	VIEW_CORNER=$* START_DB=$(FINAL_DB) \
-	    $(LAYPNR) -log $(VIEWS_DIR)/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(VIEWS_DIR)/views_$*.log $(call stage_script,views) > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	test -s $@
 
 # SDC of each mode with every figure resolved, from the parasitics of both corners
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN)_slow.spef \
-    $(VIEWS_DIR)/$(DESIGN)_fast.spef $(FLOW_DIR)/view_sdc.tcl
+    $(VIEWS_DIR)/$(DESIGN)_fast.spef $(call stage_script,view_sdc)
 	rm -f $@
 	MODE_SDC=$< VIEW_SDC=$@ START_DB=$(FINAL_DB) \
-	    $(LAYPNR) -log $(VIEWS_DIR)/sdc_$*.log $(FLOW_DIR)/view_sdc.tcl > /dev/null 2>&1 \
+	    $(LAYPNR) -log $(VIEWS_DIR)/sdc_$*.log $(call stage_script,view_sdc) > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 	test -s $@
 
