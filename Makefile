@@ -73,8 +73,10 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_FILES),$(strip $(RTL_PARAMETERS) $(BLACKBOXES)))
 
 # Flow scripts of the level
-# The released level keeps its scripts in flow/ itself. Each level of the derivative has a folder
-# of its own, whose make include names the inputs of each stage and adds its own rules.
+# The released level keeps its scripts in flow/ itself, and they serve as the shared scripts of
+# every level. Each level of the derivative has a folder of its own with its settings, the
+# scripts of the stages that it builds its own way, and its steps in the shared ones. Its make
+# include names the inputs of each stage and adds its own rules.
 ifeq ($(DESIGN),gaibandha_cal)
 FLOW_DIR := flow
 FLOORPLAN_INPUTS := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/macros.tcl \
@@ -91,6 +93,7 @@ else
 FLOW_DIR := flow/$(DESIGN)
 include $(FLOW_DIR)/level.mk
 endif
+export LEVEL_FLOW_DIR := $(FLOW_DIR)
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_INPUTS) $(KIT_FILES))

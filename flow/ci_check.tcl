@@ -67,7 +67,7 @@ foreach query $queries {
         return $found
     }]
 }
-source $level_dir/setup.tcl
+source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 foreach {mode sdc} $timing_modes {
     read_sdc -mode $mode $sdc

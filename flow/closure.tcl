@@ -5,12 +5,26 @@
 # rebalances the taps of the routed tree, sizes up cells on the paths that miss by a wide
 # margin, and routes the design again.
 
-source [file dirname [info script]]/settings.tcl
+source $::env(LEVEL_FLOW_DIR)/settings.tcl
 source [file dirname [info script]]/parasitics.tcl
 set stage_dir $::env(STAGE_DIR)
 set reports $stage_dir/reports
 file mkdir $reports
 set timing_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+
+# Steps of the level
+# The released level has none. A level defines its own in closure_level.tcl, and adds its
+# lines to the summary.
+proc closure_check_taps {taps} {}
+proc closure_balance_tree {taps tree_late} {}
+proc closure_may_resize {cell} {
+    return 1
+}
+proc closure_after_hold {} {}
+set level_lines {}
+if {[file exists $::env(LEVEL_FLOW_DIR)/closure_level.tcl]} {
+    source $::env(LEVEL_FLOW_DIR)/closure_level.tcl
+}
 
 # Libraries, database and constraints
 foreach lib [concat $slow_libs $fast_libs] {
@@ -136,6 +150,7 @@ foreach inst [$block getInsts] {
     if {[llength [lsearch -all -inline -regexp $loads {^clock_(h|balance)_}]]} continue
     dict set taps [$inst getName] [tap_sinks $out]
 }
+closure_check_taps $taps
 set spread {}
 dict for {tap pins} $taps {
     dict set spread $tap [tap_spread $pins]
@@ -195,6 +210,7 @@ foreach tap [lsort -command {apply {{a b} {
 }
 set tree_late [tcl::mathfunc::max {*}[lmap pins [dict values $taps] {lindex [tap_spread $pins] 1}]]
 puts "closure: $rebalanced balancing buffers removed, latest sink at $tree_late ns"
+closure_balance_tree $taps $tree_late
 
 set resized 0
 for {set round 1} {$round <= $closure_sizing_rounds} {incr round} {
@@ -210,6 +226,7 @@ for {set round 1} {$round <= $closure_sizing_rounds} {incr round} {
             if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
             set cell [get_property $pin instance]
             if {[string match sg13g2_*df* [get_property [get_property $cell liberty_cell] name]]} continue
+            if {![closure_may_resize $cell]} continue
             lappend cells $cell
         }
         set worst [worst_late]
@@ -248,6 +265,7 @@ puts "closure: $resized cells sized up, worst late slack [worst_late]"
 # their paths 0.2 ns in longer wires.
 detailed_placement
 repair_timing -hold -hold_margin $closure_hold_margin -skip_placing_again -skip_cell_moves
+closure_after_hold
 detailed_placement
 check_placement -verbose
 
@@ -286,7 +304,7 @@ set summary [open $stage_dir/closure.txt w]
 puts $summary "sized_up $resized"
 puts $summary "clock_nets_kept $clock_nets_kept"
 puts $summary "balancing_buffers_removed $rebalanced"
-foreach line $tap_lines {
+foreach line [concat $tap_lines $level_lines] {
     puts $summary $line
 }
 puts $summary [format "latest_sink_before_routing %.3f" $tree_late]

@@ -1,7 +1,7 @@
 # ECO stage: the last setup, hold and slew misses of the routed design, repaired on its own
 # database with incremental routing
 
-source [file dirname [info script]]/settings.tcl
+source $::env(LEVEL_FLOW_DIR)/settings.tcl
 set start_db $::env(START_DB)
 set timing_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
 source [file dirname [info script]]/setup.tcl
@@ -12,6 +12,14 @@ file mkdir $reports
 set ::clock_tree_built 1
 foreach {mode sdc} $timing_modes {
     read_sdc -mode $mode $sdc
+}
+
+# Steps of the level
+# A level adds its own steps to the repair in eco_level.tcl, and its lines to the summary.
+proc eco_after_repair {} {}
+set level_lines {}
+if {[file exists $::env(LEVEL_FLOW_DIR)/eco_level.tcl]} {
+    source $::env(LEVEL_FLOW_DIR)/eco_level.tcl
 }
 
 # Timing as routed
@@ -28,6 +36,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+eco_after_repair
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -39,6 +48,9 @@ detailed_route -output_drc $reports/drc.rpt -verbose 1
 # Timing after the repair
 extract_corners $stage_dir/parasitics
 set summary [open $stage_dir/eco.txt w]
+foreach line $level_lines {
+    puts $summary $line
+}
 source [file dirname [info script]]/report.tcl
 file delete -force $reports/drc_check.rpt
 detailed_route -check_only -output_drc $reports/drc_check.rpt

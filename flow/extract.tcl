@@ -1,11 +1,13 @@
 # Extraction of a routed DEF at the rules' nominal capacitance, run by openroad
 
-source [file dirname [info script]]/settings.tcl
+source $::env(LEVEL_FLOW_DIR)/settings.tcl
 source [file dirname [info script]]/parasitics.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
 read_def $::env(EXTRACT_DEF)
 
 foreach {layer ohms} $cut_resistance {

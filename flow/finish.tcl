@@ -1,6 +1,6 @@
 # Finishing stage: supplies, parasitics and timing of the routed design, and its final views
 
-source [file dirname [info script]]/settings.tcl
+source $::env(LEVEL_FLOW_DIR)/settings.tcl
 set start_db $::env(START_DB)
 set timing_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
 source [file dirname [info script]]/setup.tcl

@@ -1,14 +1,16 @@
 # Layout picture from a DEF, run by openroad on an offscreen display
 
-source [file dirname [info script]]/settings.tcl
+source $::env(LEVEL_FLOW_DIR)/settings.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
 read_def $::env(DEF)
 
-# Cells, SRAMs and the clock wiring on Metal4 and Metal5, where the trunk and the H-tree run.
-# Fill and the other nets are left out.
+# Cells, macros and the clock wiring on Metal4 and Metal5, where the clock trunks and the
+# H-tree run. Fill and the other nets are left out.
 save_image -width 800 \
     -display_option {Layers/* false} \
     -display_option {Layers/Metal4 true} \

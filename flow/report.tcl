@@ -17,28 +17,48 @@ proc worst_setup {args} {
     return $slack
 }
 
+# Sections
+# Each section is a procedure that writes its lines to the summary, and the list gives their
+# order. The list and the sections here are the released level's. A level replaces the list,
+# and adds or replaces sections, in its report_level.tcl.
+set report_sections {setup_by_clock setup_totals scene_timing clock_reports sram_read lms_update scan_enable
+    scan_enable_timing port_wires area}
+set report_clocks {core_clk axil_clk}
+set report_clock_ports {core_clk axil_clk}
+set scan_enable_sink_names SCE
+proc scan_enable_pins {} {
+    get_pins -hierarchical */SCE
+}
+
 # Setup by clock
 # Each clock is its own path group. TNS sums the worst path of every failing endpoint.
-foreach clock {core_clk axil_clk} {
-    with_output_to_variable ends {
-        report_checks -path_delay max -path_group $clock -format end -group_path_count 1000000 -slack_max 0 \
-            {*}$functional
-    }
-    set tns 0.0
-    set failing 0
-    foreach line [split $ends \n] {
-        if {[regexp {(-[0-9.]+) \(VIOLATED\)\s*$} $line -> slack]} {
-            set tns [expr {$tns + $slack}]
-            incr failing
+proc summary_setup_by_clock {} {
+    global summary reports functional report_clocks
+    foreach clock $report_clocks {
+        with_output_to_variable ends {
+            report_checks -path_delay max -path_group $clock -format end -group_path_count 1000000 -slack_max 0 \
+                {*}$functional
         }
+        set tns 0.0
+        set failing 0
+        foreach line [split $ends \n] {
+            if {[regexp {(-[0-9.]+) \(VIOLATED\)\s*$} $line -> slack]} {
+                set tns [expr {$tns + $slack}]
+                incr failing
+            }
+        }
+        set wns [worst_setup -path_group $clock]
+        puts $summary [format "setup %s wns %.3f tns %.3f failing %d" $clock $wns $tns $failing]
+        report_checks -path_delay max -path_group $clock -group_path_count 20 -fields {fanout capacitance slew} \
+            -digits 3 {*}$functional > $reports/setup_$clock.txt
     }
-    set wns [worst_setup -path_group $clock]
-    puts $summary [format "setup %s wns %.3f tns %.3f failing %d" $clock $wns $tns $failing]
-    report_checks -path_delay max -path_group $clock -group_path_count 20 -fields {fanout capacitance slew} \
-        -digits 3 {*}$functional > $reports/setup_$clock.txt
 }
-report_wns > $reports/wns.txt
-report_tns > $reports/tns.txt
+
+proc summary_setup_totals {} {
+    global reports
+    report_wns > $reports/wns.txt
+    report_tns > $reports/tns.txt
+}
 
 # Setup and hold by scene
 # From the clock tree on, both modes are timed at both corners. A scene without a slack is an
@@ -70,7 +90,9 @@ proc scene_slacks {delay scene} {
     return [list $worst $tns $failing]
 }
 
-if {[info exists timing_modes]} {
+proc summary_scene_timing {} {
+    global summary reports timing_modes
+    if {![info exists timing_modes]} return
     foreach {mode sdc} $timing_modes {
         foreach corner {slow fast} {
             set scene ${mode}_$corner
@@ -82,79 +104,98 @@ if {[info exists timing_modes]} {
                 -digits 3 > $reports/hold_$scene.txt
         }
     }
+}
+
+proc summary_clock_reports {} {
+    global reports timing_modes
+    if {![info exists timing_modes]} return
     report_clock_skew > $reports/clock_skew.txt
     report_clock_latency > $reports/clock_latency.txt
 }
 
 # SRAM read paths
 # From the SRAM clock through A_DOUT to the capture flops, SRAM by SRAM.
-set read_report [open $reports/sram_read.txt w]
-set sram_paths 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    set slack [worst_setup -through [get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ A_DOUT*"]]
-    puts $read_report [format "%8.3f  %s" $slack [$inst getName]]
-    puts $summary [format "sram_read %.3f %s" $slack [$inst getName]]
-    incr sram_paths
+proc summary_sram_read {} {
+    global summary reports functional block sram_master
+    set read_report [open $reports/sram_read.txt w]
+    set sram_paths 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        set slack [worst_setup -through [get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ A_DOUT*"]]
+        puts $read_report [format "%8.3f  %s" $slack [$inst getName]]
+        puts $summary [format "sram_read %.3f %s" $slack [$inst getName]]
+        incr sram_paths
+    }
+    if {!$sram_paths} {
+        error "no SRAM read path"
+    }
+    close $read_report
+    report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -group_path_count 4 \
+        -fields {fanout capacitance slew} -digits 3 {*}$functional >> $reports/sram_read.txt
 }
-if {!$sram_paths} {
-    error "no SRAM read path"
-}
-close $read_report
-report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -group_path_count 4 \
-    -fields {fanout capacitance slew} -digits 3 {*}$functional >> $reports/sram_read.txt
 
 # LMS weight update paths
 # From each copy of the error sign that feeds the taps to the tap registers.
-set lms_report [open $reports/lms_update.txt w]
-set sign_copies 0
-foreach copy {sign_copy_0 sign_copy_1 sign_copy_2 sign_copy_3} {
-    foreach cell [get_cells -hierarchical *.$copy*] {
-        set slack [worst_setup -from $cell]
-        puts $lms_report [format "%8.3f  %s" $slack [get_full_name $cell]]
-        puts $summary [format "lms_update %.3f %s" $slack [get_full_name $cell]]
-        incr sign_copies
-    }
-}
-if {$sign_copies < 4} {
-    error "$sign_copies copies of the LMS error sign"
-}
-close $lms_report
-report_checks -path_delay max -from [get_cells -hierarchical *.sign_copy_*] -group_path_count 4 \
-    -fields {fanout capacitance slew} -digits 3 {*}$functional >> $reports/lms_update.txt
-
-# scan_en tree
-# Buffers and inverters from the port to the SCE pins, its depth in cells, and behind the clock
-# tree its insertion from the port to the SCE pins with the worst slack there in shift mode.
-set scan_enable_cells 0
-set scan_enable_levels 0
-set scan_enable_sinks {}
-set frontier [list [[$block findBTerm scan_en] getNet]]
-while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
-                incr scan_enable_cells
-                lappend next [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-            } else {
-                lappend scan_enable_sinks [[$iterm getMTerm] getName]
-            }
+proc summary_lms_update {} {
+    global summary reports functional
+    set lms_report [open $reports/lms_update.txt w]
+    set sign_copies 0
+    foreach copy {sign_copy_0 sign_copy_1 sign_copy_2 sign_copy_3} {
+        foreach cell [get_cells -hierarchical *.$copy*] {
+            set slack [worst_setup -from $cell]
+            puts $lms_report [format "%8.3f  %s" $slack [get_full_name $cell]]
+            puts $summary [format "lms_update %.3f %s" $slack [get_full_name $cell]]
+            incr sign_copies
         }
     }
-    if {[llength $next]} {
-        incr scan_enable_levels
+    if {$sign_copies < 4} {
+        error "$sign_copies copies of the LMS error sign"
     }
-    set frontier $next
+    close $lms_report
+    report_checks -path_delay max -from [get_cells -hierarchical *.sign_copy_*] -group_path_count 4 \
+        -fields {fanout capacitance slew} -digits 3 {*}$functional >> $reports/lms_update.txt
 }
-set sce_pins [get_pins -hierarchical */SCE]
-if {[lsort -unique $scan_enable_sinks] ne "SCE" || [llength $scan_enable_sinks] != [llength $sce_pins]} {
-    error "scan_en reaches [llength $scan_enable_sinks] pins ([lsort -unique $scan_enable_sinks]), and the design has [llength $sce_pins] SCE pins"
-}
-puts $summary "scan_enable cells $scan_enable_cells levels $scan_enable_levels sinks [llength $sce_pins]"
 
+# scan_en tree
+# Buffers and inverters from the port to its sinks, and its depth in cells. Antenna diodes on
+# its nets are no sinks.
+proc summary_scan_enable {} {
+    global summary block antenna_diode scan_enable_sink_names scan_enable_sinks sce_pins
+    set scan_enable_cells 0
+    set scan_enable_levels 0
+    set scan_enable_sinks {}
+    set frontier [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] eq $antenna_diode} continue
+                if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+                    incr scan_enable_cells
+                    lappend next [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+                } else {
+                    lappend scan_enable_sinks [[$iterm getMTerm] getName]
+                }
+            }
+        }
+        if {[llength $next]} {
+            incr scan_enable_levels
+        }
+        set frontier $next
+    }
+    set sce_pins [scan_enable_pins]
+    if {[lsort -unique $scan_enable_sinks] ne [lsort -unique $scan_enable_sink_names]
+            || [llength $scan_enable_sinks] != [llength $sce_pins]} {
+        error "scan_en reaches [llength $scan_enable_sinks] pins ([lsort -unique $scan_enable_sinks]), and the design has\
+            [llength $sce_pins] pins that it must reach ($scan_enable_sink_names)"
+    }
+    puts $summary "scan_enable cells $scan_enable_cells levels $scan_enable_levels sinks [llength $sce_pins]"
+}
+
+# Behind the clock tree, the insertion of the scan_en tree from the port to its sinks, with
+# the worst slack there in shift mode
 proc core_arrival {scene pin} {
     with_output_to_variable text {
         report_arrival -scene $scene -digits 4 $pin
@@ -181,7 +222,9 @@ proc scan_enable_slack {scene delay} {
     return $worst
 }
 
-if {[info exists timing_modes]} {
+proc summary_scan_enable_timing {} {
+    global summary timing_modes sce_pins
+    if {![info exists timing_modes]} return
     foreach corner {slow fast} {
         set scene shift_$corner
         lassign [core_arrival $scene [get_ports scan_en]] port_min port_max
@@ -202,36 +245,49 @@ if {[info exists timing_modes]} {
 # The longest wire from a port to a cell on its net, as routed where the net has wires and
 # otherwise from the pin to the cell's pin. The clock ports start their trees and are left
 # out, as are the inputs that drive nothing.
-set port_wire 0.0
-set port_wire_name ""
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in {core_clk axil_clk}} continue
-    lassign [$port getFirstPinLocation] found pin_x pin_y
-    if {!$found} {
-        error "port [$port getName] has no pin"
-    }
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
+proc summary_port_wires {} {
+    global summary block dbu report_clock_ports
+    set port_wire 0.0
+    set port_wire_name ""
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in $report_clock_ports} continue
+        lassign [$port getFirstPinLocation] found pin_x pin_y
         if {!$found} {
-            error "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on port [$port getName] is not placed"
+            error "port [$port getName] has no pin"
         }
-        if {[$net getWire] ne "NULL"} {
-            set length [expr {[[$net getWire] getLength] / double($dbu)}]
-        } else {
-            set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        }
-        if {$length > $port_wire} {
-            set port_wire $length
-            set port_wire_name "[$port getName] [[$iterm getInst] getName]"
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                error "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on port [$port getName] is not placed"
+            }
+            if {[$net getWire] ne "NULL"} {
+                set length [expr {[[$net getWire] getLength] / double($dbu)}]
+            } else {
+                set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            }
+            if {$length > $port_wire} {
+                set port_wire $length
+                set port_wire_name "[$port getName] [[$iterm getInst] getName]"
+            }
         }
     }
+    if {$port_wire_name eq ""} {
+        error "no port drives or is driven by a cell"
+    }
+    puts $summary [format "port_wire %.1f %s" $port_wire $port_wire_name]
 }
-if {$port_wire_name eq ""} {
-    error "no port drives or is driven by a cell"
-}
-puts $summary [format "port_wire %.1f %s" $port_wire $port_wire_name]
 
 # Area and placement
-report_design_area > $reports/area.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+proc summary_area {} {
+    global reports
+    report_design_area > $reports/area.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+}
+
+if {[file exists $::env(LEVEL_FLOW_DIR)/report_level.tcl]} {
+    source $::env(LEVEL_FLOW_DIR)/report_level.tcl
+}
+foreach section $report_sections {
+    summary_$section
+}

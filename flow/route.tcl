@@ -1,6 +1,6 @@
 # Routing stage: global route, antenna repair, fill cells and detailed route on Metal1 to Metal5
 
-source [file dirname [info script]]/settings.tcl
+source $::env(LEVEL_FLOW_DIR)/settings.tcl
 set start_db $::env(START_DB)
 set timing_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
 source [file dirname [info script]]/setup.tcl
@@ -12,6 +12,11 @@ set summary [open $stage_dir/route.txt w]
 set ::clock_tree_built 1
 foreach {mode sdc} $timing_modes {
     read_sdc -mode $mode $sdc
+}
+
+# Steps of the level before routing
+if {[file exists $::env(LEVEL_FLOW_DIR)/route_level.tcl]} {
+    source $::env(LEVEL_FLOW_DIR)/route_level.tcl
 }
 
 source [file dirname [info script]]/routing.tcl

@@ -25,21 +25,16 @@ proc report_count {file pattern} {
 # one goes first and a missing one means no overflow. A round count of its own keeps the
 # router from ending its rounds early while a track or two of overflow is left.
 proc route_globally {reports summary} {
-    global layer_adjustments route_congestion_rounds
+    global layer_adjustments route_congestion_rounds route_overflow_limit global_route_options
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     file delete -force $reports/congestion.rpt
     global_route -congestion_iterations $route_congestion_rounds -congestion_report_file $reports/congestion.rpt \
-        -verbose
+        {*}$global_route_options -verbose
     set overflow [report_count $reports/congestion.rpt {congestion:([0-9]+)}]
     puts $summary "overflow $overflow"
     flush $summary
-
-    # Detailed routing starts only from a global route with at most a track or two of
-    # overflow against the adjusted capacity, which leaves free tracks for the detailed
-    # router.
-    set route_overflow_limit 2
     if {$overflow > $route_overflow_limit} {
         error "global route leaves an overflow of $overflow tracks"
     }

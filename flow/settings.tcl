@@ -16,6 +16,7 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set layer_map $platform_dir/sg13g2.map
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 set sram_gds $sram_dir/gds/$sram_master.gds
+set macro_lefs [list $sram_lef]
 set site CoreSite
 
 # Cells that no layout step may add
@@ -157,6 +158,10 @@ set hold_margin 0.1
 # still was, so the detailed router is allowed to take such an overflow.
 set layer_adjustments {Metal1 0.5 Metal2 0.15 Metal3 0.2 Metal4 0.15 Metal5 0.2}
 set route_congestion_rounds 100
+# Detailed routing starts only from a global route with at most a track or two of overflow
+# against the adjusted capacity, which leaves free tracks for the detailed router.
+set route_overflow_limit 2
+set global_route_options {}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -18,7 +18,9 @@ if {[info exists start_db]} {
 } else {
     read_lef $tech_lef
     read_lef $cell_lef
-    read_lef $sram_lef
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
     read_verilog $::env(NETLIST)
     link_design $::env(DESIGN)
 }
@@ -40,3 +42,8 @@ set_dont_use $layout_dont_use
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Queries by name of a level that holds its netlist to a plan
+if {[file exists $::env(LEVEL_FLOW_DIR)/queries.tcl]} {
+    source $::env(LEVEL_FLOW_DIR)/queries.tcl
+}

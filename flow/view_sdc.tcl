@@ -1,6 +1,6 @@
 # Constraints of one mode for the hand-off views, with every figure resolved
 
-source [file dirname [info script]]/settings.tcl
+source $::env(LEVEL_FLOW_DIR)/settings.tcl
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN)
 

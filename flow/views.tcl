@@ -1,7 +1,7 @@
 # Hand-off views at one corner: the Liberty model, and at the slow corner the LEF abstract.
 # Each corner has a session of its own, so that no other corner's delays reach the model.
 
-source [file dirname [info script]]/settings.tcl
+source $::env(LEVEL_FLOW_DIR)/settings.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN)
@@ -18,6 +18,13 @@ read_sdc $::env(MODEL_SDC)
 read_spef $views/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# A level with a LEF procedure of its own (a partition) writes the abstract with it.
 if {$corner eq "slow"} {
-    write_abstract_lef $views/$design.lef
+    if {[file exists $::env(LEVEL_FLOW_DIR)/abstract.tcl]} {
+        source $::env(LEVEL_FLOW_DIR)/abstract.tcl
+        write_partition_lef $views/$design.lef
+    } else {
+        write_abstract_lef $views/$design.lef
+    }
 }

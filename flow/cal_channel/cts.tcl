@@ -3,7 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 set start_db $::env(START_DB)
 set timing_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
-source [file dirname [info script]]/setup.tcl
+source $flow_shared/setup.tcl
 set_routing_layers -signal $signal_layers
 set stage_dir $::env(STAGE_DIR)
 set summary [open $stage_dir/cts.txt w]
@@ -69,7 +69,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Reports
-source [file dirname [info script]]/report.tcl
+source $flow_shared/report.tcl
 close $summary
 
 write_db $stage_dir/$::env(DESIGN).odb

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 set start_db $::env(START_DB)
-source [file dirname [info script]]/setup.tcl
+source $flow_shared/setup.tcl
 source $flow_shared/scan.tcl
 source [file dirname [info script]]/scan.tcl
 set_routing_layers -signal $signal_layers
@@ -81,7 +81,7 @@ foreach {port buffer} [port_buffers] {
 estimate_parasitics -placement
 
 # Reports
-source [file dirname [info script]]/report.tcl
+source $flow_shared/report.tcl
 close $summary
 
 write_db $stage_dir/$::env(DESIGN).odb

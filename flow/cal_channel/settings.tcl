@@ -1,12 +1,12 @@
 # Layout settings of cal_channel, by stage
 
 # Kit
-# The released level's shared scripts (parasitics, extraction, routing steps, scan) stand one
-# folder up.
+# The shared scripts stand one folder up.
 set flow_shared [file dirname [file dirname [file normalize [info script]]]]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs {}
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
@@ -127,8 +127,11 @@ set cts_setup_margin 0.1
 set hold_margin 0.1
 
 # Routing
+# Detailed routing starts only from a global route without overflow.
 set layer_adjustments {Metal1 0.5 Metal2 0.15 Metal3 0.2 Metal4 0.15 Metal5 0.2}
 set route_congestion_rounds 100
+set route_overflow_limit 0
+set global_route_options {}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

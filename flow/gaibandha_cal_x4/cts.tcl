@@ -4,7 +4,7 @@
 source [file dirname [info script]]/settings.tcl
 set start_db $::env(START_DB)
 set timing_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
-source [file dirname [info script]]/setup.tcl
+source $flow_shared/setup.tcl
 source [file dirname [info script]]/antennas.tcl
 set_routing_layers -signal $signal_layers
 set stage_dir $::env(STAGE_DIR)
@@ -81,7 +81,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Reports
-source [file dirname [info script]]/report.tcl
+source $flow_shared/report.tcl
 close $summary
 
 write_db $stage_dir/$::env(DESIGN).odb

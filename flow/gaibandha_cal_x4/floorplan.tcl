@@ -1,7 +1,7 @@
 # Floorplan stage: outline, partitions and SRAMs, pins, scan flops and power grid
 
 source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/setup.tcl
+source $flow_shared/setup.tcl
 set stage_dir $::env(STAGE_DIR)
 set summary [open $stage_dir/floorplan.txt w]
 

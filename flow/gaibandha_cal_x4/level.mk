@@ -13,20 +13,22 @@ CHANNEL_GDS := $(CHANNEL_VIEWS)/cal_channel.gds
 export CHANNEL_LEF CHANNEL_SLOW_LIB CHANNEL_FAST_LIB CHANNEL_GDS
 CHANNEL_TIMING := $(CHANNEL_SLOW_LIB) $(CHANNEL_FAST_LIB)
 
-# Scripts of each stage, with the released level's scripts that they source
+# Scripts of each stage, with the shared scripts that they source
 LEVEL := flow/gaibandha_cal_x4
-COMMON := $(LEVEL)/settings.tcl $(LEVEL)/setup.tcl flow/parasitics.tcl $(LEVEL)/report.tcl $(LEVEL)/latency.tcl
-FLOORPLAN_INPUTS := $(LEVEL)/settings.tcl $(LEVEL)/setup.tcl flow/parasitics.tcl $(LEVEL)/floorplan.tcl \
+COMMON := $(LEVEL)/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/report.tcl $(LEVEL)/report_level.tcl \
+    $(LEVEL)/latency.tcl
+FLOORPLAN_INPUTS := $(LEVEL)/settings.tcl flow/setup.tcl flow/parasitics.tcl $(LEVEL)/floorplan.tcl \
     $(LEVEL)/macros.tcl $(LEVEL)/pins.tcl $(LEVEL)/columns.tcl flow/scan.tcl $(LEVEL)/pdn.tcl $(CHANNEL_LEF)
 PLACE_INPUTS := $(COMMON) flow/scan.tcl $(LEVEL)/scan.tcl $(LEVEL)/columns.tcl $(LEVEL)/antennas.tcl \
     $(LEVEL)/place.tcl $(CHANNEL_SLOW_LIB)
 CTS_INPUTS := $(COMMON) $(LEVEL)/antennas.tcl $(LEVEL)/cts.tcl $(LEVEL)/clock_tree.tcl $(LEVEL)/clock_balance.tcl \
     $(CHANNEL_TIMING)
-ROUTE_INPUTS := $(COMMON) $(LEVEL)/antennas.tcl $(LEVEL)/route.tcl $(LEVEL)/routing.tcl $(CHANNEL_TIMING)
-ECO_INPUTS := $(COMMON) $(LEVEL)/extract.tcl $(LEVEL)/antennas.tcl $(LEVEL)/eco.tcl $(CHANNEL_TIMING)
-CLOSURE_INPUTS := $(COMMON) $(LEVEL)/extract.tcl $(LEVEL)/antennas.tcl $(LEVEL)/closure.tcl $(LEVEL)/routing.tcl \
+ROUTE_INPUTS := $(COMMON) $(LEVEL)/antennas.tcl flow/route.tcl $(LEVEL)/route_level.tcl flow/routing.tcl \
     $(CHANNEL_TIMING)
-FINISH_INPUTS := $(COMMON) $(LEVEL)/extract.tcl $(LEVEL)/finish.tcl $(CHANNEL_TIMING)
+ECO_INPUTS := $(COMMON) flow/extract.tcl $(LEVEL)/antennas.tcl flow/eco.tcl $(LEVEL)/eco_level.tcl $(CHANNEL_TIMING)
+CLOSURE_INPUTS := $(COMMON) flow/extract.tcl $(LEVEL)/antennas.tcl flow/closure.tcl $(LEVEL)/closure_level.tcl \
+    flow/routing.tcl $(CHANNEL_TIMING)
+FINISH_INPUTS := $(COMMON) flow/extract.tcl flow/finish.tcl $(CHANNEL_TIMING)
 
 # The CI check of the routed top finds the four partitions and eight SRAMs
 export LEVEL_MACRO_COUNT := 12

@@ -3,7 +3,7 @@
 
 source [file dirname [info script]]/settings.tcl
 set start_db $::env(START_DB)
-source [file dirname [info script]]/setup.tcl
+source $flow_shared/setup.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/columns.tcl
 source [file dirname [info script]]/antennas.tcl
@@ -183,7 +183,7 @@ estimate_parasitics -placement
 
 # Reports
 report_crossing_nets place
-source [file dirname [info script]]/report.tcl
+source $flow_shared/report.tcl
 close $summary
 
 write_db $stage_dir/$::env(DESIGN).odb

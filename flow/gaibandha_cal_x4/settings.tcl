@@ -1,6 +1,8 @@
 # Layout settings of gaibandha_cal_x4, by stage
 
 # Kit
+# The released level's shared scripts stand one folder up.
+set flow_shared [file dirname [file dirname [file normalize [info script]]]]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -32,6 +34,7 @@ foreach file [concat $channel_lef [dict values $channel_libs]] {
         error "partition view $file does not exist"
     }
 }
+set macro_lefs [list $sram_lef $channel_lef]
 
 # Cells that no layout step may add
 set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_antennanp
@@ -189,8 +192,14 @@ set hold_margin 0.1
 # 30 % of its tracks in hand, not the released 50 %: right above the partitions' top pins, with
 # their diodes in the first rows, 45 to 60 % left one to four tracks of overflow on Metal1
 # (partition's early views), all on edges with free tracks.
+# Nets are routed globally without timing priority: timing-driven, one of four placements of
+# the same netlist (seeds 1 to 4) ended with two tracks of overflow on Metal1 right above a
+# partition, and without it none did. The top's setup slack of more than 0.25 ns needs no such
+# priority.
 set layer_adjustments {Metal1 0.3 Metal2 0.15 Metal3 0.2 Metal4 0.15 Metal5 0.2}
 set route_congestion_rounds 100
+set route_overflow_limit 0
+set global_route_options {-critical_nets_percentage 0}
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
