@@ -212,7 +212,7 @@ through all 18 chains.
 | `model/` | bit-exact reference model, modulator source and case generator |
 | `tb/`, `tests/` | top-level bench, LMS loop bench, generated cases, own check harnesses |
 | `constraints/` | SDC of the modes `func` and `shift` of each level |
-| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, closure and views scripts of the released level; `flow/cal_channel/` and `flow/gaibandha_cal_x4/` those of the derivative's levels |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, closure and views scripts of the released level, which are also the shared scripts of every level; `flow/cal_channel/` and `flow/gaibandha_cal_x4/` hold each derivative level's settings, the stages that it builds its own way and its own steps in the shared scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | own checks and the CI script |
 | `signoff/`, `designs/` | sign-off configuration and locked limits of each level, the pending list, and the design descriptions of the derivative's levels |
