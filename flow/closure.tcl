@@ -13,8 +13,8 @@ file mkdir $reports
 set timing_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
 
 # Steps of the level
-# The released level has none. A level defines its own in closure_level.tcl, and adds its
-# lines to the summary.
+# The released level has none. A level whose settings list closure_level.tcl defines its own
+# there, and adds its lines to the summary.
 proc closure_check_taps {taps} {}
 proc closure_balance_tree {taps tree_late} {}
 proc closure_may_resize {cell} {
@@ -22,7 +22,7 @@ proc closure_may_resize {cell} {
 }
 proc closure_after_hold {} {}
 set level_lines {}
-if {[file exists $::env(LEVEL_FLOW_DIR)/closure_level.tcl]} {
+if {"closure_level.tcl" in $level_scripts} {
     source $::env(LEVEL_FLOW_DIR)/closure_level.tcl
 }
 

@@ -15,10 +15,11 @@ foreach {mode sdc} $timing_modes {
 }
 
 # Steps of the level
-# A level adds its own steps to the repair in eco_level.tcl, and its lines to the summary.
+# A level whose settings list eco_level.tcl adds its own steps to the repair there, and its
+# lines to the summary.
 proc eco_after_repair {} {}
 set level_lines {}
-if {[file exists $::env(LEVEL_FLOW_DIR)/eco_level.tcl]} {
+if {"eco_level.tcl" in $level_scripts} {
     source $::env(LEVEL_FLOW_DIR)/eco_level.tcl
 }
 

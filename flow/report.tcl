@@ -19,8 +19,8 @@ proc worst_setup {args} {
 
 # Sections
 # Each section is a procedure that writes its lines to the summary, and the list gives their
-# order. The list and the sections here are the released level's. A level replaces the list,
-# and adds or replaces sections, in its report_level.tcl.
+# order. The list and the sections here are the released level's. A level whose settings list
+# report_level.tcl replaces the list there, and adds or replaces sections.
 set report_sections {setup_by_clock setup_totals scene_timing clock_reports sram_read lms_update scan_enable
     scan_enable_timing port_wires area}
 set report_clocks {core_clk axil_clk}
@@ -285,7 +285,7 @@ proc summary_area {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 }
 
-if {[file exists $::env(LEVEL_FLOW_DIR)/report_level.tcl]} {
+if {"report_level.tcl" in $level_scripts} {
     source $::env(LEVEL_FLOW_DIR)/report_level.tcl
 }
 foreach section $report_sections {

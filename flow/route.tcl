@@ -15,7 +15,7 @@ foreach {mode sdc} $timing_modes {
 }
 
 # Steps of the level before routing
-if {[file exists $::env(LEVEL_FLOW_DIR)/route_level.tcl]} {
+if {"route_level.tcl" in $level_scripts} {
     source $::env(LEVEL_FLOW_DIR)/route_level.tcl
 }
 

@@ -1,5 +1,8 @@
 # Layout settings of gaibandha_cal, by stage
 
+# Level scripts that the shared scripts source, none at the released level
+set level_scripts {}
+
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -44,6 +44,6 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Queries by name of a level that holds its netlist to a plan
-if {[file exists $::env(LEVEL_FLOW_DIR)/queries.tcl]} {
+if {"queries.tcl" in $level_scripts} {
     source $::env(LEVEL_FLOW_DIR)/queries.tcl
 }

@@ -19,9 +19,10 @@ read_spef $views/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
-# A level with a LEF procedure of its own (a partition) writes the abstract with it.
+# A level whose settings list abstract.tcl (a partition) writes the abstract with its own
+# procedure.
 if {$corner eq "slow"} {
-    if {[file exists $::env(LEVEL_FLOW_DIR)/abstract.tcl]} {
+    if {"abstract.tcl" in $level_scripts} {
         source $::env(LEVEL_FLOW_DIR)/abstract.tcl
         write_partition_lef $views/$design.lef
     } else {

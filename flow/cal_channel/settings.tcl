@@ -1,5 +1,8 @@
 # Layout settings of cal_channel, by stage
 
+# Level scripts that the shared scripts source
+set level_scripts {queries.tcl report_level.tcl closure_level.tcl abstract.tcl}
+
 # Kit
 # The shared scripts stand one folder up.
 set flow_shared [file dirname [file dirname [file normalize [info script]]]]

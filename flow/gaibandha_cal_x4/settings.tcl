@@ -1,5 +1,8 @@
 # Layout settings of gaibandha_cal_x4, by stage
 
+# Level scripts that the shared scripts source
+set level_scripts {report_level.tcl closure_level.tcl eco_level.tcl route_level.tcl}
+
 # Kit
 # The released level's shared scripts stand one folder up.
 set flow_shared [file dirname [file dirname [file normalize [info script]]]]
