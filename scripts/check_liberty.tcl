@@ -3,7 +3,8 @@
 # Run once with SIDE=flat, which writes the port figures of the routed design to TABLE, then
 # with SIDE=model and REFERENCE set to that table, which times the Liberty cell in a wrapper
 # under the same constraints and compares. Exit 1 is a disagreement, exit 2 a check that could
-# not run.
+# not run. With PARTITION set, the flat side links that partition's netlist view into the
+# design and reads its SPEF under each instance, so that both levels are timed flat.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
@@ -32,10 +33,30 @@ set views [need VIEWS_DIR]
 set table [need TABLE]
 set input_slew [need PORT_SLEW]
 set output_load [need PORT_LOAD]
-if {$corner ni {slow fast}} {
-    stop "CORNER must be slow or fast, not $corner"
+if {$corner ni {slow typ fast}} {
+    stop "CORNER must be slow, typ or fast, not $corner"
 }
 set netlist [readable $views/$design.v]
+if {![info exists typ_libs]} {
+    set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+        $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+}
+
+# Ports of the level
+# The partition has one clock on its port clk and takes no reset hold exception. Both tops
+# have the released level's clocks, scan controls and reset pins.
+if {$design eq "cal_channel"} {
+    set clock_ports {core_clk clk}
+    set held_ports {scan_en}
+    set reset_ports {}
+    set port_groups {mod_sel pn_out config sample read_data scan reset}
+} else {
+    set clock_ports {core_clk core_clk axil_clk axil_clk}
+    set held_ports {scan_en scan_mode}
+    set reset_ports {core_rst_n axil_rst_n}
+    set port_groups {mod_sel pn_out m_axis s_axil scan reset}
+}
+set clock_names [dict keys $clock_ports]
 
 # Port declarations of the netlist view
 # The wrapper of the model side repeats them, so both sides time the same ports.
@@ -67,20 +88,59 @@ if {![dict size $ports]} {
 }
 
 # Design
-read_lef [readable $tech_lef]
+# The layout tool needs the LEF files, the timer alone does not read them.
+set layout_tool [llength [info commands read_lef]]
+if {$layout_tool} {
+    read_lef [readable $tech_lef]
+}
 if {$side eq "flat"} {
-    read_lef [readable $cell_lef]
-    read_lef [readable $sram_lef]
+    if {$layout_tool} {
+        read_lef [readable $cell_lef]
+        read_lef [readable $sram_lef]
+    }
     foreach lib [set ${corner}_libs] {
         read_liberty [readable $lib]
     }
     read_verilog $netlist
-    link_design $design
-    read_spef [readable $views/${design}_$corner.spef]
+    if {[info exists ::env(PARTITION)] && $::env(PARTITION) ne ""} {
+        set partition $::env(PARTITION)
+        set partition_views [need PARTITION_VIEWS]
+        set copies [need PARTITION_COPIES]
+        read_verilog [readable $partition_views/$partition.v]
+        link_design $design
+        set instances [lmap instance [get_cells -hierarchical -filter "ref_name == $partition" *] {
+            get_full_name $instance
+        }]
+        if {[llength $instances] != $copies} {
+            stop "$netlist holds [llength $instances] instances of $partition, not $copies"
+        }
+
+        # The top's SPEF comes first, since the nets that cross the boundary were left partly
+        # annotated the other way round. Any message of the reader fails the check.
+        set parasitics [list {} $views/${design}_$corner.spef]
+        foreach instance $instances {
+            lappend parasitics $instance $partition_views/${partition}_$corner.spef
+        }
+        foreach {path spef} $parasitics {
+            set arguments [expr {$path eq "" ? [list [readable $spef]] : [list -path $path [readable $spef]]}]
+            sta::redirect_string_begin
+            set code [catch {read_spef {*}$arguments} result]
+            set messages [string trim [sta::redirect_string_end]]
+            if {$code || $messages ne ""} {
+                stop "read_spef $arguments: $result [string range $messages 0 400]"
+            }
+        }
+        puts "check_liberty: $corner flat, $partition netlist and SPEF read under [join $instances {, }]"
+    } else {
+        link_design $design
+        read_spef [readable $views/${design}_$corner.spef]
+    }
 } elseif {$side eq "model"} {
     set reference [readable [need REFERENCE]]
     set tolerance [need TOLERANCE]
-    read_lef [readable $views/$design.lef]
+    if {$layout_tool} {
+        read_lef [readable $views/$design.lef]
+    }
     read_liberty [readable $views/${design}_$corner.lib]
     set wrapper [file rootname $table]_wrapper.v
     set names [lsort -unique [lmap declaration $declarations { regsub {.*\s(\w+);$} $declaration {\1} }]]
@@ -99,15 +159,17 @@ if {$side eq "flat"} {
 }
 
 # Conditions of the comparison
-# Both clocks get one period and edge, so every port path is timed over exactly one period
+# Every clock gets one period and edge, so every port path is timed over exactly one period
 # whatever clock captures it. The functional mode's case analysis and derates hold on both
 # sides, and so does its false hold path from the reset pins, which the model leaves out.
 set period 20.0
-create_clock -name core_clk -period $period [get_ports core_clk]
-create_clock -name axil_clk -period $period [get_ports axil_clk]
+dict for {clock port} $clock_ports {
+    create_clock -name $clock -period $period [get_ports $port]
+}
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+foreach port $held_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -116,27 +178,31 @@ set_input_transition $input_slew [all_inputs]
 set_load $output_load [all_outputs]
 set_input_delay 0.0 -clock core_clk [all_inputs -no_clocks]
 set_output_delay 0.0 -clock core_clk [all_outputs]
-set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}]
+if {[llength $reset_ports]} {
+    set_false_path -hold -from [get_ports $reset_ports]
+}
 
 # Port figures
 # Inputs give setup and hold times against each capturing clock, outputs the longest and
-# shortest clock to output delay of each launching clock.
+# shortest clock to output delay of each launching clock. The search returns one path for
+# each path group, so a port with recovery checks and data paths has two, and the worst of
+# them is taken.
 proc slack {args} {
     set ends [find_timing_paths {*}$args]
     if {![llength $ends]} {
         return ""
     }
-    return [get_property [lindex $ends 0] slack]
+    return [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
 }
 
 set figures {}
 dict for {name direction} $ports {
-    if {$name in {core_clk axil_clk}} continue
+    if {$name in [dict values $clock_ports]} continue
     set port [get_ports $name]
     if {![llength $port]} {
         stop "the $side design has no port $name"
     }
-    foreach clock {core_clk axil_clk} {
+    foreach clock $clock_names {
         if {$direction eq "input"} {
             set setup [slack -from $port -to [get_clocks $clock] -path_delay max]
             set hold [slack -from $port -to [get_clocks $clock] -path_delay min]
@@ -174,13 +240,18 @@ if {$side eq "flat"} {
 
 # Comparison with the flat figures
 proc interface {port} {
-    foreach prefix {mod_sel pn_out m_axis_ s_axil_ scan_} {
+    foreach prefix {mod_sel pn_out m_axis_ s_axil_ scan_ sample read_data} {
         if {[string match $prefix* $port]} {
             return [string trimright $prefix _]
         }
     }
-    if {$port in {core_rst_n axil_rst_n}} {
+    if {$port in {core_rst_n axil_rst_n rst_n}} {
         return reset
+    }
+    foreach prefix {adapt_ elem_shift lms_shift offset_shift gain_shift pn_enable pn_seed read_index} {
+        if {[string match $prefix* $port]} {
+            return config
+        }
     }
     return other
 }
@@ -190,8 +261,8 @@ set file [open $reference]
 set number 0
 while {[gets $file line] >= 0} {
     incr number
-    if {![regexp {^(\S+) (core_clk|axil_clk) (setup|hold|output_max|output_min) (-?[0-9]+\.[0-9]+)$} $line \
-            -> port clock check value]} {
+    if {![regexp {^(\S+) (\S+) (setup|hold|output_max|output_min) (-?[0-9]+\.[0-9]+)$} $line \
+            -> port clock check value] || $clock ni $clock_names} {
         stop "$reference line $number is not a port figure: $line"
     }
     dict set flat "$port $clock $check" $value
@@ -227,7 +298,7 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $figures]]] {
     }
 }
 
-foreach group {mod_sel pn_out m_axis s_axil scan reset} {
+foreach group $port_groups {
     if {![dict exists $worst $group]} {
         puts "FAIL $corner: no figure of the $group ports was compared"
         incr failures
