@@ -118,10 +118,16 @@ if {$side eq "view"} {
 
 # Netlist and parasitics of the views at both corners
 # Both corners are loaded before the constraints, as when the view was written, so that the
-# mode's own SDC picks the same reference registers.
+# mode's own SDC picks the same reference registers. A level that places a hardened partition
+# reads its LEF and its Liberty view of each corner, as the view writer did.
 read_lef [readable $tech_lef]
 read_lef [readable $cell_lef]
 read_lef [readable $sram_lef]
+if {[info exists ::env(PARTITION_LEF)] && $::env(PARTITION_LEF) ne ""} {
+    read_lef [readable $::env(PARTITION_LEF)]
+    lappend slow_libs [need PARTITION_SLOW_LIB]
+    lappend fast_libs [need PARTITION_FAST_LIB]
+}
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty [readable $lib]
 }
