@@ -71,3 +71,7 @@ check_scan_trace_bad: $(PLACE_DB)
 # Equivalence: the partition has one clock, clk, and no scan_mode port
 EQCHECK_CLOCKS := clk
 EQCHECK_CONSTANTS := scan_en: 0
+
+# View checks
+# The partition's Liberty view is also written at the typical corner, which its check times.
+LIBERTY_CORNERS := slow typ fast

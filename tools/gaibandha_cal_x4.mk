@@ -78,3 +78,12 @@ doc/clock_tree_x4.png: $(FINAL_DIR)/$(DESIGN).def $(CHANNEL_DEF) $(CHANNEL_LEF) 
 ifneq ($(filter picture clock_picture $(PICTURE) doc/clock_tree.png,$(MAKECMDGOALS)),)
 $(error picture and clock_picture draw the released level; this level's pictures are picture_x4 and clock_picture_x4)
 endif
+
+# View checks
+# The flat side of the Liberty check links the partition's netlist into each of its four
+# instances and reads its SPEF under each, in sta. The SDC check reads the partition's LEF and
+# Liberty views, as the views were written.
+LIBERTY_SESSION := sta_session
+LIBERTY_CHECK_ENV += PARTITION=cal_channel PARTITION_VIEWS=$(CHANNEL_VIEWS) PARTITION_COPIES=4
+SDC_CHECK_ENV += PARTITION_LEF=$(CHANNEL_LEF) PARTITION_SLOW_LIB=$(CHANNEL_SLOW_LIB) \
+    PARTITION_FAST_LIB=$(CHANNEL_FAST_LIB)

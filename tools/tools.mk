@@ -93,15 +93,26 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN)
 # Checks of the hand-off views
 # Each check is two sessions, where the second compares with the table of the first and
 # leaves its exit status in code: 1 for a disagreement, anything else for a check that could
-# not run. Arguments: script, stem of the tables and logs, environment, first and second side.
+# not run. Arguments: script, stem of the tables and logs, environment, first and second side,
+# and the session's runner. A session past the time limit ends with 124 and fails.
+# The flat side of a level with partitions runs in sta, because laypnr's linked netlist keeps
+# no instance for read_spef -path.
+VIEW_CHECK_THREADS := 4
+VIEW_CHECK_TIME_LIMIT := 1800
+laypnr_session = timeout $(VIEW_CHECK_TIME_LIMIT) laypnr -threads $(VIEW_CHECK_THREADS) -no_splash -no_init -exit \
+    -log $(2) $(1) > /dev/null 2>&1
+sta_session = timeout $(VIEW_CHECK_TIME_LIMIT) sta -no_splash -no_init -threads $(VIEW_CHECK_THREADS) -exit \
+    $(1) > $(2) 2>&1
 define view_sessions
-{ $(3) SIDE=$(4) TABLE=$(2)_$(4).txt $(LAYPNR) -log $(2)_$(4).log $(1) > /dev/null 2>&1 \
-    && $(3) SIDE=$(5) TABLE=$(2)_$(5).txt REFERENCE=$(2)_$(4).txt $(LAYPNR) -log $(2)_$(5).log $(1) \
-    > /dev/null 2>&1; }; code=$$?; \
+{ $(3) SIDE=$(4) TABLE=$(2)_$(4).txt $(call $(6),$(1),$(2)_$(4).log) \
+    && $(3) SIDE=$(5) TABLE=$(2)_$(5).txt REFERENCE=$(2)_$(4).txt $(call $(6),$(1),$(2)_$(5).log); }; code=$$?; \
     grep -h -s -E '^(FAIL|check_|liberty|view_sdc|Error)' $(2)_$(4).log $(2)_$(5).log
 endef
 SDC_CHECK_ENV = DESIGN=$(DESIGN) TOLERANCE=$(SDC_TOLERANCE)
 LIBERTY_CHECK_ENV = DESIGN=$(DESIGN) PORT_SLEW=$(PORT_SLEW) PORT_LOAD=$(PORT_LOAD) TOLERANCE=$(LIBERTY_TOLERANCE)
+SDC_SESSION ?= laypnr_session
+LIBERTY_SESSION ?= laypnr_session
+LIBERTY_CORNERS ?= slow fast
 
 .PHONY: check_view_sdc check_view_sdc_bad check_liberty check_liberty_bad
 
@@ -109,7 +120,7 @@ check_view_sdc:
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@status=0; for mode in func shift; do \
 	    $(call view_sessions,scripts/check_view_sdc.tcl,$(VIEW_CHECK_DIR)/sdc_$${mode},$(SDC_CHECK_ENV) \
-	        VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode MODE_SDC=constraints/$(DESIGN)_$$mode.sdc,original,view); \
+	        VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode MODE_SDC=constraints/$(DESIGN)_$$mode.sdc,original,view,$(SDC_SESSION)); \
 	    [ $$code -eq 0 ] || status=1; \
 	done; exit $$status
 
@@ -124,35 +135,43 @@ check_view_sdc_bad:
 	cp $(FUNC_SDC) $(VIEW_CHECK_DIR)/bad_sdc/copied/$(DESIGN)_func.sdc
 	@bad=$(VIEW_CHECK_DIR)/bad_sdc; \
 	$(call view_sessions,scripts/check_view_sdc.tcl,$$bad/dropped/sdc_func,$(SDC_CHECK_ENV) \
-	    VIEWS_DIR=$$bad/dropped MODE=func MODE_SDC=$(FUNC_SDC),original,view); \
+	    VIEWS_DIR=$$bad/dropped MODE=func MODE_SDC=$(FUNC_SDC),original,view,$(SDC_SESSION)); \
 	[ $$code -eq 1 ] && grep -q '^FAIL func constraints read from the view differ' $$bad/dropped/sdc_func_view.log \
 	    || { echo "check_view_sdc_bad: the check did not fail on a view without the case analysis of scan_en"; exit 1; }; \
 	$(call view_sessions,scripts/check_view_sdc.tcl,$$bad/copied/sdc_func,$(SDC_CHECK_ENV) \
-	    VIEWS_DIR=$$bad/copied MODE=func MODE_SDC=$(FUNC_SDC),original,view); \
+	    VIEWS_DIR=$$bad/copied MODE=func MODE_SDC=$(FUNC_SDC),original,view,$(SDC_SESSION)); \
 	[ $$code -eq 1 ] && grep -q '^FAIL func view runs source' $$bad/copied/sdc_func_view.log \
 	    || { echo "check_view_sdc_bad: the check did not fail on a view that sources a helper"; exit 1; }
 	@echo "PASS: the SDC check fails on a view without a case analysis and on one that sources a helper"
 
 check_liberty:
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@status=0; for corner in slow fast; do \
+	@status=0; for corner in $(LIBERTY_CORNERS); do \
 	    $(call view_sessions,scripts/check_liberty.tcl,$(VIEW_CHECK_DIR)/liberty_$${corner},$(LIBERTY_CHECK_ENV) \
-	        VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner,flat,model); \
+	        VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner,flat,model,$(LIBERTY_SESSION)); \
 	    [ $$code -eq 0 ] || status=1; \
 	done; exit $$status
 
-# The slow model with the setup arc of mod_sel[0] 50 ps late must fail.
+# The slow model with the setup arc of mod_sel[0] 50 ps late must fail, and so must the slow
+# model handed over as the fast one.
 check_liberty_bad:
 	@bad=$(VIEW_CHECK_DIR)/bad_liberty; rm -rf $$bad; mkdir -p $$bad; \
-	for file in .v .lef _slow.spef; do ln -s $(abspath $(VIEWS_DIR))/$(DESIGN)$$file $$bad/; done
+	for file in .v .lef _slow.spef _fast.spef; do ln -s $(abspath $(VIEWS_DIR))/$(DESIGN)$$file $$bad/; done
 	$(PYTHON_EXE) scripts/make_bad_views.py liberty $(VIEWS_DIR)/$(DESIGN)_slow.lib \
 	    $(VIEW_CHECK_DIR)/bad_liberty/$(DESIGN)_slow.lib --pin 'mod_sel[0]' --timing-type setup_rising --shift 0.05
+	cp $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEW_CHECK_DIR)/bad_liberty/$(DESIGN)_fast.lib
 	@bad=$(VIEW_CHECK_DIR)/bad_liberty; \
 	$(call view_sessions,scripts/check_liberty.tcl,$$bad/liberty_slow,$(LIBERTY_CHECK_ENV) \
-	    VIEWS_DIR=$$bad CORNER=slow,flat,model); \
+	    VIEWS_DIR=$$bad CORNER=slow,flat,model,$(LIBERTY_SESSION)); \
 	[ $$code -eq 1 ] && grep -q '^FAIL slow mod_sel\[0\] core_clk setup: ' $$bad/liberty_slow_model.log \
-	    || { echo "check_liberty_bad: the check did not fail on the setup arc of mod_sel[0] shifted by 50 ps"; exit 1; }
-	@echo "PASS: the Liberty check fails on the setup arc of mod_sel[0] shifted by 50 ps"
+	    || { echo "check_liberty_bad: the check did not fail on the setup arc of mod_sel[0] shifted by 50 ps"; exit 1; }; \
+	$(call view_sessions,scripts/check_liberty.tcl,$$bad/liberty_fast,$(LIBERTY_CHECK_ENV) \
+	    VIEWS_DIR=$$bad CORNER=fast,flat,model,$(LIBERTY_SESSION)) | grep -v '^FAIL' | head -20; \
+	failures=$$(grep -c '^FAIL fast .* difference ' $$bad/liberty_fast_model.log); \
+	echo "check_liberty_bad: $$failures fast figures differ on the slow model"; \
+	[ $$code -eq 1 ] && [ $$failures -gt 0 ] \
+	    || { echo "check_liberty_bad: the check did not fail on the slow model given as the fast one"; exit 1; }
+	@echo "PASS: the Liberty check fails on the setup arc of mod_sel[0] shifted by 50 ps and on the slow model as the fast one"
 
 # Checks of the routed design for continuous integration
 .PHONY: ci_check
