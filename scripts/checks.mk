@@ -50,26 +50,105 @@ clock_report:
 	    status=$$?; grep -v -e '^\[INFO' -e '^\[WARNING ORD-2056' -e '^  sg13g2_' -e '^  RM_' \
 	    $(CHECKS_DIR)/clock_report.log; exit $$status
 
-# Pin sides and layers of the LEF view
+# Pin sides and layers of the LEF view, by the level's own floorplan settings
 .PHONY: check_lef_pins check_lef_pins_bad check_views check_views_bad
+LEF_PIN_CHECK = $(PYTHON_EXE) scripts/check_lef_pins.py --design $(DESIGN) --settings $(FLOW_DIR)/settings.tcl
 
 check_lef_pins:
-	$(PYTHON_EXE) scripts/check_lef_pins.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v
+	$(LEF_PIN_CHECK) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v
 
-# A LEF with pn_out[0] moved from the bottom edge to the left edge must fail.
+# A LEF with the first PN pin moved from the bottom edge to the left edge must fail.
+LEF_BAD_PIN := $(if $(filter cal_channel,$(DESIGN)),pn_out,pn_out[0])
+LEF_BAD_PATTERN := $(subst [,\[,$(subst ],\],$(LEF_BAD_PIN)))
 check_lef_pins_bad:
 	@mkdir -p $(VIEW_CHECK_DIR)
-	$(PYTHON_EXE) scripts/make_bad_views.py lef $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_CHECK_DIR)/bad_pins.lef --pin 'pn_out[0]'
-	$(PYTHON_EXE) scripts/check_lef_pins.py $(VIEW_CHECK_DIR)/bad_pins.lef $(VIEWS_DIR)/$(DESIGN).v \
+	$(PYTHON_EXE) scripts/make_bad_views.py lef $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_CHECK_DIR)/bad_pins.lef --pin '$(LEF_BAD_PIN)'
+	$(LEF_PIN_CHECK) $(VIEW_CHECK_DIR)/bad_pins.lef $(VIEWS_DIR)/$(DESIGN).v \
 	    > $(VIEW_CHECK_DIR)/bad_pins.log; code=$$?; cat $(VIEW_CHECK_DIR)/bad_pins.log; \
-	    [ $$code -eq 1 ] && grep -q '^FAIL pn_out\[0\] lies on left edge, the floorplan puts it on the bottom edge' \
+	    [ $$code -eq 1 ] && grep -q '^FAIL $(LEF_BAD_PATTERN) lies on left edge, the floorplan puts it on the bottom edge' \
 	    $(VIEW_CHECK_DIR)/bad_pins.log \
-	    || { echo "check_lef_pins_bad: the check did not fail on pn_out[0] moved to the left edge"; exit 1; }
-	@echo "PASS: the pin check fails on pn_out[0] moved to the left edge"
+	    || { echo "check_lef_pins_bad: the check did not fail on $(LEF_BAD_PIN) moved to the left edge"; exit 1; }
+	@echo "PASS: the pin check fails on $(LEF_BAD_PIN) moved to the left edge"
+
+# Port budgets of the partition against flat timing of the derivative
+# Each mode is timed at the slow corner for setup and at the fast one for hold, once with the
+# partition alone under its view SDC and once flat, with the partition's netlist and SPEF under
+# each of its instances and the top level's own constraints. The flat tables do not depend on
+# the budgets, so the faulty runs reuse them.
+ifeq ($(DESIGN),gaibandha_cal_x4)
+PORT_BUDGET_DIR := $(BUILD)/view_checks/port_budgets
+PORT_BUDGET_SESSIONS := func_slow func_fast shift_slow shift_fast
+PORT_BUDGET_CONFIGURATION := signoff/cal_channel.toml
+PORT_BUDGET_PARTITION_VIEWS := $(CHANNEL_VIEWS)
+define port_budget_session
+MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) SIDE=$(2) TABLE=$(3) \
+    PARTITION=cal_channel PARTITION_VIEWS=$(PORT_BUDGET_PARTITION_VIEWS) PARTITION_COPIES=4 TOP=$(DESIGN) \
+    TOP_VIEWS=$(VIEWS_DIR) MODE_SDC=$(4) REFERENCE=$(5) timeout $(VIEW_CHECK_TIME_LIMIT) \
+    sta -no_splash -no_init -threads $(VIEW_CHECK_THREADS) -exit scripts/port_budget_timing.tcl \
+    > $(basename $(3)).log 2>&1; code=$$?; grep -h -E '^(port_budgets|Error)' $(basename $(3)).log; \
+    [ $$code -eq 0 ] || { echo "port_budgets: $(1) $(2) session exited with $$code"; exit 1; }
+endef
+# The tables are made again on every call, from the views as they stand. No rule of the build
+# is a prerequisite, so that no stage or view is made again for a check.
+PORT_BUDGET_TABLES = $(foreach session,$(PORT_BUDGET_SESSIONS),$(PORT_BUDGET_DIR)/$(session)_flat.txt)
+.PHONY: port_budget_tables check_port_budgets check_port_budgets_bad
+port_budget_tables:
+	@rm -rf $(PORT_BUDGET_DIR); mkdir -p $(PORT_BUDGET_DIR)
+	@$(foreach session,$(PORT_BUDGET_SESSIONS),\
+	    $(call port_budget_session,$(session),partition,$(PORT_BUDGET_DIR)/$(session)_partition.txt,$(PORT_BUDGET_PARTITION_VIEWS)/cal_channel_$(word 1,$(subst _, ,$(session))).sdc,); \
+	    $(call port_budget_session,$(session),flat,$(PORT_BUDGET_DIR)/$(session)_flat.txt,constraints/$(DESIGN)_$(word 1,$(subst _, ,$(session))).sdc,$(PORT_BUDGET_DIR)/$(session)_partition.txt);)
+
+check_port_budgets: port_budget_tables
+	$(PYTHON_EXE) scripts/check_port_budgets.py $(PORT_BUDGET_CONFIGURATION) $(PORT_BUDGET_DIR) \
+	    --views $(PORT_BUDGET_PARTITION_VIEWS) --report $(PORT_BUDGET_DIR)/report.txt
+
+# A configuration and view SDC that give mod_sel 1.0 ns, less than the top level takes, must
+# fail on that budget; that configuration with the view SDC as it stands must fail on the
+# difference; a configuration that budgets scan_en in functional mode, where it is held and has
+# no path, must fail on that group.
+PORT_BUDGET_BAD_DIR := $(BUILD)/view_checks/port_budgets_bad
+check_port_budgets_bad:
+	@for table in $(PORT_BUDGET_TABLES); do [ -s $$table ] || { $(MAKE) --no-print-directory port_budget_tables; break; }; done
+	@rm -rf $(PORT_BUDGET_BAD_DIR); mkdir -p $(PORT_BUDGET_BAD_DIR)/tight/views $(PORT_BUDGET_BAD_DIR)/held
+	@bad=$(PORT_BUDGET_BAD_DIR); \
+	    awk '/^\[\[timing.port\]\]/ { group++ } group == 1 && /^input_ns/ { $$0 = "input_ns = [0.0, 1.0]"; changed++ } \
+	    { print } END { exit changed != 1 }' $(PORT_BUDGET_CONFIGURATION) > $$bad/tight/cal_channel.toml \
+	    && grep -q '^name = \["mod_sel\*", "pn_out"\]' $$bad/tight/cal_channel.toml \
+	    || { echo "check_port_budgets_bad: the first budget of the configuration is not mod_sel's"; exit 1; }; \
+	for mode in func shift; do \
+	    sed -E 's/^set_input_delay 2\.750000 (.* -max .*\[get_ports \{mod_sel\[)/set_input_delay 1.000000 \1/' \
+	        $(PORT_BUDGET_PARTITION_VIEWS)/cal_channel_$$mode.sdc > $$bad/tight/views/cal_channel_$$mode.sdc; \
+	    [ $$(grep -c '^set_input_delay 1.000000 .* -max .*mod_sel' $$bad/tight/views/cal_channel_$$mode.sdc) -eq 60 ] \
+	        || { echo "check_port_budgets_bad: mod_sel's delays were not all changed in $$mode"; exit 1; }; \
+	done; \
+	{ cat $(PORT_BUDGET_CONFIGURATION); printf '\n[[timing.port]]\nname = ["scan_en"]\nmodes = ["func"]\ninput_ns = [0.0, 2.0]\n'; } \
+	    > $$bad/held/cal_channel.toml
+	@$(foreach session,$(PORT_BUDGET_SESSIONS),$(call port_budget_session,$(session),partition,$(PORT_BUDGET_BAD_DIR)/tight/$(session)_partition.txt,$(PORT_BUDGET_BAD_DIR)/tight/views/cal_channel_$(word 1,$(subst _, ,$(session))).sdc,); \
+	    cp $(PORT_BUDGET_DIR)/$(session)_flat.txt $(PORT_BUDGET_BAD_DIR)/tight/; \
+	    cp $(PORT_BUDGET_DIR)/$(session)_partition.txt $(PORT_BUDGET_DIR)/$(session)_flat.txt $(PORT_BUDGET_BAD_DIR)/held/;)
+	@bad=$(PORT_BUDGET_BAD_DIR); \
+	$(PYTHON_EXE) scripts/check_port_budgets.py $$bad/tight/cal_channel.toml $$bad/tight --views $$bad/tight/views \
+	    --report $$bad/tight/report.txt > $$bad/tight.log; code=$$?; grep '^FAIL func mod_sel' $$bad/tight.log; \
+	[ $$code -eq 1 ] && grep -q '^FAIL func mod_sel\*, pn_out input setup: budget 1.0 ns not met' $$bad/tight.log \
+	    || { echo "check_port_budgets_bad: the check did not fail on a mod_sel budget of 1.0 ns"; exit 1; }; \
+	$(PYTHON_EXE) scripts/check_port_budgets.py $$bad/tight/cal_channel.toml $$bad/held \
+	    --views $(PORT_BUDGET_PARTITION_VIEWS) --report $$bad/differ.txt > $$bad/differ.log; code=$$?; \
+	grep '^FAIL func mod_sel\[0\]:' $$bad/differ.log; \
+	[ $$code -eq 1 ] && grep -q "^FAIL func mod_sel\[0\]: the view SDC sets input delay -max 2.75, the configuration's budget is 1.0" \
+	    $$bad/differ.log \
+	    || { echo "check_port_budgets_bad: the check did not fail on a budget that the view SDC does not set"; exit 1; }; \
+	$(PYTHON_EXE) scripts/check_port_budgets.py $$bad/held/cal_channel.toml $$bad/held \
+	    --views $(PORT_BUDGET_PARTITION_VIEWS) --report $$bad/held/report.txt > $$bad/held.log; code=$$?; \
+	grep '^FAIL func scan_en' $$bad/held.log; \
+	[ $$code -eq 1 ] && grep -q '^FAIL func scan_en input setup: no path through these ports' $$bad/held.log \
+	    || { echo "check_port_budgets_bad: the check did not fail on a budget of scan_en, which has no path"; exit 1; }
+	@echo "PASS: the budget check fails on a mod_sel budget of 1.0 ns, on a budget that the view SDC does not set and on a budget of the held scan_en"
+endif
 
 # Checks of the hand-off views, and their runs on faulty copies
-check_views: check_view_sdc check_liberty check_lef_pins
-check_views_bad: check_view_sdc_bad check_liberty_bad check_lef_pins_bad
+VIEW_CHECKS := check_view_sdc check_liberty check_lef_pins $(if $(filter gaibandha_cal_x4,$(DESIGN)),check_port_budgets)
+check_views: $(VIEW_CHECKS)
+check_views_bad: $(addsuffix _bad,$(VIEW_CHECKS))
 
 # The core_clk tree stage by stage, func mode at the slow corner: the path to the latest sink,
 # the taps, trunk and branches, the SRAM subtrees and axil_clk. With SLOW_SPEF empty the
