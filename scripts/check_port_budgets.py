@@ -30,7 +30,9 @@ def read_budgets(path, partition):
                 continue
             if len(budget) != 2 or not all(isinstance(value, (int, float)) for value in budget):
                 stop(f"{path}: {direction}_ns of {entry.get('name')} is not a minimum and a maximum")
-            for mode in entry.get("modes", []):
+            if not entry.get("name") or not entry.get("modes"):
+                stop(f"{path}: a budget names no port or no mode: {entry}")
+            for mode in entry["modes"]:
                 groups.append({"names": entry["name"], "mode": mode, "direction": direction,
                                "budget": (float(budget[0]), float(budget[1]))})
     if not groups:
@@ -81,6 +83,13 @@ def read_table(path, side):
 
 
 def main():
+    try:
+        judge()
+    except (KeyError, TypeError, ValueError) as error:
+        stop(f"cannot read the budgets or tables: {error!r}")
+
+
+def judge():
     parser = argparse.ArgumentParser()
     parser.add_argument("configuration")
     parser.add_argument("tables", help="folder of the timing tables, MODE_CORNER_SIDE.txt")
@@ -171,6 +180,15 @@ def main():
                 failures.append(f"{label}: budget {group['budget'][index]} ns not met, the flat slack at "
                                 f"{worst_pin} is {-worst_margin:.3f} ns under the partition's own")
 
+    # Ports that no budget of a mode names are listed, not judged.
+    for mode in modes:
+        budgeted = {port for group in groups if group["mode"] == mode
+                    for _, port, _, _ in tables.get((mode, "slow", "partition"), [])
+                    if any(fnmatch.fnmatchcase(port, pattern) for pattern in group["names"])}
+        ports = sorted({port for _, port, _, _ in tables.get((mode, "slow", "partition"), [])} - budgeted)
+        lines.append(f"{mode}: no budget for {', '.join(ports)}" if ports else f"{mode}: every port has a budget")
+    lines.append("Slacks are the worst at each port's leaf pins (its loads, or its driver), without the clock "
+                 "reconvergence credit of a path report.")
     lines.append("")
     lines.append(f"port_budgets: {len(groups)} budgets in {len(modes)} modes, {len(failures)} failures")
     report = "\n".join(lines)
