@@ -49,12 +49,12 @@ if {$design eq "cal_channel"} {
     set clock_ports {core_clk clk}
     set held_ports {scan_en}
     set reset_ports {}
-    set port_groups {mod_sel pn_out config sample read_data scan reset}
+    set port_groups {clock mod_sel pn_out config sample read_data scan reset}
 } else {
     set clock_ports {core_clk core_clk axil_clk axil_clk}
     set held_ports {scan_en scan_mode}
     set reset_ports {core_rst_n axil_rst_n}
-    set port_groups {mod_sel pn_out m_axis s_axil scan reset}
+    set port_groups {clock mod_sel pn_out m_axis s_axil scan reset}
 }
 set clock_names [dict keys $clock_ports]
 
@@ -170,12 +170,79 @@ set_propagated_clock [all_clocks]
 foreach port $held_ports {
     set_case_analysis 0 [get_ports $port]
 }
+set_input_transition $input_slew [all_inputs]
+set_load $output_load [all_outputs]
+
+# Clock tree paths
+# The model carries the latest and earliest arrival of each clock edge at the registers, with
+# no derate, as its clock tree path arcs. The flat side reads them before the derates are set,
+# the model side from the Liberty file at the same input transition.
+set figures {}
+proc interpolate {indices values at} {
+    if {[llength $indices] != [llength $values] || [llength $indices] < 2} {
+        stop "a clock tree table of [llength $values] values on [llength $indices] transitions"
+    }
+    set last [expr {[llength $indices] - 2}]
+    for {set index 0} {$index < $last && $at > [lindex $indices [expr {$index + 1}]]} {incr index} {}
+    lassign [lrange $indices $index $index+1] low high
+    lassign [lrange $values $index $index+1] below above
+    return [expr {$below + ($at - $low) / ($high - $low) * ($above - $below)}]
+}
+if {$side eq "flat"} {
+    dict for {clock port} $clock_ports {
+        set sinks [all_registers -clock $clock -clock_pins -edge_triggered]
+        if {![llength $sinks]} {
+            stop "$clock reaches no register of the flat design"
+        }
+        foreach edge {rise fall} offset [list 0.0 [expr {$period / 2}]] {
+            set late [lmap pin $sinks { get_property $pin arrival_max_$edge }]
+            set early [lmap pin $sinks { get_property $pin arrival_min_$edge }]
+            if {[llength [lsearch -all -not -regexp [concat $late $early] {^-?[0-9.]+(e-?[0-9]+)?$}]]} {
+                stop "an arrival of $clock at its registers is not a number"
+            }
+            dict set figures "$port $clock tree_max_$edge" [expr {[tcl::mathfunc::max {*}$late] - $offset}]
+            dict set figures "$port $clock tree_min_$edge" [expr {[tcl::mathfunc::min {*}$early] - $offset}]
+        }
+    }
+} else {
+    set handle [open $views/${design}_$corner.lib]
+    set text [read $handle]
+    close $handle
+    set templates {}
+    foreach {match name indices} [regexp -all -inline \
+            {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+        dict set templates $name [split $indices ,]
+    }
+    set pattern {timing\(\)\s*\{\s*timing_sense : \w+;\s*timing_type : (max|min)_clock_tree_path;\s*}
+    append pattern {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\);\s*\}\s*}
+    append pattern {cell_fall\((\w+)\)\s*\{\s*values\("([^"]*)"\);\s*\}}
+    dict for {clock port} $clock_ports {
+        set start [string first "pin(\"$port\")" $text]
+        set end [string first "pin(" $text [expr {$start + 1}]]
+        if {$start < 0} {
+            stop "the Liberty model has no pin $port"
+        }
+        set group [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+        set found [regexp -all -inline $pattern $group]
+        if {[llength $found] != 12 || [regexp -all {_clock_tree_path;} $group] != 2} {
+            stop "cannot read the clock tree path arcs of $port in the Liberty model"
+        }
+        foreach {match bound rise_template rise fall_template fall} $found {
+            foreach edge {rise fall} template [list $rise_template $fall_template] values [list $rise $fall] {
+                if {![dict exists $templates $template]} {
+                    stop "the Liberty model has no table template $template"
+                }
+                dict set figures "$port $clock tree_${bound}_$edge" \
+                    [interpolate [dict get $templates $template] [split $values ,] $input_slew]
+            }
+        }
+    }
+}
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-set_input_transition $input_slew [all_inputs]
-set_load $output_load [all_outputs]
 set_input_delay 0.0 -clock core_clk [all_inputs -no_clocks]
 set_output_delay 0.0 -clock core_clk [all_outputs]
 if {[llength $reset_ports]} {
@@ -195,7 +262,6 @@ proc slack {args} {
     return [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
 }
 
-set figures {}
 dict for {name direction} $ports {
     if {$name in [dict values $clock_ports]} continue
     set port [get_ports $name]
@@ -224,6 +290,26 @@ dict for {name direction} $ports {
         }
     }
 }
+
+# Paths from inputs to outputs
+# The model's combinational arcs (each AXI4-Lite ready output follows its valid input) are
+# compared on their own, as the longest and shortest delay of every pair of ports.
+foreach {delay check} {max comb_max min comb_min} {
+    set ends [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -path_delay $delay \
+        -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+    foreach end $ends {
+        set from [get_full_name [get_property $end startpoint]]
+        set to [get_full_name [get_property $end endpoint]]
+        set value [get_property $end slack]
+        set figure [expr {$delay eq "max" ? $period - $value : $value}]
+        set key "$to $from $check"
+        if {![dict exists $figures $key]
+            || ($delay eq "max" && $figure > [dict get $figures $key])
+            || ($delay eq "min" && $figure < [dict get $figures $key])} {
+            dict set figures $key $figure
+        }
+    }
+}
 if {![dict size $figures]} {
     stop "no port of the $side design has a timed path"
 }
@@ -240,6 +326,9 @@ if {$side eq "flat"} {
 
 # Comparison with the flat figures
 proc interface {port} {
+    if {$port in [dict values $::clock_ports]} {
+        return clock
+    }
     foreach prefix {mod_sel pn_out m_axis_ s_axil_ scan_ sample read_data} {
         if {[string match $prefix* $port]} {
             return [string trimright $prefix _]
@@ -261,8 +350,8 @@ set file [open $reference]
 set number 0
 while {[gets $file line] >= 0} {
     incr number
-    if {![regexp {^(\S+) (\S+) (setup|hold|output_max|output_min) (-?[0-9]+\.[0-9]+)$} $line \
-            -> port clock check value] || $clock ni $clock_names} {
+    if {![regexp {^(\S+) (\S+) (setup|hold|output_max|output_min|comb_max|comb_min|tree_(?:max|min)_(?:rise|fall)) (-?[0-9]+\.[0-9]+)$} \
+            $line -> port clock check value] || ($check ni {comb_max comb_min} && $clock ni $clock_names)} {
         stop "$reference line $number is not a port figure: $line"
     }
     dict set flat "$port $clock $check" $value
