@@ -126,6 +126,7 @@ SLOW_SPEF := $(VIEWS_DIR)/$(DESIGN)_slow.spef
 FAST_SPEF := $(VIEWS_DIR)/$(DESIGN)_fast.spef
 include scripts/checks.mk
 include tools/equivalence.mk
+include tools/mutant_proofs.mk
 include scripts/verif.mk
 include scripts/study.mk
 include scripts/flat.mk

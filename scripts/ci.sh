@@ -48,13 +48,16 @@ released() {
 }
 
 # Benches of the derivative
-# The same bench at the four-channel top, and at the partition where it stands in that top.
+# The same bench at the four-channel top, and at the partition where it stands in that top,
+# then the proofs of the mutants that no bench run can catch, at all three levels.
 derivative_benches() {
     run_step benches bench_x4 signoff run signoff/gaibandha_cal_x4.toml -j 4 \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_x4
     run_step benches bench_cal_channel signoff run signoff/cal_channel.toml -j 4 \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_cal_channel
     run_step benches bench_four_state_x4 make bench_four_state_x4
+    run_step benches mutant_proofs make mutant_proofs
+    run_step benches mutant_proofs_bad make mutant_proofs_bad
 }
 
 # Layouts of the derivative
