@@ -150,20 +150,24 @@ Open or not checked, listed plainly:
   by `convergence` and `reset_core`. The four-channel cases of `combiner`
   and `pn_toggle` were changed to catch mutants, and the three-channel
   cases were not.
-- Mutant 22 survives at both four-channel levels (a lost reset of a
-  register that reloads from reset registers at every edge); it is
-  reasoned from the RTL, not proved.
+- The sign-off mutants check counts mutant 22 of both four-channel levels
+  and mutants 10 and 13 of the released level as survivors, since no run
+  of the bench can show them. `make mutant_proofs` proves with the
+  equivalence tool that mutants 10 and 22 change no port of the modules
+  around them from reset on, with `scan_mode` low. The same proof of
+  mutant 13 gave no answer, and it rests on reasoning from the RTL
+  ([tb/README.rst](tb/README.rst), section Proofs of the survivors).
 - The levels' ECO, closure, finishing and report scripts are copies of the
   released level's with additions, because the released scripts are kept
   byte-equal so that its layout rebuilds the same.
 - Standing from release 1.1: the element correlator's dead zone (with a
   perfect DAC the element estimates wander to 1.33 times their bound), the
-  element loop's need for a busy input, mutants 10 and 13 of the released
-  level and the uncovered upper clip, the sign-off `rtl` check's random
-  cycles on the CIC integrators (the project's equivalence proves them),
-  metal density not checked, IR drop with ideal feeds, corner SPEFs scaled
-  from nominal rules, the flow's pessimism on the AXI4-Lite port paths, and
-  the released macro's power of 183.3 mW against its aim of 184 mW.
+  element loop's need for a busy input, the uncovered upper clip, the
+  sign-off `rtl` check's random cycles on the CIC integrators (the
+  project's equivalence proves them), metal density not checked, IR drop
+  with ideal feeds, corner SPEFs scaled from nominal rules, the flow's
+  pessimism on the AXI4-Lite port paths, and the released macro's power of
+  183.3 mW against its aim of 184 mW.
 
 ## Building and testing
 
@@ -183,7 +187,8 @@ closure stage with its checks against `signoff/pending`, the floorplan and
 scan rules, the early sign-off on the placed design, the equivalence proof
 of the routed netlist and the scan shift simulation. The derivative's
 benches: the same bench at the four-channel top and at the partition, with
-coverage and mutants, and in the four-state simulator. The derivative's
+coverage and mutants, in the four-state simulator, and the proofs of the
+surviving mutants with their runs on bad changes. The derivative's
 layouts: the partition through the closure stage with its floorplan rules,
 query check, early sign-off and equivalence, then its views, then the top
 level through the closure stage with the same checks and the scan shift
@@ -197,6 +202,7 @@ through all 18 chains.
 | `make signoff` | rebuilds every stage from a clean build, runs the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--release` makes it the release run; `DESIGN=gaibandha_cal_x4` rebuilds and signs off the partition, then the top level, then runs the checks across both levels |
 | `make checks` | TopMetal2 spacing, four-state reset simulation, reset crossings, clock report |
 | `make equivalence_final scan_shift lms_loop` | equivalence, scan shift through every chain, LMS loop latency |
+| `make mutant_proofs`, `mutant_proofs_bad` | proofs from reset that the surviving mutants change no port, and their runs on changes that must be found |
 | `make check_views` | view SDC against the constraints, Liberty against flat timing, LEF pins against the floorplan (released level) |
 | `make flat_timing`, `scan_shift_x4`, `tm2_spacing_x4`, `reset_crossings_x4` | the derivative across both levels: flat timing with insertion and skew, scan shift through all 18 chains, TopMetal2 spacing, reset crossings; each has a `_bad` run where it must fail |
 | `make check_floorplan_level DESIGN=...` | floorplan and scan rules of a level of the derivative |
