@@ -70,6 +70,9 @@ endef
 $(eval $(call mutant_proof,combiner_gain_unreset,combiner_behind_sync,interleave_combiner,equivalent))
 $(eval $(call mutant_proof,combiner_output_unreset,combiner_behind_sync,interleave_combiner,equivalent))
 $(eval $(call mutant_proof,window_active_unreset,pn_behind_sync,pn_generator,equivalent))
+
+# The readout's proof ends with no answer within its budget, so it fails and stays out of
+# mutant_proofs.
 $(eval $(call mutant_proof,capture_bit_stuck,readout_behind_sync,chirp_buffer,equivalent))
 
 # The _bad proofs take a register's reset away where a port does show it after reset.
