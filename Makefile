@@ -225,16 +225,19 @@ PARTITION_MAKE := DESIGN=cal_channel MERGE_MACRO_GDS= MERGE_MACRO_LEF=
 
 # The derivative: the partition first, since the top's levels check reads its whole run, then
 # the top level on the partition's views, then the checks across both levels. With
-# DESIGN=cal_channel it ends after the partition.
+# DESIGN=cal_channel it ends after the partition. The DRC of the merged layout (make merged_drc,
+# about 45 minutes) runs on the same build as a run of its own.
 signoff:
 	rm -rf build/cal_channel $(if $(filter gaibandha_cal_x4,$(DESIGN)),build/gaibandha_cal_x4)
 	$(MAKE) finish views $(PARTITION_MAKE)
 	signoff run signoff/cal_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) equivalence_final $(PARTITION_MAKE) VERIF_DIR=build/verif_cal_channel || status=1; \
+	    $(MAKE) check_views check_views_bad $(PARTITION_MAKE) || status=1; \
 	    [ "$(DESIGN)" = cal_channel ] && exit $$status; \
 	    $(MAKE) finish views DESIGN=gaibandha_cal_x4 || exit 1; \
 	    signoff run signoff/gaibandha_cal_x4.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) equivalence_final DESIGN=gaibandha_cal_x4 VERIF_DIR=build/verif_gaibandha_cal_x4 || status=1; \
+	    $(MAKE) check_views check_views_bad partition_gds partition_gds_bad DESIGN=gaibandha_cal_x4 || status=1; \
 	    $(MAKE) flat_timing scan_shift_x4 tm2_spacing_x4 reset_crossings_x4 lms_loop lms_loop_bad || status=1; \
 	    $(MAKE) xcheck_x4 || status=1; exit $$status
 endif
