@@ -29,7 +29,7 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
 # Modulator bus and PN output
-set modulator_budget 2.75
+set modulator_budget 3.1
 set_input_delay {*}$core_edge -max $modulator_budget [get_ports mod_sel*]
 set_input_delay {*}$core_edge -min 0.0 [get_ports mod_sel*]
 set_output_delay {*}$core_edge -max $modulator_budget [get_ports pn_out]
@@ -45,11 +45,11 @@ set_input_delay {*}$core_edge -max $config_budget $config_inputs
 set_input_delay {*}$core_edge -min 0.0 $config_inputs
 
 # Samples and estimate read data
-set sample_budget 1.5
+set sample_budget 4.2
 set sample_outputs [get_ports {sample* sample_valid}]
 set_output_delay {*}$core_edge -max $sample_budget $sample_outputs
 set_output_delay {*}$core_edge -min 0.0 $sample_outputs
-set read_budget 2.5
+set read_budget 4.2
 set_output_delay {*}$core_edge -max $read_budget [get_ports read_data*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports read_data*]
 
@@ -62,7 +62,7 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]
 
 # Scan ports
 # With scan_en held low the scan ports carry no data. A small budget keeps them constrained.
-set scan_budget 2.0
+set scan_budget 3.4
 set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]

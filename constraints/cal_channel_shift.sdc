@@ -22,10 +22,11 @@ set core_edge [at_mean_arrival core_clk]
 
 # Scan chains
 # The top level passes scan_in and scan_out between its ports and the partition's, which
-# adds its own wire and buffer delay to the tester's 10 ns.
-set scan_budget 11.0
+# adds its own wire and buffer delay to the tester's 10 ns. Its scan data can arrive just
+# ahead of the mean clock arrival, so hold is taken from 0.1 ns before it.
+set scan_budget 12.8
 set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min -0.1 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 
@@ -37,7 +38,7 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 
 # Functional ports
 # Their budgets are kept as in functional mode so that every port stays constrained.
-set modulator_budget 2.75
+set modulator_budget 3.1
 set_input_delay {*}$core_edge -max $modulator_budget [get_ports mod_sel*]
 set_input_delay {*}$core_edge -min 0.0 [get_ports mod_sel*]
 set_output_delay {*}$core_edge -max $modulator_budget [get_ports pn_out]
@@ -47,11 +48,11 @@ set config_inputs [get_ports {adapt_elem adapt_lms adapt_comb elem_shift* lms_sh
     pn_enable pn_seed* read_index*}]
 set_input_delay {*}$core_edge -max $config_budget $config_inputs
 set_input_delay {*}$core_edge -min 0.0 $config_inputs
-set sample_budget 1.5
+set sample_budget 4.2
 set sample_outputs [get_ports {sample* sample_valid}]
 set_output_delay {*}$core_edge -max $sample_budget $sample_outputs
 set_output_delay {*}$core_edge -min 0.0 $sample_outputs
-set read_budget 2.5
+set read_budget 4.2
 set_output_delay {*}$core_edge -max $read_budget [get_ports read_data*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports read_data*]
 

@@ -25,19 +25,22 @@ sdc = ["constraints/cal_channel_shift.sdc"]
 # core_clk arrival at the registers as at the top level. The partition's clock tree is built to
 # the same insertion delay as the top level's own registers, so that mean is common to both.
 #
-# mod_sel and pn_out: the specification's 2.5 ns at the die pin, and up to 0.25 ns of the top
-# level's port buffer and the wire of about 30 um between the die edge and the partition.
+# Each one is the top level's share as make check_port_budgets measured it on the signed-off
+# layouts of both levels (run x4_signoff), with at least 0.2 ns added, where the first
+# estimates were short.
+# mod_sel and pn_out: the specification's 2.5 ns at the die pin, then the top level's port
+# buffer and wire to the partition (2.877 ns measured).
 # Configuration, rst_n: a register of the top level launches them, with up to 0.5 ns of
 # clock-to-output, and buffers carry them along the channel above the partitions for up to
-# 2.4 mm.
-# sample, sample_valid: a chirp buffer register of the same column takes them after at most
-# 250 um of wire and its 0.35 ns of setup time.
-# read_data: axil_regs takes it at the left edge, up to 2.4 mm away.
+# 2.4 mm (within 2.5 ns, measured).
+# sample, sample_valid: channel 0's sample_valid reaches the chirp buffers of every column
+# across the die (3.851 ns measured).
+# read_data: axil_regs takes it at the left edge, up to 2.4 mm away (3.868 ns measured).
 [[timing.port]]
 name = ["mod_sel*", "pn_out"]
 modes = ["func", "shift"]
-input_ns = [0.0, 2.75]
-output_ns = [0.0, 2.75]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
 
 [[timing.port]]
 name = ["adapt_*", "elem_shift*", "lms_shift*", "offset_shift*", "gain_shift*", "pn_enable", "pn_seed*", "read_index*"]
@@ -52,27 +55,29 @@ input_ns = [0.0, 2.5]
 [[timing.port]]
 name = ["sample*"]
 modes = ["func", "shift"]
-output_ns = [0.0, 1.5]
+output_ns = [0.0, 4.2]
 
 [[timing.port]]
 name = ["read_data*"]
 modes = ["func", "shift"]
-output_ns = [0.0, 2.5]
+output_ns = [0.0, 4.2]
 
-# Scan ports: in functional mode a small budget keeps them constrained. In shift mode the
-# tester's 10 ns of the top level and about 1 ns of its wire to the partition's pins, and
-# 2 ns of the top level's scan_en tree. The reset pin does not move while the tester shifts.
+# Scan ports: in functional mode a budget keeps them constrained (3.121 ns measured). In shift
+# mode the tester's 10 ns of the top level, then the top level's wire and buffers to the
+# partition's pins (12.368 ns measured), and 2 ns of the top level's scan_en tree. Its scan
+# data can reach a partition up to 0.1 ns ahead of the mean clock arrival (7 ps measured). The reset
+# pin does not move while the tester shifts.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 11.0]
-output_ns = [0.0, 11.0]
+input_ns = [-0.1, 12.8]
+output_ns = [0.0, 12.8]
 
 [[timing.port]]
 name = ["scan_en"]

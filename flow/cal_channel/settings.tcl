@@ -24,14 +24,15 @@ set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg1
     sg13g2_fill_* sg13g2_decap_*}
 
 # Netlist as planned
-# Figures of the first synthesis of the partition. Each query of the flow that finds cells or
-# ports by name must find exactly these counts, or the stage stops.
-set plan_cells 40084
+# Figures of the partition's synthesis with the port budgets that both levels' timing set. Each
+# query of the flow that finds cells or ports by name must find exactly these counts, or the
+# stage stops.
+set plan_cells 39999
 set plan_flops 3783
 set plan_clock_gates 202
-set plan_units {u_select_capture 297 u_element_correlator 22082 u_interleave_combiner 4214 u_cic_decimator 1483
-    u_pn_generator 138 u_lms_canceller 7195 u_residual_count 5 u_halfband_1 1114 u_halfband_2 1232 u_halfband_3 1005
-    {} 1319}
+set plan_units {u_select_capture 299 u_element_correlator 22009 u_interleave_combiner 4218 u_cic_decimator 1484
+    u_pn_generator 139 u_lms_canceller 7178 u_residual_count 5 u_halfband_1 1116 u_halfband_2 1231 u_halfband_3 1006
+    {} 1314}
 set plan_sign_copies 4
 set plan_tap_flops 384
 set sign_copy_pattern {^u_lms_canceller\.sign_copy_[0-3]\$}
