@@ -97,6 +97,8 @@ def judge():
     parser.add_argument("--views", required=True, help="the partition's views, with its SDC per mode")
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--bounded", action="append", default=[],
+                        help="MODE:PORTS of a budget whose path the top level bounds by set_max_delay alone")
     options = parser.parse_args()
 
     groups = read_budgets(options.configuration, options.partition)
@@ -126,6 +128,7 @@ def judge():
     lines.append(header)
     lines.append("-" * len(header))
     tables = {}
+    used_bounds = set()
     for group in groups:
         mode, direction = group["mode"], group["direction"]
         if mode not in modes:
@@ -138,13 +141,17 @@ def judge():
             alone = {port: slack for _, port, found, slack in tables[(mode, corner, "partition")] if found == direction}
             names = [port for port in alone if any(fnmatch.fnmatchcase(port, pattern) for pattern in group["names"])]
             label = f"{mode} {', '.join(group['names'])} {direction} {check}"
+            key = f"{mode}:{','.join(group['names'])}"
+            bounded = key in options.bounded
+            if bounded:
+                used_bounds.add(key)
             row = f"{mode:<6} {', '.join(group['names']):<58.58} {direction:<7} {check:<6} {group['budget'][index]:>7.3f}"
             if not names:
                 failures.append(f"{label}: no port of the partition matches")
                 continue
             worst_flat = worst_margin = None
             worst_pin = ""
-            pins = unused = 0
+            pins = unused = unchecked = 0
             for instance, port, found, slack in tables[(mode, corner, "flat")]:
                 if port not in names:
                     continue
@@ -154,6 +161,9 @@ def judge():
                     unused += 1
                     continue
                 if slack == "none" and alone[port] == "none":
+                    continue
+                if slack == "none" and bounded:
+                    unchecked += 1
                     continue
                 if slack == "none" or alone[port] == "none":
                     failures.append(f"{label}: {instance}/{port} is timed on one side only "
@@ -167,6 +177,11 @@ def judge():
                     worst_margin = margin
                     worst_pin = f"{instance}/{port}"
             note = f"  ({unused} outputs that the top level leaves unread)" if unused else ""
+            if bounded:
+                note += "  (bounded at the top by set_max_delay; flat slack judged, budget not compared)"
+            if not pins and bounded and unchecked:
+                lines.append(f"{row} {'':>10} {'none':>8}  (no {check} check at the top on {unchecked} pins)")
+                continue
             if not pins:
                 failures.append(f"{label}: no path through these ports")
                 lines.append(f"{row} {'':>10} {'none':>8}{note}")
@@ -176,9 +191,12 @@ def judge():
                          f"{worst_pin}{note}")
             if worst_flat < 0:
                 failures.append(f"{label}: flat slack {worst_flat:+.3f} ns")
-            if worst_margin < 0:
+            if worst_margin < 0 and not bounded:
                 failures.append(f"{label}: budget {group['budget'][index]} ns not met, the flat slack at "
                                 f"{worst_pin} is {-worst_margin:.3f} ns under the partition's own")
+
+    for key in sorted(set(options.bounded) - used_bounds):
+        failures.append(f"--bounded {key} names no budget of the configuration")
 
     # Ports that no budget of a mode names are listed, not judged.
     for mode in modes:

@@ -98,9 +98,14 @@ port_budget_tables:
 	    $(call port_budget_session,$(session),partition,$(PORT_BUDGET_DIR)/$(session)_partition.txt,$(PORT_BUDGET_PARTITION_VIEWS)/cal_channel_$(word 1,$(subst _, ,$(session))).sdc,); \
 	    $(call port_budget_session,$(session),flat,$(PORT_BUDGET_DIR)/$(session)_flat.txt,constraints/$(DESIGN)_$(word 1,$(subst _, ,$(session))).sdc,$(PORT_BUDGET_DIR)/$(session)_partition.txt);)
 
+# In shift mode the top level bounds its reset pins by set_max_delay 20 and checks no hold from
+# them, so the path to the partitions' rst_n has no clocked counterpart of the partition's budget.
+# That group is judged by its flat slack alone.
+PORT_BUDGET_BOUNDED := --bounded shift:rst_n
+
 check_port_budgets: port_budget_tables
 	$(PYTHON_EXE) scripts/check_port_budgets.py $(PORT_BUDGET_CONFIGURATION) $(PORT_BUDGET_DIR) \
-	    --views $(PORT_BUDGET_PARTITION_VIEWS) --report $(PORT_BUDGET_DIR)/report.txt
+	    --views $(PORT_BUDGET_PARTITION_VIEWS) --report $(PORT_BUDGET_DIR)/report.txt $(PORT_BUDGET_BOUNDED)
 
 # A configuration and view SDC that give mod_sel 1.0 ns, less than the top level takes, must
 # fail on that budget; that configuration with the view SDC as it stands must fail on the
@@ -116,7 +121,7 @@ check_port_budgets_bad:
 	    && grep -q '^name = \["mod_sel\*", "pn_out"\]' $$bad/tight/cal_channel.toml \
 	    || { echo "check_port_budgets_bad: the first budget of the configuration is not mod_sel's"; exit 1; }; \
 	for mode in func shift; do \
-	    sed -E 's/^set_input_delay 2\.750000 (.* -max .*\[get_ports \{mod_sel\[)/set_input_delay 1.000000 \1/' \
+	    sed -E 's/^set_input_delay 3\.000000 (.* -max .*\[get_ports \{mod_sel\[)/set_input_delay 1.000000 \1/' \
 	        $(PORT_BUDGET_PARTITION_VIEWS)/cal_channel_$$mode.sdc > $$bad/tight/views/cal_channel_$$mode.sdc; \
 	    [ $$(grep -c '^set_input_delay 1.000000 .* -max .*mod_sel' $$bad/tight/views/cal_channel_$$mode.sdc) -eq 60 ] \
 	        || { echo "check_port_budgets_bad: mod_sel's delays were not all changed in $$mode"; exit 1; }; \
@@ -134,7 +139,7 @@ check_port_budgets_bad:
 	$(PYTHON_EXE) scripts/check_port_budgets.py $$bad/tight/cal_channel.toml $$bad/held \
 	    --views $(PORT_BUDGET_PARTITION_VIEWS) --report $$bad/differ.txt > $$bad/differ.log; code=$$?; \
 	grep '^FAIL func mod_sel\[0\]:' $$bad/differ.log; \
-	[ $$code -eq 1 ] && grep -q "^FAIL func mod_sel\[0\]: the view SDC sets input delay -max 2.75, the configuration's budget is 1.0" \
+	[ $$code -eq 1 ] && grep -q "^FAIL func mod_sel\[0\]: the view SDC sets input delay -max 3.0, the configuration's budget is 1.0" \
 	    $$bad/differ.log \
 	    || { echo "check_port_budgets_bad: the check did not fail on a budget that the view SDC does not set"; exit 1; }; \
 	$(PYTHON_EXE) scripts/check_port_budgets.py $$bad/held/cal_channel.toml $$bad/held \
