@@ -278,15 +278,15 @@ the adapt bits so that the estimates hold. The steps are written to
 ``STEP`` before an adapt bit is set, because its reset value is not the
 calibration setting.
 
-======  ==============  =============================================  ==================  ============
-Order   Adapt bit       Condition at the modulator inputs              Step                Cycles
-======  ==============  =============================================  ==================  ============
-1       ``adapt_elem``  a tone of about 9 levels with at least 1       ``elem_shift`` 6    4,000,000
+======  ==============  =============================================  ===================  ============
+Order   Adapt bit       Condition at the modulator inputs              Step                 Cycles
+======  ==============  =============================================  ===================  ============
+1       ``adapt_elem``  a tone of about 9 levels with at least 1       ``elem_shift`` 6     4,000,000
                         level rms of broadband noise, PN off
-2       ``adapt_lms``   input quiet (at most 0.3 level), PN on         ``lms_shift`` 22    100,000
-3       ``adapt_comb``  a tone of about 9 levels, PN off               ``offset_shift`` 7, 400,000
+2       ``adapt_lms``   input quiet (at most 0.3 level), PN on         ``lms_shift`` 22     100,000
+3       ``adapt_comb``  a tone of about 9 levels, PN off               ``offset_shift`` 7,  400,000
                                                                        ``gain_shift`` 7
-======  ==============  =============================================  ==================  ============
+======  ==============  =============================================  ===================  ============
 
 The element loop goes first, because its corrections change the samples
 that the other two loops see. It must never run on a quiet input, where
@@ -319,49 +319,102 @@ against the limit of 3 % for the whole path from the chip's supply.
 Four-channel derivative
 -----------------------
 
-``gaibandha_cal_x4`` is placed like ``gaibandha_cal``: the same pins on the
-same sides, both clocks at the bottom-left corner, the supply on TopMetal2
+``gaibandha_cal_x4`` is placed like ``gaibandha_cal``: pins on the same
+sides, both clocks at the bottom-left corner, the supply on TopMetal2
 straps and signals on Metal1 to Metal5 only. Its die is 2435.04 x
-1954.26 um. The 240 select pins and 4 PN pins lie on the bottom edge, each
-under the partition that it feeds, the stream port on the top edge above
-the middle of the die, and AXI4-Lite, resets and scan on the left edge
-beside the SRAM band. Its ports and the register window of channel 3 are
-given in the interface description.
+1954.26 um, and its ports and the register window of channel 3 are given
+in the interface description.
+
+Placement
+~~~~~~~~~
+
+The pins lie on three edges, each group in the order below (left to right,
+or bottom to top on the left edge). Positions are those of the LEF view,
+which ``check_lef_pins`` holds to the floorplan.
+
+=============  =======  ===================================================
+Edge           Layer    Pins, in order
+=============  =======  ===================================================
+Bottom         Metal2   ``core_clk`` (x = 20.16 um) and ``axil_clk``
+                        (30.24 um) at the corner, then for each channel c
+                        from 0 to 3 its 60 pins ``mod_sel[60c]`` to
+                        ``mod_sel[60c+59]`` at 9.12 um pitch from
+                        x = 55.68 + 600c um, and ``pn_out[c]`` at
+                        612.0 + 600c um, each group under the partition
+                        that it feeds
+Top            Metal2   the stream port, ``m_axis_tdata[0]`` at
+                        x = 1155.84 um to ``m_axis_tvalid`` at 1303.20 um,
+                        between the two middle partitions
+Left           Metal3   from y = 1582.14 um: ``scan_in[k]`` and
+                        ``scan_out[k]`` for k from 0 to 17 in pairs,
+                        ``scan_en``, ``scan_mode``, ``core_rst_n``,
+                        ``axil_rst_n``, then the AXI4-Lite port up to
+                        ``s_axil_rvalid`` at 1937.04 um, beside the SRAM
+                        band
+=============  =======  ===================================================
+
+The LEF obstructs Metal1 to Metal5 wherever the macro has wiring, and
+TopMetal2 over the whole core with one rectangle, so a chip-level router
+may cross the macro only on TopMetal1, between its straps. The four
+partitions are inside the macro and need nothing from the chip level.
+
+Power
+~~~~~
+
+``VDD`` and ``VSS`` are 39 TopMetal2 straps each, 4.0 um wide and
+horizontal across the core at a pitch of 50.4 um, ``VSS`` from
+y = 12.34 um and ``VDD`` 10 um above each ``VSS`` strap. The chip's grid connects to them from
+above. Under them the top level has TopMetal1 straps of 3.2 um at 50.4 um,
+which stop at the partitions, whose own TopMetal1 straps are joined to the
+top's TopMetal2 by vias alone. The SRAMs' supply pins are joined by Metal5
+straps. The IR drop limit of 3 % is shared between the levels: the
+partition's own drop from its TopMetal1 pins and the top level's from its
+TopMetal2 pins add up, and the chip's grid adds its own on top.
+
+Views
+~~~~~
 
 ``make views DESIGN=cal_channel`` and then ``make views
 DESIGN=gaibandha_cal_x4`` build the views of both levels into
-``build/cal_channel/views/`` and ``build/gaibandha_cal_x4/views/``:
+``build/cal_channel/views/`` and ``build/gaibandha_cal_x4/views/``. The
+chip level needs only those of ``gaibandha_cal_x4``, together with the
+partition's netlist for a gate-level simulation and the partition's SPEF
+for flat timing:
 
 =================  ===================================================
 View               Content
 =================  ===================================================
 GDS                ``gaibandha_cal_x4.gds``, the merged layout, with the
                    four partitions' layout, the SRAMs and the cells
-LEF, Liberty,      the top level's abstract and timing models at the
-SDC                slow and fast corners, and its SDC per mode, made as
-                   for ``gaibandha_cal``
+LEF                the top level's abstract, pins and obstructions as
+                   above
+Liberty            ``gaibandha_cal_x4_slow.lib`` (1.08 V, 125 C) and
+                   ``_fast.lib`` (1.32 V, -40 C), timing models of the
+                   functional mode, each written in a session of its
+                   own from the sign-off parasitics of its corner
+SDC                one self-contained file per mode, ``func`` and
+                   ``shift``, made as for ``gaibandha_cal``
 Netlist            ``gaibandha_cal_x4.v``, which instantiates
                    ``cal_channel`` four times, and ``cal_channel.v``,
                    the partition's own netlist; a gate-level simulation
                    needs both
 SPEF               the top level's parasitics per corner, and the
-                   partition's (``cal_channel_slow.spef`` and
-                   ``_fast.spef``), which apply to each of its four
-                   copies
+                   partition's (``cal_channel_slow.spef``, ``_typ`` and
+                   ``_fast``), which apply to each of its four copies
 =================  ===================================================
 
-The top level's Liberty models carry the partitions' timing through the
-partition's own models, so a path inside a partition that does not reach a
-port is not in them. ``make flat_timing`` times both levels flat with their
-netlists and SPEFs, and is what the derivative's clock figures below come
-from.
+The partition's own views (LEF, Liberty at the slow, typical and fast
+corners, SPEF, netlist and GDS) serve the top level's flow and sign-off,
+which place ``cal_channel`` as a hardened block, and the merge of its GDS
+into the top's. The top level's Liberty models carry the partitions'
+timing through the partition's models, so a path inside a partition that
+does not reach a port is not in them. ``make flat_timing`` times both
+levels flat with their netlists and SPEFs, and is what the derivative's
+clock figures come from.
 
 The scan chains are 18, at most 1,000 flops each: chain 4c + j runs
 through chain j of partition c, chain 16 holds the top level's ``core_clk``
 flops and chain 17 its ``axil_clk`` flops. The shift mode's budgets and
 the scan enable timing are those of ``gaibandha_cal``.
 
-The IR drop limit of 3 % is shared between the levels: the partition's own
-drop from its TopMetal1 pins and the top level's from its TopMetal2 pins
-add up, and the chip's grid adds its own on top.
-
+VIEW_CHECKS_X4

@@ -953,29 +953,38 @@ Size and outline
 The first synthesis of each level (slow corner, 6.25 ns, the partition with
 its own port budgets and the top with ``cal_channel`` as a black box) gives:
 
-=====================  ==========  ========  ==============================
-Unit                   Cells       Flops     Note
-=====================  ==========  ========  ==============================
-element_correlator     22,082                per channel
-lms_canceller          7,195                 per channel
-interleave_combiner    4,214                 per channel
-halfband_decimator     3,351                 three stages, per channel
-cic_decimator          1,483                 per channel
-select_capture         297                   per channel
-pn_generator           138                   per channel
-read mux, port buffers 1,324                 per channel
-cal_channel            40,084      3,783     partition
-chirp_buffer           1,152                 four, plus eight SRAMs
-stream_readout         1,007
-axil_regs              1,045
-chirp_control          304
-other                  109                   configuration, resets
-gaibandha_cal_x4       3,617       1,102     top level's own cells
-all                    163,953     16,234    four partitions and the top
-=====================  ==========  ========  ==============================
+========================  ==========  ========  ==============================
+Unit                      Cells       Flops     Note
+========================  ==========  ========  ==============================
+element_correlator        22,082                per channel
+lms_canceller             7,195                 per channel
+interleave_combiner       4,214                 per channel
+halfband_decimator        3,351                 three stages, per channel
+cic_decimator             1,483                 per channel
+select_capture            297                   per channel
+pn_generator              138                   per channel
+read mux, port buffers    1,324                 per channel
+cal_channel               40,084      3,783     partition
+chirp_buffer              1,152                 four, plus eight SRAMs
+stream_readout            1,007
+axil_regs                 1,045
+chirp_control             304
+other                     109                   configuration, resets
+gaibandha_cal_x4          3,617       1,102     top level's own cells
+all                       163,953     16,234    four partitions and the top
+========================  ==========  ========  ==============================
 
 The top level's own cells are fewer than the 6,000 that the plan gave it,
 because its port buffers and clock trees are added in the layout.
+
+Once both levels were laid out, flat timing showed the top level taking
+more of some port paths than the partition's first budgets allowed (see
+Timing across the hierarchy below). With the budgets set from those
+measurements the partition synthesizes to 39,999 cells and 535,752 um2
+(element correlator 22,009, LMS canceller 7,178, combiner 4,218, half-band
+stages 3,353, CIC 1,484, select capture 299, PN generator 139, read mux and
+port buffers 1,319), and both levels together to 163,613 cells. The
+outline below stays as fixed from the first synthesis.
 
 The outline follows from that synthesis by the rule of the released level:
 the cell area of both levels with every flop counted at the area of
@@ -1094,20 +1103,26 @@ parasitics once for each of the four instances, in both modes at the slow
 and fast corners with 5 % OCV, and reports setup, hold, insertion and skew.
 
 The partition's port budgets are the top level's share of each path,
-counted from the mean ``core_clk`` arrival at the registers. They are
-derived in ``signoff/cal_channel.toml``:
+counted from the mean ``core_clk`` arrival at the registers. The first
+ones were estimates. ``make check_port_budgets DESIGN=gaibandha_cal_x4``
+sets each budget in ``signoff/cal_channel.toml`` beside the flat slack on
+the paths through the partitions' ports, and on the layouts of run
+``x4_signoff`` the top level took more than five of them. They are now the
+measured share with at least 0.2 ns added:
 
-===========================  ========  ===========================================
-Ports                        Budget    Top level's share
-===========================  ========  ===========================================
-``mod_sel``, ``pn_out``      2.75 ns   the specification's 2.5 ns at the die pin,
-                                       the port buffer and 30 um of wire
-configuration, ``rst_n``     2.5 ns    a top register's clock-to-output and up to
-                                       2.4 mm of buffered wire
-``sample``                   1.5 ns    250 um to a chirp buffer register and its
-                                       setup time
-``read_data``                2.5 ns    up to 2.4 mm to ``axil_regs``
-``scan_in``, ``scan_out``    2.0 ns    functional mode; 11 ns in shift mode
+===========================  ========  ==========================================
+Ports                        Budget    Top level's share, measured
+===========================  ========  ==========================================
+``mod_sel``, ``pn_out``      3.1 ns    2.877 ns: the specification's 2.5 ns at the
+                                       die pin, the port buffer and the wire
+configuration, ``rst_n``     2.5 ns    within the budget: a top register's
+                                       clock-to-output and up to 2.4 mm of wire
+``sample``                   4.2 ns    3.851 ns: channel 0's ``sample_valid``
+                                       reaches the chirp buffers of every column
+``read_data``                4.2 ns    3.868 ns to ``axil_regs`` at the left edge
+``scan_in``, ``scan_out``    3.4 ns    3.12 ns in functional mode; 12.8 ns in
+                                       shift mode (12.37 ns), with hold from
+                                       0.1 ns ahead of the mean clock
 ``scan_en``                            12 ns in shift mode, the tester's 10 ns and
                                        the top level's tree
-===========================  ========  ===========================================
+===========================  ========  ==========================================
