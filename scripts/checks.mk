@@ -121,7 +121,7 @@ check_port_budgets_bad:
 	    && grep -q '^name = \["mod_sel\*", "pn_out"\]' $$bad/tight/cal_channel.toml \
 	    || { echo "check_port_budgets_bad: the first budget of the configuration is not mod_sel's"; exit 1; }; \
 	for mode in func shift; do \
-	    sed -E 's/^set_input_delay 3\.000000 (.* -max .*\[get_ports \{mod_sel\[)/set_input_delay 1.000000 \1/' \
+	    sed -E 's/^set_input_delay 3\.100000 (.* -max .*\[get_ports \{mod_sel\[)/set_input_delay 1.000000 \1/' \
 	        $(PORT_BUDGET_PARTITION_VIEWS)/cal_channel_$$mode.sdc > $$bad/tight/views/cal_channel_$$mode.sdc; \
 	    [ $$(grep -c '^set_input_delay 1.000000 .* -max .*mod_sel' $$bad/tight/views/cal_channel_$$mode.sdc) -eq 60 ] \
 	        || { echo "check_port_budgets_bad: mod_sel's delays were not all changed in $$mode"; exit 1; }; \
@@ -139,7 +139,7 @@ check_port_budgets_bad:
 	$(PYTHON_EXE) scripts/check_port_budgets.py $$bad/tight/cal_channel.toml $$bad/held \
 	    --views $(PORT_BUDGET_PARTITION_VIEWS) --report $$bad/differ.txt > $$bad/differ.log; code=$$?; \
 	grep '^FAIL func mod_sel\[0\]:' $$bad/differ.log; \
-	[ $$code -eq 1 ] && grep -q "^FAIL func mod_sel\[0\]: the view SDC sets input delay -max 3.0, the configuration's budget is 1.0" \
+	[ $$code -eq 1 ] && grep -q "^FAIL func mod_sel\[0\]: the view SDC sets input delay -max 3.1, the configuration's budget is 1.0" \
 	    $$bad/differ.log \
 	    || { echo "check_port_budgets_bad: the check did not fail on a budget that the view SDC does not set"; exit 1; }; \
 	$(PYTHON_EXE) scripts/check_port_budgets.py $$bad/held/cal_channel.toml $$bad/held \
