@@ -417,4 +417,37 @@ through chain j of partition c, chain 16 holds the top level's ``core_clk``
 flops and chain 17 its ``axil_clk`` flops. The shift mode's budgets and
 the scan enable timing are those of ``gaibandha_cal``.
 
-VIEW_CHECKS_X4
+Checks of the derivative's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check_views DESIGN=cal_channel`` and ``DESIGN=gaibandha_cal_x4``
+run the checks of ``gaibandha_cal`` at each level, and ``make
+check_views_bad`` their faulty copies, where each must fail. At the top
+level the Liberty models are compared with flat timing of both levels, the
+partition's netlist and SPEF read under each of its four instances, and
+``check_port_budgets`` sets the partition's port budgets beside the flat
+slack through its ports. The release run ``release2_0`` gave:
+
+========================  ==============================  ==============================
+Check                     ``cal_channel``                 ``gaibandha_cal_x4``
+========================  ==============================  ==============================
+View SDC                  692 slacks a mode, no           1,876 slacks a mode, no
+                          difference                      difference
+Liberty                   346 figures at each of slow,    922 figures a corner; all
+                          typical and fast, worst         within 10 ps but the hold
+                          difference 8.2 ps               arcs of ``s_axil_wstrb[1]``
+                                                          and ``[3]`` (model 13 to
+                                                          39 ps pessimistic), so the
+                                                          check fails
+LEF pins                  173 pins, no failure            469 pins, no failure
+Port budgets                                              17 budgets in two modes, all
+                                                          met by flat timing
+========================  ==============================  ==============================
+
+The top level's Liberty models give the hold requirement of
+``s_axil_wstrb[1]`` and ``s_axil_wstrb[3]`` up to 39 ps higher than flat
+timing in sta. The flow's timer, which writes the models, takes less delay
+through one cell type on those paths than sta does. A chip-level timer that
+reads the models therefore sees those two inputs with slightly more hold
+than they need, which is on the safe side. The remaining arcs agree within
+10 ps.

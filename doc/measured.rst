@@ -125,44 +125,48 @@ a hold slack of +0.095 ns at the fast corner (halfband filter of channel
 Four-channel derivative
 -----------------------
 
-These figures come from the layouts of the partition (run ``cc11``) and
-of the top level (run ``x4_whole2``) built from the flows of commit
-7bf8458, and from ``make flat_timing`` on both levels' final netlists with
-the sign-off command's SPEFs, the partition's read once for each of its
-four copies, both modes at both corners with 5 % derates.
+These figures come from the release run ``release2_0`` of
+``gaibandha_cal_x4`` (commit 04d0f52, both levels rebuilt from the RTL in a
+fresh clone), and from ``make flat_timing`` in the same run on both levels'
+final netlists with the sign-off command's SPEFs, the partition's read once
+for each of its four copies, both modes at both corners with 5 % derates.
 
 The LMS loop is the same RTL as at the released level, so ``make
 lms_loop`` gives the same 5 edges and one cycle a tap update. Flat timing
 gives the tap update paths inside each partition, from the canceller's own
-flops to its 384 tap flops and their clock gates, +0.997 ns of setup slack
-at the slow corner and +0.784 ns of hold slack there (+0.288 ns at the fast
+flops to its 384 tap flops and their clock gates, +0.656 ns of setup slack
+at the slow corner and +0.787 ns of hold slack there (+0.287 ns at the fast
 corner), the same in all four copies.
 
 ================  ======  ========  =============  =========
 Clock             Corner  Sinks     Insertion      Skew
 ================  ======  ========  =============  =========
-core_clk          slow    16,068    2.231 ns       0.492 ns
-axil_clk          slow    174       2.077 ns       0.271 ns
+core_clk          slow    16,068    2.241 ns       0.529 ns
+axil_clk          slow    174       2.113 ns       0.281 ns
 ================  ======  ========  =============  =========
 
 The ``core_clk`` sinks are the 15,132 flops of the four partitions, the
 top level's 928 flops and the eight SRAM clock pins. Over the flops alone
-the skew is 0.411 ns. The SRAM clock pins are the earliest sinks, because
+the skew is 0.397 ns. The SRAM clock pins are the earliest sinks, because
 each SRAM's ``A_CLK`` leads its capture flops by design, so the skew over
-every sink misses the aim of 0.45 ns by 42 ps and meets the limit of
-0.6 ns. Inside the partition its own tree reaches its flops in 1.337 to
-1.602 ns from ``clk`` at the slow corner (0.265 ns of skew), and the top
-level brings ``core_clk`` to the four partition clock pins in about
-0.59 ns.
+every sink misses the aim of 0.45 ns by 79 ps and meets the limit of
+0.6 ns. On the layouts of run ``x4_signoff``, with the partition's first
+port budgets, the same measure read 0.492 ns (0.411 ns over the flops).
+Inside the partition its own tree reaches its flops in 1.350 to 1.627 ns
+from ``clk`` at the slow corner (0.276 ns of skew), and the top level
+brings ``core_clk`` to the four partition clock pins in about 0.6 ns.
 
-Setup over both levels is +0.249 ns at the slow corner, on the recovery
-path from the top level's core reset synchronizer to a flop of a
-partition's element correlator, and hold +0.088 ns at the fast corner.
-The paths into the partitions keep +0.486 ns of setup and +0.616 ns of
-hold at the slow corner, and those out of them +1.317 ns and +0.764 ns.
+Setup over both levels is +0.233 ns at the slow corner, on the recovery
+path from the top level's core reset synchronizer to a flop of channel 0's
+LMS canceller, and hold +0.086 ns at the fast corner. The paths into the
+partitions keep +0.440 ns of setup and +0.575 ns of hold at the slow
+corner, and those out of them +1.185 ns and +0.753 ns. Every port budget
+of the partition is met by the flat slack through its ports (``make
+check_port_budgets`` in the same run, worst margin +0.017 ns on the hold
+of ``mod_sel``).
 
-The partition's whole sign-off (run ``cc_rec``) measured 59.5 mW for
-channel 0 on the four-channel workload and 0.227 % of IR drop from its
-TopMetal1 pins; the top level's (run ``x4_whole2``) 244.5 mW with the four
-partitions and 0.145 % from its TopMetal2 pins to its own cells and the
-partitions' pins, each against the limit of 1.5 % for its level.
+The partition's whole sign-off in the release run measured 59.1 mW for
+channel 0 on the four-channel workload and 0.218 % of IR drop from its
+TopMetal1 pins; the top level's 242.7 mW with the four partitions and
+0.144 % from its TopMetal2 pins to its own cells and the partitions' pins,
+each against the limit of 1.5 % for its level.

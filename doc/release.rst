@@ -7,12 +7,136 @@ release bars. Release 1.1 is commit 82043d3 and replaces release 1.0
 (commit 135e233). The RTL, the constraints and the locked limits are the
 same in both; release 1.1 changed the layout only.
 
-The four-channel derivative ``gaibandha_cal_x4`` is not released. Its
-outline is fixed in the specification, and its release run follows once
-that outline joins the locked limits as a goal on the die area. The scan
-ports that the derivative added to ``cal_channel`` leave the three-channel
-netlist byte-equal, and ``make finish`` at commit 4978951 rebuilt the final
-DEF of release 1.1 byte for byte (run ``keep3``).
+Release 2.0 is the four-channel derivative ``gaibandha_cal_x4``, commit
+04d0f52, released beside ``gaibandha_cal`` release 1.1, which stays listed
+and builds as before. The scan ports that the derivative added to
+``cal_channel`` leave the three-channel netlist byte-equal, and with the
+layout scripts shared between the levels the released level's final DEF is
+still byte-equal to that of release 1.1.
+
+Release 2.0
+-----------
+
+``gaibandha_cal_x4`` serves all four receivers with eight SRAMs on a die
+of 2435.04 x 1954.26 um. It is built in two levels: the hardened partition
+``cal_channel`` (one channel, 39,999 cells, 590.40 x 1542.24 um) is laid
+out once and placed four times under a top level of 3,617 cells that holds
+the SRAMs, the readout, the registers, the reset synchronizers and the
+clock trees. The RTL is the frozen RTL at four channels. The integration
+notes say how to place it.
+
+Views
+~~~~~
+
+``make views DESIGN=cal_channel`` and then ``DESIGN=gaibandha_cal_x4``
+write both levels' views. The chip level takes the top level's GDS (the
+merged layout with the four partitions), LEF, Liberty at the slow and fast
+corners, SDC of both modes, netlist and SPEF, and for a gate-level
+simulation or flat timing also the partition's netlist and SPEF. Each was
+checked as follows on the release build:
+
+================  ===================================================
+View              Check
+================  ===================================================
+GDS               the sign-off DRC and LVS of each level; the kit's
+                  DRC decks with the extra rules on the merged GDS
+                  (``make merged_drc``); the partition's cells in the
+                  merged GDS equal to the GDS that its sign-off run
+                  judged (``make partition_gds``)
+LEF               pins against each level's floorplan
+                  (``check_lef_pins``)
+Liberty           every arc against the level's own timing on its SPEF;
+                  at the top level against flat timing of both levels
+                  (``check_liberty``)
+SDC               each mode read back against the level's constraints
+                  (``check_view_sdc``)
+Netlist           proved equal to the RTL, at the top level with the
+                  partitions compared at their pins
+                  (``equivalence_final``)
+Port budgets      the partition's budgets beside the flat slack
+                  through its ports (``check_port_budgets``)
+================  ===================================================
+
+Every view check also runs on a faulty copy, where it must fail.
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release`` ran in a
+fresh clone of commit 04d0f52 beside the lock folder, with an empty build
+folder, on 2026-12-25 from 22:04 to 22:43 UTC (run ``release2_0``, 38 min
+20 s, 3.8 GB the largest process). It rebuilt both levels from the RTL and
+ended::
+
+    SIGNOFF PASS cal_channel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS gaibandha_cal_x4: 31 passed; not applicable: frozen, rebuilt, faults
+
+with ``signoff/pending`` empty, the ``lock`` check passing and the
+``goals`` check passing at both levels: die areas 910,538 um2 and
+4,758,701 um2 within their goals, and 8.0 cycles a sample. The own checks
+that the target runs all passed but two. The top level's Liberty check
+failed on the hold arcs of ``s_axil_wstrb[1]`` and ``[3]`` (see the open
+items), and the faulty run of the port budget check stopped before its
+first case, because it looked for the delay of ``mod_sel`` at the old
+budget of 3.0 ns. Commit a2cdc29 mends that pattern, and ``make
+check_port_budgets_bad`` then passed on the same build. ``make merged_drc`` on the same
+build (22:43 to 23:27 UTC, 43 min 45 s, 4.6 GB the largest process) passed
+with no marker: the grid table on a copy without the SRAM's content, and
+every other table, the extra rules among them, on the hand-off GDS as it
+is. ``make merged_drc_bad`` then failed on its M1.b case, as it must.
+
+Main figures of the release run:
+
+============================  ==============================  ==============================
+Figure                        ``cal_channel``                 ``gaibandha_cal_x4``
+============================  ==============================  ==============================
+Setup, slow corner            +0.173 ns                       +0.233 ns
+Hold, fast corner             +0.086 ns                       +0.101 ns
+Power, slow corner, workload  59.1 mW                         242.7 mW with the partitions
+IR drop                       0.218 % from TopMetal1          0.144 % from TopMetal2
+Cells (synthesis / placed)    39,999 / 45,964                 3,617 / 7,362
+Wire                          1.52 m                          0.76 m
+Coverage                      99.2 % lines, 98.4 % branches   99.4 % lines, 99.0 % branches
+Mutants                       29 of 30, 20 of 20              29 of 30, 20 of 20
+============================  ==============================  ==============================
+
+Flat timing of both levels (``make flat_timing`` in the same run) gave
+setup +0.233 ns and hold +0.086 ns over both modes and corners, a
+``core_clk`` insertion of 2.241 ns and a skew of 0.529 ns at the slow
+corner with 5 % derates.
+
+Rebuilding release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    git clone <repository> gaibandha_cal && cd gaibandha_cal
+    git checkout a2cdc29
+    make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release
+    make merged_drc merged_drc_bad DESIGN=gaibandha_cal_x4
+
+The views are then in ``build/cal_channel/views`` and
+``build/gaibandha_cal_x4/views``.
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top level's Liberty models give the hold requirement of
+  ``s_axil_wstrb[1]`` and ``[3]`` 13 to 39 ps above flat timing, because the
+  flow's timer, which writes them, takes less delay through
+  ``sg13g2_a22oi_1`` than sta. The check fails there; the error is on the
+  safe side.
+* The ``core_clk`` skew over every register and SRAM clock pin of both
+  levels is 0.529 ns in flat timing, against the aim of 0.45 ns (the limit
+  of 0.6 ns is met). The SRAM clock pins lead their capture flops by
+  design; over the flops alone the skew is 0.397 ns.
+* The sign-off mutants check counts mutant 22 as a survivor at both levels.
+  ``make mutant_proofs`` proves it invisible at the ports from reset.
+* The top level reaches no global route overflow only without timing
+  priority in its router settings.
+* As in release 1.1: metal density unchecked, IR drop with ideal feeds on
+  each level's own pins, corner SPEFs scaled from nominal rules, and the
+  element loop's dead zone and need for a busy input.
 
 Release 1.1
 -----------

@@ -54,3 +54,12 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 13_four_channel_derivative (x4 final, flow figures),finish,0.054,,0.056,0,0,
 13_four_channel_derivative (x4_whole2: whole sign-off of gaibandha_cal_x4),finish,0.249,0.000,0.095,0,0,135833
 13_four_channel_derivative (flat: both levels, make flat_timing),finish,0.249,0.000,0.088,,,
+14_release_2_0 (mdrc1: kit's DRC decks on the merged GDS of x4_signoff),final,,,,,4096,
+14_release_2_0 (mdrc2: grid table without the SRAM content),final,,,,,0,
+14_release_2_0 (budgets round 1: cal_channel final, flow figures),finish,0.092,0.000,0.094,0,0,
+14_release_2_0 (budgets round 2: cal_channel final, flow figures),finish,0.171,0.000,0.082,0,0,
+14_release_2_0 (rec: whole sign-off of cal_channel),finish,0.173,0.000,0.086,0,0,683878
+14_release_2_0 (rec: whole sign-off of gaibandha_cal_x4),finish,0.233,0.000,0.101,0,0,134848
+14_release_2_0 (release2_0: cal_channel with --release),finish,0.173,0.000,0.086,0,0,683878
+14_release_2_0 (release2_0: gaibandha_cal_x4 with --release),finish,0.233,0.000,0.101,0,0,134848
+14_release_2_0 (release2_0: both levels flat),finish,0.233,,0.086,,,

@@ -10,26 +10,28 @@ decimates by 32 to 18-bit samples at 20 MS/s. A ping-pong chirp buffer of
 two 256x32 SRAMs per channel feeds a 64-bit AXI4-Stream port, and a 32-bit
 AXI4-Lite port configures the block and reads back every estimate.
 
-There are two macros:
+There are two macros, both released:
 
-- `gaibandha_cal`, released (release 1.1): three channels and six SRAMs,
-  one flat level of 122,977 synthesized cells, since the first synthesis
-  set the channel count to the one nearest 105,000 cells.
-- `gaibandha_cal_x4`, the four-channel derivative that serves all four
-  receivers with eight SRAMs. It is built in two levels: the partition
-  `cal_channel` (one channel, 40,084 cells) is laid out once and placed
-  four times under a top level of 3,617 cells that holds the SRAMs, the
-  readout, the registers and the clock trees.
+- `gaibandha_cal`, release 1.1: three channels and six SRAMs, one flat
+  level of 122,977 synthesized cells, since the first synthesis set the
+  channel count to the one nearest 105,000 cells.
+- `gaibandha_cal_x4`, release 2.0: the four-channel derivative that serves
+  all four receivers with eight SRAMs. It is built in two levels: the
+  partition `cal_channel` (one channel, 39,999 cells) is laid out once and
+  placed four times under a top level of 3,617 cells that holds the SRAMs,
+  the readout, the registers and the clock trees.
 
 | `gaibandha_cal` | `gaibandha_cal_x4` |
 |---|---|
 | ![Released layout](doc/layout.png) | ![Derivative layout](doc/layout_x4.png) |
-| 2118 x 1701 um, channels 0 to 2 in columns, SRAMs in two rows at the top (release run `release1_1`) | 2435 x 1954 um, the four `cal_channel` macros in columns, eight SRAMs in the band above them (the layout of run `x4_signoff`) |
+| 2118 x 1701 um, channels 0 to 2 in columns, SRAMs in two rows at the top (release run `release1_1`) | 2435 x 1954 um, the four `cal_channel` macros in columns, eight SRAMs in the band above them (release run `release2_0`) |
 
 The clock trees as built are drawn in [doc/clock_tree.png](doc/clock_tree.png)
 (`make clock_picture`) and [doc/clock_tree_x4.png](doc/clock_tree_x4.png)
 (`make clock_picture_x4 DESIGN=gaibandha_cal_x4`), the partition alone in
-[doc/layout_cal_channel.png](doc/layout_cal_channel.png).
+[doc/layout_cal_channel.png](doc/layout_cal_channel.png). The release notes
+are in [doc/release.rst](doc/release.rst), and the figures below are those
+of the release runs named with them.
 
 ## Targets and results
 
@@ -48,12 +50,13 @@ a core clock tree with margin"; release 1.0 stays listed in
 
 The derivative added scan ports to `cal_channel`. At three channels they
 are unread, synthesis gives a netlist byte-equal to the frozen one, and the
-flow rebuilt the final DEF of `release1_1` byte for byte. The whole
-sign-off of that build in a clean clone of commit 4978951 (run `keep3`)
-ended `SIGNOFF PASS gaibandha_cal: 30 passed` again, with every own check
-passing (run record "Four-channel derivative"), and so did the whole
-sign-off of the same layout in a clean clone of commit a03c8aa (run
-`final3`, 50 minutes, 11.3 GB).
+whole sign-off of the rebuilt layout passed again (runs `keep3` and
+`final3`, run record "Four-channel derivative"). The layout scripts are now
+shared between the levels, and with them the flow rebuilt every stage's
+DEF of the released level byte for byte equal to those of `release1_1`
+(run record "Release 2.0: the four-channel derivative released"). So
+release 1.1 keeps its SIGNOFF PASS, and CI runs its bench, coverage and
+mutants and its flow through the closure stage on every change.
 
 | Target | Specification | Measured (release1_1) | Source |
 |---|---|---|---|
@@ -72,94 +75,97 @@ sign-off of the same layout in a clean clone of commit a03c8aa (run
 | Scan | full scan, chains of at most 1,000 | 16 chains, 12,311 flops, all shift; scan_en timed | `make scan_shift`, sign-off |
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | `make equivalence_final` |
 | Calibration | each loop converges | LMS and combiner met; elements met on seeds 1 to 3, missed with a perfect DAC | studies, specification |
-| Hand-off views | Liberty agrees with flat timing | 776 figures a corner within 10 ps (worst 3.7 ps) | `make check_views` |
+| Hand-off views | Liberty agrees with flat timing | 792 figures a corner within 10 ps (worst 4.8 ps), on the views of `release1_1` | `make check_views` |
 
 ### Four-channel derivative gaibandha_cal_x4
 
-`make signoff DESIGN=gaibandha_cal_x4` in a fresh clone of commit 5198773,
-with an empty build folder, rebuilt both levels from the RTL (run
-`x4_signoff`, 29 minutes in all). The partition's whole sign-off ended
-`SIGNOFF PASS cal_channel: 28 passed`, and the top level's, on the
-partition's views and with the levels check reading the partition's run,
-`SIGNOFF PASS gaibandha_cal_x4: 31 passed; not applicable: frozen, rebuilt,
-faults`. Every own check that the target runs then passed: equivalence of
-both levels, flat timing in both modes at both corners, scan shift through
-all 18 chains, TopMetal2 spacing, reset crossings, the LMS loop bench and
-the four-state reset check. The final DEFs equal those of the runs
-`cc11` and of the top level's last layout, from which the figures and
-pictures below come (run record "Four-channel derivative: the partition
-cal_channel and the top level gaibandha_cal_x4", excerpt in
-`runs/x4_signoff_signoff.txt`). Run alone on this machine, the whole
-sign-off took 11 minutes and 3.9 GB for the partition (run `cc_rec`) and
-7.5 minutes and 6.3 GiB for the top level (run `x4_whole2`), whose DRC
-takes the signed-off partition as a black box. The figures below are of
-that layout, built from the flows of commit 5198773.
+`make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release` in a fresh
+clone of commit 04d0f52, with an empty build folder, rebuilt both levels
+from the RTL and made the release run `release2_0` (38 minutes, 3.8 GB the
+largest process). It ended `SIGNOFF PASS cal_channel: 29 passed` and
+`SIGNOFF PASS gaibandha_cal_x4: 31 passed; not applicable: frozen,
+rebuilt, faults`, with the die-area goals of both levels and the
+throughput goal judged and met and `signoff/pending` empty. Of the own
+checks that the target runs, all passed but the top level's Liberty check
+(two hold arcs, see below) and the faulty runs of the port budget check,
+whose pattern commit a2cdc29 mends; run again on the same build, that
+target passed. The DRC of the merged GDS with the partition's content and the kit's extra
+rules ran on the same build as a run of its own (`make merged_drc`, 44
+minutes, 4.6 GB) and found no marker, and `make partition_gds` showed the
+partition's cells in it equal to the GDS that the partition's sign-off run
+judged. The figures and pictures are of that build
+(run record "Release 2.0: the four-channel derivative released", excerpt in
+`runs/release2_0_signoff.txt`).
 
 | Target | Specification | `cal_channel` | `gaibandha_cal_x4` | Both levels flat | Source |
 |---|---|---|---|---|---|
-| Core clock, slow corner with 5 % OCV | 160 MHz, setup aim +0.10 ns | setup +0.134 ns, hold +0.088 ns | setup +0.249 ns, hold +0.095 ns | setup +0.249 ns, hold +0.088 ns | sign-off of each level, both modes, three corners; `make flat_timing` |
+| Core clock, slow corner with 5 % OCV | 160 MHz, setup aim +0.10 ns | setup +0.173 ns, hold +0.086 ns | setup +0.233 ns, hold +0.101 ns | setup +0.233 ns, hold +0.086 ns | sign-off of each level, both modes, three corners; `make flat_timing` |
 | AXI4-Lite clock | 80 MHz, divided, aligned | | timed with core_clk | timed with core_clk | sign-off, flat timing |
-| Throughput | 1 sample / 8 cycles / channel | 8.0 (bench at the x4 top) | 8.0 cycles per sample | | bench, sign-off |
-| LMS loop latency | at most 7 cycles, 1-cycle update | | | 5 cycles (unit bench); tap update +0.997 ns setup in each partition | `make lms_loop`, flat timing |
-| Clock insertion, slow with OCV | at most 2.7 ns (aim 2.55 ns) | 1.602 ns latest flop from `clk` | | 2.231 ns core_clk, 2.077 ns axil_clk | flat timing over every register of both levels and every SRAM clock pin |
-| Clock skew, slow with OCV | at most 0.6 ns (aim 0.45 ns) | 0.265 ns | | 0.492 ns core_clk (0.411 ns over the flops alone), 0.271 ns axil_clk | flat timing |
-| Static IR drop per rail | 1.5 % a level | 0.227 % from its TopMetal1 pins | 0.145 % from its TopMetal2 pins | | sign-off |
-| Power, slow corner, workload | (estimate about 245 mW) | 59.5 mW | 244.5 mW with the four partitions | | sign-off |
-| Size | about 39,000 a channel, about 6,000 at the top | 40,084 cells (limit 80,000) | 3,617 cells (limit 12,000), 7,536 placed | 163,953 synthesized | synthesis |
-| Outline | 1.25:1, 63 % starting utilization, fixed | 590.40 x 1542.24 um, 68.4 % at the floorplan | die 2435.04 x 1954.26 um, 62.95 % | | floorplan, `make check_floorplan_level` |
-| Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, DRC and LVS clean | Metal1-Metal5 in channels around the partitions, 0 router violations, DRC and LVS clean | | sign-off |
+| Throughput | 1 sample / 8 cycles / channel | 8.0 (bench at the x4 top) | 8.0 cycles per sample (goal met) | | bench, sign-off |
+| LMS loop latency | at most 7 cycles, 1-cycle update | | | 5 cycles (unit bench); tap update +0.656 ns setup in each partition | `make lms_loop`, flat timing |
+| Clock insertion, slow with OCV | at most 2.7 ns (aim 2.55 ns) | 1.627 ns latest flop from `clk` | | 2.241 ns core_clk, 2.113 ns axil_clk | flat timing over every register of both levels and every SRAM clock pin |
+| Clock skew, slow with OCV | at most 0.6 ns (aim 0.45 ns) | 0.276 ns | | 0.529 ns core_clk (0.397 ns over the flops alone), 0.281 ns axil_clk | flat timing |
+| Static IR drop per rail | 1.5 % a level | 0.218 % from its TopMetal1 pins | 0.144 % from its TopMetal2 pins | | sign-off |
+| Power, slow corner, workload | (estimate about 245 mW) | 59.1 mW | 242.7 mW with the four partitions | | sign-off |
+| Size | about 39,000 a channel, about 6,000 at the top | 39,999 cells (limit 80,000) | 3,617 cells (limit 12,000), 7,362 placed | 163,613 synthesized | synthesis |
+| Outline | 1.25:1, 63 % starting utilization, fixed | 590.40 x 1542.24 um (goal met) | die 2435.04 x 1954.26 um (goal met) | | floorplan, sign-off |
+| Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, DRC and LVS clean | Metal1-Metal5 in channels around the partitions, 0 router violations, DRC and LVS clean | merged GDS: the kit's decks with the extra rules, no marker | sign-off, `make merged_drc` |
 | Coverage, mutants | 90 %, 26/30 and 14/20 | 99.2 % lines, 98.4 % branches, 29/30 and 20/20 | 99.4 % lines, 99.0 % branches, 29/30 and 20/20 | | sign-off |
 | Scan | chains of at most 1,000 | 4 chains of 945 to 946 | 18 chains, 16,234 flops, all shift | | `make scan_shift_x4` |
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | proved, with the partitions as boxes | | `make equivalence_final` at each level |
+| Hand-off views | Liberty agrees with flat timing | 346 figures at each of three corners within 10 ps (worst 8.2 ps) | 922 figures a corner, 2 a corner over 10 ps (hold of `s_axil_wstrb[1]`, `[3]`, model pessimistic) | port budgets all met by flat slack | `make check_views` at each level |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model with its
 convergence studies, the frozen RTL with its testbench (12 runs, serving
 both tops), constraints of both modes at each level, the released macro
-with its release run, the designed clock trees, the closure stage, DRC and
-LVS, the self-contained hand-off views with their own checks, the
-four-channel derivative in two levels with its own checks (flat timing,
-scan shift through all 18 chains, floorplan and scan rules at each level),
-and CI of all three levels.
+(release 1.1) with its release run, the four-channel derivative (release
+2.0) in two levels with its release run, the designed clock trees, the
+closure stage, DRC and LVS at each level and of the merged layout, the
+self-contained hand-off views with their own checks at every level, the
+partition's port budgets as flat timing measures them, one layout script
+per stage shared by all levels, proofs of the surviving mutants 10 and 22,
+the derivative's checks across both levels (flat timing, scan shift
+through all 18 chains, floorplan and scan rules at each level), and CI of
+all three levels.
 
 Open or not checked, listed plainly:
 
-- The derivative is not released. Its outline is fixed in the
-  specification, and its release run follows once that outline joins the
-  locked limits as a goal on the die area.
-- The derivative misses the skew aim of 0.45 ns: flat timing reads 0.492 ns
+- The top level's Liberty check fails on the hold arcs of
+  `s_axil_wstrb[1]` and `[3]`: the models, which the flow's timer writes,
+  ask 13 to 39 ps more hold than flat timing in sta, because the two timers
+  take different delays through `sg13g2_a22oi_1` (input `B1`) on the same
+  netlist and parasitics. The error is on the safe side; sizing the port
+  buffers and choosing the delay calculator did not change it. The flat
+  side runs in sta because the flow's timer does not read a partition's
+  SPEF under its instance.
+- The derivative misses the skew aim of 0.45 ns: flat timing reads 0.529 ns
   over every register of both levels and the eight SRAM clock pins, since
   the SRAM clock pins lead their capture flops by design; over the flops
-  alone it is 0.411 ns. The limit of 0.6 ns is met. No further attempt was
-  made.
-- The top level's whole sign-off checks DRC with the partition as a black
-  box, since the partition is signed off on its own. A DRC of the merged
-  layout with the partition's content and the kit's extra rules passed on
-  an earlier partition layout, not on the final one.
-- The partition's port budgets are derived from estimates of the top
-  level's paths; flat timing leaves +0.486 ns on the paths into the
-  partitions and +1.317 ns on those out of them. The partition's Liberty
-  views are not compared with its flat timing (`make check_views` serves the
-  released level only), and the top level's views were not checked either.
+  alone it is 0.397 ns. The limit of 0.6 ns is met.
+- The sign-off DRC of the top level takes the partition as a black box.
+  The merged layout is checked by the kit's decks (`make merged_drc`), with
+  the grid rules run on a copy whose SRAM cell is emptied, because the
+  kit's SRAM layout has 128 Metal1 pin shapes off the 5 nm grid in each
+  copy, and sign-off takes the SRAM as a black box too.
+- Mutant 13 of the released level survives, and its proof from reset gave
+  no answer; it rests on reasoning from the RTL. The sign-off mutants check
+  still counts mutants 10, 13 and 22 as survivors, since no run of the
+  bench can show them, and `make mutant_proofs` proves 10 and 22 invisible
+  at the ports from reset with `scan_mode` low
+  ([tb/README.rst](tb/README.rst), section Proofs of the survivors).
+- The released level's view checks compare the models with flat timing
+  from the same timer that wrote them, so a difference between that timer
+  and sta, like the one above, would not show there.
 - The top level's global route reaches no overflow only without timing
-  priority (four placements of four); a single Metal1 track above the
-  partitions' top pins overflowed in earlier layouts.
+  priority; a single Metal1 track above the partitions' top pins
+  overflowed in earlier layouts.
 - At four channels, `long_backpressure` keeps its stretch of 4,000 cycles
   with `m_axis_tready` low, so that chirps drop; the tolerance of 3L is run
   by `convergence` and `reset_core`. The four-channel cases of `combiner`
   and `pn_toggle` were changed to catch mutants, and the three-channel
   cases were not.
-- The sign-off mutants check counts mutant 22 of both four-channel levels
-  and mutants 10 and 13 of the released level as survivors, since no run
-  of the bench can show them. `make mutant_proofs` proves with the
-  equivalence tool that mutants 10 and 22 change no port of the modules
-  around them from reset on, with `scan_mode` low. The same proof of
-  mutant 13 gave no answer, and it rests on reasoning from the RTL
-  ([tb/README.rst](tb/README.rst), section Proofs of the survivors).
-- The levels' ECO, closure, finishing and report scripts are copies of the
-  released level's with additions, because the released scripts are kept
-  byte-equal so that its layout rebuilds the same.
 - Standing from release 1.1: the element correlator's dead zone (with a
   perfect DAC the element estimates wander to 1.33 times their bound), the
   element loop's need for a busy input, the uncovered upper clip, the
@@ -203,7 +209,8 @@ through all 18 chains.
 | `make checks` | TopMetal2 spacing, four-state reset simulation, reset crossings, clock report |
 | `make equivalence_final scan_shift lms_loop` | equivalence, scan shift through every chain, LMS loop latency |
 | `make mutant_proofs`, `mutant_proofs_bad` | proofs from reset that the surviving mutants change no port, and their runs on changes that must be found |
-| `make check_views` | view SDC against the constraints, Liberty against flat timing, LEF pins against the floorplan (released level) |
+| `make check_views`, `check_views_bad` | view SDC against the constraints, Liberty against flat timing, LEF pins against the floorplan, and at `gaibandha_cal_x4` the partition's port budgets against flat slack; `DESIGN=` selects the level |
+| `make merged_drc`, `partition_gds` | the kit's DRC decks with the extra rules on the derivative's merged GDS, and the partition's cells in it against its signed-off GDS; each has a `_bad` run where it must fail |
 | `make flat_timing`, `scan_shift_x4`, `tm2_spacing_x4`, `reset_crossings_x4` | the derivative across both levels: flat timing with insertion and skew, scan shift through all 18 chains, TopMetal2 spacing, reset crossings; each has a `_bad` run where it must fail |
 | `make check_floorplan_level DESIGN=...` | floorplan and scan rules of a level of the derivative |
 | `make picture_x4 clock_picture_x4 DESIGN=gaibandha_cal_x4` | the derivative's pictures in `doc/` |
