@@ -9,22 +9,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 
-proc stop {text} {
-    puts "check_liberty: $text"
-    exit 2
-}
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        stop "$name is not set"
-    }
-    return $::env($name)
-}
-proc readable {file} {
-    if {![file readable $file]} {
-        stop "cannot read $file"
-    }
-    return $file
-}
+set check_name check_liberty
+source $root/scripts/check_procs.tcl
 
 set design [need DESIGN]
 set corner [need CORNER]

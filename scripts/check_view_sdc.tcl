@@ -8,22 +8,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 
-proc stop {text} {
-    puts "check_view_sdc: $text"
-    exit 2
-}
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        stop "$name is not set"
-    }
-    return $::env($name)
-}
-proc readable {file} {
-    if {![file readable $file]} {
-        stop "cannot read $file"
-    }
-    return $file
-}
+set check_name check_view_sdc
+source $root/scripts/check_procs.tcl
 
 set design [need DESIGN]
 set mode [need MODE]

@@ -10,22 +10,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 
-proc stop {text} {
-    puts "port_budgets: $text"
-    exit 2
-}
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        stop "$name is not set"
-    }
-    return $::env($name)
-}
-proc readable {file} {
-    if {![file readable $file] || ![file size $file]} {
-        stop "cannot read $file"
-    }
-    return $file
-}
+set check_name port_budgets
+source $root/scripts/check_procs.tcl
 
 set side [need SIDE]
 set mode [need MODE]
