@@ -198,6 +198,13 @@ the grid table on the copy without the SRAM's content found nothing in
 the hand-off GDS as it is. ``make merged_drc_bad`` then failed on M1.b as it
 must, and ``make partition_gds`` had passed within the release target.
 
+After the release run the view checks' shared steps moved into
+``scripts/check_procs.tcl`` (commit a7799a8). ``make -k check_views
+check_views_bad`` ran again on the release build at that commit, at the
+partition and the top level, and on the views of ``release1_1`` at the
+released level: every check and faulty run passed, but the top level's
+Liberty check with the same two hold arcs a corner.
+
 CI
 --
 
