@@ -211,7 +211,10 @@ CI
 ``bash .ci/run`` in a clean clone of commit a2cdc29 with an empty build
 folder and an empty ``HOME`` ended ``30 passed, 0 failed`` after 1,274 s
 (21 minutes), while the merged DRC shared the machine. The benches group
-now also runs ``make mutant_proofs`` and ``mutant_proofs_bad``.
+now also runs ``make mutant_proofs`` and ``mutant_proofs_bad``. On commit
+28f653b, the last before this record's last lines (later commits change
+documents only), it ended ``30 passed, 0 failed`` after 1,255 s with the
+machine to itself.
 
 Not run
 -------
