@@ -101,6 +101,12 @@ def popcount(value):
 # Channel count of the block as built (the RTL's NUM_CHANNELS)
 NUM_CHANNELS = 3
 
+# Element update forms: the released level rounds the loop error by elem_shift, the
+# derivative divides it and carries the remainder into the modulator's next sample
+ROUNDED = "rounded"
+REMAINDER = "remainder"
+FORM_OF_CHANNELS = {3: ROUNDED, 4: REMAINDER}
+
 class Config:
     """Configuration fields as one set of registers holds them."""
 
@@ -213,7 +219,8 @@ class ElementCorrelator:
     the estimates are right.
     """
 
-    def __init__(self):
+    def __init__(self, form=ROUNDED):
+        self.form = form
         self.est_a = [0] * ELEMENTS
         self.est_b = [0] * ELEMENTS
         self.part = ((0, 0, 0),) * 4
@@ -232,6 +239,20 @@ class ElementCorrelator:
         self.u2 = (0, 0, 0, 0)
         self.u3_a = (0, 0, 0, 0)
         self.u3_b = (0, 0, 0, 0)
+        self.shift = 0
+        self.remainder = (0, 0)
+
+    def divided(self, error):
+        """Loop errors over 2^shift with each modulator's remainder carried, samples 0 and 2 of A, 1 and 3 of B."""
+        mask = (1 << self.shift) - 1
+        quotient = [0, 0, 0, 0]
+        remainder = list(self.remainder)
+        for modulator in (0, 1):
+            for k in (modulator, modulator + 2):
+                value = sat(error[k], ERROR_BITS) + remainder[modulator]
+                quotient[k] = value >> self.shift
+                remainder[modulator] = value & mask
+        return tuple(quotient), tuple(remainder)
 
     def step(self, decode, config):
         tables = (self.est_a, self.est_b)
@@ -267,7 +288,11 @@ class ElementCorrelator:
             512 * code[2] - 2 * now[0] + before[2],
             512 * code[3] - 2 * now[1] + before[3],
         )
-        u2 = tuple(rnd(sat(value, ERROR_BITS), config.elem_shift) for value in error)
+        if self.form == REMAINDER:
+            u2, self.remainder = self.divided(error)
+            self.shift = config.elem_shift
+        else:
+            u2 = tuple(rnd(sat(value, ERROR_BITS), config.elem_shift) for value in error)
 
         # U3
         counts = self.instrument[INSTRUMENT_STAGES - 2][1]
@@ -495,9 +520,9 @@ class HalfbandDecimator:
 class CalChannel:
     """One channel from the capture register to the H3 output."""
 
-    def __init__(self):
+    def __init__(self, form=ROUNDED):
         self.capture = SelectCapture()
-        self.correlator = ElementCorrelator()
+        self.correlator = ElementCorrelator(form)
         self.combiner = InterleaveCombiner()
         self.cic = CicDecimator()
         self.pn = PnGenerator()
@@ -620,14 +645,15 @@ def stream_beats(words):
 class GaibandhaCal:
     """The whole block: registers, configuration copies, channels and chirp control."""
 
-    def __init__(self, channels=NUM_CHANNELS):
+    def __init__(self, channels=NUM_CHANNELS, form=None):
         self.channel_count = channels
+        self.form = form or FORM_OF_CHANNELS.get(channels, ROUNDED)
         self.registers = AxilRegisters(channels)
         self.reset_core()
 
     def reset_core(self):
         self.copy = Config()
-        self.channels = [CalChannel() for _ in range(self.channel_count)]
+        self.channels = [CalChannel(self.form) for _ in range(self.channel_count)]
         self.chirp = ChirpControl(self.channel_count)
         self.edge = -1
 

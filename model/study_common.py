@@ -110,7 +110,7 @@ def leakage_taps(pn_gain=0.15, pn_delay=0, pn_filter=(0.6, 0.3, 0.1), b_gain=0.0
 
 # Channel runs
 
-def run_channel(source, edges, writes, every=0, watch=None, patch=None):
+def run_channel(source, edges, writes, every=0, watch=None, patch=None, form=gm.REMAINDER):
     """One channel of the block fed by `source`.
 
     `writes` holds (edge, address, data) and an edge below zero writes before
@@ -118,7 +118,7 @@ def run_channel(source, edges, writes, every=0, watch=None, patch=None):
     `every`-th edge. `patch(channel)` may change the channel before the run.
     Returns the channel.
     """
-    model = gm.GaibandhaCal(1)
+    model = gm.GaibandhaCal(1, form)
     for edge, address, data in sorted(writes, key=lambda item: item[0]):
         if edge < 0 and not model.write(address, data):
             raise RuntimeError("write to 0x%03x refused" % address)
@@ -202,6 +202,8 @@ def parser(description, name):
     result.add_argument("--bad-sign", action="store_true", help="flip the sign of the loop update in the model")
     result.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3], help="source seeds")
     result.add_argument("--jobs", type=int, default=4, help="processes at a time")
+    result.add_argument("--form", choices=(gm.REMAINDER, gm.ROUNDED), default=gm.REMAINDER,
+                        help="element update form (the derivative's remainder form, or the released rounding)")
     result.add_argument("--out", default=os.path.join(ROOT, "build", "study", name), help="report folder")
     commit_name()
     return result
@@ -241,6 +243,7 @@ def run_lines(arguments, started):
     return [
         "command: python3 " + " ".join([os.path.relpath(sys.argv[0], ROOT)] + sys.argv[1:]),
         "seeds: " + " ".join(str(seed) for seed in arguments.seeds),
+        "element update form: " + arguments.form,
         "commit: " + commit_name(),
         "run time: %.0f s" % (time.time() - started),
     ]

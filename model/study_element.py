@@ -67,9 +67,12 @@ class FastCorrelator:
     model class.
     """
 
-    def __init__(self, shifts, sign=1):
+    def __init__(self, shifts, sign=1, form=gm.REMAINDER):
         runs = len(shifts)
+        self.form = form
         self.shift = np.array(shifts, dtype=np.int64)[:, None]
+        self.shift_register = np.zeros((runs, 1), dtype=np.int64)
+        self.remainder = np.zeros((runs, 2), dtype=np.int64)
         self.half = (1 << self.shift) >> 1
         self.sign = sign
         self.est = np.zeros((runs, 2, gm.ELEMENTS), dtype=np.int64)
@@ -103,7 +106,17 @@ class FastCorrelator:
         two_back = np.stack((before[:, 2], before[:, 3], now[:, 0], now[:, 1]), axis=1)
         error = 512 * self.u1_code - 2 * two_back + before
         error = np.clip(error, -(1 << (gm.ERROR_BITS - 1)), (1 << (gm.ERROR_BITS - 1)) - 1)
-        u2 = (error + self.half) >> self.shift
+        if self.form == gm.REMAINDER:
+            u2 = np.empty_like(error)
+            mask = (1 << self.shift_register[:, 0]) - 1
+            for m in (0, 1):
+                for k in (m, m + 2):
+                    value = error[:, k] + self.remainder[:, m]
+                    u2[:, k] = value >> self.shift_register[:, 0]
+                    self.remainder[:, m] = value & mask
+            self.shift_register = self.shift
+        else:
+            u2 = (error + self.half) >> self.shift
 
         # U3
         counts = self.instrument[gm.INSTRUMENT_STAGES - 2][1]
@@ -138,9 +151,9 @@ class FastCorrelator:
         self.e1_code = code
 
 
-def run_fast(masks, shifts, edges, checkpoints, sign=1, adapt=True, every_edge=False):
+def run_fast(masks, shifts, edges, checkpoints, sign=1, adapt=True, every_edge=False, form=gm.REMAINDER):
     """Run one stimulus per run (masks: runs x edges x 4). Returns estimates at the checkpoints."""
-    fast = FastCorrelator(shifts, sign)
+    fast = FastCorrelator(shifts, sign, form)
     runs = masks.shape[0]
     decode_select = np.zeros((runs, 4), dtype=np.int64)
     decode_code = np.zeros((runs, 4), dtype=np.int64)
@@ -157,17 +170,17 @@ def run_fast(masks, shifts, edges, checkpoints, sign=1, adapt=True, every_edge=F
     return seen
 
 
-def check_fast_path(edges=3000, shifts=(0, 3)):
+def check_fast_path(edges=3000, shifts=(0, 3), form=gm.REMAINDER):
     """Hold the fast path to CalChannel, estimate by estimate, after every edge."""
     masks, _ = stimulus(7, 0.03, edges)
     for shift in shifts:
         config = gm.Config(gm.CONTROL_RESET, (gm.STEP_RESET & ~0xF) | shift)
-        channel = gm.CalChannel()
+        channel = gm.CalChannel(form)
         model = []
         for edge in range(edges):
             channel.step(edge, tuple(int(value) for value in masks[edge]), config, 0, gm.SEED_RESET)
             model.append((list(channel.correlator.est_a), list(channel.correlator.est_b)))
-        fast = run_fast(masks[None], [shift], edges, (), every_edge=True)
+        fast = run_fast(masks[None], [shift], edges, (), every_edge=True, form=form)
         moved = 0
         for edge in range(edges):
             ours = fast[edge + 1][0]
@@ -214,9 +227,9 @@ def commit():
 
 def study_seed(arguments):
     """Source and fast runs of one seed. Returns the error ratios (or rms estimates) at the checkpoints."""
-    seed, mismatch, cycles, shifts, points, sign, tone, noise = arguments
+    seed, mismatch, cycles, shifts, points, sign, tone, noise, form = arguments
     masks, target = stimulus(seed, mismatch, cycles, tone, noise)
-    seen = run_fast(np.repeat(masks[None], len(shifts), axis=0), shifts, cycles, points, sign)
+    seen = run_fast(np.repeat(masks[None], len(shifts), axis=0), shifts, cycles, points, sign, form=form)
     if mismatch:
         return [[[error_ratio(seen[point][index, m], target[m]) for point in points] for m in (0, 1)]
                 for index in range(len(shifts))]
@@ -231,6 +244,8 @@ def main(argv=None):
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "study", "element"),
                         help="folder of the report of the long form")
     parser.add_argument("--processes", type=int, default=4, help="processes at most (4 or fewer)")
+    parser.add_argument("--form", choices=(gm.REMAINDER, gm.ROUNDED), default=gm.REMAINDER,
+                        help="element update form (the derivative's remainder form, or the released rounding)")
     explore = parser.add_argument_group("exploratory runs", "figures only, with no acceptance verdict")
     explore.add_argument("--explore", action="store_true", help="use the settings below")
     explore.add_argument("--tone", type=float, default=TONE, help="tone amplitude in levels")
@@ -257,11 +272,11 @@ def main(argv=None):
         print(text, flush=True)
         lines.append(text)
 
-    problem = check_fast_path()
+    problem = check_fast_path(form=args.form)
     if problem:
         say("FAIL fast path: " + problem)
         return 1
-    say("fast path equals CalChannel after each of 3000 edges at elem_shift 0 and 3")
+    say("%s form: fast path equals CalChannel after each of 3000 edges at elem_shift 0 and 3" % args.form)
 
     cycles = form["cycles"]
     mismatch = form["mismatch"]
@@ -269,8 +284,9 @@ def main(argv=None):
     chosen = form["shift"]
     step = cycles // form["points"]
     points = [step * index for index in range(1, form["points"] + 1)]
-    jobs = [(seed, mismatch, cycles, shifts, points, sign, args.tone, args.noise) for seed in form["seeds"]]
-    jobs += [(seed, 0.0, cycles, (chosen,), points, sign, args.tone, args.noise) for seed in form["null_seeds"]]
+    jobs = [(seed, mismatch, cycles, shifts, points, sign, args.tone, args.noise, args.form) for seed in form["seeds"]]
+    jobs += [(seed, 0.0, cycles, (chosen,), points, sign, args.tone, args.noise, args.form)
+             for seed in form["null_seeds"]]
     with multiprocessing.Pool(max(1, min(args.processes, 4, len(jobs)))) as pool:
         results = pool.map(study_seed, jobs, chunksize=1)
 
@@ -327,6 +343,7 @@ def main(argv=None):
             handle.write("command: python3 %s\n" % " ".join(
                 ["model/study_element.py"] + list(argv if argv is not None else sys.argv[1:])))
             handle.write("commit: %s\n" % commit())
+            handle.write("element update form: %s\n" % args.form)
             handle.write("seeds: %s, perfect DAC seeds: %s\n" % (
                 ", ".join(str(seed) for seed in form["seeds"]),
                 ", ".join(str(seed) for seed in form["null_seeds"]) or "none"))

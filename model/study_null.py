@@ -39,7 +39,7 @@ CONTROL_ADAPT = common.CONTROL_PN | common.CONTROL_ELEM | common.CONTROL_LMS | c
 
 def run(job):
     """One seed with adaptation on or off. Returns the largest estimates and the output amplitude."""
-    seed, adapt, edges, bad_sign = job
+    seed, adapt, edges, bad_sign, form = job
     source = ChannelModulator(seed, amplitude=ELEM_TONE, frequency=TONE_FREQUENCY, noise=ELEM_NOISE, mismatch=0.0,
                               pn_gain=0.0)
     largest = {"tap": 0, "offset": 0, "gain": 0, "element": 0}
@@ -61,7 +61,7 @@ def run(job):
     writes = [(-24, gm.ADDRESS_PN_SEED, common.pn_seed(seed)),
               (-16, gm.ADDRESS_STEP, common.step_word(ELEM_SHIFT, LMS_SHIFT, OFFSET_SHIFT, GAIN_SHIFT)),
               (-8, gm.ADDRESS_CONTROL, control)]
-    channel = common.run_channel(source, edges, writes, RECORD_EVERY, watch, patch)
+    channel = common.run_channel(source, edges, writes, RECORD_EVERY, watch, patch, form)
     outputs = np.array(channel.h3.outputs[-FIT_SAMPLES:], dtype=float) / (1 << 13)
     amplitude, _ = common.fit_sine(outputs, TONE_FREQUENCY)
     return largest, amplitude
@@ -74,7 +74,7 @@ def main(argv=None):
     seeds = arguments.seeds
     edges = SHORT_EDGES if arguments.short else LONG_EDGES
 
-    jobs = [(seed, adapt, edges, arguments.bad_sign) for seed in seeds for adapt in (True, False)]
+    jobs = [(seed, adapt, edges, arguments.bad_sign, arguments.form) for seed in seeds for adapt in (True, False)]
     results = dict(zip(jobs, common.run_jobs(run, jobs, arguments.jobs)))
 
     bounds = {"tap": TAP_BOUND, "offset": OFFSET_BOUND, "gain": GAIN_BOUND, "element": ELEMENT_BOUND}
