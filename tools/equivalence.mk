@@ -45,6 +45,7 @@ $(EQCHECK_DIR)/reference/reference.v: $(RTL_FILES) $(EQCHECK_LIBS) tools/equival
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix -G ,$(RTL_PARAMETERS)) \
+	    $(addprefix -D ,$(RTL_DEFINES)) \
 	    $(addprefix --blackbox ,$(BLACKBOXES)) \
 	    --names flat --remove-port scan_out --findings $(@D)/findings.txt -o $@.new $(RTL_FILES) > $(@D)/reference.log 2>&1 \
 	    || { cat $(@D)/reference.log; exit 1; }

@@ -42,6 +42,12 @@ set parameters {}
 foreach parameter $::env(RTL_PARAMETERS) {
     lappend parameters -parameter $parameter
 }
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
 # A hardened partition stays an instance of its own, which the level above takes as a macro.
 set blackboxes {}
 if {[info exists ::env(BLACKBOXES)]} {
@@ -49,7 +55,7 @@ if {[info exists ::env(BLACKBOXES)]} {
         lappend blackboxes -blackbox $module
     }
 }
-read_rtl -arrays registers -top $top {*}$parameters {*}$blackboxes {*}$::env(RTL_FILES)
+read_rtl -arrays registers -top $top {*}$parameters {*}$defines {*}$blackboxes {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(FUNC_SDC)
 
 synthesize
