@@ -23,6 +23,7 @@ FAST_KIT_FILES := $(FAST_LIB) $(SRAM_FAST_LIB)
 # Design
 export RTL_FILES := $(sort $(wildcard rtl/*.sv))
 export RTL_PARAMETERS :=
+export RTL_DEFINES :=
 export BLACKBOXES :=
 export FUNC_SDC := constraints/$(DESIGN)_func.sdc
 export SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
@@ -70,7 +71,7 @@ define stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_FILES),$(strip $(RTL_PARAMETERS) $(BLACKBOXES)))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_FILES),$(strip $(RTL_PARAMETERS) $(BLACKBOXES) $(RTL_DEFINES)))
 
 # Flow scripts of the level
 # The released level keeps its scripts in flow/ itself, and they serve as the shared scripts of
@@ -132,6 +133,7 @@ include scripts/study.mk
 include scripts/flat.mk
 include scripts/floorplan_x4.mk
 include scripts/merged.mk
+include scripts/frozen.mk
 
 # GDS of the routed design
 # KLayout takes the DEF's wiring with absolute LEF paths, so that no via is lost, and the

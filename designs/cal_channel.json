@@ -13,6 +13,9 @@
     "rtl/cal_channel.sv"
   ],
   "inc": [],
+  "defines": {
+    "ELEMENT_REMAINDER": "1"
+  },
   "clocks": [
     {
       "port": "clk",
@@ -48,7 +51,8 @@
     "seconds": 40,
     "defines": {
       "NUM_CHANNELS": "4",
-      "TOP": "gaibandha_cal_x4"
+      "TOP": "gaibandha_cal_x4",
+      "ELEMENT_REMAINDER": "1"
     },
     "instance": "dut.u_core.g_channel[0].u_channel",
     "plusargs": [

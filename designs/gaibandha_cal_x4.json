@@ -22,6 +22,9 @@
     "rtl/gaibandha_cal_x4.sv"
   ],
   "inc": [],
+  "defines": {
+    "ELEMENT_REMAINDER": "1"
+  },
   "clocks": [
     {
       "port": "core_clk",
@@ -72,7 +75,8 @@
     ],
     "defines": {
       "NUM_CHANNELS": "4",
-      "TOP": "gaibandha_cal_x4"
+      "TOP": "gaibandha_cal_x4",
+      "ELEMENT_REMAINDER": "1"
     }
   },
   "spec": "doc/specification.rst",

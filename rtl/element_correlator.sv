@@ -6,7 +6,9 @@
 // its code less the loop's answer to the corrections of the two samples
 // before it in the same modulator, rounds it by the step shift and correlates
 // it with the centred selects of that modulator's previous sample. Every
-// estimate moves 6 edges after its decode register.
+// estimate moves 6 edges after its decode register. With ELEMENT_REMAINDER
+// defined (the four-channel derivative) the loop error is divided rather than
+// rounded, and the remainder goes into the modulator's next sample.
 
 module element_correlator (
     input  logic         clk,
@@ -158,6 +160,55 @@ module element_correlator (
         end
     end
 
+`ifdef ELEMENT_REMAINDER
+    // U2 divided error
+    // The derivative divides each loop error by 2^shift and carries the remainder into the
+    // modulator's next sample, so no part of the error is lost on average. The remainder loop
+    // closes within this stage, so shift is taken from a register of its own rather than from
+    // the port, which it reaches late.
+    logic [3:0]         u1_shift;
+    logic [14:0]        mask;
+    logic signed [14:0] quotient_next [SAMPLES];
+    logic [14:0]        remainder_next [2];
+    logic [14:0]        u2_remainder [2];
+
+    assign mask = 15'((16'd1 << u1_shift) - 16'd1);
+
+    always_comb begin
+        for (int modulator = 0; modulator < 2; modulator++) begin
+            logic signed [16:0] first;
+            logic signed [16:0] second;
+
+            first = 17'(u1_error[modulator]) + 17'(signed'({1'b0, u2_remainder[modulator]}));
+            second = 17'(u1_error[modulator + 2]) + 17'(signed'({1'b0, first[14:0] & mask}));
+            quotient_next[modulator] = 15'(first >>> u1_shift);
+            quotient_next[modulator + 2] = 15'(second >>> u1_shift);
+            remainder_next[modulator] = second[14:0] & mask;
+        end
+    end
+
+    logic signed [14:0] u2_error [SAMPLES];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            u1_shift <= '0;
+            for (int k = 0; k < SAMPLES; k++) begin
+                u2_error[k] <= '0;
+            end
+            for (int modulator = 0; modulator < 2; modulator++) begin
+                u2_remainder[modulator] <= '0;
+            end
+        end else begin
+            u1_shift <= shift;
+            for (int k = 0; k < SAMPLES; k++) begin
+                u2_error[k] <= quotient_next[k];
+            end
+            for (int modulator = 0; modulator < 2; modulator++) begin
+                u2_remainder[modulator] <= remainder_next[modulator];
+            end
+        end
+    end
+`else
     // U2 rounded error
     logic [15:0]        half;
     logic signed [14:0] rounded_next [SAMPLES];
@@ -183,6 +234,7 @@ module element_correlator (
             end
         end
     end
+`endif
 
     // Instrument line
     // Stage j holds the selects of the sample before each of samples 0 to 3,

@@ -25,7 +25,7 @@ fail() {
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 case $top in
     gaibandha_cal) defines=() ;;
-    gaibandha_cal_x4) defines=(TOP=gaibandha_cal_x4 SCAN_CHAINS=18) ;;
+    gaibandha_cal_x4) defines=(TOP=gaibandha_cal_x4 SCAN_CHAINS=18 ELEMENT_REMAINDER) ;;
     *) fail "unknown top '$top'" ;;
 esac
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -1,5 +1,8 @@
 # Inputs of each stage of cal_channel, included by the Makefile
 
+# Element update form of the derivative
+RTL_DEFINES := ELEMENT_REMAINDER
+
 LEVEL_FLOW := flow/cal_channel
 LEVEL_COMMON := $(LEVEL_FLOW)/settings.tcl flow/setup.tcl $(LEVEL_FLOW)/queries.tcl flow/parasitics.tcl
 LEVEL_REPORT := flow/report.tcl $(LEVEL_FLOW)/report_level.tcl $(LEVEL_FLOW)/scan_trace.tcl

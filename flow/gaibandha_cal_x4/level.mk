@@ -2,6 +2,9 @@
 
 BLACKBOXES := cal_channel
 
+# Element update form of the derivative
+RTL_DEFINES := ELEMENT_REMAINDER
+
 # Partition views
 # The final views of the partition's build by default. Early views (a LEF after the
 # partition's floorplan, Liberty after its clock tree) are passed on make's command line.

@@ -1,0 +1,80 @@
+# Start layouts of the frozen checks, included by the Makefile
+#
+# Release 2.1 is held to release 2.0's pins, outline and top-level layout. No routed database is
+# committed, so both levels of release 2.0 are built again from its commit in a folder of their
+# own, with that commit's flow, and their final DEFs are kept as the starts that the sign-off
+# configurations name. The build is redone only when the commit named here changes.
+
+FROZEN_COMMIT := 04d0f52
+FROZEN_DIR := build/frozen_start
+FROZEN_SOURCE := $(FROZEN_DIR)/source
+FROZEN_STARTS := $(FROZEN_DIR)/cal_channel.def $(FROZEN_DIR)/gaibandha_cal_x4.def
+
+.PHONY: frozen_start
+frozen_start: $(FROZEN_STARTS)
+
+$(FROZEN_DIR)/commit: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse --verify --quiet $(FROZEN_COMMIT)^{commit} > $@.new \
+	    || { rm -f $@.new; echo "frozen_start: commit $(FROZEN_COMMIT) is not in this clone"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The source is unpacked without a build link, so its build folder lies inside it. Its make is
+# started without this make's command-line variables, which would override its own.
+FROZEN_MAKE := env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(FROZEN_SOURCE)
+
+$(FROZEN_STARTS) &: $(FROZEN_DIR)/commit
+	rm -rf $(FROZEN_SOURCE) $(FROZEN_STARTS)
+	mkdir -p $(FROZEN_SOURCE)
+	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_SOURCE)
+	$(FROZEN_MAKE) finish views DESIGN=cal_channel MERGE_MACRO_GDS= MERGE_MACRO_LEF= \
+	    > $(FROZEN_DIR)/cal_channel.log 2>&1 || { tail -20 $(FROZEN_DIR)/cal_channel.log; exit 1; }
+	$(FROZEN_MAKE) finish DESIGN=gaibandha_cal_x4 \
+	    > $(FROZEN_DIR)/gaibandha_cal_x4.log 2>&1 || { tail -20 $(FROZEN_DIR)/gaibandha_cal_x4.log; exit 1; }
+	cp $(FROZEN_SOURCE)/build/cal_channel/final/cal_channel.def $(FROZEN_DIR)/cal_channel.def
+	cp $(FROZEN_SOURCE)/build/gaibandha_cal_x4/final/gaibandha_cal_x4.def $(FROZEN_DIR)/gaibandha_cal_x4.def
+	sha256sum $(FROZEN_STARTS)
+
+# Released level
+# The three-channel level keeps release 1.1's rounding, so its synthesized netlist and final DEF
+# must stay byte-equal to those of the release run release1_1 (commit 82043d3), whose sha256
+# sums stand here. released_equal_bad compares a copy of the netlist with one cell name changed
+# and must fail.
+RELEASED_SYNTH_SHA256 := ba6b3f496bc907ff5d8328a8e03f5273cdc0a06c99845751aa7d20cc5940efee
+RELEASED_DEF_SHA256 := 6a2d7c48fb6d2be07e4364da1f2fa61f35c6aa6323ef8860ff6efaf11d6b03a5
+RELEASED_NETLIST := build/gaibandha_cal/synth/gaibandha_cal.v
+RELEASED_DEF := build/gaibandha_cal/final/gaibandha_cal.def
+RELEASED_DIR := build/released_equal
+
+# Arguments: file, sha256 sum of release 1.1
+define released_compare
+	@[ -s $(1) ] || { echo "released_equal: $(1) is missing or empty"; exit 1; }
+	@echo "$(2)  $(1)" | sha256sum --check --strict --quiet \
+	    || { echo "released_equal: $(1) differs from release 1.1's"; exit 1; }
+	@echo "released_equal: $(1) is byte-equal to release 1.1's"
+endef
+
+.PHONY: released_netlist released_def released_equal released_equal_bad
+released_netlist:
+	$(MAKE) synth DESIGN=gaibandha_cal
+	$(call released_compare,$(RELEASED_NETLIST),$(RELEASED_SYNTH_SHA256))
+
+released_def:
+	$(MAKE) finish DESIGN=gaibandha_cal
+	$(call released_compare,$(RELEASED_DEF),$(RELEASED_DEF_SHA256))
+
+released_equal: released_netlist released_def
+
+released_equal_bad: released_netlist
+	@mkdir -p $(RELEASED_DIR)
+	sed '0,/ _[0-9]*_ (/s// _0_renamed_ (/' $(RELEASED_NETLIST) > $(RELEASED_DIR)/renamed.v
+	@cmp -s $(RELEASED_NETLIST) $(RELEASED_DIR)/renamed.v && { echo "released_equal_bad: no cell was renamed"; exit 1; } || true
+	@if $(MAKE) --no-print-directory released_check RELEASED_CHECK=$(RELEASED_DIR)/renamed.v > $(RELEASED_DIR)/bad.log 2>&1; then \
+	    echo "released_equal_bad: a changed netlist passed"; exit 1; fi
+	@grep -q "differs from release 1.1's" $(RELEASED_DIR)/bad.log \
+	    || { echo "released_equal_bad: no verdict on the changed netlist, see $(RELEASED_DIR)/bad.log"; exit 1; }
+	@echo "released_equal_bad: a netlist with one cell renamed fails, as it must"
+
+.PHONY: released_check
+released_check:
+	$(call released_compare,$(RELEASED_CHECK),$(RELEASED_SYNTH_SHA256))
