@@ -196,7 +196,14 @@ Offset     Name              Mode  Reset     Fields
 =========  ================  ====  ========  ==========================================
 
 The estimate registers are shown for channel 0 and repeat every 0x100.
-Their 24-bit values are sign-extended to 32 bits. ``STEP`` resets to
+Their 24-bit values are sign-extended to 32 bits. In the derivative
+(release 2.1) ``EST_A`` and ``EST_B`` read the same 24-bit estimates, and
+the remainders of its element update can't be read. They run while
+``adapt_elem`` is 0, so clearing and setting ``adapt_elem`` holds and
+resumes the estimates without clearing anything. A new ``elem_shift``
+passes one more register there, so it reaches the update one core edge
+later than in the released level, and the remainder left by the old shift
+is carried whole into the next update. ``STEP`` resets to
 ``0x0808_0C08``: element shift 8, LMS shift 12, offset and gain shifts 8.
 ``PN_SEED[c]`` resets to ``0x40_0001 + c``. A write of zero to a seed is
 ignored, so the LFSR can never lock. ``ID``, ``STEP``, ``CONTROL``,

@@ -140,7 +140,8 @@ cycle before for k = 0, 1, and sample k - 2 of the same cycle for k = 2,
   - ``err[3] = 512 * code[3] - 2 * app[1] + old[3]``,
 
   all from U1 after edge t+3, with ``elem_shift`` in effect at edge t+4
-  and ``rnd(v, 0) = v``.
+  and ``rnd(v, 0) = v``. This is the released level's form. The derivative
+  divides instead, as described below.
 * U3 after edge t+5: four step values per modulator, for b = 0 to 3 with
   ``b0 = b mod 2`` and ``b1 = b div 2``, from U2 after edge t+4 and the
   counts of I4 after edge t+4:
@@ -159,12 +160,41 @@ only the part that the estimates' own corrections add (``-2 app + old``)
 is rounded, and it drops out while it is under ``2^(elem_shift - 1)`` LSB
 (1/32 level at ``elem_shift`` 5). Small estimates therefore get no pull
 back toward their targets, and with a perfect DAC they wander (see
-Calibration). A 32-bit accumulator per element, whose top 24 bits are the
-estimate and into which the step value is placed by ``elem_shift`` without
-rounding, removes the dead zone and met the acceptance in the model, but
-its RTL came to 135,691 cells and 67.9 % of the frozen core, over the
-floorplan's 66 % limit, so the frozen design keeps the rounding. This is an
-open item.
+Calibration).
+
+Remainder form. The derivative (``gaibandha_cal_x4`` and its partition
+``cal_channel``, release 2.1) removes the dead zone by error feedback.
+U2 divides ``err`` by ``2^sh`` and keeps what the division leaves in a
+remainder register per modulator, ``rem_a`` and ``rem_b`` (15 bits,
+unsigned, reset to 0), which goes into that modulator's next sample. A
+4-bit register ``sh`` is loaded from ``elem_shift`` at every edge and
+resets to 0. With U1, ``sh`` and the remainders after edge t+3, U2 after
+edge t+4 holds, for modulator A:
+
+* ``w[0] = err[0] + rem_a`` and ``e[0] = floor(w[0] / 2^sh)``,
+* ``w[2] = err[2] + (w[0] mod 2^sh)`` and ``e[2] = floor(w[2] / 2^sh)``,
+* ``rem_a = w[2] mod 2^sh``,
+
+and the same for modulator B with samples 1 and 3 and ``rem_b``. ``mod``
+is the non-negative remainder (``-5 mod 4 = 3``). ``elem_shift`` is thus
+in effect at edge t+3 in this form, one edge earlier in the pipeline than
+in the released form, and a write of ``STEP`` reaches the estimates one
+edge later. ``w`` lies within -13,440 to 13,440 + 2^15 - 1, and ``e``
+keeps the 15-bit range of the table below, so nothing saturates. Over any
+run the sum of ``e * 2^sh`` differs from the sum of ``err`` by the change of
+the remainder alone, less than ``2^sh``, so no part of the loop error is
+lost. The remainders run whether or not ``adapt_elem`` is set. When
+``elem_shift`` changes, the remainder left by the old shift goes whole into
+the next ``w`` and is divided by the new shift. The registers add 34
+flip-flops per channel.
+
+A 32-bit accumulator per element, whose top 24 bits are the estimate and
+into which the step value is placed by ``elem_shift`` without rounding,
+also removes the dead zone and met the acceptance in the model, but its
+RTL came to 135,691 cells and 67.9 % of the frozen core of the released
+level, and it would need about 59,000 um2 and 240 flip-flops more per
+channel, beyond the partition's budgets of about 13,000 um2 and 217
+flip-flops. The released level keeps the rounding.
 
 For each modulator the factors ``15 * b - pop`` of its 15 elements add to
 zero, so the 15 steps of one update add to zero. The estimates keep a zero
