@@ -93,8 +93,8 @@ def main(argv=None):
         lines.insert(0, "The update signs of all three loops are flipped in this run.")
     misses = []
     for seed in seeds:
-        largest, amplitude = results[(seed, True, edges, arguments.bad_sign)]
-        _, reference = results[(seed, False, edges, arguments.bad_sign)]
+        largest, amplitude = results[(seed, True, edges, arguments.bad_sign, arguments.form)]
+        _, reference = results[(seed, False, edges, arguments.bad_sign, arguments.form)]
         change = 20.0 * math.log10(amplitude / reference)
         lines.append("%-6d %-10d %-10d %-10d %-10.0f %-12.5f %-12.5f %+.4f" % (
             seed, largest["tap"], largest["offset"], largest["gain"], largest["element"], amplitude, reference, change))
