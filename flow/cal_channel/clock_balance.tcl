@@ -13,8 +13,8 @@ foreach net $tap_nets {
 }
 expect_count "flops below the taps" [llength [concat {*}[dict values $tap_sinks]]] $plan_flops
 
-# The aim is the latest tap as the tree builder left it, so that a buffer that overshoots does
-# not raise the aim of the next round.
+# The aim is the latest tap as the tree builder left it, or the set aim if that is later, so
+# that a buffer that overshoots does not raise the aim of the next round.
 set latest ""
 for {set round 0} {$round < $balance_rounds} {incr round} {
     set lasts {}
@@ -22,7 +22,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         dict set lasts $name [latest_arrival $pins]
     }
     if {$latest eq ""} {
-        set latest [tcl::mathfunc::max {*}[dict values $lasts]]
+        set latest [tcl::mathfunc::max $tap_balance_aim {*}[dict values $lasts]]
     }
     set added 0
     dict for {name last} $lasts {

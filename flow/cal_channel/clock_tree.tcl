@@ -24,10 +24,12 @@ proc position {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Sinks are {x y iterm}. Each level of the H-tree halves its sinks at their median across the
-# axis that the list names for it (0 for x, 1 for y), so every tap serves the same number of
-# sinks. A tap stands at the centre of its sinks, and a branch point midway between its two
-# children.
+# Sinks are {x y iterm flops}. Each level of the H-tree halves its sinks across the axis that
+# the list names for it (0 for x, 1 for y) where half of their flops lie on either side, so
+# every tap serves about the same number of flops. A clock gate counts with the flops behind it:
+# split by pins, one tap got 815 flops against 305 of another, and its deeper leaves set the
+# latest arrival of the whole tree. A tap stands at the centre of its sinks, and a branch point
+# midway between its two children.
 proc h_tree {sinks axes name} {
     global tap_buffer branch_buffer tap_nets clock_tree_cells
     if {![llength $axes]} {
@@ -42,7 +44,14 @@ proc h_tree {sinks axes name} {
         return $tap
     }
     set sorted [lsort -real -index [lindex $axes 0] $sinks]
-    set half [expr {[llength $sorted] / 2}]
+    set total [tcl::mathop::+ {*}[lmap sink $sorted {lindex $sink 3}]]
+    set below 0
+    set half 0
+    foreach sink [lrange $sorted 0 end-1] {
+        if {2 * ($below + [lindex $sink 3]) > $total && $half > 0} break
+        incr below [lindex $sink 3]
+        incr half
+    }
     set first [h_tree [lrange $sorted 0 $half-1] [lrange $axes 1 end] ${name}_0]
     set second [h_tree [lrange $sorted $half end] [lrange $axes 1 end] ${name}_1]
     lassign [position $first] x0 y0
@@ -68,11 +77,14 @@ set sinks {}
 set gates 0
 foreach iterm [$root_net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    set flops 1
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {$gated ne "NULL"} {
         incr gates
+        set flops [llength [lmap load [[$gated getNet] getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
     }
     lassign [$iterm getAvgXY] found x y
-    lappend sinks [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+    lappend sinks [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm $flops]
 }
 expect_count "clock gates on clk" $gates $plan_clock_gates
 puts $summary "clock_sinks clk [llength $sinks] gates $gates"

@@ -121,6 +121,13 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the extracted wires of the closure stage.
 set balance_rounds 6
 set tap_balance_step 0.07
+
+# The taps are balanced to no earlier than a set aim on estimated wires, so that the
+# re-hardened partition keeps the flop arrivals that the top level's tree was balanced for
+# (release 2.0's, 1.350 to 1.627 ns at the slow corner on sign-off's parasitics). With release
+# 2.0's own aim of 1.623 ns the new tree's latest flop came 32 ps earlier than that. A tap later
+# than the aim sets the aim itself.
+set tap_balance_aim 1.650
 set tap_delay_buffer sg13g2_buf_2
 set leaf_balance_step 0.1
 set leaf_balance_tolerance 0.0
