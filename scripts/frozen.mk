@@ -29,7 +29,7 @@ $(FROZEN_STARTS) &: $(FROZEN_DIR)/commit
 	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_SOURCE)
 	$(FROZEN_MAKE) finish views DESIGN=cal_channel MERGE_MACRO_GDS= MERGE_MACRO_LEF= \
 	    > $(FROZEN_DIR)/cal_channel.log 2>&1 || { tail -20 $(FROZEN_DIR)/cal_channel.log; exit 1; }
-	$(FROZEN_MAKE) finish DESIGN=gaibandha_cal_x4 \
+	$(FROZEN_MAKE) finish views DESIGN=gaibandha_cal_x4 \
 	    > $(FROZEN_DIR)/gaibandha_cal_x4.log 2>&1 || { tail -20 $(FROZEN_DIR)/gaibandha_cal_x4.log; exit 1; }
 	cp $(FROZEN_SOURCE)/build/cal_channel/final/cal_channel.def $(FROZEN_DIR)/cal_channel.def
 	cp $(FROZEN_SOURCE)/build/gaibandha_cal_x4/final/gaibandha_cal_x4.def $(FROZEN_DIR)/gaibandha_cal_x4.def
@@ -78,3 +78,24 @@ released_equal_bad: released_netlist
 .PHONY: released_check
 released_check:
 	$(call released_compare,$(RELEASED_CHECK),$(RELEASED_SYNTH_SHA256))
+
+# Clock window of the partition
+# The re-hardened partition's earliest and latest flop arrivals, at both corners, must stay
+# within 30 ps of release 2.0's, as the final summaries of both layouts give them.
+# clock_window_bad moves the start's latest slow arrival 50 ps earlier and must fail.
+WINDOW_SUMMARY := build/cal_channel/final/finish.txt
+WINDOW_START := $(FROZEN_SOURCE)/build/cal_channel/final/finish.txt
+
+.PHONY: clock_window clock_window_bad
+clock_window: $(FROZEN_STARTS)
+	scripts/check_clock_window.py $(WINDOW_SUMMARY) $(WINDOW_START)
+
+clock_window_bad: $(FROZEN_STARTS)
+	@mkdir -p $(FROZEN_DIR)/bad
+	awk '$$1 == "clock_arrival" && $$2 == "slow" {$$8 = sprintf("%.3f", $$8 - 0.05)} {print}' $(WINDOW_START) \
+	    > $(FROZEN_DIR)/bad/finish.txt
+	@status=0; scripts/check_clock_window.py $(WINDOW_SUMMARY) $(FROZEN_DIR)/bad/finish.txt \
+	    > $(FROZEN_DIR)/bad/window.log 2>&1 || status=$$?; cat $(FROZEN_DIR)/bad/window.log; \
+	    if [ $$status -eq 1 ] && grep -q "slow latest.*OUTSIDE" $(FROZEN_DIR)/bad/window.log; then \
+	        echo "clock_window_bad: a start 50 ps earlier fails, as it must"; \
+	    else echo "clock_window_bad: no failure on the moved start (exit $$status)"; exit 1; fi

@@ -95,6 +95,16 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# Frozen against release 2.0
+# Release 2.1 re-hardens the partition for a new element update in the place that the top level
+# of release 2.0 gave it, so its ports, pins, pin order and outline must stay those of release
+# 2.0's partition. No routed database is committed: make frozen_start builds that layout again
+# from the release's commit (04d0f52).
+[frozen]
+start = "build/frozen_start/cal_channel.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.1 changes the partition's logic inside the place and pins that release 2.0's top level gave it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
