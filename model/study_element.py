@@ -211,7 +211,18 @@ def settle_point(points, ratios):
     return result
 
 
+_commit = None
+
+
 def commit():
+    """Commit of the checkout, taken at the first call so that a long run names the code it started on."""
+    global _commit
+    if _commit is None:
+        _commit = commit_now()
+    return _commit
+
+
+def commit_now():
     try:
         head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True,
                               check=True).stdout.strip()
@@ -266,6 +277,7 @@ def main(argv=None):
         parser.error("condition, shifts, cycles and seeds can be changed only with --explore")
     sign = -1 if args.bad_sign else 1
     started = time.time()
+    commit()
     lines = []
 
     def say(text=""):
