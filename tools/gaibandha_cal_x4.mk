@@ -6,6 +6,17 @@ export MERGE_MACRO_GDS := $(CHANNEL_GDS)
 export MERGE_MACRO_LEF := $(CHANNEL_LEF)
 $(FINAL_GDS): $(CHANNEL_GDS) $(CHANNEL_LEF)
 
+# Refit of the kept layout
+.PHONY: refit
+refit: $(REFIT_DB)
+
+$(REFIT_DB): $(BUILD)/refit/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(BUILD)/refit START_DB=$(REFIT_START) \
+	    $(LAYPNR) -log $(BUILD)/refit/refit.log $(FLOW_DIR)/refit.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/refit/refit.log; exit 1; }
+	test -s $@
+
 # Layout picture of the routed design, as the released level's, kept in the build folder
 LAYOUT_PICTURE := $(FINAL_DIR)/layout.png
 .PHONY: layout_picture

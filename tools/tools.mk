@@ -68,7 +68,7 @@ $(CLOSURE_DB): $(CLOSURE_DIR)/inputs.sha256
 # Final database, DEF and netlist of the routed design
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	rm -f $@
-	STAGE_DIR=$(FINAL_DIR) START_DB=$(CLOSURE_DB) \
+	STAGE_DIR=$(FINAL_DIR) START_DB=$(FINISH_START_DB) \
 	    $(LAYPNR) -log $(FINAL_DIR)/finish.log $(call stage_script,finish) > /dev/null 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
 	test -s $@
