@@ -39,6 +39,9 @@ ROUTE_DB := $(BUILD)/route/$(DESIGN).odb
 ECO_DB := $(BUILD)/eco/$(DESIGN).odb
 CLOSURE_DIR := $(BUILD)/closure
 CLOSURE_DB := $(CLOSURE_DIR)/$(DESIGN).odb
+# The database that the finish stage starts from: the closure stage's, unless the level keeps
+# a layout of an earlier release and refits it
+FINISH_START_DB = $(CLOSURE_DB)
 export FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
@@ -114,8 +117,8 @@ $(BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
 $(CLOSURE_DIR)/inputs.sha256: $(ECO_DB) FORCE
 	$(call stamp,$(ECO_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CLOSURE_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
 
-$(FINAL_DIR)/inputs.sha256: $(CLOSURE_DB) FORCE
-	$(call stamp,$(CLOSURE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINISH_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
+$(FINAL_DIR)/inputs.sha256: $(FINISH_START_DB) FORCE
+	$(call stamp,$(FINISH_START_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINISH_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
 
 include tools/tools.mk
 ifneq ($(DESIGN),gaibandha_cal)

@@ -9,6 +9,8 @@ FROZEN_COMMIT := 04d0f52
 FROZEN_DIR := build/frozen_start
 FROZEN_SOURCE := $(FROZEN_DIR)/source
 FROZEN_STARTS := $(FROZEN_DIR)/cal_channel.def $(FROZEN_DIR)/gaibandha_cal_x4.def
+# The top's closure database, which the top level's refit stage starts from
+FROZEN_TOP_CLOSURE := $(FROZEN_SOURCE)/build/gaibandha_cal_x4/closure/gaibandha_cal_x4.odb
 
 .PHONY: frozen_start
 frozen_start: $(FROZEN_STARTS)
@@ -23,7 +25,7 @@ $(FROZEN_DIR)/commit: FORCE
 # started without this make's command-line variables, which would override its own.
 FROZEN_MAKE := env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(FROZEN_SOURCE)
 
-$(FROZEN_STARTS) &: $(FROZEN_DIR)/commit
+$(FROZEN_STARTS) $(FROZEN_TOP_CLOSURE) &: $(FROZEN_DIR)/commit
 	rm -rf $(FROZEN_SOURCE) $(FROZEN_STARTS)
 	mkdir -p $(FROZEN_SOURCE)
 	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_SOURCE)

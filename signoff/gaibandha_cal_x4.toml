@@ -99,6 +99,16 @@ from = ["core_rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "scan shift holds scan_mode high, and reset_sync passes the pin straight through for test"
 
+# Frozen against release 2.0
+# Release 2.1 keeps release 2.0's top level and refits it with the re-hardened partition's
+# views, so the top's netlist, clock tree, placement, pins and outline must be release 2.0's.
+# No routed database is committed: make frozen_start builds that layout again from the
+# release's commit (04d0f52).
+[frozen]
+start = "build/frozen_start/gaibandha_cal_x4.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "release 2.1 changes only the partition's inside, and the top level keeps release 2.0's layout where the partition's new timing allows"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

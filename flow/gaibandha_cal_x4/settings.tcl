@@ -210,6 +210,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
+# Refit
+# Release 2.0's layout with the re-hardened partition is repaired only where a scene misses
+# these margins, the ECO stage's.
+set refit_setup_margin $eco_setup_margin
+set refit_hold_margin $eco_hold_margin
+
 # Closure
 # As released: setup keeps a margin against the sign-off parasitics, and the taps of the routed
 # tree are rebalanced within the aims for insertion and skew, 80 ps and 50 ps inside the
