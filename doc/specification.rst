@@ -171,19 +171,20 @@ unsigned, reset to 0), which goes into that modulator's next sample. A
 resets to 0. With U1, ``sh`` and the remainders after edge t+3, U2 after
 edge t+4 holds, for modulator A:
 
-* ``w[0] = err[0] + rem_a`` and ``e[0] = floor(w[0] / 2^sh)``,
-* ``w[2] = err[2] + (w[0] mod 2^sh)`` and ``e[2] = floor(w[2] / 2^sh)``,
+* ``w[0] = err[0] + rem_a`` and ``e[0] = sat15(floor(w[0] / 2^sh))``,
+* ``w[2] = err[2] + (w[0] mod 2^sh)`` and ``e[2] = sat15(floor(w[2] / 2^sh))``,
 * ``rem_a = w[2] mod 2^sh``,
 
 and the same for modulator B with samples 1 and 3 and ``rem_b``. ``mod``
 is the non-negative remainder (``-5 mod 4 = 3``). ``elem_shift`` is thus
 in effect at edge t+3 in this form, one edge earlier in the pipeline than
 in the released form, and a write of ``STEP`` reaches the estimates one
-edge later. ``w`` lies within -13,440 to 13,440 + 2^15 - 1, and ``e``
-keeps the 15-bit range of the table below, so nothing saturates. Over any
-run the sum of ``e * 2^sh`` differs from the sum of ``err`` by the change of
-the remainder alone, less than ``2^sh``, so no part of the loop error is
-lost. The remainders run whether or not ``adapt_elem`` is set. When
+edge later. ``w`` lies within -13,440 to 13,440 + 2^15 - 1. The
+saturation of ``e`` to 15 bits acts only in the sample after ``elem_shift``
+drops to 0 or 1 while a remainder of a larger shift is held (from 15 to 0,
+``e`` could reach 46,207). Otherwise, over any run the sum of ``e * 2^sh``
+differs from the sum of ``err`` by the change of the remainder alone, less
+than ``2^sh``, so no part of the loop error is lost. The remainders run whether or not ``adapt_elem`` is set. When
 ``elem_shift`` changes, the remainder left by the old shift goes whole into
 the next ``w`` and is divided by the new shift. The registers add 34
 flip-flops per channel.
@@ -210,7 +211,9 @@ Value              Range                                   Signed width
 ``err``            -13,440 to 13,440 (``sat16`` never      15 bits
                    clips)
 ``e``              -13,440 to 13,440 at ``elem_shift`` 0   15 bits
+                   (remainder form: -13,440 to 16,383)
 ``va``, ``vb``     -403,200 to 403,200                     20 bits
+                   (remainder form: -491,490 to 491,490)
 =================  ======================================  ==============
 
 The bounds follow from 15 estimates of at most ``2^23`` in magnitude and

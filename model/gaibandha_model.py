@@ -250,7 +250,7 @@ class ElementCorrelator:
         for modulator in (0, 1):
             for k in (modulator, modulator + 2):
                 value = sat(error[k], ERROR_BITS) + remainder[modulator]
-                quotient[k] = value >> self.shift
+                quotient[k] = sat(value >> self.shift, 15)
                 remainder[modulator] = value & mask
         return tuple(quotient), tuple(remainder)
 

@@ -112,7 +112,7 @@ class FastCorrelator:
             for m in (0, 1):
                 for k in (m, m + 2):
                     value = error[:, k] + self.remainder[:, m]
-                    u2[:, k] = value >> self.shift_register[:, 0]
+                    u2[:, k] = np.minimum(value >> self.shift_register[:, 0], (1 << 14) - 1)
                     self.remainder[:, m] = value & mask
             self.shift_register = self.shift
         else:

@@ -174,6 +174,12 @@ module element_correlator (
 
     assign mask = 15'((16'd1 << u1_shift) - 16'd1);
 
+    // A quotient leaves 15 bits only in the sample after elem_shift drops to 0 or 1 while a
+    // larger remainder is held, and it never goes below -13,440, so only its top is clipped.
+    function automatic logic signed [14:0] clip(input logic signed [16:0] value);
+        return value > 17'sd16383 ? 15'sd16383 : 15'(value);
+    endfunction
+
     always_comb begin
         for (int modulator = 0; modulator < 2; modulator++) begin
             logic signed [16:0] first;
@@ -181,8 +187,8 @@ module element_correlator (
 
             first = 17'(u1_error[modulator]) + 17'(signed'({1'b0, u2_remainder[modulator]}));
             second = 17'(u1_error[modulator + 2]) + 17'(signed'({1'b0, first[14:0] & mask}));
-            quotient_next[modulator] = 15'(first >>> u1_shift);
-            quotient_next[modulator + 2] = 15'(second >>> u1_shift);
+            quotient_next[modulator] = clip(first >>> u1_shift);
+            quotient_next[modulator + 2] = clip(second >>> u1_shift);
             remainder_next[modulator] = second[14:0] & mask;
         end
     end
