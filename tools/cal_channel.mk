@@ -42,7 +42,7 @@ $(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FLOW_DIR)/abstract.tcl
 # Every instance of the synthesized netlist gets the prefix that the four-channel wrapper
 # gives it, and the floorplan stage must stop at its first query of a unit.
 QUERIES_BAD_DIR := $(BUILD)/queries_bad
-QUERIES_BAD_MESSAGE := query of cells of unit u_select_capture found 0, the plan has 301
+QUERIES_BAD_MESSAGE := query of cells of unit u_select_capture found 0, the plan has 302
 .PHONY: check_queries_bad
 check_queries_bad: $(SYNTH_NETLIST)
 	@rm -rf $(QUERIES_BAD_DIR); mkdir -p $(QUERIES_BAD_DIR)
