@@ -27,12 +27,12 @@ set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg1
 # Figures of the partition's synthesis with the port budgets that both levels' timing set. Each
 # query of the flow that finds cells or ports by name must find exactly these counts, or the
 # stage stops.
-set plan_cells 40039
+set plan_cells 40197
 set plan_flops 3817
 set plan_clock_gates 202
-set plan_units {u_select_capture 301 u_element_correlator 22030 u_interleave_combiner 4215 u_cic_decimator 1481
-    u_pn_generator 139 u_lms_canceller 7212 u_residual_count 5 u_halfband_1 1124 u_halfband_2 1220 u_halfband_3 1010
-    {} 1302}
+set plan_units {u_select_capture 302 u_element_correlator 22172 u_interleave_combiner 4199 u_cic_decimator 1484
+    u_pn_generator 139 u_lms_canceller 7226 u_residual_count 5 u_halfband_1 1123 u_halfband_2 1215 u_halfband_3 999
+    {} 1333}
 set plan_sign_copies 4
 set plan_tap_flops 384
 set sign_copy_pattern {^u_lms_canceller\.sign_copy_[0-3]\$}
