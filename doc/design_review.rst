@@ -436,3 +436,86 @@ three-channel design, before any work on it.
        the levels' steps side by side on the cores.
      - The CI time of each submission, recorded in the run record.
 
+
+Review of release 2.1
+---------------------
+
+The plan of release 2.1 (the element update without the dead zone in the
+derivative's partition, re-hardened in its frozen outline) was reviewed
+once by reading, against the requirements and release 2.0, before any work
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RX-1
+     - serious
+     - The 32-bit accumulator form costs about 59,000 um2 of scan-counted
+       area per channel. The partition's core holds about 611,000 of its
+       891,342 um2 (68.5 %), so it would need about 75 %, and the
+       floorplan stops above 70 % before any placement.
+     - The cheapest form, error feedback of the rounding remainder per
+       modulator, is modelled first, and every form is held to at most about
+       13,000 um2 of added scan-counted area. The utilization limit and
+       placement density stay. With no form that fits, the release stops
+       with its figures.
+     - Trial synthesis of ``cal_channel`` against the budget before layout
+       (40,197 cells, 537,710 um2 before scan, +1,958 um2), and the
+       floorplan's own limit.
+   * - RX-2
+     - serious
+     - The partition's 3,783 flops fill four chains of at most 1,000 but
+       217. Kept bits (240 at 8 bits an estimate) would need a fifth chain,
+       whose scan ports break the frozen pins.
+     - At most 217 added flops, beside the area budget. The chain limit and
+       the scan ports stay.
+     - Trial synthesis (3,817 flops, +34), the scan stage's own stop, and
+       the scan shift simulation through every chain.
+   * - RX-3
+     - serious
+     - ``elem_shift`` enters the partition 2.5 ns after the clock. Read
+       inside the update at edge t+6 it would pass a shifter, a 4:1
+       selection, a wide add and saturation in one cycle.
+     - ``elem_shift`` is loaded into a register of the update (``sh``), and
+       the remainder loop starts from registers and closes within the U2
+       stage. The specification gives the edge at which the shift takes
+       effect.
+     - Placed slack of the partition at the slow corner with its port
+       budgets, and the bench case ``element_settings``, which changes
+       ``elem_shift`` while adapting.
+   * - RX-4
+     - serious
+     - Both tops share the one instantiation ``g_channel[c].u_channel``. A
+       form parameter there overrides a parameter on the hardened instance
+       at the four-channel top, and a generate branch renames every cell
+       of the released netlist.
+     - Each level picks its form by the define ``ELEMENT_REMAINDER`` in its
+       design description, synthesis and bench. The three-channel
+       synthesized netlist is shown byte-equal to release 1.1's.
+     - ``make released_netlist`` and ``released_def`` (sha256 of release
+       1.1's netlist and final DEF), and the partition's design and rtl
+       checks.
+   * - RX-5
+     - serious
+     - The flat skew of release 2.0 is 0.529 ns against 0.6 ns and follows
+       the partition's latest flop. A re-hardened partition can keep its
+       view latency and still move its latest flop 80 ps later.
+     - The partition's tree is closed to a window of 30 ps on its earliest
+       and latest flop arrivals against release 2.0's. Flat timing runs
+       before the top is laid out again.
+     - ``make clock_window``, ``make flat_timing`` with the new partition
+       and release 2.0's top, then with the refitted top, and insertion and
+       skew in the release run.
+   * - RX-6
+     - moderate
+     - The plan's acceptance left out the null run, which is what covers the
+       dead-zone miss.
+     - The null run is part of the acceptance and is run again on the built
+       form.
+     - The null study's long run on the remainder form.
