@@ -63,6 +63,44 @@ estimate_parasitics -placement
 # Repair
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# Buffer chains on late paths
+# The repair can leave a string of single-load buffers of rising size on a late path: a buf_1,
+# buf_2 and buf_8 in series in front of the select that fans out to the LMS taps cost 0.2 ns
+# there. A buffer whose only load is another buffer comes out, and the paths are repaired
+# again. The port buffers stand fixed and stay.
+proc chain_buffers {margin} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -scenes {func_slow shift_slow} -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
+            set inst [sta::sta_to_db_inst [get_property $pin instance]]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+            set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+                expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]
+                    && [regexp {^[A-Za-z_][A-Za-z0-9_]*$} [$inst getName]]} {
+                lappend names [$inst getName]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+set chained [chain_buffers $cts_setup_margin]
+puts $summary "chain_buffers_removed [llength $chained]"
+# remove_buffers with no name, or a name that it does not find, strips every buffer, so
+# only plain names go to it, and the count of cells is held to what it must remove.
+if {[llength $chained]} {
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$chained
+    if {[llength [$block getInsts]] != $before - [llength $chained]} {
+        error "remove_buffers took [expr {$before - [llength [$block getInsts]]}] cells for [llength $chained] names"
+    }
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $cts_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
