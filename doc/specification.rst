@@ -409,7 +409,8 @@ against the 6-edge delay of the update. Steps of 7 and above are too slow
 for the stated cycles.
 
 The run ``python3 model/study_element.py --processes 4`` (6,000,000 cycles,
-model and study of commit 4c9e6cc) gave:
+model and study of commit 4c9e6cc) gave for the released level's rounding
+update:
 
 ==============  ===================================  ==================
 ``elem_shift``  Cycles to a quarter                  Error left
@@ -430,33 +431,50 @@ The acceptance, fixed before this run, is a quarter from cycle 4,000,000
 on at ``elem_shift`` 6 for seeds 1, 2 and 3, and an rms of each estimate
 set of at most 167,772 LSB with a perfect DAC (seed 4) at every
 checkpoint. That bound is a quarter of the target rms for a 1 % sigma,
-which is an element error of 0.25 %. The first part is met. The second is
-not: with a perfect DAC the rms reached 222,312 LSB, 1.33 times the bound.
-What limits it is the rounding of ``err`` by ``elem_shift``. The part of
-``err`` that the estimates themselves produce is a few LSB while they are
-small, and the rounding drops it, so a wandering estimate isn't pulled
-back. The loop error's own noise only partly fills that dead zone. In
-diagnostic runs of 3,000,000 cycles the perfect-DAC spread was about the
-same at ``elem_shift`` 5 and 6 and for a tone at 2.3 MHz (100,000 to
-200,000 LSB), so neither the step nor the tone moves it. The same study on
-an update that accumulates the step values without rounding (commit
-82c0b2b) met both parts, with a quarter by cycle 2,000,000, at most 0.14
-left and a perfect-DAC rms of 99,179 LSB. The same form's long run at
-``elem_shift`` 5 (commit a413897, 6,000,000 cycles) held a quarter from
-cycle 600,000 to 1,500,000 on, with 0.12 to 0.18 left and a perfect-DAC
-rms of 138,935 LSB, and its null run (4,000,000 cycles) kept every element
-set within 121,787 to 137,675 LSB of the 167,772 bound. Its RTL does not
-fit the frozen outline (see Element correlator), so these figures describe
-the open fix, not the built design.
+which is an element error of 0.25 %. The released level meets the first
+part and misses the second: with a perfect DAC the rms reached 222,312
+LSB, 1.33 times the bound. What limits it is the rounding of ``err`` by
+``elem_shift``. The part of ``err`` that the estimates themselves produce
+is a few LSB while they are small, and the rounding drops it, so a
+wandering estimate isn't pulled back. The loop error's own noise only
+partly fills that dead zone. In diagnostic runs of 3,000,000 cycles the
+perfect-DAC spread was about the same at ``elem_shift`` 5 and 6 and for a
+tone at 2.3 MHz (100,000 to 200,000 LSB), so neither the step nor the tone
+moves it. An update that accumulates the step values without rounding
+(commit 82c0b2b) met both parts in the model, but its RTL does not fit
+(see Element correlator).
+
+The derivative's remainder form (release 2.1) meets both parts. The run
+``python3 model/study_element.py --form remainder`` (model and study of
+commit f7a633a, 1,155 s on four processes) gave:
+
+==============  ===================================  ==================
+``elem_shift``  Cycles to a quarter                  Error left
+==============  ===================================  ==================
+4               never, 4,000,000, never              0.21, 0.18, 0.23
+5               1,500,000, 1,100,000, 1,000,000      0.14, 0.13, 0.18
+6               1,700,000, 2,000,000, 1,900,000      0.11, 0.10, 0.15
+7               3,300,000, 4,900,000, 5,700,000      0.18, 0.19, 0.21
+==============  ===================================  ==================
+
+At ``elem_shift`` 6 every set stays within a quarter from cycle 2,000,000
+on at the latest, with at most 0.15 left, and with a perfect DAC the rms of
+an estimate set reached 103,241 LSB, 0.62 of the bound. At ``elem_shift``
+6 and 7 the form leaves less error than the rounding did (0.15 and 0.21 at
+most against 0.23 and 0.49), and at 4 and 5 about the same.
 
 The short form (``--short``) checks the same loop at 3 % element error
 with ``elem_shift`` 3, a quarter from cycle 500,000 on within 750,000
 cycles and at most 503,316 LSB with a perfect DAC. It
 took 127 s on four processes and gave a quarter from 175,000 to 250,000
-cycles, at most 0.12 left and 218,592 LSB with a perfect DAC. With
-``--bad-sign`` the estimates run to their limits and it fails. Because its
-perfect-DAC bound grows with the element error while the spread of the
-dead zone does not, the short form can't show the miss of the long form.
+cycles, at most 0.12 left and 218,592 LSB with a perfect DAC on the
+rounding update, and on the remainder form (commit f7a633a, 149 s) a
+quarter from 175,000 to 250,000 cycles, at most 0.12 left and 218,410 LSB.
+With ``--bad-sign`` the estimates run to their limits and it fails, on both
+forms. Because its perfect-DAC bound grows with the element error while the
+spread of the dead zone does not, the short form can't show the miss of the
+long form. The studies take the remainder form unless ``--form rounded`` is
+given.
 
 LMS taps
 ^^^^^^^^
@@ -597,7 +615,7 @@ The estimates are in their own units, sampled every 256 cycles, and the
 output gain is the fitted amplitude of the last 4,096 output samples
 against the run without adaptation.
 
-The test is not met. The element sets spread to 1.07 to 1.28 times their
+On the released rounding the test is not met. The element sets spread to 1.07 to 1.28 times their
 bound, while the other loops stay within theirs. The cause is the rounding
 of the loop error. ``err`` carries the code in multiples of 512 LSB, which
 a rounding by ``2^elem_shift`` (64 at ``elem_shift`` 6) never splits, so
@@ -607,6 +625,14 @@ level. While the estimates are small the loop gets no feedback from them,
 and with a perfect DAC they walk freely. The short form shows it directly.
 Its element figures with every update sign flipped (``--bad-sign``) were
 exactly those of the normal run (59,138, 84,690 and 67,934 LSB).
+
+The derivative's remainder form meets the test. The run ``python3
+model/study_null.py --form remainder`` (commit f7a633a, 636 s) kept the
+element sets at 98,477, 82,327 and 92,286 LSB for seeds 1, 2 and 3, 0.59 of
+the bound at most, the LMS taps at 4,004, 4,492 and 3,692, the offset at
+8,704, 8,192 and 7,424, the gain at 12,288, 13,056 and 11,776, and the
+output gain within 0.0024 dB. The figures of the table above are those of
+the released rounding.
 
 The short form (``--short``, 150,000 cycles) passes. With ``--bad-sign`` it
 fails on the combiner offset and gain only, because the flipped taps stay
