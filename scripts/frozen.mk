@@ -10,7 +10,8 @@ FROZEN_DIR := build/frozen_start
 FROZEN_SOURCE := $(FROZEN_DIR)/source
 FROZEN_STARTS := $(FROZEN_DIR)/cal_channel.def $(FROZEN_DIR)/gaibandha_cal_x4.def
 # The top's closure database, which the top level's refit stage starts from
-FROZEN_TOP_CLOSURE := $(FROZEN_SOURCE)/build/gaibandha_cal_x4/closure/gaibandha_cal_x4.odb
+FROZEN_TOP_CLOSURE := $(FROZEN_SOURCE)/build/gaibandha_cal_x4/closure/gaibandha_cal_x4.odb \
+    $(FROZEN_SOURCE)/build/gaibandha_cal_x4/final/finish.txt
 
 .PHONY: frozen_start
 frozen_start: $(FROZEN_STARTS)

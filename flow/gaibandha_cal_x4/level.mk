@@ -41,10 +41,11 @@ export LEVEL_MACRO_COUNT := 12
 # commit by make frozen_start, is refitted with the partition's new views and goes on to the
 # finish stage. The top's own stages up to closure still build, for CI and for comparison.
 REFIT_START := build/frozen_start/source/build/gaibandha_cal_x4/closure/gaibandha_cal_x4.odb
+REFIT_START_SUMMARY := build/frozen_start/source/build/gaibandha_cal_x4/final/finish.txt
 REFIT_DB := $(BUILD)/refit/gaibandha_cal_x4.odb
 REFIT_INPUTS := $(COMMON) flow/extract.tcl $(LEVEL)/antennas.tcl $(LEVEL)/eco_level.tcl $(LEVEL)/refit.tcl \
     $(CHANNEL_TIMING) $(CHANNEL_LEF)
 FINISH_START_DB = $(REFIT_DB)
 
 $(BUILD)/refit/inputs.sha256: $(REFIT_START) FORCE
-	$(call stamp,$(REFIT_START) $(FUNC_SDC) $(SHIFT_SDC) $(REFIT_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
+	$(call stamp,$(REFIT_START) $(REFIT_START_SUMMARY) $(FUNC_SDC) $(SHIFT_SDC) $(REFIT_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
