@@ -12,7 +12,7 @@ refit: $(REFIT_DB)
 
 $(REFIT_DB): $(BUILD)/refit/inputs.sha256
 	rm -f $@
-	STAGE_DIR=$(BUILD)/refit START_DB=$(REFIT_START) \
+	STAGE_DIR=$(BUILD)/refit START_DB=$(REFIT_START) START_SUMMARY=$(REFIT_START_SUMMARY) \
 	    $(LAYPNR) -log $(BUILD)/refit/refit.log $(FLOW_DIR)/refit.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/refit/refit.log; exit 1; }
 	test -s $@
