@@ -228,16 +228,18 @@ else
 # (the partition's own GDS among the layouts to merge).
 PARTITION_MAKE := DESIGN=cal_channel MERGE_MACRO_GDS= MERGE_MACRO_LEF=
 
-# The derivative: the partition first, since the top's levels check reads its whole run, then
+# The derivative: release 2.0's layouts first, the starts of the frozen checks and of the top
+# level's refit, then the partition, since the top's levels check reads its whole run, then
 # the top level on the partition's views, then the checks across both levels. With
 # DESIGN=cal_channel it ends after the partition. The DRC of the merged layout (make merged_drc,
 # about 45 minutes) runs on the same build as a run of its own.
 signoff:
 	rm -rf build/cal_channel $(if $(filter gaibandha_cal_x4,$(DESIGN)),build/gaibandha_cal_x4)
+	$(MAKE) frozen_start
 	$(MAKE) finish views $(PARTITION_MAKE)
 	signoff run signoff/cal_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) equivalence_final $(PARTITION_MAKE) VERIF_DIR=build/verif_cal_channel || status=1; \
-	    $(MAKE) -k check_views check_views_bad $(PARTITION_MAKE) || status=1; \
+	    $(MAKE) -k check_views check_views_bad clock_window clock_window_bad $(PARTITION_MAKE) || status=1; \
 	    [ "$(DESIGN)" = cal_channel ] && exit $$status; \
 	    $(MAKE) finish views DESIGN=gaibandha_cal_x4 || exit 1; \
 	    signoff run signoff/gaibandha_cal_x4.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

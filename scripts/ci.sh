@@ -39,6 +39,8 @@ released() {
     run_step released bench_four_state make bench_four_state
     run_step released lms_loop make lms_loop
     run_step released lms_loop_bad make lms_loop_bad
+    run_step released released_netlist make released_netlist
+    run_step released released_equal_bad make released_equal_bad
     run_step released flow make ci_flow
     run_step released floorplan_rules make check_floorplan
     run_step released early signoff run signoff/gaibandha_cal.toml -j 4 \
