@@ -244,7 +244,8 @@ signoff:
 	    $(MAKE) finish views DESIGN=gaibandha_cal_x4 || exit 1; \
 	    signoff run signoff/gaibandha_cal_x4.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) equivalence_final DESIGN=gaibandha_cal_x4 VERIF_DIR=build/verif_gaibandha_cal_x4 || status=1; \
-	    $(MAKE) -k check_views check_views_bad partition_gds partition_gds_bad DESIGN=gaibandha_cal_x4 || status=1; \
+	    $(MAKE) -k check_views check_views_bad partition_gds partition_gds_bad top_kept top_kept_bad \
+	        DESIGN=gaibandha_cal_x4 || status=1; \
 	    $(MAKE) flat_timing scan_shift_x4 tm2_spacing_x4 reset_crossings_x4 lms_loop lms_loop_bad || status=1; \
 	    $(MAKE) xcheck_x4 || status=1; exit $$status
 endif

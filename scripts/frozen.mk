@@ -14,7 +14,11 @@ FROZEN_TOP_CLOSURE := $(FROZEN_SOURCE)/build/gaibandha_cal_x4/closure/gaibandha_
     $(FROZEN_SOURCE)/build/gaibandha_cal_x4/final/finish.txt
 
 .PHONY: frozen_start
-frozen_start: $(FROZEN_STARTS)
+frozen_start: $(FROZEN_STARTS) $(FROZEN_DIR)/gaibandha_cal_x4.v
+
+# The top level's final netlist, the start of its frozen check in the sign-off configuration
+$(FROZEN_DIR)/gaibandha_cal_x4.v: $(FROZEN_STARTS)
+	cp $(FROZEN_SOURCE)/build/gaibandha_cal_x4/final/gaibandha_cal_x4.v $@
 
 $(FROZEN_DIR)/commit: FORCE
 	@mkdir -p $(@D)
@@ -102,3 +106,28 @@ clock_window_bad: $(FROZEN_STARTS)
 	    if [ $$status -eq 1 ] && grep -q "slow latest.*OUTSIDE" $(FROZEN_DIR)/bad/window.log; then \
 	        echo "clock_window_bad: a start 50 ps earlier fails, as it must"; \
 	    else echo "clock_window_bad: no failure on the moved start (exit $$status)"; exit 1; fi
+
+# Kept top level
+# The refitted top level must come out of the finish stage with release 2.0's final DEF byte for
+# byte: cells, places, wires, pins and outline. The sign-off command's frozen check refuses a
+# start DEF equal to the final one, so its configuration compares the netlist, and this check
+# the layout. top_kept_bad moves one cell of a copy and must fail.
+KEPT_DEF := build/gaibandha_cal_x4/final/gaibandha_cal_x4.def
+KEPT_START := $(FROZEN_DIR)/gaibandha_cal_x4.def
+
+.PHONY: top_kept top_kept_bad
+top_kept: $(FROZEN_STARTS)
+	@[ -s $(KEPT_DEF) ] || { echo "top_kept: $(KEPT_DEF) is missing or empty"; exit 1; }
+	@cmp -s $(KEPT_DEF) $(KEPT_START) || { echo "top_kept: $(KEPT_DEF) differs from release 2.0's"; exit 1; }
+	@echo "top_kept: $(KEPT_DEF) is byte-equal to release 2.0's final DEF ($$(sha256sum < $(KEPT_START) | cut -c1-16))"
+
+top_kept_bad: $(FROZEN_STARTS)
+	@mkdir -p $(FROZEN_DIR)/bad
+	awk '!done && $$1 == "-" && / PLACED \( / {sub(/ PLACED \( [0-9]+/, " PLACED ( 480"); done = 1} {print}' \
+	    $(KEPT_START) > $(FROZEN_DIR)/bad/moved.def
+	@if cmp -s $(FROZEN_DIR)/bad/moved.def $(KEPT_START); then echo "top_kept_bad: no cell was moved"; exit 1; fi
+	@if $(MAKE) --no-print-directory top_kept KEPT_DEF=$(FROZEN_DIR)/bad/moved.def > $(FROZEN_DIR)/bad/kept.log 2>&1; then \
+	    echo "top_kept_bad: a moved cell passed"; exit 1; fi
+	@grep -q "differs from release 2.0's" $(FROZEN_DIR)/bad/kept.log \
+	    || { echo "top_kept_bad: no verdict on the moved cell, see $(FROZEN_DIR)/bad/kept.log"; exit 1; }
+	@echo "top_kept_bad: a layout with one cell moved fails, as it must"
