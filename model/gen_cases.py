@@ -462,6 +462,228 @@ def case_convergence():
     }
 
 
+# Element update of the derivative
+# These cases test the remainder form, which only the four-channel levels build. The released
+# level keeps the rounding, and its bench keeps the twelve runs and the cases that it was
+# released with, so the three-channel set does not get them.
+CONTROL_ELEMENTS = 0x101
+CONTROL_CAPTURE = 0x001
+DEAD_ZONE_SHIFT = 11
+DEAD_ZONE_PHASE = 256
+QUOTIENT_BITS = 15
+
+
+def step_word(elem_shift):
+    return (gm.STEP_RESET & ~0xF) | elem_shift
+
+
+def estimate_addresses(elements=range(gm.ELEMENTS)):
+    return [window(channel, base + 4 * e) for channel in range(CHANNELS)
+            for base in (gm.WINDOW_EST_A, gm.WINDOW_EST_B) for e in elements]
+
+
+def chirp_free_length(edges):
+    """The shortest run from `edges` on in which no chirp of L = 32 completes in the last N L edges."""
+    while (edges - 266) % 256 <= CHANNELS * 32:
+        edges += 1
+    return edges
+
+
+def random_selects(rng, low, high):
+    """Four samples of one channel, each with a count of its own from low to high."""
+    return tuple(sum(1 << e for e in rng.sample(range(gm.ELEMENTS), rng.randint(low, high))) for _ in range(4))
+
+
+# Models with another element update, for the checks that a case tells them apart
+
+class ShiftUnregistered(gm.ElementCorrelator):
+    """elem_shift used at the edge at which it arrives, as the released form takes it."""
+
+    def step(self, decode, config):
+        self.shift = config.elem_shift
+        super().step(decode, config)
+
+
+class RemainderCut(gm.ElementCorrelator):
+    """The remainder cut to the bits of a new shift instead of carried whole."""
+
+    def step(self, decode, config):
+        if self.shift != getattr(self, "used_shift", self.shift):
+            mask = (1 << self.shift) - 1
+            self.remainder = tuple(value & mask for value in self.remainder)
+        self.used_shift = self.shift
+        super().step(decode, config)
+
+
+class RemainderHeld(gm.ElementCorrelator):
+    """The remainders held, like the estimates, while adapt_elem is 0."""
+
+    def step(self, decode, config):
+        kept = self.remainder
+        super().step(decode, config)
+        if not config.adapt_elem:
+            self.remainder = kept
+
+
+class QuotientWrapped(gm.ElementCorrelator):
+    """Each quotient kept in 15 bits, wrapping where it is larger."""
+
+    def divided(self, error):
+        quotient, remainder = super().divided(error)
+        return tuple(gm.to_signed(value, QUOTIENT_BITS) for value in quotient), remainder
+
+
+def read_values(case, form=None, correlator=None):
+    """The read data of a case run through another form or update, by edge and address."""
+    copy = dict(case, events=[dict(event) for event in case["events"]])
+    events = simulate(copy, form, correlator)[4]
+    return {(event["edge"], event["addr"]): event["data"] for event in events if event["op"] == gm.OP_READ}
+
+
+def estimate_reads(events, first=0, last=None):
+    return [event for event in events if event["op"] == gm.OP_READ and event["addr"] >= gm.ADDRESS_WINDOW
+            and event["edge"] >= first and (last is None or event["edge"] <= last)]
+
+
+def differs(case, events, correlator, what):
+    ours = {(event["edge"], event["addr"]): event["data"] for event in estimate_reads(events)}
+    theirs = read_values(case, correlator=correlator)
+    changed = sum(1 for key, value in ours.items() if theirs[key] != value)
+    assert changed, "%s: a model with %s gives the same reads" % (case["name"], what)
+    return changed
+
+
+def case_element_dead_zone():
+    """Loop errors of one code step, which the rounding drops at elem_shift 11 and the remainder form keeps."""
+    schedule = Schedule()
+    schedule.setup(31, control=CONTROL_ELEMENTS, step=step_word(DEAD_ZONE_SHIFT))
+    schedule.reads(1024, estimate_addresses((0, 7, 14)))
+    edges = chirp_free_length(schedule.reads(2048, estimate_addresses()))
+
+    # Each modulator selects 7 or 8 elements in every sample, so with the estimates at zero its loop error
+    # is -512 or +512, half the rounding step of 2048. The count is held for a phase of 256 edges and the
+    # subsets change with each phase, two per modulator, so the steps fall on every select pattern.
+    rng = [random.Random(1200 + channel) for channel in range(CHANNELS)]
+    stimulus = []
+    for edge in range(edges):
+        if edge % DEAD_ZONE_PHASE == 0:
+            cycle = []
+            for channel in range(CHANNELS):
+                counts = [rng[channel].choice((7, 8)) for _ in range(2)]
+                cycle.append(tuple(sum(1 << e for e in rng[channel].sample(range(gm.ELEMENTS), counts[k % 2]))
+                                   for k in range(4)))
+        stimulus.append(cycle)
+
+    def check(case, events):
+        rounded = read_values(case, form=gm.ROUNDED)
+        assert all(value == 0 for value in rounded.values()), \
+            "element_dead_zone: the rounded form moves an estimate"
+        last = estimate_reads(events, 2048)
+        moved = sum(1 for event in last if event["data"] != 0)
+        assert moved == len(last), "element_dead_zone: %d of %d estimates are still 0 at the end" % (
+            len(last) - moved, len(last))
+        return ["The rounded form gives 0 at every estimate read of this case, and the remainder form moves all "
+                "%d estimates read from edge 2048." % len(last)]
+
+    return {
+        "name": "element_dead_zone", "edges": edges, "events": schedule.events, "seed": 1200,
+        "stimulus": stimulus, "check": check,
+        "text": (
+            "Select patterns written directly, with PN off and only the element estimates adapting, at "
+            "elem_shift %d. Every sample selects 7 or 8 elements, so its loop error is -512 or +512 while the "
+            "estimates are small, and the rounding of the released form makes every step zero. The remainder "
+            "form carries the loop error until it reaches 2048 and then steps, so the estimates move. Each "
+            "modulator keeps its count, and its two subsets, for 256 edges. Elements 0, 7 and 14 of every "
+            "channel are read from edge 1024 and every estimate from edge 2048." % DEAD_ZONE_SHIFT),
+    }
+
+
+def case_element_settings():
+    """elem_shift changed and adapt_elem cleared and set while the estimates adapt."""
+    schedule = Schedule()
+    schedule.setup(31, control=CONTROL_ELEMENTS, step=step_word(2))
+    probe = estimate_addresses((3, 11))
+    schedule.reads(256, probe)
+    schedule.write(400, gm.ADDRESS_STEP, step_word(0))
+    schedule.write(448, gm.ADDRESS_STEP, step_word(14))
+    schedule.write(608, gm.ADDRESS_STEP, step_word(3))
+    schedule.reads(624, probe)
+    schedule.write(800, gm.ADDRESS_STEP, step_word(15))
+    schedule.write(1000, gm.ADDRESS_STEP, step_word(4))
+    schedule.reads(1016, probe)
+
+    # Held, while the remainders run on and the shift changes twice
+    schedule.write(1200, gm.ADDRESS_CONTROL, CONTROL_CAPTURE)
+    held_first = schedule.reads(1300, probe)
+    schedule.write(1500, gm.ADDRESS_STEP, step_word(12))
+    schedule.write(1600, gm.ADDRESS_STEP, step_word(6))
+    held_last = schedule.reads(1700, probe)
+    schedule.write(1900, gm.ADDRESS_CONTROL, CONTROL_ELEMENTS)
+    resumed = schedule.reads(1908, probe)
+    edges = chirp_free_length(schedule.reads(2200, estimate_addresses()))
+
+    rng = [random.Random(1300 + channel) for channel in range(CHANNELS)]
+    stimulus = [[random_selects(rng[channel], 3, 12) for channel in range(CHANNELS)] for _ in range(edges)]
+
+    def check(case, events):
+        first = {event["addr"]: event["data"] for event in estimate_reads(events, 1300, held_first - 8)}
+        last = {event["addr"]: event["data"] for event in estimate_reads(events, 1700, held_last - 8)}
+        after = {event["addr"]: event["data"] for event in estimate_reads(events, 1908, resumed - 8)}
+        assert first == last, "element_settings: an estimate moves while adapt_elem is 0"
+        assert all(after.values()) and after != last, "element_settings: the estimates do not resume"
+        lines = ["The probe reads from edge 1300 and from edge 1700 are equal, the estimates held, and those from "
+                 "edge 1908 differ from them. Reads that differ in a model with another update:"]
+        for correlator, what in ((ShiftUnregistered, "the shift taken one edge earlier"),
+                                 (RemainderCut, "the remainder cut to a new shift's bits"),
+                                 (RemainderHeld, "the remainders held while adapt_elem is 0")):
+            lines.append("  %s: %d of %d" % (what, differs(case, events, correlator, what), len(estimate_reads(events))))
+        wrapped = read_values(case, correlator=QuotientWrapped)
+        assert all(wrapped[(event["edge"], event["addr"])] == event["data"] for event in estimate_reads(events)), \
+            "element_settings: a quotient leaves 15 bits"
+        lines.append("  every quotient kept in 15 bits: 0 (no quotient of this case leaves 15 bits)")
+        return lines
+
+    return {
+        "name": "element_settings", "edges": edges, "events": schedule.events, "seed": 1300,
+        "stimulus": stimulus, "check": check,
+        "text": (
+            "Select patterns written directly, each sample with 3 to 12 elements at random, PN off and only the "
+            "element estimates adapting. elem_shift starts at 2 and is written to 0, 14, 3, 15 and 4 while the "
+            "estimates adapt, so the remainders left by shifts 14 and 15 go whole into the next loop errors at "
+            "shifts 3 and 4. adapt_elem is cleared at edge 1200 and set again at edge 1900, and elem_shift goes "
+            "to 12 and then 6 in between. Elements 3 and 11 of every channel are read five times, twice while "
+            "held, and every estimate from edge 2200."),
+    }
+
+
+def case_element_shift_drop():
+    """elem_shift dropped from 15 to 0, where a quotient can leave the 15 bits that the specification gives it."""
+    schedule = Schedule()
+    schedule.setup(31, control=CONTROL_ELEMENTS, step=step_word(15))
+    schedule.write(600, gm.ADDRESS_STEP, step_word(0))
+    edges = chirp_free_length(schedule.reads(800, estimate_addresses()))
+    rng = [random.Random(1400 + channel) for channel in range(CHANNELS)]
+    stimulus = [[random_selects(rng[channel], 3, 12) for channel in range(CHANNELS)] for _ in range(edges)]
+
+    def check(case, events):
+        changed = differs(case, events, QuotientWrapped, "every quotient kept in 15 bits")
+        return ["Reads that differ in a model that keeps every quotient in 15 bits: %d of %d." % (
+            changed, len(estimate_reads(events)))]
+
+    return {
+        "name": "element_shift_drop", "edges": edges, "events": schedule.events, "seed": 1400,
+        "stimulus": stimulus, "check": check,
+        "text": (
+            "Select patterns written directly, each sample with 3 to 12 elements at random, PN off and only the "
+            "element estimates adapting at elem_shift 15. At edge 600 elem_shift is written to 0, so the next "
+            "loop error of each modulator takes its whole remainder of up to 2^15 - 1, and the quotient can "
+            "exceed the 15-bit range of the specification's table. Every estimate is read from edge 800."),
+    }
+
+
+DERIVATIVE_CASES = [case_element_dead_zone, case_element_settings, case_element_shift_drop]
+
+
 CASES = [case_workload, case_long_backpressure, case_chirp_length, case_registers,
          case_saturation, case_pn_toggle, case_combiner, case_reset_axil, case_select_patterns, case_convergence]
 
@@ -490,9 +712,12 @@ def check_spacing(events):
             assert gap >= EVENT_SPACING, "events closer than %d edges at edge %d" % (EVENT_SPACING, later["edge"])
 
 
-def simulate(case):
+def simulate(case, form=None, correlator=None):
     """Run modulators and model together, and fill in the expected read data."""
-    model = gm.GaibandhaCal(CHANNELS)
+    model = gm.GaibandhaCal(CHANNELS, form)
+    if correlator is not None:
+        for channel in model.channels:
+            channel.correlator.__class__ = correlator
     sources = [] if "stimulus" in case else modulators(case)
     events = sorted(case["events"], key=lambda event: event["edge"])
     check_spacing(events)
@@ -622,6 +847,8 @@ def generate(make_case, channels):
     write_hex(os.path.join(folder, "chirps.hex"), [gm.encode_chirp(entry) for entry in model.chirp.log], 40)
     write_hex(os.path.join(folder, "events.hex"), [gm.encode_event(event) for event in events], 80)
     lines = summary_lines(case, model, sources, events)
+    if "check" in case:
+        lines += [""] + case["check"](case, events)
     if "finish" in case:
         files, more = case["finish"](sources, events)
         for file_name, values in files.items():
@@ -657,7 +884,8 @@ def main():
     counts = args.channels or [gm.NUM_CHANNELS, DERIVATIVE_CHANNELS]
 
     start = time.time()
-    jobs = [(make_case, channels) for channels in counts for make_case in CASES]
+    jobs = [(make_case, channels) for channels in counts
+            for make_case in CASES + (DERIVATIVE_CASES if channels == DERIVATIVE_CHANNELS else [])]
     with multiprocessing.Pool(min(4, os.cpu_count() or 1)) as pool:
         results = pool.starmap(generate, jobs)
     failed = False
