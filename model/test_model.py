@@ -3,6 +3,7 @@
 
 import math
 import os
+import random
 import sys
 import traceback
 
@@ -472,6 +473,86 @@ def test_leakage_taps_match_hand_sums():
 
 
 # The committed case files agree with the model
+
+# Element update forms
+
+def run_selects(form, patterns, writes=()):
+    """One channel fed with select patterns. writes holds (edge, address, data), edge < 0 before reset ends."""
+    model = gm.GaibandhaCal(1, form)
+    for edge, address, data in writes:
+        if edge < 0:
+            assert model.write(address, data)
+    for edge, pattern in enumerate(patterns):
+        model.step(mod_sel_word([pattern]))
+        for when, address, data in writes:
+            if when == edge:
+                assert model.write(address, data)
+    return model
+
+
+def step_word(elem_shift):
+    return (gm.STEP_RESET & ~0xF) | elem_shift
+
+
+def test_small_loop_errors_move_the_estimates_in_the_remainder_form_only():
+    # Elements 0 to 7 in every sample give code +1 and a loop error of +512, which the rounding by 2^11 drops
+    eight = (1 << 8) - 1
+    patterns = [(eight,) * 4] * 2000
+    writes = [(-16, gm.ADDRESS_STEP, step_word(11)), (-8, gm.ADDRESS_CONTROL, CONTROL_CAPTURE | CONTROL_ELEM)]
+    rounded = run_selects(gm.ROUNDED, patterns, writes).channels[0].correlator
+    assert rounded.est_a == [0] * gm.ELEMENTS and rounded.est_b == [0] * gm.ELEMENTS, "the rounded form moved"
+
+    remainder = run_selects(gm.REMAINDER, patterns, writes).channels[0].correlator
+    for name, table in (("A", remainder.est_a), ("B", remainder.est_b)):
+        selected = set(table[:8])
+        others = set(table[8:])
+        assert len(selected) == 1 and len(others) == 1, "%s: %r" % (name, table)
+        assert table[0] > 0 and table[8] < 0 and sum(table) == 0, "%s: %r" % (name, table)
+        # One step of +7 or -8 for every 2048 of loop error, from 3,992 samples of +512 after the first edges
+        assert 900 <= table[0] // 7 <= 1000, "%s: %d steps" % (name, table[0] // 7)
+
+
+class RecordedCorrelator(gm.ElementCorrelator):
+    """The remainder form with every shift, loop error and quotient that its U2 uses kept."""
+
+    def divided(self, error):
+        quotient, remainder = super().divided(error)
+        self.log.append((self.shift, [gm.sat(value, gm.ERROR_BITS) for value in error], quotient))
+        return quotient, remainder
+
+
+def test_remainder_form_loses_no_loop_error():
+    # Random selects, with elem_shift raised and lowered while the estimates adapt
+    rng = random.Random(5)
+    patterns = [tuple(sum(1 << e for e in rng.sample(range(gm.ELEMENTS), rng.randint(2, 13))) for _ in range(4))
+                for _ in range(3000)]
+    writes = [(-16, gm.ADDRESS_STEP, step_word(9)), (-8, gm.ADDRESS_CONTROL, CONTROL_CAPTURE | CONTROL_ELEM),
+              (800, gm.ADDRESS_STEP, step_word(15)), (1200, gm.ADDRESS_STEP, step_word(3)),
+              (2000, gm.ADDRESS_STEP, step_word(13)), (2400, gm.ADDRESS_STEP, step_word(5))]
+    model = gm.GaibandhaCal(1, gm.REMAINDER)
+    correlator = model.channels[0].correlator
+    correlator.__class__ = RecordedCorrelator
+    correlator.log = []
+    for edge, address, data in writes:
+        if edge < 0:
+            assert model.write(address, data)
+    for edge, pattern in enumerate(patterns):
+        model.step(mod_sel_word([pattern]))
+        for when, address, data in writes:
+            if when == edge:
+                assert model.write(address, data)
+
+    # Sum of e 2^sh and the last remainder against the sum of the loop errors, per modulator
+    shifts = set(shift for shift, _, _ in correlator.log)
+    assert {9, 15, 3, 13, 5} <= shifts, "shifts used: %r" % sorted(shifts)
+    for modulator in (0, 1):
+        kept = sum(quotient[k] << shift for shift, _, quotient in correlator.log for k in (modulator, modulator + 2))
+        error = sum(values[k] for _, values, _ in correlator.log for k in (modulator, modulator + 2))
+        assert kept + correlator.remainder[modulator] == error, "modulator %d loses %d" % (
+            modulator, error - kept - correlator.remainder[modulator])
+        assert 0 <= correlator.remainder[modulator] < (1 << correlator.log[-1][0])
+    assert any(correlator.est_a) and any(correlator.est_b)
+
 
 def case_folders(folder):
     """Folders holding a stim.hex, the case sets of other channel counts (x4) included."""
