@@ -128,6 +128,8 @@ module gaibandha_cal_tb;
   // run settings
   string test_name = "";
   string case_name = "";
+  string next_cases = "";
+  string case_note = "";
   real period_ns = 6.25;
   int ready_mode = 0;
   int ready_window = 256;
@@ -233,7 +235,8 @@ module gaibandha_cal_tb;
   function automatic void fail(input string message);
     error_count++;
     if (error_count <= MAX_SHOWN)
-      $display("ERROR run %s, edge %0d (absolute %0d): %s", test_name, edge_count - base_edge, edge_count, message);
+      $display("ERROR run %s%s, edge %0d (absolute %0d): %s", test_name, case_note, edge_count - base_edge, edge_count,
+               message);
     else if (error_count == MAX_SHOWN + 1)
       $display("ERROR run %s: further failures are counted but not shown", test_name);
   endfunction
@@ -1634,6 +1637,37 @@ module gaibandha_cal_tb;
     drain_and_count();
   endtask
 
+  // Further cases of a run (+more=NAME:NAME), each from a fresh edge 0 once the case before has drained. The core
+  // is reset, which clears the estimates and everything behind them, and the configuration is written back to the
+  // values that the next case starts from, so the core follows the model again from its edge 0.
+  task automatic run_next_case(input string name);
+    int errors_before;
+    core_rst_n = 1'b0;
+    segment_live = 1'b0;
+    wait_until(edge_count + 4);
+    case_name = name;
+    case_note = {", case ", name};
+    errors_before = error_count;
+    load_case(name);
+    if (error_count != errors_before) return;
+    watchdog_edges = edge_count + 3 * case_edges + 30000;
+    restore_config({"configuration of case ", name});
+    start_case_segment(0, case_edges - 1);
+    wait_until(base_edge + case_edges - 1);
+    drain_and_count();
+  endtask
+
+  task automatic run_next_cases();
+    int start;
+    start = 0;
+    for (int i = 0; i <= next_cases.len(); i++)
+      if (i == next_cases.len() || next_cases[i] == ":") begin
+        if (i == start) fail($sformatf("an empty case name in +more=%s", next_cases));
+        else run_next_case(next_cases.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
   // watchdog
   initial begin : watchdog
     wait (watchdog_edges > 0);
@@ -1644,6 +1678,7 @@ module gaibandha_cal_tb;
 
   initial begin : scenario
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("more=%s", next_cases)) next_cases = "";
     case_name = test_name;
     case (test_name)
       "workload": measure_throughput = 1'b1;
@@ -1660,7 +1695,8 @@ module gaibandha_cal_tb;
         ready_mode = 1;
       end
       "reset_min": case_name = "workload";
-      "registers", "chirp_length", "saturation", "pn_toggle", "combiner", "reset_axil", "select_patterns": ;
+      "registers", "chirp_length", "saturation", "pn_toggle", "combiner", "reset_axil", "select_patterns",
+        "element_dead_zone", "element_settings", "element_shift_drop": ;
       default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
     for (int i = 0; i < NUM_CONFIG; i++) begin
@@ -1687,6 +1723,7 @@ module gaibandha_cal_tb;
         "reset_min": run_reset_min();
         default: run_standard();
       endcase
+      if (next_cases != "") run_next_cases();
     end
     finish_run();
   end
