@@ -60,3 +60,45 @@ VERIF_X4_DIR ?= build/verif_x4
 bench_four_state_x4:
 	BENCH_DIR=$(VERIF_X4_DIR)/bench BENCH_SEEDS=$(BENCH_SEEDS) BENCH_DESIGN=designs/gaibandha_cal_x4.json \
 	    scripts/bench_four_state.sh
+
+# Element cases of the derivative outside the sign-off list
+# Each runs in the four-state simulator at gaibandha_cal_x4 beside reset_min, from a copy of its
+# design description that tb/bench_design.py writes.
+.PHONY: element_dead_zone_bad element_shift_drop
+ELEMENT_DIR := $(VERIF_X4_DIR)/element
+
+# element_dead_zone on a bench built without ELEMENT_REMAINDER, so with the released rounding. It
+# must fail, and only on estimate reads that return zero, while reset_min passes on that build.
+DEAD_ZONE_BAD_LOG := $(ELEMENT_DIR)/dead_zone_bad/bench/element_dead_zone.log
+
+element_dead_zone_bad:
+	rm -rf $(ELEMENT_DIR)/dead_zone_bad
+	mkdir -p $(ELEMENT_DIR)/dead_zone_bad
+	python3 tb/bench_design.py designs/gaibandha_cal_x4.json +test=element_dead_zone --without ELEMENT_REMAINDER \
+	    > $(ELEMENT_DIR)/dead_zone_bad/design.json
+	BENCH_DIR=$(ELEMENT_DIR)/dead_zone_bad/bench BENCH_SEEDS=0 BENCH_DESIGN=$(ELEMENT_DIR)/dead_zone_bad/design.json \
+	    scripts/bench_four_state.sh > $(ELEMENT_DIR)/dead_zone_bad/runs.log 2>&1 || true
+	@cat $(ELEMENT_DIR)/dead_zone_bad/runs.log
+	@grep -q -x 'PASS reset_min, four-state' $(ELEMENT_DIR)/dead_zone_bad/runs.log \
+	    || { echo "element_dead_zone_bad: reset_min did not pass on the released form"; exit 1; }
+	@grep -q '^FAIL element_dead_zone, four-state' $(ELEMENT_DIR)/dead_zone_bad/runs.log \
+	    && grep -q -x 'BENCH FAIL' $(DEAD_ZONE_BAD_LOG) \
+	    || { echo "element_dead_zone_bad: element_dead_zone did not fail on the released form"; exit 1; }
+	@failures=$$(sed -n 's/^SUMMARY run element_dead_zone: .*, \([0-9]*\) failures$$/\1/p' $(DEAD_ZONE_BAD_LOG)); \
+	    others=$$(grep '^ERROR run ' $(DEAD_ZONE_BAD_LOG) | grep -v 'further failures' \
+	        | grep -c -v -E 'read of 0x[4-7][4-9a-b][0-9a-f] at edge [0-9]+ returned 0x00000000 OKAY, the model gives') || true; \
+	    [ -n "$$failures" ] && [ "$$failures" -ge 100 ] && [ "$$others" = 0 ] \
+	    || { echo "element_dead_zone_bad: expected 100 or more failed estimate reads and nothing else" \
+	        "(failures: '$$failures', other errors: '$$others')"; exit 1; }; \
+	    echo "PASS: element_dead_zone fails on the released form with $$failures estimate reads of zero"
+
+# element_shift_drop on the derivative as built. It fails, because the first quotient after
+# elem_shift drops from 15 to 0 can leave the 15 bits that U2 keeps, and stays out of CI until
+# the specification and the RTL agree on that case.
+element_shift_drop:
+	rm -rf $(ELEMENT_DIR)/shift_drop
+	mkdir -p $(ELEMENT_DIR)/shift_drop
+	python3 tb/bench_design.py designs/gaibandha_cal_x4.json +test=element_shift_drop \
+	    > $(ELEMENT_DIR)/shift_drop/design.json
+	BENCH_DIR=$(ELEMENT_DIR)/shift_drop/bench BENCH_SEEDS=0 BENCH_DESIGN=$(ELEMENT_DIR)/shift_drop/design.json \
+	    scripts/bench_four_state.sh
