@@ -525,8 +525,23 @@ class RemainderHeld(gm.ElementCorrelator):
             self.remainder = kept
 
 
-class QuotientWrapped(gm.ElementCorrelator):
-    """Each quotient kept in 15 bits, wrapping where it is larger."""
+class QuotientUnbounded(gm.ElementCorrelator):
+    """The division without the saturation of the quotient to 15 bits."""
+
+    def divided(self, error):
+        mask = (1 << self.shift) - 1
+        quotient = [0, 0, 0, 0]
+        remainder = list(self.remainder)
+        for modulator in (0, 1):
+            for k in (modulator, modulator + 2):
+                value = gm.sat(error[k], gm.ERROR_BITS) + remainder[modulator]
+                quotient[k] = value >> self.shift
+                remainder[modulator] = value & mask
+        return tuple(quotient), tuple(remainder)
+
+
+class QuotientWrapped(QuotientUnbounded):
+    """Each quotient wrapped into 15 bits instead of saturated."""
 
     def divided(self, error):
         quotient, remainder = super().divided(error)
@@ -637,10 +652,10 @@ def case_element_settings():
                                  (RemainderCut, "the remainder cut to a new shift's bits"),
                                  (RemainderHeld, "the remainders held while adapt_elem is 0")):
             lines.append("  %s: %d of %d" % (what, differs(case, events, correlator, what), len(estimate_reads(events))))
-        wrapped = read_values(case, correlator=QuotientWrapped)
-        assert all(wrapped[(event["edge"], event["addr"])] == event["data"] for event in estimate_reads(events)), \
-            "element_settings: a quotient leaves 15 bits"
-        lines.append("  every quotient kept in 15 bits: 0 (no quotient of this case leaves 15 bits)")
+        unbounded = read_values(case, correlator=QuotientUnbounded)
+        assert all(unbounded[(event["edge"], event["addr"])] == event["data"] for event in estimate_reads(events)), \
+            "element_settings: a quotient reaches the saturation"
+        lines.append("  the quotient without its saturation: 0 (no quotient of this case reaches it)")
         return lines
 
     return {
@@ -657,27 +672,44 @@ def case_element_settings():
 
 
 def case_element_shift_drop():
-    """elem_shift dropped from 15 to 0, where a quotient can leave the 15 bits that the specification gives it."""
+    """elem_shift dropped from 15 to 0, where the quotient of a carried remainder saturates."""
     schedule = Schedule()
     schedule.setup(31, control=CONTROL_ELEMENTS, step=step_word(15))
-    schedule.write(600, gm.ADDRESS_STEP, step_word(0))
-    edges = chirp_free_length(schedule.reads(800, estimate_addresses()))
+    for start, low in ((600, 0), (1000, 1), (1400, 0)):
+        schedule.write(start, gm.ADDRESS_STEP, step_word(low))
+        schedule.write(start + 40, gm.ADDRESS_STEP, step_word(15))
+    edges = chirp_free_length(schedule.reads(1800, estimate_addresses()))
     rng = [random.Random(1400 + channel) for channel in range(CHANNELS)]
-    stimulus = [[random_selects(rng[channel], 3, 12) for channel in range(CHANNELS)] for _ in range(edges)]
+    stimulus = [[random_selects(rng[channel], 6, 14) for channel in range(CHANNELS)] for _ in range(edges)]
 
     def check(case, events):
-        changed = differs(case, events, QuotientWrapped, "every quotient kept in 15 bits")
-        return ["Reads that differ in a model that keeps every quotient in 15 bits: %d of %d." % (
-            changed, len(estimate_reads(events)))]
+        total = len(estimate_reads(events))
+        unbounded = differs(case, events, QuotientUnbounded, "the quotient without its saturation")
+        wrapped = differs(case, events, QuotientWrapped, "the quotient wrapped into 15 bits")
+        saturated = []
+
+        class Counted(gm.ElementCorrelator):
+            def divided(self, error):
+                quotient, remainder = super().divided(error)
+                saturated.extend(value for value in quotient if value == (1 << (QUOTIENT_BITS - 1)) - 1)
+                return quotient, remainder
+
+        read_values(case, correlator=Counted)
+        assert len(saturated) >= 4, "element_shift_drop: only %d quotients saturate" % len(saturated)
+        return ["%d quotients saturate. Reads that differ in a model without the saturation of the quotient: "
+                "%d of %d, and in one that wraps the quotient into 15 bits: %d of %d." % (
+                    len(saturated), unbounded, total, wrapped, total)]
 
     return {
         "name": "element_shift_drop", "edges": edges, "events": schedule.events, "seed": 1400,
         "stimulus": stimulus, "check": check,
         "text": (
-            "Select patterns written directly, each sample with 3 to 12 elements at random, PN off and only the "
-            "element estimates adapting at elem_shift 15. At edge 600 elem_shift is written to 0, so the next "
-            "loop error of each modulator takes its whole remainder of up to 2^15 - 1, and the quotient can "
-            "exceed the 15-bit range of the specification's table. Every estimate is read from edge 800."),
+            "Select patterns written directly, each sample with 6 to 14 elements at random, so that most loop "
+            "errors are positive, PN off and only the element estimates adapting at elem_shift 15. elem_shift is "
+            "written to 0 at edge 600, to 1 at edge "
+            "1000 and to 0 at edge 1400, and back to 15 40 edges after each. After each drop the next loop error "
+            "of each modulator takes its whole remainder of up to 2^15 - 1, and where the quotient would pass "
+            "16,383 it saturates. Every estimate is read from edge 1800."),
     }
 
 
