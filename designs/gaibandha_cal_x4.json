@@ -70,7 +70,7 @@
       "+test=reset_core",
       "+test=reset_axil",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=select_patterns +more=element_dead_zone:element_settings",
+      "+test=select_patterns +more=element_dead_zone:element_settings:element_shift_drop",
       "+test=convergence"
     ],
     "defines": {
