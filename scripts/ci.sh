@@ -58,6 +58,7 @@ derivative_benches() {
     run_step benches bench_cal_channel signoff run signoff/cal_channel.toml -j 4 \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_cal_channel
     run_step benches bench_four_state_x4 make bench_four_state_x4
+    run_step benches element_dead_zone_bad make element_dead_zone_bad
     run_step benches mutant_proofs make mutant_proofs
     run_step benches mutant_proofs_bad make mutant_proofs_bad
 }
