@@ -230,7 +230,9 @@ PARTITION_MAKE := DESIGN=cal_channel MERGE_MACRO_GDS= MERGE_MACRO_LEF=
 
 # The derivative: release 2.0's layouts first, the starts of the frozen checks and of the top
 # level's refit, then the partition, since the top's levels check reads its whole run, then
-# the top level on the partition's views, then the checks across both levels. With
+# the top level on the partition's views, then the checks across both levels. The top's
+# synthesis is built on its own, since the refitted layout does not start from it, and its
+# sign-off compares the final netlist with it. With
 # DESIGN=cal_channel it ends after the partition. The DRC of the merged layout (make merged_drc,
 # about 45 minutes) runs on the same build as a run of its own.
 signoff:
@@ -241,7 +243,7 @@ signoff:
 	    $(MAKE) equivalence_final $(PARTITION_MAKE) VERIF_DIR=build/verif_cal_channel || status=1; \
 	    $(MAKE) -k check_views check_views_bad clock_window clock_window_bad $(PARTITION_MAKE) || status=1; \
 	    [ "$(DESIGN)" = cal_channel ] && exit $$status; \
-	    $(MAKE) finish views DESIGN=gaibandha_cal_x4 || exit 1; \
+	    $(MAKE) synth finish views DESIGN=gaibandha_cal_x4 || exit 1; \
 	    signoff run signoff/gaibandha_cal_x4.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) equivalence_final DESIGN=gaibandha_cal_x4 VERIF_DIR=build/verif_gaibandha_cal_x4 || status=1; \
 	    $(MAKE) -k check_views check_views_bad partition_gds partition_gds_bad top_kept top_kept_bad \
