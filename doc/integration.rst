@@ -294,9 +294,11 @@ the data-weighted averaging of the modulators repeats short select
 patterns and the estimates wander. PN stays on after calibration, so the
 held taps go on cancelling the leakage. The cycle counts are those of the
 specification's Calibration section, where each loop's convergence figures
-are given. Note that the element loop has a known dead zone that leaves
-its estimates wandering when the element errors are very small (see the
-specification, Element correlator).
+are given. From release 2.1 the derivative's element loop carries the
+remainder of its loop error (specification, Element correlator), so its
+estimates stay within a quarter of a 1 % error's rms with a perfect DAC. A
+new ``elem_shift`` reaches its update one core edge later than at
+``gaibandha_cal``, whose loop keeps the rounding and its dead zone.
 
 Power
 -----

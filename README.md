@@ -15,16 +15,19 @@ There are two macros, both released:
 - `gaibandha_cal`, release 1.1: three channels and six SRAMs, one flat
   level of 122,977 synthesized cells, since the first synthesis set the
   channel count to the one nearest 105,000 cells.
-- `gaibandha_cal_x4`, release 2.0: the four-channel derivative that serves
+- `gaibandha_cal_x4`, release 2.1: the four-channel derivative that serves
   all four receivers with eight SRAMs. It is built in two levels: the
-  partition `cal_channel` (one channel, 39,999 cells) is laid out once and
+  partition `cal_channel` (one channel, 40,197 cells) is laid out once and
   placed four times under a top level of 3,617 cells that holds the SRAMs,
-  the readout, the registers and the clock trees.
+  the readout, the registers and the clock trees. Release 2.1 gives its
+  element correlator an update without the dead zone (the remainder form of
+  the specification's Element correlator section), re-hardens the partition
+  in its frozen outline and pins, and keeps release 2.0's top-level layout.
 
 | `gaibandha_cal` | `gaibandha_cal_x4` |
 |---|---|
 | ![Released layout](doc/layout.png) | ![Derivative layout](doc/layout_x4.png) |
-| 2118 x 1701 um, channels 0 to 2 in columns, SRAMs in two rows at the top (release run `release1_1`) | 2435 x 1954 um, the four `cal_channel` macros in columns, eight SRAMs in the band above them (release run `release2_0`) |
+| 2118 x 1701 um, channels 0 to 2 in columns, SRAMs in two rows at the top (release run `release1_1`) | 2435 x 1954 um, the four `cal_channel` macros in columns, eight SRAMs in the band above them (release run `release2_1`) |
 
 The clock trees as built are drawn in [doc/clock_tree.png](doc/clock_tree.png)
 (`make clock_picture`) and [doc/clock_tree_x4.png](doc/clock_tree_x4.png)
@@ -54,9 +57,14 @@ whole sign-off of the rebuilt layout passed again (runs `keep3` and
 `final3`, run record "Four-channel derivative"). The layout scripts are now
 shared between the levels, and with them the flow rebuilt every stage's
 DEF of the released level byte for byte equal to those of `release1_1`
-(run record "Release 2.0: the four-channel derivative released"). So
+(run record "Release 2.0: the four-channel derivative released"). Release
+2.1 keeps the rounding update at this level by leaving out the define
+`ELEMENT_REMAINDER`, and its synthesized netlist and final DEF are again
+byte-equal to those of `release1_1` (`make released_netlist released_def`,
+run record "Release 2.1: element estimates without the dead zone"). So
 release 1.1 keeps its SIGNOFF PASS, and CI runs its bench, coverage and
-mutants and its flow through the closure stage on every change.
+mutants, the netlist comparison and its flow through the closure stage on
+every change.
 
 | Target | Specification | Measured (release1_1) | Source |
 |---|---|---|---|
@@ -121,7 +129,11 @@ Closed: the specification and interface, the reference model with its
 convergence studies, the frozen RTL with its testbench (12 runs, serving
 both tops), constraints of both modes at each level, the released macro
 (release 1.1) with its release run, the four-channel derivative (release
-2.0) in two levels with its release run, the designed clock trees, the
+2.0) in two levels with its release run, release 2.1 of the derivative
+with an element update that meets the whole element acceptance and the
+null study (perfect-DAC rms 103,241 LSB against 167,772), its partition
+re-hardened within release 2.0's pins, outline and clock window and its
+top level kept byte for byte, the designed clock trees, the
 closure stage, DRC and LVS at each level and of the merged layout, the
 self-contained hand-off views with their own checks at every level, the
 partition's port budgets as flat timing measures them, one layout script
@@ -155,6 +167,17 @@ Open or not checked, listed plainly:
   bench can show them, and `make mutant_proofs` proves 10 and 22 invisible
   at the ports from reset with `scan_mode` low
   ([tb/README.rst](tb/README.rst), section Proofs of the survivors).
+- Release 2.1 drew a new survivor at `cal_channel`, mutant 21, which drops
+  the reset of `u2_remainder`. The register loads zero at the first edge in
+  reset, because `u1_shift` resets to 0 and masks it, so no port shows it;
+  a proof from reset gave no answer within 900 s, and it rests on that
+  reasoning. Mutant 23 there (`u_interleave_combiner.y`) is the known lost
+  reset of mutant 22. The new cases share the bench run `select_patterns`,
+  since the sign-off command takes twelve runs at most.
+- The top level's sign-off frozen check compares release 2.0's netlist
+  only: the command refuses a start DEF that equals the final one ("frozen.start
+  is the final layout itself"), and the refitted top's DEF does.
+  `make top_kept` shows that byte equality instead.
 - The released level's view checks compare the models with flat timing
   from the same timer that wrote them, so a difference between that timer
   and sta, like the one above, would not show there.
@@ -166,8 +189,9 @@ Open or not checked, listed plainly:
   by `convergence` and `reset_core`. The four-channel cases of `combiner`
   and `pn_toggle` were changed to catch mutants, and the three-channel
   cases were not.
-- Standing from release 1.1: the element correlator's dead zone (with a
-  perfect DAC the element estimates wander to 1.33 times their bound), the
+- Standing from release 1.1: the element correlator's dead zone at the
+  released level (with a perfect DAC the element estimates wander to 1.33
+  times their bound; release 2.1 removes it from the derivative only), the
   element loop's need for a busy input, the uncovered upper clip, the
   sign-off `rtl` check's random cycles on the CIC integrators (the
   project's equivalence proves them), metal density not checked, IR drop
@@ -188,13 +212,15 @@ The test command is `bash .ci/run`. It checks the installs and runs
 the reference model's self-checks, the short convergence studies and their
 flipped-sign runs, the bench with coverage and mutants (`signoff run ...
 --only lock,design,bench,coverage,mutants`), every bench run in the
-four-state simulator, the LMS loop bench, the flow at full size through the
-closure stage with its checks against `signoff/pending`, the floorplan and
+four-state simulator, the LMS loop bench, the comparison of the
+synthesized netlist with release 1.1's and its run on a changed netlist,
+the flow at full size through the closure stage with its checks against `signoff/pending`, the floorplan and
 scan rules, the early sign-off on the placed design, the equivalence proof
 of the routed netlist and the scan shift simulation. The derivative's
 benches: the same bench at the four-channel top and at the partition, with
-coverage and mutants, in the four-state simulator, and the proofs of the
-surviving mutants with their runs on bad changes. The derivative's
+coverage and mutants, in the four-state simulator, the case
+`element_dead_zone` on the released rounding, where it must fail, and the
+proofs of the surviving mutants with their runs on bad changes. The derivative's
 layouts: the partition through the closure stage with its floorplan rules,
 query check, early sign-off and equivalence, then its views, then the top
 level through the closure stage with the same checks and the scan shift
@@ -213,6 +239,11 @@ through all 18 chains.
 | `make merged_drc`, `partition_gds` | the kit's DRC decks with the extra rules on the derivative's merged GDS, and the partition's cells in it against its signed-off GDS; each has a `_bad` run where it must fail |
 | `make flat_timing`, `scan_shift_x4`, `tm2_spacing_x4`, `reset_crossings_x4` | the derivative across both levels: flat timing with insertion and skew, scan shift through all 18 chains, TopMetal2 spacing, reset crossings; each has a `_bad` run where it must fail |
 | `make check_floorplan_level DESIGN=...` | floorplan and scan rules of a level of the derivative |
+| `make frozen_start` | both levels of release 2.0 rebuilt from commit 04d0f52, the starts of the frozen checks and of the top level's refit |
+| `make refit DESIGN=gaibandha_cal_x4` | release 2.0's top level timed with the new partition's views and repaired only where it misses; `finish` then starts from it |
+| `make clock_window`, `top_kept` | the partition's earliest and latest flop arrivals within 30 ps of release 2.0's, and the top level's final DEF byte-equal to release 2.0's; each has a `_bad` run |
+| `make released_netlist`, `released_def`, `released_equal_bad` | the three-channel synthesized netlist and final DEF against release 1.1's sha256 sums |
+| `make element_dead_zone_bad` | the bench case `element_dead_zone` on the released rounding, where it must fail |
 | `make picture_x4 clock_picture_x4 DESIGN=gaibandha_cal_x4` | the derivative's pictures in `doc/` |
 | `make study_short`, `make study` | short and long convergence studies of the calibration loops |
 
