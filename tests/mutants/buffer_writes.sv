@@ -42,10 +42,10 @@ module buffer_writes (
     );
 
     // Check output
-    // A 1 can enter bit 31 of the array only through a write with that bit of the mask set, or
-    // through the BIST port. The golden copy (CLAIM defined) states that no edge from the reset
-    // on does either. The register has no reset, so that a write at the edge that starts a
-    // reset is seen too.
+    // It flags a write that does not store 0 in bit 31 (that bit of the data set or of the mask
+    // clear), and any edge with the BIST port enabled, since that port takes over the macro. The
+    // golden copy (CLAIM defined) states that no edge from the reset on is flagged. The register
+    // has no reset, so that a write at the edge that starts a reset is seen too.
 `ifdef CLAIM
     assign bit_31_set = 1'b0;
 `else
@@ -54,8 +54,8 @@ module buffer_writes (
     for (genvar bank = 0; bank < 2; bank++) begin : g_setting
         assign setting[bank] = u_chirp_buffer.g_bank[bank].u_sram.u_macro.A_BIST_EN
             | (u_chirp_buffer.g_bank[bank].u_sram.u_macro.A_MEN & u_chirp_buffer.g_bank[bank].u_sram.u_macro.A_WEN
-               & u_chirp_buffer.g_bank[bank].u_sram.u_macro.A_BM[31]
-               & u_chirp_buffer.g_bank[bank].u_sram.u_macro.A_DIN[31]);
+               & (u_chirp_buffer.g_bank[bank].u_sram.u_macro.A_DIN[31]
+                  | ~u_chirp_buffer.g_bank[bank].u_sram.u_macro.A_BM[31]));
     end
 
     always_ff @(posedge clk) begin
