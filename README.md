@@ -125,8 +125,8 @@ both tops), constraints of both modes at each level, the released macro
 closure stage, DRC and LVS at each level and of the merged layout, the
 self-contained hand-off views with their own checks at every level, the
 partition's port budgets as flat timing measures them, one layout script
-per stage shared by all levels, proofs of the surviving mutants 10 and 22,
-the derivative's checks across both levels (flat timing, scan shift
+per stage shared by all levels, proofs of the surviving mutants 10, 13 and
+22, the derivative's checks across both levels (flat timing, scan shift
 through all 18 chains, floorplan and scan rules at each level), and CI of
 all three levels.
 
@@ -149,12 +149,15 @@ Open or not checked, listed plainly:
   the grid rules run on a copy whose SRAM cell is emptied, because the
   kit's SRAM layout has 128 Metal1 pin shapes off the 5 nm grid in each
   copy, and sign-off takes the SRAM as a black box too.
-- Mutant 13 of the released level survives, and its proof from reset gave
-  no answer; it rests on reasoning from the RTL. The sign-off mutants check
-  still counts mutants 10, 13 and 22 as survivors, since no run of the
-  bench can show them, and `make mutant_proofs` proves 10 and 22 invisible
-  at the ports from reset with `scan_mode` low
-  ([tb/README.rst](tb/README.rst), section Proofs of the survivors).
+- The sign-off mutants check still counts mutants 10, 13 and 22 as
+  survivors, since no run of the bench can show them. `make mutant_proofs`
+  proves them invisible at the ports from reset with `scan_mode` low
+  ([tb/README.rst](tb/README.rst), section Proofs of the survivors). Mutant
+  13's proof keeps the SRAM contents out in three parts and takes the kit's
+  SRAM model as read. The equivalence tool gave no answer on two of the
+  parts, which the property checker of SymbiYosys runs instead, and on the
+  first form of the proof, with the kit's model. Those three jobs stay as
+  failing targets outside CI.
 - The released level's view checks compare the models with flat timing
   from the same timer that wrote them, so a difference between that timer
   and sta, like the one above, would not show there.
@@ -179,9 +182,9 @@ Open or not checked, listed plainly:
 
 The project needs the installed sign-off command `signoff`, the IHP
 SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platforms in `$FLOW_HOME`,
-OpenROAD, Yosys, Verilator and KLayout. The synthesis, layout, simulation
-and equivalence tools, their versions and the steps each one runs are
-listed in [tools/README.rst](tools/README.rst).
+OpenROAD, Yosys, SymbiYosys with Yices, Verilator and KLayout. The
+synthesis, layout, simulation and equivalence tools, their versions and the
+steps each one runs are listed in [tools/README.rst](tools/README.rst).
 
 The test command is `bash .ci/run`. It checks the installs and runs
 `scripts/ci.sh`, whose three groups run side by side. The released level:
