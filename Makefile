@@ -232,7 +232,9 @@ PARTITION_MAKE := DESIGN=cal_channel MERGE_MACRO_GDS= MERGE_MACRO_LEF=
 # level's refit, then the partition, since the top's levels check reads its whole run, then
 # the top level on the partition's views, then the checks across both levels. The top's
 # synthesis is built on its own, since the refitted layout does not start from it, and its
-# sign-off compares the final netlist with it. With
+# sign-off compares the final netlist with it. Its scan chains are release 2.0's, so the scan
+# shift takes their lengths from the summary of release 2.0's placement.
+KEPT_TOP_PLACE_SUMMARY := build/frozen_start/source/build/gaibandha_cal_x4/place/place.txt With
 # DESIGN=cal_channel it ends after the partition. The DRC of the merged layout (make merged_drc,
 # about 45 minutes) runs on the same build as a run of its own.
 signoff:
@@ -248,7 +250,8 @@ signoff:
 	    $(MAKE) equivalence_final DESIGN=gaibandha_cal_x4 VERIF_DIR=build/verif_gaibandha_cal_x4 || status=1; \
 	    $(MAKE) -k check_views check_views_bad partition_gds partition_gds_bad top_kept top_kept_bad \
 	        DESIGN=gaibandha_cal_x4 || status=1; \
-	    $(MAKE) flat_timing scan_shift_x4 tm2_spacing_x4 reset_crossings_x4 lms_loop lms_loop_bad || status=1; \
+	    $(MAKE) -k flat_timing scan_shift_x4 tm2_spacing_x4 reset_crossings_x4 lms_loop lms_loop_bad \
+	        X4_SCAN_TOP_SUMMARY=$(KEPT_TOP_PLACE_SUMMARY) || status=1; \
 	    $(MAKE) xcheck_x4 || status=1; exit $$status
 endif
 
