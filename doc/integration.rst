@@ -428,7 +428,7 @@ check_views_bad`` their faulty copies, where each must fail. At the top
 level the Liberty models are compared with flat timing of both levels, the
 partition's netlist and SPEF read under each of its four instances, and
 ``check_port_budgets`` sets the partition's port budgets beside the flat
-slack through its ports. The release run ``release2_0`` gave:
+slack through its ports. The release run ``release2_1`` gave:
 
 ========================  ==============================  ==============================
 Check                     ``cal_channel``                 ``gaibandha_cal_x4``
@@ -437,13 +437,16 @@ View SDC                  692 slacks a mode, no           1,876 slacks a mode, n
                           difference                      difference
 Liberty                   346 figures at each of slow,    922 figures a corner; all
                           typical and fast, worst         within 10 ps but the hold
-                          difference 8.2 ps               arcs of ``s_axil_wstrb[1]``
-                                                          and ``[3]`` (model 13 to
+                          difference 9.1 ps               arcs of ``s_axil_wstrb[1]``
+                                                          and ``[3]`` (model 32 and
                                                           39 ps pessimistic), so the
                                                           check fails
 LEF pins                  173 pins, no failure            469 pins, no failure
 Port budgets                                              17 budgets in two modes, all
-                                                          met by flat timing
+                                                          met by flat timing but the
+                                                          functional setup of ``rst_n``
+                                                          (7 ps over, flat slack
+                                                          +0.493 ns)
 ========================  ==============================  ==============================
 
 The top level's Liberty models give the hold requirement of

@@ -90,10 +90,16 @@ LMS taps       a quarter of the tap rms within     met: from 14,500 to 15,000
                100,000 cycles                      cycles, 0.06 left
 Combiner       a quarter of the injected errors    met: offset by 72,704, gain by
                within 400,000 cycles               118,528 cycles at worst
-Elements       a quarter of the 1 % errors from    met on seeds 1 to 3 (by 2.8
-               cycle 4,000,000 on, and a perfect   million cycles), missed with a
-               DAC within 167,772 LSB              perfect DAC (222,312 LSB)
-Null test      output gain within 0.1 dB           met: at most 0.0025 dB
+Elements       a quarter of the 1 % errors from    released rounding: met on seeds
+               cycle 4,000,000 on, and a perfect   1 to 3 (by 2.8 million cycles),
+               DAC within 167,772 LSB              missed with a perfect DAC
+                                                   (222,312 LSB); remainder form of
+                                                   release 2.1: met (by 2.0 million
+                                                   cycles, 103,241 LSB)
+Null test      output gain within 0.1 dB, each     gain met: at most 0.0025 dB;
+               element set within 167,772 LSB      element sets missed with the
+                                                   rounding (214,711 LSB), met with
+                                                   the remainder form (98,477 LSB)
 =============  ==================================  ===============================
 
 The output spectrum of the Calibration section gains about 29 dB in-band
@@ -125,48 +131,54 @@ a hold slack of +0.095 ns at the fast corner (halfband filter of channel
 Four-channel derivative
 -----------------------
 
-These figures come from the release run ``release2_0`` of
-``gaibandha_cal_x4`` (commit 04d0f52, both levels rebuilt from the RTL in a
-fresh clone), and from ``make flat_timing`` in the same run on both levels'
-final netlists with the sign-off command's SPEFs, the partition's read once
-for each of its four copies, both modes at both corners with 5 % derates.
+These figures come from the release run ``release2_1`` of
+``gaibandha_cal_x4`` (commit f5eca22: the partition rebuilt from the RTL
+with the remainder form of the element update, the top level kept from
+release 2.0 and refitted, in a fresh clone), and from ``make flat_timing``
+in the same run on both levels' final netlists with the sign-off command's
+SPEFs, the partition's read once for each of its four copies, both modes at
+both corners with 5 % derates.
 
 The LMS loop is the same RTL as at the released level, so ``make
 lms_loop`` gives the same 5 edges and one cycle a tap update. Flat timing
 gives the tap update paths inside each partition, from the canceller's own
-flops to its 384 tap flops and their clock gates, +0.656 ns of setup slack
-at the slow corner and +0.787 ns of hold slack there (+0.287 ns at the fast
+flops to its 384 tap flops and their clock gates, +0.862 ns of setup slack
+at the slow corner and +0.778 ns of hold slack there (+0.291 ns at the fast
 corner), the same in all four copies.
 
 ================  ======  ========  =============  =========
 Clock             Corner  Sinks     Insertion      Skew
 ================  ======  ========  =============  =========
-core_clk          slow    16,068    2.241 ns       0.529 ns
+core_clk          slow    16,204    2.241 ns       0.529 ns
 axil_clk          slow    174       2.113 ns       0.281 ns
 ================  ======  ========  =============  =========
 
-The ``core_clk`` sinks are the 15,132 flops of the four partitions, the
+The ``core_clk`` sinks are the 15,268 flops of the four partitions, the
 top level's 928 flops and the eight SRAM clock pins. Over the flops alone
 the skew is 0.397 ns. The SRAM clock pins are the earliest sinks, because
 each SRAM's ``A_CLK`` leads its capture flops by design, so the skew over
 every sink misses the aim of 0.45 ns by 79 ps and meets the limit of
 0.6 ns. On the layouts of run ``x4_signoff``, with the partition's first
 port budgets, the same measure read 0.492 ns (0.411 ns over the flops).
-Inside the partition its own tree reaches its flops in 1.350 to 1.627 ns
-from ``clk`` at the slow corner (0.276 ns of skew), and the top level
-brings ``core_clk`` to the four partition clock pins in about 0.6 ns.
+Inside the partition its own tree reaches its flops in 1.370 to 1.650 ns
+from ``clk`` at the slow corner (0.280 ns of skew), within 30 ps of
+release 2.0's 1.350 to 1.627 ns, and the top level brings ``core_clk`` to
+the four partition clock pins in about 0.6 ns. The insertion and skew are
+those of release 2.0, whose extremes lie in the top level.
 
-Setup over both levels is +0.233 ns at the slow corner, on the recovery
-path from the top level's core reset synchronizer to a flop of channel 0's
-LMS canceller, and hold +0.086 ns at the fast corner. The paths into the
-partitions keep +0.440 ns of setup and +0.575 ns of hold at the slow
-corner, and those out of them +1.185 ns and +0.753 ns. Every port budget
-of the partition is met by the flat slack through its ports (``make
-check_port_budgets`` in the same run, worst margin +0.017 ns on the hold
-of ``mod_sel``).
+Setup over both levels is +0.233 ns at the slow corner, on the top level's
+combinational path from ``s_axil_wvalid`` to ``s_axil_wready``, and the
+worst ``core_clk`` path, from the top level's core reset synchronizer to a
+tap flop of channel 0's LMS canceller, keeps +0.807 ns. Hold is +0.077 ns at
+the fast corner, inside the partition.
+The paths into the partitions keep +0.493 ns of setup and +0.541 ns of hold
+at the slow corner, and those out of them +1.192 ns and +0.754 ns. Every
+port budget of the partition but one is met by the flat slack through its
+ports (``make check_port_budgets`` in the same run): the functional setup
+budget of ``rst_n`` is missed by 7 ps, with a flat slack of +0.493 ns.
 
 The partition's whole sign-off in the release run measured 59.1 mW for
-channel 0 on the four-channel workload and 0.218 % of IR drop from its
-TopMetal1 pins; the top level's 242.7 mW with the four partitions and
-0.144 % from its TopMetal2 pins to its own cells and the partitions' pins,
+channel 0 on the four-channel workload and 0.229 % of IR drop from its
+TopMetal1 pins; the top level's 242.9 mW with the four partitions and
+0.145 % from its TopMetal2 pins to its own cells and the partitions' pins,
 each against the limit of 1.5 % for its level.

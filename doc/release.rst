@@ -9,10 +9,179 @@ same in both; release 1.1 changed the layout only.
 
 Release 2.0 is the four-channel derivative ``gaibandha_cal_x4``, commit
 04d0f52, released beside ``gaibandha_cal`` release 1.1, which stays listed
-and builds as before. The scan ports that the derivative added to
+and builds as before. Release 2.1, commit f5eca22, replaces release 2.0
+with an element update without the dead zone in the partition and keeps
+release 2.0's top level. The scan ports that the derivative added to
 ``cal_channel`` leave the three-channel netlist byte-equal, and with the
 layout scripts shared between the levels the released level's final DEF is
 still byte-equal to that of release 1.1.
+
+Release 2.1
+-----------
+
+Release 2.1 gives the derivative an element update without the dead zone.
+With a perfect DAC the element estimates of release 2.0 wandered to 1.33
+times the bound of the specification's Calibration section, because the
+update rounds the loop error by ``elem_shift`` and drops the small part that
+the estimates' own corrections add. This is a change after the RTL freeze,
+made for that recorded miss. Only the partition ``cal_channel`` changes,
+inside its frozen outline, pins and port budgets. ``gaibandha_cal`` stays
+at release 1.1, byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+* The element correlator of the derivative divides each loop error by
+  ``2^elem_shift`` and carries what the division leaves into the
+  modulator's next sample (the remainder form, specification section
+  Element correlator). ``elem_shift`` now passes a register of the update
+  first, so a new value takes effect one core edge later than before. The
+  quotient saturates at 15 bits, which acts only just after
+  ``elem_shift`` drops to 0 or 1. ``EST_A``, ``EST_B``, the correction, the
+  reset values, ``adapt_elem`` and the register map are as before.
+* Each level picks its form by the define ``ELEMENT_REMAINDER`` in its
+  design description, synthesis and bench, and the shared instantiation is
+  untouched. The three-channel synthesized netlist and final DEF are
+  byte-equal to release 1.1's (``make released_netlist released_def``).
+* ``cal_channel`` grew by 198 synthesized cells to 40,197 and by 34 flops
+  to 3,817 (budgets about 13,000 um2 and 217 flops; it took 1,958 um2 before
+  scan). It was laid out again through every stage. Its clock tree was
+  closed to release 2.0's flop arrivals: the H-tree now splits its sinks by
+  the flops behind them, and the taps are balanced to a set aim. The
+  clock-tree stage also takes out chains of single-load buffers that the
+  repair left on late paths.
+* The top level keeps release 2.0's layout. ``make frozen_start`` builds
+  both levels of release 2.0 from commit 04d0f52, and the top's new refit
+  stage takes release 2.0's closure database, times it with the new views
+  and repairs only a scene that falls under its margin and under release
+  2.0's own slack. No scene did, and every slack came out as before to the
+  picosecond, so the top level's final DEF is release 2.0's byte for byte.
+  Its GDS holds the new partition.
+
+Frozen checks
+~~~~~~~~~~~~~
+
+The sign-off command's frozen check of ``cal_channel`` compares the new
+layout with release 2.0's partition, rebuilt from its commit: ports, pins,
+pin order and outline, 0 changes each, while 10,762 cells were added and
+9,857 removed inside. At the top level the command refused release 2.0's
+final DEF as a start, because the refitted layout's DEF equals it ("frozen.start
+is the final layout itself"). Its frozen check therefore compares release
+2.0's final netlist (ports, netlist and logic, 0 changes), and ``make
+top_kept`` shows the final DEF byte-equal to release 2.0's, cells, places,
+wires, pins and outline alike. ``make clock_window`` holds the partition's
+earliest and latest flop arrivals to within 30 ps of release 2.0's:
+
+=============  ====================  ====================
+Flop arrivals  Release 2.0           Release 2.1
+=============  ====================  ====================
+Slow corner    1.350 to 1.627 ns     1.370 to 1.650 ns
+Fast corner    0.585 to 0.730 ns     0.585 to 0.726 ns
+=============  ====================  ====================
+
+Element study
+~~~~~~~~~~~~~
+
+On the remainder form (model of commit f7a633a) the element study's long
+run meets the whole acceptance of the specification's Calibration section:
+a quarter from cycle 2,000,000 at ``elem_shift`` 6 at the latest, at most
+0.15 left, and with a perfect DAC 103,241 LSB against the bound of 167,772
+LSB (release 2.0: 222,312). The null run kept every element set within
+82,327 to 98,477 LSB of that bound, the other loops within theirs and the
+output gain within 0.0024 dB. With ``--bad-sign`` the short form fails, as
+it must. The bench case ``element_dead_zone`` shows loop errors of 512 LSB
+at ``elem_shift`` 11 moving every estimate in the new form and none in the
+released one (``make element_dead_zone_bad``).
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release`` ran in a
+fresh clone of commit f5eca22 beside the lock folder, with an empty build
+folder, on 2026-12-26 from 03:09 to 04:01 UTC (run ``release2_1``, 52 min
+02 s with the rebuild of release 2.0, 4.3 GB the largest process). It
+ended::
+
+    SIGNOFF PASS cal_channel: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS gaibandha_cal_x4: 32 passed; not applicable: rebuilt, faults
+
+with ``signoff/pending`` empty, ``lock`` passing, the die-area goals of both
+levels met (910,538 and 4,758,701 um2) and 8.0 cycles a sample. A first
+attempt (``release2_1a``, commit bc64a59) had failed the top level's size,
+equivalence, gate simulation and record checks, because a fresh build had
+no synthesis of the top, which the refit no longer needs; commit f5eca22
+builds it. Of the own checks, the partition's equivalence, view checks and
+clock window passed, and so did, at the top level, equivalence, the view
+SDC and LEF checks, the partition GDS check, ``top_kept``, flat timing and
+the four-state reset check. Three did not:
+
+* the top level's Liberty check, on the hold arcs of ``s_axil_wstrb[1]``
+  and ``[3]`` (31.7 and 38.9 ps pessimistic), as listed at release 2.0;
+* the port budget check, on the functional setup budget of ``rst_n``,
+  which the flat slack misses by 7 ps (flat slack +0.493 ns, the
+  partition's own +0.499 ns; release 2.0 kept 0.106 ns there). Every other
+  budget is met;
+* the scan shift of the top level, which stopped because the kept top has
+  no placement summary of its own. Commit ba9f1fd takes release 2.0's, and
+  on the same build the scan shift (18 chains, 16,370 flops), TopMetal2
+  spacing, reset crossings and the LMS loop benches then passed.
+
+``make merged_drc`` on the same build @MERGED@. The partition in the merged
+GDS is the one that its sign-off run judged (``make partition_gds``).
+
+============================  ==============================  ==============================
+Figure                        ``cal_channel``                 ``gaibandha_cal_x4``
+============================  ==============================  ==============================
+Setup, slow corner            +0.138 ns                       +0.233 ns
+Hold, fast corner             +0.077 ns                       +0.101 ns
+Power, slow corner, workload  59.1 mW                         242.9 mW with the partitions
+IR drop                       0.229 % from TopMetal1          0.145 % from TopMetal2
+Cells (synthesis / placed)    40,197 / 46,869                 3,617 / 7,362
+Wire                          1.50 m                          0.76 m
+Coverage                      99.2 % lines, 98.4 % branches   99.4 % lines, 99.0 % branches
+Mutants                       28 of 30, 20 of 20              29 of 30, 20 of 20
+============================  ==============================  ==============================
+
+Flat timing of both levels in the same run gave setup +0.233 ns and hold
++0.077 ns over both modes and corners, a ``core_clk`` insertion of 2.241 ns
+and a skew of 0.529 ns at the slow corner with 5 % derates (0.397 ns over
+the flops alone), as at release 2.0.
+
+Rebuilding release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    git clone <repository> gaibandha_cal && cd gaibandha_cal
+    git checkout ba9f1fd
+    make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release
+    make merged_drc merged_drc_bad partition_gds DESIGN=gaibandha_cal_x4
+
+Commit ba9f1fd is the release's commit with the scan shift's fix. The clone
+needs the history of commit 04d0f52, from which ``make frozen_start``
+builds release 2.0's layouts.
+
+Open items of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The port budget of ``rst_n`` (2.5 ns, functional setup) is missed by
+  7 ps. The flat slack through the pin is +0.493 ns, so the design meets
+  timing; what moved the top level's share past the budget was not found.
+  The budgets stay as the partition's constraints set them.
+* The top level's Liberty check fails on the hold arcs of
+  ``s_axil_wstrb[1]`` and ``[3]``, on the safe side, as at release 2.0.
+* The ``core_clk`` skew over every register and SRAM clock pin is 0.529 ns
+  against the aim of 0.45 ns (limit 0.6 ns met).
+* The top level's sign-off frozen check compares the netlist only, since the
+  command refuses a start DEF equal to the final one; ``make top_kept``
+  covers the layout.
+* The mutants check counts a new survivor at the partition, mutant 21 (the
+  reset of ``u2_remainder`` dropped), which no port shows because
+  ``u1_shift`` resets to 0 and masks the register to zero at the first edge
+  in reset. A proof from reset gave no answer within 900 s.
+* As in release 2.0: the top level's global route without timing priority,
+  metal density unchecked, IR drop with ideal feeds, corner SPEFs scaled
+  from nominal rules and the element loop's need for a busy input.
 
 Release 2.0
 -----------
