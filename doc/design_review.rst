@@ -367,12 +367,14 @@ added DR-37.
        part that the estimates' own corrections add, and drops it while it
        is under ``2^(elem_shift-1)`` LSB. With a perfect DAC the estimates
        then drift with no restoring force (1.07 to 1.28 times the bound).
-     - Open. A 32-bit accumulator per element with an exact update meets
-       the acceptance in the model, but its RTL synthesized to 135,691
-       cells (12,700 more) and needs 67.9 % of the frozen core against the
-       floorplan's 66 % limit, so the frozen design keeps the rounding
-       update.
-     - Null study, listed as a miss in the specification and the README.
+     - Open at the released level. A 32-bit accumulator per element with
+       an exact update meets the acceptance in the model, but its RTL
+       synthesized to 135,691 cells (12,700 more) and needs 67.9 % of the
+       frozen core against the floorplan's 66 % limit, so the frozen design
+       keeps the rounding update. Release 2.1 closes it in the derivative
+       with the remainder form (see RX-1 to RX-6).
+     - Null study, listed as a miss in the specification and the README;
+       on the remainder form it passes (largest element set 98,477 LSB).
 
 Review of the four-channel derivative
 -------------------------------------
