@@ -68,9 +68,12 @@ expect_count "port buffers" $port_count [expr {$plan_port_bits - 1}]
 puts $summary "port_buffers $port_count"
 
 # Repair at the slow corner
+# The repair may fill the rows up to the placement density and no further. Release 2.1's
+# netlist, 1,958 um2 larger, took 0.7435 of the rows here without the limit, over the density
+# of 0.74 that the placement was planned at.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100.0 * $place_density}]
 
 # Legalization
 detailed_placement

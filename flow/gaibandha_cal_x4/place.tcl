@@ -123,6 +123,21 @@ foreach port [$block getBTerms] {
     incr partition_ports
 }
 puts $summary "partition_port_buffers $partition_ports"
+
+# So does an input that buffer_ports left with more than one load. With release 2.1's
+# partition views the timing-driven placement split the net of s_axil_wstrb[1] ahead of it.
+set split_ports 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [$port getName] in {core_clk axil_clk scan_en scan_mode}
+            || [$net getSigType] in {POWER GROUND}} continue
+    set cells [$net getITerms]
+    if {[llength $cells] < 2} continue
+    set name [string map {[ _ ] ""} [$port getName]]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_1 -buffer_name port_$name -net_name ${name}_buffered
+    incr split_ports
+}
+puts $summary "split_port_buffers $split_ports"
 set scan_mode_pin [[$block findBTerm scan_mode] getBBox]
 insert_buffer -net scan_mode -buffer_cell sg13g2_buf_1 -buffer_name scan_mode_port -net_name scan_mode_buffered \
     -location [list [expr {[$core xMin] / double($dbu)}] [expr {[$scan_mode_pin yMin] / double($dbu)}]]
