@@ -436,17 +436,15 @@ Check                     ``cal_channel``                 ``gaibandha_cal_x4``
 View SDC                  692 slacks a mode, no           1,876 slacks a mode, no
                           difference                      difference
 Liberty                   346 figures at each of slow,    922 figures a corner; all
-                          typical and fast, worst         within 10 ps but the hold
-                          difference 9.1 ps               arcs of ``s_axil_wstrb[1]``
-                                                          and ``[3]`` (model 32 and
-                                                          39 ps pessimistic), so the
-                                                          check fails
+                          typical and fast; all within    within 10 ps but the hold
+                          10 ps but the setup arc of      arcs of ``s_axil_wstrb[1]``
+                          ``read_index[5]`` (model 16.0   and ``[3]`` (model 32 and
+                          and 13.1 ps pessimistic at      39 ps pessimistic), so the
+                          slow and typical), so the       check fails
+                          check fails
 LEF pins                  173 pins, no failure            469 pins, no failure
 Port budgets                                              17 budgets in two modes, all
-                                                          met by flat timing but the
-                                                          functional setup of ``rst_n``
-                                                          (7 ps over, flat slack
-                                                          +0.493 ns)
+                                                          met by flat timing
 ========================  ==============================  ==============================
 
 The top level's Liberty models give the hold requirement of

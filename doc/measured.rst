@@ -132,7 +132,7 @@ Four-channel derivative
 -----------------------
 
 These figures come from the release run ``release2_1`` of
-``gaibandha_cal_x4`` (commit f5eca22: the partition rebuilt from the RTL
+``gaibandha_cal_x4`` (commit 75f52ce: the partition rebuilt from the RTL
 with the remainder form of the element update, the top level kept from
 release 2.0 and refitted, in a fresh clone), and from ``make flat_timing``
 in the same run on both levels' final netlists with the sign-off command's
@@ -142,8 +142,8 @@ both corners with 5 % derates.
 The LMS loop is the same RTL as at the released level, so ``make
 lms_loop`` gives the same 5 edges and one cycle a tap update. Flat timing
 gives the tap update paths inside each partition, from the canceller's own
-flops to its 384 tap flops and their clock gates, +0.862 ns of setup slack
-at the slow corner and +0.778 ns of hold slack there (+0.291 ns at the fast
+flops to its 384 tap flops and their clock gates, +1.040 ns of setup slack
+at the slow corner and +0.793 ns of hold slack there (+0.292 ns at the fast
 corner), the same in all four copies.
 
 ================  ======  ========  =============  =========
@@ -160,25 +160,22 @@ each SRAM's ``A_CLK`` leads its capture flops by design, so the skew over
 every sink misses the aim of 0.45 ns by 79 ps and meets the limit of
 0.6 ns. On the layouts of run ``x4_signoff``, with the partition's first
 port budgets, the same measure read 0.492 ns (0.411 ns over the flops).
-Inside the partition its own tree reaches its flops in 1.370 to 1.650 ns
-from ``clk`` at the slow corner (0.280 ns of skew), within 30 ps of
+Inside the partition its own tree reaches its flops in 1.367 to 1.636 ns
+from ``clk`` at the slow corner (0.270 ns of skew), within 30 ps of
 release 2.0's 1.350 to 1.627 ns, and the top level brings ``core_clk`` to
 the four partition clock pins in about 0.6 ns. The insertion and skew are
 those of release 2.0, whose extremes lie in the top level.
 
 Setup over both levels is +0.233 ns at the slow corner, on the top level's
-combinational path from ``s_axil_wvalid`` to ``s_axil_wready``, and the
-worst ``core_clk`` path, from the top level's core reset synchronizer to a
-tap flop of channel 0's LMS canceller, keeps +0.807 ns. Hold is +0.077 ns at
-the fast corner, inside the partition.
-The paths into the partitions keep +0.493 ns of setup and +0.541 ns of hold
-at the slow corner, and those out of them +1.192 ns and +0.754 ns. Every
-port budget of the partition but one is met by the flat slack through its
-ports (``make check_port_budgets`` in the same run): the functional setup
-budget of ``rst_n`` is missed by 7 ps, with a flat slack of +0.493 ns.
+combinational path from ``s_axil_wvalid`` to ``s_axil_wready``. Hold is
++0.093 ns at the fast corner. The paths into the partitions keep +0.471 ns of setup and
++0.406 ns of hold at the slow corner, and those out of them +1.200 ns and
++0.852 ns. Every port budget of the partition is met by the flat slack
+through its ports (``make check_port_budgets`` in the same run, worst
+margin +0.014 ns on the hold of ``mod_sel``).
 
-The partition's whole sign-off in the release run measured 59.1 mW for
-channel 0 on the four-channel workload and 0.229 % of IR drop from its
-TopMetal1 pins; the top level's 242.9 mW with the four partitions and
-0.145 % from its TopMetal2 pins to its own cells and the partitions' pins,
+The partition's whole sign-off in the release run measured 59.7 mW for
+channel 0 on the four-channel workload and 0.219 % of IR drop from its
+TopMetal1 pins; the top level's 245.4 mW with the four partitions and
+0.146 % from its TopMetal2 pins to its own cells and the partitions' pins,
 each against the limit of 1.5 % for its level.

@@ -9,7 +9,7 @@ same in both; release 1.1 changed the layout only.
 
 Release 2.0 is the four-channel derivative ``gaibandha_cal_x4``, commit
 04d0f52, released beside ``gaibandha_cal`` release 1.1, which stays listed
-and builds as before. Release 2.1, commit f5eca22, replaces release 2.0
+and builds as before. Release 2.1, commit 75f52ce, replaces release 2.0
 with an element update without the dead zone in the partition and keeps
 release 2.0's top level. The scan ports that the derivative added to
 ``cal_channel`` leave the three-channel netlist byte-equal, and with the
@@ -49,7 +49,8 @@ What changed
   closed to release 2.0's flop arrivals: the H-tree now splits its sinks by
   the flops behind them, and the taps are balanced to a set aim. The
   clock-tree stage also takes out chains of single-load buffers that the
-  repair left on late paths.
+  repair left on late paths, and the placement repair stops at the
+  placement density of 0.74.
 * The top level keeps release 2.0's layout. ``make frozen_start`` builds
   both levels of release 2.0 from commit 04d0f52, and the top's new refit
   stage takes release 2.0's closure database, times it with the new views
@@ -63,8 +64,8 @@ Frozen checks
 
 The sign-off command's frozen check of ``cal_channel`` compares the new
 layout with release 2.0's partition, rebuilt from its commit: ports, pins,
-pin order and outline, 0 changes each, while 10,762 cells were added and
-9,857 removed inside. At the top level the command refused release 2.0's
+pin order and outline, 0 changes each, while 8,928 cells were added and
+8,355 removed inside. At the top level the command refused release 2.0's
 final DEF as a start, because the refitted layout's DEF equals it ("frozen.start
 is the final layout itself"). Its frozen check therefore compares release
 2.0's final netlist (ports, netlist and logic, 0 changes), and ``make
@@ -75,8 +76,8 @@ earliest and latest flop arrivals to within 30 ps of release 2.0's:
 =============  ====================  ====================
 Flop arrivals  Release 2.0           Release 2.1
 =============  ====================  ====================
-Slow corner    1.350 to 1.627 ns     1.370 to 1.650 ns
-Fast corner    0.585 to 0.730 ns     0.585 to 0.726 ns
+Slow corner    1.350 to 1.627 ns     1.367 to 1.636 ns
+Fast corner    0.585 to 0.730 ns     0.584 to 0.719 ns
 =============  ====================  ====================
 
 Element study
@@ -97,55 +98,59 @@ The release run
 ~~~~~~~~~~~~~~~
 
 ``make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release`` ran in a
-fresh clone of commit f5eca22 beside the lock folder, with an empty build
-folder, on 2026-12-26 from 03:09 to 04:01 UTC (run ``release2_1``, 52 min
-02 s with the rebuild of release 2.0, 4.3 GB the largest process). It
-ended::
+fresh clone of commit 75f52ce beside the lock folder, with an empty build
+folder, on 2026-12-26 from 04:33 to 05:25 UTC (run ``release2_1``, 52 min 12 s with
+the rebuild of release 2.0, 4.8 GB the largest process). It ended::
 
     SIGNOFF PASS cal_channel: 30 passed; not applicable: macros, rebuilt, levels, faults
     SIGNOFF PASS gaibandha_cal_x4: 32 passed; not applicable: rebuilt, faults
 
 with ``signoff/pending`` empty, ``lock`` passing, the die-area goals of both
-levels met (910,538 and 4,758,701 um2) and 8.0 cycles a sample. A first
-attempt (``release2_1a``, commit bc64a59) had failed the top level's size,
-equivalence, gate simulation and record checks, because a fresh build had
-no synthesis of the top, which the refit no longer needs; commit f5eca22
-builds it. Of the own checks, the partition's equivalence, view checks and
-clock window passed, and so did, at the top level, equivalence, the view
-SDC and LEF checks, the partition GDS check, ``top_kept``, flat timing and
-the four-state reset check. Three did not:
+levels met (910,538 and 4,758,701 um2) and 8.0 cycles a sample. Of the own
+checks, both levels' equivalence, view SDC and LEF checks, the clock window
+(+17 and +9 ps at the slow corner), the port budgets (all 17 met), the
+partition GDS check, ``top_kept``, flat timing, the scan shift through all
+18 chains, TopMetal2 spacing, reset crossings, the LMS loop benches and the
+four-state reset check passed, each faulty run failing as it must. The
+Liberty check failed at both levels, on the safe side:
 
-* the top level's Liberty check, on the hold arcs of ``s_axil_wstrb[1]``
-  and ``[3]`` (31.7 and 38.9 ps pessimistic), as listed at release 2.0;
-* the port budget check, on the functional setup budget of ``rst_n``,
-  which the flat slack misses by 7 ps (flat slack +0.493 ns, the
-  partition's own +0.499 ns; release 2.0 kept 0.106 ns there). Every other
-  budget is met;
-* the scan shift of the top level, which stopped because the kept top has
-  no placement summary of its own. Commit ba9f1fd takes release 2.0's, and
-  on the same build the scan shift (18 chains, 16,370 flops), TopMetal2
-  spacing, reset crossings and the LMS loop benches then passed.
+* at ``cal_channel`` on the setup arc of ``read_index[5]``, 16.0 ps above
+  the partition's own timing at the slow corner and 13.1 ps at the typical
+  one (tolerance 10 ps; 9.1 ps on the layout of ``release2_1b``);
+* at ``gaibandha_cal_x4`` on the hold arcs of ``s_axil_wstrb[1]`` and
+  ``[3]``, as listed at release 2.0.
 
-``make merged_drc`` on the same build @MERGED@. The partition in the merged
+Two attempts came before. ``release2_1a`` (commit bc64a59) failed the top
+level's size, equivalence, gate simulation and record checks, because a
+fresh build had no synthesis of the top, which the refit no longer needs.
+``release2_1b`` (commit f5eca22) passed both sign-off runs, but the port
+budget of ``rst_n`` was missed by 7 ps, the scan shift stopped for want of
+the kept top's placement summary, and CI then found the partition's placed
+cells filling 0.7435 of the rows, over the placement density of 0.74. The
+placement repair now stops at that density (commit 75f52ce, 0.7397), which
+gave the layout of this release. Its excerpt is kept in
+``runs/release2_1b_signoff.txt``.
+
+``make merged_drc`` on the same build @MERGED@ The partition in the merged
 GDS is the one that its sign-off run judged (``make partition_gds``).
 
 ============================  ==============================  ==============================
 Figure                        ``cal_channel``                 ``gaibandha_cal_x4``
 ============================  ==============================  ==============================
-Setup, slow corner            +0.138 ns                       +0.233 ns
-Hold, fast corner             +0.077 ns                       +0.101 ns
-Power, slow corner, workload  59.1 mW                         242.9 mW with the partitions
-IR drop                       0.229 % from TopMetal1          0.145 % from TopMetal2
-Cells (synthesis / placed)    40,197 / 46,869                 3,617 / 7,362
-Wire                          1.50 m                          0.76 m
+Setup, slow corner            +0.109 ns                       +0.233 ns
+Hold, fast corner             +0.078 ns                       +0.101 ns
+Power, slow corner, workload  59.7 mW                         245.4 mW with the partitions
+IR drop                       0.219 % from TopMetal1          0.146 % from TopMetal2
+Cells (synthesis / placed)    40,197 / 46,537                 3,617 / 7,362
+Wire                          1.51 m                          0.76 m
 Coverage                      99.2 % lines, 98.4 % branches   99.4 % lines, 99.0 % branches
 Mutants                       28 of 30, 20 of 20              29 of 30, 20 of 20
 ============================  ==============================  ==============================
 
 Flat timing of both levels in the same run gave setup +0.233 ns and hold
-+0.077 ns over both modes and corners, a ``core_clk`` insertion of 2.241 ns
++0.093 ns over both modes and corners, a ``core_clk`` insertion of 2.241 ns
 and a skew of 0.529 ns at the slow corner with 5 % derates (0.397 ns over
-the flops alone), as at release 2.0.
+the flops alone).
 
 Rebuilding release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -153,21 +158,21 @@ Rebuilding release 2.1
 ::
 
     git clone <repository> gaibandha_cal && cd gaibandha_cal
-    git checkout ba9f1fd
+    git checkout 75f52ce
     make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release
     make merged_drc merged_drc_bad partition_gds DESIGN=gaibandha_cal_x4
 
-Commit ba9f1fd is the release's commit with the scan shift's fix. The clone
-needs the history of commit 04d0f52, from which ``make frozen_start``
-builds release 2.0's layouts.
+The clone needs the history of commit 04d0f52, from which ``make
+frozen_start`` builds release 2.0's layouts.
 
 Open items of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The port budget of ``rst_n`` (2.5 ns, functional setup) is missed by
-  7 ps. The flat slack through the pin is +0.493 ns, so the design meets
-  timing; what moved the top level's share past the budget was not found.
-  The budgets stay as the partition's constraints set them.
+* The partition's Liberty models give the setup requirement of
+  ``read_index[5]`` 16.0 ps above the partition's own timing at the slow
+  corner and 13.1 ps at the typical one, over the tolerance of 10 ps. The
+  error is on the safe side; its cause in the model writer was not
+  examined.
 * The top level's Liberty check fails on the hold arcs of
   ``s_axil_wstrb[1]`` and ``[3]``, on the safe side, as at release 2.0.
 * The ``core_clk`` skew over every register and SRAM clock pin is 0.529 ns

@@ -88,8 +88,8 @@ than a set aim. At release 2.0's own aim of 1.623 ns the latest flop came
 ============  ====================  ====================  ====================
 Slow corner   Release 2.0           First layout          Release 2.1
 ============  ====================  ====================  ====================
-Earliest      1.350 ns              1.395 ns              1.370 ns
-Latest        1.627 ns              1.678 ns              1.650 ns
+Earliest      1.350 ns              1.395 ns              1.367 ns
+Latest        1.627 ns              1.678 ns              1.636 ns
 ============  ====================  ====================  ====================
 
 With the saturated quotient the repair at the clock-tree stage strung a
@@ -124,61 +124,65 @@ therefore compares release 2.0's final netlist (ports, netlist, logic),
 and ``make top_kept`` shows the DEF byte-equal, with ``top_kept_bad``
 failing on a copy with one cell moved.
 
-The release run
----------------
+The release runs
+----------------
 
 ``make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release`` in a fresh
 clone of commit bc64a59 (attempt ``release2_1a``) passed the partition but
 failed the top level's size, equivalence, gate simulation and record
 checks: the refit no longer needs the top's synthesis, so a fresh build had
-none to compare with. Commit f5eca22 synthesizes the top level in the
-target, and the run ``release2_1`` in a fresh clone of it (2026-12-26,
-03:09 to 04:01 UTC, 52 min 02 s with the rebuild of release 2.0, 4.3 GB the
+none to compare with. Commit f5eca22 synthesizes the top in the target.
+
+The attempt ``release2_1b`` (commit f5eca22, 52 min 02 s, 4.3 GB) passed
+both sign-off runs. Three own checks failed: the top level's Liberty check
+(as listed at release 2.0), the scan shift, which stopped for want of the
+kept top's placement summary (commit ba9f1fd takes release 2.0's), and the
+port budget of ``rst_n``, whose flat slack of +0.493 ns fell 7 ps short of
+the partition's own. CI on ba9f1fd then failed twice. The partition's
+placed cells filled 0.7435 of the rows, over the placement density of 0.74
+(release 2.0: 0.7335): the netlist was 1,958 um2 larger, and the placement
+repair, aiming at the same setup margin, added about 6,000 um2 more than at
+release 2.0. And the top level's own placement, which CI still runs,
+stopped on ``s_axil_wstrb[1]``, whose net the timing-driven placement had
+split before ``buffer_ports``. Commit 75f52ce caps the partition's
+placement repair at the placement density (``-max_utilization 74``, 0.7397
+of the rows) and buffers such a port. On that layout all 17 port budgets
+were met (``rst_n`` +0.021 ns), so the cause of the 7 ps was not pursued
+further. Its excerpt is in ``runs/release2_1b_signoff.txt``.
+
+The run ``release2_1`` in a fresh clone of commit 75f52ce (2026-12-26,
+04:33 to 05:25 UTC, 52 min 12 s with the rebuild of release 2.0, 4.8 GB the
 largest process) ended::
 
     SIGNOFF PASS cal_channel: 30 passed; not applicable: macros, rebuilt, levels, faults
     SIGNOFF PASS gaibandha_cal_x4: 32 passed; not applicable: rebuilt, faults
 
 with ``signoff/pending`` empty and the goals met. Both levels' final DEFs
-equal those of the build in the main checkout, on which the whole sign-off
-had run before (``cal_channel`` passed there; the top level failed only its
-frozen check, on the start DEF, which led to the netlist start above).
+equal those of the build in the main checkout. Every own check of the
+target passed, each faulty run failing as it must, but the Liberty checks:
 
-Own checks of the target: the partition's equivalence, view checks, clock
-window (+20 and +23 ps at the slow corner) and its faulty run passed; at the
-top level the equivalence, view SDC and LEF checks, the partition GDS
-check, ``top_kept`` and its faulty run, flat timing and the four-state
-reset check passed. Three failed:
+* at ``cal_channel`` the setup arc of ``read_index[5]``, 16.0 ps above the
+  partition's own timing at the slow corner and 13.1 ps at the typical one
+  (9.1 ps on the layout of ``release2_1b``), on the safe side;
+* at ``gaibandha_cal_x4`` the hold arcs of ``s_axil_wstrb[1]`` and ``[3]``
+  (31.7 and 38.9 ps at the slow corner), as listed at release 2.0.
 
-* the Liberty check, on the hold arcs of ``s_axil_wstrb[1]`` and ``[3]``,
-  31.7 and 38.9 ps, as listed at release 2.0;
-* the port budget check, on the functional setup of ``rst_n``: flat slack
-  +0.493 ns, the partition's own +0.499 ns, so the top level takes 7 ps more
-  than the budget of 2.5 ns (release 2.0: 0.106 ns to spare). A trace of the
-  partition's own path in sta showed the reset reaching a tap flop of the
-  LMS canceller through a chain of nine buffers (eleven to another flop of
-  the canceller in release 2.0), and the reference pin of the view SDC within a few ps of the
-  flops' mean arrival in both releases (1.58 and 1.56 ns), which accounts
-  for a change of +20 ps, not -113 ps. The cause was not found and the
-  miss stays listed;
-* the scan shift of the top level, which stopped before simulating because
-  the kept top has no placement summary of its own. Commit ba9f1fd takes
-  release 2.0's, and with it, on the same build, all 18 chains (16,370
-  flops) shifted, and TopMetal2 spacing, reset crossings (260 registers) and
-  both LMS loop benches passed.
-
-``make merged_drc`` on the same build: @MERGED@
+The clock window held (+17 and +9 ps at the slow corner, -1 and -11 ps at
+the fast one), the 18 scan chains (16,370 flops) shifted, and flat timing
+passed with setup +0.233 ns and hold +0.093 ns. ``make merged_drc`` on the
+same build: @MERGED@
 
 ====================================  ==============  ==============
 Figure                                Release 2.0     Release 2.1
 ====================================  ==============  ==============
 ``cal_channel`` cells (synthesis)     39,999          40,197
 ``cal_channel`` flops                 3,783           3,817
-``cal_channel`` setup / hold          +0.173 / +0.086 +0.138 / +0.077
-``cal_channel`` flop arrivals, slow   1.350-1.627 ns  1.370-1.650 ns
-``cal_channel`` power                 59.1 mW         59.1 mW
+``cal_channel`` placed fill of rows   0.7335          0.7397
+``cal_channel`` setup / hold          +0.173 / +0.086 +0.109 / +0.078
+``cal_channel`` flop arrivals, slow   1.350-1.627 ns  1.367-1.636 ns
+``cal_channel`` power                 59.1 mW         59.7 mW
 ``gaibandha_cal_x4`` setup / hold     +0.233 / +0.101 +0.233 / +0.101
-Flat setup / hold                     +0.233 / +0.086 +0.233 / +0.077
+Flat setup / hold                     +0.233 / +0.086 +0.233 / +0.093
 Flat insertion / skew, core_clk       2.241 / 0.529   2.241 / 0.529
 ====================================  ==============  ==============
 

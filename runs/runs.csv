@@ -65,6 +65,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 14_release_2_0 (release2_0: both levels flat),finish,0.233,,0.086,,,
 15_release_2_1 (cc: first layout of the new partition; flow report),finish,-0.013,-0.010,0.100,,,
 15_release_2_1 (cc: quotient saturated, before the buffer-chain removal; flow report),finish,-0.163,-1.350,0.086,,,687309
-15_release_2_1 (release2_1: cal_channel with --release),finish,0.138,0.000,0.077,0,0,694661
+15_release_2_1 (release2_1b: cal_channel with --release),finish,0.138,0.000,0.077,0,0,694661
+15_release_2_1 (release2_1b: gaibandha_cal_x4 with --release),finish,0.233,0.000,0.101,0,0,134848
+15_release_2_1 (release2_1b: both levels flat),finish,0.233,,0.077,,,
+15_release_2_1 (release2_1: cal_channel with --release),finish,0.109,0.000,0.078,0,0,692179
 15_release_2_1 (release2_1: gaibandha_cal_x4 with --release),finish,0.233,0.000,0.101,0,0,134848
-15_release_2_1 (release2_1: both levels flat),finish,0.233,,0.077,,,
+15_release_2_1 (release2_1: both levels flat),finish,0.233,,0.093,,,

@@ -68,14 +68,14 @@ every change.
 
 | Target | Specification | Measured (release1_1) | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5 % OCV | 160 MHz, setup aim +0.10 ns | setup +0.138 ns, hold +0.077 ns | setup +0.233 ns, hold +0.101 ns | setup +0.233 ns, hold +0.077 ns | sign-off of each level, both modes, three corners; `make flat_timing` |
+| Core clock, slow corner with 5 % OCV | 160 MHz, setup aim +0.10 ns | setup +0.109 ns, hold +0.078 ns | setup +0.233 ns, hold +0.101 ns | setup +0.233 ns, hold +0.093 ns | sign-off of each level, both modes, three corners; `make flat_timing` |
 | AXI4-Lite clock | 80 MHz, divided, aligned | timed with core_clk, slack included above | sign-off |
 | Throughput | 1 sample / 8 cycles / channel | 8.0 cycles per sample | bench, sign-off |
-| LMS loop latency | at most 7 cycles, 1-cycle update | | | 5 cycles (unit bench); tap update +0.862 ns setup in each partition | `make lms_loop`, flat timing |
+| LMS loop latency | at most 7 cycles, 1-cycle update | | | 5 cycles (unit bench); tap update +1.040 ns setup in each partition | `make lms_loop`, flat timing |
 | Clock insertion, slow | at most 2.7 ns (aim 2.55 ns) | 2.297 ns (core_clk), 2.211 ns (axil_clk) | `make clock_report` |
 | Clock skew, slow, with OCV | at most 0.6 ns (aim 0.45 ns) | 0.416 ns (core_clk), 0.293 ns (axil_clk) | `make clock_report` |
-| Static IR drop per rail | 1.5 % a level | 0.229 % from its TopMetal1 pins | 0.145 % from its TopMetal2 pins | | sign-off |
-| Power, slow corner, workload | (estimate about 245 mW) | 59.1 mW | 242.9 mW with the four partitions | | sign-off |
+| Static IR drop per rail | 1.5 % a level | 0.219 % from its TopMetal1 pins | 0.146 % from its TopMetal2 pins | | sign-off |
+| Power, slow corner, workload | (estimate about 245 mW) | 59.7 mW | 245.4 mW with the four partitions | | sign-off |
 | Size | about 39,000 a channel, about 6,000 at the top | 40,197 cells (limit 80,000) | 3,617 cells (limit 12,000), 7,362 placed | 164,405 synthesized | synthesis |
 | Outline | 1.25:1, 63 % starting utilization | die 2118.24 x 1701.00 um (goal of the limits met), 62.9 % at the freeze | floorplan, sign-off |
 | Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, DRC and LVS clean | sign-off |
@@ -83,48 +83,45 @@ every change.
 | Scan | chains of at most 1,000 | 4 chains of 954 to 955 | 18 chains, 16,370 flops, all shift | | `make scan_shift_x4` |
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | `make equivalence_final` |
 | Calibration | each loop converges | LMS and combiner met; elements met on seeds 1 to 3, missed with a perfect DAC | studies, specification |
-| Hand-off views | Liberty agrees with flat timing | 346 figures at each of three corners within 10 ps (worst 9.1 ps) | 922 figures a corner, 2 a corner over 10 ps (hold of `s_axil_wstrb[1]`, `[3]`, model pessimistic) | port budgets met by flat slack but `rst_n` (7 ps over) | `make check_views` at each level |
+| Hand-off views | Liberty agrees with flat timing | 346 figures at each of three corners, all within 10 ps but the setup arc of `read_index[5]` (16.0 ps slow, 13.1 ps typical, model pessimistic) | 922 figures a corner, 2 a corner over 10 ps (hold of `s_axil_wstrb[1]`, `[3]`, model pessimistic) | port budgets all met by flat slack | `make check_views` at each level |
 
 ### Four-channel derivative gaibandha_cal_x4
 
 `make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release` in a fresh
-clone of commit f5eca22, with an empty build folder, rebuilt release 2.0's
+clone of commit 75f52ce, with an empty build folder, rebuilt release 2.0's
 layouts from commit 04d0f52, the partition from the RTL and the kept top
 level on its new views, and made the release run `release2_1` (52 minutes,
-4.3 GB the largest process). It ended `SIGNOFF PASS cal_channel: 30
+4.8 GB the largest process). It ended `SIGNOFF PASS cal_channel: 30
 passed` and `SIGNOFF PASS gaibandha_cal_x4: 32 passed; not applicable:
 rebuilt, faults`, with the frozen checks of both levels, the die-area goals
 and the throughput goal judged and met and `signoff/pending` empty. The
 partition's pins, pin order and outline are release 2.0's, its flop
 arrivals within 30 ps of release 2.0's (`make clock_window`), and the top
 level's final DEF is release 2.0's byte for byte (`make top_kept`). Of the
-own checks that the target runs, all passed but three: the top level's
-Liberty check (two hold arcs, as at release 2.0), the port budget of
-`rst_n`, which the flat slack misses by 7 ps, and the scan shift, which
-stopped for want of the kept top's placement summary; commit ba9f1fd
-mends that, and on the same build the scan shift and the checks after it
-passed. @MERGED@ The figures and pictures are of that build (run record
-"Release 2.1: element estimates without the dead zone", excerpt in
+own checks that the target runs, all passed but the Liberty checks of both
+levels, whose models are pessimistic on three arcs (see below). @MERGED@
+The figures and pictures are of that build (run record "Release 2.1:
+element estimates without the dead zone", excerpt in
 `runs/release2_1_signoff.txt`; release 2.0 in [doc/release.rst](doc/release.rst)).
 
 | Target | Specification | `cal_channel` | `gaibandha_cal_x4` | Both levels flat | Source |
 |---|---|---|---|---|---|
-| Core clock, slow corner with 5 % OCV | 160 MHz, setup aim +0.10 ns | setup +0.138 ns, hold +0.077 ns | setup +0.233 ns, hold +0.101 ns | setup +0.233 ns, hold +0.077 ns | sign-off of each level, both modes, three corners; `make flat_timing` |
+| Core clock, slow corner with 5 % OCV | 160 MHz, setup aim +0.10 ns | setup +0.109 ns, hold +0.078 ns | setup +0.233 ns, hold +0.101 ns | setup +0.233 ns, hold +0.093 ns | sign-off of each level, both modes, three corners; `make flat_timing` |
 | AXI4-Lite clock | 80 MHz, divided, aligned | | timed with core_clk | timed with core_clk | sign-off, flat timing |
 | Throughput | 1 sample / 8 cycles / channel | 8.0 (bench at the x4 top) | 8.0 cycles per sample (goal met) | | bench, sign-off |
 | Element calibration | a quarter from cycle 4,000,000; perfect DAC within 167,772 LSB | met in the model on the remainder form: a quarter by cycle 2,000,000, perfect DAC 103,241 LSB, null run at most 98,477 LSB | | | element and null studies, model of commit f7a633a |
-| LMS loop latency | at most 7 cycles, 1-cycle update | | | 5 cycles (unit bench); tap update +0.862 ns setup in each partition | `make lms_loop`, flat timing |
-| Clock insertion, slow with OCV | at most 2.7 ns (aim 2.55 ns) | 1.650 ns latest flop from `clk` (release 2.0: 1.627) | | 2.241 ns core_clk, 2.113 ns axil_clk | flat timing over every register of both levels and every SRAM clock pin |
-| Clock skew, slow with OCV | at most 0.6 ns (aim 0.45 ns) | 0.280 ns | | 0.529 ns core_clk (0.397 ns over the flops alone), 0.281 ns axil_clk | flat timing |
-| Static IR drop per rail | 1.5 % a level | 0.229 % from its TopMetal1 pins | 0.145 % from its TopMetal2 pins | | sign-off |
-| Power, slow corner, workload | (estimate about 245 mW) | 59.1 mW | 242.9 mW with the four partitions | | sign-off |
+| LMS loop latency | at most 7 cycles, 1-cycle update | | | 5 cycles (unit bench); tap update +1.040 ns setup in each partition | `make lms_loop`, flat timing |
+| Clock insertion, slow with OCV | at most 2.7 ns (aim 2.55 ns) | 1.636 ns latest flop from `clk` (release 2.0: 1.627) | | 2.241 ns core_clk, 2.113 ns axil_clk | flat timing over every register of both levels and every SRAM clock pin |
+| Clock skew, slow with OCV | at most 0.6 ns (aim 0.45 ns) | 0.270 ns | | 0.529 ns core_clk (0.397 ns over the flops alone), 0.281 ns axil_clk | flat timing |
+| Static IR drop per rail | 1.5 % a level | 0.219 % from its TopMetal1 pins | 0.146 % from its TopMetal2 pins | | sign-off |
+| Power, slow corner, workload | (estimate about 245 mW) | 59.7 mW | 245.4 mW with the four partitions | | sign-off |
 | Size | about 39,000 a channel, about 6,000 at the top | 40,197 cells (limit 80,000) | 3,617 cells (limit 12,000), 7,362 placed | 164,405 synthesized | synthesis |
 | Outline | 1.25:1, 63 % starting utilization, fixed | 590.40 x 1542.24 um (goal met) | die 2435.04 x 1954.26 um (goal met) | | floorplan, sign-off |
 | Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, DRC and LVS clean | Metal1-Metal5 in channels around the partitions, 0 router violations, DRC and LVS clean | merged GDS: the kit's decks with the extra rules, no marker | sign-off, `make merged_drc` |
 | Coverage, mutants | 90 %, 26/30 and 14/20 | 99.2 % lines, 98.4 % branches, 28/30 and 20/20 | 99.4 % lines, 99.0 % branches, 29/30 and 20/20 | | sign-off |
 | Scan | chains of at most 1,000 | 4 chains of 954 to 955 | 18 chains, 16,370 flops, all shift | | `make scan_shift_x4` |
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | proved, with the partitions as boxes | | `make equivalence_final` at each level |
-| Hand-off views | Liberty agrees with flat timing | 346 figures at each of three corners within 10 ps (worst 9.1 ps) | 922 figures a corner, 2 a corner over 10 ps (hold of `s_axil_wstrb[1]`, `[3]`, model pessimistic) | port budgets met by flat slack but `rst_n` (7 ps over) | `make check_views` at each level |
+| Hand-off views | Liberty agrees with flat timing | 346 figures at each of three corners, all within 10 ps but the setup arc of `read_index[5]` (16.0 ps slow, 13.1 ps typical, model pessimistic) | 922 figures a corner, 2 a corner over 10 ps (hold of `s_axil_wstrb[1]`, `[3]`, model pessimistic) | port budgets all met by flat slack | `make check_views` at each level |
 
 ## What is closed and what is open
 
@@ -147,12 +144,11 @@ all three levels.
 
 Open or not checked, listed plainly:
 
-- The partition's port budget of `rst_n` (2.5 ns, functional setup) is
-  missed by 7 ps in release 2.1: the flat slack through the pin is
-  +0.493 ns and the partition's own +0.499 ns (release 2.0 kept 0.106 ns
-  between them). The design meets timing; why the top level's share moved
-  past the budget while the top stayed byte for byte was not found, and the
-  budgets stay as the partition's constraints set them.
+- The partition's Liberty check fails on the setup arc of `read_index[5]`:
+  the model asks 16.0 ps (slow) and 13.1 ps (typical) more than the
+  partition's own timing, over the tolerance of 10 ps. The error is on the
+  safe side; on the layout of the attempt `release2_1b` it was 9.1 ps, and
+  the cause in the model writer was not examined.
 - The top level's Liberty check fails on the hold arcs of
   `s_axil_wstrb[1]` and `[3]`: the models, which the flow's timer writes,
   ask 13 to 39 ps more hold than flat timing in sta, because the two timers
