@@ -8,7 +8,8 @@ MUTANT_BUDGET_S ?= 900
 # Units
 # Each unit in tests/mutants puts the reset synchronizer in front of the changed module and
 # the module that reads the changed register behind it. A unit may name another top (_TOP),
-# defines of its own (_DEFINES) and modules taken as black boxes (_BOXES).
+# defines of its own (_DEFINES), modules taken as black boxes (_BOXES) and, where it has no
+# scan_en, the inputs that its job holds (_CONSTANTS).
 MUTANT_UNIT_FILES := rtl/reset_sync.sv rtl/clock_gate.sv rtl/gated_register.sv
 combiner_behind_sync_FILES := $(MUTANT_UNIT_FILES) rtl/interleave_combiner.sv rtl/cic_decimator.sv \
     tests/mutants/combiner_behind_sync.sv
@@ -47,6 +48,7 @@ readout_reads_golden_FILES := $(readout_reads_FILES)
 readout_reads_golden_DEFINES := -D CLAIM
 readout_reads_golden_BOXES := sram_words
 
+MUTANT_CONSTANTS := {scan_mode: 0, scan_en: 0}
 unit_top = $(or $($(1)_TOP),$(1))
 unit_flags = $(MUTANT_DEFINES) $($(1)_DEFINES) $(addprefix --blackbox ,$($(1)_BOXES))
 
@@ -92,7 +94,8 @@ mutant_proof_$(1): $(MUTANT_DIR)/$(2)/reference.v $(if $(3),tests/mutants/$(or $
 	    > $(MUTANT_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/$(1)/synth.log; exit 1; }
 	cp $(MUTANT_DIR)/$(2)/reference.v $(MUTANT_DIR)/$(2)/reference.v.boxes $(MUTANT_DIR)/$(1)/in/
 	sed -e 's|@TOP@|$(call unit_top,$(2))|' -e "s|@LIBERTY@|'$(realpath $(SLOW_LIB))'|" \
-	    -e 's|@THREADS@|$(MUTANT_THREADS)|' -e 's|@BUDGET@|$(MUTANT_BUDGET_S)|' tools/eqcheck_reset.yaml \
+	    -e 's|@THREADS@|$(MUTANT_THREADS)|' -e 's|@BUDGET@|$(MUTANT_BUDGET_S)|' \
+	    -e 's|@CONSTANTS@|$(or $($(2)_CONSTANTS),$(MUTANT_CONSTANTS))|' tools/eqcheck_reset.yaml \
 	    > $(MUTANT_DIR)/$(1)/job.yaml
 	@work=$$$$(realpath $(MUTANT_DIR)/$(1)) || exit 1; status=0; \
 	    (cd $$$$work && timeout $$$$(($(MUTANT_BUDGET_S) + 600)) $(EQCHECK) --config job.yaml > run.log 2>&1) \
@@ -125,11 +128,60 @@ $(eval $(call mutant_proof,capture_bit_stuck_clear_words,readout_clear_words,chi
     capture_bit_stuck))
 $(eval $(call mutant_proof,capture_bit_stuck,readout_behind_sync,chirp_buffer,equivalent))
 
+# Mutant 21
+# The whole correlator from reset gave no answer within the budget, so the proof takes the
+# divided-error stage alone, cut out of the RTL between `ifdef ELEMENT_REMAINDER and `else and
+# put into tests/mutants/remainder_behind_sync.sv in place of its U2 STAGE line. The rest of
+# the correlator reads only u2_error of that stage, and the stage reads only u1_error, shift,
+# clk and rst_n, with u1_error a free input of the unit, so a stage equal at its ports leaves
+# every port of the correlator as it was. Each cut has to find the section and the line once.
+define remainder_cut
+$(MUTANT_DIR)/cuts/$(1)/remainder_behind_sync.sv: rtl/element_correlator.sv $(if $(2),tests/mutants/$(2).patch) \
+    tests/mutants/remainder_behind_sync.sv tools/mutant_proofs.mk
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$(if $(2),patch --quiet -o - rtl/element_correlator.sv tests/mutants/$(2).patch,cat rtl/element_correlator.sv) \
+	    > $$(@D)/element_correlator.sv
+	test "$$$$(grep -c -x -e '`ifdef ELEMENT_REMAINDER' -e '`else' $$(@D)/element_correlator.sv)" = 2
+	sed -n '/^`ifdef ELEMENT_REMAINDER$$$$/,/^`else$$$$/p' $$(@D)/element_correlator.sv | sed '1d;$$$$d' \
+	    > $$(@D)/stage.sv
+	grep -q 'u2_remainder\[modulator\] <=' $$(@D)/stage.sv
+	test "$$$$(grep -c -x '    // U2 STAGE' tests/mutants/remainder_behind_sync.sv)" = 1
+	sed -e '/^    \/\/ U2 STAGE$$$$/{r $$(@D)/stage.sv' -e 'd}' tests/mutants/remainder_behind_sync.sv > $$@.new
+	mv $$@.new $$@
+endef
+
+$(eval $(call remainder_cut,design,))
+$(eval $(call remainder_cut,remainder_unreset,remainder_unreset))
+$(eval $(call remainder_cut,remainder_reset_one,remainder_reset_one))
+$(eval $(call remainder_cut,remainder_shift_eight,remainder_shift_eight))
+$(eval $(call remainder_cut,remainder_unreset_shift_eight,remainder_unreset_shift_eight))
+
+remainder_behind_sync_CONSTANTS := {scan_mode: 0}
+remainder_behind_sync_FILES := rtl/reset_sync.sv $(MUTANT_DIR)/cuts/design/remainder_behind_sync.sv
+remainder_unreset_cut_TOP := remainder_behind_sync
+remainder_unreset_cut_FILES := rtl/reset_sync.sv $(MUTANT_DIR)/cuts/remainder_unreset/remainder_behind_sync.sv
+remainder_reset_one_cut_TOP := remainder_behind_sync
+remainder_reset_one_cut_FILES := rtl/reset_sync.sv $(MUTANT_DIR)/cuts/remainder_reset_one/remainder_behind_sync.sv
+remainder_shift_eight_TOP := remainder_behind_sync
+remainder_shift_eight_CONSTANTS := {scan_mode: 0}
+remainder_shift_eight_FILES := rtl/reset_sync.sv $(MUTANT_DIR)/cuts/remainder_shift_eight/remainder_behind_sync.sv
+remainder_unreset_shift_eight_cut_TOP := remainder_behind_sync
+remainder_unreset_shift_eight_cut_FILES := rtl/reset_sync.sv \
+    $(MUTANT_DIR)/cuts/remainder_unreset_shift_eight/remainder_behind_sync.sv
+$(eval $(call mutant_reference,remainder_behind_sync))
+$(eval $(call mutant_reference,remainder_shift_eight))
+$(eval $(call mutant_proof,remainder_unreset,remainder_behind_sync,,equivalent,remainder_unreset_cut))
+
 # The _bad proofs take a register's reset away where a port does show it after reset, or make
-# the chirp buffer write seq[7] into bit 31.
+# the chirp buffer write seq[7] into bit 31. For mutant 21, u2_remainder clears to 1, and the
+# mutant is taken against the design with u1_shift clearing to 8, whose mask then keeps the
+# remainder's low bits from power-up through the reset.
 $(eval $(call mutant_proof,combiner_sample_unreset,combiner_behind_sync,interleave_combiner,different))
 $(eval $(call mutant_proof,window_history_unreset,pn_behind_sync,pn_generator,different))
 $(eval $(call mutant_proof,buffer_bit_31_set,buffer_writes_golden,chirp_buffer,different,buffer_writes))
+$(eval $(call mutant_proof,remainder_reset_one,remainder_behind_sync,,different,remainder_reset_one_cut))
+$(eval $(call mutant_proof,remainder_unreset_shift_eight,remainder_shift_eight,,different,remainder_unreset_shift_eight_cut))
 
 # Property checks
 # SymbiYosys with Yosys's SystemVerilog reader, on every clock edge of the RTL (multiclock, so
@@ -208,7 +260,8 @@ $(eval $(call property_check,capture_bit_stuck_free_words,readout_pair_formal,$(
 .PHONY: mutant_proofs mutant_proofs_bad
 mutant_proofs: mutant_proof_combiner_gain_unreset mutant_proof_combiner_output_unreset \
     mutant_proof_window_active_unreset mutant_proof_buffer_bit_31_clear mutant_proof_readout_reads_written \
-    mutant_proof_capture_bit_stuck_pair
+    mutant_proof_capture_bit_stuck_pair mutant_proof_remainder_unreset
 mutant_proofs_bad: mutant_proof_combiner_sample_unreset mutant_proof_window_history_unreset \
     mutant_proof_buffer_bit_31_set mutant_proof_readout_reads_unwritten \
-    mutant_proof_capture_bit_stuck_free_words
+    mutant_proof_capture_bit_stuck_free_words mutant_proof_remainder_reset_one \
+    mutant_proof_remainder_unreset_shift_eight
