@@ -183,7 +183,9 @@ Open items of release 2.1
 * The mutants check counts a new survivor at the partition, mutant 21 (the
   reset of ``u2_remainder`` dropped), which no port shows because
   ``u1_shift`` resets to 0 and masks the register to zero at the first edge
-  in reset. A proof from reset gave no answer within 900 s.
+  in reset. ``make mutant_proofs`` proves it from reset on the divided-error
+  stage cut out of the RTL, with ``scan_mode`` low; on the whole correlator
+  the proof gave no answer within 900 s.
 * As in release 2.0: the top level's global route without timing priority,
   metal density unchecked, IR drop with ideal feeds, corner SPEFs scaled
   from nominal rules and the element loop's need for a busy input.

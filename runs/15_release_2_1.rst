@@ -71,7 +71,12 @@ new logic is covered. The mutants check drew one mutant in it at the top
 level (``u1_shift`` stuck, caught) and one at the partition, mutant 21,
 which drops the reset of ``u2_remainder``. That register loads zero at the
 first edge in reset, since ``u1_shift`` resets to 0 and masks it, so no
-port shows the change; a proof from reset gave no answer within 900 s.
+port shows the change. A proof from reset on the whole correlator gave no
+answer within 900 s; on the divided-error stage, cut out of the RTL by the
+make rule (nothing else in the correlator reads it but through
+``u2_error``), the equivalence tool proves it in about a second, and two
+changes that the stage does show are found (``make mutant_proofs
+mutant_proofs_bad``, 4 min 39 s in all).
 
 The partition's layout
 ----------------------

@@ -137,8 +137,8 @@ top level kept byte for byte, the designed clock trees, the
 closure stage, DRC and LVS at each level and of the merged layout, the
 self-contained hand-off views with their own checks at every level, the
 partition's port budgets as flat timing measures them, one layout script
-per stage shared by all levels, proofs of the surviving mutants 10, 13 and
-22, the derivative's checks across both levels (flat timing, scan shift
+per stage shared by all levels, proofs of the surviving mutants 10, 13, 21
+and 22, the derivative's checks across both levels (flat timing, scan shift
 through all 18 chains, floorplan and scan rules at each level), and CI of
 all three levels.
 
@@ -177,9 +177,11 @@ Open or not checked, listed plainly:
   failing targets outside CI.
 - Release 2.1 drew a new survivor at `cal_channel`, mutant 21, which drops
   the reset of `u2_remainder`. The register loads zero at the first edge in
-  reset, because `u1_shift` resets to 0 and masks it, so no port shows it;
-  a proof from reset gave no answer within 900 s, and it rests on that
-  reasoning. Mutant 23 there (`u_interleave_combiner.y`) is the known lost
+  reset, because `u1_shift` resets to 0 and masks it, so no port shows it.
+  A proof on the whole correlator gave no answer within 900 s; `make
+  mutant_proofs` proves it from reset on the divided-error stage cut out of
+  the RTL, with `scan_mode` low (tb/README.rst gives why the cut is sound).
+  The mutants check still counts it, since it judges the bench. Mutant 23 there (`u_interleave_combiner.y`) is the known lost
   reset of mutant 22. The new cases share the bench run `select_patterns`,
   since the sign-off command takes twelve runs at most.
 - The top level's sign-off frozen check compares release 2.0's netlist
