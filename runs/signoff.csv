@@ -1,17 +1,17 @@
 name,figure,value
 cal_channel,bench_cycles_per_sample,8
-cal_channel,cell_area_um2,683878
+cal_channel,cell_area_um2,692179
 cal_channel,core_area_um2,891342
 cal_channel,die_area_um2,910538
 cal_channel,excepted_endpoints,0
 cal_channel,exceptions,1
-cal_channel,hold_slack_ns,0.086258
+cal_channel,hold_slack_ns,0.078411
 cal_channel,period_ns,6.25
-cal_channel,power_mw,59.0681
-cal_channel,setup_slack_ns,0.172733
-cal_channel,synth_cells,39999
-cal_channel,timed_endpoints,27143
-cal_channel,wire_length_um,1.51822e+06
+cal_channel,power_mw,59.7416
+cal_channel,setup_slack_ns,0.109075
+cal_channel,synth_cells,40197
+cal_channel,timed_endpoints,27381
+cal_channel,wire_length_um,1.50646e+06
 gaibandha_cal,bench_cycles_per_sample,8
 gaibandha_cal,cell_area_um2,2.15227e+06
 gaibandha_cal,core_area_um2,3.52125e+06
@@ -35,7 +35,7 @@ gaibandha_cal_x4,exceptions,7
 gaibandha_cal_x4,hold_slack_ns,0.100755
 gaibandha_cal_x4,max_delays_ns,26.25
 gaibandha_cal_x4,period_ns,6.25
-gaibandha_cal_x4,power_mw,242.748
+gaibandha_cal_x4,power_mw,245.443
 gaibandha_cal_x4,setup_slack_ns,0.23276
 gaibandha_cal_x4,synth_cells,3617
 gaibandha_cal_x4,timed_endpoints,9411
