@@ -131,7 +131,11 @@ placement repair now stops at that density (commit 75f52ce, 0.7397), which
 gave the layout of this release. Its excerpt is kept in
 ``runs/release2_1b_signoff.txt``.
 
-``make merged_drc`` on the same build @MERGED@ The partition in the merged
+``make merged_drc`` on the same build (05:10 to 05:54 UTC, 44 min 03 s, 4.5 GB
+the largest process) passed with no marker, the grid table on a copy
+without the SRAM's content and every other table, the extra rules among
+them, on the hand-off GDS as it is, and ``make merged_drc_bad`` failed on
+its M1.b case, as it must. The partition in the merged
 GDS is the one that its sign-off run judged (``make partition_gds``).
 
 ============================  ==============================  ==============================

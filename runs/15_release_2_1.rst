@@ -175,7 +175,8 @@ target passed, each faulty run failing as it must, but the Liberty checks:
 The clock window held (+17 and +9 ps at the slow corner, -1 and -11 ps at
 the fast one), the 18 scan chains (16,370 flops) shifted, and flat timing
 passed with setup +0.233 ns and hold +0.093 ns. ``make merged_drc`` on the
-same build: @MERGED@
+same build: no marker (05:10 to 05:54 UTC, 44 min
+03 s, 4.5 GB), and ``merged_drc_bad`` failed on its M1.b case, as it must.
 
 ====================================  ==============  ==============
 Figure                                Release 2.0     Release 2.1
@@ -198,5 +199,5 @@ The second form of the plan, kept bits below the estimates' LSB, was not
 modelled, since the first met the acceptance. The saturation of the
 quotient is reached only by ``element_shift_drop``. Toggle coverage was not
 measured. ``runs/signoff.csv`` was renewed for the checks whose figures
-moved (@RECORD@).
+moved (size, placement, routing, slack, power, exceptions, bench and constrained at both derivative levels, on the release build).
 

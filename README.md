@@ -99,7 +99,11 @@ partition's pins, pin order and outline are release 2.0's, its flop
 arrivals within 30 ps of release 2.0's (`make clock_window`), and the top
 level's final DEF is release 2.0's byte for byte (`make top_kept`). Of the
 own checks that the target runs, all passed but the Liberty checks of both
-levels, whose models are pessimistic on three arcs (see below). @MERGED@
+levels, whose models are pessimistic on three arcs (see below). The DRC of the merged GDS with the partition's content and the kit's extra
+rules ran on the same build as a run of its own (`make merged_drc`, 44
+minutes, 4.5 GB) and found no marker, and `make partition_gds` showed the
+partition's cells in it equal to the GDS that the partition's sign-off run
+judged.
 The figures and pictures are of that build (run record "Release 2.1:
 element estimates without the dead zone", excerpt in
 `runs/release2_1_signoff.txt`; release 2.0 in [doc/release.rst](doc/release.rst)).
