@@ -192,6 +192,15 @@ Flat setup / hold                     +0.233 / +0.086 +0.233 / +0.093
 Flat insertion / skew, core_clk       2.241 / 0.529   2.241 / 0.529
 ====================================  ==============  ==============
 
+CI
+--
+
+``.ci/run`` on clean clones with an empty HOME: commit ba9f1fd failed the
+partition's floorplan rule and the top level's own stages (see above);
+commit 75f52ce passed, 33 steps, 0 failed, in 1,318 s, and commit 7551763,
+whose later commits change documents only, 33 passed, 0 failed, in
+1,322 s, both beside the release run or the merged DRC on the same cores.
+
 Not done
 --------
 
