@@ -168,7 +168,7 @@ those of release 2.0, whose extremes lie in the top level.
 
 Setup over both levels is +0.233 ns at the slow corner, on the top level's
 combinational path from ``s_axil_wvalid`` to ``s_axil_wready``. Hold is
-+0.093 ns at the fast corner. The paths into the partitions keep +0.471 ns of setup and
++0.0925 ns at the fast corner. The paths into the partitions keep +0.471 ns of setup and
 +0.406 ns of hold at the slow corner, and those out of them +1.200 ns and
 +0.852 ns. Every port budget of the partition is met by the flat slack
 through its ports (``make check_port_budgets`` in the same run, worst

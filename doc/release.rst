@@ -152,7 +152,7 @@ Mutants                       28 of 30, 20 of 20              29 of 30, 20 of 20
 ============================  ==============================  ==============================
 
 Flat timing of both levels in the same run gave setup +0.233 ns and hold
-+0.093 ns over both modes and corners, a ``core_clk`` insertion of 2.241 ns
++0.0925 ns over both modes and corners, a ``core_clk`` insertion of 2.241 ns
 and a skew of 0.529 ns at the slow corner with 5 % derates (0.397 ns over
 the flops alone).
 

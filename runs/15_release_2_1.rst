@@ -174,23 +174,23 @@ target passed, each faulty run failing as it must, but the Liberty checks:
 
 The clock window held (+17 and +9 ps at the slow corner, -1 and -11 ps at
 the fast one), the 18 scan chains (16,370 flops) shifted, and flat timing
-passed with setup +0.233 ns and hold +0.093 ns. ``make merged_drc`` on the
+passed with setup +0.233 ns and hold +0.0925 ns. ``make merged_drc`` on the
 same build: no marker (05:10 to 05:54 UTC, 44 min
 03 s, 4.5 GB), and ``merged_drc_bad`` failed on its M1.b case, as it must.
 
-====================================  ==============  ==============
-Figure                                Release 2.0     Release 2.1
-====================================  ==============  ==============
-``cal_channel`` cells (synthesis)     39,999          40,197
-``cal_channel`` flops                 3,783           3,817
-``cal_channel`` placed fill of rows   0.7335          0.7397
-``cal_channel`` setup / hold          +0.173 / +0.086 +0.109 / +0.078
-``cal_channel`` flop arrivals, slow   1.350-1.627 ns  1.367-1.636 ns
-``cal_channel`` power                 59.1 mW         59.7 mW
-``gaibandha_cal_x4`` setup / hold     +0.233 / +0.101 +0.233 / +0.101
-Flat setup / hold                     +0.233 / +0.086 +0.233 / +0.093
-Flat insertion / skew, core_clk       2.241 / 0.529   2.241 / 0.529
-====================================  ==============  ==============
+====================================  ================  ================
+Figure                                Release 2.0       Release 2.1
+====================================  ================  ================
+``cal_channel`` cells (synthesis)     39,999            40,197
+``cal_channel`` flops                 3,783             3,817
+``cal_channel`` placed fill of rows   0.7335            0.7397
+``cal_channel`` setup / hold          +0.173 / +0.086   +0.109 / +0.078
+``cal_channel`` flop arrivals, slow   1.350-1.627 ns    1.367-1.636 ns
+``cal_channel`` power                 59.1 mW           59.7 mW
+``gaibandha_cal_x4`` setup / hold     +0.233 / +0.101   +0.233 / +0.101
+Flat setup / hold                     +0.233 / +0.086   +0.233 / +0.0925
+Flat insertion / skew, core_clk       2.241 / 0.529     2.241 / 0.529
+====================================  ================  ================
 
 CI
 --

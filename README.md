@@ -68,22 +68,22 @@ every change.
 
 | Target | Specification | Measured (release1_1) | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5 % OCV | 160 MHz, setup aim +0.10 ns | setup +0.109 ns, hold +0.078 ns | setup +0.233 ns, hold +0.101 ns | setup +0.233 ns, hold +0.093 ns | sign-off of each level, both modes, three corners; `make flat_timing` |
+| Core clock, slow corner with 5 % OCV | 160 MHz | setup slack +0.229 ns, hold +0.095 ns | sign-off, both modes, three corners |
 | AXI4-Lite clock | 80 MHz, divided, aligned | timed with core_clk, slack included above | sign-off |
 | Throughput | 1 sample / 8 cycles / channel | 8.0 cycles per sample | bench, sign-off |
-| LMS loop latency | at most 7 cycles, 1-cycle update | | | 5 cycles (unit bench); tap update +1.040 ns setup in each partition | `make lms_loop`, flat timing |
+| LMS loop latency | at most 7 cycles, 1-cycle update | 5 cycles, 1-cycle update | `make lms_loop` |
 | Clock insertion, slow | at most 2.7 ns (aim 2.55 ns) | 2.297 ns (core_clk), 2.211 ns (axil_clk) | `make clock_report` |
 | Clock skew, slow, with OCV | at most 0.6 ns (aim 0.45 ns) | 0.416 ns (core_clk), 0.293 ns (axil_clk) | `make clock_report` |
-| Static IR drop per rail | 1.5 % a level | 0.219 % from its TopMetal1 pins | 0.146 % from its TopMetal2 pins | | sign-off |
-| Power, slow corner, workload | (estimate about 245 mW) | 59.7 mW | 245.4 mW with the four partitions | | sign-off |
-| Size | about 39,000 a channel, about 6,000 at the top | 40,197 cells (limit 80,000) | 3,617 cells (limit 12,000), 7,362 placed | 164,405 synthesized | synthesis |
+| Static IR drop per rail | at most 3 % | 0.10 % (1.10 mV) of the block, fed on its TopMetal2 pins | sign-off |
+| Power, slow corner, workload | (estimate; aim at most 184 mW) | 183.3 mW | sign-off |
+| Size | about 105,000 cells, 8 SRAMs | 122,977 cells at 3 channels, 6 SRAMs | synthesis |
 | Outline | 1.25:1, 63 % starting utilization | die 2118.24 x 1701.00 um (goal of the limits met), 62.9 % at the freeze | floorplan, sign-off |
 | Routing layers | signals Metal1-Metal5 | Metal1-Metal5, 0 router violations, DRC and LVS clean | sign-off |
-| Coverage, mutants | 90 %, 26/30 and 14/20 | 99.2 % lines, 98.4 % branches, 28/30 and 20/20 | 99.4 % lines, 99.0 % branches, 29/30 and 20/20 | | sign-off |
-| Scan | chains of at most 1,000 | 4 chains of 954 to 955 | 18 chains, 16,370 flops, all shift | | `make scan_shift_x4` |
+| Coverage, mutants | 90 %, 26/30 and 14/20 | 99.7 % lines, 99.5 % branches, 28/30 and 20/20 | sign-off |
+| Scan | full scan, chains of at most 1,000 | 16 chains, 12,311 flops, all shift; scan_en timed | `make scan_shift`, sign-off |
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | `make equivalence_final` |
 | Calibration | each loop converges | LMS and combiner met; elements met on seeds 1 to 3, missed with a perfect DAC | studies, specification |
-| Hand-off views | Liberty agrees with flat timing | 346 figures at each of three corners, all within 10 ps but the setup arc of `read_index[5]` (16.0 ps slow, 13.1 ps typical, model pessimistic) | 922 figures a corner, 2 a corner over 10 ps (hold of `s_axil_wstrb[1]`, `[3]`, model pessimistic) | port budgets all met by flat slack | `make check_views` at each level |
+| Hand-off views | Liberty agrees with flat timing | 792 figures a corner within 10 ps (worst 4.8 ps), on the views of `release1_1` | `make check_views` |
 
 ### Four-channel derivative gaibandha_cal_x4
 
@@ -110,7 +110,7 @@ element estimates without the dead zone", excerpt in
 
 | Target | Specification | `cal_channel` | `gaibandha_cal_x4` | Both levels flat | Source |
 |---|---|---|---|---|---|
-| Core clock, slow corner with 5 % OCV | 160 MHz, setup aim +0.10 ns | setup +0.109 ns, hold +0.078 ns | setup +0.233 ns, hold +0.101 ns | setup +0.233 ns, hold +0.093 ns | sign-off of each level, both modes, three corners; `make flat_timing` |
+| Core clock, slow corner with 5 % OCV | 160 MHz, setup aim +0.10 ns | setup +0.109 ns, hold +0.078 ns | setup +0.233 ns, hold +0.101 ns | setup +0.233 ns, hold +0.0925 ns | sign-off of each level, both modes, three corners; `make flat_timing` |
 | AXI4-Lite clock | 80 MHz, divided, aligned | | timed with core_clk | timed with core_clk | sign-off, flat timing |
 | Throughput | 1 sample / 8 cycles / channel | 8.0 (bench at the x4 top) | 8.0 cycles per sample (goal met) | | bench, sign-off |
 | Element calibration | a quarter from cycle 4,000,000; perfect DAC within 167,772 LSB | met in the model on the remainder form: a quarter by cycle 2,000,000, perfect DAC 103,241 LSB, null run at most 98,477 LSB | | | element and null studies, model of commit f7a633a |
