@@ -74,4 +74,7 @@ EQCHECK_CONSTANTS := scan_en: 0
 
 # View checks
 # The partition's Liberty view is also written at the typical corner, which its check times.
+# Both sides of the check run in sta, so that the flat side is timed by another timer than
+# the one that wrote the model.
 LIBERTY_CORNERS := slow typ fast
+LIBERTY_SESSION := sta_session

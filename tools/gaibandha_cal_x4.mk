@@ -98,3 +98,35 @@ LIBERTY_SESSION := sta_session
 LIBERTY_CHECK_ENV += PARTITION=cal_channel PARTITION_VIEWS=$(CHANNEL_VIEWS) PARTITION_COPIES=4
 SDC_CHECK_ENV += PARTITION_LEF=$(CHANNEL_LEF) PARTITION_SLOW_LIB=$(CHANNEL_SLOW_LIB) \
     PARTITION_FAST_LIB=$(CHANNEL_FAST_LIB)
+
+# Model error of the partition at the top level's transitions
+# The partition's Liberty models against the partition's flat timing, both in sta, first with
+# each input at the largest transition that the top level gives it (partition_pin_slews.tcl),
+# then with every input at each midpoint between the models' transition index points. A study:
+# it stops only where a session could not run, and lists each figure over the check's tolerance.
+MODEL_ERROR_DIR := $(BUILD)/model_error
+MODEL_ERROR_ENV = DESIGN=cal_channel VIEWS_DIR=$(CHANNEL_VIEWS) PORT_LOAD=$(PORT_LOAD) TOLERANCE=$(LIBERTY_TOLERANCE)
+.PHONY: model_error
+model_error:
+	@rm -rf $(MODEL_ERROR_DIR); mkdir -p $(MODEL_ERROR_DIR)
+	@status=0; for corner in slow typ fast; do \
+	    wires=$$corner; [ $$corner = typ ] && wires=slow; \
+	    CORNER=$$corner SPEF_CORNER=$$wires TOP=$(DESIGN) TOP_VIEWS=$(VIEWS_DIR) PARTITION=cal_channel \
+	        PARTITION_VIEWS=$(CHANNEL_VIEWS) PARTITION_COPIES=4 TABLE=$(MODEL_ERROR_DIR)/slews_$$corner.txt \
+	        $(call sta_session,scripts/partition_pin_slews.tcl,$(MODEL_ERROR_DIR)/slews_$$corner.log) \
+	        || { tail -3 $(MODEL_ERROR_DIR)/slews_$$corner.log; exit 1; }; \
+	    grep '^partition_pin_slews' $(MODEL_ERROR_DIR)/slews_$$corner.log; \
+	    $(call view_sessions,scripts/check_liberty.tcl,$(MODEL_ERROR_DIR)/$${corner}_top,$(MODEL_ERROR_ENV) \
+	        CORNER=$$corner PORT_SLEW=$(PORT_SLEW) PORT_SLEWS=$(MODEL_ERROR_DIR)/slews_$$corner.txt,flat,model,sta_session) \
+	        | grep -E '^(FAIL|liberty [a-z]+( overall|:))'; \
+	    [ $$code -le 1 ] || status=1; \
+	    midpoints=$$($(PYTHON_EXE) scripts/compare_liberty.py midpoints $(CHANNEL_VIEWS)/cal_channel_$$corner.lib) || exit 1; \
+	    for slew in $$midpoints; do \
+	        echo "model_error: $$corner, every input at $$slew ns"; \
+	        $(call view_sessions,scripts/check_liberty.tcl,$(MODEL_ERROR_DIR)/$${corner}_$${slew},$(MODEL_ERROR_ENV) \
+	            CORNER=$$corner PORT_SLEW=$$slew,flat,model,sta_session) | grep -E '^(FAIL|liberty [a-z]+( overall|:))'; \
+	        [ $$code -le 1 ] || status=1; \
+	    done; \
+	done; \
+	[ $$status -eq 0 ] || { echo "model_error: a session could not run"; exit 1; }; \
+	echo "model_error: done, tables and logs in $(MODEL_ERROR_DIR)"

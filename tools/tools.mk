@@ -74,9 +74,13 @@ $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	test -s $@
 
 # Liberty models, one session a corner, and the LEF abstract with the slow one
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) $(call stage_script,views)
+# The derivative's models are written with the timer settings of model_timer.tcl. The released
+# level's stay release 1.1's, written with laypnr's own.
+MODEL_TIMER_SETTINGS := $(if $(filter gaibandha_cal,$(DESIGN)),,tools/model_timer.tcl)
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) $(call stage_script,views) \
+    $(MODEL_TIMER_SETTINGS) $(wildcard $(FLOW_DIR)/model_transitions.tcl)
 	rm -f $@
-	VIEW_CORNER=$* START_DB=$(FINAL_DB) \
+	VIEW_CORNER=$* START_DB=$(FINAL_DB) MODEL_TIMER_SETTINGS=$(MODEL_TIMER_SETTINGS) \
 	    $(LAYPNR) -log $(VIEWS_DIR)/views_$*.log $(call stage_script,views) > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	test -s $@
@@ -93,7 +97,8 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN)
 # Checks of the hand-off views
 # Each check is two sessions, where the second compares with the table of the first and
 # leaves its exit status in code: 1 for a disagreement, anything else for a check that could
-# not run. Arguments: script, stem of the tables and logs, environment, first and second side,
+# not run, a first session that fails among them. The tables and logs of an earlier run are
+# removed first. Arguments: script, stem of the tables and logs, environment, first and second side,
 # and the session's runner. A session past the time limit ends with 124 and fails.
 # The flat side of a level with partitions runs in sta, because laypnr's linked netlist keeps
 # no instance for read_spef -path.
@@ -104,8 +109,10 @@ laypnr_session = timeout $(VIEW_CHECK_TIME_LIMIT) laypnr -threads $(VIEW_CHECK_T
 sta_session = timeout $(VIEW_CHECK_TIME_LIMIT) sta -no_splash -no_init -threads $(VIEW_CHECK_THREADS) -exit \
     $(1) > $(2) 2>&1
 define view_sessions
-{ $(3) SIDE=$(4) TABLE=$(2)_$(4).txt $(call $(6),$(1),$(2)_$(4).log) \
-    && $(3) SIDE=$(5) TABLE=$(2)_$(5).txt REFERENCE=$(2)_$(4).txt $(call $(6),$(1),$(2)_$(5).log); }; code=$$?; \
+rm -f $(2)_$(4).txt $(2)_$(4).log $(2)_$(5).txt $(2)_$(5).log; \
+if $(3) SIDE=$(4) TABLE=$(2)_$(4).txt $(call $(6),$(1),$(2)_$(4).log); then \
+    $(3) SIDE=$(5) TABLE=$(2)_$(5).txt REFERENCE=$(2)_$(4).txt $(call $(6),$(1),$(2)_$(5).log); code=$$?; \
+else code=2; fi; \
     grep -h -s -E '^(FAIL|check_|liberty|view_sdc|Error)' $(2)_$(4).log $(2)_$(5).log
 endef
 SDC_CHECK_ENV = DESIGN=$(DESIGN) TOLERANCE=$(SDC_TOLERANCE)
