@@ -15,6 +15,17 @@ read_db $::env(START_DB)
 # carry no driver of this corner's library into the model.
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
+
+# Timer settings of the writing tool, where the level's make names a file of them
+if {[info exists ::env(MODEL_TIMER_SETTINGS)] && $::env(MODEL_TIMER_SETTINGS) ne ""} {
+    source $::env(MODEL_TIMER_SETTINGS)
+}
+
+# Transition range, where the level sets one
+if {[file exists $::env(LEVEL_FLOW_DIR)/model_transitions.tcl]} {
+    source $::env(LEVEL_FLOW_DIR)/model_transitions.tcl
+    set_max_transition [dict get $model_max_transition $corner] [current_design]
+}
 read_spef $views/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

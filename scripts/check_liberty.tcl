@@ -123,6 +123,9 @@ if {$side eq "flat"} {
     }
 } elseif {$side eq "model"} {
     set reference [readable [need REFERENCE]]
+    if {[file normalize $reference] eq [file normalize $table]} {
+        stop "REFERENCE and TABLE are one file, $table"
+    }
     set tolerance [need TOLERANCE]
     if {$layout_tool} {
         read_lef [readable $views/$design.lef]
@@ -157,6 +160,29 @@ foreach port $held_ports {
     set_case_analysis 0 [get_ports $port]
 }
 set_input_transition $input_slew [all_inputs]
+
+# Transitions of single ports
+# A table of port names and transitions (PORT_SLEWS) overrides PORT_SLEW port by port, so the
+# model can be read at the transitions that the top level gives each pin.
+set port_slews {}
+if {[info exists ::env(PORT_SLEWS)] && $::env(PORT_SLEWS) ne ""} {
+    set file [open [readable $::env(PORT_SLEWS)]]
+    set number 0
+    while {[gets $file line] >= 0} {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^(\S+) ([0-9]+\.[0-9]+)$} $line -> name value] || ![dict exists $ports $name]
+                && $name ni [dict values $clock_ports]} {
+            stop "$::env(PORT_SLEWS) line $number is not a port of $design and a transition: $line"
+        }
+        dict set port_slews $name $value
+        set_input_transition $value [get_ports $name]
+    }
+    close $file
+    if {![dict size $port_slews]} {
+        stop "$::env(PORT_SLEWS) holds no transition"
+    }
+}
 set_load $output_load [all_outputs]
 
 # Clock tree paths
@@ -219,7 +245,8 @@ if {$side eq "flat"} {
                     stop "the Liberty model has no table template $template"
                 }
                 dict set figures "$port $clock tree_${bound}_$edge" \
-                    [interpolate [dict get $templates $template] [split $values ,] $input_slew]
+                    [interpolate [dict get $templates $template] [split $values ,] \
+                        [expr {[dict exists $port_slews $port] ? [dict get $port_slews $port] : $input_slew}]]
             }
         }
     }
@@ -382,6 +409,8 @@ foreach group $port_groups {
     lassign [dict get $worst $group] difference key
     puts [format "liberty %s %-7s worst difference %+.4f ns (%s)" $corner $group $difference $key]
 }
+set overall [lindex [lsort -real -decreasing -index 0 [lmap {group entry} $worst { list [expr {abs([lindex $entry 0])}] {*}$entry }]] 0]
+puts [format "liberty %s overall worst difference %+.4f ns (%s)" $corner [lindex $overall 1] [lindex $overall 2]]
 puts [format "liberty %s: %d figures compared, tolerance %.4f ns, %d failures" $corner \
     [dict size $flat] $tolerance $failures]
 exit [expr {$failures ? 1 : 0}]

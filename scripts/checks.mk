@@ -151,7 +151,8 @@ check_port_budgets_bad:
 endif
 
 # Checks of the hand-off views, and their runs on faulty copies
-VIEW_CHECKS := check_view_sdc check_liberty check_lef_pins $(if $(filter gaibandha_cal_x4,$(DESIGN)),check_port_budgets)
+VIEW_CHECKS := check_view_sdc check_liberty check_lef_pins $(if $(filter gaibandha_cal_x4,$(DESIGN)),check_port_budgets) \
+    $(if $(filter gaibandha_cal,$(DESIGN)),,check_model_arcs)
 check_views: $(VIEW_CHECKS)
 check_views_bad: $(addsuffix _bad,$(VIEW_CHECKS))
 
@@ -174,3 +175,33 @@ CHECKS_X4_DIR ?= build/checks_x4
 
 xcheck_x4:
 	XCHECK_DIR=$(CHECKS_X4_DIR)/xcheck scripts/xcheck_reset.sh --top gaibandha_cal_x4
+
+# Arc inventory of the derivative's Liberty models
+# Every pin and arc of release 2.1's models, minimum period and pulse width among them, must
+# stay, and no arc may be added. The inventories in scripts/model_arcs were written from the
+# models of the release run release2_1 by compare_liberty.py inventory.
+.PHONY: check_model_arcs check_model_arcs_bad
+MODEL_ARCS_DIR := scripts/model_arcs
+check_model_arcs:
+	@status=0; for corner in $(LIBERTY_CORNERS); do \
+	    $(PYTHON_EXE) scripts/compare_liberty.py check $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	        $(MODEL_ARCS_DIR)/$(DESIGN)_$$corner.txt || status=1; \
+	done; exit $$status
+
+# An inventory without the clock pin's minimum period arcs, and one with an arc that the model
+# lacks, must both fail.
+check_model_arcs_bad:
+	@bad=$(VIEW_CHECK_DIR)/bad_arcs; rm -rf $$bad; mkdir -p $$bad; \
+	inventory=$(MODEL_ARCS_DIR)/$(DESIGN)_slow.txt; \
+	grep -v ' minimum_period ' $$inventory > $$bad/added.txt; \
+	{ cat $$inventory; echo 'arc scan_en clk setup_rising - when=- rise_constraint related_pin_transition'; } \
+	    > $$bad/missing.txt; \
+	$(PYTHON_EXE) scripts/compare_liberty.py check $(VIEWS_DIR)/$(DESIGN)_slow.lib $$bad/added.txt \
+	    > $$bad/added.log; code=$$?; tail -1 $$bad/added.log; \
+	[ $$code -eq 1 ] && grep -q '^FAIL not in the inventory: arc .* minimum_period ' $$bad/added.log \
+	    || { echo "check_model_arcs_bad: the check did not fail on arcs that the inventory lacks"; exit 1; }; \
+	$(PYTHON_EXE) scripts/compare_liberty.py check $(VIEWS_DIR)/$(DESIGN)_slow.lib $$bad/missing.txt \
+	    > $$bad/missing.log; code=$$?; tail -1 $$bad/missing.log; \
+	[ $$code -eq 1 ] && grep -q '^FAIL missing from .*: arc scan_en clk setup_rising' $$bad/missing.log \
+	    || { echo "check_model_arcs_bad: the check did not fail on an arc that the model lacks"; exit 1; }
+	@echo "PASS: the arc check fails on a model with arcs that the inventory lacks and on one without an inventory arc"

@@ -78,6 +78,7 @@ derivative_layouts() {
         --early build/cal_channel/place/cal_channel.def --out build/signoff/ci_early_cal_channel
     run_step layouts equivalence_cal_channel make equivalence_final LAST_STAGE=closure "${partition[@]}"
     run_step layouts views_cal_channel make views "${partition[@]}"
+    run_step layouts model_arcs_cal_channel make check_model_arcs check_model_arcs_bad "${partition[@]}"
     run_step layouts flow_x4 make ci_flow "${top[@]}"
     run_step layouts floorplan_rules_x4 make check_floorplan_level "${top[@]}"
     run_step layouts floorplan_rules_bad_x4 make check_floorplan_level_bad "${top[@]}"

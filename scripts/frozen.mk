@@ -131,3 +131,52 @@ top_kept_bad: $(FROZEN_STARTS)
 	@grep -q "differs from release 2.0's" $(FROZEN_DIR)/bad/kept.log \
 	    || { echo "top_kept_bad: no verdict on the moved cell, see $(FROZEN_DIR)/bad/kept.log"; exit 1; }
 	@echo "top_kept_bad: a layout with one cell moved fails, as it must"
+
+# Layout of release 2.1
+# Release 2.1.1 changes the views alone, so the final DEFs of both levels must stay byte-equal
+# to those of a rebuild of release 2.1's commit 75f52ce, whose sha256 sums stand here. The GDS
+# writer stamps the time into the file, so the hand-off GDS of each level is compared in
+# content, by the name-free hash of every cell's shapes and placements (gds_digest.py).
+# release_layout_bad compares a DEF with one cell moved and a partition GDS with one Metal1
+# wire moved, and must fail on both.
+RELEASE21_DEFS := build/cal_channel/final/cal_channel.def build/gaibandha_cal_x4/final/gaibandha_cal_x4.def
+RELEASE21_DEF_SHA256 := e023fe935b43c7f4c48433496376c09d820489abad6d800986e3ca56658afb31 \
+    cb61b68b00ee82619ff3100be336339250c975ff6eeadd19ac2a5dfcc336ec5d
+RELEASE21_GDS := build/cal_channel/views/cal_channel.gds build/gaibandha_cal_x4/views/gaibandha_cal_x4.gds
+RELEASE21_GDS_DIGESTS := cal_channel:ae48ad938f9cf95c5a5315503967a3dc26cd5a3b0a195696946dd1a13e1fe24c \
+    gaibandha_cal_x4:aa49671e9413d60a7ef4fc27f25ffac4e61e40304054a36022f44f8b96c1173f
+RELEASE21_BAD_DIR := build/release_layout_bad
+
+.PHONY: release_layout release_layout_bad release_layout_compare
+release_layout: release_layout_compare
+
+release_layout_compare:
+	@status=0; set -- $(RELEASE21_DEF_SHA256); for def in $(RELEASE_DEFS_TO_CHECK); do \
+	    if [ ! -s $$def ]; then echo "release_layout: $$def is missing or empty"; status=1; \
+	    elif echo "$$1  $$def" | sha256sum --check --strict --quiet; then \
+	        echo "release_layout: $$def is byte-equal to release 2.1's"; \
+	    else echo "release_layout: $$def differs from release 2.1's"; status=1; fi; shift; \
+	done; \
+	set -- $(RELEASE21_GDS_DIGESTS); for gds in $(RELEASE_GDS_TO_CHECK); do \
+	    $(PYTHON_EXE) scripts/gds_digest.py $$gds $$1 || status=1; shift; \
+	done; exit $$status
+
+RELEASE_DEFS_TO_CHECK ?= $(RELEASE21_DEFS)
+RELEASE_GDS_TO_CHECK ?= $(RELEASE21_GDS)
+
+release_layout_bad:
+	@rm -rf $(RELEASE21_BAD_DIR); mkdir -p $(RELEASE21_BAD_DIR)
+	awk '!done && $$1 == "-" && / PLACED \( / {sub(/ PLACED \( [0-9]+/, " PLACED ( 480"); done = 1} {print}' \
+	    build/cal_channel/final/cal_channel.def > $(RELEASE21_BAD_DIR)/cal_channel.def
+	$(PYTHON_EXE) scripts/make_bad_partition_gds.py build/cal_channel/views/cal_channel.gds \
+	    $(RELEASE21_BAD_DIR)/cal_channel.gds cal_channel 8 0 0.48
+	@if $(MAKE) --no-print-directory release_layout_compare \
+	        RELEASE_DEFS_TO_CHECK="$(RELEASE21_BAD_DIR)/cal_channel.def $(word 2,$(RELEASE21_DEFS))" \
+	        RELEASE_GDS_TO_CHECK="$(RELEASE21_BAD_DIR)/cal_channel.gds $(word 2,$(RELEASE21_GDS))" \
+	        > $(RELEASE21_BAD_DIR)/compare.log 2>&1; then \
+	    cat $(RELEASE21_BAD_DIR)/compare.log; echo "release_layout_bad: a changed layout passed"; exit 1; fi
+	@cat $(RELEASE21_BAD_DIR)/compare.log
+	@grep -q "cal_channel.def differs from release 2.1's" $(RELEASE21_BAD_DIR)/compare.log \
+	    && grep -q "^FAIL .*cal_channel.gds differs in content" $(RELEASE21_BAD_DIR)/compare.log \
+	    || { echo "release_layout_bad: no verdict on the moved cell or wire"; exit 1; }
+	@echo "release_layout_bad: a DEF with one cell moved and a GDS with one wire moved fail, as they must"
