@@ -130,3 +130,28 @@ model_error:
 	done; \
 	[ $$status -eq 0 ] || { echo "model_error: a session could not run"; exit 1; }; \
 	echo "model_error: done, tables and logs in $(MODEL_ERROR_DIR)"
+
+# Study of the model writer's two habits
+# The sg13g2_a22oi_1 arcs on the earliest paths of s_axil_wstrb[1] and [3], timed in laypnr,
+# which writes the models, and in sta, at both corners; and the partition's setup figure of
+# read_index[5] in laypnr as the other inputs' transition grows to the end of the model's axis.
+MODEL_STUDY_DIR := $(BUILD)/model_study
+MODEL_STUDY_PORTS := s_axil_wstrb[1] s_axil_wstrb[3]
+.PHONY: model_study
+model_study:
+	@rm -rf $(MODEL_STUDY_DIR); mkdir -p $(MODEL_STUDY_DIR)
+	@for corner in slow fast; do \
+	    for timer in laypnr sta; do \
+	        log=$(MODEL_STUDY_DIR)/arcs_$${corner}_$$timer.log; \
+	        if [ $$timer = laypnr ]; then run="$(call laypnr_session,scripts/arc_timers.tcl,$$log)"; \
+	        else run="$(call sta_session,scripts/arc_timers.tcl,$$log)"; fi; \
+	        CORNER=$$corner TOP=$(DESIGN) TOP_VIEWS=$(VIEWS_DIR) PARTITION_VIEWS=$(CHANNEL_VIEWS) CAPTURE=axil_clk \
+	            PORTS="$(MODEL_STUDY_PORTS)" sh -c "$$run" || { tail -3 $$log; exit 1; }; \
+	        echo "== $$timer, $$corner"; \
+	        grep -E '^(arc_timers:|[AB][12] [v^] -> Y [v^]|Table value|Delay =|Inputs that switch)' $$log; \
+	    done; \
+	done
+	@log=$(MODEL_STUDY_DIR)/other_inputs.log; \
+	CORNER=slow DESIGN=cal_channel VIEWS_DIR=$(CHANNEL_VIEWS) PORT='read_index[5]' SLEWS="0.0 0.0966" \
+	    OTHERS="0.0 0.1 0.5 1.263 2.5" $(call laypnr_session,scripts/other_inputs.tcl,$$log) \
+	    || { tail -3 $$log; exit 1; }; grep '^other_inputs:' $$log
