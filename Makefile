@@ -234,8 +234,8 @@ PARTITION_MAKE := DESIGN=cal_channel MERGE_MACRO_GDS= MERGE_MACRO_LEF=
 # synthesis is built on its own, since the refitted layout does not start from it, and its
 # sign-off compares the final netlist with it. Its scan chains are release 2.0's, so the scan
 # shift takes their lengths from the summary of release 2.0's placement.
-KEPT_TOP_PLACE_SUMMARY := build/frozen_start/source/build/gaibandha_cal_x4/place/place.txt With
-# DESIGN=cal_channel it ends after the partition. The DRC of the merged layout (make merged_drc,
+KEPT_TOP_PLACE_SUMMARY := build/frozen_start/source/build/gaibandha_cal_x4/place/place.txt
+# With DESIGN=cal_channel it ends after the partition. The DRC of the merged layout (make merged_drc,
 # about 45 minutes) runs on the same build as a run of its own.
 signoff:
 	rm -rf build/cal_channel $(if $(filter gaibandha_cal_x4,$(DESIGN)),build/gaibandha_cal_x4)
