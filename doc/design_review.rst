@@ -521,3 +521,74 @@ on it.
      - The null run is part of the acceptance and is run again on the built
        form.
      - The null study's long run on the remainder form.
+
+Review of release 2.1.1
+-----------------------
+
+The plan of release 2.1.1 (timing models that agree with flat timing, on
+the unchanged layout of release 2.1) was reviewed once by reading, against
+the requirements and the state of release 2.1, before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - VX-1
+     - serious
+     - If the hold arcs of ``s_axil_wstrb[1]`` and ``[3]`` are a timer
+       difference that no setting removes, every own check can pass only by
+       exempting the arc inside the check.
+     - Such an arc stays a failing check, listed with its figure, cause and
+       the timer that is right. No arc is exempted, and the release goes on.
+     - The arc study found a setting (the writer's joint-input timing), so no
+       arc stays over 10 ps at the derivative's levels. The released level's
+       arcs stay listed.
+   * - VX-2
+     - serious
+     - New index points move every arc of the partition's model, the clock
+       path among them. The refit stage then repairs a fast-corner hold path
+       and the top's DEF is no longer release 2.0's, or the top's figures
+       change unrecorded.
+     - The new models are compared with ``release2_1``'s arc by arc at every
+       corner, clock-path arcs first. The refit's log shows no repair, and
+       the top's figures are recorded before and after. A repair stops the
+       release.
+     - ``compare_liberty.py diff`` (clock-path arcs within 0.4 ps), the
+       refit's summary (no repair), ``make top_kept`` and
+       ``release_layout``, and the release run's figures.
+   * - VX-3
+     - serious
+     - The check reads every arc at 0.1 ns and 20 fF. An index point at
+       0.1 ns would hide interpolation error from it, while the top reads the
+       model at other transitions at each corner.
+     - Index points follow the range of pin transitions that the top level
+       gives at each corner. The model's error is recorded at each pin's own
+       transition and at midpoints between index points, and the fast
+       corner's hold arcs are read. Tolerance, corners and faulty runs stay.
+     - ``make model_error`` (worst 8.3 ps), ``check_liberty_bad`` and the arc
+       differences at the fast corner.
+   * - VX-4
+     - serious
+     - With one timer on both sides the check passes whichever timer is
+       right. The same cell arc can offset the partition's and the released
+       level's models unseen, and a new writer can drop the minimum period
+       and pulse width arcs.
+     - The right timer is decided from the cell's Liberty arc, ``when``
+       condition and table entry. The check's flat side is another timer
+       than the writer, the second timer is run once as the flat side of the
+       partition and the released level, and the arc inventory stays.
+     - ``make model_study``, the partition's check in sta, ``make
+       check_liberty DESIGN=gaibandha_cal LIBERTY_SESSION=sta_session`` and
+       ``check_model_arcs``.
+   * - VX-5
+     - moderate
+     - The GDS writer stamps the time, so two writes of one layout differ in
+       bytes, and no final DEF digest of ``release2_1`` was recorded.
+     - The final DEF digests come from a rebuild of 75f52ce, and the GDS is
+       compared in content.
+     - ``make release_layout`` and its faulty run.

@@ -419,38 +419,83 @@ through chain j of partition c, chain 16 holds the top level's ``core_clk``
 flops and chain 17 its ``axil_clk`` flops. The shift mode's budgets and
 the scan enable timing are those of ``gaibandha_cal``.
 
+How the derivative's models are written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models of both derivative levels are written as ``gaibandha_cal``'s
+are, one session a corner from the functional constraints without the
+driving cell, with two settings of their own since release 2.1.1. The
+writer's timer takes each input of a gate alone, as the cells' Liberty is
+characterized and as the sign-off timing does; left to itself it treats two
+inputs that carry one signal (a strobe and its complement) as switching
+together and takes up to 35 ps off the early delay, which made hold arcs up
+to 39 ps pessimistic. And the partition's models carry a max transition a
+corner, because the writer times every input with the other inputs at the
+end of the transition axis. The range is the largest transition that the top
+level gives any partition pin, with 15 % added:
+
+========  =========================  =======================  =================
+Corner    Pin transitions at the     Model's max transition,  Index points
+          top level                  end of its axis
+========  =========================  =======================  =================
+slow      0.046 to 1.055 ns          1.25 ns                  0 to 1.246 ns, 8
+typical   0.030 to 0.685 ns (slow    0.80 ns                  0 to 0.796 ns, 8
+          wires)
+fast      0.019 to 0.375 ns          0.45 ns                  0 to 0.446 ns, 8
+========  =========================  =======================  =================
+
+The top level must keep every partition pin below that max transition, which
+the partition's Liberty states and the top level's sign-off checks. The top
+level's own models keep the cells' 2.5 ns, since the chip level drives its
+inputs. The released level's models are release 1.1's, written before these
+settings; see its check below.
+
 Checks of the derivative's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check_views DESIGN=cal_channel`` and ``DESIGN=gaibandha_cal_x4``
 run the checks of ``gaibandha_cal`` at each level, and ``make
-check_views_bad`` their faulty copies, where each must fail. At the top
-level the Liberty models are compared with flat timing of both levels, the
-partition's netlist and SPEF read under each of its four instances, and
-``check_port_budgets`` sets the partition's port budgets beside the flat
-slack through its ports. The release run ``release2_1`` gave:
+check_views_bad`` their faulty copies, where each must fail. The Liberty
+check of both levels times its two sides in OpenSTA, not in the tool that
+wrote the models. At the top level the Liberty models are compared with flat
+timing of both levels, the partition's netlist and SPEF read under each of
+its four instances, and ``check_port_budgets`` sets the partition's port
+budgets beside the flat slack through its ports. ``check_model_arcs`` holds
+every pin and arc of each model, minimum period and pulse width included, to
+the inventory of release 2.1's models. The release run ``release2_1_1`` gave:
 
 ========================  ==============================  ==============================
 Check                     ``cal_channel``                 ``gaibandha_cal_x4``
 ========================  ==============================  ==============================
 View SDC                  692 slacks a mode, no           1,876 slacks a mode, no
                           difference                      difference
-Liberty                   346 figures at each of slow,    922 figures a corner; all
-                          typical and fast; all within    within 10 ps but the hold
-                          10 ps but the setup arc of      arcs of ``s_axil_wstrb[1]``
-                          ``read_index[5]`` (model 16.0   and ``[3]`` (model 32 and
-                          and 13.1 ps pessimistic at      39 ps pessimistic), so the
-                          slow and typical), so the       check fails
-                          check fails
+Liberty                   346 figures at each of slow,    922 figures a corner, all
+                          typical and fast, all within    within 10 ps (worst +4.7 ps,
+                          10 ps (worst +8.1 ps, setup     a scan output, slow)
+                          of ``read_index[5]``, slow)
 LEF pins                  173 pins, no failure            469 pins, no failure
+Arc inventory             1,089 pins and arcs a corner,   2,845 a corner, as release
+                          as release 2.1                  2.1
 Port budgets                                              17 budgets in two modes, all
                                                           met by flat timing
 ========================  ==============================  ==============================
 
-The top level's Liberty models give the hold requirement of
-``s_axil_wstrb[1]`` and ``s_axil_wstrb[3]`` up to 39 ps higher than flat
-timing in sta. The flow's timer, which writes the models, takes less delay
-through one cell type on those paths than sta does. A chip-level timer that
-reads the models therefore sees those two inputs with slightly more hold
-than they need, which is on the safe side. The remaining arcs agree within
-10 ps.
+The check reads every arc at one transition (0.1 ns) and one load (20 fF).
+``make model_error DESIGN=gaibandha_cal_x4`` reads the partition's models
+where the top level does, each input at its own transition from the top
+level, and at every midpoint between the models' index points. The worst
+difference was +6.4 ps at the top level's transitions and +8.3 ps at a
+midpoint, both on the setup of ``read_index[5]`` at the slow corner, with
+the model on the safe side, and no figure reached the tolerance of 10 ps.
+The models stay a few picoseconds pessimistic on the read index
+and reset inputs, because of the other inputs' transition that the writer
+assumes.
+
+The released level's models have not been written again. Its check runs the
+writer's own timer on both sides and passes (792 figures a corner, worst
+4.8 ps), but with OpenSTA as the flat side nine hold arcs of the AXI4-Lite
+write inputs come out 12 to 46 ps pessimistic in the model:
+``s_axil_wstrb[0]`` to ``[3]`` (+33.6 to +46.0 ps slow, +14.9 to +18.8 ps
+fast) and ``s_axil_wdata[16]`` (+12.4 ps slow). A chip-level timer that
+reads them sees those inputs with more hold than they need, which is on the
+safe side.

@@ -11,10 +11,115 @@ Release 2.0 is the four-channel derivative ``gaibandha_cal_x4``, commit
 04d0f52, released beside ``gaibandha_cal`` release 1.1, which stays listed
 and builds as before. Release 2.1, commit 75f52ce, replaces release 2.0
 with an element update without the dead zone in the partition and keeps
-release 2.0's top level. The scan ports that the derivative added to
+release 2.0's top level. Release 2.1.1, commit b84c4cc, writes the
+derivative's timing models again on release 2.1's layout. The scan ports
+that the derivative added to
 ``cal_channel`` leave the three-channel netlist byte-equal, and with the
 layout scripts shared between the levels the released level's final DEF is
 still byte-equal to that of release 1.1.
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 writes the derivative's timing models again, on release
+2.1's layout. In release 2.1 the project's Liberty check failed at both
+levels, on the safe side: the partition's model asked 16.0 ps more setup on
+``read_index[5]`` than the partition's own timing, and the top level's
+asked 13 to 39 ps more hold on ``s_axil_wstrb[1]`` and ``[3]`` than flat
+timing. A chip that times the block with the models would be held to
+margins that the layout does not need. Nothing else changes: the netlists,
+DEFs and GDS of both levels are release 2.1's.
+
+What changed
+~~~~~~~~~~~~
+
+* The models are written with each input of a gate timed alone. The layout
+  tool, which writes them, treats two inputs that carry one signal as
+  switching together and takes up to 35 ps off the early delay through the
+  gate. The cells' Liberty has no data for that, and OpenSTA and the
+  sign-off command take the table value, so OpenSTA's figure is the right
+  one. On ``s_axil_wstrb[1]`` and ``[3]`` the strobe and its complement
+  meet on one ``sg13g2_a22oi_1`` (inputs ``A1`` and ``B2``).
+* The partition's models carry a max transition a corner (1.25, 0.80 and
+  0.45 ns), the largest transition that the top level gives any partition
+  pin with 15 % added. The writer times every input with the other inputs
+  at the end of the transition axis, which was the cells' 2.5 ns, and that
+  made the setup arc of ``read_index[5]`` 16 ps pessimistic. The top level
+  must keep its pins below the new figures, and does.
+* The partition's Liberty check times both sides in OpenSTA, as the top
+  level's did, so its flat side is not timed by the model's writer. The
+  arc inventory of release 2.1's models is held by a check of its own
+  (``check_model_arcs``), and ``make model_error`` reads the partition's
+  models at the top level's own pin transitions and between index points.
+* ``make release_layout`` holds the final DEFs of both levels to the
+  sha256 sums of a rebuild of release 2.1's commit and their GDS to its
+  content digests.
+* The README's table of ``gaibandha_cal`` is back to release 1.1's own
+  figures; since release 2.1 eight of its rows had carried the derivative
+  partition's. Every row of both tables was read against its run.
+
+The run record "Release 2.1.1: timing models that agree with flat timing"
+gives the arc study, the figures before and after and the arc-by-arc
+comparison with release 2.1's models.
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release`` ran in a
+fresh clone of commit b84c4cc with an empty build folder (run
+``release2_1_1``, 09:17 to 10:14 UTC, 56 min 33 s). It ended ``SIGNOFF PASS cal_channel: 30 passed``
+and ``SIGNOFF PASS gaibandha_cal_x4: 32 passed``, with the goals judged and
+met and ``signoff/pending`` empty. Every own check that the target runs passed. The attempt before it,
+``release2_1_1a`` on commit 40cbaf0, gave the same verdicts, but the target
+ended with exit 2: a stray word in the Makefile was passed to the checks
+across both levels as a target, a slip that release 2.1's run had too,
+hidden there by the failing Liberty checks. Every sign-off figure of
+both levels equals release 2.1's (setup +0.109 and +0.233 ns, hold +0.078
+and +0.101 ns, 59.7 and 245.4 mW), and so does flat timing (setup +0.233 ns, hold +0.0925 ns, insertion 2.241 ns, skew 0.529 ns). The
+final DEFs are release 2.1's byte for byte and the GDS equal in content,
+so the merged DRC of release 2.1 (no marker with the kit's extra rules)
+stands for this layout, and ``make partition_gds`` passed again.
+
+============================  ==============================  ==============================
+Liberty check                 ``cal_channel``                 ``gaibandha_cal_x4``
+============================  ==============================  ==============================
+Release 2.1                   1 failure at slow and typical   2 failures a corner (hold of
+                              (setup of ``read_index[5]``,    ``s_axil_wstrb[1]``, ``[3]``,
+                              +16.0, +13.1 ps)                +13 to +39 ps)
+Release 2.1.1                 0 failures at every corner,     0 failures at both corners,
+                              worst +8.1 ps                   worst +4.7 ps
+Flat side                     OpenSTA (was the writer's own   OpenSTA
+                              timer)
+============================  ==============================  ==============================
+
+Rebuilding release 2.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    git clone <repository> gaibandha_cal && cd gaibandha_cal
+    git checkout b84c4cc
+    make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release
+
+The clone needs the history of commit 04d0f52, from which ``make
+frozen_start`` builds release 2.0's layouts.
+
+Open items of release 2.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The released level's models are release 1.1's and were not written
+  again. With OpenSTA as the flat side of its check, nine hold arcs of the
+  AXI4-Lite write inputs are 12 to 46 ps pessimistic (``s_axil_wstrb[0]``
+  to ``[3]``, ``s_axil_wdata[16]``); with the writer's timer on both sides,
+  as the check runs, it passes.
+* The partition's models stay up to 8 ps pessimistic on the read index and
+  reset inputs, because the writer assumes the other inputs at the end of
+  the transition axis.
+* Release 2.1's other open items stand: the skew aim, the top level's
+  frozen check of the netlist alone, mutant 21's proof on a cut-out stage,
+  the global route without timing priority, metal density, IR drop with
+  ideal feeds, corner SPEFs scaled from nominal rules and the element
+  loop's need for a busy input.
 
 Release 2.1
 -----------

@@ -1161,6 +1161,12 @@ final netlist and parasitics of both levels, with the partition's
 parasitics once for each of the four instances, in both modes at the slow
 and fast corners with 5 % OCV, and reports setup, hold, insertion and skew.
 
+The partition's Liberty views carry a max transition at every input pin of
+1.25 ns (slow), 0.80 ns (typical) and 0.45 ns (fast), the largest pin
+transition that the top level of release 2.1 gives them (1.055, 0.685 and
+0.375 ns) with 15 % added. Since release 2.1.1 the top level must keep its
+pins below it, and its sign-off checks that from the views.
+
 The partition's port budgets are the top level's share of each path,
 counted from the mean ``core_clk`` arrival at the registers. The first
 ones were estimates. ``make check_port_budgets DESIGN=gaibandha_cal_x4``

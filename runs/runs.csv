@@ -71,3 +71,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 15_release_2_1 (release2_1: cal_channel with --release),finish,0.109,0.000,0.078,0,0,692179
 15_release_2_1 (release2_1: gaibandha_cal_x4 with --release),finish,0.233,0.000,0.101,0,0,134848
 15_release_2_1 (release2_1: both levels flat),finish,0.233,,0.0925,,,
+16_release_2_1_1 (release2_1_1: cal_channel with --release),finish,0.109,0.000,0.078,0,0,692179
+16_release_2_1_1 (release2_1_1: gaibandha_cal_x4 with --release),finish,0.233,0.000,0.101,0,0,134848
+16_release_2_1_1 (release2_1_1: both levels flat),finish,0.233,,0.0925,,,

@@ -15,7 +15,7 @@ There are two macros, both released:
 - `gaibandha_cal`, release 1.1: three channels and six SRAMs, one flat
   level of 122,977 synthesized cells, since the first synthesis set the
   channel count to the one nearest 105,000 cells.
-- `gaibandha_cal_x4`, release 2.1: the four-channel derivative that serves
+- `gaibandha_cal_x4`, release 2.1.1: the four-channel derivative that serves
   all four receivers with eight SRAMs. It is built in two levels: the
   partition `cal_channel` (one channel, 40,197 cells) is laid out once and
   placed four times under a top level of 3,617 cells that holds the SRAMs,
@@ -23,6 +23,8 @@ There are two macros, both released:
   element correlator an update without the dead zone (the remainder form of
   the specification's Element correlator section), re-hardens the partition
   in its frozen outline and pins, and keeps release 2.0's top-level layout.
+  Release 2.1.1 writes its timing models again, on release 2.1's layout, so
+  that they agree with flat timing.
 
 | `gaibandha_cal` | `gaibandha_cal_x4` |
 |---|---|
@@ -88,25 +90,27 @@ every change.
 ### Four-channel derivative gaibandha_cal_x4
 
 `make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release` in a fresh
-clone of commit 75f52ce, with an empty build folder, rebuilt release 2.0's
+clone of commit b84c4cc, with an empty build folder, rebuilt release 2.0's
 layouts from commit 04d0f52, the partition from the RTL and the kept top
-level on its new views, and made the release run `release2_1` (52 minutes,
-4.8 GB the largest process). It ended `SIGNOFF PASS cal_channel: 30
+level on its views, and made the release run `release2_1_1` (09:17 to 10:14 UTC, 56 min 33 s,
+4.7 GB the largest process). It ended `SIGNOFF PASS cal_channel: 30
 passed` and `SIGNOFF PASS gaibandha_cal_x4: 32 passed; not applicable:
 rebuilt, faults`, with the frozen checks of both levels, the die-area goals
-and the throughput goal judged and met and `signoff/pending` empty. The
-partition's pins, pin order and outline are release 2.0's, its flop
-arrivals within 30 ps of release 2.0's (`make clock_window`), and the top
-level's final DEF is release 2.0's byte for byte (`make top_kept`). Of the
-own checks that the target runs, all passed but the Liberty checks of both
-levels, whose models are pessimistic on three arcs (see below). The DRC of the merged GDS with the partition's content and the kit's extra
-rules ran on the same build as a run of its own (`make merged_drc`, 44
-minutes, 4.5 GB) and found no marker, and `make partition_gds` showed the
-partition's cells in it equal to the GDS that the partition's sign-off run
-judged.
-The figures and pictures are of that build (run record "Release 2.1:
-element estimates without the dead zone", excerpt in
-`runs/release2_1_signoff.txt`; release 2.0 in [doc/release.rst](doc/release.rst)).
+and the throughput goal judged and met and `signoff/pending` empty, and
+every own check that the target runs passed. The Liberty models of both
+levels now agree with flat timing in OpenSTA within 10 ps at every corner.
+The final DEFs of both levels are those of release 2.1 byte for byte and
+the GDS equal in content (`make release_layout`); the partition's pins, pin
+order and outline are release 2.0's, its flop arrivals within 30 ps of
+release 2.0's (`make clock_window`), and the top level's final DEF is
+release 2.0's (`make top_kept`). The DRC of the merged GDS with the
+partition's content and the kit's extra rules ran on release 2.1's build,
+whose GDS is the same in content, and found no marker (`make merged_drc`,
+44 minutes, 4.5 GB); `make partition_gds` passed again in this run.
+The figures and pictures are of that build (run records "Release 2.1.1:
+timing models that agree with flat timing" and "Release 2.1: element
+estimates without the dead zone", excerpt in `runs/release2_1_1_signoff.txt`;
+earlier releases in [doc/release.rst](doc/release.rst)).
 
 | Target | Specification | `cal_channel` | `gaibandha_cal_x4` | Both levels flat | Source |
 |---|---|---|---|---|---|
@@ -125,7 +129,7 @@ element estimates without the dead zone", excerpt in
 | Coverage, mutants | 90 %, 26/30 and 14/20 | 99.2 % lines, 98.4 % branches, 28/30 and 20/20 | 99.4 % lines, 99.0 % branches, 29/30 and 20/20 | | sign-off |
 | Scan | chains of at most 1,000 | 4 chains of 954 to 955 | 18 chains, 16,370 flops, all shift | | `make scan_shift_x4` |
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | proved, with the partitions as boxes | | `make equivalence_final` at each level |
-| Hand-off views | Liberty agrees with flat timing | 346 figures at each of three corners, all within 10 ps but the setup arc of `read_index[5]` (16.0 ps slow, 13.1 ps typical, model pessimistic) | 922 figures a corner, 2 a corner over 10 ps (hold of `s_axil_wstrb[1]`, `[3]`, model pessimistic) | port budgets all met by flat slack | `make check_views` at each level |
+| Hand-off views | Liberty agrees with flat timing | 346 figures at each of three corners, all within 10 ps (worst 8.1 ps, model pessimistic) | 922 figures a corner, all within 10 ps (worst 4.7 ps) | port budgets all met by flat slack; partition models at the top level's own transitions and at index midpoints within 8.3 ps | `make check_views` at each level, `make model_error` |
 
 ## What is closed and what is open
 
@@ -137,7 +141,9 @@ both tops), constraints of both modes at each level, the released macro
 with an element update that meets the whole element acceptance and the
 null study (perfect-DAC rms 103,241 LSB against 167,772), its partition
 re-hardened within release 2.0's pins, outline and clock window and its
-top level kept byte for byte, the designed clock trees, the
+top level kept byte for byte, release 2.1.1 with the derivative's timing
+models written again so that both levels' Liberty checks pass at every
+corner against flat timing in OpenSTA, on release 2.1's layout, the designed clock trees, the
 closure stage, DRC and LVS at each level and of the merged layout, the
 self-contained hand-off views with their own checks at every level, the
 partition's port budgets as flat timing measures them, one layout script
@@ -148,19 +154,20 @@ all three levels.
 
 Open or not checked, listed plainly:
 
-- The partition's Liberty check fails on the setup arc of `read_index[5]`:
-  the model asks 16.0 ps (slow) and 13.1 ps (typical) more than the
-  partition's own timing, over the tolerance of 10 ps. The error is on the
-  safe side; on the layout of the attempt `release2_1b` it was 9.1 ps, and
-  the cause in the model writer was not examined.
-- The top level's Liberty check fails on the hold arcs of
-  `s_axil_wstrb[1]` and `[3]`: the models, which the flow's timer writes,
-  ask 13 to 39 ps more hold than flat timing in sta, because the two timers
-  take different delays through `sg13g2_a22oi_1` (input `B1`) on the same
-  netlist and parasitics. The error is on the safe side; sizing the port
-  buffers and choosing the delay calculator did not change it. The flat
-  side runs in sta because the flow's timer does not read a partition's
-  SPEF under its instance.
+- The released level's Liberty models are release 1.1's. They were written
+  with the layout tool's timing of inputs that switch together, and its
+  check times both sides with that same timer, where they pass. With
+  OpenSTA as the flat side, nine hold arcs of the AXI4-Lite write inputs
+  come out 12 to 46 ps pessimistic in the models (`s_axil_wstrb[0]` to
+  `[3]` at both corners, `s_axil_wdata[16]` at the slow one; integration
+  notes, Checks of the derivative's views). Writing them again would be a
+  release of the three-channel level of its own.
+- The partition's models stay up to 8.3 ps pessimistic on the read index
+  and reset inputs, because the model writer times each input with the
+  other inputs at the end of the transition axis; `make model_error`, which
+  shows this at the top level's own pin transitions and between index
+  points, is a study that lists such figures and fails only where a session
+  could not run.
 - The derivative misses the skew aim of 0.45 ns: flat timing reads 0.529 ns
   over every register of both levels and the eight SRAM clock pins, since
   the SRAM clock pins lead their capture flops by design; over the flops
@@ -192,9 +199,6 @@ Open or not checked, listed plainly:
   only: the command refuses a start DEF that equals the final one ("frozen.start
   is the final layout itself"), and the refitted top's DEF does.
   `make top_kept` shows that byte equality instead.
-- The released level's view checks compare the models with flat timing
-  from the same timer that wrote them, so a difference between that timer
-  and sta, like the one above, would not show there.
 - The top level's global route reaches no overflow only without timing
   priority; a single Metal1 track above the partitions' top pins
   overflowed in earlier layouts.
@@ -249,7 +253,9 @@ through all 18 chains.
 | `make checks` | TopMetal2 spacing, four-state reset simulation, reset crossings, clock report |
 | `make equivalence_final scan_shift lms_loop` | equivalence, scan shift through every chain, LMS loop latency |
 | `make mutant_proofs`, `mutant_proofs_bad` | proofs from reset that the surviving mutants change no port, and their runs on changes that must be found |
-| `make check_views`, `check_views_bad` | view SDC against the constraints, Liberty against flat timing, LEF pins against the floorplan, and at `gaibandha_cal_x4` the partition's port budgets against flat slack; `DESIGN=` selects the level |
+| `make check_views`, `check_views_bad` | view SDC against the constraints, Liberty against flat timing, LEF pins against the floorplan, at the derivative's levels every model's arcs against release 2.1's inventory, and at `gaibandha_cal_x4` the partition's port budgets against flat slack; `DESIGN=` selects the level |
+| `make model_error`, `model_study DESIGN=gaibandha_cal_x4` | the partition's models at the top level's own pin transitions and at the midpoints between index points against flat timing, and the arcs behind the model writer's two habits in both timers |
+| `make release_layout`, `release_layout_bad` | both derivative levels' final DEFs against release 2.1's sha256 sums and their GDS against its content digests |
 | `make merged_drc`, `partition_gds` | the kit's DRC decks with the extra rules on the derivative's merged GDS, and the partition's cells in it against its signed-off GDS; each has a `_bad` run where it must fail |
 | `make flat_timing`, `scan_shift_x4`, `tm2_spacing_x4`, `reset_crossings_x4` | the derivative across both levels: flat timing with insertion and skew, scan shift through all 18 chains, TopMetal2 spacing, reset crossings; each has a `_bad` run where it must fail |
 | `make check_floorplan_level DESIGN=...` | floorplan and scan rules of a level of the derivative |
