@@ -233,3 +233,11 @@ Liberty check failures         1, 1, 0 and 2, 2    0, 0, 0 and 0, 0
 The excerpt is in ``runs/release2_1_1_signoff.txt``. Nothing was left
 unchecked that release 2.1 checked; the merged DRC was not run again,
 because the GDS of both levels is release 2.1's in content.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on clean clones with an empty home folder: commit 036a104 (the
+code of the fix, before the study targets) 34 passed, 0 failed in 1,320 s;
+commit f9a8cfa (the release's code and records) 34 passed, 0 failed in
+1,263 s. The later commits change documents only.
