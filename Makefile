@@ -1,8 +1,15 @@
 # Gaibandha-CAL, from RTL to the hand-off views of one level
 # DESIGN names the level: gaibandha_cal (released), cal_channel or gaibandha_cal_x4.
+# DESIGN=gaibandha_cal_eco makes release 1.2 of the released level, a functional ECO on release
+# 1.1's routed database (eco/element_remainder). Its module and views keep the name
+# gaibandha_cal, and its build folder is build/gaibandha_cal_eco.
 
 DESIGN := gaibandha_cal
-BUILD := build/$(DESIGN)
+ifeq ($(DESIGN),gaibandha_cal_eco)
+override DESIGN := gaibandha_cal
+ECO_LEVEL := gaibandha_cal_eco
+endif
+BUILD := build/$(or $(ECO_LEVEL),$(DESIGN))
 override THREADS := 8
 export DESIGN THREADS
 
@@ -81,7 +88,10 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 # every level. Each level of the derivative has a folder of its own with its settings, the
 # scripts of the stages that it builds its own way, and its steps in the shared ones. Its make
 # include names the inputs of each stage and adds its own rules.
-ifeq ($(DESIGN),gaibandha_cal)
+ifneq ($(ECO_LEVEL),)
+FLOW_DIR := eco/element_remainder
+include $(FLOW_DIR)/level.mk
+else ifeq ($(DESIGN),gaibandha_cal)
 FLOW_DIR := flow
 FLOORPLAN_INPUTS := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/macros.tcl \
     flow/pins.tcl flow/scan.tcl flow/pdn.tcl
@@ -121,7 +131,9 @@ $(FINAL_DIR)/inputs.sha256: $(FINISH_START_DB) FORCE
 	$(call stamp,$(FINISH_START_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINISH_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
 
 include tools/tools.mk
-ifneq ($(DESIGN),gaibandha_cal)
+ifneq ($(ECO_LEVEL),)
+include tools/$(ECO_LEVEL).mk
+else ifneq ($(DESIGN),gaibandha_cal)
 include tools/$(DESIGN).mk
 endif
 
@@ -216,7 +228,9 @@ ci_flow: $(CLOSURE_DB) flow/ci_check.tcl
 # project's own checks. Both are run, and the target fails if either fails.
 # SIGNOFF_FLAGS=--release makes the whole run the release run, with the release bars.
 SIGNOFF_FLAGS ?=
-ifeq ($(DESIGN),gaibandha_cal)
+ifneq ($(ECO_LEVEL),)
+# The ECO level's sign-off target stands in its make include.
+else ifeq ($(DESIGN),gaibandha_cal)
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish views

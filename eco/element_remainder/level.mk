@@ -1,0 +1,70 @@
+# Release 1.2 of gaibandha_cal: the remainder form as a functional ECO, included by the Makefile
+# when DESIGN=gaibandha_cal_eco
+#
+# rtl/ and the released level's scripts stay as they are, so that make keeps rebuilding release
+# 1.1. The RTL change is element_remainder.patch, applied to a copy of rtl/ under the build
+# folder; that copy is synthesized with the level's own synthesis script into the ECO's
+# reference netlist. The ECO starts from release 1.1's final database (ECO_START_DB), traces and
+# measures the cone that the change replaces (the measure stage), then makes the change on the
+# routed database (the change stage). The finish stage, the views and the checks are the
+# released level's.
+
+ECO_DIR := eco/element_remainder
+ECO_PATCH := $(ECO_DIR)/element_remainder.patch
+
+# Patched copy of the RTL
+ECO_SOURCE := $(BUILD)/source
+ORIGINAL_RTL_FILES := $(RTL_FILES)
+export RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(ORIGINAL_RTL_FILES))
+
+$(RTL_FILES) &: $(ORIGINAL_RTL_FILES) $(ECO_PATCH)
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new/rtl
+	cp $(ORIGINAL_RTL_FILES) $(ECO_SOURCE).new/rtl/
+	patch --quiet --batch -p1 -d $(ECO_SOURCE).new < $(ECO_PATCH)
+	find $(ECO_SOURCE).new -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	rm -rf $(ECO_SOURCE)
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+
+.PHONY: eco_source
+eco_source: $(RTL_FILES)
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES)
+
+# Start
+# Release 1.1's final database as make rebuilds it (make released_def checks its DEF's digest).
+# CI passes the closure database of its own build, which the finish stage does not change.
+ECO_START_DB ?= build/gaibandha_cal/final/gaibandha_cal.odb
+
+# Scripts
+ECO_COMMON := $(ECO_DIR)/settings.tcl flow/settings.tcl flow/setup.tcl flow/parasitics.tcl $(ECO_DIR)/cone.tcl
+MEASURE_INPUTS := $(ECO_COMMON) $(ECO_DIR)/measure.tcl
+REFERENCE_INPUTS := $(ECO_DIR)/settings.tcl flow/settings.tcl $(ECO_DIR)/cone.tcl $(ECO_DIR)/reference.tcl
+CHANGE_INPUTS := $(ECO_COMMON) flow/extract.tcl flow/report.tcl $(ECO_DIR)/change.tcl
+FINISH_INPUTS := $(ECO_COMMON) flow/extract.tcl flow/finish.tcl flow/report.tcl
+
+# Stage results
+ECO_REFERENCE := $(BUILD)/reference/cone.tcl
+ECO_MEASURE := $(BUILD)/measure/measure.txt
+ECO_CHANGE_DB := $(BUILD)/change/$(DESIGN).odb
+FINISH_START_DB = $(ECO_CHANGE_DB)
+
+.PHONY: eco_reference eco_measure eco_change
+eco_reference: $(ECO_REFERENCE)
+eco_measure: $(ECO_MEASURE)
+eco_change: $(ECO_CHANGE_DB)
+
+$(BUILD)/reference/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(REFERENCE_INPUTS) $(KIT_FILES))
+
+$(BUILD)/measure/inputs.sha256: $(ECO_REFERENCE) FORCE
+	@test -s $(ECO_START_DB) || { echo "eco: start database $(ECO_START_DB) is missing"; exit 1; }
+	$(call stamp,$(ECO_START_DB) $(ECO_REFERENCE) $(MEASURE_INPUTS) $(KIT_FILES))
+
+$(BUILD)/change/inputs.sha256: $(ECO_REFERENCE) $(ECO_MEASURE) FORCE
+	@test -s $(ECO_START_DB) || { echo "eco: start database $(ECO_START_DB) is missing"; exit 1; }
+	$(call stamp,$(ECO_START_DB) $(ECO_REFERENCE) $(ECO_MEASURE) $(FUNC_SDC) $(SHIFT_SDC) $(CHANGE_INPUTS) \
+	    $(KIT_FILES) $(FAST_KIT_FILES))
+
+# The CI check of the routed design finds the six SRAMs
+export LEVEL_MACRO_COUNT := 6

@@ -1,0 +1,102 @@
+# Sign-off configuration of release 1.2 of the level gaibandha_cal: the remainder form of the
+# element correlator as a functional ECO on release 1.1's routed database (eco/element_remainder).
+# The locked limits, modes, port budgets, exceptions and inserted logic are the released
+# configuration's; the frozen table and the goals are the ECO's own.
+include = "signoff/gaibandha_cal.limits.toml"
+name = "gaibandha_cal_eco"
+design = "designs/gaibandha_cal_eco.json"
+patience = 4
+
+# The build folder of the layout that is judged (make's BUILD with DESIGN=gaibandha_cal_eco)
+[vars]
+build = "build/gaibandha_cal_eco"
+
+[files]
+synth = "$build/synth/gaibandha_cal.v"
+def = "$build/final/gaibandha_cal.def"
+gds = "$build/final/gaibandha_cal.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gaibandha_cal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gaibandha_cal_shift.sdc"]
+
+# Scan ports, which the specification budgets only through the shift period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# scan_en is held low in functional mode, and in shift mode the tester moves it with the scan
+# inputs for each capture cycle
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+# Functional ports keep their functional budgets in shift mode
+[[timing.port]]
+name = ["mod_sel*", "pn_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+# Outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep[0]", "m_axis_tkeep[1]", "m_axis_tkeep[2]", "m_axis_tkeep[3]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the lower word of a beat is always a sample, and the slave answers only OKAY (00) or SLVERR (10)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[23]",
+    "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-addressed, and no register has a field in data bits 23 or 28 to 31"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Reset pins enter their domains only through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset pin passes a two-flop synchronizer of its own clock for assertion and release"
+
+# In scan_mode the synchronizers are bypassed, so the pins drive the clears directly
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "scan shift holds scan_mode high, and reset_sync passes the pin straight through for test"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[power]
+workload = "test=workload"
