@@ -68,3 +68,6 @@ $(BUILD)/change/inputs.sha256: $(ECO_REFERENCE) $(ECO_MEASURE) FORCE
 
 # The CI check of the routed design finds the six SRAMs
 export LEVEL_MACRO_COUNT := 6
+
+# Views and their checks
+include $(ECO_DIR)/views.mk
