@@ -37,7 +37,8 @@ $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES)
 ECO_START_DB ?= build/gaibandha_cal/final/gaibandha_cal.odb
 
 # Scripts
-ECO_COMMON := $(ECO_DIR)/settings.tcl flow/settings.tcl flow/setup.tcl flow/parasitics.tcl $(ECO_DIR)/cone.tcl
+ECO_COMMON := $(ECO_DIR)/settings.tcl flow/settings.tcl flow/setup.tcl flow/parasitics.tcl $(ECO_DIR)/cone.tcl \
+    $(ECO_DIR)/plan.tcl
 MEASURE_INPUTS := $(ECO_COMMON) $(ECO_DIR)/measure.tcl
 REFERENCE_INPUTS := $(ECO_DIR)/settings.tcl flow/settings.tcl $(ECO_DIR)/cone.tcl $(ECO_DIR)/reference.tcl
 CHANGE_INPUTS := $(ECO_COMMON) flow/extract.tcl flow/report.tcl $(ECO_DIR)/change.tcl
