@@ -51,8 +51,10 @@ clock_report:
 	    $(CHECKS_DIR)/clock_report.log; exit $$status
 
 # Pin sides and layers of the LEF view, by the level's own floorplan settings
+# Release 1.2's settings only source the released level's, so it names those.
 .PHONY: check_lef_pins check_lef_pins_bad check_views check_views_bad
-LEF_PIN_CHECK = $(PYTHON_EXE) scripts/check_lef_pins.py --design $(DESIGN) --settings $(FLOW_DIR)/settings.tcl
+LEF_PIN_SETTINGS ?= $(FLOW_DIR)/settings.tcl
+LEF_PIN_CHECK = $(PYTHON_EXE) scripts/check_lef_pins.py --design $(DESIGN) --settings $(LEF_PIN_SETTINGS)
 
 check_lef_pins:
 	$(LEF_PIN_CHECK) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v
@@ -151,8 +153,10 @@ check_port_budgets_bad:
 endif
 
 # Checks of the hand-off views, and their runs on faulty copies
+# Release 1.1 of the released level has no arc inventory check. Release 1.2 of it and the
+# derivative's levels have one, and a level's make include may add checks (LEVEL_VIEW_CHECKS).
 VIEW_CHECKS := check_view_sdc check_liberty check_lef_pins $(if $(filter gaibandha_cal_x4,$(DESIGN)),check_port_budgets) \
-    $(if $(filter gaibandha_cal,$(DESIGN)),,check_model_arcs)
+    $(if $(filter gaibandha_cal,$(or $(ECO_LEVEL),$(DESIGN))),,check_model_arcs) $(LEVEL_VIEW_CHECKS)
 check_views: $(VIEW_CHECKS)
 check_views_bad: $(addsuffix _bad,$(VIEW_CHECKS))
 
@@ -176,10 +180,11 @@ CHECKS_X4_DIR ?= build/checks_x4
 xcheck_x4:
 	XCHECK_DIR=$(CHECKS_X4_DIR)/xcheck scripts/xcheck_reset.sh --top gaibandha_cal_x4
 
-# Arc inventory of the derivative's Liberty models
-# Every pin and arc of release 2.1's models, minimum period and pulse width among them, must
-# stay, and no arc may be added. The inventories in scripts/model_arcs were written from the
-# models of the release run release2_1 by compare_liberty.py inventory.
+# Arc inventory of the Liberty models
+# Every pin and arc of the earlier release's models, minimum period and pulse width among them,
+# must stay, and no arc may be added. The inventories in scripts/model_arcs were written by
+# compare_liberty.py inventory: the derivative's from the models of the release run release2_1,
+# and those of gaibandha_cal, which release 1.2 is held to, from release 1.1's models.
 .PHONY: check_model_arcs check_model_arcs_bad
 MODEL_ARCS_DIR := scripts/model_arcs
 check_model_arcs:
