@@ -74,8 +74,8 @@ $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	test -s $@
 
 # Liberty models, one session a corner, and the LEF abstract with the slow one
-# The derivative's models are written with the timer settings of model_timer.tcl. The released
-# level's stay release 1.1's, written with laypnr's own.
+# The models of the derivative and of release 1.2 (the ECO level) are written with the timer
+# settings of model_timer.tcl. The released level's stay release 1.1's, written with laypnr's own.
 MODEL_TIMER_SETTINGS := $(if $(ECO_LEVEL),tools/model_timer.tcl,$(if $(filter gaibandha_cal,$(DESIGN)),,tools/model_timer.tcl))
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) $(call stage_script,views) \
     $(MODEL_TIMER_SETTINGS) $(wildcard $(FLOW_DIR)/model_transitions.tcl)
