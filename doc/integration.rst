@@ -499,3 +499,63 @@ write inputs come out 12 to 46 ps pessimistic in the model:
 fast) and ``s_axil_wdata[16]`` (+12.4 ps slow). A chip-level timer that
 reads them sees those inputs with more hold than they need, which is on the
 safe side.
+Release 1.2 writes them again, see below.
+
+Release 1.2
+-----------
+
+Release 1.2 of ``gaibandha_cal`` gives the element correlator of each
+channel the remainder form that the derivative has had since release 2.1.
+It is made as a functional ECO on release 1.1's routed database, so the
+pins, pin order, outline, SRAMs, power grid and clock tree stay, and the
+macro, its module and its views keep their names. ``make views
+DESIGN=gaibandha_cal_eco`` writes the views into
+``build/gaibandha_cal_eco/views/``, and ``make check_views
+DESIGN=gaibandha_cal_eco`` checks them.
+
+The chip must take again the GDS, the netlist, both SPEFs and both Liberty
+models. The SDC of each mode is written again from the same constraints.
+The chip keeps release 1.1's LEF, because ``check_lef_equal`` holds the new
+LEF's pins (names, directions, antenna figures, shapes and layers) and its
+outline to those of release 1.1's LEF. Its faulty run, with ``pn_out[0]``
+moved by one track, must fail. The obstructions on Metal1 to Metal5 follow
+the macro's wiring and can change where the ECO wires, so a chip that routes
+over the macro on those layers must read them from the new LEF.
+
+The Liberty models are now written as the derivative's are since release
+2.1.1, with each input of a gate timed alone. Both sides of the Liberty
+check run in OpenSTA, so the flat side is not timed by the tool that wrote
+the models, and ``check_model_arcs`` holds every pin and arc of both models
+to release 1.1's (2,508 lines a corner, minimum period and pulse width
+included). The models keep the cells' 2.5 ns as the end of their transition
+axis, as the derivative's top level does, although the writer times every
+input with the other inputs at that end. Only the setup arcs of
+``s_axil_awaddr``, whose bits are compared together to select a register,
+feel it: written once more with the axis ending at 0.5 ns, they came out up
+to 6.0 ps (slow) and 4.8 ps (fast) lower, and no other arc moved by more
+than 1.1 ps. The check finds them at most 5.3 ps pessimistic, within its
+tolerance, and a max transition in the model would put a limit on the
+chip's drivers that release 1.1 did not have, so this level sets none.
+
+Before the ECO's own database existed, the views were written and checked on
+release 1.1's final database, copied into the ECO's final folder. Both
+Liberty checks passed with 792 figures a corner, the worst difference being
++5.3 ps (slow) and +3.7 ps (fast) on the setup of ``s_axil_awaddr[10]``.
+Against release 1.1's models only the hold arcs of ``s_axil_wdata`` and
+``s_axil_wstrb`` mo ved, all of them down, and the nine that were over the
+tolerance now agree with flat timing:
+
+====================  ======  ==================  ==================
+Hold arc              Corner  Release 1.1 model   Release 1.2 model
+                              less flat timing    less flat timing
+====================  ======  ==================  ==================
+``s_axil_wstrb[0]``   slow    +39.5 ps            +0.2 ps
+``s_axil_wstrb[1]``   slow    +33.6 ps            -1.0 ps
+``s_axil_wstrb[2]``   slow    +46.0 ps            +0.1 ps
+``s_axil_wstrb[3]``   slow    +39.7 ps            +0.7 ps
+``s_axil_wdata[16]``  slow    +12.4 ps            -0.3 ps
+``s_axil_wstrb[0]``   fast    +16.8 ps            +0.1 ps
+``s_axil_wstrb[1]``   fast    +14.9 ps            +0.4 ps
+``s_axil_wstrb[2]``   fast    +18.8 ps            +0.4 ps
+``s_axil_wstrb[3]``   fast    +16.5 ps            +0.5 ps
+====================  ======  ==================  ==================
