@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Pins and outline of a macro's LEF abstract against an earlier one.
-
-compare_lef.py --design NAME EARLIER_LEF LEF
-
-Every pin must have the same direction, use, antenna figures and port shapes on the same layers,
-and the macro the same class, origin, size, symmetry and foreign cell. The obstructions follow
-the macro's wiring and are only counted, layer by layer. Exit 1 is a difference, exit 2 a LEF that
-could not be read.
-"""
+"""Pins and outline of a macro's LEF abstract against an earlier one"""
 
 import argparse
 import collections
@@ -106,6 +98,8 @@ def read_lef(path, design):
     return outline, pins, obstructions
 
 
+# The obstructions follow the macro's wiring, so they are counted layer by layer and not judged.
+# Exit 1 is a difference in the pins or the outline, exit 2 a LEF that could not be read.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)

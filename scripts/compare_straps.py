@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Special-net shapes on one layer of two DEFs, compared shape by shape.
-
-compare_straps.py [--layer Metal5] [--lef TECH_LEF] START_DEF CHANGED_DEF
-
-Every wire, rectangle and polygon that a special net has on the layer, and every via whose
-definition has a shape on it, must be in both DEFs as often. Exit 1 is a difference, exit 2 a
-DEF that could not be read, a SPECIALNETS section that could not be parsed, or a DEF in which
-VDD or VSS has no strap (a STRIPE wire) on the layer.
-"""
+"""Special-net shapes on one layer of two DEFs, compared shape by shape"""
 
 import argparse
 import collections
@@ -297,6 +289,8 @@ def describe(key, units):
     return f"{net} {kind} {' '.join(str(item) for item in key[2])}"
 
 
+# Exit 1 is a difference. Exit 2 is a DEF that could not be read or parsed, or one in which VDD
+# or VSS has no strap (a STRIPE wire) on the layer, since a comparison of nothing proves nothing.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
