@@ -2,7 +2,7 @@
 
 DESIGN ?= gaibandha_cal
 BUILD ?= build/$(DESIGN)
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 PYTHON_EXE ?= python3
 
 .PHONY: checks tm2_spacing xcheck reset_crossings clock_report clock_path

@@ -29,16 +29,25 @@ run_step() {
 
 # Released level
 # Reference model, the short convergence studies with their flipped-sign runs, the bench with
-# coverage and mutants, the four-state bench, the LMS loop bench, then the flow at full size
-# and the checks on what it built.
-released() {
-    run_step released model /usr/bin/python3 model/test_model.py
-    run_step released study_short make -j 4 study_short
-    run_step released bench signoff run signoff/gaibandha_cal.toml -j 4 \
+# coverage and mutants, the four-state bench and the LMS loop bench, then release 1.2's bench
+# on the patched RTL. The layout group below builds the flow at full size.
+released_benches() {
+    run_step released_benches model /usr/bin/python3 model/test_model.py
+    run_step released_benches study_short make -j 4 study_short
+    run_step released_benches bench signoff run signoff/gaibandha_cal.toml -j 4 \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
-    run_step released bench_four_state make bench_four_state
-    run_step released lms_loop make lms_loop
-    run_step released lms_loop_bad make lms_loop_bad
+    run_step released_benches bench_four_state make bench_four_state
+    run_step released_benches lms_loop make lms_loop
+    run_step released_benches lms_loop_bad make lms_loop_bad
+    run_step released_benches bench_eco signoff run signoff/gaibandha_cal_eco.toml -j 4 \
+        --only lock,design,bench --out build/signoff/ci_bench_eco
+}
+
+# The released level's flow at full size and the checks on what it built, then release 1.2:
+# the patched RTL's synthesis and the ECO's change stage on this build's closure database,
+# which the finish stage would not change, with the equivalence of its routed netlist.
+released() {
+    local eco=(DESIGN=gaibandha_cal_eco ECO_START_DB=build/gaibandha_cal/closure/gaibandha_cal.odb)
     run_step released released_netlist make released_netlist
     run_step released released_equal_bad make released_equal_bad
     run_step released flow make ci_flow
@@ -47,6 +56,10 @@ released() {
         --early build/gaibandha_cal/place/gaibandha_cal.def --out build/signoff/ci_early
     run_step released equivalence make equivalence_final LAST_STAGE=closure
     run_step released scan_shift make scan_shift LAST_STAGE=closure
+    run_step released synth_eco make synth "${eco[@]}"
+    run_step released change_eco make eco_change "${eco[@]}"
+    run_step released equivalence_eco make equivalence_final LAST_STAGE=change "${eco[@]}"
+    run_step released scan_shift_eco make scan_shift LAST_STAGE=change "${eco[@]}"
 }
 
 # Benches of the derivative
@@ -91,6 +104,10 @@ derivative_layouts() {
 }
 
 start=$SECONDS
+# The patched copy of the RTL is made once, ahead of the groups that read it.
+make eco_source DESIGN=gaibandha_cal_eco > "$log_dir/eco_source.log" 2>&1 \
+    || { echo "CI: the patched copy of the RTL could not be made"; cat "$log_dir/eco_source.log"; exit 1; }
+released_benches &
 released &
 derivative_benches &
 derivative_layouts &
@@ -100,7 +117,7 @@ wait
 passed=0
 failed=0
 failures=()
-for group in released benches layouts; do
+for group in released_benches released benches layouts; do
     results=$log_dir/$group.results
     if [ ! -s "$results" ]; then
         echo "CI: the $group group recorded no step"

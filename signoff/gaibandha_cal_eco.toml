@@ -100,3 +100,14 @@ reason = "scan chains are stitched by location after global placement"
 
 [power]
 workload = "test=workload"
+
+# Frozen layout
+# Release 1.1's final DEF as make rebuilds it (make released_def checks its sha256). The ECO
+# keeps its pins, pin order, outline and clock tree; the new registers are new sinks of the
+# clock tree. The top layers carry the power grid and no signal wire.
+[frozen]
+start = "build/gaibandha_cal/final/gaibandha_cal.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["g_channel*.u_channel.u_element_correlator.u1_shift*", "g_channel*.u_channel.u_element_correlator.u2_remainder*"]
+reason = "the 102 registers of the new stage (u1_shift and u2_remainder of each channel) are new sinks of the core clock tree"

@@ -49,6 +49,42 @@ proc touch {net} {
         dict set touched [$net getName] 1
     }
 }
+set held_cells {}
+set held_nets {}
+proc hold_start_design {} {
+    global block start_cells start_nets touched held_cells held_nets
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells [$inst getName]
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isDoNotTouch]} continue
+        if {([dict exists $start_nets $name] && ![dict exists $touched $name]) || [$net getSigType] eq "CLOCK"} {
+            $net setDoNotTouch 1
+            lappend held_nets $name
+        }
+    }
+}
+proc release_start_design {} {
+    global block held_cells held_nets
+    foreach name $held_cells {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setDoNotTouch 0
+        }
+    }
+    foreach name $held_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+        }
+    }
+    set held_cells {}
+    set held_nets {}
+}
 proc escaped {name} {
     string map {[ \\[ ] \\]} $name
 }
@@ -264,20 +300,13 @@ dict for {name place} $moving {
     $inst setLocation [expr {int($x) - [[$inst getMaster] getWidth] / 2}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
 }
-global_placement -skip_initial_place -density $placement_density {*}$placement_options
+hold_start_design
+global_placement -density $placement_density {*}$placement_options
 detailed_placement
 check_placement -verbose
+release_start_design
 unlock_start_cells
 write_db $stage_dir/placed.odb
-
-# Distance of each new cell from where it started
-set worst_move 0
-dict for {name place} $moving {
-    lassign [centre [$block findInst $name]] x y
-    lassign $place px py
-    set worst_move [expr {max($worst_move, abs($x - $px) + abs($y - $py))}]
-}
-lappend lines "new_cell_worst_legal_move_um [microns $worst_move]"
 
 # Clock
 # A new register takes the nearest core_clk leaf under its channel's u2_error taps that has
@@ -579,39 +608,27 @@ foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] || [dict exists $moving [$inst getName]]} continue
     $inst setPlacementStatus PLACED
 }
-dict for {name place} $moving {
-    [$block findInst $name] setPlacementStatus FIRM
+proc set_moving_status {status} {
+    global block moving
+    dict for {name place} $moving {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus $status
+        }
+    }
 }
+set_moving_status FIRM
 detailed_placement
-dict for {name place} $moving {
-    [$block findInst $name] setPlacementStatus PLACED
-}
+set_moving_status PLACED
 unlock_start_cells
 
 # Timing repair on the new cells and the nets that they drive or load
 # Every start cell and every net that the change does not touch is do-not-touch while the
-# repair runs, so it sizes and buffers only what the change brought in.
-set held_cells {}
-set held_nets {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_cells $inst
-    }
-}
-foreach net [$block getNets] {
-    if {[dict exists $start_nets [$net getName]] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
+# repair runs, so it sizes and buffers only what the change brought in. Clock nets stay as
+# they are too.
+hold_start_design
+lock_start_cells
 set before_repair [llength [$block getInsts]]
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
 set_opt_config -area_per_period $repair_area_per_period
 set_effort $repair_effort
 repair_design
@@ -637,15 +654,7 @@ repair_routed_timing -rounds $routed_repair_rounds -setup_margin $eco_setup_marg
     -extract_args [list -ext_model_file $rcx_rules] -repair_args {-skip_placing_again} \
     -hold_args {-skip_placing_again}
 unlock_start_cells
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
-}
-foreach name $held_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        $net setDoNotTouch 0
-    }
-}
+release_start_design
 set repair_cells [expr {[llength [$block getInsts]] - $before_repair}]
 lappend lines "repair_cells_added $repair_cells"
 dict set added repair $repair_cells
@@ -655,7 +664,7 @@ set moved 0
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start_cells $name]} continue
+    if {![dict exists $start_cells $name] || [is_fill $inst]} continue
     lassign [dict get $start_cells $name] location orient status master
     if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
         incr moved

@@ -72,3 +72,23 @@ export LEVEL_MACRO_COUNT := 6
 
 # Views and their checks
 include $(ECO_DIR)/views.mk
+
+# Checks of the level
+# The scan chains are those of the change stage, and the checks write under the level's build.
+SCAN_SUMMARY := $(BUILD)/change/scan.txt
+CHECKS_DIR := $(BUILD)/checks
+VERIF_DIR := build/verif_eco
+
+# Sign-off from a clean build
+# Release 1.1 is built again and its final DEF checked byte-equal, with its views, whose LEF the
+# ECO's LEF must equal. Then the change, the finish stage and the views of release 1.2, the
+# whole sign-off run and the level's own checks. The target fails if either fails.
+signoff:
+	rm -rf $(BUILD) $(VERIF_DIR)
+	$(MAKE) released_def DESIGN=gaibandha_cal
+	$(MAKE) views DESIGN=gaibandha_cal
+	$(MAKE) finish views DESIGN=gaibandha_cal_eco
+	signoff run signoff/gaibandha_cal_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	    $(MAKE) -k checks equivalence_final scan_shift lms_loop lms_loop_bad check_views check_views_bad \
+	        eco_straps eco_straps_bad DESIGN=gaibandha_cal_eco || status=1; \
+	    $(MAKE) xcheck XCHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v DESIGN=gaibandha_cal_eco || status=1; exit $$status

@@ -9,7 +9,7 @@ source [file dirname [info script]]/../../flow/settings.tcl
 set window_margin 20
 set placement_rounds 30
 set placement_density 0.95
-set placement_options {}
+set placement_options {-skip_initial_place -timing_driven}
 set clock_leaf_reach 60
 
 # Repair
