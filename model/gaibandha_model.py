@@ -744,9 +744,26 @@ def case_folder(name):
     return os.path.join(CASES_FOLDER, name)
 
 
+# A case set built with the other element update than its channel count has by default names its
+# form in this file of each folder
+FORM_FILE = "form.txt"
+
+
+def read_form(folder):
+    """The element update form that a case folder names, or None for its channel count's own."""
+    path = os.path.join(folder, FORM_FILE)
+    if not os.path.exists(path):
+        return None
+    words = [line.split("//", 1)[0].strip() for line in open(path)]
+    words = [word for word in words if word]
+    if len(words) != 1 or words[0] not in (ROUNDED, REMAINDER):
+        raise ValueError("%s names no element update form" % path)
+    return words[0]
+
+
 def load_case(name):
     folder = case_folder(name)
-    case = {"folder": folder}
+    case = {"folder": folder, "form": read_form(folder)}
     case["stim"] = read_hex(os.path.join(folder, "stim.hex"))
     case["events"] = [decode_event(word) for word in read_hex(os.path.join(folder, "events.hex"))]
     case["pn"] = read_hex(os.path.join(folder, "pn.hex"))
@@ -759,13 +776,13 @@ def load_case(name):
     return case
 
 
-def run(stim, events, channels=NUM_CHANNELS, on_edge=None, edges=None):
+def run(stim, events, channels=NUM_CHANNELS, on_edge=None, edges=None, form=None):
     """Replay stimulus and events through the model.
 
     Returns the model, pn_out after every edge, and a list of problems with the
     events: a read whose value differs, or a SLVERR response.
     """
-    model = GaibandhaCal(channels)
+    model = GaibandhaCal(channels, form)
     problems = []
     pending = sorted(events, key=lambda event: event["edge"])
     position = 0
@@ -804,7 +821,7 @@ def check_case(name):
     """Replay a case folder and compare every output file. Returns a list of problems."""
     case = load_case(name)
     channels = len(case["outputs"])
-    model, pn_out, problems = run(case["stim"], case["events"], channels)
+    model, pn_out, problems = run(case["stim"], case["events"], channels, form=case["form"])
     if pn_out != case["pn"]:
         first = next((edge for edge, (a, b) in enumerate(zip(pn_out, case["pn"])) if a != b), min(len(pn_out), len(case["pn"])))
         problems.append("pn_out differs first after edge %d" % first)
@@ -882,7 +899,7 @@ def main(argv=None):
             if first <= edge <= last:
                 print(trace_line(model, edge, args.channel))
 
-        _, _, problems = run(case["stim"], case["events"], channels, show, last + 1)
+        _, _, problems = run(case["stim"], case["events"], channels, show, last + 1, case["form"])
         for problem in problems:
             print("# " + problem)
         return 0

@@ -573,6 +573,9 @@ def test_case_files_replay():
     folders = case_folders(root)
     assert folders, "no case folders"
     assert os.path.join(root, "x4", "workload") in folders, "no four-channel case set"
+    assert os.path.join(root, "eco", "element_dead_zone") in folders, "no case set of release 1.2"
+    assert all(gm.read_form(folder) == gm.REMAINDER for folder in folders if os.path.basename(os.path.dirname(folder)) == "eco"), \
+        "a case of release 1.2 does not name the remainder form"
     for folder in folders:
         problems = gm.check_case(folder)
         assert not problems, "%s: %s" % (os.path.relpath(folder, root), "; ".join(problems))
