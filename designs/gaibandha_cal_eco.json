@@ -66,11 +66,11 @@
       "+test=reset_core",
       "+test=reset_axil",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=select_patterns",
+      "+test=select_patterns +more=element_dead_zone:element_settings:element_shift_drop",
       "+test=convergence"
     ],
     "defines": {
-      "ELEMENT_REMAINDER": "1"
+      "CASE_SET": "eco"
     }
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,9 @@
 `define TOP gaibandha_cal
 `endif
 
+// A level whose cases stand in a set of their own names its folder under tests/cases (CASE_SET)
+`define CASE_TEXT(name) `"name`"
+
 module gaibandha_cal_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -364,8 +367,12 @@ module gaibandha_cal_tb;
     string folder;
     int count;
     int busy_until;
+`ifdef CASE_SET
+    folder = {"tests/cases/", `CASE_TEXT(`CASE_SET), "/", name, "/"};
+`else
     if (NUM_CHANNELS == 3) folder = {"tests/cases/", name, "/"};
     else folder = $sformatf("tests/cases/x%0d/%s/", NUM_CHANNELS, name);
+`endif
     for (int i = 0; i < MAX_EDGES; i++) begin
       stim_mem[i] = {4'hF, {SELECT_BITS{1'b0}}};
       pn_mem[i] = 8'hFF;
