@@ -110,35 +110,43 @@ def leakage_taps(pn_gain=0.15, pn_delay=0, pn_filter=(0.6, 0.3, 0.1), b_gain=0.0
 
 # Channel runs
 
-def run_channel(source, edges, writes, every=0, watch=None, patch=None, form=gm.REMAINDER):
-    """One channel of the block fed by `source`.
+def run_channels(sources, edges, writes, every=0, watch=None, patch=None, form=gm.REMAINDER):
+    """A block of len(sources) channels, channel c fed by sources[c].
 
     `writes` holds (edge, address, data) and an edge below zero writes before
-    the core leaves reset. `watch(channel, edge)` is called after every
-    `every`-th edge. `patch(channel)` may change the channel before the run.
-    Returns the channel.
+    the core leaves reset. `watch(channels, edge)` is called after every
+    `every`-th edge. `patch(channel)` may change each channel before the run.
+    Returns the channels.
     """
-    model = gm.GaibandhaCal(1, form)
+    model = gm.GaibandhaCal(len(sources), form)
     for edge, address, data in sorted(writes, key=lambda item: item[0]):
         if edge < 0 and not model.write(address, data):
             raise RuntimeError("write to 0x%03x refused" % address)
-    channel = model.channels[0]
+    channels = model.channels
     if patch is not None:
-        patch(channel)
+        for channel in channels:
+            patch(channel)
     later = {}
     for edge, address, data in writes:
         if edge >= 0:
             later.setdefault(edge, []).append((address, data))
-    history = []
+    histories = [[] for _ in sources]
     for edge in range(edges):
-        pn = model.step(mod_sel_word([source.select(edge, history)]))
-        history.append(pn & 1)
+        pn = model.step(mod_sel_word([source.select(edge, history) for source, history in zip(sources, histories)]))
+        for index, history in enumerate(histories):
+            history.append((pn >> index) & 1)
         for address, data in later.get(edge, ()):
             if not model.write(address, data):
                 raise RuntimeError("write to 0x%03x refused" % address)
         if every and (edge + 1) % every == 0:
-            watch(channel, edge)
-    return channel
+            watch(channels, edge)
+    return channels
+
+
+def run_channel(source, edges, writes, every=0, watch=None, patch=None, form=gm.REMAINDER):
+    """One channel of the block fed by `source`, as run_channels runs it. Returns the channel."""
+    watch_one = None if watch is None else lambda channels, edge: watch(channels[0], edge)
+    return run_channels([source], edges, writes, every, watch_one, patch, form)[0]
 
 
 # Flipped update signs, for the negative runs of the studies

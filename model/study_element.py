@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gaibandha_model as gm  # noqa: E402
 import modulator  # noqa: E402
+from modulator import mod_sel_word  # noqa: E402
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 ESTIMATE_UNIT = 1 << 25
@@ -31,6 +32,9 @@ LONG = {"seeds": (1, 2, 3), "null_seeds": (4,), "mismatch": 0.01, "cycles": 6_00
 SHORT = {"seeds": (1, 2, 3), "null_seeds": (4,), "mismatch": 0.03, "cycles": 750_000, "points": 30,
          "shifts": (3,), "shift": 3, "accept": 500_000}
 NULL_BOUND = 0.25
+
+# Capture and adapt_elem, with PN off
+CONTROL_ELEMENTS = 0x101
 
 
 def source_of(seed, mismatch, tone, noise):
@@ -192,6 +196,27 @@ def check_fast_path(edges=3000, shifts=(0, 3), form=gm.REMAINDER):
     return None
 
 
+def check_block(channels, seeds, mismatch, shifts, edges=3000, form=gm.REMAINDER):
+    """Hold the fast path to every channel of the block model at `channels`, each fed by a seed of its own."""
+    stimuli = np.stack([stimulus(seed, mismatch, edges)[0] for seed in seeds])
+    for shift in shifts:
+        model = gm.GaibandhaCal(channels, form)
+        if not (model.write(gm.ADDRESS_STEP, (gm.STEP_RESET & ~0xF) | shift)
+                and model.write(gm.ADDRESS_CONTROL, CONTROL_ELEMENTS)):
+            return "the block model refused a write of STEP or CONTROL"
+        fast = run_fast(stimuli, [shift] * channels, edges, (), every_edge=True, form=form)
+        for edge in range(edges):
+            model.step(mod_sel_word([tuple(int(value) for value in stimuli[channel, edge]) for channel in range(channels)]))
+            for channel, unit in enumerate(model.channels):
+                ours = fast[edge + 1][channel]
+                if [list(ours[0]), list(ours[1])] != [unit.correlator.est_a, unit.correlator.est_b]:
+                    return "channel %d of the block model differs from the fast path after edge %d at elem_shift %d" % (
+                        channel, edge, shift)
+        if not all(any(unit.correlator.est_a) and any(unit.correlator.est_b) for unit in model.channels):
+            return "an estimate set of the block model did not move at elem_shift %d" % shift
+    return None
+
+
 # Study
 
 def error_ratio(estimates, target):
@@ -257,6 +282,9 @@ def main(argv=None):
     parser.add_argument("--processes", type=int, default=4, help="processes at most (4 or fewer)")
     parser.add_argument("--form", choices=(gm.REMAINDER, gm.ROUNDED), default=gm.REMAINDER,
                         help="element update form (the derivative's remainder form, or the released rounding)")
+    parser.add_argument("--channels", type=int, choices=(1, 3, 4), default=1,
+                        help="channel count of the block model that the fast path is held to, its channels fed "
+                             "by the first seeds of the study")
     explore = parser.add_argument_group("exploratory runs", "figures only, with no acceptance verdict")
     explore.add_argument("--explore", action="store_true", help="use the settings below")
     explore.add_argument("--tone", type=float, default=TONE, help="tone amplitude in levels")
@@ -289,6 +317,17 @@ def main(argv=None):
         say("FAIL fast path: " + problem)
         return 1
     say("%s form: fast path equals CalChannel after each of 3000 edges at elem_shift 0 and 3" % args.form)
+    if args.channels > 1:
+        seeds = (form["seeds"] + form["null_seeds"])[:args.channels]
+        if len(seeds) < args.channels:
+            parser.error("%d channels need as many seeds" % args.channels)
+        problem = check_block(args.channels, seeds, form["mismatch"], (0, form["shift"]), form=args.form)
+        if problem:
+            say("FAIL block model: " + problem)
+            return 1
+        say("%s form at %d channels: every channel of the block model, fed by seeds %s, equals the fast path after "
+            "each of 3000 edges at elem_shift 0 and %d" % (args.form, args.channels, ", ".join(map(str, seeds)),
+                                                          form["shift"]))
 
     cycles = form["cycles"]
     mismatch = form["mismatch"]
@@ -356,6 +395,7 @@ def main(argv=None):
                 ["model/study_element.py"] + list(argv if argv is not None else sys.argv[1:])))
             handle.write("commit: %s\n" % commit())
             handle.write("element update form: %s\n" % args.form)
+            handle.write("channels of the block model: %d\n" % args.channels)
             handle.write("seeds: %s, perfect DAC seeds: %s\n" % (
                 ", ".join(str(seed) for seed in form["seeds"]),
                 ", ".join(str(seed) for seed in form["null_seeds"]) or "none"))

@@ -38,18 +38,20 @@ CONTROL_ADAPT = common.CONTROL_PN | common.CONTROL_ELEM | common.CONTROL_LMS | c
 
 
 def run(job):
-    """One seed with adaptation on or off. Returns the largest estimates and the output amplitude."""
-    seed, adapt, edges, bad_sign, form = job
-    source = ChannelModulator(seed, amplitude=ELEM_TONE, frequency=TONE_FREQUENCY, noise=ELEM_NOISE, mismatch=0.0,
-                              pn_gain=0.0)
-    largest = {"tap": 0, "offset": 0, "gain": 0, "element": 0}
+    """Seeds on the channels of one block, with adaptation on or off. Returns the largest estimates and the
+    output amplitude of each channel."""
+    seeds, adapt, edges, bad_sign, form = job
+    sources = [ChannelModulator(seed, amplitude=ELEM_TONE, frequency=TONE_FREQUENCY, noise=ELEM_NOISE, mismatch=0.0,
+                                pn_gain=0.0) for seed in seeds]
+    largest = [{"tap": 0, "offset": 0, "gain": 0, "element": 0} for _ in seeds]
 
-    def watch(channel, edge):
-        largest["tap"] = max(largest["tap"], max(abs(value) for value in channel.lms.taps))
-        largest["offset"] = max(largest["offset"], abs(channel.combiner.offset))
-        largest["gain"] = max(largest["gain"], abs(channel.combiner.gain))
-        for estimates in (channel.correlator.est_a, channel.correlator.est_b):
-            largest["element"] = max(largest["element"], common.rms(estimates))
+    def watch(channels, edge):
+        for channel, values in zip(channels, largest):
+            values["tap"] = max(values["tap"], max(abs(value) for value in channel.lms.taps))
+            values["offset"] = max(values["offset"], abs(channel.combiner.offset))
+            values["gain"] = max(values["gain"], abs(channel.combiner.gain))
+            for estimates in (channel.correlator.est_a, channel.correlator.est_b):
+                values["element"] = max(values["element"], common.rms(estimates))
 
     def patch(channel):
         if bad_sign:
@@ -57,25 +59,38 @@ def run(job):
             common.flip_combiner(channel)
             common.flip_elements(channel)
 
-    control = CONTROL_ADAPT if adapt else common.CONTROL_PN
-    writes = [(-24, gm.ADDRESS_PN_SEED, common.pn_seed(seed)),
-              (-16, gm.ADDRESS_STEP, common.step_word(ELEM_SHIFT, LMS_SHIFT, OFFSET_SHIFT, GAIN_SHIFT)),
-              (-8, gm.ADDRESS_CONTROL, control)]
-    channel = common.run_channel(source, edges, writes, RECORD_EVERY, watch, patch, form)
-    outputs = np.array(channel.h3.outputs[-FIT_SAMPLES:], dtype=float) / (1 << 13)
-    amplitude, _ = common.fit_sine(outputs, TONE_FREQUENCY)
-    return largest, amplitude
+    # The PN enable bits of CONTROL follow the channel count
+    pn_bits = ((1 << len(seeds)) - 1) << 4
+    control = (CONTROL_ADAPT if adapt else 0) | pn_bits
+    writes = [(-24, gm.ADDRESS_PN_SEED + 4 * index, common.pn_seed(seed)) for index, seed in enumerate(seeds)]
+    writes += [(-16, gm.ADDRESS_STEP, common.step_word(ELEM_SHIFT, LMS_SHIFT, OFFSET_SHIFT, GAIN_SHIFT)),
+               (-8, gm.ADDRESS_CONTROL, control)]
+    channels = common.run_channels(sources, edges, writes, RECORD_EVERY, watch, patch, form)
+    amplitudes = []
+    for channel in channels:
+        outputs = np.array(channel.h3.outputs[-FIT_SAMPLES:], dtype=float) / (1 << 13)
+        amplitudes.append(common.fit_sine(outputs, TONE_FREQUENCY)[0])
+    return list(zip(largest, amplitudes))
 
 
 def main(argv=None):
     parser = common.parser("Null study of the calibration loops on the reference model.", "null")
+    parser.add_argument("--channels", type=int, choices=(1, 3, 4), default=1,
+                        help="channels of the block in each run, fed by that many seeds in order")
     arguments = parser.parse_args(argv)
     started = time.time()
     seeds = arguments.seeds
     edges = SHORT_EDGES if arguments.short else LONG_EDGES
+    if len(seeds) % arguments.channels:
+        parser.error("%d seeds do not fill blocks of %d channels" % (len(seeds), arguments.channels))
 
-    jobs = [(seed, adapt, edges, arguments.bad_sign, arguments.form) for seed in seeds for adapt in (True, False)]
-    results = dict(zip(jobs, common.run_jobs(run, jobs, arguments.jobs)))
+    # Each job is one block, with its seeds on channels 0 and up
+    blocks = [tuple(seeds[start:start + arguments.channels]) for start in range(0, len(seeds), arguments.channels)]
+    jobs = [(block, adapt, edges, arguments.bad_sign, arguments.form) for block in blocks for adapt in (True, False)]
+    results = {}
+    for (block, adapt, _, _, _), values in zip(jobs, common.run_jobs(run, jobs, arguments.jobs)):
+        for seed, value in zip(block, values):
+            results[(seed, adapt)] = value
 
     bounds = {"tap": TAP_BOUND, "offset": OFFSET_BOUND, "gain": GAIN_BOUND, "element": ELEMENT_BOUND}
     lines = [
@@ -89,12 +104,15 @@ def main(argv=None):
         "%-6s %-10s %-10s %-10s %-10s %-12s %-12s %-10s" % ("seed", "|tap|", "|off|", "|gain|", "element",
                                                            "amplitude", "reference", "change dB"),
     ]
+    if arguments.channels > 1:
+        lines.insert(0, "Each run is a block of %d channels, seeds %s on channels 0 and up, each channel with its own "
+                     "PN seed." % (arguments.channels, " and ".join(", ".join(map(str, block)) for block in blocks)))
     if arguments.bad_sign:
         lines.insert(0, "The update signs of all three loops are flipped in this run.")
     misses = []
     for seed in seeds:
-        largest, amplitude = results[(seed, True, edges, arguments.bad_sign, arguments.form)]
-        _, reference = results[(seed, False, edges, arguments.bad_sign, arguments.form)]
+        largest, amplitude = results[(seed, True)]
+        _, reference = results[(seed, False)]
         change = 20.0 * math.log10(amplitude / reference)
         lines.append("%-6d %-10d %-10d %-10d %-10.0f %-12.5f %-12.5f %+.4f" % (
             seed, largest["tap"], largest["offset"], largest["gain"], largest["element"], amplitude, reference, change))
