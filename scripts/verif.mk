@@ -50,8 +50,22 @@ lms_loop_bad: $(LMS_LOOP_DIR)/Vlms_loop_tb
 # two-state starts of the design.
 BENCH_SEEDS ?= 16
 
+# With DESIGN=gaibandha_cal_eco the bench runs on the patched copy, with the bench defines and runs
+# of the ECO level's design JSON, and writes to build/verif_eco/bench.
+VERIF_ECO_DIR ?= build/verif_eco
+
+ifneq ($(ECO_LEVEL),)
+bench_four_state: eco_source
+	BENCH_DIR=$(VERIF_ECO_DIR)/bench BENCH_SEEDS=$(BENCH_SEEDS) BENCH_DESIGN=designs/$(ECO_LEVEL).json \
+	    scripts/bench_four_state.sh
+else
 bench_four_state:
 	BENCH_DIR=$(VERIF_DIR)/bench BENCH_SEEDS=$(BENCH_SEEDS) scripts/bench_four_state.sh
+endif
+
+.PHONY: bench_four_state_eco
+bench_four_state_eco:
+	$(MAKE) bench_four_state DESIGN=gaibandha_cal_eco
 
 # The same on the four-channel top, with the bench defines and runs of its design JSON
 .PHONY: bench_four_state_x4
@@ -91,3 +105,38 @@ element_dead_zone_bad:
 	    || { echo "element_dead_zone_bad: expected 100 or more failed estimate reads and nothing else" \
 	        "(failures: '$$failures', other errors: '$$others')"; exit 1; }; \
 	    echo "PASS: element_dead_zone fails on the released form with $$failures estimate reads of zero"
+
+# element_dead_zone of the ECO level on the unpatched RTL, so with the released rounding. It must
+# fail on every estimate read of the case, 108 at three channels, and on nothing else, while
+# reset_min passes on that build. This shows that the ECO level's bench needs the patch.
+.PHONY: element_dead_zone_eco_bad
+ECO_BAD_DIR := $(VERIF_ECO_DIR)/dead_zone_bad
+ECO_BAD_LOG := $(ECO_BAD_DIR)/bench/element_dead_zone.log
+ECO_DEAD_ZONE_READS := 108
+
+element_dead_zone_eco_bad:
+	rm -rf $(ECO_BAD_DIR)
+	mkdir -p $(ECO_BAD_DIR)
+	python3 tb/bench_design.py designs/gaibandha_cal_eco.json +test=element_dead_zone > $(ECO_BAD_DIR)/design.json
+	files=$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    print(" ".join(name.split("/source/", 1)[-1] for name in design["files"] + design["bench"]["files"]))' \
+	    $(ECO_BAD_DIR)/design.json) || exit 1; \
+	    BENCH_DIR=$(ECO_BAD_DIR)/bench BENCH_SEEDS=0 BENCH_DESIGN=$(ECO_BAD_DIR)/design.json \
+	    scripts/bench_four_state.sh $$files > $(ECO_BAD_DIR)/runs.log 2>&1 || true
+	@cat $(ECO_BAD_DIR)/runs.log
+	@grep -q -x 'rtl/element_correlator.sv' $(ECO_BAD_DIR)/bench/files.f \
+	    || { echo "element_dead_zone_eco_bad: the bench was not built from rtl/"; exit 1; }
+	@grep -q -x 'PASS reset_min, four-state' $(ECO_BAD_DIR)/runs.log \
+	    || { echo "element_dead_zone_eco_bad: reset_min did not pass on the released form"; exit 1; }
+	@grep -q '^FAIL element_dead_zone, four-state' $(ECO_BAD_DIR)/runs.log \
+	    && grep -q -x 'BENCH FAIL' $(ECO_BAD_LOG) \
+	    || { echo "element_dead_zone_eco_bad: element_dead_zone did not fail on the released form"; exit 1; }
+	@failures=$$(sed -n 's/^SUMMARY run element_dead_zone: .*, \([0-9]*\) failures$$/\1/p' $(ECO_BAD_LOG)); \
+	    zeros=$$(grep '^ERROR run ' $(ECO_BAD_LOG) \
+	        | grep -c -E 'read of 0x[4-6][4-9a-b][0-9a-f] at edge [0-9]+ returned 0x00000000 OKAY, the model gives') || true; \
+	    others=$$(grep '^ERROR run ' $(ECO_BAD_LOG) | grep -v 'further failures' \
+	        | grep -c -v -E 'read of 0x[4-6][4-9a-b][0-9a-f] at edge [0-9]+ returned 0x00000000 OKAY, the model gives') || true; \
+	    [ "$$failures" = $(ECO_DEAD_ZONE_READS) ] && [ "$$others" = 0 ] \
+	    || { echo "element_dead_zone_eco_bad: expected $(ECO_DEAD_ZONE_READS) failed estimate reads and nothing else" \
+	        "(failures: '$$failures', reads of zero shown: '$$zeros', other errors: '$$others')"; exit 1; }; \
+	    echo "PASS: element_dead_zone of the ECO level fails on the unpatched RTL with $$failures estimate reads of zero"
