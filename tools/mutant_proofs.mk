@@ -135,13 +135,14 @@ $(eval $(call mutant_proof,capture_bit_stuck,readout_behind_sync,chirp_buffer,eq
 # the correlator reads only u2_error of that stage, and the stage reads only u1_error, shift,
 # clk and rst_n, with u1_error a free input of the unit, so a stage equal at its ports leaves
 # every port of the correlator as it was. Each cut has to find the section and the line once.
+# Arguments: cut, patch of the change, and the correlator's source where it is not rtl/.
 define remainder_cut
-$(MUTANT_DIR)/cuts/$(1)/remainder_behind_sync.sv: rtl/element_correlator.sv $(if $(2),tests/mutants/$(2).patch) \
-    tests/mutants/remainder_behind_sync.sv tools/mutant_proofs.mk
+$(MUTANT_DIR)/cuts/$(1)/remainder_behind_sync.sv: $(or $(3),rtl/element_correlator.sv) \
+    $(if $(2),tests/mutants/$(2).patch) tests/mutants/remainder_behind_sync.sv tools/mutant_proofs.mk
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	$(if $(2),patch --quiet -o - rtl/element_correlator.sv tests/mutants/$(2).patch,cat rtl/element_correlator.sv) \
-	    > $$(@D)/element_correlator.sv
+	$(if $(2),patch --quiet -o - $(or $(3),rtl/element_correlator.sv) tests/mutants/$(2).patch,\
+	    cat $(or $(3),rtl/element_correlator.sv)) > $$(@D)/element_correlator.sv
 	test "$$$$(grep -c -x -e '`ifdef ELEMENT_REMAINDER' -e '`else' $$(@D)/element_correlator.sv)" = 2
 	sed -n '/^`ifdef ELEMENT_REMAINDER$$$$/,/^`else$$$$/p' $$(@D)/element_correlator.sv | sed '1d;$$$$d' \
 	    > $$(@D)/stage.sv
@@ -173,6 +174,29 @@ $(eval $(call mutant_reference,remainder_behind_sync))
 $(eval $(call mutant_reference,remainder_shift_eight))
 $(eval $(call mutant_proof,remainder_unreset,remainder_behind_sync,,equivalent,remainder_unreset_cut))
 
+# Mutant 21 on the ECO level's patched copy of the correlator, which the three-channel release 1.2
+# ships. Its patch sets the define above the module, so the cut is expected to equal the one from
+# rtl/; the proof and its bad run are repeated on it rather than taken as read.
+ECO_CORRELATOR := build/gaibandha_cal_eco/source/rtl/element_correlator.sv
+ifeq ($(ECO_LEVEL),)
+$(ECO_CORRELATOR): rtl/element_correlator.sv eco/element_remainder/element_remainder.patch
+	$(MAKE) --no-print-directory eco_source DESIGN=gaibandha_cal_eco
+endif
+
+$(eval $(call remainder_cut,eco_design,,$(ECO_CORRELATOR)))
+$(eval $(call remainder_cut,eco_remainder_unreset,remainder_unreset,$(ECO_CORRELATOR)))
+$(eval $(call remainder_cut,eco_remainder_reset_one,remainder_reset_one,$(ECO_CORRELATOR)))
+
+remainder_behind_sync_eco_TOP := remainder_behind_sync
+remainder_behind_sync_eco_CONSTANTS := {scan_mode: 0}
+remainder_behind_sync_eco_FILES := rtl/reset_sync.sv $(MUTANT_DIR)/cuts/eco_design/remainder_behind_sync.sv
+remainder_unreset_eco_cut_TOP := remainder_behind_sync
+remainder_unreset_eco_cut_FILES := rtl/reset_sync.sv $(MUTANT_DIR)/cuts/eco_remainder_unreset/remainder_behind_sync.sv
+remainder_reset_one_eco_cut_TOP := remainder_behind_sync
+remainder_reset_one_eco_cut_FILES := rtl/reset_sync.sv $(MUTANT_DIR)/cuts/eco_remainder_reset_one/remainder_behind_sync.sv
+$(eval $(call mutant_reference,remainder_behind_sync_eco))
+$(eval $(call mutant_proof,remainder_unreset_eco,remainder_behind_sync_eco,,equivalent,remainder_unreset_eco_cut))
+
 # The _bad proofs take a register's reset away where a port does show it after reset, or make
 # the chirp buffer write seq[7] into bit 31. For mutant 21, u2_remainder clears to 1, and the
 # mutant is taken against the design with u1_shift clearing to 8, whose mask then keeps the
@@ -182,6 +206,7 @@ $(eval $(call mutant_proof,window_history_unreset,pn_behind_sync,pn_generator,di
 $(eval $(call mutant_proof,buffer_bit_31_set,buffer_writes_golden,chirp_buffer,different,buffer_writes))
 $(eval $(call mutant_proof,remainder_reset_one,remainder_behind_sync,,different,remainder_reset_one_cut))
 $(eval $(call mutant_proof,remainder_unreset_shift_eight,remainder_shift_eight,,different,remainder_unreset_shift_eight_cut))
+$(eval $(call mutant_proof,remainder_reset_one_eco,remainder_behind_sync_eco,,different,remainder_reset_one_eco_cut))
 
 # Property checks
 # SymbiYosys with Yosys's SystemVerilog reader, on every clock edge of the RTL (multiclock, so
@@ -260,8 +285,8 @@ $(eval $(call property_check,capture_bit_stuck_free_words,readout_pair_formal,$(
 .PHONY: mutant_proofs mutant_proofs_bad
 mutant_proofs: mutant_proof_combiner_gain_unreset mutant_proof_combiner_output_unreset \
     mutant_proof_window_active_unreset mutant_proof_buffer_bit_31_clear mutant_proof_readout_reads_written \
-    mutant_proof_capture_bit_stuck_pair mutant_proof_remainder_unreset
+    mutant_proof_capture_bit_stuck_pair mutant_proof_remainder_unreset mutant_proof_remainder_unreset_eco
 mutant_proofs_bad: mutant_proof_combiner_sample_unreset mutant_proof_window_history_unreset \
     mutant_proof_buffer_bit_31_set mutant_proof_readout_reads_unwritten \
     mutant_proof_capture_bit_stuck_free_words mutant_proof_remainder_reset_one \
-    mutant_proof_remainder_unreset_shift_eight
+    mutant_proof_remainder_unreset_shift_eight mutant_proof_remainder_reset_one_eco
