@@ -41,6 +41,8 @@ released_benches() {
     run_step released_benches lms_loop_bad make lms_loop_bad
     run_step released_benches bench_eco signoff run signoff/gaibandha_cal_eco.toml -j 4 \
         --only lock,design,bench --out build/signoff/ci_bench_eco
+    run_step released_benches bench_four_state_eco make bench_four_state_eco
+    run_step released_benches element_dead_zone_eco_bad make element_dead_zone_eco_bad
 }
 
 # The released level's flow at full size and the checks on what it built, then release 1.2:

@@ -109,5 +109,6 @@ workload = "test=workload"
 start = "build/gaibandha_cal/final/gaibandha_cal.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["g_channel*.u_channel.u_element_correlator.u1_shift*", "g_channel*.u_channel.u_element_correlator.u2_remainder*"]
-reason = "the 102 registers of the new stage (u1_shift and u2_remainder of each channel) are new sinks of the core clock tree"
+except = ["g_channel*.u_channel.u_element_correlator.u1_shift*", "g_channel*.u_channel.u_element_correlator.u2_remainder*",
+    "clkbuf_eco_remainder_*"]
+reason = "the 102 registers of the new stage (u1_shift and u2_remainder of each channel) are new sinks of the core clock tree; where no leaf of the core clock within 100 um of a new register has a load to spare below the fanout limit of 8 (the measure stage finds 4 spare loads within 50 um of channel 2's registers, for its 34), the change adds leaf buffers (clkbuf_eco_remainder_*) under nets of the level above with an input to spare"

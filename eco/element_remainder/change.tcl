@@ -307,12 +307,22 @@ check_placement -verbose
 release_start_design
 unlock_start_cells
 write_db $stage_dir/placed.odb
+dict for {channel window} $windows {
+    set insts [dict get $new_flops $channel]
+    foreach inst [$block getInsts] {
+        if {[string match "eco_remainder_${channel}_*" [$inst getName]]} {
+            lappend insts $inst
+        }
+    }
+    lappend lines "window $channel [box_microns $window] new_cells [box_microns [bounding_box $insts]]"
+}
 
 # Clock
-# A new register takes the nearest core_clk leaf under its channel's u2_error taps that has
-# load to spare below the fanout limit, within clock_leaf_reach. Registers left over are
-# grouped by place in eights under new leaf buffers, each on a net of the level above with
-# an input to spare, as its siblings are.
+# A new register takes the nearest leaf of the clock that drives its channel's u2_error
+# registers (the ungated core clock) with load to spare below the fanout limit, within
+# clock_leaf_reach. Registers left over are grouped by place in eights under new leaf
+# buffers, each on a net of the level above under the channel's u2_error taps with an input
+# to spare, as its siblings are.
 proc leaf_tap {name} {
     if {[regexp {^clknet_leaf_[0-9]+_(.*)_net$} $name -> tap]} {
         return $tap
@@ -320,18 +330,21 @@ proc leaf_tap {name} {
     return ""
 }
 set clock_loads [dict create]
+set on_leaves [dict create]
 set clock_leaves_added 0
 dict for {channel flops} $new_flops {
     set taps_of_channel [dict create]
     foreach inst [correlator_registers $block $channel $target_register] {
-        dict set taps_of_channel [leaf_tap [[[$inst findITerm CLK] getNet] getName]] 1
+        set leaf [[$inst findITerm CLK] getNet]
+        dict set taps_of_channel [leaf_tap [$leaf getName]] 1
+        dict set clock_roots $channel [clock_root $leaf]
     }
     set leaves {}
     foreach net [$block getNets] {
         set tap [leaf_tap [$net getName]]
-        if {$tap eq "" || ![dict exists $taps_of_channel $tap]} continue
+        if {$tap eq ""} continue
         set loads [load_count $net]
-        if {$loads < 8} {
+        if {$loads < 8 && [clock_root $net] eq [dict get $clock_roots $channel]} {
             lappend leaves [list $net [centre [[driver_iterm $net] getInst]] [expr {8 - $loads}]]
         }
     }
@@ -358,6 +371,7 @@ dict for {channel flops} $new_flops {
         [$inst findITerm CLK] connect $net
         lset leaves $best 2 [expr {$spare - 1}]
         touch $net
+        dict incr on_leaves $channel
     }
     set count 0
     foreach group [split_into_groups $left 8] {
@@ -401,6 +415,10 @@ dict for {channel flops} $new_flops {
     }
 }
 lappend lines "clock_leaves_added $clock_leaves_added"
+dict for {channel flops} $new_flops {
+    set kept [expr {[dict exists $on_leaves $channel] ? [dict get $on_leaves $channel] : 0}]
+    lappend lines "clock_hookup $channel existing_leaves $kept new_leaves [expr {[llength $flops] - $kept}]"
+}
 
 # Reset
 # Each new register takes the nearest net of its channel's u2_error reset tree with a load to
@@ -471,7 +489,7 @@ dict for {channel flops} $new_flops {
     set count 0
     foreach group [split_into_groups $items $scan_enable_fanout] {
         lassign [group_centre $group {}] x y
-        set buffer [odb::dbInst_create $block $enable_leaf_master "scan_enable_eco_remainder_${channel}_[incr count]"]
+        set buffer [odb::dbInst_create $block $enable_leaf_master "scan_enable_buffer_eco_remainder_${channel}_[incr count]"]
         set net [odb::dbNet_create $block "scan_enable_eco_remainder_${channel}_$count"]
         [lindex [signal_iterms $buffer output] 0] connect $net
         foreach item $group {
@@ -501,7 +519,7 @@ dict for {channel flops} $new_flops {
     if {$parent eq ""} {
         error "change: no net of the scan-enable tree has an input to spare"
     }
-    set buffer [odb::dbInst_create $block $enable_parent_master "scan_enable_eco_remainder_${channel}_0"]
+    set buffer [odb::dbInst_create $block $enable_parent_master "scan_enable_buffer_eco_remainder_${channel}_0"]
     set net [odb::dbNet_create $block "scan_enable_eco_remainder_${channel}_0"]
     set held [$parent isDoNotTouch]
     $parent setDoNotTouch 0
@@ -518,7 +536,7 @@ dict for {channel flops} $new_flops {
     lappend lines "scan_enable_parent $channel [$parent getName] [microns $parent_distance]"
 }
 foreach inst [$block getInsts] {
-    if {[string match scan_enable_eco_remainder_* [$inst getName]]} {
+    if {[string match scan_enable_buffer_eco_remainder_* [$inst getName]]} {
         $inst setDoNotTouch 1
         foreach iterm [signal_iterms $inst output] {
             [$iterm getNet] setDoNotTouch 1

@@ -10,7 +10,7 @@ set window_margin 20
 set placement_rounds 30
 set placement_density 0.95
 set placement_options {-skip_initial_place -timing_driven}
-set clock_leaf_reach 60
+set clock_leaf_reach 100
 
 # Repair
 # The new cells are few against the whole core, so their area counts for little against the
