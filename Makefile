@@ -281,7 +281,7 @@ $(PICTURE): $(FINAL_DB) flow/picture.tcl
 # KLayout's Python draws the trunk, the H-tree levels, the taps and balance buffers, the SRAM
 # subtrees and the leaf buffers from the final DEF, with the routed wire segments of their nets;
 # cell sizes and the SRAM's A_CLK pin come from the LEF files. ImageMagick keeps 16 colours.
-CLOCK_PICTURE := doc/clock_tree.png
+CLOCK_PICTURE ?= doc/clock_tree.png
 .PHONY: clock_picture
 clock_picture: $(CLOCK_PICTURE)
 $(CLOCK_PICTURE): $(FINAL_DB) flow/clock_picture.py

@@ -92,3 +92,20 @@ signoff:
 	    $(MAKE) -k checks equivalence_final scan_shift lms_loop lms_loop_bad bench_four_state check_views \
 	        check_views_bad eco_straps eco_straps_bad DESIGN=gaibandha_cal_eco || status=1; \
 	    $(MAKE) xcheck XCHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v DESIGN=gaibandha_cal_eco || status=1; exit $$status
+
+# Pictures
+# The level's own picture shows the ECO's cells by kind over the start cells' row occupancy,
+# drawn by KLayout's Python from the final and the start DEF; ImageMagick keeps 16 colours.
+# The Makefile's plain and clock-tree pictures of this level stay in the build folder, so that
+# release 1.1's in doc/ are kept.
+PICTURE := $(FINAL_DIR)/layout_plain.png
+CLOCK_PICTURE := $(FINAL_DIR)/clock_tree_picture.png
+ECO_PICTURE := doc/layout_eco.png
+ECO_START_DEF := $(ECO_START_DB:.odb=.def)
+.PHONY: eco_picture
+eco_picture: $(ECO_PICTURE)
+$(ECO_PICTURE): $(FINAL_DB) $(ECO_START_DEF) $(ECO_DIR)/picture.py
+	$(PYTHON_EXE) $(ECO_DIR)/picture.py $(ECO_START_DEF) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/layout_eco.png \
+	    > $(FINAL_DIR)/eco_picture.log 2>&1 || { tail -20 $(FINAL_DIR)/eco_picture.log; exit 1; }
+	head -1 $(FINAL_DIR)/eco_picture.log
+	convert $(FINAL_DIR)/layout_eco.png -colors 16 $@
