@@ -542,7 +542,7 @@ release 1.1's final database, copied into the ECO's final folder. Both
 Liberty checks passed with 792 figures a corner, the worst difference being
 +5.3 ps (slow) and +3.7 ps (fast) on the setup of ``s_axil_awaddr[10]``.
 Against release 1.1's models only the hold arcs of ``s_axil_wdata`` and
-``s_axil_wstrb`` mo ved, all of them down, and the nine that were over the
+``s_axil_wstrb`` moved, all of them down, and the nine that were over the
 tolerance now agree with flat timing:
 
 ====================  ======  ==================  ==================

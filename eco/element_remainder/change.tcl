@@ -274,6 +274,12 @@ foreach inst [$block getInsts] {
     }
 }
 lappend lines "fill_removed $fill_removed"
+set fill_kept 0
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+        incr fill_kept
+    }
+}
 
 proc lock_start_cells {} {
     global block start_cells
@@ -301,6 +307,7 @@ dict for {name place} $moving {
     $inst setPlacementStatus PLACED
 }
 hold_start_design
+set_opt_config -keep_logic $repair_keep_logic
 global_placement -density $placement_density {*}$placement_options
 detailed_placement
 check_placement -verbose
@@ -319,10 +326,23 @@ dict for {channel window} $windows {
 
 # Clock
 # A new register takes the nearest leaf of the clock that drives its channel's u2_error
-# registers (the ungated core clock) with load to spare below the fanout limit, within
-# clock_leaf_reach. Registers left over are grouped by place in eights under new leaf
-# buffers, each on a net of the level above under the channel's u2_error taps with an input
-# to spare, as its siblings are.
+# registers (the ungated core clock), as many buffers deep as theirs, with load to spare below
+# the fanout limit, within clock_leaf_reach. Shallower leaves feed the clock gates, which the
+# tree reaches early: a trial that hung new registers on them had them 0.3 ns early, over the
+# skew limit. Registers left over are grouped by place in eights under new leaf buffers. Each
+# new leaf is a sibling of a u2_error leaf, of its size and on its parent net where that has an
+# input to spare, so that it arrives with the u2_error registers.
+proc clock_depth {net} {
+    set depth 0
+    while {1} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+            return $depth
+        }
+        incr depth
+        set net [[lindex [signal_iterms [$driver getInst] input] 0] getNet]
+    }
+}
 proc leaf_tap {name} {
     if {[regexp {^clknet_leaf_[0-9]+_(.*)_net$} $name -> tap]} {
         return $tap
@@ -334,17 +354,24 @@ set on_leaves [dict create]
 set clock_leaves_added 0
 dict for {channel flops} $new_flops {
     set taps_of_channel [dict create]
+    set u2_parents [dict create]
+    set leaf_depths [dict create]
     foreach inst [correlator_registers $block $channel $target_register] {
         set leaf [[$inst findITerm CLK] getNet]
         dict set taps_of_channel [leaf_tap [$leaf getName]] 1
         dict set clock_roots $channel [clock_root $leaf]
+        set leaf_driver [[driver_iterm $leaf] getInst]
+        set parent [[lindex [signal_iterms $leaf_driver input] 0] getNet]
+        dict set u2_parents [$parent getName] [$leaf_driver getMaster]
+        dict set leaf_depths [clock_depth $leaf] 1
     }
     set leaves {}
     foreach net [$block getNets] {
         set tap [leaf_tap [$net getName]]
         if {$tap eq ""} continue
         set loads [load_count $net]
-        if {$loads < 8 && [clock_root $net] eq [dict get $clock_roots $channel]} {
+        if {$loads < 8 && [clock_root $net] eq [dict get $clock_roots $channel]
+                && [dict exists $leaf_depths [clock_depth $net]]} {
             lappend leaves [list $net [centre [[driver_iterm $net] getInst]] [expr {8 - $loads}]]
         }
     }
@@ -379,7 +406,18 @@ dict for {channel flops} $new_flops {
         lassign [group_centre $group {}] x y
         set parent ""
         set parent_distance Inf
-        foreach net [$block getNets] {
+        dict for {name sibling_master} $u2_parents {
+            set net [$block findNet $name]
+            if {[load_count $net] >= 8} continue
+            lassign [centre [[driver_iterm $net] getInst]] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $parent_distance} {
+                set parent $net
+                set parent_distance $distance
+                set master $sibling_master
+            }
+        }
+        foreach net [expr {$parent eq "" ? [$block getNets] : {}}] {
             set name [$net getName]
             if {![string match clknet_* $name] || [string match clknet_leaf_* $name]} continue
             set loads [load_iterms $net]
@@ -646,8 +684,18 @@ unlock_start_cells
 # they are too.
 hold_start_design
 lock_start_cells
-set before_repair [llength [$block getInsts]]
-set_opt_config -area_per_period $repair_area_per_period
+proc cell_count {} {
+    global block
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![is_fill $inst]} {
+            incr count
+        }
+    }
+    return $count
+}
+set before_repair [cell_count]
+set_opt_config -area_per_period $repair_area_per_period -keep_logic $repair_keep_logic
 set_effort $repair_effort
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
@@ -673,8 +721,16 @@ repair_routed_timing -rounds $routed_repair_rounds -setup_margin $eco_setup_marg
     -hold_args {-skip_placing_again}
 unlock_start_cells
 release_start_design
-set repair_cells [expr {[llength [$block getInsts]] - $before_repair}]
-lappend lines "repair_cells_added $repair_cells"
+set repair_cells [expr {[cell_count] - $before_repair}]
+set fill_added 0
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+        incr fill_added
+    }
+}
+set fill_added [expr {$fill_added - $fill_kept}]
+lappend lines "fill_added $fill_added"
+lappend lines "repair_cells_net $repair_cells"
 dict set added repair $repair_cells
 
 # Cells moved or resized among the start cells

@@ -17,4 +17,5 @@ set clock_leaf_reach 100
 # period when the repair weighs a change.
 set repair_area_per_period 20
 set repair_effort high
+set repair_keep_logic 0
 set routed_repair_rounds 3

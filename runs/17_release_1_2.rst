@@ -1,0 +1,146 @@
+Release 1.2: the remainder form in the released macro, as a functional ECO
+=========================================================================
+
+Release 1.1 of ``gaibandha_cal`` rounds each divided loop error in the
+element correlator, so its element estimates keep the dead zone, and with a
+perfect DAC the element calibration misses its acceptance. Release 2.1 fixed
+this in the derivative with the remainder form. Release 1.2 brings the same
+form into the three-channel macro as an all-layer functional ECO on release
+1.1's routed database: pins, pin order, outline, macros, power grid and the
+clock tree stay, and no cell that the change does not replace moves.
+
+``rtl/``, the level's flow scripts and ``signoff/gaibandha_cal.toml`` are
+unchanged, and ``make released_netlist released_def`` still rebuilds release
+1.1 byte-equal. The change is ``eco/element_remainder/element_remainder.patch``
+(it sets ``ELEMENT_REMAINDER`` in a copy of ``element_correlator.sv``), and
+``make ... DESIGN=gaibandha_cal_eco`` builds the level from that patched copy
+in ``build/gaibandha_cal_eco``. Figures below come from the main build at
+the commits named, unless a run is named.
+
+Reference and counts
+--------------------
+
+The patched copy, synthesized by the level's own synthesis script, is the
+ECO's reference netlist: 123,428 cells and 12,413 registers, against
+122,977 and 12,311 for release 1.1 (+451 cells, +102 registers). The
+reference stage (``eco/element_remainder/reference.tcl``) traces each
+channel's new stage in it, from the data pins of ``u2_error``,
+``u2_remainder`` and ``u1_shift`` back to register outputs:
+
+=======  ==========  =========  ===========================================
+Channel  New cells   New flops  Boundary (existing registers)
+=======  ==========  =========  ===========================================
+0        883         34         60 ``u1_error`` bits, 4 ``elem_shift`` bits
+1        863         34         same
+2        927         34         same
+=======  ==========  =========  ===========================================
+
+Measure stage
+-------------
+
+``make eco_measure DESIGN=gaibandha_cal_eco`` reads release 1.1's final
+database and writes ``measure.txt``. The cone is bounded by register
+outputs: a cell belongs to it when its whole fanout ends at ``u2_error``
+data pins or at other cells of the cone. Traced over all three channels at
+once, it also takes in the element shift's buffer tree, whose top serves
+every channel.
+
+=======  =========  =============  =====================================
+Channel  Cells      Area (um2)     Box (um)
+=======  =========  =============  =====================================
+0        736        6,713          460 to 680 by 325 to 575
+1        745        6,641          1,339 to 1,407 by 110 to 299
+2        778        7,138          2,013 to 2,108 by 314 to 548
+=======  =========  =============  =====================================
+
+The shift tree is 223 repeaters inside the cone (bits 0 to 3: 66, 62, 57
+and 55, up to 12 levels deep, 1,260 loads in all) plus 10 repeaters at its
+boundary that stay, because scan links ride on the shift registers'
+buffered outputs (``elem_shift[b]`` to the next flop's scan input). For
+each channel and bit, ``u1_shift`` takes the tree net of even polarity whose
+driver stands nearest the channel's cone; those 12 taps keep 38 of the
+tree's repeaters, and the other 185 go. No cell outside the shift tree
+serves more than one channel.
+
+Free space was measured as runs of contiguous free sites in each row, fill
+cells and the cone's own cells counted free, against the 38-site scan flop:
+
+=======  ==========  ===================  ==================  =============
+Channel  Margin      Free sites (needed)  Runs of 38 or more  Flop places
+=======  ==========  ===================  ==================  =============
+0        0 um        11,363 (5,754)       76                  135
+0        20 um       15,145               91                  154
+1        0 um        5,512 (5,675)        52                  106
+1        20 um       8,569                74                  149
+2        0 um        7,552 (5,954)        67                  145
+2        20 um       9,193                77                  157
+=======  ==========  ===================  ==================  =============
+
+Channel 1's cone box alone is 163 sites short, so the placement window of
+each channel is the box of its cone and its ``u1_error`` and ``u2_error``
+registers, widened by 20 um, and fill cells inside it are taken out.
+
+Every leaf of ``u2_error``'s clock has 7 or 8 sinks, under the fanout limit
+of 8. Within 50 um of each channel's registers the core clock's leaves have
+95, 76 and 4 loads to spare. The ``scan_en`` tree is full: each leaf that
+serves ``u2_error`` drives 8 pins, each parent 8 leaves, and the whole tree
+has 6 spare inputs on the parents of its leaves. The reset nets of
+``u2_error`` have 73, 23 and 17 loads to spare. Six chains of 810 or 811
+flops hold the ``u2_error`` registers.
+
+Change stage
+------------
+
+``make eco_change DESIGN=gaibandha_cal_eco`` (``eco/element_remainder/change.tcl``)
+on release 1.1's final database, in steps that each save a database:
+
+1. Removal of the three cones (2,259 cells) and 185 shift-tree repeaters.
+2. The reference cells, with names of the ECO's own, and the 102 registers,
+   with their reference names, as scan flops. Each reference net is the net
+   of the same register pin where a start register drives it, a shift tap
+   for ``elem_shift``, and a new net otherwise.
+3. Placement: fill out of the windows, every start cell locked and
+   do-not-touch, timing-driven global placement of the new cells only, then
+   the detailed placer.
+4. Clock, reset, scan enable and chains: see below.
+5. Timing repair (sizing, buffering, remapping) with every start cell and
+   every net that the change does not touch do-not-touch, and clock nets
+   held; then incremental global and detailed routing, and three rounds of
+   repair on the routed wires.
+
+The clock: a new register takes the nearest leaf of the ungated core clock
+with a load to spare within 100 um. 46 of the 102 find one; the other 56
+go under 8 new leaf buffers (2, 2 and 4 a channel), each a sibling of a
+``u2_error`` leaf on its parent net. The scan enable: each channel's
+registers get 5 new leaf buffers and one new parent, do-not-touch, on the
+nearest tree net with an input to spare (18 buffers). The reset pins take
+the nearest net of their channel's reset tree with a load to spare. Each
+channel's registers join the chain of the ``u2_error`` register nearest
+their centre whose link to the next flop is direct, right behind it; three
+chains grow from 810 or 811 flops to 844 or 845.
+
+Trials of the placement
+-----------------------
+
+Judged at the end of the change stage, on extracted wires (core clock setup
+slack at the slow corner):
+
+=============  ===========================================  ==========
+Trial          Placement of the new cells                   Setup
+=============  ===========================================  ==========
+``eco_t1``     each cell at the mean of its pins, legalizer  -3.634 ns
+``eco_t2``     global placement, density 0.95               -0.425 ns
+``eco_t3``     as t2, repair at a higher area price          -0.448 ns
+``eco_t4``     as t3, with three routed repair rounds        -0.387 ns
+``eco_t5``     initial placement, density 0.85              -0.118 ns
+``eco_t6``     initial placement, density 0.75              -0.091 ns
+``eco_t7``     timing-driven, initial placement             +0.070 ns
+``eco_t8``     timing-driven from the mean places           +0.181 ns
+=============  ===========================================  ==========
+
+In ``eco_t1`` the legalizer moved cells up to 130 um from where they
+wanted to be, and the path from ``u1_error`` to ``u2_error`` (33 gates of
+the reference netlist) ran 893 um for 319 um between its registers, 1.2 ns
+of wire. The timing-driven placement has to run with the start design
+held, or its own repair resizes start cells (seen once, 898 cells). ``eco_t8``
+is the stage's setting.
