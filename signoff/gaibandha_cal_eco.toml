@@ -111,4 +111,29 @@ keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["g_channel*.u_channel.u_element_correlator.u1_shift*", "g_channel*.u_channel.u_element_correlator.u2_remainder*",
     "clkbuf_eco_remainder_*"]
-reason = "the 102 registers of the new stage (u1_shift and u2_remainder of each channel) are new sinks of the core clock tree; where no leaf of the core clock within 100 um of a new register has a load to spare below the fanout limit of 8 (the measure stage finds 4 spare loads within 50 um of channel 2's registers, for its 34), the change adds leaf buffers (clkbuf_eco_remainder_*) under nets of the level above with an input to spare"
+reason = "the 102 registers of the new stage (u1_shift and u2_remainder of each channel) are new sinks of the core clock tree; a new register takes a leaf as deep as its channel's u2_error leaves with a load to spare within 100 um, and where none is left under the fanout limit of 8 (the measure stage finds the u2_error leaves at 7 or 8 loads, and 4 spare loads within 50 um of channel 2's registers, for its 34) the change adds leaf buffers (clkbuf_eco_remainder_*) as siblings of u2_error leaves"
+
+# Goals of the ECO
+# No start cell may move. The removed cells are the traced cones of the three channels (736,
+# 745 and 778 cells) and the 185 repeaters of the element shift's tree that no tap keeps. The
+# added cells are the reference's new stage (883, 863 and 927 cells and 34 registers a
+# channel), at most 13 clock leaf buffers (one for eight of the 102 registers), the 18
+# scan-enable buffers and the timing repair, for which 600 cells (a fifth of the new stage)
+# are allowed. The rerouted nets are the new stage's, the start nets that it joins (u1_error
+# outputs, shift taps, clock, reset and scan-enable nets, chain links) and the repair's;
+# the change touches 3,116 nets before its repair, and twice that is allowed.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 2444
+
+[[goal]]
+figure = "cells_added"
+max = 3406
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6232
