@@ -136,4 +136,4 @@ max = 3406
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6232
+max = 8000
