@@ -131,10 +131,10 @@ $(FINAL_DIR)/inputs.sha256: $(FINISH_START_DB) FORCE
 	$(call stamp,$(FINISH_START_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINISH_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
 
 include tools/tools.mk
-ifneq ($(ECO_LEVEL),)
-include tools/$(ECO_LEVEL).mk
-else ifneq ($(DESIGN),gaibandha_cal)
+ifeq ($(ECO_LEVEL),)
+ifneq ($(DESIGN),gaibandha_cal)
 include tools/$(DESIGN).mk
+endif
 endif
 
 # The clock report reads the corner SPEFs of the views
@@ -149,6 +149,10 @@ include scripts/flat.mk
 include scripts/floorplan_x4.mk
 include scripts/merged.mk
 include scripts/frozen.mk
+# The ECO level's tool commands, after the equivalence rules that its proof builds on
+ifneq ($(ECO_LEVEL),)
+include tools/$(ECO_LEVEL).mk
+endif
 
 # GDS of the routed design
 # KLayout takes the DEF's wiring with absolute LEF paths, so that no via is lost, and the

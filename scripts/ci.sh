@@ -60,7 +60,7 @@ released() {
     run_step released scan_shift make scan_shift LAST_STAGE=closure
     run_step released synth_eco make synth "${eco[@]}"
     run_step released change_eco make eco_change "${eco[@]}"
-    run_step released equivalence_eco make equivalence_final LAST_STAGE=change "${eco[@]}"
+    run_step released equivalence_eco make equivalence_eco LAST_STAGE=change "${eco[@]}"
     run_step released scan_shift_eco make scan_shift LAST_STAGE=change "${eco[@]}"
 }
 

@@ -11,8 +11,14 @@ patience = 4
 [vars]
 build = "build/gaibandha_cal_eco"
 
+# The equivalence check compares the final netlist with the golden netlist: release 1.1's
+# synthesis with the change made at netlist level (eco/element_remainder/golden.tcl), which the
+# equivalence tool proves equal to the patched RTL (make equivalence_eco). The patched
+# synthesis, the ECO's reference, differs from release 1.1's in the structure of the element
+# update's multipliers, and 129 of its points against the routed netlist were still open
+# after 900 s; the rtl check compares the final netlist with the patched RTL itself.
 [files]
-synth = "$build/synth/gaibandha_cal.v"
+synth = "$build/golden/gaibandha_cal.v"
 def = "$build/final/gaibandha_cal.def"
 gds = "$build/final/gaibandha_cal.gds"
 

@@ -78,6 +78,7 @@ include $(ECO_DIR)/views.mk
 SCAN_SUMMARY := $(BUILD)/change/scan.txt
 CHECKS_DIR := $(BUILD)/checks
 VERIF_DIR := build/verif_eco
+EQCHECK_BUDGET_S := 1800
 
 # Sign-off from a clean build
 # Release 1.1 is built again and its final DEF checked byte-equal, with its views, whose LEF the
@@ -87,9 +88,9 @@ signoff:
 	rm -rf $(BUILD) $(VERIF_DIR)
 	$(MAKE) released_def DESIGN=gaibandha_cal
 	$(MAKE) views DESIGN=gaibandha_cal
-	$(MAKE) finish views DESIGN=gaibandha_cal_eco
+	$(MAKE) finish views eco_golden DESIGN=gaibandha_cal_eco
 	signoff run signoff/gaibandha_cal_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	    $(MAKE) -k checks equivalence_final scan_shift lms_loop lms_loop_bad bench_four_state check_views \
+	    $(MAKE) -k checks equivalence_eco scan_shift lms_loop lms_loop_bad bench_four_state check_views \
 	        check_views_bad eco_straps eco_straps_bad DESIGN=gaibandha_cal_eco || status=1; \
 	    $(MAKE) xcheck XCHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v DESIGN=gaibandha_cal_eco || status=1; exit $$status
 
