@@ -71,3 +71,24 @@ equivalence_eco: equivalence_synth $(ECO_GOLDEN) $(LAST_NETLIST)
 	cp $(EQCHECK_DIR)/golden/in/$(DESIGN).v $(EQCHECK_DIR)/final/in/synthesized.v
 	$(call strip_scan_out,$(LAST_NETLIST),$(EQCHECK_DIR)/final/in/$(DESIGN).v)
 	$(call run_eqcheck,$(EQCHECK_DIR)/final,$(EQCHECK_NETLIST_JOB),$(LAST_NETLIST) equals the golden netlist)
+
+# Release 1.1's own synthesized netlist, which keeps the rounding, taken for the golden one:
+# the proof against the patched RTL must find it different (exit 1).
+.PHONY: equivalence_eco_bad
+equivalence_eco_bad: $(EQCHECK_DIR)/reference/reference.v $(RELEASED_SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)/golden_bad
+	mkdir -p $(EQCHECK_DIR)/golden_bad/in
+	cp $(EQCHECK_DIR)/reference/reference.v $(EQCHECK_DIR)/reference/reference.v.boxes $(EQCHECK_DIR)/golden_bad/in/
+	cp -r $(RELEASED_STAGES) $(EQCHECK_DIR)/golden_bad/in/stages
+	$(call strip_scan_out,$(RELEASED_SYNTH_NETLIST),$(EQCHECK_DIR)/golden_bad/in/$(DESIGN).v)
+	sed -e 's|@DESIGN@|$(DESIGN)|g' -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" \
+	    -e 's|@CLOCKS@|$(EQCHECK_CLOCKS)|' -e 's|@CONSTANTS@|$(EQCHECK_CONSTANTS)|' \
+	    -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|' tools/eqcheck_rtl.yaml \
+	    > $(EQCHECK_DIR)/golden_bad/job.yaml
+	@work=$$(realpath $(EQCHECK_DIR)/golden_bad) || exit 1; status=0; \
+	    (cd $$work && timeout $$(($(EQCHECK_BUDGET_S) + 600)) $(EQCHECK) --config job.yaml > run.log 2>&1) \
+	    || status=$$?; \
+	    grep -h 'Verdict:' $(EQCHECK_DIR)/golden_bad/run.log | cut -c1-200; \
+	    [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQCHECK_DIR)/golden_bad/run.log \
+	    || { echo "equivalence_eco_bad: eqcheck exit $$status, not a difference found"; exit 1; }
+	@echo "PASS: the proof finds release 1.1's rounding netlist different from the patched RTL"
