@@ -26,6 +26,20 @@ gaibandha_cal,setup_slack_ns,0.22926
 gaibandha_cal,synth_cells,122971
 gaibandha_cal,timed_endpoints,88467
 gaibandha_cal,wire_length_um,6.07207e+06
+gaibandha_cal_eco,bench_cycles_per_sample,8
+gaibandha_cal_eco,cell_area_um2,2.16482e+06
+gaibandha_cal_eco,core_area_um2,3.52125e+06
+gaibandha_cal_eco,die_area_um2,3.60313e+06
+gaibandha_cal_eco,excepted_endpoints,26198
+gaibandha_cal_eco,exceptions,7
+gaibandha_cal_eco,hold_slack_ns,0.085227
+gaibandha_cal_eco,max_delays_ns,26.25
+gaibandha_cal_eco,period_ns,6.25
+gaibandha_cal_eco,power_mw,184.25
+gaibandha_cal_eco,setup_slack_ns,0.116423
+gaibandha_cal_eco,synth_cells,123433
+gaibandha_cal_eco,timed_endpoints,89181
+gaibandha_cal_eco,wire_length_um,6.1494e+06
 gaibandha_cal_x4,bench_cycles_per_sample,8
 gaibandha_cal_x4,cell_area_um2,134848
 gaibandha_cal_x4,core_area_um2,4.66453e+06
