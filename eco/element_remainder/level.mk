@@ -90,7 +90,7 @@ signoff:
 	$(MAKE) views DESIGN=gaibandha_cal
 	$(MAKE) finish views eco_golden DESIGN=gaibandha_cal_eco
 	signoff run signoff/gaibandha_cal_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	    $(MAKE) -k checks equivalence_eco scan_shift lms_loop lms_loop_bad bench_four_state check_views \
+	    $(MAKE) -k checks equivalence_eco equivalence_eco_bad scan_shift lms_loop lms_loop_bad bench_four_state check_views \
 	        check_views_bad eco_straps eco_straps_bad DESIGN=gaibandha_cal_eco || status=1; \
 	    $(MAKE) xcheck XCHECK_NETLIST=$(FINAL_DIR)/$(DESIGN).v DESIGN=gaibandha_cal_eco || status=1; exit $$status
 
