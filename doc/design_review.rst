@@ -592,3 +592,79 @@ the requirements and the state of release 2.1, before any work on it.
      - The final DEF digests come from a rebuild of 75f52ce, and the GDS is
        compared in content.
      - ``make release_layout`` and its faulty run.
+
+Review of release 1.2
+---------------------
+
+The plan of release 1.2 (the remainder form in the released macro, as a
+functional ECO on release 1.1's routed database) was reviewed once by
+reading, against the requirements, the released level's sign-off
+configuration, scan and ECO scripts and the run records of release 1.1,
+before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EX-1
+     - serious
+     - The ``scan_en`` tree is full: every leaf drives eight scan-enable
+       pins, the fanout limit, and the tree is do-not-touch. A ninth pin
+       fails the limit, and a repair that reworks the tree once gave 5.9 ns
+       of insertion.
+     - The ECO extends the tree with new do-not-touch leaf buffers (at least
+       13) under parents with free inputs, counts them in the added cells,
+       and times ``scan_en`` in shift at both corners. Reset pins are
+       checked the same way.
+     - Measure stage (every leaf and parent of ``u2_error``'s scan enable at
+       8, 6 spare parent inputs in the whole tree); change stage (15 leaves
+       and 3 parents, on the nearest tree nets with an input to spare);
+       ``scan_en`` timing in the change stage's report and sign-off's
+       slack and electrical checks.
+   * - EX-2
+     - moderate
+     - Free area is no measure for 38-site scan flops: a window can hold the
+       area and no run of 38 free sites, and flops then land far from their
+       cone or move start cells.
+     - Runs of contiguous free sites per row are measured against each new
+       cell's width, flops first, before the first ECO run, and the window
+       is decided from them.
+     - Measure stage (runs of 38 sites or more near each cone); the change
+       stage's window and ``start_cells_moved``; sign-off's frozen figure
+       ``cells_moved`` with its goal of 0.
+   * - EX-3
+     - moderate
+     - An own clock-tree check would copy the sign-off command's frozen
+       check, and would fail by construction if the clock report proved a
+       new leaf necessary.
+     - ``[frozen]`` keeps pins, pin order, outline and clock tree, with
+       ``except`` naming the new sinks and leaves with the reason, and
+       freezes TopVia1 to TopMetal2. Only the Metal5 straps, which share
+       their layer with signals, are compared by a short own check.
+     - Sign-off's frozen check; ``make eco_straps`` and its faulty run.
+   * - EX-4
+     - moderate
+     - With the ECO stage only in ``make signoff``, no landing would prove
+       the ECO'd routed netlist equal to the patched RTL.
+     - CI runs the patched synthesis, the ECO configuration's bench and the
+       change stage on the closure database that it builds, with the
+       equivalence tool on its routed netlist, on every landing.
+     - ``scripts/ci.sh`` (steps ``synth_eco``, ``bench_eco``,
+       ``change_eco``, ``equivalence_eco``, ``scan_shift_eco``).
+   * - EX-5
+     - moderate
+     - ``elem_shift`` drives about 190 loads over three channels through a
+       buffer tree whose top serves every channel, so a per-channel trace
+       walks into the other channels, and removing the tree leaves the new
+       ``u1_shift`` registers on unbuffered nets.
+     - The cone is bounded by register outputs and traced for all channels
+       at once, the shift tree is counted once for the level, and the plan
+       states which of its buffers stay for the 12 ``u1_shift`` registers.
+     - Measure stage (223 repeaters in the cone, 10 at its boundary that
+       carry scan links, 12 taps keeping 38 repeaters, 185 removed) and the
+       goal on ``cells_removed``.

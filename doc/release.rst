@@ -7,6 +7,10 @@ release bars. Release 1.1 is commit 82043d3 and replaces release 1.0
 (commit 135e233). The RTL, the constraints and the locked limits are the
 same in both; release 1.1 changed the layout only.
 
+Release 1.2 of ``gaibandha_cal`` takes the derivative's element update into
+the three-channel macro as a functional ECO on release 1.1's routed
+database (see below); release 1.1 stays listed and builds as before.
+
 Release 2.0 is the four-channel derivative ``gaibandha_cal_x4``, commit
 04d0f52, released beside ``gaibandha_cal`` release 1.1, which stays listed
 and builds as before. Release 2.1, commit 75f52ce, replaces release 2.0
@@ -17,6 +21,91 @@ that the derivative added to
 ``cal_channel`` leave the three-channel netlist byte-equal, and with the
 layout scripts shared between the levels the released level's final DEF is
 still byte-equal to that of release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 gives the released three-channel macro ``gaibandha_cal`` the
+element update without the dead zone (the remainder form of the
+specification's Element correlator section, which the derivative has had
+since release 2.1). It is made as an all-layer functional ECO on release
+1.1's routed database, as a chip late in its schedule takes such a fix:
+pins, pin order, outline, SRAMs, power grid and clock tree stay, no start
+cell moves, and only the cells of each channel's divided-error stage are
+replaced. The macro, its module and its views keep the name
+``gaibandha_cal``; the sign-off configuration is
+``signoff/gaibandha_cal_eco.toml`` (name ``gaibandha_cal_eco``).
+
+What changed
+~~~~~~~~~~~~
+
+* ``rtl/``, release 1.1's scripts and configuration stay as they are, and
+  ``make released_netlist released_def`` still rebuilds release 1.1
+  byte-equal. The change is ``eco/element_remainder/element_remainder.patch``,
+  which sets the remainder form in a copy of ``element_correlator.sv``;
+  ``make ... DESIGN=gaibandha_cal_eco`` builds from that copy in
+  ``build/gaibandha_cal_eco``.
+* The ECO's reference is the patched copy synthesized by the level's own
+  script (123,428 cells, 12,413 registers; +451 and +102 on release 1.1).
+* The measure stage traces the cone that the change replaces on the start
+  database, bounded by register outputs (``u1_error``, ``elem_shift``):
+  736, 745 and 778 cells in channels 0 to 2, and 185 repeaters of the
+  element shift's buffer tree, which serves all three and is counted once.
+  12 taps on that tree keep 38 of its repeaters for the new ``u1_shift``
+  registers.
+* The change stage removes those 2,444 cells and adds the reference's
+  stage (2,673 cells and 102 scan registers, ``u1_shift`` and
+  ``u2_remainder``), 12 clock leaf buffers, 18 scan-enable buffers and the
+  timing repair's cells. New cells are placed in free sites round their
+  cone with every start cell locked, and only the nets that the change
+  touches are routed again.
+* The timing models are written with each input of a gate timed alone, as
+  the derivative's are since release 2.1.1, and the Liberty check's flat
+  side runs in OpenSTA. This closes the nine hold arcs of ``s_axil_wstrb``
+  and ``s_axil_wdata[16]`` that were 12 to 46 ps pessimistic.
+
+Scan, clock and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ==============================================
+Item                           Release 1.2
+=============================  ==============================================
+Scan chains                    16, 12,413 flops; each channel's 34 new
+                               registers join the chain of a ``u2_error``
+                               register, behind it (3 chains grow to 844 or
+                               845 flops)
+``scan_en`` tree               15 new leaf buffers and 3 new parents,
+                               do-not-touch, on tree nets with an input to
+                               spare; timed in shift at both corners
+Clock                          17 new registers on existing leaves as deep as
+                               the ``u2_error`` leaves, 85 under 12 new leaf
+                               buffers that are siblings of ``u2_error``
+                               leaves
+Placement                      fill taken out of each channel's window (the
+                               box of its cone and its ``u1_error`` and
+                               ``u2_error`` registers, widened by 20 um),
+                               timing-driven placement of the new cells with
+                               the start design locked and do-not-touch
+Frozen (sign-off)              pins, pin order, outline, clock tree, TopVia1
+                               to TopMetal2 unchanged; ``eco_straps``:
+                               Metal5 straps equal to release 1.1's
+=============================  ==============================================
+
+Equivalence
+~~~~~~~~~~~
+
+The routed netlist is proved equal to the patched RTL in two steps
+(``make equivalence_eco``). The golden netlist is release 1.1's synthesized
+netlist with the same change made at netlist level
+(``eco/element_remainder/golden.tcl``); the equivalence tool proves it equal
+to the patched RTL with release 1.1's synthesis stages as hints, and the
+routed netlist equal to it register by register. The patched synthesis
+itself is proved equal to the patched RTL as well. A direct proof of the
+routed netlist against the patched synthesis left 129 points of the element
+update's step registers open after 900 s: the two syntheses build its
+multipliers differently. The sign-off configuration therefore names the
+golden netlist as ``files.synth``, and the sign-off command's rtl check
+compares the final netlist with the patched RTL itself.
 
 Release 2.1.1
 -------------

@@ -108,10 +108,14 @@ on release 1.1's final database, in steps that each save a database:
    held; then incremental global and detailed routing, and three rounds of
    repair on the routed wires.
 
-The clock: a new register takes the nearest leaf of the ungated core clock
-with a load to spare within 100 um. 46 of the 102 find one; the other 56
-go under 8 new leaf buffers (2, 2 and 4 a channel), each a sibling of a
-``u2_error`` leaf on its parent net. The scan enable: each channel's
+The clock: a new register takes the nearest leaf of the ungated core clock,
+as many buffers deep as its channel's ``u2_error`` leaves, with a load to
+spare within 100 um. 17 of the 102 find one (14, 0 and 3 a channel); the
+other 85 go under 12 new leaf buffers (3, 5 and 4), each a sibling of a
+``u2_error`` leaf on its parent net. A trial that took any leaf of the core
+clock hung registers of channel 1 on the leaves of clock gates, which the
+tree reaches early, and ended with 0.718 ns of skew, over the limit of
+0.6 ns. The scan enable: each channel's
 registers get 5 new leaf buffers and one new parent, do-not-touch, on the
 nearest tree net with an input to spare (18 buffers). The reset pins take
 the nearest net of their channel's reset tree with a load to spare. Each

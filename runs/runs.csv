@@ -74,3 +74,13 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 16_release_2_1_1 (release2_1_1: cal_channel with --release),finish,0.109,0.000,0.078,0,0,692179
 16_release_2_1_1 (release2_1_1: gaibandha_cal_x4 with --release),finish,0.233,0.000,0.101,0,0,134848
 16_release_2_1_1 (release2_1_1: both levels flat),finish,0.233,,0.0925,,,
+17_release_1_2 (eco_t1: mean places and legalizer),change,-3.634,-458.650,0.016,,0,
+17_release_1_2 (eco_t2: global placement 0.95),change,-0.425,-15.410,0.056,,0,
+17_release_1_2 (eco_t3: repair at area price 20),change,-0.448,-17.330,0.056,,0,
+17_release_1_2 (eco_t4: three routed repair rounds),change,-0.387,-15.340,0.056,,0,
+17_release_1_2 (eco_t5: initial placement 0.85),change,-0.118,-0.490,0.056,,0,
+17_release_1_2 (eco_t6: initial placement 0.75),change,-0.091,-0.100,0.056,,0,
+17_release_1_2 (eco_t7: timing-driven),change,0.070,0.000,0.056,,0,
+17_release_1_2 (eco_t8: timing-driven from mean places),change,0.181,0.000,0.056,,0,
+17_release_1_2 (release1_2a: leaves by depth),change,0.116,0.000,0.056,,0,
+17_release_1_2 (record1_2: sign-off),finish,0.116,0.000,0.085,,0,2164820

@@ -14,7 +14,12 @@ There are two macros, both released:
 
 - `gaibandha_cal`, release 1.1: three channels and six SRAMs, one flat
   level of 122,977 synthesized cells, since the first synthesis set the
-  channel count to the one nearest 105,000 cells.
+  channel count to the one nearest 105,000 cells. Release 1.2 gives it the
+  derivative's element update without the dead zone, made as a functional
+  ECO on release 1.1's routed database (`make ... DESIGN=gaibandha_cal_eco`,
+  [eco/element_remainder](eco/element_remainder)): pins, outline, SRAMs,
+  power grid and clock tree stay, and no cell outside the replaced stage
+  moves.
 - `gaibandha_cal_x4`, release 2.1.1: the four-channel derivative that serves
   all four receivers with eight SRAMs. It is built in two levels: the
   partition `cal_channel` (one channel, 40,197 cells) is laid out once and
@@ -30,6 +35,13 @@ There are two macros, both released:
 |---|---|
 | ![Released layout](doc/layout.png) | ![Derivative layout](doc/layout_x4.png) |
 | 2118 x 1701 um, channels 0 to 2 in columns, SRAMs in two rows at the top (release run `release1_1`) | 2435 x 1954 um, the four `cal_channel` macros in columns, eight SRAMs in the band above them (release run `release2_1`) |
+
+![Release 1.2: the cells of the ECO](doc/layout_eco.png)
+
+Release 1.2 of `gaibandha_cal`: the 3,065 cells that the ECO added, by kind,
+over release 1.1's row occupancy (`make eco_picture DESIGN=gaibandha_cal_eco`,
+drawn from the build of release run attempt `release1_2a`, whose layout the
+release run `release1_2` rebuilds).
 
 The clock trees as built are drawn in [doc/clock_tree.png](doc/clock_tree.png)
 (`make clock_picture`) and [doc/clock_tree_x4.png](doc/clock_tree_x4.png)
@@ -86,6 +98,33 @@ every change.
 | Equivalence | netlist equal to RTL | proved, RTL to synthesis to routed netlist | `make equivalence_final` |
 | Calibration | each loop converges | LMS and combiner met; elements met on seeds 1 to 3, missed with a perfect DAC | studies, specification |
 | Hand-off views | Liberty agrees with flat timing | 792 figures a corner within 10 ps (worst 4.8 ps), on the views of `release1_1` | `make check_views` |
+
+### Release 1.2 of gaibandha_cal (functional ECO)
+
+The ECO's own sign-off configuration is `signoff/gaibandha_cal_eco.toml`,
+with release 1.1's locked limits, modes, port budgets, exceptions and
+inserted logic, a `[frozen]` table against release 1.1's final DEF and
+goals on the frozen figures. The figures below come from the run
+`record1_2` (every check but DRC and LVS, on the layout of the release
+run attempt `release1_2a`, commit 042da51), except where a make target is
+named; the release run is `release1_2` (see the run record "Release 1.2:
+the remainder form in the released macro, as a functional ECO").
+
+| Target | Specification | Measured (release 1.2) | Release 1.1 | Source |
+|---|---|---|---|---|
+| Core clock, slow corner with 5 % OCV | 160 MHz | setup +0.116 ns, hold +0.085 ns (fast) | +0.229, +0.095 ns | sign-off |
+| Element calibration | acceptance of the Calibration section | met at three channels (a quarter by 1.7M to 2.0M cycles, perfect-DAC rms 103,241 LSB) | missed with a perfect DAC | `make study_long_eco_element` |
+| Clock insertion, slow | at most 2.7 ns (aim 2.55 ns) | 2.346 ns (core_clk) | 2.297 ns | `make clock_report` (`release1_2a`) |
+| Clock skew, slow, with OCV | at most 0.6 ns (aim 0.45 ns) | 0.462 ns (core_clk) | 0.416 ns | `make clock_report` (`release1_2a`) |
+| Frozen layout | pins, pin order, outline, clock tree, TopVia1 to TopMetal2 | all kept; 0 cells moved, 2,444 removed, 3,065 added, 6,121 nets rerouted | | sign-off frozen, goals |
+| Metal5 straps | unchanged | equal to release 1.1's, shape for shape | | `make eco_straps` |
+| Static IR drop per rail | at most 3 % | 0.10 % (1.105 mV) | 0.10 % | sign-off |
+| Power, slow corner, workload | (estimate; aim at most 184 mW) | 184.25 mW | 183.3 mW | sign-off |
+| Size | about 105,000 cells | 123,433 cells (golden netlist), 12,413 registers | 122,977 | sign-off size |
+| Coverage, mutants | 90 %, 26/30 and 14/20 | 99.7 % lines, 99.5 % branches, 28/30 and 20/20 | same | sign-off |
+| Scan | chains of at most 1,000 | 16 chains, 12,413 flops, all shift; longest 845 | 811 | `make scan_shift` |
+| Equivalence | netlist equal to RTL | routed netlist equal to the patched RTL, through the golden netlist | | `make equivalence_eco` |
+| Hand-off views | Liberty agrees with flat timing | 792 figures a corner within 10 ps (worst 5.4 ps slow, 3.7 ps fast), flat side in OpenSTA; LEF pins and outline equal to release 1.1's | 9 hold arcs 12 to 46 ps pessimistic | `make check_views` (`release1_2a`) |
 
 ### Four-channel derivative gaibandha_cal_x4
 
@@ -150,18 +189,38 @@ partition's port budgets as flat timing measures them, one layout script
 per stage shared by all levels, proofs of the surviving mutants 10, 13, 21
 and 22, the derivative's checks across both levels (flat timing, scan shift
 through all 18 chains, floorplan and scan rules at each level), and CI of
-all three levels.
+all three levels. Release 1.2 of `gaibandha_cal`: the remainder form in the
+three-channel macro as a functional ECO on release 1.1's routed database,
+with its measure and change stages, its own sign-off configuration with the
+frozen table and goals, the equivalence of the routed netlist to the
+patched RTL, the bench, coverage, mutants and studies at three channels on
+the patched RTL, views whose Liberty models agree with flat timing in
+OpenSTA and whose LEF equals release 1.1's, and CI of the patched
+synthesis, bench, change stage and equivalence on every landing.
 
 Open or not checked, listed plainly:
 
-- The released level's Liberty models are release 1.1's. They were written
-  with the layout tool's timing of inputs that switch together, and its
-  check times both sides with that same timer, where they pass. With
-  OpenSTA as the flat side, nine hold arcs of the AXI4-Lite write inputs
-  come out 12 to 46 ps pessimistic in the models (`s_axil_wstrb[0]` to
-  `[3]` at both corners, `s_axil_wdata[16]` at the slow one; integration
-  notes, Checks of the derivative's views). Writing them again would be a
-  release of the three-channel level of its own.
+- Release 1.2 misses two aims and meets their limits: the core clock's
+  skew is 0.462 ns (aim 0.45 ns, limit 0.6 ns; release 1.1 0.416 ns),
+  because 85 of the 102 new registers hang under 12 new leaf buffers, and
+  the power is 184.25 mW against the aim of 184 mW. Its setup slack at the
+  slow corner is +0.116 ns, against +0.229 ns for release 1.1.
+- Release 1.2's sign-off equivalence compares the final netlist with the
+  golden netlist (release 1.1's synthesis with the change made at netlist
+  level), not with the patched synthesis as planned: against the patched
+  synthesis 129 points of the element update's step registers were still
+  open after 900 s, because the two syntheses build its multipliers
+  differently. `make equivalence_eco` proves the golden netlist and the
+  patched synthesis equal to the patched RTL.
+- The change stage's repair rebuilds some 1,400 cones of the new logic, so
+  1,138 of the added cells carry the repair's names rather than the ECO's
+  own. Fill cells in the three windows are taken out and put back (17,588
+  out, 16,589 in), which the sign-off figures do not count.
+
+- Release 1.1's Liberty models stay as they were released: with OpenSTA as
+  the flat side, nine hold arcs of the AXI4-Lite write inputs come out 12
+  to 46 ps pessimistic in them. Release 1.2's models, written with each
+  input timed alone, agree with flat timing within 5.4 ps.
 - The partition's models stay up to 8.3 ps pessimistic on the read index
   and reset inputs, because the model writer times each input with the
   other inputs at the end of the transition axis; `make model_error`, which
@@ -207,9 +266,9 @@ Open or not checked, listed plainly:
   by `convergence` and `reset_core`. The four-channel cases of `combiner`
   and `pn_toggle` were changed to catch mutants, and the three-channel
   cases were not.
-- Standing from release 1.1: the element correlator's dead zone at the
-  released level (with a perfect DAC the element estimates wander to 1.33
-  times their bound; release 2.1 removes it from the derivative only), the
+- Standing from release 1.1: the element correlator's dead zone in
+  release 1.1 itself (with a perfect DAC the element estimates wander to
+  1.33 times their bound; releases 2.1 and 1.2 remove it), the
   element loop's need for a busy input, the uncovered upper clip, the
   sign-off `rtl` check's random cycles on the CIC integrators (the
   project's equivalence proves them), metal density not checked, IR drop
@@ -226,15 +285,22 @@ synthesis, layout, simulation and equivalence tools, their versions and the
 steps each one runs are listed in [tools/README.rst](tools/README.rst).
 
 The test command is `bash .ci/run`. It checks the installs and runs
-`scripts/ci.sh`, whose three groups run side by side. The released level:
-the reference model's self-checks, the short convergence studies and their
-flipped-sign runs, the bench with coverage and mutants (`signoff run ...
---only lock,design,bench,coverage,mutants`), every bench run in the
-four-state simulator, the LMS loop bench, the comparison of the
-synthesized netlist with release 1.1's and its run on a changed netlist,
-the flow at full size through the closure stage with its checks against `signoff/pending`, the floorplan and
-scan rules, the early sign-off on the placed design, the equivalence proof
-of the routed netlist and the scan shift simulation. The derivative's
+`scripts/ci.sh`, whose four groups run side by side. The released level's
+benches: the reference model's self-checks, the short convergence studies
+and their flipped-sign runs, the bench with coverage and mutants
+(`signoff run ... --only lock,design,bench,coverage,mutants`), every bench
+run in the four-state simulator, the LMS loop bench, and release 1.2's
+bench on the patched RTL (`--only lock,design,bench`), its four-state runs
+and its dead-zone case on the unpatched RTL, where it must fail. The
+released level's layout: the comparison of the synthesized netlist with
+release 1.1's and its run on a changed netlist, the flow at full size
+through the closure stage with its checks against `signoff/pending`, the
+floorplan and scan rules, the early sign-off on the placed design, the
+equivalence proof of the routed netlist and the scan shift simulation, then
+release 1.2's synthesis of the patched RTL, its change stage on that
+closure database (which the finish stage would not change), the
+equivalence of the changed netlist to the patched RTL and its scan shift.
+The derivative's
 benches: the same bench at the four-channel top and at the partition, with
 coverage and mutants, in the four-state simulator, the case
 `element_dead_zone` on the released rounding, where it must fail, and the
@@ -263,6 +329,11 @@ through all 18 chains.
 | `make refit DESIGN=gaibandha_cal_x4` | release 2.0's top level timed with the new partition's views and repaired only where it misses; `finish` then starts from it |
 | `make clock_window`, `top_kept` | the partition's earliest and latest flop arrivals within 30 ps of release 2.0's, and the top level's final DEF byte-equal to release 2.0's; each has a `_bad` run |
 | `make released_netlist`, `released_def`, `released_equal_bad` | the three-channel synthesized netlist and final DEF against release 1.1's sha256 sums |
+| `make signoff DESIGN=gaibandha_cal_eco` | release 1.2: release 1.1 rebuilt and checked byte-equal, the ECO's reference synthesis, measure and change stages, finish and views, the sign-off run and the level's own checks |
+| `make eco_measure`, `eco_change`, `eco_golden DESIGN=gaibandha_cal_eco` | the ECO's figures on the start database, the change on the routed database, and the golden netlist of the equivalence proof; `ECO_START_DB=` names another start (CI gives its closure database) |
+| `make equivalence_eco`, `equivalence_eco_bad DESIGN=gaibandha_cal_eco` | the patched synthesis and the golden netlist against the patched RTL, the routed netlist against the golden one; release 1.1's netlist must be found different |
+| `make eco_straps`, `eco_straps_bad`, `check_lef_equal`, `eco_picture DESIGN=gaibandha_cal_eco` | Metal5 straps and LEF pins and outline against release 1.1's, each with a `_bad` run; the picture of the ECO's cells |
+| `make study_short_eco`, `bench_four_state_eco`, `element_dead_zone_eco_bad` | release 1.2's studies at three channels on the remainder form, its four-state bench, and its dead-zone case on the unpatched RTL |
 | `make element_dead_zone_bad` | the bench case `element_dead_zone` on the released rounding, where it must fail |
 | `make picture_x4 clock_picture_x4 DESIGN=gaibandha_cal_x4` | the derivative's pictures in `doc/` |
 | `make study_short`, `make study` | short and long convergence studies of the calibration loops |
