@@ -537,8 +537,12 @@ than 1.1 ps. The check finds them at most 5.3 ps pessimistic, within its
 tolerance, and a max transition in the model would put a limit on the
 chip's drivers that release 1.1 did not have, so this level sets none.
 
-Before the ECO's own database existed, the views were written and checked on
-release 1.1's final database, copied into the ECO's final folder. Both
+On the ECO's own layout (release run attempt ``release1_2a``) both Liberty
+checks passed with 792 figures a corner, the worst difference being +5.4 ps
+(slow) and +3.7 ps (fast) on the setup of ``s_axil_awaddr[10]``, and the
+LEF's pins and outline equal release 1.1's. Before the ECO's own database
+existed, the views were written and checked on release 1.1's final
+database, copied into the ECO's final folder, and there both
 Liberty checks passed with 792 figures a corner, the worst difference being
 +5.3 ps (slow) and +3.7 ps (fast) on the setup of ``s_axil_awaddr[10]``.
 Against release 1.1's models only the hold arcs of ``s_axil_wdata`` and

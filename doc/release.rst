@@ -107,6 +107,60 @@ multipliers differently. The sign-off configuration therefore names the
 golden netlist as ``files.synth``, and the sign-off command's rtl check
 compares the final netlist with the patched RTL itself.
 
+Figures
+~~~~~~~
+
+From the run ``record1_2`` (sign-off on the layout of the release run
+attempt ``release1_2a``) and the project's checks of that attempt:
+
+============================  ==============================  ==============================
+Figure                        Release 1.1                     Release 1.2
+============================  ==============================  ==============================
+Setup slack, slow corner      +0.229 ns                       +0.116 ns
+Hold slack, fast corner       +0.095 ns                       +0.085 ns
+Core clock insertion, skew    2.297 ns, 0.416 ns              2.346 ns, 0.462 ns
+Power, slow corner            183.3 mW                        184.25 mW
+Static IR drop                0.10 %                          0.10 %
+Synthesized cells             122,977                         123,433 (golden netlist)
+Scan                          16 chains, 12,311 flops         16 chains, 12,413 flops
+Frozen figures                                                0 moved, 2,444 removed,
+                                                              3,065 added, 6,121 nets
+                                                              rerouted
+Liberty against flat timing   9 hold arcs 12 to 46 ps over    0 failures, worst 5.4 ps
+                              (OpenSTA as the flat side)
+Element calibration           misses with a perfect DAC       meets the acceptance at
+                                                              three channels
+============================  ==============================  ==============================
+
+What the chip takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS, the netlist, both SPEFs, both Liberty models and the SDC of each
+mode. The LEF's pins and outline are release 1.1's (``check_lef_equal``),
+so a chip that does not route over the macro keeps release 1.1's LEF; the
+obstructions on Metal1 to Metal5 follow the ECO's wiring.
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    git clone <repository> gaibandha_cal && cd gaibandha_cal
+    git checkout 92304f3
+    make signoff DESIGN=gaibandha_cal_eco SIGNOFF_FLAGS=--release
+
+This rebuilds release 1.1 from its sources (its final DEF is checked
+byte-equal), applies the ECO and signs it off.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The skew aim of 0.45 ns is missed (0.462 ns; limit 0.6 ns met), and the
+  power aim of 184 mW (184.25 mW).
+* Sign-off's equivalence compares with the golden netlist, not with the
+  patched synthesis, whose proof against the routed netlist stays open.
+* Release 1.1's open items stand, the dead zone aside.
+
 Release 2.1.1
 -------------
 

@@ -148,3 +148,95 @@ the reference netlist) ran 893 um for 319 um between its registers, 1.2 ns
 of wire. The timing-driven placement has to run with the start design
 held, or its own repair resizes start cells (seen once, 898 cells). ``eco_t8``
 is the stage's setting.
+
+The clock of ``eco_t8`` hung new registers on any leaf of the core clock
+with a load to spare; channel 1's landed on leaves of clock gates, which the
+tree reaches early, and the skew came to 0.718 ns (limit 0.6 ns). Taking
+only leaves as deep as the ``u2_error`` leaves, and new leaves as their
+siblings, gave 0.462 ns at +0.116 ns of setup (the stage as released,
+``release1_2a``). A trial with ``set_opt_config -keep_logic 1``, which was to
+keep the repair from rebuilding cones of the new logic, missed setup by
+0.509 ns, so the rebuilds stay.
+
+Equivalence
+-----------
+
+The first equivalence job, the routed netlist against the patched
+synthesis register by register, left 129 points open after 900 s, all of
+them data of the element update's ``step`` registers: the patched RTL
+changes the correlator, and the synthesis builds the multipliers of the
+step values anew, in another structure than release 1.1's, which the
+routed netlist keeps. A direct job from the patched RTL to the routed
+netlist, with both syntheses' stages as hints, was still open after
+1,440 s and was stopped.
+
+``eco/element_remainder/golden.tcl`` makes the same change at netlist level
+on release 1.1's synthesized netlist (2,313 cells out, the reference's
+2,673 cells and 102 registers in). Against it:
+
+=======================================================  ==========  ========
+Job                                                      Verdict     Time
+=======================================================  ==========  ========
+patched synthesis against the patched RTL (own stages)   equivalent  about 1 min
+golden netlist against the patched RTL (release 1.1's    equivalent  7 min 51 s
+stages as hints)
+routed netlist against the golden netlist                equivalent  4 s
+release 1.1's netlist against the patched RTL (the       different   3 min
+faulty run)
+=======================================================  ==========  ========
+
+Times are on 4 threads with other jobs beside them. ``make
+equivalence_eco`` runs the first three, ``make equivalence_eco_bad`` the
+last. The sign-off configuration names the golden netlist as
+``files.synth``; its equiv check passed (6 of 6 items, 309 s), and its rtl
+check, which compares the final netlist with the patched RTL, passed too.
+
+Sign-off
+--------
+
+The first release run, ``release1_2a`` (fresh clone of 042da51, 55 min
+28 s, 12.8 GB), built release 1.1 again, the ECO and the views, and ended
+with ``SIGNOFF ERROR``: it had ``--record`` beside ``--release``, which the
+sign-off command refuses ("CI and releases compare figures with the
+record; write it in a run of your own"). Its own checks passed, but for
+``equivalence_final``, which is the job that stayed open above. On its
+layout, with the golden netlist of 895f91d, the run ``record1_2`` (every
+group but the decks, ``--record``) passed 28 checks and wrote the level's 14
+figures to ``runs/signoff.csv``:
+
+::
+
+    PASS  frozen       9 of 9 items passed, 489 s
+            note: clock_tree: frozen.except allows 114 changes
+    PASS  slack        39 of 39 items passed, 648 s
+    PASS  equiv        6 of 6 items passed, 309 s
+    PASS  rtl          7 of 7 items passed, 1503 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: cells_added=3065 cells_removed=2444 cells_resized=0 cells_moved=0 nets_rerouted=6121
+    SIGNOFF PARTIAL gaibandha_cal_eco (not signed off): 28 passed; not applicable: rebuilt, levels, faults, record; not run: drc, lvs
+
+=====================================  ==============  ==============
+Figure (sign-off)                      Release 1.1     Release 1.2
+=====================================  ==============  ==============
+Setup slack, slow, func                +0.229 ns       +0.116 ns
+Hold slack, fast, func                 +0.095 ns       +0.085 ns
+Power, slow, workload                  183.3 mW        184.25 mW
+IR drop                                0.10 %          0.10 %
+Cell area                              2.15227e+06     2.16482e+06
+Wire length                            6.072e+06 um    6.149e+06 um
+Core clock insertion / skew, slow      2.297 / 0.416   2.346 / 0.462
+=====================================  ==============  ==============
+
+CI
+--
+
+``scripts/ci.sh`` now runs four groups: the released level's benches with
+release 1.2's bench, four-state runs and dead-zone case; the released
+level's layout, then release 1.2's synthesis, change stage on CI's own
+closure database, ``equivalence_eco`` and scan shift; and the derivative's
+benches and layouts. On a clean clone of 895f91d (``ci12``), beside the run
+``record1_2`` and two equivalence jobs, it passed 41 steps with none failed
+in 2,195 s; the change stage took 353 s and ``equivalence_eco`` 395 s, and
+the change stage on the closure database gave the release's figures
+(+0.116 ns, 12 new leaves, no start cell moved). Its flow step took 1,229 s
+there, against 537 s in earlier CI runs alone on the machine.
