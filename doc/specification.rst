@@ -195,7 +195,12 @@ also removes the dead zone and met the acceptance in the model, but its
 RTL came to 135,691 cells and 67.9 % of the frozen core of the released
 level, and it would need about 59,000 um2 and 240 flip-flops more per
 channel, beyond the partition's budgets of about 13,000 um2 and 217
-flip-flops. The released level keeps the rounding.
+flip-flops. Release 1.1 of the released level keeps the rounding, and its
+release 1.2 takes the remainder form, as a functional ECO on release 1.1's
+routed database (see the release notes). In ECOs of a released level the
+RTL and scripts of the release stay as they are, the change is a patch that
+make applies to a copy, and the ECO has a sign-off configuration of its own
+with the same limits.
 
 For each modulator the factors ``15 * b - pop`` of its 15 elements add to
 zero, so the 15 steps of one update add to zero. The estimates keep a zero
@@ -462,6 +467,13 @@ on at the latest, with at most 0.15 left, and with a perfect DAC the rms of
 an estimate set reached 103,241 LSB, 0.62 of the bound. At ``elem_shift``
 6 and 7 the form leaves less error than the rounding did (0.15 and 0.21 at
 most against 0.23 and 0.49), and at 4 and 5 about the same.
+
+At three channels, for release 1.2, ``make study_long_eco_element`` (the
+study with ``--channels 3``, 1,364 s) gave a quarter by 1.7M, 2.0M and 1.9M
+cycles at ``elem_shift`` 6 for seeds 1 to 3 and 103,241 LSB with a perfect
+DAC, the same figures as the derivative's, since the channels do not
+interact, and ``make study_long_eco_null`` passed with element sets of
+98,477, 82,327 and 92,286 LSB.
 
 The short form (``--short``) checks the same loop at 3 % element error
 with ``elem_shift`` 3, a quarter from cycle 500,000 on within 750,000
