@@ -7,9 +7,10 @@ release bars. Release 1.1 is commit 82043d3 and replaces release 1.0
 (commit 135e233). The RTL, the constraints and the locked limits are the
 same in both; release 1.1 changed the layout only.
 
-Release 1.2 of ``gaibandha_cal`` takes the derivative's element update into
-the three-channel macro as a functional ECO on release 1.1's routed
-database (see below); release 1.1 stays listed and builds as before.
+Release 1.2 of ``gaibandha_cal``, commit 92304f3, takes the derivative's
+element update into the three-channel macro as a functional ECO on release
+1.1's routed database (see below); release 1.1 stays listed and builds as
+before.
 
 Release 2.0 is the four-channel derivative ``gaibandha_cal_x4``, commit
 04d0f52, released beside ``gaibandha_cal`` release 1.1, which stays listed
@@ -110,8 +111,12 @@ compares the final netlist with the patched RTL itself.
 Figures
 ~~~~~~~
 
-From the run ``record1_2`` (sign-off on the layout of the release run
-attempt ``release1_2a``) and the project's checks of that attempt:
+From the release run ``release1_2`` (fresh clone of 92304f3, empty build
+folder, 1 h 7 min, 14.4 GB): ``SIGNOFF PASS gaibandha_cal_eco: 31 passed;
+not applicable: rebuilt, levels, faults``, goals met, ``signoff/pending``
+empty, and every own check passed. Like release 1.1's, the release run
+leaves the kit's extra DRC rules out at this size; they were not run on
+release 1.2.
 
 ============================  ==============================  ==============================
 Figure                        Release 1.1                     Release 1.2
@@ -159,6 +164,8 @@ Open items of release 1.2
   power aim of 184 mW (184.25 mW).
 * Sign-off's equivalence compares with the golden netlist, not with the
   patched synthesis, whose proof against the routed netlist stays open.
+* The kit's extra DRC rules and metal density were not checked on release
+  1.2.
 * Release 1.1's open items stand, the dead zone aside.
 
 Release 2.1.1

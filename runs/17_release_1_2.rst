@@ -240,3 +240,45 @@ in 2,195 s; the change stage took 353 s and ``equivalence_eco`` 395 s, and
 the change stage on the closure database gave the release's figures
 (+0.116 ns, 12 new leaves, no start cell moved). Its flow step took 1,229 s
 there, against 537 s in earlier CI runs alone on the machine.
+
+Release run
+-----------
+
+``release1_2``: a fresh clone of 92304f3 beside the shared folder, an
+empty build folder, ``make signoff DESIGN=gaibandha_cal_eco
+SIGNOFF_FLAGS=--release``, 14:56 to 16:03 UTC, 1 h 7 min 14 s, 14.4 GB at
+most, exit 0. It built release 1.1 again (final DEF byte-equal to
+``release1_1``) and its views, the ECO's synthesis, reference, measure and
+change stages, the finish stage, the views and the golden netlist, then:
+
+::
+
+    PASS  frozen       9 of 9 items passed, 481 s
+    PASS  equiv        6 of 6 items passed, 250 s
+    PASS  slack        39 of 39 items passed, 270 s
+    PASS  lvs          10 of 10 items passed, 1074 s
+    PASS  drc          3 of 3 items passed, 1143 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  rtl          7 of 7 items passed, 1346 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS gaibandha_cal_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal those of ``record1_2``. Every own check passed:
+TopMetal2 spacing, the four-state reset on the RTL and on the final
+netlist, reset crossings, the clock report (insertion 2.346 ns, skew
+0.462 ns), ``equivalence_eco`` and its faulty run, the scan shift through
+16 chains of 12,413 flops, the LMS loop and its faulty run, the four-state
+bench, the view checks (Liberty 792 figures a corner with 0 failures, worst
+5.4 ps slow and 3.7 ps fast; arc inventory equal to release 1.1's; LEF pins
+against the floorplan and equal to release 1.1's) with their faulty runs,
+and ``eco_straps`` with its faulty runs. The excerpt is in
+``runs/release1_2_signoff.txt``.
+
+Not checked
+-----------
+
+The kit's extra DRC rules and metal density were not run on release 1.2.
+The skew aim (0.45 ns) and the power aim (184 mW) are missed, the limits
+met. The bench and studies run on the patched RTL; the ECO'd netlist is
+simulated only by sign-off's gate simulation and the four-state reset run.

@@ -41,7 +41,7 @@ There are two macros, both released:
 Release 1.2 of `gaibandha_cal`: the 3,065 cells that the ECO added, by kind,
 over release 1.1's row occupancy (`make eco_picture DESIGN=gaibandha_cal_eco`,
 drawn from the build of release run attempt `release1_2a`, whose layout the
-release run `release1_2` rebuilds).
+release run `release1_2` rebuilt with the same figures).
 
 The clock trees as built are drawn in [doc/clock_tree.png](doc/clock_tree.png)
 (`make clock_picture`) and [doc/clock_tree_x4.png](doc/clock_tree_x4.png)
@@ -101,21 +101,27 @@ every change.
 
 ### Release 1.2 of gaibandha_cal (functional ECO)
 
-The ECO's own sign-off configuration is `signoff/gaibandha_cal_eco.toml`,
-with release 1.1's locked limits, modes, port budgets, exceptions and
-inserted logic, a `[frozen]` table against release 1.1's final DEF and
-goals on the frozen figures. The figures below come from the run
-`record1_2` (every check but DRC and LVS, on the layout of the release
-run attempt `release1_2a`, commit 042da51), except where a make target is
-named; the release run is `release1_2` (see the run record "Release 1.2:
-the remainder form in the released macro, as a functional ECO").
+`make signoff DESIGN=gaibandha_cal_eco SIGNOFF_FLAGS=--release` in a fresh
+clone of commit 92304f3, with an empty build folder, rebuilt release 1.1
+(final DEF byte-equal), applied the ECO and made the release run
+`release1_2` (1 h 7 min, 14.4 GB), which ended `SIGNOFF PASS
+gaibandha_cal_eco: 31 passed; not applicable: rebuilt, levels, faults`,
+with the goals met and `signoff/pending` empty, and every own check passed
+(excerpt in [runs/release1_2_signoff.txt](runs/release1_2_signoff.txt)).
+The ECO's configuration `signoff/gaibandha_cal_eco.toml` has release 1.1's
+locked limits, modes, port budgets, exceptions and inserted logic, a
+`[frozen]` table against release 1.1's final DEF and goals on the frozen
+figures. The figures below come from `release1_2`, commit 92304f3; like
+release 1.1's, that run leaves the kit's extra DRC rules out at this size,
+and they were not run on release 1.2 (see the run record "Release 1.2: the
+remainder form in the released macro, as a functional ECO").
 
 | Target | Specification | Measured (release 1.2) | Release 1.1 | Source |
 |---|---|---|---|---|
 | Core clock, slow corner with 5 % OCV | 160 MHz | setup +0.116 ns, hold +0.085 ns (fast) | +0.229, +0.095 ns | sign-off |
 | Element calibration | acceptance of the Calibration section | met at three channels (a quarter by 1.7M to 2.0M cycles, perfect-DAC rms 103,241 LSB) | missed with a perfect DAC | `make study_long_eco_element` |
-| Clock insertion, slow | at most 2.7 ns (aim 2.55 ns) | 2.346 ns (core_clk) | 2.297 ns | `make clock_report` (`release1_2a`) |
-| Clock skew, slow, with OCV | at most 0.6 ns (aim 0.45 ns) | 0.462 ns (core_clk) | 0.416 ns | `make clock_report` (`release1_2a`) |
+| Clock insertion, slow | at most 2.7 ns (aim 2.55 ns) | 2.346 ns (core_clk) | 2.297 ns | `make clock_report` |
+| Clock skew, slow, with OCV | at most 0.6 ns (aim 0.45 ns) | 0.462 ns (core_clk) | 0.416 ns | `make clock_report` |
 | Frozen layout | pins, pin order, outline, clock tree, TopVia1 to TopMetal2 | all kept; 0 cells moved, 2,444 removed, 3,065 added, 6,121 nets rerouted | | sign-off frozen, goals |
 | Metal5 straps | unchanged | equal to release 1.1's, shape for shape | | `make eco_straps` |
 | Static IR drop per rail | at most 3 % | 0.10 % (1.105 mV) | 0.10 % | sign-off |
@@ -124,7 +130,7 @@ the remainder form in the released macro, as a functional ECO").
 | Coverage, mutants | 90 %, 26/30 and 14/20 | 99.7 % lines, 99.5 % branches, 28/30 and 20/20 | same | sign-off |
 | Scan | chains of at most 1,000 | 16 chains, 12,413 flops, all shift; longest 845 | 811 | `make scan_shift` |
 | Equivalence | netlist equal to RTL | routed netlist equal to the patched RTL, through the golden netlist | | `make equivalence_eco` |
-| Hand-off views | Liberty agrees with flat timing | 792 figures a corner within 10 ps (worst 5.4 ps slow, 3.7 ps fast), flat side in OpenSTA; LEF pins and outline equal to release 1.1's | 9 hold arcs 12 to 46 ps pessimistic | `make check_views` (`release1_2a`) |
+| Hand-off views | Liberty agrees with flat timing | 792 figures a corner within 10 ps (worst 5.4 ps slow, 3.7 ps fast), flat side in OpenSTA; LEF pins and outline equal to release 1.1's | 9 hold arcs 12 to 46 ps pessimistic | `make check_views` |
 
 ### Four-channel derivative gaibandha_cal_x4
 
