@@ -218,6 +218,9 @@ Open or not checked, listed plainly:
   open after 900 s, because the two syntheses build its multipliers
   differently. `make equivalence_eco` proves the golden netlist and the
   patched synthesis equal to the patched RTL.
+- Release 1.2's release run, like release 1.1's, leaves the kit's extra DRC
+  rules out at this size, and they were not run on its layout; metal density
+  is not checked.
 - The change stage's repair rebuilds some 1,400 cones of the new logic, so
   1,138 of the added cells carry the repair's names rather than the ECO's
   own. Fill cells in the three windows are taken out and put back (17,588
