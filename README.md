@@ -119,7 +119,7 @@ remainder form in the released macro, as a functional ECO").
 | Target | Specification | Measured (release 1.2) | Release 1.1 | Source |
 |---|---|---|---|---|
 | Core clock, slow corner with 5 % OCV | 160 MHz | setup +0.116 ns, hold +0.085 ns (fast) | +0.229, +0.095 ns | sign-off |
-| Element calibration | acceptance of the Calibration section | met at three channels (a quarter by 1.7M to 2.0M cycles, perfect-DAC rms 103,241 LSB) | missed with a perfect DAC | `make study_long_eco_element` |
+| Element calibration | acceptance of the Calibration section | met at three channels (a quarter by 1.7M to 2.0M cycles, perfect-DAC rms 103,241 LSB) | missed with a perfect DAC | `make study_long_eco_element`, run once on the patched RTL of a5d53e0, outside the release run |
 | Clock insertion, slow | at most 2.7 ns (aim 2.55 ns) | 2.346 ns (core_clk) | 2.297 ns | `make clock_report` |
 | Clock skew, slow, with OCV | at most 0.6 ns (aim 0.45 ns) | 0.462 ns (core_clk) | 0.416 ns | `make clock_report` |
 | Frozen layout | pins, pin order, outline, clock tree, TopVia1 to TopMetal2 | all kept; 0 cells moved, 2,444 removed, 3,065 added, 6,121 nets rerouted | | sign-off frozen, goals |
