@@ -79,6 +79,7 @@ SCAN_SUMMARY := $(BUILD)/change/scan.txt
 CHECKS_DIR := $(BUILD)/checks
 VERIF_DIR := build/verif_eco
 EQCHECK_BUDGET_S := 1800
+EQCHECK_THREADS := 8
 
 # Sign-off from a clean build
 # Release 1.1 is built again and its final DEF checked byte-equal, with its views, whose LEF the
