@@ -282,3 +282,13 @@ The kit's extra DRC rules and metal density were not run on release 1.2.
 The skew aim (0.45 ns) and the power aim (184 mW) are missed, the limits
 met. The bench and studies run on the patched RTL; the ECO'd netlist is
 simulated only by sign-off's gate simulation and the four-state reset run.
+
+On a clean clone of a4b5cd4 (``ci12b``), with only a DRC run of two cores
+beside it, CI passed 41 steps with none failed in 2,058 s, over the aim of
+30 minutes: the released level's layout group is the longest, with its flow
+(777 s), the change stage (335 s) and ``equivalence_eco`` (768 s on four
+threads). The other groups took 691, 963 and 675 s and end before the
+equivalence jobs start, so those now take 8 threads at this level
+(``EQCHECK_THREADS``). With 8 threads ``make equivalence_eco`` passed all three
+jobs in 4 min 35 s in the main build; CI was not run again in full after
+that change.
