@@ -218,6 +218,10 @@ Open or not checked, listed plainly:
   open after 900 s, because the two syntheses build its multipliers
   differently. `make equivalence_eco` proves the golden netlist and the
   patched synthesis equal to the patched RTL.
+- CI took 2,058 s on a clean clone of a4b5cd4 (41 passed, 0 failed), over
+  its aim of 30 minutes; release 1.2's equivalence jobs now take 8 threads,
+  which cut them from 768 s to 275 s in the main build, and CI was not run
+  again in full after that.
 - Release 1.2's release run, like release 1.1's, leaves the kit's extra DRC
   rules out at this size, and they were not run on its layout; metal density
   is not checked.
