@@ -292,3 +292,22 @@ equivalence jobs start, so those now take 8 threads at this level
 (``EQCHECK_THREADS``). With 8 threads ``make equivalence_eco`` passed all three
 jobs in 4 min 35 s in the main build; CI was not run again in full after
 that change.
+
+The landing's own CI then failed after 766 s: the machine's disk was full
+(old release and CI builds), so the released flow's check and the
+equivalence step stopped on "no space left on device". The old builds were
+removed, and ``.ci/run`` now stops at the start when ``build/`` has under
+15 GB free (a full CI build takes 9.1 GB); it was seen to fail with
+100,000 GB asked. On a clean clone of 83e0e2f alone on the machine
+(``ci13``), CI passed 41 steps with none failed in 1,483 s (24 min 42 s,
+12.8 GB at most): the released flow 714 s, the change stage 341 s,
+``equivalence_eco`` 247 s on 8 threads.
+
+==========================  ==========  ==========
+CI run                      ``ci12b``   ``ci13``
+==========================  ==========  ==========
+commit                      a4b5cd4     83e0e2f
+beside it                   DRC run     nothing
+``equivalence_eco``         768 s       247 s
+whole run                   2,058 s     1,483 s
+==========================  ==========  ==========

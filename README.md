@@ -218,10 +218,6 @@ Open or not checked, listed plainly:
   open after 900 s, because the two syntheses build its multipliers
   differently. `make equivalence_eco` proves the golden netlist and the
   patched synthesis equal to the patched RTL.
-- CI took 2,058 s on a clean clone of a4b5cd4 (41 passed, 0 failed), over
-  its aim of 30 minutes; release 1.2's equivalence jobs now take 8 threads,
-  which cut them from 768 s to 275 s in the main build, and CI was not run
-  again in full after that.
 - Release 1.2's release run, like release 1.1's, leaves the kit's extra DRC
   rules out at this size, and they were not run on its layout; metal density
   is not checked.
@@ -322,6 +318,11 @@ layouts: the partition through the closure stage with its floorplan rules,
 query check, early sign-off and equivalence, then its views, then the top
 level through the closure stage with the same checks and the scan shift
 through all 18 chains.
+
+CI first checks that `build/` has 15 GB free, since a full CI build takes
+about 10 GB. On a clean clone of 83e0e2f, alone on the machine (run
+`ci13`), it passed 41 steps with none failed in 24 min 42 s, with 12.8 GB
+of memory at most.
 
 | Target | Work |
 |---|---|
