@@ -15,6 +15,22 @@ FINAL_GDS ?= $(BUILD)/final/$(DESIGN).gds
 tm2_spacing:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL_GDS)
 
+# Layer densities of the final layout by the kit's density rules, a study. The layout carries
+# no metal fill, so the metals are expected under their minimum; the target fails only when the
+# run or its report is incomplete.
+DENSITY_DIR := $(BUILD)/density
+DENSITY_KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: density
+
+density:
+	rm -rf $(DENSITY_DIR)
+	@mkdir -p $(DENSITY_DIR)
+	cd $(DENSITY_DIR) && $(PYTHON_EXE) $(DENSITY_KIT_DRC) --path=$(abspath $(FINAL_GDS)) --topcell=$(notdir $(basename $(FINAL_GDS))) \
+	    --run_dir=$(abspath $(DENSITY_DIR))/run --density_only --density_thr=8 > run.log 2>&1 || true
+	@$(PYTHON_EXE) scripts/density_table.py $(DENSITY_DIR)/run > $(DENSITY_DIR)/density.txt; status=$$?; \
+	    cat $(DENSITY_DIR)/density.txt; exit $$status
+
 # Reset from an unknown state, on the RTL or, with XCHECK_NETLIST set, on a netlist
 XCHECK_NETLIST ?=
 
