@@ -318,6 +318,37 @@ On the released layout (release run ``release1_1``) that share is
 0.10 % (1.10 mV) on ``VDD`` and 0.09 % (0.99 mV) on ``VSS`` at 183 mW,
 against the limit of 3 % for the whole path from the chip's supply.
 
+Metal fill
+----------
+
+The macro carries no metal fill, so the chip's fill must bring every metal
+over it to the kit's density rules. ``make density`` runs the kit's density
+rules on a level's final GDS and lists each layer's density against its
+window. On release 1.2's GDS (run ``density1_2``, on the build of the
+release run ``release1_2``) the front-end layers pass and every metal is
+under its minimum:
+
+===========  =======  ===============
+Layer        Density  Kit's window
+===========  =======  ===============
+Activ        36.2 %   35 % to 55 %
+GatPoly      19.4 %   at least 15 %
+Metal1       31.8 %   35 % to 60 %
+Metal2       12.9 %   35 % to 60 %
+Metal3       15.1 %   35 % to 60 %
+Metal4       13.5 %   35 % to 60 %
+Metal5        8.4 %   35 % to 60 %
+TopMetal1    12.4 %   25 % to 70 %
+TopMetal2    15.6 %   25 % to 70 %
+===========  =======  ===============
+
+Besides the global minima (M1.j to M5.j, TM1.c, TM2.c), Metal2 to Metal5 also
+fall under 25 % in every 800 um window that the rules step over the macro
+(M2Fil.h to M5Fil.h, 20 windows a layer). The chip runs its fill on the
+merged layout, where it sees the macro's wiring, so fill shapes keep their
+spacing to it. The density rules were not run on release 1.1's GDS or on
+the derivative's.
+
 Four-channel derivative
 -----------------------
 

@@ -115,8 +115,10 @@ From the release run ``release1_2`` (fresh clone of 92304f3, empty build
 folder, 1 h 7 min, 14.4 GB): ``SIGNOFF PASS gaibandha_cal_eco: 31 passed;
 not applicable: rebuilt, levels, faults``, goals met, ``signoff/pending``
 empty, and every own check passed. Like release 1.1's, the release run
-leaves the kit's extra DRC rules out at this size; they were not run on
-release 1.2.
+leaves the kit's extra DRC rules out at this size. They were run on the
+same build by ``signoff run signoff/gaibandha_cal_eco.toml --only drc``
+without ``--release`` (run ``release1_2_drc``), which passed, 3 of 3 items
+in 2,878 s, with no rule left out but density.
 
 ============================  ==============================  ==============================
 Figure                        Release 1.1                     Release 1.2
@@ -164,8 +166,9 @@ Open items of release 1.2
   power aim of 184 mW (184.25 mW).
 * Sign-off's equivalence compares with the golden netlist, not with the
   patched synthesis, whose proof against the routed netlist stays open.
-* The kit's extra DRC rules and metal density were not checked on release
-  1.2.
+* The macro has no metal fill, and the kit's density rules fail on its GDS
+  (run ``density1_2``): every metal is under its minimum, see the
+  integration notes.
 * Release 1.1's open items stand, the dead zone aside.
 
 Release 2.1.1

@@ -278,7 +278,31 @@ and ``eco_straps`` with its faulty runs. The excerpt is in
 Not checked
 -----------
 
-The kit's extra DRC rules and metal density were not run on release 1.2.
+The kit's extra DRC rules ran after the release on the same build, by
+``signoff run signoff/gaibandha_cal_eco.toml --only drc -j 8 --out
+build/signoff/drc_extra`` without ``--release`` (run ``release1_2_drc``,
+48 min):
+
+::
+
+    PASS  drc          3 of 3 items passed, 2878 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+``make density DESIGN=gaibandha_cal_eco`` on that build (run
+``density1_2``, 10 min, 2.8 GB) ran the kit's density rules on the final
+GDS. The macro has no metal fill, and every metal is under its minimum:
+
+::
+
+    Metal1       31.82%  Min = 35.00%,  Max = 60.00%
+    Metal2       12.88%  Min = 35.00%,  Max = 60.00%
+    Metal5        8.38%  Min = 35.00%,  Max = 60.00%
+    TopMetal1    12.35%  Min = 25.00%,  Max = 70.00%
+    markers: 87
+
+The markers are the global minima of Metal1 to TopMetal2 (7) and the 800 um
+windows of Metal2 to Metal5 (20 a layer); Activ (36.2 %) and GatPoly pass.
 The skew aim (0.45 ns) and the power aim (184 mW) are missed, the limits
 met. The bench and studies run on the patched RTL; the ECO'd netlist is
 simulated only by sign-off's gate simulation and the four-state reset run.

@@ -85,3 +85,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 17_release_1_2 (release1_2a: leaves by depth),change,0.116,0.000,0.056,,0,
 17_release_1_2 (record1_2: sign-off),finish,0.116,0.000,0.085,,0,2164820
 17_release_1_2 (release1_2: sign-off with --release),finish,0.116,0.000,0.085,,0,2164817
+17_release_1_2 (release1_2_drc: DRC without --release),finish,,,,,0,

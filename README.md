@@ -113,8 +113,9 @@ locked limits, modes, port budgets, exceptions and inserted logic, a
 `[frozen]` table against release 1.1's final DEF and goals on the frozen
 figures. The figures below come from `release1_2`, commit 92304f3; like
 release 1.1's, that run leaves the kit's extra DRC rules out at this size,
-and they were not run on release 1.2 (see the run record "Release 1.2: the
-remainder form in the released macro, as a functional ECO").
+so the DRC was run once more on its build without `--release` (run
+`release1_2_drc`, passed; see the run record "Release 1.2: the remainder
+form in the released macro, as a functional ECO").
 
 | Target | Specification | Measured (release 1.2) | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -218,9 +219,11 @@ Open or not checked, listed plainly:
   open after 900 s, because the two syntheses build its multipliers
   differently. `make equivalence_eco` proves the golden netlist and the
   patched synthesis equal to the patched RTL.
-- Release 1.2's release run, like release 1.1's, leaves the kit's extra DRC
-  rules out at this size, and they were not run on its layout; metal density
-  is not checked.
+- The macro carries no metal fill, and the kit's density rules fail on
+  release 1.2's GDS (run `density1_2`, `make density`): Metal1 31.8 %,
+  Metal2 to Metal5 8.4 to 15.1 %, TopMetal1 12.4 % and TopMetal2 15.6 %,
+  against minima of 35 % and 25 %. Fill is left to the chip, as the
+  integration notes say; sign-off does not check density.
 - The change stage's repair rebuilds some 1,400 cones of the new logic, so
   1,138 of the added cells carry the repair's names rather than the ECO's
   own. Fill cells in the three windows are taken out and put back (17,588
@@ -280,7 +283,7 @@ Open or not checked, listed plainly:
   1.33 times their bound; releases 2.1 and 1.2 remove it), the
   element loop's need for a busy input, the uncovered upper clip, the
   sign-off `rtl` check's random cycles on the CIC integrators (the
-  project's equivalence proves them), metal density not checked, IR drop
+  project's equivalence proves them), metal density not run on its GDS, IR drop
   with ideal feeds, corner SPEFs scaled from nominal rules, the flow's
   pessimism on the AXI4-Lite port paths, and the released macro's power of
   183.3 mW against its aim of 184 mW.
@@ -331,6 +334,7 @@ of memory at most.
 | `make views` | GDS, LEF, Liberty (slow, fast; the partition also typical), netlist, SPEF, SDC per mode |
 | `make signoff` | rebuilds every stage from a clean build, runs the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--release` makes it the release run; `DESIGN=gaibandha_cal_x4` rebuilds and signs off the partition, then the top level, then runs the checks across both levels |
 | `make checks` | TopMetal2 spacing, four-state reset simulation, reset crossings, clock report |
+| `make density` | the kit's density rules on the final GDS, a table of each layer's density (a study: the layout has no metal fill) |
 | `make equivalence_final scan_shift lms_loop` | equivalence, scan shift through every chain, LMS loop latency |
 | `make mutant_proofs`, `mutant_proofs_bad` | proofs from reset that the surviving mutants change no port, and their runs on changes that must be found |
 | `make check_views`, `check_views_bad` | view SDC against the constraints, Liberty against flat timing, LEF pins against the floorplan, at the derivative's levels every model's arcs against release 2.1's inventory, and at `gaibandha_cal_x4` the partition's port budgets against flat slack; `DESIGN=` selects the level |
