@@ -346,8 +346,10 @@ Besides the global minima (M1.j to M5.j, TM1.c, TM2.c), Metal2 to Metal5 also
 fall under 25 % in every 800 um window that the rules step over the macro
 (M2Fil.h to M5Fil.h, 20 windows a layer). The chip runs its fill on the
 merged layout, where it sees the macro's wiring, so fill shapes keep their
-spacing to it. The density rules were not run on release 1.1's GDS or on
-the derivative's.
+spacing to it. Release 1.1's layout, as make rebuilds it with its final DEF
+equal to ``release1_1``'s (run ``density1_1``), gives the same 87 markers,
+each density within 0.2 % of release 1.2's. The density rules were not run
+on the derivative's GDS.
 
 Four-channel derivative
 -----------------------

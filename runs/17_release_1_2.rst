@@ -303,6 +303,9 @@ GDS. The macro has no metal fill, and every metal is under its minimum:
 
 The markers are the global minima of Metal1 to TopMetal2 (7) and the 800 um
 windows of Metal2 to Metal5 (20 a layer); Activ (36.2 %) and GatPoly pass.
+The same target on release 1.1's layout in the main build (final DEF equal
+to ``release1_1``'s, run ``density1_1``) gave the same 87 markers, with
+Metal1 at 31.72 % and Metal5 at 8.30 %.
 The skew aim (0.45 ns) and the power aim (184 mW) are missed, the limits
 met. The bench and studies run on the patched RTL; the ECO'd netlist is
 simulated only by sign-off's gate simulation and the four-state reset run.

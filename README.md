@@ -283,7 +283,8 @@ Open or not checked, listed plainly:
   1.33 times their bound; releases 2.1 and 1.2 remove it), the
   element loop's need for a busy input, the uncovered upper clip, the
   sign-off `rtl` check's random cycles on the CIC integrators (the
-  project's equivalence proves them), metal density not run on its GDS, IR drop
+  project's equivalence proves them), no metal fill (run `density1_1`, as
+  for release 1.2), IR drop
   with ideal feeds, corner SPEFs scaled from nominal rules, the flow's
   pessimism on the AXI4-Lite port paths, and the released macro's power of
   183.3 mW against its aim of 184 mW.
