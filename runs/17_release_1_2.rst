@@ -328,7 +328,9 @@ removed, and ``.ci/run`` now stops at the start when ``build/`` has under
 100,000 GB asked. On a clean clone of 83e0e2f alone on the machine
 (``ci13``), CI passed 41 steps with none failed in 1,483 s (24 min 42 s,
 12.8 GB at most): the released flow 714 s, the change stage 341 s,
-``equivalence_eco`` 247 s on 8 threads.
+``equivalence_eco`` 247 s on 8 threads. On a clean clone of 1a430f7
+(``ci14``, with the density run beside it for its first 11 minutes) CI
+passed 41 steps with none failed in 1,431 s.
 
 ==========================  ==========  ==========
 CI run                      ``ci12b``   ``ci13``

@@ -326,7 +326,8 @@ through all 18 chains.
 CI first checks that `build/` has 15 GB free, since a full CI build takes
 about 10 GB. On a clean clone of 83e0e2f, alone on the machine (run
 `ci13`), it passed 41 steps with none failed in 24 min 42 s, with 12.8 GB
-of memory at most.
+of memory at most, and on a clean clone of 1a430f7 (run `ci14`, the last
+commit that changes more than documents) in 23 min 52 s.
 
 | Target | Work |
 |---|---|
