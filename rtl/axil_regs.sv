@@ -55,7 +55,15 @@ module axil_regs #(
 
     localparam logic [31:0] ID = 32'h4743_4100 + 32'(NUM_CHANNELS);
     localparam int CONTROL_WIDTH = NUM_CHANNELS + 4;
+    // CONTROL resets to 0 (capture, PN injection and all three loops off), so that no loop
+    // adapts at the reset steps and a held calibration survives a reset of this domain alone.
+    // The derivative's levels define ADAPT_RESET_CLEAR, and gaibandha_cal's ECO patch sets it;
+    // release 1.1's frozen RTL, without it, resets the adapt bits to 1 (0x700).
+`ifdef ADAPT_RESET_CLEAR
+    localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = '0;
+`else
     localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {3'b111, {NUM_CHANNELS{1'b0}}, 1'b0};
+`endif
     localparam logic [16:0] STEP_RESET = {4'd8, 4'd8, 5'd12, 4'd8};
 
     logic                     accept_write;

@@ -202,7 +202,10 @@ module lms_canceller (
     // only by one step in the direction s * P or onto a saturation value.
     // The checks stay off while rst_n is unknown, and arm one edge after a
     // reset is first seen low, so that their first $past values already hold
-    // the cleared taps even where only one edge sees that reset.
+    // the cleared taps even where only one edge sees that reset. A scan shift
+    // loads every register, and after scan_en falls the pipeline still holds
+    // shifted contents, so the checks are off from the first edge with scan_en
+    // high until the next reset clears the taps and the pipeline.
     function automatic logic signed [24:0] signed_step(logic [4:0] shift_value, logic down);
         logic signed [24:0] magnitude;
 
@@ -213,6 +216,8 @@ module lms_canceller (
     logic reset_seen = 1'b0;
     logic checks_armed = 1'b0;
 
+    logic shifted = 1'b0;
+
     always_ff @(posedge clk) begin
         if (rst_n == 1'b0) begin
             reset_seen <= 1'b1;
@@ -220,14 +225,22 @@ module lms_canceller (
         checks_armed <= reset_seen;
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shifted <= 1'b0;
+        end else if (scan_en !== 1'b0) begin
+            shifted <= 1'b1;
+        end
+    end
+
     for (genvar k = 0; k < TAPS; k++) begin : g_tap_check
         tap_update_timing : assert property (
-            @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+            @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed || scan_en !== 1'b0 || shifted)
             weight[k] == $past(weight[k]) || ($past(l1_active, 4) && $past(adapt, 2))
         );
 
         tap_update_size : assert property (
-            @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+            @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed || scan_en !== 1'b0 || shifted)
             weight[k] == $past(weight[k])
             || 25'(weight[k]) - 25'($past(weight[k])) == signed_step($past(shift), $past(residual[13]) ^ ~$past(l1_pn[k], 4))
             || (weight[k] == 24'sd8388607 && !($past(residual[13]) ^ ~$past(l1_pn[k], 4)))
