@@ -4,7 +4,7 @@
 # Cone of the change in the reference netlist, written as data for the change stage
 $(ECO_REFERENCE): $(BUILD)/reference/inputs.sha256
 	rm -f $@
-	STAGE_DIR=$(BUILD)/reference NETLIST=$(SYNTH_NETLIST) \
+	STAGE_DIR=$(BUILD)/reference NETLIST=$(ELEMENT_SYNTH_NETLIST) \
 	    $(LAYPNR) -log $(BUILD)/reference/reference.log $(ECO_DIR)/reference.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/reference/reference.log; exit 1; }
 	test -s $@
@@ -35,7 +35,8 @@ RELEASED_SYNTH_NETLIST := build/gaibandha_cal/synth/gaibandha_cal.v
 RELEASED_STAGES := build/gaibandha_cal/synth/stages
 ECO_GOLDEN_DIR := $(BUILD)/golden
 ECO_GOLDEN := $(ECO_GOLDEN_DIR)/$(DESIGN).v
-GOLDEN_INPUTS := $(ECO_DIR)/settings.tcl flow/settings.tcl $(ECO_DIR)/cone.tcl $(ECO_DIR)/golden.tcl
+GOLDEN_INPUTS := $(ECO_DIR)/settings.tcl flow/settings.tcl $(ECO_DIR)/cone.tcl $(ECO_DIR)/golden.tcl \
+    eco/control_reset/reset_clear.tcl
 
 $(RELEASED_SYNTH_NETLIST):
 	$(MAKE) synth DESIGN=gaibandha_cal
