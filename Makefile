@@ -136,6 +136,9 @@ ifneq ($(DESIGN),gaibandha_cal)
 include tools/$(DESIGN).mk
 endif
 endif
+ifneq ($(CONTROL_DB),)
+include tools/control_reset.mk
+endif
 
 # The clock report reads the corner SPEFs of the views
 SLOW_SPEF := $(VIEWS_DIR)/$(DESIGN)_slow.spef
@@ -266,7 +269,7 @@ signoff:
 	    $(MAKE) synth finish views DESIGN=gaibandha_cal_x4 || exit 1; \
 	    signoff run signoff/gaibandha_cal_x4.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) equivalence_final DESIGN=gaibandha_cal_x4 VERIF_DIR=build/verif_gaibandha_cal_x4 || status=1; \
-	    $(MAKE) -k check_views check_views_bad partition_gds partition_gds_bad top_kept top_kept_bad \
+	    $(MAKE) -k check_views check_views_bad partition_gds partition_gds_bad \
 	        release_layout release_layout_bad model_error DESIGN=gaibandha_cal_x4 || status=1; \
 	    $(MAKE) -k flat_timing scan_shift_x4 tm2_spacing_x4 reset_crossings_x4 lms_loop lms_loop_bad \
 	        X4_SCAN_TOP_SUMMARY=$(KEPT_TOP_PLACE_SUMMARY) || status=1; \

@@ -108,10 +108,12 @@ clock_window_bad: $(FROZEN_STARTS)
 	    else echo "clock_window_bad: no failure on the moved start (exit $$status)"; exit 1; fi
 
 # Kept top level
-# The refitted top level must come out of the finish stage with release 2.0's final DEF byte for
-# byte: cells, places, wires, pins and outline. The sign-off command's frozen check refuses a
-# start DEF equal to the final one, so its configuration compares the netlist, and this check
-# the layout. top_kept_bad moves one cell of a copy and must fail.
+# Release 2.1.1's refitted top level came out of the finish stage with release 2.0's final DEF
+# byte for byte, which this check showed, since the sign-off command refuses a start DEF equal
+# to the final one. Release 2.2 adds three gates to that layout, so the check is no longer in
+# make signoff and passes at commit b84c4cc only; the sign-off configuration's frozen check now
+# compares the layout with release 2.0's final DEF. top_kept_bad moves one cell of a copy and
+# must fail.
 KEPT_DEF := build/gaibandha_cal_x4/final/gaibandha_cal_x4.def
 KEPT_START := $(FROZEN_DIR)/gaibandha_cal_x4.def
 
@@ -132,30 +134,34 @@ top_kept_bad: $(FROZEN_STARTS)
 	    || { echo "top_kept_bad: no verdict on the moved cell, see $(FROZEN_DIR)/bad/kept.log"; exit 1; }
 	@echo "top_kept_bad: a layout with one cell moved fails, as it must"
 
-# Layout of release 2.1
-# Release 2.1.1 changes the views alone, so the final DEFs of both levels must stay byte-equal
-# to those of a rebuild of release 2.1's commit 75f52ce, whose sha256 sums stand here. The GDS
-# writer stamps the time into the file, so the hand-off GDS of each level is compared in
-# content, by the name-free hash of every cell's shapes and placements (gds_digest.py).
-# release_layout_bad compares a DEF with one cell moved and a partition GDS with one Metal1
-# wire moved, and must fail on both.
+# Layout of release 2.2
+# The partition of release 2.2 is release 2.1's, so its final DEF must stay byte-equal to that
+# of a rebuild of release 2.1's commit 75f52ce, and the top level's final DEF to that of the
+# build that release 2.2's figures come from; their sha256 sums stand here. The GDS writer
+# stamps the time into the file, so the hand-off GDS of each level is compared in content, by
+# the name-free hash of every cell's shapes and placements (gds_digest.py). release_layout_bad
+# compares a DEF with one cell moved and a partition GDS with one Metal1 wire moved, and must
+# fail on both.
 RELEASE21_DEFS := build/cal_channel/final/cal_channel.def build/gaibandha_cal_x4/final/gaibandha_cal_x4.def
 RELEASE21_DEF_SHA256 := e023fe935b43c7f4c48433496376c09d820489abad6d800986e3ca56658afb31 \
-    cb61b68b00ee82619ff3100be336339250c975ff6eeadd19ac2a5dfcc336ec5d
+    b822932bef7e445cc4016e8a0f5999d13e06cf55f5f14b6e43749867cc8de1bf
+RELEASE21_DEF_RELEASES := 2.1 2.2
 RELEASE21_GDS := build/cal_channel/views/cal_channel.gds build/gaibandha_cal_x4/views/gaibandha_cal_x4.gds
 RELEASE21_GDS_DIGESTS := cal_channel:ae48ad938f9cf95c5a5315503967a3dc26cd5a3b0a195696946dd1a13e1fe24c \
-    gaibandha_cal_x4:aa49671e9413d60a7ef4fc27f25ffac4e61e40304054a36022f44f8b96c1173f
+    gaibandha_cal_x4:91d2fbfe4fce203db99c01a5262ea96f09b334ba2647038bfbb0bce2563fee86
 RELEASE21_BAD_DIR := build/release_layout_bad
 
 .PHONY: release_layout release_layout_bad release_layout_compare
 release_layout: release_layout_compare
 
 release_layout_compare:
-	@status=0; set -- $(RELEASE21_DEF_SHA256); for def in $(RELEASE_DEFS_TO_CHECK); do \
+	@status=0; set -- $(RELEASE21_DEF_SHA256); releases="$(RELEASE21_DEF_RELEASES)"; \
+	for def in $(RELEASE_DEFS_TO_CHECK); do \
+	    release=$${releases%% *}; releases=$${releases#* }; \
 	    if [ ! -s $$def ]; then echo "release_layout: $$def is missing or empty"; status=1; \
 	    elif echo "$$1  $$def" | sha256sum --check --strict --quiet; then \
-	        echo "release_layout: $$def is byte-equal to release 2.1's"; \
-	    else echo "release_layout: $$def differs from release 2.1's"; status=1; fi; shift; \
+	        echo "release_layout: $$def is byte-equal to release $$release's"; \
+	    else echo "release_layout: $$def differs from release $$release's"; status=1; fi; shift; \
 	done; \
 	set -- $(RELEASE21_GDS_DIGESTS); for gds in $(RELEASE_GDS_TO_CHECK); do \
 	    $(PYTHON_EXE) scripts/gds_digest.py $$gds $$1 || status=1; shift; \

@@ -1,5 +1,6 @@
-# Sign-off configuration of release 1.2 of the level gaibandha_cal: the remainder form of the
-# element correlator as a functional ECO on release 1.1's routed database (eco/element_remainder).
+# Sign-off configuration of release 1.3 of the level gaibandha_cal: the remainder form of the
+# element correlator (eco/element_remainder) and the reset value 0 of CONTROL's adapt bits
+# (eco/control_reset) as functional ECOs on release 1.1's routed database.
 # The locked limits, modes, port budgets, exceptions and inserted logic are the released
 # configuration's; the frozen table and the goals are the ECO's own.
 include = "signoff/gaibandha_cal.limits.toml"
@@ -12,7 +13,7 @@ patience = 4
 build = "build/gaibandha_cal_eco"
 
 # The equivalence check compares the final netlist with the golden netlist: release 1.1's
-# synthesis with the change made at netlist level (eco/element_remainder/golden.tcl), which the
+# synthesis with both changes made at netlist level (eco/element_remainder/golden.tcl), which the
 # equivalence tool proves equal to the patched RTL (make equivalence_eco). The patched
 # synthesis, the ECO's reference, differs from release 1.1's in the structure of the element
 # update's multipliers, and 129 of its points against the routed netlist were still open
@@ -124,8 +125,8 @@ reason = "the 102 registers of the new stage (u1_shift and u2_remainder of each 
 # 745 and 778 cells) and the 185 repeaters of the element shift's tree that no tap keeps. The
 # added cells are the reference's new stage (883, 863 and 927 cells and 34 registers a
 # channel), at most 13 clock leaf buffers (one for eight of the 102 registers), the 18
-# scan-enable buffers and the timing repair, for which 600 cells (a fifth of the new stage)
-# are allowed. The rerouted nets are the new stage's, the start nets that it joins (u1_error
+# scan-enable buffers, the timing repair, for which 600 cells (a fifth of the new stage) are
+# allowed, and the three gates of CONTROL's reset value. The rerouted nets are the new stage's, the start nets that it joins (u1_error
 # outputs, shift taps, clock, reset and scan-enable nets, chain links) and the repair's;
 # the change touches 3,116 nets before its repair, and twice that is allowed.
 [[goal]]

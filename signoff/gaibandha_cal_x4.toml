@@ -100,15 +100,34 @@ modes = ["shift"]
 reason = "scan shift holds scan_mode high, and reset_sync passes the pin straight through for test"
 
 # Frozen against release 2.0
-# Release 2.1 keeps release 2.0's top level and refits it with the re-hardened partition's
-# views. The refit changed nothing, and the final DEF is byte-equal to release 2.0's, which
-# make top_kept checks. This command refuses a start DEF equal to the final layout ("frozen.start
-# is the final layout itself"), so its check here compares release 2.0's final netlist, which
-# make frozen_start builds from the release's commit (04d0f52).
+# Release 2.2 keeps release 2.0's top level, refitted with release 2.1's partition views, and
+# adds the three gates that reset CONTROL's adapt bits to 0 (eco/control_reset). The start is
+# release 2.0's final DEF, which make frozen_start builds from the release's commit (04d0f52).
 [frozen]
-start = "build/frozen_start/gaibandha_cal_x4.v"
-keep = ["ports", "netlist", "logic"]
-reason = "release 2.1 changes only the partition's inside, and the top level keeps release 2.0's layout where the partition's new timing allows"
+start = "build/frozen_start/gaibandha_cal_x4.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.2 changes the top level's logic by three AND gates in front of the adapt registers of CONTROL, placed in free sites beside them with every start cell locked"
+
+# Goals of the change
+# No start cell may move or go. The added cells are the three gates. The rerouted nets are
+# their three outputs, the three D nets that they take over, the reset net that they join,
+# and 12 nets near them that the detailed router moved to make room.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 3
+
+[[goal]]
+figure = "nets_rerouted"
+max = 19
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,5 +1,6 @@
 # Golden netlist of the equivalence proof: release 1.1's synthesized netlist with the same
-# change made at netlist level, the traced cone out and the reference's new stage in
+# changes made at netlist level, the traced cone out, the reference's new stage in, and the
+# gates of CONTROL's reset value
 #
 # Outside the change it is release 1.1's synthesis, like the routed netlist, and the change is
 # the reference's own cells, so each of the two proofs against it (the patched RTL, the routed
@@ -101,6 +102,13 @@ dict for {channel data} $reference {
         [[$block findInst [escaped $register]] findITerm $pin] connect [golden_net $refnet]
     }
     puts $summary "channel $channel cells $cells flops [llength [dict get $data flops]]"
+}
+
+# Reset value 0 of CONTROL (release 1.3), with the gates on the reset mux's own output
+source [file dirname [info script]]/../control_reset/reset_clear.tcl
+foreach change [clear_adapt_reset $block 0] {
+    lassign $change bit register gate reset
+    puts $summary "control_gate $bit [$gate getName] reset_net [$reset getName]"
 }
 close $summary
 write_verilog $::env(STAGE_DIR)/gaibandha_cal.v

@@ -10,18 +10,19 @@
 # released level's.
 
 ECO_DIR := eco/element_remainder
-ECO_PATCH := $(ECO_DIR)/element_remainder.patch
+# The remainder form, and the reset value 0 of CONTROL (release 1.3, eco/control_reset)
+ECO_PATCHES := $(ECO_DIR)/element_remainder.patch eco/control_reset/control_reset.patch
 
 # Patched copy of the RTL
 ECO_SOURCE := $(BUILD)/source
 ORIGINAL_RTL_FILES := $(RTL_FILES)
 export RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(ORIGINAL_RTL_FILES))
 
-$(RTL_FILES) &: $(ORIGINAL_RTL_FILES) $(ECO_PATCH)
+$(RTL_FILES) &: $(ORIGINAL_RTL_FILES) $(ECO_PATCHES)
 	rm -rf $(ECO_SOURCE).new
 	mkdir -p $(ECO_SOURCE).new/rtl
 	cp $(ORIGINAL_RTL_FILES) $(ECO_SOURCE).new/rtl/
-	patch --quiet --batch -p1 -d $(ECO_SOURCE).new < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch --quiet --batch -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; done
 	find $(ECO_SOURCE).new -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
 	rm -rf $(ECO_SOURCE)
 	mv $(ECO_SOURCE).new $(ECO_SOURCE)
@@ -48,15 +49,31 @@ FINISH_INPUTS := $(ECO_COMMON) flow/extract.tcl flow/finish.tcl flow/report.tcl
 ECO_REFERENCE := $(BUILD)/reference/cone.tcl
 ECO_MEASURE := $(BUILD)/measure/measure.txt
 ECO_CHANGE_DB := $(BUILD)/change/$(DESIGN).odb
-FINISH_START_DB = $(ECO_CHANGE_DB)
+
+# Reset value 0 of CONTROL (release 1.3), made on the change stage's database
+CONTROL_START_DB := $(ECO_CHANGE_DB)
+CONTROL_INPUTS := $(ECO_DIR)/settings.tcl flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/extract.tcl \
+    flow/routing.tcl flow/report.tcl eco/control_reset/reset_clear.tcl eco/control_reset/change.tcl
+CONTROL_DB := $(BUILD)/control/$(DESIGN).odb
+FINISH_START_DB = $(CONTROL_DB)
 
 .PHONY: eco_reference eco_measure eco_change
 eco_reference: $(ECO_REFERENCE)
 eco_measure: $(ECO_MEASURE)
 eco_change: $(ECO_CHANGE_DB)
 
-$(BUILD)/reference/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(REFERENCE_INPUTS) $(KIT_FILES))
+# The element change's reference is the synthesis of a copy with the remainder form alone, so
+# that the change stage stays release 1.2's. The synthesis of the copy with both patches maps
+# the element update's cones differently (2,761 cells against release 1.2's 2,775).
+ELEMENT_BUILD := $(BUILD)/element
+ELEMENT_SYNTH_NETLIST := $(ELEMENT_BUILD)/synth/$(DESIGN).v
+
+$(ELEMENT_SYNTH_NETLIST): FORCE
+	$(MAKE) --no-print-directory synth DESIGN=gaibandha_cal_eco BUILD=$(ELEMENT_BUILD) \
+	    ECO_PATCHES=$(ECO_DIR)/element_remainder.patch
+
+$(BUILD)/reference/inputs.sha256: $(ELEMENT_SYNTH_NETLIST) FORCE
+	$(call stamp,$(ELEMENT_SYNTH_NETLIST) $(REFERENCE_INPUTS) $(KIT_FILES))
 
 $(BUILD)/measure/inputs.sha256: $(ECO_REFERENCE) FORCE
 	@test -s $(ECO_START_DB) || { echo "eco: start database $(ECO_START_DB) is missing"; exit 1; }
@@ -66,6 +83,9 @@ $(BUILD)/change/inputs.sha256: $(ECO_REFERENCE) $(ECO_MEASURE) FORCE
 	@test -s $(ECO_START_DB) || { echo "eco: start database $(ECO_START_DB) is missing"; exit 1; }
 	$(call stamp,$(ECO_START_DB) $(ECO_REFERENCE) $(ECO_MEASURE) $(FUNC_SDC) $(SHIFT_SDC) $(CHANGE_INPUTS) \
 	    $(KIT_FILES) $(FAST_KIT_FILES))
+
+$(BUILD)/control/inputs.sha256: $(CONTROL_START_DB) FORCE
+	$(call stamp,$(CONTROL_START_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CONTROL_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
 
 # The CI check of the routed design finds the six SRAMs
 export LEVEL_MACRO_COUNT := 6

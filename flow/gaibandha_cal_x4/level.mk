@@ -2,8 +2,8 @@
 
 BLACKBOXES := cal_channel
 
-# Element update form of the derivative
-RTL_DEFINES := ELEMENT_REMAINDER
+# Element update form and CONTROL's reset value of the derivative
+RTL_DEFINES := ELEMENT_REMAINDER ADAPT_RESET_CLEAR
 
 # Partition views
 # The final views of the partition's build by default. Early views (a LEF after the
@@ -45,7 +45,16 @@ REFIT_START_SUMMARY := build/frozen_start/source/build/gaibandha_cal_x4/final/fi
 REFIT_DB := $(BUILD)/refit/gaibandha_cal_x4.odb
 REFIT_INPUTS := $(COMMON) flow/extract.tcl $(LEVEL)/antennas.tcl $(LEVEL)/eco_level.tcl $(LEVEL)/refit.tcl \
     $(CHANNEL_TIMING) $(CHANNEL_LEF)
-FINISH_START_DB = $(REFIT_DB)
 
 $(BUILD)/refit/inputs.sha256: $(REFIT_START) FORCE
 	$(call stamp,$(REFIT_START) $(REFIT_START_SUMMARY) $(FUNC_SDC) $(SHIFT_SDC) $(REFIT_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
+
+# Release 2.2 resets CONTROL's adapt bits to 0, a change made on the refitted database
+CONTROL_START_DB := $(REFIT_DB)
+CONTROL_INPUTS := $(COMMON) flow/extract.tcl flow/routing.tcl $(LEVEL)/antennas.tcl $(LEVEL)/eco_level.tcl \
+    eco/control_reset/reset_clear.tcl eco/control_reset/change.tcl $(CHANNEL_TIMING) $(CHANNEL_LEF)
+CONTROL_DB := $(BUILD)/control/gaibandha_cal_x4.odb
+FINISH_START_DB = $(CONTROL_DB)
+
+$(BUILD)/control/inputs.sha256: $(CONTROL_START_DB) FORCE
+	$(call stamp,$(CONTROL_START_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CONTROL_INPUTS) $(KIT_FILES) $(FAST_KIT_FILES))
