@@ -61,7 +61,7 @@
       "+test=chirp_length",
       "+test=registers",
       "+test=saturation",
-      "+test=pn_toggle",
+      "+test=pn_toggle +more=lms_after_scan",
       "+test=combiner",
       "+test=reset_core",
       "+test=reset_axil",

@@ -61,10 +61,10 @@
       "+test=chirp_length",
       "+test=registers",
       "+test=saturation",
-      "+test=pn_toggle",
+      "+test=pn_toggle +more=lms_after_scan",
       "+test=combiner",
       "+test=reset_core",
-      "+test=reset_axil",
+      "+test=reset_axil +more=reset_axil_hold",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=select_patterns +more=element_dead_zone:element_settings:element_shift_drop",
       "+test=convergence"

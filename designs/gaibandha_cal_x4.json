@@ -23,7 +23,8 @@
   ],
   "inc": [],
   "defines": {
-    "ELEMENT_REMAINDER": "1"
+    "ELEMENT_REMAINDER": "1",
+    "ADAPT_RESET_CLEAR": "1"
   },
   "clocks": [
     {
@@ -65,10 +66,10 @@
       "+test=chirp_length",
       "+test=registers",
       "+test=saturation",
-      "+test=pn_toggle",
+      "+test=pn_toggle +more=lms_after_scan",
       "+test=combiner",
       "+test=reset_core",
-      "+test=reset_axil",
+      "+test=reset_axil +more=reset_axil_hold",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=select_patterns +more=element_dead_zone:element_settings:element_shift_drop",
       "+test=convergence"
@@ -76,7 +77,8 @@
     "defines": {
       "NUM_CHANNELS": "4",
       "TOP": "gaibandha_cal_x4",
-      "ELEMENT_REMAINDER": "1"
+      "ELEMENT_REMAINDER": "1",
+      "ADAPT_RESET_CLEAR": "1"
     }
   },
   "spec": "doc/specification.rst",

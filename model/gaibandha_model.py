@@ -45,7 +45,10 @@ WINDOW_OFFSET = 0xC0
 WINDOW_GAIN = 0xC4
 
 ID_BASE = 0x47434100
+# Release 1.1 resets CONTROL with adapt_elem, adapt_lms and adapt_comb set. Later levels reset it to
+# 0, so that a reset of the axil_clk domain alone leaves a held calibration held.
 CONTROL_RESET = 0x700
+CONTROL_RESET_CLEAR = 0x000
 STEP_RESET = 0x08080C08
 STEP_MASK = 0x0F0F1F0F
 CHIRP_LENGTH_RESET = 0xFF
@@ -106,6 +109,7 @@ NUM_CHANNELS = 3
 ROUNDED = "rounded"
 REMAINDER = "remainder"
 FORM_OF_CHANNELS = {3: ROUNDED, 4: REMAINDER}
+CONTROL_RESET_OF_CHANNELS = {3: CONTROL_RESET, 4: CONTROL_RESET_CLEAR}
 
 class Config:
     """Configuration fields as one set of registers holds them."""
@@ -128,13 +132,14 @@ class Config:
 class AxilRegisters:
     """Configuration registers of the axil_clk domain."""
 
-    def __init__(self, channels):
+    def __init__(self, channels, control_reset=CONTROL_RESET):
         self.channels = channels
         self.control_mask = 0x701 | (((1 << channels) - 1) << 4)
+        self.control_reset = control_reset
         self.reset()
 
     def reset(self):
-        self.control = CONTROL_RESET
+        self.control = self.control_reset
         self.step = STEP_RESET
         self.chirp_length = CHIRP_LENGTH_RESET
         self.seed = [SEED_RESET + channel for channel in range(self.channels)]
@@ -645,10 +650,12 @@ def stream_beats(words):
 class GaibandhaCal:
     """The whole block: registers, configuration copies, channels and chirp control."""
 
-    def __init__(self, channels=NUM_CHANNELS, form=None):
+    def __init__(self, channels=NUM_CHANNELS, form=None, control_reset=None):
         self.channel_count = channels
         self.form = form or FORM_OF_CHANNELS.get(channels, ROUNDED)
-        self.registers = AxilRegisters(channels)
+        if control_reset is None:
+            control_reset = CONTROL_RESET_OF_CHANNELS.get(channels, CONTROL_RESET)
+        self.registers = AxilRegisters(channels, control_reset)
         self.reset_core()
 
     def reset_core(self):
@@ -761,9 +768,25 @@ def read_form(folder):
     return words[0]
 
 
+# A case set whose CONTROL resets to another value than its channel count's names that value in hex
+CONTROL_RESET_FILE = "control_reset.txt"
+
+
+def read_control_reset(folder):
+    """The reset value of CONTROL that a case folder names, or None for its channel count's own."""
+    path = os.path.join(folder, CONTROL_RESET_FILE)
+    if not os.path.exists(path):
+        return None
+    words = [line.split("//", 1)[0].strip() for line in open(path)]
+    words = [word for word in words if word]
+    if len(words) != 1 or int(words[0], 16) not in (CONTROL_RESET, CONTROL_RESET_CLEAR):
+        raise ValueError("%s names no reset value of CONTROL" % path)
+    return int(words[0], 16)
+
+
 def load_case(name):
     folder = case_folder(name)
-    case = {"folder": folder, "form": read_form(folder)}
+    case = {"folder": folder, "form": read_form(folder), "control_reset": read_control_reset(folder)}
     case["stim"] = read_hex(os.path.join(folder, "stim.hex"))
     case["events"] = [decode_event(word) for word in read_hex(os.path.join(folder, "events.hex"))]
     case["pn"] = read_hex(os.path.join(folder, "pn.hex"))
@@ -776,13 +799,13 @@ def load_case(name):
     return case
 
 
-def run(stim, events, channels=NUM_CHANNELS, on_edge=None, edges=None, form=None):
+def run(stim, events, channels=NUM_CHANNELS, on_edge=None, edges=None, form=None, control_reset=None):
     """Replay stimulus and events through the model.
 
     Returns the model, pn_out after every edge, and a list of problems with the
     events: a read whose value differs, or a SLVERR response.
     """
-    model = GaibandhaCal(channels, form)
+    model = GaibandhaCal(channels, form, control_reset)
     problems = []
     pending = sorted(events, key=lambda event: event["edge"])
     position = 0
@@ -821,7 +844,8 @@ def check_case(name):
     """Replay a case folder and compare every output file. Returns a list of problems."""
     case = load_case(name)
     channels = len(case["outputs"])
-    model, pn_out, problems = run(case["stim"], case["events"], channels, form=case["form"])
+    model, pn_out, problems = run(case["stim"], case["events"], channels, form=case["form"],
+                                  control_reset=case["control_reset"])
     if pn_out != case["pn"]:
         first = next((edge for edge, (a, b) in enumerate(zip(pn_out, case["pn"])) if a != b), min(len(pn_out), len(case["pn"])))
         problems.append("pn_out differs first after edge %d" % first)
@@ -899,7 +923,7 @@ def main(argv=None):
             if first <= edge <= last:
                 print(trace_line(model, edge, args.channel))
 
-        _, _, problems = run(case["stim"], case["events"], channels, show, last + 1, case["form"])
+        _, _, problems = run(case["stim"], case["events"], channels, show, last + 1, case["form"], case["control_reset"])
         for problem in problems:
             print("# " + problem)
         return 0

@@ -235,6 +235,57 @@ def test_register_file_strobes_errors_and_zero_seed():
     assert model.read(0x4C4 + 0x100 * (gm.NUM_CHANNELS - 1)) == (0, True)
 
 
+# Reset value of CONTROL
+
+def held_estimates(model):
+    channel = model.channels[0]
+    return (list(channel.lms.taps), list(channel.correlator.est_a), list(channel.correlator.est_b),
+            channel.combiner.offset, channel.combiner.gain)
+
+
+def hold_across_axil_reset(control_reset):
+    """Estimates after a hold and after a reset of the axil_clk domain alone that writes CONTROL back."""
+    source = ChannelModulator(seed=13, amplitude=9.0, noise=1.0, mismatch=0.01, b_offset=0.1, pn_gain=0.1)
+    model = gm.GaibandhaCal(1, gm.REMAINDER, control_reset)
+    held = CONTROL_CAPTURE | CONTROL_PN
+    assert model.write(gm.ADDRESS_STEP, 0x05051404)
+    assert model.write(gm.ADDRESS_CONTROL, CONTROL_PN | CONTROL_ELEM | CONTROL_LMS | CONTROL_COMB)
+    history = []
+    snapshots = {}
+    for edge in range(3000):
+        pn = model.step(mod_sel_word([source.select(edge, history)]))
+        history.append(pn & 1)
+        if edge == 2000:
+            assert model.write(gm.ADDRESS_STEP, 0x07071606)
+            assert model.write(gm.ADDRESS_CONTROL, held)
+        elif edge == 2200:
+            snapshots["held"] = held_estimates(model)
+            model.reset_axil()
+        elif edge == 2208:
+            assert model.write(gm.ADDRESS_CONTROL, held)
+        elif edge == 2216:
+            assert model.write(gm.ADDRESS_STEP, 0x07071606)
+    snapshots["after"] = held_estimates(model)
+    return snapshots
+
+
+def test_control_reset_of_each_level():
+    assert gm.GaibandhaCal(gm.NUM_CHANNELS).read(gm.ADDRESS_CONTROL) == (gm.CONTROL_RESET, True)
+    assert gm.GaibandhaCal(4).read(gm.ADDRESS_CONTROL) == (gm.CONTROL_RESET_CLEAR, True)
+    model = gm.GaibandhaCal(gm.NUM_CHANNELS, gm.REMAINDER, gm.CONTROL_RESET_CLEAR)
+    assert model.write(gm.ADDRESS_CONTROL, 0x771)
+    model.reset_axil()
+    assert model.read(gm.ADDRESS_CONTROL) == (gm.CONTROL_RESET_CLEAR, True)
+
+    # With the adapt bits clear from reset a held calibration survives the reset, and with them set it does not
+    clear = hold_across_axil_reset(gm.CONTROL_RESET_CLEAR)
+    assert any(clear["held"][0]) and any(clear["held"][1]), "the estimates never moved"
+    assert clear["after"] == clear["held"], "an estimate moved with CONTROL reset to 0"
+    released = hold_across_axil_reset(gm.CONTROL_RESET)
+    assert released["held"] == clear["held"]
+    assert released["after"] != released["held"], "no estimate moved with CONTROL reset to 0x700"
+
+
 # Register model against a direct evaluation of the formulas
 
 def formula_values(stim, writes, edges):
@@ -576,6 +627,12 @@ def test_case_files_replay():
     assert os.path.join(root, "eco", "element_dead_zone") in folders, "no case set of release 1.2"
     assert all(gm.read_form(folder) == gm.REMAINDER for folder in folders if os.path.basename(os.path.dirname(folder)) == "eco"), \
         "a case of release 1.2 does not name the remainder form"
+    for folder in folders:
+        case_set = os.path.basename(os.path.dirname(folder))
+        want = gm.CONTROL_RESET_CLEAR if case_set == "eco" else None
+        assert gm.read_control_reset(folder) == want, "%s names the wrong reset value of CONTROL" % folder
+    assert os.path.join(root, "x4", "reset_axil_hold") in folders and os.path.join(root, "eco", "reset_axil_hold") in folders
+    assert os.path.join(root, "reset_axil_hold") not in folders, "the released set has the case of the CONTROL reset"
     for folder in folders:
         problems = gm.check_case(folder)
         assert not problems, "%s: %s" % (os.path.relpath(folder, root), "; ".join(problems))

@@ -108,7 +108,8 @@ element_dead_zone_bad:
 
 # element_dead_zone of the ECO level on the unpatched RTL, so with the released rounding. It must
 # fail on every estimate read of the case, 108 at three channels, and on nothing else, while
-# reset_min passes on that build. This shows that the ECO level's bench needs the patch.
+# reset_min passes on that build. This shows that the ECO level's bench needs the patch. The ECO
+# level's CONTROL resets to 0, so the bench defines ADAPT_RESET_CLEAR for the unpatched RTL too.
 .PHONY: element_dead_zone_eco_bad
 ECO_BAD_DIR := $(VERIF_ECO_DIR)/dead_zone_bad
 ECO_BAD_LOG := $(ECO_BAD_DIR)/bench/element_dead_zone.log
@@ -117,7 +118,8 @@ ECO_DEAD_ZONE_READS := 108
 element_dead_zone_eco_bad:
 	rm -rf $(ECO_BAD_DIR)
 	mkdir -p $(ECO_BAD_DIR)
-	python3 tb/bench_design.py designs/gaibandha_cal_eco.json +test=element_dead_zone > $(ECO_BAD_DIR)/design.json
+	python3 tb/bench_design.py designs/gaibandha_cal_eco.json +test=element_dead_zone --define ADAPT_RESET_CLEAR=1 \
+	    > $(ECO_BAD_DIR)/design.json
 	files=$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	    print(" ".join(name.split("/source/", 1)[-1] for name in design["files"] + design["bench"]["files"]))' \
 	    $(ECO_BAD_DIR)/design.json) || exit 1; \
@@ -140,3 +142,86 @@ element_dead_zone_eco_bad:
 	    || { echo "element_dead_zone_eco_bad: expected $(ECO_DEAD_ZONE_READS) failed estimate reads and nothing else" \
 	        "(failures: '$$failures', reads of zero shown: '$$zeros', other errors: '$$others')"; exit 1; }; \
 	    echo "PASS: element_dead_zone of the ECO level fails on the unpatched RTL with $$failures estimate reads of zero"
+
+# reset_axil_hold of the four-channel top on a bench built without ADAPT_RESET_CLEAR, so with CONTROL
+# resetting to 0x700 as in release 1.1. The case must fail only from the reset of the axil_clk domain on,
+# on stream words, estimate reads and held estimates, with exactly as many changed estimates as the
+# generator counts for that reset value. reset_min must fail only on the reset value of CONTROL.
+.PHONY: reset_axil_hold_bad
+HOLD_BAD_DIR := $(VERIF_X4_DIR)/reset_axil_hold_bad
+HOLD_BAD_LOG := $(HOLD_BAD_DIR)/bench/reset_axil_hold.log
+HOLD_BAD_RESET_LOG := $(HOLD_BAD_DIR)/bench/reset_min.log
+HOLD_CASE_INFO := tests/cases/x4/reset_axil_hold/info.txt
+
+reset_axil_hold_bad:
+	rm -rf $(HOLD_BAD_DIR)
+	mkdir -p $(HOLD_BAD_DIR)
+	python3 tb/bench_design.py designs/gaibandha_cal_x4.json +test=reset_axil_hold --without ADAPT_RESET_CLEAR \
+	    > $(HOLD_BAD_DIR)/design.json
+	BENCH_DIR=$(HOLD_BAD_DIR)/bench BENCH_SEEDS=0 BENCH_DESIGN=$(HOLD_BAD_DIR)/design.json \
+	    scripts/bench_four_state.sh > $(HOLD_BAD_DIR)/runs.log 2>&1 || true
+	@cat $(HOLD_BAD_DIR)/runs.log
+	@grep -q '^FAIL reset_axil_hold, four-state' $(HOLD_BAD_DIR)/runs.log && grep -q -x 'BENCH FAIL' $(HOLD_BAD_LOG) \
+	    || { echo "reset_axil_hold_bad: reset_axil_hold did not fail with CONTROL reset to 0x700"; exit 1; }
+	@reset_edge=$$(awk '$$2 == "axil" && $$3 == "reset" { print $$1 }' $(HOLD_CASE_INFO)); \
+	    want=$$(sed -n 's/.* \([0-9]*\) of the [0-9]* reads after the reset differ\.$$/\1/p' $(HOLD_CASE_INFO)); \
+	    changed=$$(sed -n 's/^held estimates: \([0-9]*\) of [0-9]* later reads .*/\1/p' $(HOLD_BAD_LOG)); \
+	    early=$$(grep '^ERROR run reset_axil_hold, edge ' $(HOLD_BAD_LOG) \
+	        | awk -v reset_edge="$$reset_edge" '$$5 + 0 < reset_edge + 0 { count++ } END { print count + 0 }'); \
+	    others=$$(grep '^ERROR run ' $(HOLD_BAD_LOG) | grep -v 'further failures' \
+	        | grep -c -v -E '(lower|upper|padding) word: got|read of 0x[4-7][0-9a-f]{2} at edge [0-9]+ returned .*, the model gives|: estimate at 0x[4-7][0-9a-f]{2} read ') || true; \
+	    [ -n "$$reset_edge" ] && [ -n "$$want" ] && [ "$$changed" = "$$want" ] && [ "$$early" = 0 ] && [ "$$others" = 0 ] \
+	    || { echo "reset_axil_hold_bad: expected $$want changed estimates after the reset at edge $$reset_edge and nothing" \
+	        "else (changed: '$$changed', failures before the reset: '$$early', other errors: '$$others')"; exit 1; }; \
+	    echo "PASS: reset_axil_hold fails with CONTROL reset to 0x700, $$changed estimates changed after the reset at edge $$reset_edge"
+	@failures=$$(sed -n 's/^SUMMARY run reset_min: .*, \([0-9]*\) failures$$/\1/p' $(HOLD_BAD_RESET_LOG)); \
+	    control=$$(grep '^ERROR run ' $(HOLD_BAD_RESET_LOG) | grep -c 'returned 0x00000700 OKAY, expected 0x00000000 OKAY$$') || true; \
+	    grep -q '^FAIL reset_min, four-state' $(HOLD_BAD_DIR)/runs.log && [ -n "$$failures" ] && [ "$$failures" -gt 0 ] \
+	        && [ "$$failures" = "$$control" ] \
+	    || { echo "reset_axil_hold_bad: reset_min should fail on reads of CONTROL's reset value alone" \
+	        "(failures: '$$failures', reads of 0x700: '$$control')"; exit 1; }; \
+	    echo "PASS: reset_min fails only on $$control reads of CONTROL's reset value 0x700"
+
+# lms_after_scan against the tap checks of lms_canceller as they were before they allowed for scan shift, from a
+# copy without the two terms that keep them off from the first edge with scan_en high until the next reset. The
+# checks must fail within the shift, in every channel and nowhere else, while the bench's own checks pass, and
+# reset_min must pass on that build.
+.PHONY: lms_after_scan_bad
+SCAN_BAD_DIR := $(VERIF_DIR)/lms_after_scan_bad
+SCAN_BAD_LOG := $(SCAN_BAD_DIR)/bench/lms_after_scan.log
+SCAN_BAD_TERM := || scan_en !== 1'b0 || shifted
+
+lms_after_scan_bad:
+	rm -rf $(SCAN_BAD_DIR)
+	mkdir -p $(SCAN_BAD_DIR)/rtl
+	sed "s/ $(SCAN_BAD_TERM)//" rtl/lms_canceller.sv > $(SCAN_BAD_DIR)/rtl/lms_canceller.sv
+	@[ "$$(grep -c -F "$(SCAN_BAD_TERM)" rtl/lms_canceller.sv)" = 2 ] \
+	    && [ "$$(grep -c -F "$(SCAN_BAD_TERM)" $(SCAN_BAD_DIR)/rtl/lms_canceller.sv)" = 0 ] \
+	    && [ "$$(diff rtl/lms_canceller.sv $(SCAN_BAD_DIR)/rtl/lms_canceller.sv | grep -c '^>')" = 2 ] \
+	    || { echo "lms_after_scan_bad: the copy does not differ from rtl/lms_canceller.sv in the two checks alone"; exit 1; }
+	python3 tb/bench_design.py design.json +test=lms_after_scan > $(SCAN_BAD_DIR)/design.json
+	files=$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    print(" ".join(design["files"] + design["bench"]["files"]))' $(SCAN_BAD_DIR)/design.json \
+	    | sed 's#rtl/lms_canceller.sv#$(SCAN_BAD_DIR)/rtl/lms_canceller.sv#') || exit 1; \
+	    BENCH_DIR=$(SCAN_BAD_DIR)/bench BENCH_SEEDS=0 BENCH_DESIGN=$(SCAN_BAD_DIR)/design.json \
+	    scripts/bench_four_state.sh $$files > $(SCAN_BAD_DIR)/runs.log 2>&1 || true
+	@cat $(SCAN_BAD_DIR)/runs.log
+	@grep -q -x '$(SCAN_BAD_DIR)/rtl/lms_canceller.sv' $(SCAN_BAD_DIR)/bench/files.f \
+	    || { echo "lms_after_scan_bad: the bench was not built from the copy"; exit 1; }
+	@grep -q -x 'PASS reset_min, four-state' $(SCAN_BAD_DIR)/runs.log \
+	    || { echo "lms_after_scan_bad: reset_min did not pass with the old checks"; exit 1; }
+	@assertions=$$(cat $(SCAN_BAD_DIR)/bench/lms_after_scan.assertions); \
+	    errors=$$(cat $(SCAN_BAD_DIR)/bench/lms_after_scan.errors); \
+	    taps=$$(grep -c -E 'Scope: .*\.u_lms_canceller\.g_tap_check\[[0-9]+\]\.tap_update_(timing|size)$$' $(SCAN_BAD_LOG)); \
+	    channels=$$(grep -o -E 'g_channel\[[0-9]+\]\.u_channel\.u_lms_canceller\.g_tap_check' $(SCAN_BAD_LOG) | sort -u | wc -l); \
+	    shift_edge=$$(sed -n 's/^scan shift from edge \([0-9]*\) for \([0-9]*\) edges$$/\1 \2/p' $(SCAN_BAD_LOG)); \
+	    first=$$(grep -m 1 -E '^ +Time: [0-9]+ ' $(SCAN_BAD_LOG) | awk '{ print int(($$2 + 3125) / 6250) }'); \
+	    set -- $$shift_edge; \
+	    grep -q '^FAIL lms_after_scan, four-state' $(SCAN_BAD_DIR)/runs.log && grep -q -x 'BENCH PASS' $(SCAN_BAD_LOG) \
+	        && ! grep -q '^ERROR run ' $(SCAN_BAD_LOG) && [ -n "$$assertions" ] && [ "$$assertions" -gt 0 ] \
+	        && [ "$$errors" = "$$assertions" ] && [ "$$taps" = "$$assertions" ] && [ "$$channels" = 3 ] \
+	        && [ $$# = 2 ] && [ -n "$$first" ] && [ "$$first" -ge "$$1" ] && [ "$$first" -lt $$(($$1 + $$2)) ] \
+	    || { echo "lms_after_scan_bad: expected failed tap checks in all 3 channels from within the scan shift and nothing else" \
+	        "(assertions: '$$assertions', errors: '$$errors', tap checks: '$$taps', channels: '$$channels'," \
+	        "shift: '$$shift_edge', first failure at edge '$$first')"; exit 1; }; \
+	    echo "PASS: the old tap checks fail $$assertions times in 3 channels, first at edge $$first, edge $$(($$first - $$1 + 1)) of the scan shift"

@@ -12,6 +12,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="plusargs of each run")
     parser.add_argument("--without", action="append", default=[], metavar="DEFINE",
                         help="take a define out of the design and the bench (repeatable)")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="add a define to the bench, which the RTL then sees too (repeatable)")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -21,6 +23,12 @@ def main():
             if name not in defines:
                 sys.exit("%s: the %s defines have no %s" % (args.design, place, name))
             del defines[name]
+    for text in args.define:
+        name, _, value = text.partition("=")
+        defines = design["bench"].setdefault("defines", {})
+        if not name or name in defines:
+            sys.exit("%s: the bench defines already have %s, or no name is given" % (args.design, name or text))
+        defines[name] = value or "1"
 
     # The four-state script runs reset_min from random starts, so it wants that run in every list
     reset_min = [plusargs for plusargs in design["bench"]["plusargs"] if plusargs.split()[0] == "+test=reset_min"]

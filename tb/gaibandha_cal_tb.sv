@@ -21,14 +21,15 @@ module gaibandha_cal_tb;
   localparam int SELECT_BITS = 60 * NUM_CHANNELS;
   localparam int NUM_CONFIG = 3 + NUM_CHANNELS;
 
-  localparam int MAX_EDGES = 32768;
-  localparam int MAX_SAMPLES = 4608;
+  localparam int MAX_EDGES = 49152;
+  localparam int MAX_SAMPLES = 6144;
   localparam int MAX_CHIRPS = 4096;
   localparam int MAX_EVENTS = 4096;
   localparam int MAX_SHOWN = 40;
   localparam int FAR = 1 << 30;
   localparam int ELEMENTS = 15;
   localparam int MAX_CHECKPOINTS = 64;
+  localparam int SCAN_SHIFT_EDGES = 64;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -42,7 +43,15 @@ module gaibandha_cal_tb;
   localparam logic [11:0] ADDR_WINDOW = 12'h400;
 
   localparam logic [31:0] ID_VALUE = 32'h4743_4100 + NUM_CHANNELS;
-  localparam logic [31:0] CONTROL_RESET = 32'h0000_0700;
+  // CONTROL resets with its three adapt bits set in release 1.1, whose cases are the three-channel set, and to 0
+  // at the levels of the other sets. The value follows the case set, not the RTL's ADAPT_RESET_CLEAR: the ECO
+  // level sets that define inside its patched copy, which a netlist doesn't carry, and the bench's own checks of
+  // the reset value should not take it from the switch that they test.
+`ifdef CASE_SET
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0000;
+`else
+  localparam logic [31:0] CONTROL_RESET = (NUM_CHANNELS == 3) ? 32'h0000_0700 : 32'h0000_0000;
+`endif
   localparam logic [31:0] CONTROL_MASK = 32'h0000_0701 | (((32'h1 << NUM_CHANNELS) - 1) << 4);
   localparam logic [31:0] STEP_RESET = 32'h0808_0C08;
   localparam logic [31:0] STEP_MASK = 32'h0F0F_1F0F;
@@ -657,13 +666,14 @@ module gaibandha_cal_tb;
     bit next_ready;
     t = edge_count - base_edge;
 
-    if (core_reset_acted && !unknown_core_seen &&
+    // A scan shift loads the stream registers from SRAM read data that is still unknown, so it is not judged
+    if (core_reset_acted && !scan_reset_active && !unknown_core_seen &&
         $isunknown({pn_out, m_axis_tdata, m_axis_tkeep, m_axis_tvalid, m_axis_tlast, m_axis_tdest})) begin
       unknown_core_seen = 1'b1;
       fail($sformatf("unknown value on a core_clk output after reset: pn_out %b tvalid %b tlast %b tdest %b tkeep %h tdata %h",
                      pn_out, m_axis_tvalid, m_axis_tlast, m_axis_tdest, m_axis_tkeep, m_axis_tdata));
     end
-    if (axil_reset_acted && !unknown_axil_seen &&
+    if (axil_reset_acted && !scan_reset_active && !unknown_axil_seen &&
         $isunknown({s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rdata,
                     s_axil_rresp, s_axil_rvalid})) begin
       unknown_axil_seen = 1'b1;
@@ -671,7 +681,7 @@ module gaibandha_cal_tb;
                      s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
                      s_axil_rresp, s_axil_rdata));
     end
-    if (core_reset_acted && axil_reset_acted && !unknown_scan_seen && $isunknown(scan_out)) begin
+    if (core_reset_acted && axil_reset_acted && !scan_reset_active && !unknown_scan_seen && $isunknown(scan_out)) begin
       unknown_scan_seen = 1'b1;
       fail($sformatf("unknown value on scan_out after reset: %b", scan_out));
     end
@@ -960,9 +970,9 @@ module gaibandha_cal_tb;
     core_rst_n = 1'b1;
   endtask
 
-  // axil_clk reset of a case event: the pin falls 4 or 5 core edges ahead, so the synchronous resets act at
-  // reset_edge, and it stays low for 4 axil_clk cycles
-  task automatic axil_reset_event(input int reset_edge, input int parity);
+  // axil_clk reset of a case event: the pin falls in the core cycle after the axil_clk edge 6 core edges ahead,
+  // so the synchronous resets act at reset_edge, and it stays low for 4 axil_clk cycles, the minimum
+  task automatic axil_reset_event(input int reset_edge);
     int first_out;
     int status;
     logic [31:0] data;
@@ -976,7 +986,7 @@ module gaibandha_cal_tb;
     first_out = reset_edge + 8;
     read_free = !event_near(2, relative - 12, relative + 16);
     write_free = !event_near(1, relative - 12, relative + 16);
-    wait_until(reset_edge - 5 - parity);
+    wait_until(reset_edge - 6);
     axil_rst_n = 1'b0;
     fork
       begin
@@ -1006,14 +1016,12 @@ module gaibandha_cal_tb;
   task automatic replay(input int op, input int id, input int segment_base, input int low, input int high);
     int lead;
     int status;
-    int resets;
     logic [31:0] data;
     logic [1:0] resp;
     bit done;
     string label;
     replay_threads++;
     lead = (op == 3) ? 6 : 2;
-    resets = 0;
     for (int i = 0; i < event_count; i++) begin
       if (event_op[i] != op || event_edge[i] < low || event_edge[i] > high) continue;
       if (segment_base + event_edge[i] - lead >= edge_count) wait_until(segment_base + event_edge[i] - lead);
@@ -1035,10 +1043,7 @@ module gaibandha_cal_tb;
             fail($sformatf("%s: read of 0x%03h at edge %0d returned 0x%08h %s, the model gives 0x%08h OKAY", label,
                            event_addr[i], event_edge[i], data, resp_name(resp), event_data[i]));
         end
-        default: begin
-          axil_reset_event(segment_base + event_edge[i], resets % 2);
-          resets++;
-        end
+        default: axil_reset_event(segment_base + event_edge[i]);
       endcase
     end
     replay_threads--;
@@ -1244,6 +1249,46 @@ module gaibandha_cal_tb;
     end
   endtask
 
+  // Every estimate read in the case returns the value of its first read, in the design's own answers, and every
+  // estimate of every channel is read at least three times
+  task automatic check_estimates_held();
+    int first [int];
+    int reads [int];
+    int address;
+    int later;
+    int changed;
+    later = 0;
+    changed = 0;
+    for (int i = 0; i < event_count; i++) begin
+      if (event_op[i] != 2 || event_addr[i] < ADDR_WINDOW || !read_answered[i]) continue;
+      address = int'(event_addr[i]);
+      if (!first.exists(address)) begin
+        first[address] = i;
+        reads[address] = 0;
+      end
+      reads[address]++;
+      if (first[address] == i) continue;
+      later++;
+      if (read_value[i] !== read_value[first[address]]) begin
+        changed++;
+        fail($sformatf("estimate at 0x%03h read 0x%08h at edge %0d, held at 0x%08h since edge %0d", address,
+                       read_value[i], event_edge[i], read_value[first[address]], event_edge[first[address]]));
+      end
+    end
+    $display("held estimates: %0d of %0d later reads differ from the first read of their estimate", changed, later);
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      for (int k = 0; k < 48; k++) begin
+        // taps, EST_A, EST_B, OFFSET and GAIN
+        if (k < 16) address = 4 * k;
+        else if (k < 31) address = 'h040 + 4 * (k - 16);
+        else if (k < 46) address = 'h080 + 4 * (k - 31);
+        else address = 'h0C0 + 4 * (k - 46);
+        address += int'(ADDR_WINDOW) + 'h100 * c;
+        if (!reads.exists(address) || reads[address] < 3)
+          fail($sformatf("estimate at 0x%03h is not answered three times in the case", address));
+      end
+  endtask
+
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
@@ -1300,6 +1345,7 @@ module gaibandha_cal_tb;
     drain_and_count();
     if (measure_throughput) report_throughput();
     if (check_convergence) check_element_convergence();
+    if (case_name == "reset_axil_hold") check_estimates_held();
   endtask
 
   task automatic run_registers();
@@ -1627,6 +1673,42 @@ module gaibandha_cal_tb;
     resync_core("configuration after the scan_mode reset");
   endtask
 
+  // A scan shift while the core runs, then a reset of both domains. With scan_en high the clock gates are open
+  // and every gated register loads in each cycle, and after scan_en falls the core runs a few cycles on the
+  // shifted contents, so the ports follow no model until the reset. The core stays in reset for the case that
+  // follows, which the caller starts from a fresh edge 0.
+  task automatic scan_shift_episode();
+    int pn_bits;
+    pn_bits = ((1 << NUM_CHANNELS) - 1) << 4;
+
+    // PN on every channel, the taps held
+    core_rst_n = 1'b1;
+    wait_until(edge_count + 4);
+    write_now(ADDR_CONTROL, 32'(pn_bits), 4'hF, OKAY, 0, "CONTROL before the scan shift");
+    wait_until(edge_count + 100);
+
+    scan_reset_active = 1'b1;
+    segment_live = 1'b0;
+    scan_mode = 1'b1;
+    wait_until(edge_count + 4);
+    scan_en = 1'b1;
+    $display("scan shift from edge %0d for %0d edges", edge_count + 1, SCAN_SHIFT_EDGES);
+    wait_until(edge_count + SCAN_SHIFT_EDGES);
+    scan_en = 1'b0;
+    wait_until(edge_count + 4);
+    scan_mode = 1'b0;
+    wait_until(edge_count + 8);
+
+    // both resets
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    wait_until(even_at_or_after(edge_count) + 8);
+    shadow_reset(edge_count);
+    axil_rst_n = 1'b1;
+    wait_until(edge_count + 8);
+    scan_reset_active = 1'b0;
+  endtask
+
   task automatic run_reset_min();
     int read_edge;
     int horizon;
@@ -1647,21 +1729,24 @@ module gaibandha_cal_tb;
   // Further cases of a run (+more=NAME:NAME), each from a fresh edge 0 once the case before has drained. The core
   // is reset, which clears the estimates and everything behind them, and the configuration is written back to the
   // values that the next case starts from, so the core follows the model again from its edge 0.
+  // lms_after_scan plays the workload case after a scan shift and the reset that follows it.
   task automatic run_next_case(input string name);
     int errors_before;
     core_rst_n = 1'b0;
     segment_live = 1'b0;
     wait_until(edge_count + 4);
-    case_name = name;
+    case_name = (name == "lms_after_scan") ? "workload" : name;
     case_note = {", case ", name};
     errors_before = error_count;
-    load_case(name);
+    load_case(case_name);
     if (error_count != errors_before) return;
     watchdog_edges = edge_count + 3 * case_edges + 30000;
+    if (name == "lms_after_scan") scan_shift_episode();
     restore_config({"configuration of case ", name});
     start_case_segment(0, case_edges - 1);
     wait_until(base_edge + case_edges - 1);
     drain_and_count();
+    if (case_name == "reset_axil_hold") check_estimates_held();
   endtask
 
   task automatic run_next_cases();
@@ -1701,9 +1786,9 @@ module gaibandha_cal_tb;
         case_name = "workload";
         ready_mode = 1;
       end
-      "reset_min": case_name = "workload";
+      "reset_min", "lms_after_scan": case_name = "workload";
       "registers", "chirp_length", "saturation", "pn_toggle", "combiner", "reset_axil", "select_patterns",
-        "element_dead_zone", "element_settings", "element_shift_drop": ;
+        "element_dead_zone", "element_settings", "element_shift_drop", "reset_axil_hold": ;
       default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
     for (int i = 0; i < NUM_CONFIG; i++) begin
@@ -1728,6 +1813,10 @@ module gaibandha_cal_tb;
         "registers": run_registers();
         "reset_core": run_reset_core();
         "reset_min": run_reset_min();
+        "lms_after_scan": begin
+          scan_shift_episode();
+          run_standard();
+        end
         default: run_standard();
       endcase
       if (next_cases != "") run_next_cases();
