@@ -54,9 +54,23 @@ proc reset_nets {block} {
 }
 
 # Inserts the AND gates and returns a list of {bit register gate reset_net}. With places given
-# (a routed database), each gate takes the reset net whose driver is nearest to its register;
-# otherwise the mux output itself.
+# (a routed database), each gate takes the reset net whose driver is nearest to its register
+# among those with a load to spare under the library's fanout limit of 8; otherwise the mux
+# output itself.
+set reset_clear_fanout 8
+
+proc reset_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 proc clear_adapt_reset {block placed} {
+    global reset_clear_fanout
     global reset_clear_master reset_clear_prefix
     set master [[ord::get_db] findMaster $reset_clear_master]
     set registers [control_registers $block]
@@ -78,6 +92,7 @@ proc clear_adapt_reset {block placed} {
             set box [$register getBBox]
             set best Inf
             foreach net $nets {
+                if {[reset_loads $net] >= $reset_clear_fanout} continue
                 foreach iterm [$net getITerms] {
                     if {![$iterm isOutputSignal]} continue
                     set driver [[$iterm getInst] getBBox]
@@ -87,6 +102,9 @@ proc clear_adapt_reset {block placed} {
                         set reset $net
                     }
                 }
+            }
+            if {$best == Inf} {
+                error "reset_clear: no net of the reset tree has a load to spare"
             }
         }
         set gate [odb::dbInst_create $block $master ${reset_clear_prefix}_$bit]
