@@ -276,7 +276,10 @@ The estimates reset to zero and adapt only while their adapt bit in
 one after another, each alone and under its own condition, and then clears
 the adapt bits so that the estimates hold. The steps are written to
 ``STEP`` before an adapt bit is set, because its reset value is not the
-calibration setting.
+calibration setting. ``CONTROL`` resets with every adapt bit clear, so no
+loop adapts before software sets its bit, and the held estimates survive a
+reset of the register interface alone. After such a reset, software writes
+``CONTROL`` and ``STEP`` back, since capture and PN are off until then.
 
 ======  ==============  =============================================  ===================  ============
 Order   Adapt bit       Condition at the modulator inputs              Step                 Cycles
@@ -294,11 +297,9 @@ the data-weighted averaging of the modulators repeats short select
 patterns and the estimates wander. PN stays on after calibration, so the
 held taps go on cancelling the leakage. The cycle counts are those of the
 specification's Calibration section, where each loop's convergence figures
-are given. From release 2.1 the derivative's element loop carries the
-remainder of its loop error (specification, Element correlator), so its
-estimates stay within a quarter of a 1 % error's rms with a perfect DAC. A
-new ``elem_shift`` reaches its update one core edge later than at
-``gaibandha_cal``, whose loop keeps the rounding and its dead zone.
+are given. The element loop of both macros carries the remainder of its
+loop error (specification, Element correlator), so its estimates stay
+within a quarter of a 1 % error's rms with a perfect DAC.
 
 Power
 -----

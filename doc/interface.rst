@@ -75,9 +75,9 @@ Estimate window             channel 3 at 0x700 to 0x7C4, as channel 0's
                             plus 0x300
 ``CONTROL`` ``pn_enable``   bits [7:4], one per channel
 ``PN_SEED[c]``              0x020 to 0x02C, reset ``0x40_0001 + c``
-Backpressure tolerance      ``m_axis_tready`` low for at most
-                            (7 - 4) x L = 3L cycles in every window of 8L
-                            cycles that starts at a hand-over
+Backpressure tolerance      for L of 16 or more, ``m_axis_tready`` low
+                            for at most (7 - 4) x L = 3L cycles in every
+                            window of 8L cycles that starts at a hand-over
 Scan chains                 18: chain 4c + j runs through chain j of
                             channel c, chain 16 holds the top level's
                             ``core_clk`` flops and chain 17 its ``axil_clk``
@@ -167,17 +167,20 @@ Requests that meet:
 Register map
 ------------
 
-Addresses are byte offsets. Fields not listed read as zero and ignore
-writes. Channel c has its estimate window at ``0x400 + 0x100 c``, for c
-below N; the windows of absent channels are unmapped.
+Addresses are byte offsets. Address bits 1:0 are ignored. Fields not
+listed read as zero and ignore writes. Channel c has its estimate window at
+``0x400 + 0x100 c``, for c below N; the windows of absent channels are
+unmapped. Addresses of a window that the table doesn't list are unmapped.
 
 =========  ================  ====  ========  ==========================================
 Offset     Name              Mode  Reset     Fields
 =========  ================  ====  ========  ==========================================
 0x000      ``ID``            RO    see text  ``0x4743_4100 + N``
-0x004      ``CONTROL``       RW    0x700     [0] ``capture``, [7:4] ``pn_enable``
-                                             per channel, [8] ``adapt_elem``,
-                                             [9] ``adapt_lms``, [10] ``adapt_comb``
+0x004      ``CONTROL``       RW    0x000     [0] ``capture``, [7:4] ``pn_enable``
+                                             per channel (bits of absent channels
+                                             read as zero and ignore writes),
+                                             [8] ``adapt_elem``, [9] ``adapt_lms``,
+                                             [10] ``adapt_comb``
 0x008      ``STEP``          RW    0x0808    [3:0] ``elem_shift``, [12:8] ``lms_shift``,
                                    0C08      [19:16] ``offset_shift``,
                                              [27:24] ``gain_shift``
@@ -187,7 +190,8 @@ Offset     Name              Mode  Reset     Fields
 0x014      ``DROPS``         RO    0         [15:0] dropped chirps, saturating
 0x018      ``CHIRPS``        RO    0         [15:0] chirps handed to the readout,
                                              wrapping
-0x020+4c   ``PN_SEED[c]``    RW    see text  [22:0] LFSR seed, never zero
+0x020+4c   ``PN_SEED[c]``    RW    see text  [22:0] LFSR seed, never zero, for c
+                                             below N; the others are unmapped
 0x400+     ``TAP[k]``        RO    0         LMS tap k at ``+4k``, k = 0 to 15
 0x440+     ``EST_A[e]``      RO    0         element estimate, A, at ``+4e``
 0x480+     ``EST_B[e]``      RO    0         element estimate, B, at ``+4e``
@@ -196,17 +200,18 @@ Offset     Name              Mode  Reset     Fields
 =========  ================  ====  ========  ==========================================
 
 The estimate registers are shown for channel 0 and repeat every 0x100.
-Their 24-bit values are sign-extended to 32 bits. In the derivative
-(release 2.1) ``EST_A`` and ``EST_B`` read the same 24-bit estimates, and
-the remainders of its element update can't be read. They run while
-``adapt_elem`` is 0, so clearing and setting ``adapt_elem`` holds and
-resumes the estimates without clearing anything. A new ``elem_shift``
-passes one more register there, so it reaches the update one core edge
-later than in the released level, and the remainder left by the old shift
-is carried whole into the next update. ``STEP`` resets to
-``0x0808_0C08``: element shift 8, LMS shift 12, offset and gain shifts 8.
-``PN_SEED[c]`` resets to ``0x40_0001 + c``. A write of zero to a seed is
-ignored, so the LFSR can never lock. ``ID``, ``STEP``, ``CONTROL``,
+Their 24-bit values are sign-extended to 32 bits. ``EST_A`` and ``EST_B``
+read modulator A's and modulator B's element estimates. The remainders of
+the element update can't be read. They run while ``adapt_elem`` is 0, so
+clearing and setting ``adapt_elem`` holds and resumes the estimates without
+clearing anything, and the remainder left by an old ``elem_shift`` is
+carried whole into the next update. ``CONTROL`` resets with every loop off,
+so no estimate moves until software sets an adapt bit (release 1.1 of
+``gaibandha_cal`` reset it to 0x700, all three adapt bits set). ``STEP``
+resets to ``0x0808_0C08``: element shift 8, LMS shift 12, offset and gain
+shifts 8. ``PN_SEED[c]`` resets to ``0x40_0001 + c``. A write that would
+leave a seed at zero is ignored, so the LFSR can never lock. Strobes merge
+as for every register. ``ID``, ``STEP``, ``CONTROL``,
 ``CHIRP_LENGTH`` and the seeds are in the ``axil_clk`` domain. ``STATUS``,
 the counters and the estimates are in the ``core_clk`` domain.
 
@@ -234,7 +239,10 @@ enters reset. A request whose response has not been taken by that edge is
 lost, also one whose response would rise at that very edge, and the master
 must issue it again after the reset. In that last case ``s_axil_rvalid`` or
 ``s_axil_bvalid`` can pulse briefly after the edge, until the clear reaches
-its flip-flop, so a master must sample them at ``axil_clk`` edges only.
+its flip-flop, so a master must sample them at ``axil_clk`` edges only. A
+write can also be accepted at the edge at which the domain enters reset.
+Such a write changes its register until the clear at the next ``axil_clk``
+edge, and its response is lost.
 
 As an example, take a ``CHIRPS`` read whose ``s_axil_arvalid`` rises after
 edge A - 2, and a reset of the minimum length whose pins fall in the core

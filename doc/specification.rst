@@ -140,8 +140,8 @@ cycle before for k = 0, 1, and sample k - 2 of the same cycle for k = 2,
   - ``err[3] = 512 * code[3] - 2 * app[1] + old[3]``,
 
   all from U1 after edge t+3, with ``elem_shift`` in effect at edge t+4
-  and ``rnd(v, 0) = v``. This is the released level's form. The derivative
-  divides instead, as described below.
+  and ``rnd(v, 0) = v``. This rounding form is that of release 1.1 of
+  ``gaibandha_cal``.
 * U3 after edge t+5: four step values per modulator, for b = 0 to 3 with
   ``b0 = b mod 2`` and ``b1 = b div 2``, from U2 after edge t+4 and the
   counts of I4 after edge t+4:
@@ -153,8 +153,9 @@ cycle before for k = 0, 1, and sample k - 2 of the same cycle for k = 2,
   ``est_b[e] <- sat24(est_b[e] + vb[ins[1][e] + 2 * ins[3][e]])``, with
   ``ins`` from I5 after edge t+5.
 
-``err`` is rounded half up, as every other stage rounds. Note that this
-leaves the update a dead zone. The code part of ``err`` is a multiple of
+In the rounding form ``err`` is rounded half up, as every other stage
+rounds. Note that this leaves the update a dead zone. The code part of
+``err`` is a multiple of
 512 LSB, which the rounding never splits for ``elem_shift`` up to 9, so
 only the part that the estimates' own corrections add (``-2 app + old``)
 is rounded, and it drops out while it is under ``2^(elem_shift - 1)`` LSB
@@ -162,8 +163,9 @@ is rounded, and it drops out while it is under ``2^(elem_shift - 1)`` LSB
 back toward their targets, and with a perfect DAC they wander (see
 Calibration).
 
-Remainder form. The derivative (``gaibandha_cal_x4`` and its partition
-``cal_channel``, release 2.1) removes the dead zone by error feedback.
+Remainder form. Both macros remove the dead zone by error feedback
+(``gaibandha_cal`` from release 1.2, ``gaibandha_cal_x4`` and its
+partition ``cal_channel`` from release 2.1).
 U2 divides ``err`` by ``2^sh`` and keeps what the division leaves in a
 remainder register per modulator, ``rem_a`` and ``rem_b`` (15 bits,
 unsigned, reset to 0), which goes into that modulator's next sample. A
@@ -178,7 +180,7 @@ edge t+4 holds, for modulator A:
 and the same for modulator B with samples 1 and 3 and ``rem_b``. ``mod``
 is the non-negative remainder (``-5 mod 4 = 3``). ``elem_shift`` is thus
 in effect at edge t+3 in this form, one edge earlier in the pipeline than
-in the released form, and a write of ``STEP`` reaches the estimates one
+in the rounding form, and a write of ``STEP`` reaches the estimates one
 edge later. ``w`` lies within -13,440 to 13,440 + 2^15 - 1. The
 saturation of ``e`` to 15 bits acts only in the sample after ``elem_shift``
 drops to 0 or 1 while a remainder of a larger shift is held (from 15 to 0,
@@ -195,12 +197,11 @@ also removes the dead zone and met the acceptance in the model, but its
 RTL came to 135,691 cells and 67.9 % of the frozen core of the released
 level, and it would need about 59,000 um2 and 240 flip-flops more per
 channel, beyond the partition's budgets of about 13,000 um2 and 217
-flip-flops. Release 1.1 of the released level keeps the rounding, and its
-release 1.2 takes the remainder form, as a functional ECO on release 1.1's
-routed database (see the release notes). In ECOs of a released level the
-RTL and scripts of the release stay as they are, the change is a patch that
-make applies to a copy, and the ECO has a sign-off configuration of its own
-with the same limits.
+flip-flops. In ``gaibandha_cal`` the remainder form is a functional ECO on
+release 1.1's routed database (see the release notes). In ECOs of a
+released level the RTL and scripts of the release stay as they are, the
+change is a patch that make applies to a copy, and the ECO has a sign-off
+configuration of its own with the same limits.
 
 For each modulator the factors ``15 * b - pop`` of its 15 elements add to
 zero, so the 15 steps of one update add to zero. The estimates keep a zero
@@ -255,10 +256,12 @@ estimates. With ``y`` after edge t:
 * An 8-bit window counter ``win`` counts every edge from reset, so it
   holds ``(t + 1) mod 256`` after edge t and the estimates move at edges
   255, 511 and so on.
-* At edge t+1, if ``win`` after edge t is 255: when ``adapt_comb`` is 1,
+* At edge t+1, if ``win`` after edge t is 255: when ``adapt_comb`` in
+  effect at edge t+1 is 1,
   ``off <- sat24(off - sgn(acc_o + eo) * 2^(15 - offset_shift))`` and
-  ``gain <- sat24(gain + sgn(acc_g + eg) * 2^(15 - gain_shift))``; in
-  every case ``acc_o`` and ``acc_g`` are cleared. Otherwise ``acc_o <-
+  ``gain <- sat24(gain + sgn(acc_g + eg) * 2^(15 - gain_shift))``, with
+  ``offset_shift`` and ``gain_shift`` in effect at that edge; in every case
+  ``acc_o`` and ``acc_g`` are cleared. Otherwise ``acc_o <-
   acc_o + eo`` and ``acc_g <- acc_g + eg``.
 
 The accumulators are 26 bits wide and can't overflow. ``sgn`` of an exact
@@ -798,9 +801,13 @@ Reset         Clears                          Keeps
 core alone    estimates, filters, LFSRs,      configuration, AXI4-Lite port
               chirp state, counters, stream   (writes are accepted)
               output
-axil alone    configuration (to reset         every core state; the core
-              values), AXI4-Lite handshakes,  sees reset configuration from
-              responses in flight             the second core edge on
+axil alone    configuration (to reset         every core state; the
+              values), AXI4-Lite handshakes,  configuration takes its reset
+              responses in flight             values at the first
+                                              ``axil_clk`` edge in reset,
+                                              and the core sees them from
+                                              the second core edge after
+                                              that, as after a write
 both          all
 ============  ==============================  ==============================
 
@@ -808,8 +815,9 @@ While the core is in reset, ``m_axis_tvalid`` is low, and a read of a core
 register completes with ``SLVERR`` and zero data. While ``axil_clk`` logic
 is in reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. A reset of the axil domain
-alone clears ``capture`` and the PN enables, so the core abandons the
-chirp in progress and stops PN, exactly as after such writes.
+alone clears ``capture``, the PN enables and the adapt bits, so the core
+abandons the chirp in progress, stops PN and holds every estimate, exactly
+as after such writes.
 
 Minimum length. Both clocks must run during reset. ``core_rst_n`` must be
 low for at least 4 ``core_clk`` cycles (25 ns) and ``axil_rst_n`` for at
