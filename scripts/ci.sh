@@ -45,9 +45,10 @@ released_benches() {
     run_step released_benches element_dead_zone_eco_bad make element_dead_zone_eco_bad
 }
 
-# The released level's flow at full size and the checks on what it built, then release 1.2:
-# the patched RTL's synthesis and the ECO's change stage on this build's closure database,
-# which the finish stage would not change, with the equivalence of its routed netlist.
+# The released level's flow at full size and the checks on what it built, then release 1.3:
+# the patched RTL's synthesis, the ECO's change stage on this build's closure database, which
+# the finish stage would not change, and its control reset stage, with the equivalence of the
+# routed netlist.
 released() {
     local eco=(DESIGN=gaibandha_cal_eco ECO_START_DB=build/gaibandha_cal/closure/gaibandha_cal.odb)
     run_step released released_netlist make released_netlist
@@ -60,8 +61,9 @@ released() {
     run_step released scan_shift make scan_shift LAST_STAGE=closure
     run_step released synth_eco make synth "${eco[@]}"
     run_step released change_eco make eco_change "${eco[@]}"
-    run_step released equivalence_eco make equivalence_eco LAST_STAGE=change "${eco[@]}"
-    run_step released scan_shift_eco make scan_shift LAST_STAGE=change "${eco[@]}"
+    run_step released control_eco make control "${eco[@]}"
+    run_step released equivalence_eco make equivalence_eco LAST_STAGE=control "${eco[@]}"
+    run_step released scan_shift_eco make scan_shift LAST_STAGE=control "${eco[@]}"
 }
 
 # Benches of the derivative
@@ -74,14 +76,18 @@ derivative_benches() {
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_cal_channel
     run_step benches bench_four_state_x4 make bench_four_state_x4
     run_step benches element_dead_zone_bad make element_dead_zone_bad
+    run_step benches reset_axil_hold_bad make reset_axil_hold_bad
+    run_step benches lms_after_scan_bad make lms_after_scan_bad
     run_step benches mutant_proofs make mutant_proofs
     run_step benches mutant_proofs_bad make mutant_proofs_bad
 }
 
 # Layouts of the derivative
 # The partition through the closure stage with its checks, then its views, which the top's
-# flow places; the top through the closure stage with its checks. Each level's query check
-# is seen to fail on a netlist whose names don't match.
+# flow places; the top through the closure stage with its checks, and the control reset stage
+# on the top's closure database, whose synthesis already has the reset value, so that the
+# stage's gates must leave it equal. Each level's query check is seen to fail on a netlist
+# whose names don't match.
 derivative_layouts() {
     local partition=(DESIGN=cal_channel VERIF_DIR=build/verif_cal_channel)
     local top=(DESIGN=gaibandha_cal_x4 VERIF_DIR=build/verif_gaibandha_cal_x4)
@@ -101,6 +107,8 @@ derivative_layouts() {
     run_step layouts early_x4 signoff run signoff/gaibandha_cal_x4.toml -j 4 \
         --early build/gaibandha_cal_x4/place/gaibandha_cal_x4.def --out build/signoff/ci_early_x4
     run_step layouts equivalence_x4 make equivalence_final LAST_STAGE=closure "${top[@]}"
+    run_step layouts control_x4 make control equivalence_final LAST_STAGE=control "${top[@]}" \
+        CONTROL_START_DB=build/gaibandha_cal_x4/closure/gaibandha_cal_x4.odb
     run_step layouts scan_shift_x4 make scan_shift_x4 "${top[@]}" \
         X4_SCAN_TOP_NETLIST=build/verif_gaibandha_cal_x4/closure/gaibandha_cal_x4.v
 }
