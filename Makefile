@@ -1,7 +1,7 @@
 # Gaibandha-CAL, from RTL to the hand-off views of one level
 # DESIGN names the level: gaibandha_cal (released), cal_channel or gaibandha_cal_x4.
-# DESIGN=gaibandha_cal_eco makes release 1.2 of the released level, a functional ECO on release
-# 1.1's routed database (eco/element_remainder). Its module and views keep the name
+# DESIGN=gaibandha_cal_eco makes release 1.3 of the released level, functional ECOs on release
+# 1.1's routed database (eco/element_remainder, eco/control_reset). Its module and views keep the name
 # gaibandha_cal, and its build folder is build/gaibandha_cal_eco.
 
 DESIGN := gaibandha_cal

@@ -29,7 +29,7 @@ run_step() {
 
 # Released level
 # Reference model, the short convergence studies with their flipped-sign runs, the bench with
-# coverage and mutants, the four-state bench and the LMS loop bench, then release 1.2's bench
+# coverage and mutants, the four-state bench and the LMS loop bench, then release 1.3's bench
 # on the patched RTL. The layout group below builds the flow at full size.
 released_benches() {
     run_step released_benches model /usr/bin/python3 model/test_model.py

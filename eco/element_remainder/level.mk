@@ -1,13 +1,14 @@
-# Release 1.2 of gaibandha_cal: the remainder form as a functional ECO, included by the Makefile
-# when DESIGN=gaibandha_cal_eco
+# Release 1.3 of gaibandha_cal: the remainder form and CONTROL's reset value 0 as functional
+# ECOs, included by the Makefile when DESIGN=gaibandha_cal_eco
 #
 # rtl/ and the released level's scripts stay as they are, so that make keeps rebuilding release
-# 1.1. The RTL change is element_remainder.patch, applied to a copy of rtl/ under the build
-# folder; that copy is synthesized with the level's own synthesis script into the ECO's
-# reference netlist. The ECO starts from release 1.1's final database (ECO_START_DB), traces and
-# measures the cone that the change replaces (the measure stage), then makes the change on the
-# routed database (the change stage). The finish stage, the views and the checks are the
-# released level's.
+# 1.1. The RTL changes are element_remainder.patch and control_reset.patch, applied to a copy of
+# rtl/ under the build folder; that copy is synthesized with the level's own synthesis script.
+# The ECO starts from release 1.1's final database (ECO_START_DB), traces and measures the cone
+# that the element change replaces (the measure stage), makes that change on the routed
+# database (the change stage, release 1.2's layout), then adds the gates of CONTROL's reset
+# value (the control stage). The finish stage, the views and the checks are the released
+# level's.
 
 ECO_DIR := eco/element_remainder
 # The remainder form, and the reset value 0 of CONTROL (release 1.3, eco/control_reset)
@@ -103,13 +104,15 @@ EQCHECK_THREADS := 8
 
 # Sign-off from a clean build
 # Release 1.1 is built again and its final DEF checked byte-equal, with its views, whose LEF the
-# ECO's LEF must equal. Then the change, the finish stage and the views of release 1.2, the
-# whole sign-off run and the level's own checks. The target fails if either fails.
+# ECO's LEF must equal. Then the changes, the finish stage and the views of release 1.3, the
+# patched copy that the sign-off run reads (no stage needs it, since the element change takes
+# its reference from the copy with the remainder patch alone), the whole sign-off run and the
+# level's own checks. The target fails if either fails.
 signoff:
 	rm -rf $(BUILD) $(VERIF_DIR)
 	$(MAKE) released_def DESIGN=gaibandha_cal
 	$(MAKE) views DESIGN=gaibandha_cal
-	$(MAKE) finish views eco_golden DESIGN=gaibandha_cal_eco
+	$(MAKE) finish views eco_golden eco_source DESIGN=gaibandha_cal_eco
 	signoff run signoff/gaibandha_cal_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) -k checks equivalence_eco equivalence_eco_bad scan_shift lms_loop lms_loop_bad bench_four_state check_views \
 	        check_views_bad eco_straps eco_straps_bad DESIGN=gaibandha_cal_eco || status=1; \

@@ -1,4 +1,4 @@
-# Hand-off views of release 1.2 and their checks, included by level.mk
+# Hand-off views of the ECO level and their checks, included by level.mk
 
 # Parasitics of the views
 # The views rule names the configuration by DESIGN, which is gaibandha_cal at this level, so the
