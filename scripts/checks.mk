@@ -38,9 +38,11 @@ xcheck:
 	XCHECK_DIR=$(CHECKS_DIR)/xcheck scripts/xcheck_reset.sh $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST))
 
 # Registers read by the other clock domain carry no asynchronous clear
+# The netlist is a prerequisite, since at the ECO level no stage of make signoff synthesizes the
+# patched copy.
 CROSSING_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 
-reset_crossings:
+reset_crossings: $(CROSSING_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	DESIGN=$(DESIGN) NETLIST=$(CROSSING_NETLIST) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	    SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
