@@ -10,7 +10,9 @@ same in both; release 1.1 changed the layout only.
 Release 1.2 of ``gaibandha_cal``, commit 92304f3, takes the derivative's
 element update into the three-channel macro as a functional ECO on release
 1.1's routed database (see below); release 1.1 stays listed and builds as
-before.
+before. Release 1.3 (commit a4b15ac) and release 2.2 of the derivative
+(commit d9bd0a3) reset ``CONTROL``'s adapt bits to 0, as a change on the
+routed database of each macro.
 
 Release 2.0 is the four-channel derivative ``gaibandha_cal_x4``, commit
 04d0f52, released beside ``gaibandha_cal`` release 1.1, which stays listed
@@ -22,6 +24,96 @@ that the derivative added to
 ``cal_channel`` leave the three-channel netlist byte-equal, and with the
 layout scripts shared between the levels the released level's final DEF is
 still byte-equal to that of release 1.1.
+
+Releases 1.3 and 2.2
+--------------------
+
+``CONTROL`` now resets to 0x000, with every loop off, in both macros. With
+the old value 0x700 a reset of the register interface alone turned all
+three loops on at the reset steps until software wrote ``CONTROL`` back, and
+the held estimates moved (at three channels 134 of 144 estimate reads
+changed in the bench case ``reset_axil_hold``). After power-up no loop
+adapts before software sets its bit. Software that relied on the loops
+running from reset must now set the adapt bits, after writing ``STEP``.
+
+What changed
+~~~~~~~~~~~~
+
+* ``rtl/axil_regs.sv`` resets ``CONTROL`` to 0 where ``ADAPT_RESET_CLEAR``
+  is defined. The derivative's levels define it. ``gaibandha_cal`` sets it
+  by ``eco/control_reset/control_reset.patch``, applied to the ECO's copy
+  after the remainder patch, and release 1.1's frozen RTL keeps 0x700.
+* The layout change is three ``sg13g2_and2_1`` gates, one in front of each
+  adapt register's D input, with the register interface's reset as their
+  second input (``eco/control_reset``, ``make control``). They are placed in
+  free sites beside their registers with every start cell locked, and only
+  the nets that they touch are routed again. At ``gaibandha_cal`` the stage
+  runs on the element change stage's database, which is release 1.2's
+  layout, and at ``gaibandha_cal_x4`` on release 2.0's top level refitted
+  with release 2.1's partition views. The partition is unchanged, its final
+  DEF byte-equal to release 2.1's.
+* The tap-update assertions of ``lms_canceller`` are off from the first edge
+  of a scan shift until the next reset; they no longer stop a simulation in
+  scan shift. They do not reach a netlist.
+* The benches have two new cases, ``reset_axil_hold`` and
+  ``lms_after_scan``, each with a target that must see it fail on the old
+  RTL.
+
+Figures
+~~~~~~~
+
+From the release runs ``release1_3c`` (``gaibandha_cal``, fresh clone of
+a4b15ac, 1 h 23 min 7 s, 14.0 GB) and ``release2_2`` (``gaibandha_cal_x4``, fresh clone of
+d9bd0a3, 1 h 19 min 9 s, 4.6 GB), each with an empty build folder and ``--release``:
+``SIGNOFF PASS gaibandha_cal_eco: 31 passed``, ``SIGNOFF PASS cal_channel:
+30 passed`` and ``SIGNOFF PASS gaibandha_cal_x4: 32 passed``, goals met,
+``signoff/pending`` empty, and every own check passed. Two attempts at
+release 1.3 came first: ``release1_3a`` (82e3d1b) lacked the patched copy
+that the sign-off run reads, and ``release1_3b`` (d9bd0a3) passed the
+sign-off but its own check ``reset_crossings`` found no synthesis of that
+copy; both are fixed in the make files.
+
+============================  ==============================  ==============================
+Figure                        ``gaibandha_cal`` 1.3           ``gaibandha_cal_x4`` top 2.2
+============================  ==============================  ==============================
+Setup slack, slow corner      +0.116 ns (1.2: the same)       +0.233 ns (2.1.1: the same)
+Hold slack, fast corner       +0.085 ns (1.2: the same)       +0.101 ns (2.1.1: the same)
+Power, slow corner            184.25 mW (1.2: the same)       245.4 mW with the partitions
+Static IR drop                0.10 %                          0.146 %
+Synthesized cells             123,436 (golden netlist)        3,608 (2.1.1: 3,617)
+Frozen figures                0 moved, 2,444 removed,         0 moved, 0 removed, 3 added,
+                              3,068 added, 6,129 nets         19 nets rerouted, against
+                              rerouted, against release       release 2.0's final DEF
+                              1.1's final DEF
+Coverage, mutants             99.7 %, 99.5 %, 28/30, 20/20    99.4 %, 99.0 %, 29/30, 20/20
+Liberty against flat timing   792 figures a corner, worst     922 figures a corner, worst 4.7 ps slow, 1.5 ps fast
+                              5.4 ps slow, 3.7 ps fast
+============================  ==============================  ==============================
+
+What the chip takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS, the netlist, both SPEFs, the Liberty models and the SDC of each
+mode of the changed macro. The LEF's pins and outline are unchanged at both
+levels. The partition's views of ``gaibandha_cal_x4`` are release 2.1.1's.
+
+Rebuilding releases 1.3 and 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    git clone <repository> gaibandha_cal && cd gaibandha_cal
+    git checkout a4b15ac
+    make signoff DESIGN=gaibandha_cal_eco SIGNOFF_FLAGS=--release
+    make signoff DESIGN=gaibandha_cal_x4 SIGNOFF_FLAGS=--release
+
+The first make rebuilds release 1.1 from its sources (final DEF checked
+byte-equal), applies both changes and signs release 1.3 off. The second
+rebuilds release 2.0 from its commit, the partition from the RTL, applies
+the change to the refitted top level and signs both levels off. Release
+2.2's release run was made at d9bd0a3, whose derivative flow is the same. ``make
+top_kept``, which showed the top level's final DEF byte-equal to release
+2.0's, runs at commit b84c4cc (release 2.1.1).
 
 Release 1.2
 -----------

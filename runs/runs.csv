@@ -86,3 +86,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 17_release_1_2 (record1_2: sign-off),finish,0.116,0.000,0.085,,0,2164820
 17_release_1_2 (release1_2: sign-off with --release),finish,0.116,0.000,0.085,,0,2164817
 17_release_1_2 (release1_2_drc: DRC without --release),finish,,,,,0,
+18_release_1_3_2_2 (main build: control stage at gaibandha_cal_eco),control,0.116,0.000,0.056,,0,
+18_release_1_3_2_2 (main build: control stage at gaibandha_cal_x4),control,0.036,0.000,0.062,,0,
+18_release_1_3_2_2 (release1_3b: sign-off with --release),finish,0.116,0.000,0.085,,0,2164844
+18_release_1_3_2_2 (release1_3c: sign-off with --release),finish,0.116,0.000,0.085,,0,2164844
+18_release_1_3_2_2 (release2_2: sign-off of gaibandha_cal_x4 with --release),finish,0.233,0.000,0.101,,0,134875
+18_release_1_3_2_2 (release2_2: sign-off of cal_channel with --release),finish,0.109,0.000,0.078,,0,692179
