@@ -1,5 +1,5 @@
 Releases 1.3 and 2.2: CONTROL's reset value, and the tap checks in scan shift
-============================================================================
+=============================================================================
 
 Two faults were found in RTL that both macros lay out. A reset of the
 register interface alone loaded ``CONTROL`` with its reset value 0x700, so
